@@ -7,7 +7,7 @@
 
 // Queue depths behind the credit ports of the slice boundary
 `define ROU_CIN_DEPTH 8
-`define ROU_NEW_DEPTH 4
+`define ROU_NEW_DEPTH 8
 `define ROU_SREL_DEPTH 4
 
 `endif

@@ -1,0 +1,99 @@
+// Per-slice arbitration over the port queues, credit count and cin register
+`default_nettype none
+`include "rou_config.vh"
+
+module rou_slice_feed #(
+    parameter CIN_DEPTH = `ROU_CIN_DEPTH
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire [7:0]   queue_valid,
+    input  wire [495:0] queue_data,
+    output wire [7:0]   queue_pop,
+    output wire         cin_valid,
+    output wire [61:0]  cin_data,
+    input  wire         cin_credit
+);
+
+    localparam CREDIT_BITS = $clog2(CIN_DEPTH + 1);
+
+    // Credits for the slice intake queue
+    reg                   credit_return;
+    reg [CREDIT_BITS-1:0] credit_count;
+    wire                  credit_left;
+    wire                  send;
+
+    assign credit_left = (credit_count != {CREDIT_BITS{1'b0}});
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            credit_return <= 1'b0;
+        end else begin
+            credit_return <= cin_credit;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            credit_count <= CIN_DEPTH[CREDIT_BITS-1:0];
+        end else if (send & ~credit_return) begin
+            credit_count <= credit_count - 1'b1;
+        end else if (credit_return & ~send) begin
+            credit_count <= credit_count + 1'b1;
+        end
+    end
+
+    // Round-robin pick over the ports
+    wire [7:0] request;
+    wire [7:0] grant;
+
+    assign request = queue_valid & {8{credit_left}};
+
+    rou_rr_arbiter #(
+        .WIDTH (8)
+    ) u_arbiter (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .request (request),
+        .advance (1'b1),
+        .grant   (grant)
+    );
+
+    assign queue_pop = grant;
+    assign send = |grant;
+
+    // Granted queue head
+    reg [61:0] selected;
+    integer    port;
+
+    always @(*) begin
+        selected = 62'd0;
+        for (port = 0; port < 8; port = port + 1) begin
+            selected = selected | (queue_data[62*port +: 62] & {62{grant[port]}});
+        end
+    end
+
+    // Output register
+    reg        output_valid;
+    reg [61:0] output_word;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            output_valid <= 1'b0;
+        end else begin
+            output_valid <= send;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (send) begin
+            output_word <= selected;
+        end
+    end
+
+    assign cin_valid = output_valid;
+    assign cin_data = output_word;
+
+endmodule
+
+`default_nettype wire
