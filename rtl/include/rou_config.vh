@@ -3,7 +3,7 @@
 `define ROU_CONFIG_VH
 
 // Size parameter: ordering flows per slice (32 to 128)
-`define ROU_FLOWS_PER_SLICE 64
+`define ROU_FLOWS_PER_SLICE 128
 
 // Queue depths behind the credit ports of the slice boundary
 `define ROU_CIN_DEPTH 8
