@@ -1,0 +1,205 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+reviewers who had no part in it. They worked concrete cases through it and
+reported only faults they could show. A second review of the plan added four
+cases (S1 to S4). The fixes below are part of the specification, and each row
+names the testbench run (``+test=``), the model run or the flow check that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The slice's root clock gate opened only for incoming valids. Flops with a
+       synchronous reset stayed unreset, a completion left in M1 after a
+       burst waited for unrelated traffic, a full slice with ``srel`` stalled
+       stayed asleep, and the gate's test enable was left open in shift.
+     - serious
+     - Input registers on the ungated clock, and the enable terms of the
+       specification (pipeline, scanner, outputs, reset and ``test_mode``).
+       Each gate's test enable is ``scan_en``, and gated banks have their
+       reset in the enable.
+     - ``resets`` from a random start state, ``latency`` with inputs stopped
+       after the last completion, ``stalls`` with ``rel_ready`` low for 1,000
+       cycles, and the scan shift simulation
+   * - 2
+     - The tag was due a fixed time after acceptance, but the registered
+       ``disp_ready`` could not know the next slice, so a dispatch for a full
+       slice was accepted with no parent to give.
+     - serious
+     - Allocation at acceptance, the tag exactly two cycles later, and
+       ``disp_ready`` only while every slice has two free parents and two
+       create credits. A full slice stops all dispatch, as specified.
+     - ``directed`` (dispatch into a full slice among others, completion in
+       the cycle of its tag), tag timing checked in all runs
+   * - 3
+     - One queue per completion port blocked at its head, so an idle slice
+       starved behind a busy one. Saturating uniform traffic reached 0.82
+       completions per slice per cycle (735 M/s).
+     - serious
+     - A queue per port and slice, with an arbiter per slice that sees all
+       completions waiting for it.
+     - ``workload`` (``FIGURE completion_mpps``, goal 900)
+   * - 4
+     - With appends always first on the single-port link SRAM, a pop could wait
+       while its parent was freed, handed out again and relinked, so the flow followed
+       another flow's list.
+     - serious
+     - ``link[P]`` is read before the release leaves the slice, appends and pops
+       alternate, creates wait in a credited create queue, and allocation is
+       set as a create arrives.
+     - ``directed`` (one hot flow among short flows), ``make model``
+   * - 5
+     - Three scanner races: a done event missed a head being loaded, a reread
+       met the write-back of its word and got the old word, and the tail check ran
+       before an append to the same flow.
+     - serious
+     - Done events compared with current and loading heads, a same-cycle done
+       bypass, rereads through the M2 and M3 bypass, and the tail decided when
+       the link data arrives.
+     - ``directed`` (one case each), ``make model``
+   * - 6
+     - The handle was written in M0, before M1 found a repeated unit, so a
+       dropped duplicate replaced a good handle.
+     - serious
+     - The handle is written in M2 and only for an accepted completion, and the
+       release reads it at least one edge later.
+     - ``errors`` (repeated units with new handles before and during the
+       release)
+   * - 7
+     - With valid and ready registered on both sides of the slice boundary, the
+       slice had sent up to three more releases when the top's queue filled.
+     - serious
+     - Credit flow control on ``cin``, ``new`` and ``srel``, with the sender
+       starting from the receiver's depth.
+     - ``stalls`` (each parent released once, ``PARENTS_IN_USE`` back to 0)
+   * - 8
+     - With a toggle handshake on the register port, a write during a core
+       reset was acknowledged but not done, the last access repeated after a
+       core reset, and a cfg reset alone made the core see a phantom access.
+     - serious
+     - A four-phase level handshake, accesses held until the core runs, and
+       the outcome of each case given in the Port and register interface,
+       Resets.
+     - ``resets`` (each reset at minimum length in each cycle of an access)
+   * - 9
+     - One lost unit blocked its flow, then its slice, then all dispatch, with
+       no way out but a core reset.
+     - serious
+     - A head timeout from ``HEAD_TIMEOUT`` that releases with status 4'hF and
+       raises cause 5.
+     - ``errors`` (lost unit with other flows running)
+   * - 10
+     - The dispatched unit count reached nothing, so the first completion's
+       count decided when a parent was done.
+     - serious
+     - ``new_count`` is kept per parent, and each completion is checked
+       against it.
+     - ``errors`` (wrong count)
+   * - 11
+     - The 36 chains shift together, but the top's four chains would hold about
+       1,180 flops against 475 in a slice chain.
+     - serious
+     - All 36 chains balanced to within 10% of their mean, with top segments
+       ahead of the slice chains and lockup latches between clock branches.
+     - ``scripts/check_plan.py`` (chain report), the scan shift simulation
+   * - 12
+     - A registered ready stays high for the rest of the cycle in which a reset
+       pin falls, so logic going into reset took a transfer. No minimum reset
+       length was given.
+     - serious
+     - Ready and acknowledge gated by the asynchronously asserted reset,
+       synchronized resets stretched to 16 cycles, and minimum pin lengths
+       derived.
+     - ``resets`` (a reset in each cycle of a transfer, at minimum length)
+   * - 13
+     - Under a ``rel_ready`` stall a descriptor read landed with nowhere to go
+       after its parent was freed, and a read behind a full write buffer got the
+       old descriptor.
+     - serious
+     - A read starts only when its data has a register to land in, the parent
+       is freed after capture, and a row match forwards from the write buffer.
+     - ``stalls`` (stalls with immediate tag reuse)
+   * - 14
+     - One slice needs two link SRAM accesses per packet on a single-port
+       256x32, so it sustains only 450 Mpkt/s.
+     - serious
+     - None. The kit's only 256x32 is single-port. The block reaches
+       900 Mpkt/s when flows spread over two or more slices, and the limit is
+       stated.
+     - ``one_slice`` (``FIGURE one_slice_mpps``)
+   * - 15
+     - The plan's outline of 255 um left the top at 37% against its 52%, and its
+       arms added up to 244 um.
+     - minor
+     - The die is derived from the slices and arms, and the top's utilization
+       is taken over the cross.
+     - ``scripts/check_plan.py``
+   * - 16
+     - ``test_mode`` switched under running clocks can glitch the cfg domain,
+       and ``func`` after shift starts from scan data.
+     - minor
+     - ``test_mode`` changes only in reset, and both resets follow a shift.
+     - none, a usage rule of the specification
+   * - 17
+     - A tag handed out again at once lets a late duplicate join the new packet.
+     - minor
+     - A rotating pick, and the specification states what can't be detected
+       after reuse.
+     - ``directed`` (tag reuse)
+   * - 18
+     - The merge word was given as 28 bits, but it needs 29 with a three-bit
+       remaining count.
+     - minor
+     - Corrected.
+     - none needed
+   * - S1
+     - Flow F holds only A. A's pop reads ``link[A]`` and, in the next cycle,
+       the append of B writes ``link[A]`` and moves the tail, while the pop
+       still sees A as the tail and empties F. B is left out of the list and not released.
+     - serious
+     - When the popped parent was the tail at R0, a parent appended to its flow
+       up to the decision cycle becomes the new head and the link data is
+       ignored.
+     - ``directed`` (append in each cycle around the pop), ``make model``
+   * - S2
+     - The slice clock stopped while the top returned a release credit, with
+       ``new_credit`` still high, and while a head waited for a lost unit in an
+       otherwise idle slice, so credits were lost or counted many times and the
+       timeout did not fire.
+     - serious
+     - A received credit, any credit output high and a captured timeout tick
+       with a non-empty flow enable the gate, and the credit and tick are
+       captured on the ungated clock.
+     - ``directed`` (credits returned to an idle slice), ``errors`` (lost unit
+       in an idle slice), ``idle``
+   * - S3
+     - Merge-word rereads shared a bank port with completions. With four-unit
+       parents and deep reordering, a slice lost about one cycle in sixteen
+       (847 M completions/s).
+     - serious
+     - Two merge words per 64-bit row, all 256 in each merge SRAM, copy A read
+       by completions and copy B by the scanner.
+     - ``workload`` (``FIGURE completion_mpps`` with four-unit parents)
+   * - S4
+     - A head timed out with no unit took a stale merge word and released
+       another parent's handles, and a last unit already past M0 at the
+       timeout marked the next parent done.
+     - serious
+     - On timeout new units are refused, M0 to M3 drain, a completed parent is
+       released normally, and a fresh parent uses its initial word.
+     - ``errors`` (timeout with no unit, timeout with the last unit in flight),
+       ``directed``
+
+Register behaviour at the limits (enable, counter wrap, error priority, unmapped
+addresses and accesses during reset) was left open by the review and is settled
+in the Port and register interface. The findings of the protocol models are
+recorded in the Protocol models document.

@@ -1,0 +1,665 @@
+Port and register interface
+===========================
+
+This is what the dispatcher, the thread clusters, the queue manager and the
+register master see of Ganderet-ROU. All transfers on the data ports are timed
+by ``core_clk``, and the register port by ``cfg_clk``. A parent is dispatched and
+gets a tag, its units come back as completions carrying that tag, and the parent
+is released once all its units have arrived and all earlier parents of its flow
+has been released.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 6 10 54
+
+   * - Port
+     - Width
+     - Dir
+     - Edge
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - 1
+     - in
+     - south
+     -
+     - 900 MHz core clock, at the exact middle of the edge
+   * - ``cfg_clk``
+     - 1
+     - in
+     - south
+     -
+     - 100 MHz register clock, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - 1
+     - in
+     - south
+     - async
+     - core reset, active low
+   * - ``cfg_rst_n``
+     - 1
+     - in
+     - south
+     - async
+     - register port reset, active low
+   * - ``disp_valid``
+     - 1
+     - in
+     - south
+     - core
+     - dispatch word present
+   * - ``disp_ready``
+     - 1
+     - out
+     - south
+     - core
+     - dispatch can be taken (registered)
+   * - ``disp_data``
+     - 144
+     - in
+     - south
+     - core
+     - dispatch word
+   * - ``disp_tag_valid``
+     - 1
+     - out
+     - south
+     - core
+     - tag present, one cycle per accepted dispatch
+   * - ``disp_tag``
+     - 10
+     - out
+     - south
+     - core
+     - tag of the parent, {slice, parent}
+   * - ``cmpN_valid``
+     - 1
+     - in
+     - west (N = 0 to 3), east (N = 4 to 7)
+     - core
+     - completion word present on port N
+   * - ``cmpN_ready``
+     - 1
+     - out
+     - as ``cmpN_valid``
+     - core
+     - port N can take a completion (registered)
+   * - ``cmpN_data``
+     - 64
+     - in
+     - as ``cmpN_valid``
+     - core
+     - completion word
+   * - ``rel_valid``
+     - 1
+     - out
+     - north
+     - core
+     - release present (registered)
+   * - ``rel_ready``
+     - 1
+     - in
+     - north
+     - core
+     - queue manager takes the release
+   * - ``rel_data``
+     - 256
+     - out
+     - north
+     - core
+     - release word
+   * - ``rel_info``
+     - 22
+     - out
+     - north
+     - core
+     - release summary
+   * - ``cfg_req``
+     - 1
+     - in
+     - south
+     - cfg
+     - register request
+   * - ``cfg_ack``
+     - 1
+     - out
+     - south
+     - cfg
+     - register acknowledge
+   * - ``cfg_write``
+     - 1
+     - in
+     - south
+     - cfg
+     - 1 for a write, 0 for a read
+   * - ``cfg_addr``
+     - 16
+     - in
+     - south
+     - cfg
+     - byte address
+   * - ``cfg_wdata``
+     - 32
+     - in
+     - south
+     - cfg
+     - write data
+   * - ``cfg_rdata``
+     - 32
+     - out
+     - south
+     - cfg
+     - read data, valid while ``cfg_ack`` is high after a read
+   * - ``scan_en``
+     - 1
+     - in
+     - south
+     - core
+     - scan shift enable, 0 in ``func``
+   * - ``test_mode``
+     - 1
+     - in
+     - south
+     - static
+     - test mode, 0 in ``func``
+   * - ``scan_in``
+     - 36
+     - in
+     - south
+     - core
+     - scan chain inputs
+   * - ``scan_out``
+     - 36
+     - out
+     - south
+     - core
+     - scan chain outputs
+
+The budgets are the delays outside the block, against the mean clock arrival at
+the block's port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget in and out
+   * - completion ports
+     - 555 ps
+   * - dispatch and tag
+     - 445 ps
+   * - release
+     - 500 ps
+   * - register port
+     - 4 ns on ``cfg_clk``
+   * - test ports
+     - 4 ns in ``shift``
+   * - resets
+     - asynchronous, bounded by a maximum delay
+
+Words
+-----
+
+Dispatch word
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``disp_data`` bits
+     - Field
+   * - [127:0]
+     - descriptor, returned unchanged in the release
+   * - [141:128]
+     - flow identifier
+   * - [143:142]
+     - unit count minus one (1 to 4 units)
+
+The flow identifier is folded into an ordering flow of ``ORDER_BITS`` =
+``$clog2(FLOWS_PER_SLICE) + 2`` bits. It is zero-extended to a multiple of
+``ORDER_BITS`` and its ``ORDER_BITS``-wide chunks are XORed together. Bits [1:0]
+of the ordering flow are the slice and the upper bits are the flow index within
+the slice. At 128 flows per slice the ordering flow is
+``id[8:0] ^ {4'b0000, id[13:9]}``. For example, identifier 0x1234 gives
+0x034 ^ 0x09 = 0x03D, which is flow 15 of slice 1, and its tags lie in 0x100 to
+0x1FF.
+
+Completion word
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cmpN_data`` bits
+     - Field
+   * - [9:0]
+     - tag, slice in [9:8] and parent in [7:0]
+   * - [11:10]
+     - unit index
+   * - [13:12]
+     - unit count minus one, as dispatched
+   * - [17:14]
+     - status
+   * - [31:18]
+     - unit length in bytes
+   * - [63:32]
+     - buffer handle
+
+Release word and summary
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``rel_data[127:0]``
+     - descriptor of the parent
+   * - ``rel_data[159:128]``
+     - handle of unit 0
+   * - ``rel_data[191:160]``
+     - handle of unit 1
+   * - ``rel_data[223:192]``
+     - handle of unit 2
+   * - ``rel_data[255:224]``
+     - handle of unit 3
+   * - ``rel_info[15:0]``
+     - total length, the sum of the arrived units' lengths
+   * - ``rel_info[19:16]``
+     - merged status, the OR of the arrived units' status, or 4'hF after a
+       head timeout
+   * - ``rel_info[21:20]``
+     - unit count minus one, as dispatched
+
+Handles of units past the count, and of units that never arrived before a head
+timeout, are zero. The release carries no tag, so the queue manager knows the
+parent by its descriptor. Four units of the largest length (16,383 bytes) sum to
+65,532, so the total length does not wrap.
+
+Handshakes
+----------
+
+Valid and ready
+~~~~~~~~~~~~~~~
+
+On the dispatch, completion and release ports a word is transferred at every
+rising edge of ``core_clk`` at which valid and ready are both high. ``disp_ready``
+and ``cmpN_ready`` are driven from flops and do not depend on the valid of the
+same cycle. The block does not need a sender to hold valid until ready, but the
+testbench drivers hold valid and data stable until the word is taken.
+``rel_valid`` is driven from a flop. Once high, it stays high with ``rel_data``
+and ``rel_info`` stable until ``rel_ready`` is sampled high, except when a core
+reset begins (see Resets). ``rel_ready`` may stay low for any time.
+
+``disp_ready`` is high only while ``CTRL.enable`` is set, the core is out of
+reset and each slice can take a dispatch, that is, has at least two free
+parents and two create credits. One full slice therefore stops dispatch for all
+four, whatever flow the next dispatch belongs to.
+
+``cmpN_ready`` falls only when one of port N's four per-slice queues could not
+take the next completion. Port N may therefore be held off by a busy slice even
+when its next completion is for another slice.
+
+Tag return
+~~~~~~~~~~
+
+A dispatch that is sampled with ``disp_valid && disp_ready`` at edge n returns
+its tag with ``disp_tag_valid`` high in the cycle after edge n + 2, so the
+dispatcher samples it at edge n + 3. The tag can't be stalled and is one cycle
+wide. Dispatches accepted at consecutive edges return their tags at consecutive
+edges, in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Dispatcher samples
+   * - n
+     - ``disp_valid`` = 1, ``disp_ready`` = 1 (dispatch A taken)
+   * - n + 1
+     - ``disp_tag_valid`` = 0
+   * - n + 2
+     - ``disp_tag_valid`` = 0
+   * - n + 3
+     - ``disp_tag_valid`` = 1, ``disp_tag`` = tag of A
+
+The slice bits of the tag are those of the folded flow. The parent bits are any
+free parent of that slice, and a checker must not assume which. A completion
+carrying the tag may be presented from the cycle in which ``disp_tag_valid`` is
+high onward, and the block has the parent in place by then.
+
+Register handshake
+~~~~~~~~~~~~~~~~~~
+
+The register port uses a four-phase handshake on ``cfg_clk``:
+
+1. The master raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and
+   ``cfg_wdata`` stable, and holds them until step 3.
+2. The block performs the access in the core domain and raises ``cfg_ack``. For a
+   read, ``cfg_rdata`` is valid while ``cfg_ack`` is high.
+3. The master drops ``cfg_req``.
+4. The block drops ``cfg_ack``. The next request may rise at the first edge at
+   which the master samples ``cfg_ack`` low.
+
+::
+
+   cfg_clk    _/~\_/~\_/~\_/~\_/~\_/~\_/~\_/~\_/~\_/~\_/~\_/~\_
+   cfg_req    ___/~~~~~~~~~~~~~~~~~~~~~~~~\____________________
+   cfg_addr   ===X  A                     X====================
+   cfg_ack    _______________________/~~~~~~~~~~~~~~~~\________
+   cfg_rdata  =======================X  D(A)          X========
+
+Each half of the handshake crosses a two-flop synchronizer, so ``cfg_ack`` rises
+no earlier than two ``cfg_clk`` edges after ``cfg_req`` is sampled high, and
+falls no earlier than two edges after ``cfg_req`` is sampled low. A master must
+not rely on a fixed count. The access is performed once, at one ``core_clk``
+edge, and a read returns the register's value at that edge.
+
+Registers
+---------
+
+Addresses are byte addresses of 32-bit registers. ``cfg_addr[1:0]`` are ignored.
+A read of an unmapped address returns 0, and a write to it or to a read-only
+register is acknowledged and ignored. Reserved bits read as 0 and ignore
+writes. All registers are in the ``core_clk`` domain and is cleared by a core
+reset. Counters are 32 bits, count up and wrap at 2^32. No register is cleared
+by reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 8 10 46
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] enable. ``disp_ready`` needs it. Completions and releases run
+       whatever its value.
+   * - 0x0004
+     - ``HEAD_TIMEOUT``
+     - RW
+     - 0
+     - [23:0] tick period in ``core_clk`` cycles, 0 turns the head timeout
+       off
+   * - 0x0008
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] core running, [4:1] bit 1 + s set while slice s has at least two
+       free parents
+   * - 0x000C
+     - ``CONFIG``
+     - RO
+     - constant
+     - [7:0] ``FLOWS_PER_SLICE`` (0x40), [19:16] number of slices (4)
+   * - 0x0010
+     - ``ERR_FREE_COUNT``
+     - RO
+     - 0
+     - errors of cause 1
+   * - 0x0014
+     - ``ERR_COUNT_COUNT``
+     - RO
+     - 0
+     - errors of cause 2
+   * - 0x0018
+     - ``ERR_RANGE_COUNT``
+     - RO
+     - 0
+     - errors of cause 3
+   * - 0x001C
+     - ``ERR_REPEAT_COUNT``
+     - RO
+     - 0
+     - errors of cause 4
+   * - 0x0020
+     - ``ERR_TIMEOUT_COUNT``
+     - RO
+     - 0
+     - errors of cause 5
+   * - 0x0024
+     - ``LAST_ERROR``
+     - RO
+     - 0
+     - [9:0] tag, [14:12] cause, [31] valid
+   * - 0x0030 + 4s
+     - ``PARENTS_IN_USE_s``
+     - RO
+     - 0
+     - [8:0] parents allocated in slice s (s = 0 to 3), 0 to 256
+   * - 0x0040
+     - ``DISPATCH_COUNT``
+     - RO
+     - 0
+     - dispatches accepted
+   * - 0x0044 + 4n
+     - ``COMPLETION_COUNT_n``
+     - RO
+     - 0
+     - completions accepted on port n (n = 0 to 7), including dropped ones
+   * - 0x0064
+     - ``RELEASE_COUNT``
+     - RO
+     - 0
+     - releases taken on ``rel_*``, including timed-out ones
+
+A parent is in use from the edge its dispatch is accepted until its descriptor
+has been read for the release, which may be before the release is taken on
+``rel_*``. ``STATUS`` is read as 1 in bit 0 whenever an access is performed at
+all, because accesses wait for the core to run. Its other bits are raw state and
+may change in any cycle.
+
+``LAST_ERROR`` holds the most recent error event and sets its valid bit. When
+several slices report an error in one cycle, the lowest slice's event is kept,
+and each error counter counts all events of the cycle.
+
+Clearing ``CTRL.enable`` takes effect within two ``core_clk`` cycles of the
+write, and ``disp_ready`` is low by the time ``cfg_ack`` rises. Dispatches
+accepted before that are processed normally. Writing ``HEAD_TIMEOUT`` restarts
+the tick period, and flows keep their ages.
+
+Ordering
+--------
+
+Parents of one ordering flow are released in the order their dispatches were
+accepted. There is no ordering between different flows, and the release merge
+serves the four slices round-robin. The table gives the outcome wherever two
+requests can meet on one parent, flow, memory or register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Completions to one parent in consecutive cycles, or in one cycle on
+       different ports
+     - All are merged. Their order is free and does not change the release,
+       because the status is ORed, the length summed and each handle kept by
+       its unit index.
+   * - Several ports with completions for one slice in one cycle
+     - The slice takes one per cycle, round-robin over the ports. The others
+       wait in their queues.
+   * - The last completion of a parent and the parent's release
+     - The release carries the last unit's handle, status and length. It
+       follows the completion by the latency given below.
+   * - A completion for a parent that is already done, or being released
+     - It is dropped with cause 4 (or 3 or 2) while the parent is allocated and
+       cause 1 once it is free. Around the release either cause can be seen.
+       The release is not changed by it.
+   * - A dispatch and a release on one descriptor bank
+     - Both are served. The release may be delayed by one cycle, and it always
+       carries the descriptor of its own dispatch. Dispatch is not slowed.
+   * - A create and a pop on one flow
+     - The new parent is released after the old one, also when its append meets
+       the pop of the flow's only parent. It then becomes the flow's head.
+   * - Releases from several slices in one cycle
+     - One per cycle, round-robin over the slices. Their order is free.
+   * - A tag freed and dispatched again
+     - The allocator rotates, so a freed parent is reused as late as the free
+       map allows, with no minimum. With ``rel_ready`` low, a tag can come back
+       on ``disp_tag`` before the release that freed it is taken on ``rel_*``.
+   * - A completion from an earlier holder of a tag after the tag was reused
+     - It is taken as a unit of the new parent. This can only be seen when it
+       repeats a unit (cause 4), is past the new count (cause 3) or differs in
+       count (cause 2). A completion with the same count and a unit the new
+       parent has not yet received can't be detected, and the true unit later
+       counts as repeated.
+   * - A register read while the counter counts
+     - It returns the value at the ``core_clk`` edge the access is performed.
+   * - A write to ``CTRL`` and a dispatch
+     - See Registers. The order is free within the two cycles.
+
+Errors
+------
+
+The block checks each completion, and a completion that fails a check is
+dropped. It changes no merge word and no handle, is still counted in
+``COMPLETION_COUNT_n``, and is counted in its cause's error counter. When several
+causes apply, the lowest number wins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Meaning
+   * - 0
+     - none
+   * - 1
+     - completion to a parent that is not allocated, or that is timing out
+   * - 2
+     - unit count differs from the dispatched count
+   * - 3
+     - unit index past the dispatched count
+   * - 4
+     - unit already arrived
+   * - 5
+     - head timeout (the parent is released, see below)
+
+For example, a completion with count 2 to a parent dispatched with count 4 is
+cause 2 even if its unit index was already received. No error event is lost,
+however many arrive together.
+
+Head timeout
+------------
+
+A parent that stays at the head of its flow without all its units is released
+after a timeout, so that one lost unit can't block its flow and then all
+dispatch. With ``HEAD_TIMEOUT`` = P (1 to 2^24 - 1), the parent is released
+between 3P and 4P cycles after it became its flow's head, plus a few cycles of
+drain. The timeout does not start while the head is complete, so a stall on
+``rel_ready`` cannot cause one. After a core reset the timeout is off.
+
+Once the timeout starts, new units of that parent are dropped as cause 1. Units
+already inside the merge pipeline are merged. If they complete the parent, it is
+released normally with no error. Otherwise it is released with status 4'hF,
+zero handles for the missing units, the length sum of the units that arrived and
+its dispatched count, and an error of cause 5 carries its tag. The parent's
+successor is only released once its units are all in.
+
+A unit that comes after the timed-out release meets a free parent and is dropped
+as cause 1, or, if the tag has been reused meanwhile, is handled as a completion
+from an earlier holder (see Ordering).
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through the block's
+synchronizers. No port accepts a transfer while the logic behind it is in
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles (8.9 ns in ``func``)
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` cycles (40 ns)
+
+In ``test_mode`` the ``cfg_clk`` domain runs on ``core_clk``, and the cfg reset
+is counted in ``core_clk`` cycles. Both may be asserted together, and
+``test_mode`` may change only while both are asserted. Both must be asserted
+after a scan shift before ``func`` starts.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+* From the moment ``core_rst_n`` falls, ``disp_ready``, all ``cmpN_ready`` and
+  ``cfg_ack`` are low.
+* ``rel_valid`` and ``disp_tag_valid`` are low from the second ``core_clk`` edge
+  after the pin falls at the latest. A release still presented before then is
+  taken if ``rel_ready`` is sampled high with it, and a tag still presented
+  counts as returned. All other releases, and all tags not yet returned, are
+  lost.
+* All parents are freed and all packets inside the block are dropped. The
+  dispatcher must treat all tags outstanding at a core reset as void. All
+  registers return to their reset values, so ``CTRL.enable`` and
+  ``HEAD_TIMEOUT`` must be written again.
+* After the pin rises, the block stays in reset for 2 synchronizer cycles and 16
+  stretch cycles, and the slices for one cycle more. ``cmpN_ready`` rises a few
+  cycles after that, and not less than 18 cycles after the pin rises.
+  ``disp_ready`` rises only once ``CTRL.enable`` has been written to 1.
+* The register port's cfg side keeps running. An access begun while the core is
+  in reset waits without acknowledge and is performed after the reset ends.
+
+Register accesses that meet a core reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Access
+     - Outcome
+   * - ``cfg_ack`` already sampled high by the master
+     - The access is complete. A write is undone by the reset.
+   * - ``cfg_req`` raised during the core reset, or in the first cycle after it
+     - Held, then performed once after the reset ends and acknowledged.
+   * - ``cfg_req`` high, ``cfg_ack`` not yet sampled high
+     - Acknowledged after the reset ends and performed once as the master sees
+       it. It was performed either before the reset (then a write is undone by
+       it and a read returns the value from before) or after it. Both are
+       correct, and the order is free.
+
+No access is acknowledged without being performed, and none is performed twice
+unless the reset undid the first.
+
+Register reset alone
+~~~~~~~~~~~~~~~~~~~~
+
+* From the moment ``cfg_rst_n`` falls, ``cfg_ack`` is low and the cfg side of
+  the register port is cleared.
+* An access in progress is either performed completely or not at all in the
+  core, with the address and data the master gave, and is not acknowledged.
+* Traffic keeps running, and the registers keep their values.
+* After the pin rises, the cfg side stays in reset for 2 synchronizer cycles and
+  16 stretch cycles. A request raised in that time, including in the first cycle
+  after the pin rises, is held and then performed.
+* A request held high through a cfg reset is performed after it, even if it was
+  also performed before. The master is normally reset with the port and drops
+  ``cfg_req``.
+
+Both resets together clear the whole block.
+
+Latency and rates
+-----------------
+
+Latency is counted in ``core_clk`` cycles as r - a, where a is the edge at which
+``cmpN_valid && cmpN_ready`` is sampled high and r is the first edge at which
+``rel_valid`` is sampled high. For a completion that finishes its flow's head
+parent, with no other traffic and ``rel_ready`` high, it is at most 16 cycles.
+
+The block takes one completion per slice per cycle and makes one release per
+cycle (900 Mpkt/s) when flows spread over two or more slices. One slice alone
+sustains half a release per cycle (450 Mpkt/s) when its flows hold several
+parents, because its single-port link memory is used once by each create to a
+non-empty flow and once by each release. Traffic whose flows all fold into one
+slice is therefore limited to 450 Mpkt/s.

@@ -1,0 +1,845 @@
+Ganderet-ROU specification
+==========================
+
+Ganderet-ROU puts parent packets back into flow order after their work units
+have finished out of order on the NPU's threads. The dispatcher hands the block
+a parent (flow, unit count, 128-bit descriptor) and gets a 10-bit tag back. The
+threads return one completion per unit, carrying that tag. When all units of
+the oldest parent of a flow has completed, the block releases that parent, with
+its descriptor and unit results, to the queue manager. The NPU carries two of
+these blocks, one per half of its thread array.
+
+The block is built in ASAP7 at 900 MHz (period 1.111 ns). It is four copies of
+one hardened slice around a top level, which holds the crossbar, tag
+allocation, descriptors and release merge. What is seen at the ports and
+registers is specified in the Port and register interface.
+
+Levels and parameters
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - SRAMs
+   * - top
+     - ``rou_top``
+     - one
+     - four ``fakeram_256x128`` (descriptors)
+   * - slice partition
+     - ``rou_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - two ``fakeregfile_128x64`` (merge words), four ``fakeregfile_128x64``
+       (unit results), one ``fakeram7_256x32`` (links)
+
+That is 32 SRAMs in all. The clocks are ``core_clk`` and ``cfg_clk``, the modes
+are ``func`` and ``shift``, and the corners are the kit's SS (setup and hold),
+FF (hold) and TT (power and IR drop).
+
+The size parameter is ``FLOWS_PER_SLICE``, the number of ordering flows per
+slice. It may be 32, 64 or 128, and must be a power of two because the flow fold
+produces a flow index of ``FLOW_BITS`` bits. The plan had 64. The first slice
+synthesis gave 18,084 cells at 64 flows and 27,316 at 128 against the planned
+26,000 a slice, so the build sets 128, the value nearest the plan (see the run
+record on sizing). Both ``rou_top`` and ``rou_slice`` take the value from the build
+configuration header, and the top instantiates the slice without overriding it.
+Throughput does not depend on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value at 128 flows
+     - Definition
+   * - ``FLOW_BITS``
+     - 7
+     - ``$clog2(FLOWS_PER_SLICE)``
+   * - ``ORDER_BITS``
+     - 9
+     - ``FLOW_BITS + 2``, the width of the ordering flow
+   * - ``CIN_DEPTH``
+     - 8
+     - slice intake queue
+   * - ``NEW_DEPTH``
+     - 8
+     - slice create queue
+   * - ``SREL_DEPTH``
+     - 4
+     - top release queue, one per slice
+   * - parents per slice
+     - 256
+     - 8-bit parent, tag = {slice[1:0], parent[7:0]}
+
+Data flow
+---------
+
+Dispatch and tag allocation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top registers the dispatch word and folds its 14-bit flow identifier by XOR
+into an ordering flow of ``ORDER_BITS`` bits, as the Port and register interface
+gives it. The two low bits of the ordering flow select the slice and the rest is
+the flow index within the slice (``new_flow``). Identifiers that fold to one
+ordering flow share one order list, so they are released in their common
+dispatch order.
+
+Each slice has a 256-bit free map at the top. The allocator picks a free parent
+of the owning slice in the cycle the dispatch is accepted, rotating through the
+map so that a freed tag is reused as late as possible. How the pick is built
+(for example, a prefetch of two free tags per slice filled by a scanner) is up
+to the RTL, as long as one dispatch per cycle can go into one slice while it has
+many free parents.
+
+Because ``disp_ready`` is registered, it can't know which slice the next
+dispatch will need. It is therefore high only while the block is enabled, not in
+reset, and each slice could take the next dispatch. A slice can take it when it
+has at least two free parents the allocator can hand out and at least two create
+credits. We ask for two rather than one because the cycle in which
+``disp_ready`` is computed may itself accept a dispatch into that slice. The create credits make sure that a
+create is sent to its slice in the cycle after acceptance, so it always reaches
+the slice ahead of any completion for the new tag. The price is that one full
+slice, or one slice whose create queue is backed up, stops dispatch for all
+four.
+
+The top writes the descriptor into bank ``tag[1:0]`` at row ``tag[9:2]`` of the
+four single-port descriptor SRAMs, sends the create (``new_*``) to the slice and
+returns the tag exactly two cycles after acceptance. A release read takes the
+bank's port in any cycle it needs it, so the allocator prefers a parent whose
+bank is not being read in the write cycle. A one-entry write buffer per bank
+covers the rest. A release read that meets a full buffer on its own bank waits
+one cycle while the buffer drains, and a read whose row matches the buffer takes
+the buffer's data.
+
+Crossbar
+~~~~~~~~
+
+Each completion port has an input register and one two-entry queue per slice
+(virtual output queues), so that a completion waiting for a busy slice does
+not block one for an idle slice. ``cmpN_ready`` is registered, and it falls only
+when one of the port's queues could not take the next completion. Each slice
+has an 8-to-1 round-robin arbiter over the eight queues that hold completions
+for it. The arbiter moves one completion per cycle while the slice has intake
+credit. The grant is registered at the centre of the spine, and a further
+register drives ``cin_*``. A completion thus takes a fixed number of cycles from
+its port register to the slice when it does not wait. Completions to one parent
+may be reordered here, which the merge does not depend on.
+
+Merge pipeline
+~~~~~~~~~~~~~~
+
+This is the slice's hardest unit. It takes one completion per cycle without
+stalling, including for back-to-back completions to one parent.
+
+Each merge word needs 29 bits, so two fit in a 64-bit row. Each of the two
+128x64 merge SRAMs holds all 256 words, word ``p`` at row ``p[7:1]`` in half
+``p[0]``. Each write goes to both with the half's mask. Copy A is read only by
+the completion pipeline and copy B only by the release scanner, so a scanner
+read takes no cycle from completions.
+
+.. list-table:: Merge word (one 32-bit half)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Initial value
+   * - [2:0]
+     - remaining units
+     - the unit count
+   * - [4:3]
+     - count minus one
+     - from the create
+   * - [8:5]
+     - arrival mask, one bit per unit
+     - 0
+   * - [12:9]
+     - merged status (OR)
+     - 0
+   * - [28:13]
+     - total length in bytes (sum)
+     - 0
+   * - [31:29]
+     - unused, written as 0
+     -
+
+Per-parent flops hold allocated, fresh, done, timing-out and the dispatched
+count minus one. A create sets allocated, fresh and the count and clears done
+in the cycle it arrives, before it waits in the create queue.
+
+.. list-table:: Merge stages
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - M0
+     - Takes the completion from the intake queue, looks up the parent's
+       allocated, fresh, count and timing-out bits and starts the copy-A read.
+   * - M1
+     - Read data arrives 218 ps after the edge (240 ps with the 10% derate on
+       the typical-only view). The word is taken, in this order, from M2 when it
+       holds the same parent, from M3 when M3 holds it, the initial word when fresh
+       is set, or the SRAM half. M1 checks the completion, decrements the
+       remaining count, sets the unit's arrival bit, ORs the status and adds the
+       length.
+   * - M2
+     - For an accepted completion, writes the word back to both copies and the
+       handle into unit-result SRAM {parent[7], unit[1]} at row parent[6:0],
+       half unit[0]. Clears fresh. When remaining reaches zero, sets done and
+       raises the done event with the merged fields.
+   * - M3
+     - Holds the last written word, because a read that meets a write to the
+       same row on one edge returns undefined data.
+
+The M1 path is the timing-critical loop of the design, because the bypass,
+the checks, the decrement and the 16-bit length add all follow the 218 ps read
+in one cycle. The bypass select is known at the edge (the parent compares with
+M2 and M3 and the fresh bit are made in M0), so only a 4-to-1 select, the add
+and the checks sit behind the read data.
+
+A completion is dropped when its parent is free or timing out, its count differs
+from the dispatched count, its unit index is past the count or its unit has
+already arrived. A dropped completion changes no merge word and no handle. It
+raises an error event on ``err_*`` with the first cause that applies, in the
+order given in the Port and register interface, Errors. The slice sends at most
+one error event per cycle and loses none. A completion error and a timeout in
+the same cycle are queued in a small error queue, and the slice holds off the
+timeout if that queue could overflow.
+
+Unit results
+~~~~~~~~~~~~
+
+The four 128x64 unit-result SRAMs hold one 32-bit handle per unit. Unit u of
+parent p is kept in SRAM {p[7], u[1]} at row p[6:0], in half u[0], written with
+a mask. A parent's four handles are thus two rows in two SRAMs. The handle is written in M2 and only for an accepted completion, so a
+repeated unit cannot overwrite a good handle. A release reads the parent's two
+rows at least one edge after the last handle write.
+
+Order lists and release scanner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each flow has head and tail registers, a non-empty bit and a two-bit age. The
+links sit in the single-port 256x32 SRAM, ``link[p]`` holding the parent after
+``p`` in its flow.
+
+A create waits in the create queue (``NEW_DEPTH`` entries) to append its parent.
+An append to an empty flow sets head and tail to the parent without an SRAM
+write. An append to a non-empty flow writes ``link[tail] = parent`` and moves
+the tail. The link SRAM takes one access per cycle, and when both an append and
+a pop wait, they alternate. The create queue holds ``new_credit`` back while it
+is full.
+
+When a done event arrives, the scanner compares its parent with the head of each
+flow and with any head being loaded by a pop, and sets the done bit in that
+cycle. A flow is ready when it is non-empty, its head is done (with a bypass from
+a done event of the same cycle) and it is not already being popped. Ready flows
+are served round-robin, with at most one pop started per cycle when the link port
+is free. The pick over all flows is organised in two levels (groups of eight flows) to
+meet the period.
+
+.. list-table:: Pop of head H
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - R0
+     - Reads ``link[H]``, both unit-result rows of H and H's merge word from
+       copy B, all in one cycle.
+   * - R1
+     - The data arrives. The merge word passes the M2 and M3 bypass, or is the
+       initial word when fresh is set. The new head is the link data, unless H
+       was the tail at R0. Then the new head is the parent appended to this flow
+       at or after R0, and the flow becomes empty only if no append reached it
+       by this cycle. ``srel_*`` is registered at the end of R1 when a credit is
+       in hand, and allocated, done and fresh of H are cleared.
+
+The release carries zero handles for units that are not in the arrival mask and
+for units past the count. ``link[H]`` is read before the release leaves the
+slice, so a parent is never freed before its successor is known. This is what
+keeps a reused parent from redirecting its old flow.
+
+Head timeout
+~~~~~~~~~~~~
+
+A lost unit would otherwise block its flow, then fill its slice, then stop all
+dispatch. The top therefore sends ``tmo_tick`` to all slices once per
+``HEAD_TIMEOUT`` core cycles, and never while the register is 0 (its reset
+value). A flow's age returns to 0 when its head changes or the flow becomes
+non-empty, and it advances on each tick while the head is not done. A tick at
+age 3 times the head out, so a timeout falls between 3 and 4 tick periods after
+the parent became head.
+
+When head H times out, the slice marks it timing-out, so that M0 drops new units
+of H as completions to a free parent. It waits until M0 to M3 hold no completion
+of H and then pops H. If H is done by then, it is released normally. Otherwise it
+is released with status 4'hF, zero handles for its missing units and the length
+sum of the units that did arrive, using the initial word when fresh is still set,
+and the slice raises error cause 5 for H. The drain is what keeps a unit that was
+past M0 at the timeout from marking the next parent done.
+
+Release merge
+~~~~~~~~~~~~~
+
+Each slice's release requests enter a queue of ``SREL_DEPTH`` entries at the
+top, which returns an ``srel_credit`` pulse for each entry it frees. A 4-to-1
+round-robin merge picks a queue head whose descriptor bank can be read in this
+cycle and whose data will have a register to land in. The descriptor read takes
+one cycle, and the data lands in the ``rel_*`` output register, or in a skid
+register while ``rel_ready`` holds the output. No read is started without a
+place for its data, so a stall loses no descriptor. The parent is freed in
+its slice's map once its descriptor has been captured.
+
+Slice ports and budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Direction (slice)
+   * - clock and reset
+     - ``core_clk``, ``core_rst_n`` (active low, synchronous, synchronized and
+       pipelined one stage by the top)
+     - in
+   * - completion intake
+     - ``cin_valid``, ``cin_data[61:0]``, ``cin_credit``
+     - in, in, out
+   * - parent create
+     - ``new_valid``, ``new_parent[7:0]``, ``new_flow[FLOW_BITS-1:0]``,
+       ``new_count[1:0]``, ``new_credit``
+     - in, in, in, in, out
+   * - release request
+     - ``srel_valid``, ``srel_parent[7:0]``, ``srel_handles[127:0]``,
+       ``srel_info[21:0]``, ``srel_credit``
+     - out, out, out, out, in
+   * - errors
+     - ``err_valid``, ``err_cause[2:0]``, ``err_parent[7:0]``
+     - out
+   * - head timeout
+     - ``tmo_tick``
+     - in
+   * - test
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, in, in, out
+
+``cin_data`` is the completion word without the slice bits, so the top drives
+``{cmp[63:10], cmp[7:0]}``: parent [7:0], unit [9:8], count minus one [11:10],
+status [15:12], length [29:16] and handle [61:30]. ``srel_info`` has the layout
+of ``rel_info``. ``scan_out`` is tied to 0 in the RTL, and the chains are
+stitched after synthesis.
+
+All slice outputs come straight from flops, and all inputs are captured in a
+flop on the ungated clock first. Flow control across the boundary therefore uses
+credits. The receiver returns a one-cycle credit pulse for each entry it frees,
+and the sender starts from the receiver's depth after reset and sends only with
+a credit in hand. ``err_*`` has no flow control, because the top takes one event
+per slice per cycle.
+
+A queue sustains one transfer per cycle when its depth covers the credit round
+trip. That trip is the sender's output register, the receiver's input register,
+the entry's release with its credit register, and the sender's credit input
+register, about four cycles. ``CIN_DEPTH`` of 8 covers it with room.
+``SREL_DEPTH`` of 4 is enough, because the release merge takes one release per
+cycle from all four queues together.
+
+The create queue is the tight one. ``disp_ready`` needs two create credits in
+each slice, so a burst of dispatches into one slice lowers it before the
+slice's credits run out, and it then stops dispatch for all four slices. For
+dispatch to run at one per cycle with flows spread at random, the create queue
+needs the credit round trip plus about two entries. With a depth of 4 and a
+round trip of four cycles we estimate that about one dispatch cycle in twenty
+would be lost, which would hold ``release_mpps`` near 850, so ``NEW_DEPTH`` is 8,
+which loses none in the same estimate. The ``workload`` run measures it.
+
+The port budgets are set against the mean clock arrival at the slice's
+registers. One set serves all four orientations, because the mirrored slices
+present the same pins to the spine and the budget is set by the longest wire of
+any of them (see Floorplan, Pins).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Value
+   * - input delay, max and min
+     - 600 ps, 0 ps
+   * - output delay, max and min
+     - 600 ps, 0 ps
+   * - driving cell, load
+     - ``BUFx4f_ASAP7_75t_R``, 10 fF
+
+The period less the 33 ps setup uncertainty leaves 1,078 ps from flop to flop
+across the boundary. The top's side gets 600 ps of it, for its flop's
+clock-to-output, the wire with one or two repeaters, and the clock offset
+between the spine's tree and the slice. The longest wire is about 175 um, from
+the dispatch logic at the south end of the spine to a north slice's create pins,
+or from a south slice's release pins to the release merge. The slice's side gets
+the remaining 478 ps, for the short wire from the pin to its input register and
+the setup time. As an estimate, 175 um of M4 with the flow's layer figures is
+about 3.6 kOhm and 33 fF, some 60 ps of wire delay before buffering, so both
+sides have ample room. The minimum of 0 ps puts
+the hold margin on the top's side, where the hold repair of the crossbar and
+release paths is done in any case.
+
+Latency
+-------
+
+The release latency limit is 16 cycles, for a completion that finishes its flow's
+head parent without contention, counted as in the Port and register interface,
+Latency and rates. The table lists the edges from the one that captures the
+completion in its port's input register to the one that makes ``rel_valid``
+high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register reached
+     - Level
+   * - 0
+     - completion port input register
+     - top
+   * - 1
+     - per-slice queue
+     - top
+   * - 2
+     - arbiter grant at the spine centre
+     - top
+   * - 3
+     - ``cin_*`` output register
+     - top
+   * - 4
+     - slice input register (the intake queue is bypassed when empty)
+     - slice
+   * - 5
+     - M0, copy-A read address to the SRAM
+     - slice
+   * - 6
+     - M1, read data follows this edge
+     - slice
+   * - 7
+     - M2, done event
+     - slice
+   * - 8
+     - done bit and flow ready
+     - slice
+   * - 9
+     - pick made, R0 reads taken by the SRAMs
+     - slice
+   * - 10
+     - R1 done, ``srel_*`` output register
+     - slice
+   * - 11
+     - top release queue
+     - top
+   * - 12
+     - merge pick, descriptor read taken by the SRAM
+     - top
+   * - 13
+     - ``rel_*`` output register (the skid register when stalled)
+     - top
+
+The descriptor lands straight in the output register when it is free, and in the
+skid register only when ``rel_ready`` holds the output. The testbench sees
+``rel_valid`` at the edge after edge 13, so it measures 14 cycles. That leaves two
+cycles, which the floorplan may spend on wire along this path (for example, a
+register on the ``srel`` wires between the south slices and the release merge).
+
+Throughput
+----------
+
+Each slice takes one completion per cycle. The merge pipeline never stalls,
+scanner reads use a separate copy of the merge words, and the intake queue covers
+its credit round trip. With four slices that is 3,600 M completions/s at most,
+and the eight completion ports together can offer more, which ``cmpN_ready``
+holds off. The top releases one parent per cycle (900 Mpkt/s). Dispatch writes
+and release reads share the descriptor banks, but with four banks, one read per
+cycle and the write buffers, neither loses a cycle.
+
+One slice alone is slower. A create to a non-empty flow writes the link SRAM and
+each pop reads it, and the only 256x32 in the kit is single-port. One slice
+whose flows hold several parents each therefore sustains half a packet per cycle
+(450 Mpkt/s). The block reaches 900 Mpkt/s when flows spread over at least two
+slices, which the flow fold gives for ordinary traffic. This limit is stated in
+the Port and register interface and measured by the ``one_slice`` run.
+
+The ``workload`` run prints ``FIGURE release_mpps`` (releases per cycle times 900,
+over a window with releases waiting) and ``FIGURE completion_mpps`` (the least
+slice's completions per cycle times 900, over a window with completions waiting).
+Both goals are 900.
+
+Clocks, resets and modes
+------------------------
+
+Clocks and clock gating
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` runs at 900 MHz and ``cfg_clk`` at 100 MHz, asynchronous to it. The
+only crossing is the register port, a four-phase level handshake whose request
+and acknowledge each pass a two-flop synchronizer, with address and data held
+stable while the request is high. The counters and configuration registers live
+in the ``core_clk`` domain.
+
+Each slice gates its clock at its root with one clock gate, whose test enable is
+``scan_en``. The input registers (``cin``, ``new``, ``srel_credit``,
+``tmo_tick`` and the reset) stay on the ungated clock, so that a stopped slice
+costs only its share of the H-tree, the gate and those registers. The gate is
+enabled while any of these holds:
+
+* a valid in the input registers, the intake queue or M0 to M3,
+* a ready flow, a pop in progress or a non-empty create queue,
+* a release or error waiting, or any output valid or credit high,
+* a received ``srel_credit``,
+* a captured ``tmo_tick`` while any flow is non-empty,
+* the slice's reset, or ``test_mode``.
+
+The credit and tick terms matter when a slice has gone quiet. Without them a
+credit returned by the top would be lost, ``new_credit`` could stay high for many
+cycles and count many times, and a head waiting for a lost unit would not age.
+Register banks are gated by synthesis, and a bank with a synchronous reset has
+the reset in its gate's enable. SRAM clocks are gated by the SRAMs' enables.
+Clock gates, the test clock mux and synchronizers sit behind wrapper modules.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``cfg_rst_n`` are active low and asserted asynchronously.
+Each is released through a synchronizer in its own domain, built from the kit's
+resettable flop (``DFFASRHQNx1``, not on a scan chain), and then stretched by a
+counter to 16 cycles of its own clock. All other registers use a synchronous
+reset, because the kit's scan flops have no reset pin. The top pipelines the
+synchronized core reset one stage into each slice.
+
+``disp_ready``, ``cmpN_ready`` and ``cfg_ack`` are ANDed with the synchronizer's
+asynchronously asserted output, so no port accepts a transfer from the moment a
+reset pin falls until the stretched reset has ended. The slices leave reset one
+cycle after the top, which is safe because the top's first transfer to a slice
+comes at least three cycles after the top leaves reset (through the port
+register, a queue and the centre register).
+
+The minimum pin lengths follow from what each reset must clear.
+
+* The pin itself only has to clear the two synchronizer flops, which takes far
+  less than a cycle. Everything that needs clock edges is cleared while the
+  stretched reset is held, which lasts the 2 synchronizer cycles and 16 stretch
+  cycles after the pin rises, a cycle longer in the slices.
+* The slowest part that must see the core reset is the cfg side of the
+  register port, which withdraws its request to the core and sees the reset
+  through two ``cfg_clk`` flops. The internal core reset
+  must therefore last more than two ``cfg_clk`` periods plus settling. With a
+  pin of N core cycles it lasts (N + 18) x 1.111 ns. We specify N = 8, which
+  gives 28.9 ns against 20 ns, almost a full ``cfg_clk`` period of margin.
+* The cfg reset lasts at least (N + 18) x 10 ns inside, far longer than the core
+  side needs to see it. We specify N = 4 ``cfg_clk`` cycles (40 ns) so that at
+  least three ``cfg_clk`` edges see the pin low.
+
+What each reset does alone, and the outcome of an access that meets a
+reset, are given in the Port and register interface, Resets.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+``func`` holds ``scan_en`` and ``test_mode`` at 0. ``shift`` holds both at 1 and
+runs ``core_clk`` at 10 ns. In ``test_mode`` a clock mux feeds the ``cfg_clk``
+domain from ``core_clk``, so that the whole block shifts on one clock.
+``test_mode`` changes only while both resets are asserted, to avoid a glitch on
+the cfg clock, and both resets are asserted after shift, so that ``func`` never
+starts from scan data.
+
+Scan uses the kit's scan flops (``SDFH``, which have only QN). There are 8
+chains per slice and 4 at the top, and all 36 shift together from the top's
+``scan_in`` and ``scan_out``, so all 36 are balanced to within 10% of their
+common mean. The top has far more flops than four chains of that mean can hold,
+so its extra flops are stitched as short segments ahead of the 32 slice chains.
+With the design review's estimates of about 475 flops per slice chain and 4,720
+at the top, the block holds 19,920 scan flops, or 553 per chain. The top's 4
+chains take 553 each and the remaining 2,508 go 78 ahead of each slice chain.
+The first synthesis replaces these figures. A chain that passes from one clock
+branch to another gets a lockup latch (``DLLx1``).
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is square. The slices sit in the four quadrants, mirrored so that
+their ports and clock pins face a central cross-shaped spine that holds the top's
+logic and descriptor SRAMs. We derive the sizes from the estimates of the
+requirements, at 0.145 um2 per cell, and the first synthesis replaces them before
+the outline is fixed at RTL freeze.
+
+The slice holds 26,000 cells (3,770 um2) and 2,036 um2 of SRAM (six 128x64 at
+8.36 x 33.6 um and one 256x32 at 8.36 x 42 um). At 54% that is
+
+   A_slice = (3,770 + 2,036) / 0.54 = 10,753 um2.
+
+The top holds 16,000 cells (2,320 um2) and four 256x128 SRAMs of 16.72 x 84 um
+(5,618 um2). The top's utilization is taken over the cross, so at 52% the cross
+needs
+
+   A_cross = (2,320 + 5,618) / 0.52 = 15,265 um2.
+
+The die of side D holds four slices and the cross, so
+
+   D = sqrt(4 A_slice + A_cross) = sqrt(43,011 + 15,265) = 241.4 um.
+
+The vertical arm must hold two descriptor SRAMs side by side (33.4 um) with a
+channel between them for their pins and the logic that serves them, so we make it
+a_v = 48 um. Then the slice width is w = (D - a_v) / 2 = 96.7 um, its height is
+h = A_slice / w = 111.2 um and the horizontal arm is a_h = D - 2h = 19.0 um. The
+slices sit on the die edge, well within the 12 um limit on channels to the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+   * - die
+     - 242 x 242 um
+   * - slice
+     - 97 x 111.5 um, at 53.7%
+   * - vertical arm (width)
+     - 48 um
+   * - horizontal arm (height)
+     - 19 um
+   * - top over the cross
+     - 15,302 um2, at 51.9%
+
+The rounded figures are snapped to the row height (0.27 um) and the site width
+by the floorplan script.
+
+Slices and macros
+~~~~~~~~~~~~~~~~~
+
+The slice is hardened once, drawn as ``u_slice0`` in the south-west quadrant, and
+placed four times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Quadrant
+     - Orientation
+   * - ``u_slice0``
+     - south-west
+     - R0
+   * - ``u_slice1``
+     - south-east
+     - MY
+   * - ``u_slice2``
+     - north-west
+     - MX
+   * - ``u_slice3``
+     - north-east
+     - R180
+
+Inside the slice as drawn, the seven SRAMs stand in three columns along the west
+edge, away from the two pin edges, with their pins facing the logic. The merge
+copies sit nearest the M1 logic, since the 218 ps read feeds the slice's
+critical loop.
+
+The vertical arm holds the dispatch logic and the register port at its south end,
+the four descriptor SRAMs in pairs just south and just north of the horizontal
+arm, and the release merge at its north end. The kit draws the SRAMs with all
+signal pins on the west edge, so the west SRAM of each pair is placed MY and the
+east one R0. Their pins then face each other across the arm's centre line, where
+the bank logic sits.
+
+Which bank sits at which position is left to the floorplan. Each SRAM, at both
+levels, keeps standard cells out of a 2 um halo around it. The horizontal arm
+holds the completion port registers at both ends and the crossbar at the centre.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Die edge
+     - Ports
+     - Pins
+     - Span
+   * - south
+     - clocks, resets, dispatch, register port, test
+     - 318
+     - vertical arm, ``core_clk`` at the exact middle
+   * - west
+     - completion ports 0 to 3
+     - 264
+     - horizontal arm
+   * - east
+     - completion ports 4 to 7
+     - 264
+     - horizontal arm
+   * - north
+     - release
+     - 280
+     - vertical arm
+
+The completion edges are the tightest. 264 pins in the 19 um of the arm need
+both horizontal pin layers (M4 at 0.048 um and M6 at 0.064 um give 395 and 296
+tracks), so these pins use every other track on both. The south and north pins
+go on M5 and M7 across the 48 um of the arm.
+
+The slice's signal pins are on the two edges that face the spine, in the half of
+each edge nearest the spine's centre. As drawn, ``cin_*``, ``tmo_tick``, the
+reset and the test pins are on the north edge (M5), with ``core_clk`` in its
+middle, and ``new_*``, ``srel_*`` and ``err_*`` are on the east edge (M4). The
+mirrored placements then put the pins of all four slices at the same distance from the
+crossbar. The north and south slices trade distances to the dispatch logic and
+the release merge, so the longest wire is the same whichever slice it serves,
+and one set of budgets covers all four. A slice has 276 pins at 128 flows.
+
+Layers
+~~~~~~
+
+Slices route on M1 to M5, with their power straps on M5 and their pins on M4 and
+M5. The top routes signals on M1 to M7, over the slices on M6 and M7 only, and
+the H-tree on M6 and M7. M8 and M9 carry the top's power mesh.
+
+Clock tree
+----------
+
+``core_clk`` enters at the middle of the south edge. The top's H-tree runs on M7
+up the vertical arm to the centre, splits east and west on M6 along the
+horizontal arm, and drops to the four slice clock pins, each in the middle of the
+slice edge that faces the horizontal arm. The trunk and both branches are
+symmetric, so the four taps see the same wire (about 203 um from the port) and
+the same buffers. Their arrivals must lie within 20 ps of each other, and the
+H-tree script reports them at each corner.
+
+The spine's own registers and SRAMs hang on a tree from the H-tree's centre,
+balanced to the mean latency of the slices' internal trees. The crossbar and
+release paths then see little skew, although they still cross between a tap and
+the spine's tree, which makes them hold-critical under OCV at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock target
+     - Limit
+     - Planned split (estimate)
+   * - insertion delay, port to any flop or SRAM clock pin
+     - 595 ps
+     - H-tree to tap 250 ps, slice tree with its root gate 320 ps, margin
+       25 ps
+   * - skew across both levels
+     - 100 ps
+     - tap spread 20 ps, inside a slice 50 ps, spine tree against slices 30 ps
+   * - tap arrivals
+     - within 20 ps
+     -
+
+Power
+-----
+
+The top's power mesh on M8 and M9 is fed from a bump array and reaches each
+slice's M5 straps through via stacks. Inside the slice the M5 straps cross the
+SRAMs' M4 power pins. The static IR drop limit of 3% per rail is shared between
+the levels, because their drops add: 1% (7 mV at 0.7 V) inside a slice and 2%
+(14 mV) at the top.
+
+For IR analysis the SRAMs are taken at 1.5 mW per 256x32, 2.0 mW per 128x64 and
+3.0 mW per 256x128. That is 13.5 mW per slice and 12 mW at the top, 66 mW in all
+(94 mA at 0.7 V). The standard-cell power comes from the ``workload`` run's
+activity on the final netlist.
+
+With traffic stopped, the clock network is most of what still switches. The slice
+root gates close, so idle power is mainly the H-tree, the spine's tree, the gates
+and the slices' input registers. The idle target is 15% of full load, from the
+``idle`` and ``workload`` runs.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - frequency
+     - 900 MHz at SS, 0.63 V, 100 C, 5% OCV, flat across both levels with
+       extracted parasitics
+   * - hold
+     - met at SS and FF
+   * - uncertainty
+     - setup 33 ps, hold 8 ps
+   * - insertion delay
+     - 595 ps or less
+   * - skew across both levels
+     - 100 ps or less
+   * - H-tree tap arrivals
+     - within 20 ps of each other
+   * - hold buffers
+     - under 10% of cell area
+   * - SLVT cells
+     - at most 28% of cells
+   * - standard-cell idle power
+     - at most 15% of full load
+   * - static IR drop
+     - 3% per rail (1% slice, 2% top)
+   * - release latency
+     - at most 16 cycles
+   * - release rate
+     - 900 Mpkt/s
+   * - completion rate
+     - 900 M completions/s per slice
+   * - scan chains
+     - 36, within 10% of their mean
+   * - starting utilization
+     - 54% slice, 52% top over the cross
+
+Verification plan
+-----------------
+
+The reference model in SystemVerilog is written from this specification and the
+Port and register interface. The self-checking testbench of ``rou_top`` runs the
+four slices as RTL, checks each release and register read against the model,
+and ends a passing run with ``BENCH PASS``. It runs in Verilator and in the
+simulator, with a watchdog, and sign-off appends ``+period_ns=1.111``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (``+test=``)
+     - What it checks
+   * - ``workload``
+     - all 8 ports and 4 slices busy, ``FIGURE release_mpps``,
+       ``FIGURE completion_mpps`` and ``FIGURE cycles``, activity for power
+   * - ``idle``
+     - traffic stopped with clocks running, activity for idle power
+   * - ``latency``
+     - ``FIGURE release_latency_cycles`` (at most 16), with inputs stopped the
+       cycle after a head's last completion
+   * - ``one_slice``
+     - one slice loaded alone, ``FIGURE one_slice_mpps`` (450 expected)
+   * - ``resets``
+     - each reset alone in mid-traffic and both together, at minimum length,
+       from a random start state, in each cycle of a register access, with an
+       access in the first cycle after each reset ends
+   * - ``errors``
+     - repeated unit, wrong count, free parent, unit past the count, lost unit
+       and timeout
+   * - ``stalls``
+     - long and random ``rel_ready`` stalls with tag reuse, each parent
+       released once and ``PARENTS_IN_USE`` back to 0
+   * - ``directed``
+     - one case for each serious finding of the Design review and each
+       counterexample of the protocol models
+   * - ``random``
+     - random traffic with ``+seed=N``
+
+The two Murphi models of the Protocol models document check the parent life
+cycle and the slice pipeline cycle by cycle, and ``make model`` runs them. What
+they find, and what their writer had to decide, is recorded there and taken into
+this document.
+
+``signoff run`` covers both levels. The project's own scripts cover flat timing
+across the hierarchy, insertion delay, skew, tap arrivals, hold-buffer area, SLVT
+share, idle power, utilization, the scan chains, a scan shift simulation through
+every chain and a four-state simulation in which no control output is unknown
+after reset. ``scripts/check_plan.py`` holds the placed design and the flow's
+settings to this floorplan (utilization, keep-outs, pin sides, macro
+orientation, chains and routing layers).
