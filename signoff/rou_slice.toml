@@ -1,0 +1,47 @@
+# Sign-off configuration of the slice partition (rou_slice)
+include = "signoff/rou_slice.limits.toml"
+design = "designs/rou_slice.json"
+
+[files]
+synth = "build/rou_slice/synth/rou_slice.v"
+def = "build/rou_slice/final/rou_slice.def"
+gds = "build/rou_slice/final/rou_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rou_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rou_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+# Slice port budgets, one set for all four orientations
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4f_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4f_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
