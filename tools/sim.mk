@@ -1,0 +1,72 @@
+# Testbench of rou_top in Verilator (make bench) and in Poppy (make bench-poppy)
+# Select runs by name with RUNS, for example: make bench RUNS="resets errors"
+
+BENCH_BUILD ?= build/bench
+BENCH_TOP := rou_tb
+BENCH_PERIOD_NS := 1.111
+BENCH_THREADS ?= 2
+
+BENCH_INCLUDE := rtl/include
+BENCH_DESIGN := $(wildcard rtl/common/*.v rtl/slice/*.v rtl/top/*.v models/*.v tb/cells/*.v)
+BENCH_FILES := tb/rou_ref_model.sv tb/rou_port_assertions.sv tb/rou_tb.sv
+
+# Runs, named as sign-off names them
+BENCH_RUNS := workload idle latency one_slice resets errors stalls directed random_1 random_2 random_3
+bench_args_workload := +test=workload
+bench_args_idle := +test=idle
+bench_args_latency := +test=latency
+bench_args_one_slice := +test=one_slice
+bench_args_resets := +test=resets
+bench_args_errors := +test=errors
+bench_args_stalls := +test=stalls
+bench_args_directed := +test=directed
+bench_args_random_1 := +test=random +seed=1
+bench_args_random_2 := +test=random +seed=2
+bench_args_random_3 := +test=random +seed=3
+RUNS ?= $(BENCH_RUNS)
+
+bench_space := $(subst ,, )
+bench_table = $(foreach run,$(RUNS),$(run):$(subst $(bench_space),~,$(bench_args_$(run))))
+
+# Verilator, with the options sign-off builds the bench with
+VERILATOR_BENCH := $(BENCH_BUILD)/verilator/$(BENCH_TOP)
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
+	-Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD
+
+$(VERILATOR_BENCH): $(BENCH_DESIGN) $(BENCH_FILES) $(wildcard $(BENCH_INCLUDE)/*.vh) tools/sim.mk
+	@mkdir -p $(BENCH_BUILD)/verilator
+	verilator $(VERILATOR_FLAGS) -I$(BENCH_INCLUDE) --top-module $(BENCH_TOP) --Mdir $(BENCH_BUILD)/verilator \
+		-o $(BENCH_TOP) -j $(BENCH_THREADS) $(BENCH_DESIGN) $(BENCH_FILES) > $(BENCH_BUILD)/verilator/build.log 2>&1 \
+		|| { grep -m5 '%Error' $(BENCH_BUILD)/verilator/build.log; exit 1; }
+
+# Poppy reads the same files in four states
+POPPY_FILES := $(BENCH_BUILD)/poppy/files.f
+
+$(POPPY_FILES): $(BENCH_DESIGN) $(BENCH_FILES) tools/sim.mk
+	@mkdir -p $(BENCH_BUILD)/poppy
+	@printf '%s\n' -I $(BENCH_INCLUDE) $(BENCH_DESIGN) $(BENCH_FILES) > $@
+
+# A run passes when its log holds BENCH PASS, no BENCH FAIL or error, and the simulator exits 0
+define bench_loop
+	failed=0; \
+	for entry in $(bench_table); do \
+		name=$${entry%%:*}; args=$$(echo "$${entry#*:}" | tr '~' ' '); log=$(BENCH_BUILD)/$(1)/$$name.log; \
+		start=$$(date +%s.%N); \
+		$(2) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; code=$$?; \
+		seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+		if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|%Error\|%Fatal' $$log; then \
+			verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+		printf '%-10s %-4s %6.2f s  %s\n' $$name $$verdict $$seconds "$$args"; \
+		if [ $$verdict = FAIL ]; then grep -m3 'MISMATCH\|ASSERTION\|BENCH FAIL\|%Error' $$log | sed 's/^/    /'; fi; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "$$failed run(s) failed"; exit 1; }
+endef
+
+.PHONY: bench bench-poppy
+
+bench: $(VERILATOR_BENCH)
+	@$(call bench_loop,verilator,$(VERILATOR_BENCH))
+
+bench-poppy: $(POPPY_FILES)
+	@$(call bench_loop,poppy,poppy sim -f $(POPPY_FILES) --top $(BENCH_TOP) --seed 1 --threads $(BENCH_THREADS) \
+		--cache $(BENCH_BUILD)/poppy/cache)
