@@ -298,9 +298,11 @@ reset and each slice can take a dispatch, that is, has at least two free
 parents and two create credits. One full slice therefore stops dispatch for all
 four, whatever flow the next dispatch belongs to.
 
-``cmpN_ready`` falls only when one of port N's four per-slice queues could not
-take the next completion. Port N may therefore be held off by a busy slice even
-when its next completion is for another slice.
+``cmpN_ready`` falls only while port N's store of eight entries is full for the
+completion in its input register. Port N may therefore be held off by a busy
+slice even when its next completion is for another slice. Under saturating
+uniform traffic this holds the least slice to about 0.965 completions per cycle
+(see the specification, Throughput).
 
 Tag return
 ~~~~~~~~~~
@@ -360,10 +362,11 @@ edge, and a read returns the register's value at that edge.
 Registers
 ---------
 
-Addresses are byte addresses of 32-bit registers. ``cfg_addr[1:0]`` are ignored.
+Addresses are byte addresses of 32-bit registers. An address that is not a
+multiple of four is unmapped (0x0002 reads 0, and a write to it changes nothing).
 A read of an unmapped address returns 0, and a write to it or to a read-only
 register is acknowledged and ignored. Reserved bits read as 0 and ignore
-writes. All registers are in the ``core_clk`` domain and is cleared by a core
+writes. All registers are in the ``core_clk`` domain and are cleared by a core
 reset. Counters are 32 bits, count up and wrap at 2^32. No register is cleared
 by reading.
 
@@ -386,7 +389,7 @@ by reading.
      - ``HEAD_TIMEOUT``
      - RW
      - 0
-     - [23:0] tick period in ``core_clk`` cycles, 0 turns the head timeout
+     - [31:0] tick period in ``core_clk`` cycles, 0 turns the head timeout
        off
    * - 0x0008
      - ``STATUS``
@@ -552,7 +555,7 @@ Head timeout
 
 A parent that stays at the head of its flow without all its units is released
 after a timeout, so that one lost unit can't block its flow and then all
-dispatch. With ``HEAD_TIMEOUT`` = P (1 to 2^24 - 1), the parent is released
+dispatch. With ``HEAD_TIMEOUT`` = P (1 to 2^32 - 1), the parent is released
 between 3P and 4P cycles after it became its flow's head, plus a few cycles of
 drain. The timeout does not start while the head is complete, so a stall on
 ``rel_ready`` cannot cause one. After a core reset the timeout is off.

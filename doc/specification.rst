@@ -115,14 +115,17 @@ the buffer's data.
 Crossbar
 ~~~~~~~~
 
-Each completion port has an input register and one two-entry queue per slice
-(virtual output queues), so that a completion waiting for a busy slice does
-not block one for an idle slice. ``cmpN_ready`` is registered, and it falls only
-when one of the port's queues could not take the next completion. Each slice
-has an 8-to-1 round-robin arbiter over the eight queues that hold completions
-for it. The arbiter moves one completion per cycle while the slice has intake
-credit. The grant is registered at the centre of the spine, and a further
-register drives ``cin_*``. A completion thus takes a fixed number of cycles from
+Each completion port has an input register and a store of eight entries: one
+head register for each slice, read directly by that slice's arbiter, and a
+body of four entries shared by all slices and kept in arrival order. A head
+that is empty or taken refills in the same cycle from the oldest body entry for
+its slice, or straight from the input register, so a completion waiting for a
+busy slice does not block one for an idle slice, and order is kept per port
+and slice. ``cmpN_ready`` is registered, and it falls only while the store could
+not take the input register's completion, whatever its slice. Each slice has an
+8-to-1 round-robin arbiter over the eight heads that hold completions for it.
+The arbiter moves one completion per cycle while the slice has intake credit,
+and a register at the centre of the spine drives ``cin_*``. A completion thus takes a fixed number of cycles from
 its port register to the slice when it does not wait. Completions to one parent
 may be reordered here, which the merge does not depend on.
 
@@ -401,40 +404,40 @@ high.
      - completion port input register
      - top
    * - 1
-     - per-slice queue
+     - head register of the slice in the port's shared store
      - top
    * - 2
-     - arbiter grant at the spine centre
+     - ``cin_*`` output register, after the slice's arbiter
      - top
    * - 3
-     - ``cin_*`` output register
-     - top
+     - slice input register, which is M0: copy-A read address to the SRAM
+     - slice
    * - 4
-     - slice input register (the intake queue is bypassed when empty)
-     - slice
-   * - 5
-     - M0, copy-A read address to the SRAM
-     - slice
-   * - 6
      - M1, read data follows this edge
      - slice
-   * - 7
-     - M2, done event
+   * - 5
+     - M2, write-back and done event
      - slice
-   * - 8
+   * - 6
      - done bit and flow ready
      - slice
-   * - 9
-     - pick made, R0 reads taken by the SRAMs
+   * - 7
+     - pick register
      - slice
-   * - 10
+   * - 8
+     - R0, link, unit-result and copy-B reads taken by the SRAMs
+     - slice
+   * - 9
      - R1 done, ``srel_*`` output register
      - slice
+   * - 10
+     - head of the top release queue
+     - top
    * - 11
-     - top release queue
+     - merge selection register, descriptor read taken by the SRAM
      - top
    * - 12
-     - merge pick, descriptor read taken by the SRAM
+     - descriptor data captured
      - top
    * - 13
      - ``rel_*`` output register (the skid register when stalled)
@@ -453,7 +456,18 @@ Each slice takes one completion per cycle. The merge pipeline never stalls,
 scanner reads use a separate copy of the merge words, and the intake queue covers
 its credit round trip. With four slices that is 3,600 M completions/s at most,
 and the eight completion ports together can offer more, which ``cmpN_ready``
-holds off. The top releases one parent per cycle (900 Mpkt/s). Dispatch writes
+holds off.
+
+The crossbar does not quite give each slice one completion per cycle under
+saturating uniform traffic. A port must take its completions in order and can't
+refuse one by its slice, so the number of completions held for one slice across
+the crossbar is a random walk without drift, and the slice idles when it reaches
+zero. With T entries held in all, that happens in about 3/(T+3) of the cycles.
+Per-slice queues of depth 2 (T of about 40) gave 0.937 per cycle for the least
+slice, the shared stores (T of 72) give 0.965, and 899.5 M/s would need some
+5,400 entries. The slice itself takes a completion in every cycle in which one
+waits for it, and traffic that gives each port its own slice reaches 900. The
+``workload`` run's ``completion_mpps`` is therefore a listed miss (846). The top releases one parent per cycle (900 Mpkt/s). Dispatch writes
 and release reads share the descriptor banks, but with four banks, one read per
 cycle and the write buffers, neither loses a cycle.
 

@@ -1,8 +1,8 @@
-// Completion port: input register, ready and one queue per slice
+// Completion port: input register, ready and the per-slice queues
 `default_nettype none
 
 module rou_cmp_port #(
-    parameter QUEUE_DEPTH = 2
+    parameter BODY_DEPTH = 4
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -15,27 +15,23 @@ module rou_cmp_port #(
     input  wire [3:0]   queue_pop
 );
 
-    // Input register, held while its queue is full
+    // Input register, held until the queues take it
     reg        ready_reg;
     reg        input_valid;
     reg [1:0]  input_slice;
     reg [61:0] input_word;
-    wire [3:0] push;
-    wire       input_moves;
-    wire       next_valid;
-    wire [1:0] next_slice;
+    wire       push_taken;
+    wire       push_certain;
+    wire       room_next;
 
     assign cmp_ready = ready_reg;
     assign cmp_accept = cmp_valid & ready_reg;
-    assign input_moves = |push;
-    assign next_valid = cmp_accept | (input_valid & ~input_moves);
-    assign next_slice = cmp_accept ? cmp_data[9:8] : input_slice;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             input_valid <= 1'b0;
         end else begin
-            input_valid <= next_valid;
+            input_valid <= cmp_accept | (input_valid & ~push_taken);
         end
     end
 
@@ -46,38 +42,36 @@ module rou_cmp_port #(
         end
     end
 
-    // Queues by slice
-    wire [3:0] room;
-    wire [3:0] space;
+    // Shared queues
+    rou_voq #(
+        .WIDTH      (62),
+        .BODY_DEPTH (BODY_DEPTH)
+    ) u_voq (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .push         (input_valid),
+        .push_slice   (input_slice),
+        .push_data    (input_word),
+        .push_taken   (push_taken),
+        .push_certain (push_certain),
+        .room_next    (room_next),
+        .pop          (queue_pop),
+        .head_valid   (queue_valid),
+        .head_data    (queue_data)
+    );
 
-    genvar slice;
-    generate
-        for (slice = 0; slice < 4; slice = slice + 1) begin : g_queue
-            rou_voq #(
-                .WIDTH (62),
-                .DEPTH (QUEUE_DEPTH)
-            ) u_voq (
-                .clk        (clk),
-                .rst_n      (rst_n),
-                .push       (push[slice]),
-                .push_data  (input_word),
-                .pop        (queue_pop[slice]),
-                .head_valid (queue_valid[slice]),
-                .head_data  (queue_data[62*slice+61:62*slice]),
-                .space      (space[slice]),
-                .room_next  (room[slice])
-            );
+    // Ready stays high while the next completion can leave the register, whatever
+    // its slice. Pops of this cycle are left out to keep them off the port's path,
+    // so ready rises one cycle after a body entry frees.
+    wire input_held;
 
-            assign push[slice] = input_valid & (input_slice == slice) & space[slice];
-        end
-    endgenerate
+    assign input_held = cmp_accept | (input_valid & ~push_certain);
 
-    // Low while the register holds a completion whose queue is full
     always @(posedge clk) begin
         if (!rst_n) begin
             ready_reg <= 1'b0;
         end else begin
-            ready_reg <= ~next_valid | room[next_slice];
+            ready_reg <= ~input_held | room_next;
         end
     end
 

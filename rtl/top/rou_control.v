@@ -111,7 +111,7 @@ module rou_control #(
     );
 
     // Registers and counters
-    wire [23:0] head_timeout;
+    wire [31:0] head_timeout;
     wire        timeout_written;
 
     rou_regs #(

@@ -1,12 +1,12 @@
 // Completion crossbar from eight ports to four slices.
-// Each port register feeds one queue per slice, so a completion waiting for a busy slice
-// never holds back one for another slice. The queues sit at the spine centre, which makes
-// them the centre stage. Each slice takes one queue head per cycle, round-robin, while it
-// has intake credits, and loads it straight into its cin register.
+// Each port register feeds per-slice queues that share one small store, so a port
+// takes completions until the store is full, whatever their slices. The queues sit
+// at the spine centre. Each slice takes one queue head per cycle, round-robin, while
+// it has intake credits, and loads it straight into its cin register.
 `default_nettype none
 
 module rou_crossbar #(
-    parameter QUEUE_DEPTH = 2
+    parameter BODY_DEPTH = 4
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -32,7 +32,7 @@ module rou_crossbar #(
     generate
         for (port = 0; port < 8; port = port + 1) begin : g_port
             rou_cmp_port #(
-                .QUEUE_DEPTH (QUEUE_DEPTH)
+                .BODY_DEPTH  (BODY_DEPTH)
             ) u_port (
                 .clk         (clk),
                 .rst_n       (rst_n),

@@ -13,7 +13,7 @@ module rou_regs #(
     input  wire [31:0] access_write_data,
     output reg  [31:0] access_read_data,
     output wire        ctrl_enable,
-    output wire [23:0] head_timeout,
+    output wire [31:0] head_timeout,
     output wire        timeout_written,
     input  wire        dispatch_accept,
     input  wire [7:0]  cmp_accept,
@@ -39,7 +39,7 @@ module rou_regs #(
 
     // Writable registers
     reg        enable;
-    reg [23:0] timeout_period;
+    reg [31:0] timeout_period;
     wire       write_ctrl;
     wire       write_timeout;
 
@@ -49,13 +49,13 @@ module rou_regs #(
     always @(posedge clk) begin
         if (!rst_n) begin
             enable <= 1'b0;
-            timeout_period <= 24'd0;
+            timeout_period <= 32'd0;
         end else begin
             if (write_ctrl) begin
                 enable <= access_write_data[0];
             end
             if (write_timeout) begin
-                timeout_period <= access_write_data[23:0];
+                timeout_period <= access_write_data;
             end
         end
     end
@@ -191,7 +191,7 @@ module rou_regs #(
         access_read_data = 32'd0;
         case (access_address)
             ADDRESS_CTRL: access_read_data = {31'd0, enable};
-            ADDRESS_HEAD_TIMEOUT: access_read_data = {8'd0, timeout_period};
+            ADDRESS_HEAD_TIMEOUT: access_read_data = timeout_period;
             ADDRESS_STATUS: access_read_data = {27'd0, slice_free, 1'b1};
             ADDRESS_CONFIG: access_read_data = {12'd0, 4'd4, 8'd0, FLOWS};
             ADDRESS_ERROR_BASE: access_read_data = error_count[1];

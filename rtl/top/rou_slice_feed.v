@@ -20,10 +20,9 @@ module rou_slice_feed #(
     // Credits for the slice intake queue
     reg                   credit_return;
     reg [CREDIT_BITS-1:0] credit_count;
-    wire                  credit_left;
+    reg [CREDIT_BITS-1:0] credit_next;
+    reg                   credit_left;
     wire                  send;
-
-    assign credit_left = (credit_count != {CREDIT_BITS{1'b0}});
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -33,13 +32,23 @@ module rou_slice_feed #(
         end
     end
 
+    always @(*) begin
+        credit_next = credit_count;
+        if (send & ~credit_return) begin
+            credit_next = credit_count - 1'b1;
+        end else if (credit_return & ~send) begin
+            credit_next = credit_count + 1'b1;
+        end
+    end
+
+    // The arbiter reads a registered flag rather than decoding the count
     always @(posedge clk) begin
         if (!rst_n) begin
             credit_count <= CIN_DEPTH[CREDIT_BITS-1:0];
-        end else if (send & ~credit_return) begin
-            credit_count <= credit_count - 1'b1;
-        end else if (credit_return & ~send) begin
-            credit_count <= credit_count + 1'b1;
+            credit_left <= 1'b1;
+        end else begin
+            credit_count <= credit_next;
+            credit_left <= (credit_next != {CREDIT_BITS{1'b0}});
         end
     end
 
@@ -59,8 +68,20 @@ module rou_slice_feed #(
         .grant   (grant)
     );
 
-    assign queue_pop = grant;
-    assign send = |grant;
+    // A second copy of the arbiter drives the pops, so that the pop path doesn't carry the
+    // load of the 62-bit data select. Both copies see the same requests and keep equal pointers.
+    rou_rr_arbiter #(
+        .WIDTH (8)
+    ) u_pop_arbiter (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .request (request),
+        .advance (1'b1),
+        .grant   (queue_pop)
+    );
+
+    // Taken from the requests rather than the grant, to keep the arbiter off the credit loop
+    assign send = |request;
 
     // Granted queue head
     reg [61:0] selected;

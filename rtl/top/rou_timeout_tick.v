@@ -4,30 +4,30 @@
 module rou_timeout_tick (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire [23:0] period,
+    input  wire [31:0] period,
     input  wire        restart,
     output wire        tick
 );
 
-    reg [23:0] count;
+    reg [31:0] count;
     reg        tick_reg;
     wire       active;
     wire       at_end;
 
-    assign active = (period != 24'd0);
+    assign active = (period != 32'd0);
     assign at_end = active & (count == period);
 
     // A write of the period restarts the count and drops the tick of that edge
     always @(posedge clk) begin
         if (!rst_n) begin
-            count <= 24'd1;
+            count <= 32'd1;
             tick_reg <= 1'b0;
         end else begin
             tick_reg <= at_end & ~restart;
             if (restart | at_end | ~active) begin
-                count <= 24'd1;
+                count <= 32'd1;
             end else begin
-                count <= count + 24'd1;
+                count <= count + 32'd1;
             end
         end
     end

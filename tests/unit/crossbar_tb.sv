@@ -1,8 +1,9 @@
-// Unit bench of rou_crossbar: saturation throughput, order and credits
+// Unit testbench of rou_crossbar: throughput, order, credits and ready
 `timescale 1ns/1ps
 
 module crossbar_tb #(
-    parameter QUEUE_DEPTH = 2
+    parameter BODY_DEPTH = 4,
+    parameter CIN_DEPTH = 8
 );
 
     logic         clk = 1'b0;
@@ -16,7 +17,7 @@ module crossbar_tb #(
     logic [3:0]   cin_credit;
 
     rou_crossbar #(
-        .QUEUE_DEPTH (QUEUE_DEPTH)
+        .BODY_DEPTH (BODY_DEPTH)
     ) dut (
         .clk        (clk),
         .rst_n      (rst_n),
@@ -31,25 +32,52 @@ module crossbar_tb #(
 
     always #0.5 clk = ~clk;
 
+    // Settings
     int credit_delay = 1;
     int load_percent = 100;
     int drain_percent = 100;
     int cycles = 20000;
     int seed = 1;
     int rotate = 0;
+    int hot_slice = -1;
+    int hot_percent = 70;
+    int stall_permille = 0;
+    int stall_longest = 200;
+    int mixed = 0;
+    int min_rate_permille = 0;
+    int check_slice = -1;
+    int active_ports = 8'hFF;
     int errors = 0;
+
+    initial begin
+        void'($value$plusargs("credit_delay=%d", credit_delay));
+        void'($value$plusargs("load=%d", load_percent));
+        void'($value$plusargs("drain=%d", drain_percent));
+        void'($value$plusargs("cycles=%d", cycles));
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("rotate=%d", rotate));
+        void'($value$plusargs("hot_slice=%d", hot_slice));
+        void'($value$plusargs("hot_percent=%d", hot_percent));
+        void'($value$plusargs("stall_permille=%d", stall_permille));
+        void'($value$plusargs("stall_longest=%d", stall_longest));
+        void'($value$plusargs("mixed=%d", mixed));
+        void'($value$plusargs("min_rate=%d", min_rate_permille));
+        void'($value$plusargs("check_slice=%d", check_slice));
+        void'($value$plusargs("active_ports=%h", active_ports));
+        void'($urandom(seed));
+        if (credit_delay < 1 || credit_delay > 8) begin
+            $fatal(1, "credit_delay must be 1 to 8");
+        end
+    end
 
     // Expected words per port and slice
     logic [61:0] expected [8][4][$];
     int          sequence_number [8];
-    int          sent_per_slice [4];
+    int          cycle = 0;
     int          window_start;
     int          window_end;
-
-    // Slice model: intake queue of CIN_DEPTH, credit returned after a fixed delay
-    int          intake_fill [4];
-    logic [7:0]  credit_pipe [4];
-    int          cycle = 0;
+    int          port_load [8];
+    int          slice_drain [4];
 
     function automatic logic [63:0] make_word(int port, int slice, int number);
         logic [63:0] word;
@@ -60,27 +88,25 @@ module crossbar_tb #(
         return word;
     endfunction
 
-    logic [63:0] port_word [8];
-    logic [7:0]  port_busy;
+    function automatic int pick_slice(int port);
+        if (rotate) begin
+            return (port + sequence_number[port]) % 4;
+        end
+        if (hot_slice >= 0 && $urandom_range(99) < hot_percent) begin
+            return hot_slice;
+        end
+        return $urandom_range(3);
+    endfunction
 
     initial begin
-        void'($value$plusargs("credit_delay=%d", credit_delay));
-        void'($value$plusargs("load=%d", load_percent));
-        void'($value$plusargs("drain=%d", drain_percent));
-        void'($value$plusargs("cycles=%d", cycles));
-        void'($value$plusargs("seed=%d", seed));
-        void'($value$plusargs("rotate=%d", rotate));
-        void'($urandom(seed));
         window_start = 200;
         window_end = cycles - 200;
-        for (int s = 0; s < 4; s++) begin
-            intake_fill[s] = 0;
-            credit_pipe[s] = 8'd0;
-            sent_per_slice[s] = 0;
-        end
         for (int p = 0; p < 8; p++) begin
             sequence_number[p] = 0;
-            port_busy[p] = 1'b0;
+            port_load[p] = load_percent;
+        end
+        for (int s = 0; s < 4; s++) begin
+            slice_drain[s] = drain_percent;
         end
         cmp_valid = 8'd0;
         cmp_data = 512'd0;
@@ -89,7 +115,24 @@ module crossbar_tb #(
         #0.1 rst_n = 1'b1;
     end
 
+    // Mixed loads change every 1,000 cycles
+    always @(posedge clk) begin
+        if (mixed && cycle % 1000 == 0) begin
+            for (int p = 0; p < 8; p++) begin
+                port_load[p] = $urandom_range(100, 5);
+            end
+            for (int s = 0; s < 4; s++) begin
+                slice_drain[s] = $urandom_range(100, 30);
+            end
+        end
+    end
+
     // Port drivers hold valid and data until accepted
+    logic [63:0] port_word [8];
+    logic [7:0]  port_busy = 8'd0;
+    longint      accepted [8];
+    longint      popped [8];
+
     always @(posedge clk) begin
         cycle <= cycle + 1;
         for (int p = 0; p < 8; p++) begin
@@ -97,8 +140,8 @@ module crossbar_tb #(
                 expected[p][cmp_data[64*p+9 -: 2]].push_back({cmp_data[64*p+63 -: 54], cmp_data[64*p+7 -: 8]});
                 port_busy[p] = 1'b0;
             end
-            if (!port_busy[p] && rst_n && ($urandom_range(99) < load_percent) && cycle < cycles) begin
-                port_word[p] = make_word(p, rotate ? (p + sequence_number[p]) % 4 : $urandom_range(3), sequence_number[p]);
+            if (!port_busy[p] && rst_n && active_ports[p] && ($urandom_range(99) < port_load[p]) && cycle < cycles) begin
+                port_word[p] = make_word(p, pick_slice(p), sequence_number[p]);
                 sequence_number[p]++;
                 port_busy[p] = 1'b1;
             end
@@ -110,7 +153,14 @@ module crossbar_tb #(
         end
     end
 
-    // Slice side: capture, check, queue and return credits
+    // Slice side: capture, check, queue, stall and return credits
+    int         intake_fill [4] = '{0, 0, 0, 0};
+    logic [7:0] credit_pipe [4] = '{8'd0, 8'd0, 8'd0, 8'd0};
+    int         stall_left [4] = '{0, 0, 0, 0};
+    int         sent_per_slice [4] = '{0, 0, 0, 0};
+    int         window_count [4] = '{0, 0, 0, 0};
+    int         least_window = 1000;
+    int         windows = 0;
     logic [3:0] drain_now;
 
     always @(posedge clk) begin
@@ -131,19 +181,33 @@ module crossbar_tb #(
                         void'(expected[port][s].pop_front());
                     end
                     intake_fill[s]++;
-                    if (intake_fill[s] > 8) begin
+                    if (intake_fill[s] > CIN_DEPTH) begin
                         $display("ERROR slice %0d intake overflow", s);
                         errors++;
                     end
                     if (cycle >= window_start && cycle < window_end) begin
                         sent_per_slice[s]++;
+                        window_count[s]++;
                     end
                 end
-                if (intake_fill[s] > 0 && $urandom_range(99) < drain_percent) begin
+                if (stall_left[s] > 0) begin
+                    stall_left[s]--;
+                end else if (stall_permille > 0 && $urandom_range(999) < stall_permille) begin
+                    stall_left[s] = $urandom_range(stall_longest, 1);
+                end else if (intake_fill[s] > 0 && $urandom_range(99) < slice_drain[s]) begin
                     intake_fill[s]--;
                     drain_now[s] = 1'b1;
                 end
                 credit_pipe[s] = {credit_pipe[s][6:0], drain_now[s]};
+            end
+            if (cycle >= window_start && cycle < window_end && (cycle - window_start) % 1000 == 999) begin
+                for (int s = 0; s < 4; s++) begin
+                    if (window_count[s] < least_window) begin
+                        least_window = window_count[s];
+                    end
+                    window_count[s] = 0;
+                end
+                windows++;
             end
         end
         #0.1;
@@ -152,25 +216,32 @@ module crossbar_tb #(
         end
     end
 
-    // Ready rule: low only while the port register waits for a full queue
+    // Ready: low only while the port holds its input register and a full body
     int reset_cycles = 0;
 
     always @(posedge clk) begin
-        if (rst_n) begin
-            reset_cycles <= reset_cycles + 1;
-        end
-        if (rst_n && reset_cycles > 0) begin
+        if (!rst_n) begin
             for (int p = 0; p < 8; p++) begin
-                automatic logic waiting = port_register_valid(p);
-                automatic int held = queue_count(p, port_register_slice(p));
-                automatic logic expected_ready = !waiting || held < QUEUE_DEPTH;
-                if (cmp_ready[p] !== expected_ready) begin
-                    $display("ERROR port %0d ready %b, register %b, its queue %0d", p, cmp_ready[p], waiting, held);
+                accepted[p] = 0;
+                popped[p] = 0;
+            end
+        end else begin
+            reset_cycles++;
+            for (int p = 0; p < 8; p++) begin
+                automatic longint held = accepted[p] - popped[p];
+                if (reset_cycles > 2 && cmp_ready[p] !== 1'b1 && held < BODY_DEPTH + 1) begin
+                    $display("ERROR port %0d ready low at cycle %0d holding %0d", p, cycle, held);
                     errors++;
                 end
+                if (held > BODY_DEPTH + 5) begin
+                    $display("ERROR port %0d holds %0d", p, held);
+                    errors++;
+                end
+                accepted[p] += cmp_accept[p];
                 for (int s = 0; s < 4; s++) begin
-                    if (queue_count(p, s) > QUEUE_DEPTH) begin
-                        $display("ERROR port %0d queue %0d over depth", p, s);
+                    popped[p] += dut.port_queue_pop[4*p+s];
+                    if (dut.port_queue_pop[4*p+s] && !dut.port_queue_valid[4*p+s]) begin
+                        $display("ERROR port %0d popped empty head %0d", p, s);
                         errors++;
                     end
                 end
@@ -178,98 +249,47 @@ module crossbar_tb #(
         end
     end
 
-    function automatic int queue_count(int p, int s);
-        case (p * 4 + s)
-`define COUNT(P, S) P*4+S: return dut.g_port[P].u_port.g_queue[S].u_voq.count;
-            `COUNT(0,0) `COUNT(0,1) `COUNT(0,2) `COUNT(0,3)
-            `COUNT(1,0) `COUNT(1,1) `COUNT(1,2) `COUNT(1,3)
-            `COUNT(2,0) `COUNT(2,1) `COUNT(2,2) `COUNT(2,3)
-            `COUNT(3,0) `COUNT(3,1) `COUNT(3,2) `COUNT(3,3)
-            `COUNT(4,0) `COUNT(4,1) `COUNT(4,2) `COUNT(4,3)
-            `COUNT(5,0) `COUNT(5,1) `COUNT(5,2) `COUNT(5,3)
-            `COUNT(6,0) `COUNT(6,1) `COUNT(6,2) `COUNT(6,3)
-            `COUNT(7,0) `COUNT(7,1) `COUNT(7,2) `COUNT(7,3)
-            default: return 0;
-        endcase
+    // Slices: work-conserving round robin within the credits
+    function automatic logic [7:0] slice_heads(int s);
+        return {dut.slice_queue_valid[8*s+7], dut.slice_queue_valid[8*s+6], dut.slice_queue_valid[8*s+5],
+                dut.slice_queue_valid[8*s+4], dut.slice_queue_valid[8*s+3], dut.slice_queue_valid[8*s+2],
+                dut.slice_queue_valid[8*s+1], dut.slice_queue_valid[8*s]};
     endfunction
-
-    function automatic logic port_register_valid(int p);
-        case (p)
-`define VALID(P) P: return dut.g_port[P].u_port.input_valid;
-            `VALID(0) `VALID(1) `VALID(2) `VALID(3) `VALID(4) `VALID(5) `VALID(6) `VALID(7)
-            default: return 1'b0;
-        endcase
-    endfunction
-
-    function automatic int port_register_slice(int p);
-        case (p)
-`define SLICE(P) P: return dut.g_port[P].u_port.input_slice;
-            `SLICE(0) `SLICE(1) `SLICE(2) `SLICE(3) `SLICE(4) `SLICE(5) `SLICE(6) `SLICE(7)
-            default: return 0;
-        endcase
-    endfunction
-
-    // Rate over the cycles in which a completion waits in the slice's queues
-    int waiting_cycles [4];
-    int waiting_sends [4];
-
-    function automatic logic slice_waiting(int s);
-        case (s)
-`define WAITING(S) S: return |dut.g_slice[S].u_feed.queue_valid;
-            `WAITING(0) `WAITING(1) `WAITING(2) `WAITING(3)
-            default: return 1'b0;
-        endcase
-    endfunction
-
-    function automatic logic slice_sends(int s);
-        case (s)
-`define SENDS(S) S: return dut.g_slice[S].u_feed.send;
-            `SENDS(0) `SENDS(1) `SENDS(2) `SENDS(3)
-            default: return 1'b0;
-        endcase
-    endfunction
-
-    always @(posedge clk) begin
-        if (cycle == 0) begin
-            for (int s = 0; s < 4; s++) begin
-                waiting_cycles[s] = 0;
-                waiting_sends[s] = 0;
-            end
-        end else if (cycle >= window_start && cycle < window_end) begin
-            for (int s = 0; s < 4; s++) begin
-                if (slice_waiting(s)) begin
-                    waiting_cycles[s]++;
-                    if (slice_sends(s)) begin
-                        waiting_sends[s]++;
-                    end
-                end
-            end
-        end
-    end
-
-    // Round-robin bound: a waiting queue head is passed over at most seven times
-    int passed_over [4][8];
 
     function automatic logic [7:0] slice_pops(int s);
+        return {dut.slice_queue_pop[8*s+7], dut.slice_queue_pop[8*s+6], dut.slice_queue_pop[8*s+5],
+                dut.slice_queue_pop[8*s+4], dut.slice_queue_pop[8*s+3], dut.slice_queue_pop[8*s+2],
+                dut.slice_queue_pop[8*s+1], dut.slice_queue_pop[8*s]};
+    endfunction
+
+    function automatic logic slice_has_credit(int s);
         case (s)
-`define POPS(S) S: return dut.g_slice[S].u_feed.queue_pop;
-            `POPS(0) `POPS(1) `POPS(2) `POPS(3)
-            default: return 8'd0;
+`define CREDIT(S) S: return dut.g_slice[S].u_feed.credit_left;
+            `CREDIT(0) `CREDIT(1) `CREDIT(2) `CREDIT(3)
+            default: return 1'b0;
         endcase
     endfunction
 
-    function automatic logic [7:0] slice_heads(int s);
-        case (s)
-`define HEADS(S) S: return dut.g_slice[S].u_feed.queue_valid;
-            `HEADS(0) `HEADS(1) `HEADS(2) `HEADS(3)
-            default: return 8'd0;
-        endcase
-    endfunction
+    int passed_over [4][8];
+    int waiting_cycles [4] = '{0, 0, 0, 0};
+    int waiting_sends [4] = '{0, 0, 0, 0};
 
     always @(posedge clk) begin
         for (int s = 0; s < 4; s++) begin
             automatic logic [7:0] heads = slice_heads(s);
             automatic logic [7:0] pops = slice_pops(s);
+            if (rst_n && heads != 8'd0 && slice_has_credit(s) && pops == 8'd0) begin
+                $display("ERROR slice %0d idle with heads %b and credit", s, heads);
+                errors++;
+            end
+            if (rst_n && $countones(pops) > 1) begin
+                $display("ERROR slice %0d pops %b", s, pops);
+                errors++;
+            end
+            if (cycle >= window_start && cycle < window_end && heads != 8'd0) begin
+                waiting_cycles[s]++;
+                waiting_sends[s] += (pops != 8'd0);
+            end
             for (int p = 0; p < 8; p++) begin
                 if (!rst_n || !heads[p] || pops[p]) begin
                     passed_over[s][p] = 0;
@@ -284,12 +304,12 @@ module crossbar_tb #(
         end
     end
 
-    // Latency of a lone completion, port register edge to cin_valid
+    // Latency of the first completion, input register edge to cin_valid
     int accept_cycle = -1;
     int latency = -1;
 
     always @(posedge clk) begin
-        if (rst_n && cmp_valid[0] && cmp_ready[0] && accept_cycle < 0) begin
+        if (rst_n && cmp_accept != 8'd0 && accept_cycle < 0) begin
             accept_cycle = cycle;
         end
         if (rst_n && accept_cycle >= 0 && latency < 0 && cin_valid != 4'd0 && cycle > accept_cycle) begin
@@ -299,7 +319,9 @@ module crossbar_tb #(
 
     // Results
     initial begin
-        wait (cycle == cycles + 100);
+        real least;
+        real checked;
+        wait (cycle == cycles + 2000);
         for (int p = 0; p < 8; p++) begin
             for (int s = 0; s < 4; s++) begin
                 if (expected[p][s].size() != 0) begin
@@ -308,30 +330,34 @@ module crossbar_tb #(
                 end
             end
         end
-        begin
-            real least;
-            least = 1.0e9;
-            for (int s = 0; s < 4; s++) begin
-                real rate;
-                rate = real'(sent_per_slice[s]) / real'(window_end - window_start);
-                $display("slice %0d completions per cycle %0.4f", s, rate);
-                if (rate < least) begin
-                    least = rate;
-                end
+        least = 1.0e9;
+        for (int s = 0; s < 4; s++) begin
+            real rate;
+            rate = real'(sent_per_slice[s]) / real'(window_end - window_start);
+            if (s == check_slice) begin
+                checked = rate;
             end
-            $display("FIGURE least_slice_completions_per_cycle %0.4f", least);
-            for (int s = 0; s < 4; s++) begin
-                $display("slice %0d sends per waiting cycle %0.4f over %0d cycles", s, real'(waiting_sends[s]) / real'(waiting_cycles[s] + (waiting_cycles[s] == 0)), waiting_cycles[s]);
+            $display("slice %0d: %0.4f completions per cycle, %0.4f per cycle with a head waiting (%0d cycles)", s, rate,
+                     real'(waiting_sends[s]) / real'(waiting_cycles[s] + (waiting_cycles[s] == 0)), waiting_cycles[s]);
+            if (rate < least) begin
+                least = rate;
             end
-            if (load_percent < 5) begin
-                $display("FIGURE lone_latency_edges %0d", latency);
-            end
-            $display("FIGURE least_slice_mcps %0.1f", least * 900.0);
+        end
+        $display("FIGURE least_slice_completions_per_cycle %0.4f", least);
+        $display("FIGURE least_slice_per_1000_cycles %0d over %0d windows", least_window, windows);
+        $display("FIGURE least_slice_mcps %0.1f", least * 900.0);
+        $display("FIGURE first_latency_edges %0d", latency);
+        if (check_slice < 0) begin
+            checked = least;
+        end
+        if (min_rate_permille > 0 && checked * 1000.0 < real'(min_rate_permille)) begin
+            $display("ERROR checked rate %0.4f under %0d per mille", checked, min_rate_permille);
+            errors++;
         end
         if (errors == 0) begin
             $display("UNIT PASS");
         end else begin
-            $display("UNIT FAIL errors %0d", errors);
+            $error("UNIT FAIL errors %0d", errors);
         end
         $finish;
     end
