@@ -44,3 +44,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+[[mutants.keep]]
+module = "rou_clock_gate"
+reason = "a mutant on the gate's clock input puts logic into the clock path, which a zero-delay simulation turns into a race between the gated and the ungated registers"
+
+[[mutants.keep]]
+module = "rou_clock_mux"
+reason = "the test clock mux is in the cfg clock path, where a mutant races the same way"

@@ -41,7 +41,6 @@ module rou_dispatch #(
     localparam NEW_DEPTH = `ROU_NEW_DEPTH;
     localparam CREDIT_BITS = $clog2(NEW_DEPTH + 2);
 
-    integer i;
     genvar s;
 
     // Input register
@@ -70,7 +69,8 @@ module rou_dispatch #(
     reg [CHUNKS*ORDER_BITS-1:0] flow_padded;
     reg [ORDER_BITS-1:0]        ordering_flow;
 
-    always @(*) begin
+    always @(*) begin : flow_fold_loop
+        integer i;
         flow_padded = {CHUNKS*ORDER_BITS{1'b0}};
         flow_padded[13:0] = in_data[141:128];
         ordering_flow = {ORDER_BITS{1'b0}};

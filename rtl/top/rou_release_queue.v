@@ -63,19 +63,35 @@ module rou_release_queue #(
         end
     end
 
+    reg [WIDTH-1:0] oldest;
+
+    always @(*) begin : oldest_select
+        integer e;
+        oldest = {WIDTH{1'b0}};
+        for (e = 0; e < STORE; e = e + 1) begin
+            oldest = oldest | (entries[WIDTH * e +: WIDTH] & {WIDTH{read_pointer == e}});
+        end
+    end
+
     always @(posedge clk) begin
         if (head_from_store) begin
-            head <= entries[WIDTH * read_pointer +: WIDTH];
+            head <= oldest;
         end else if (head_from_slice) begin
             head <= request;
         end
     end
 
-    always @(posedge clk) begin
-        if (store_push) begin
-            entries[WIDTH * write_pointer +: WIDTH] <= request;
+    // Entries written by index, one enable each
+    genvar e;
+    generate
+        for (e = 0; e < STORE; e = e + 1) begin : g_entry
+            always @(posedge clk) begin
+                if (store_push && write_pointer == e) begin
+                    entries[WIDTH * e +: WIDTH] <= request;
+                end
+            end
         end
-    end
+    endgenerate
 
     assign head_valid = head_held;
     assign head_parent = head[7:0];

@@ -18,7 +18,6 @@ module rou_tag_alloc (
     output reg  [8:0] parents_in_use
 );
 
-    integer i;
 
     reg [255:0] free_map;
     reg [15:0]  search_after;
@@ -44,7 +43,8 @@ module rou_tag_alloc (
     reg        seen_after;
     reg        seen_any;
 
-    always @(*) begin
+    always @(*) begin : group_search_loop
+        integer i;
         for (i = 0; i < 16; i = i + 1) begin
             group_free[i] = |free_map[16 * i +: 16];
         end
@@ -64,26 +64,26 @@ module rou_tag_alloc (
     wire        search_run = ~search_valid;
 
     // Groups above the pick, taken from the candidates in parallel with the pick itself
-    reg [3:0]  group_pick_index;
+    wire [3:0] group_pick_index;
     reg [15:0] above_first_after;
     reg [15:0] above_first;
     reg        below_after;
     reg        below_any;
 
-    always @(*) begin
-        group_pick_index = 4'd0;
+    always @(*) begin : group_pick_loop
+        integer i;
         below_after = 1'b0;
         below_any = 1'b0;
         for (i = 0; i < 16; i = i + 1) begin
-            if (group_pick[i]) begin
-                group_pick_index = group_pick_index | i[3:0];
-            end
             above_first_after[i] = below_after;
             above_first[i] = below_any;
             below_after = below_after | (group_free[i] & search_after[i]);
             below_any = below_any | group_free[i];
         end
     end
+
+    // Index of a one-hot group, one mask per index bit
+    assign group_pick_index = {|(group_pick & 16'hff00), |(group_pick & 16'hf0f0), |(group_pick & 16'hcccc), |(group_pick & 16'haaaa)};
 
     wire [15:0] group_pick_after = seen_after ? above_first_after : above_first;
 
@@ -111,12 +111,12 @@ module rou_tag_alloc (
     reg [255:0] map_clear;
     reg [255:0] map_set;
 
-    always @(*) begin
-        map_clear = 256'd0;
-        map_set = 256'd0;
-        if (snapshot) begin
-            map_clear[16 * search_group +: 16] = 16'hffff;
+    always @(*) begin : map_edit_loop
+        integer i;
+        for (i = 0; i < 16; i = i + 1) begin
+            map_clear[16 * i +: 16] = {16{snapshot && (search_group == i)}};
         end
+        map_set = 256'd0;
         if (free_valid) begin
             map_set[free_parent] = 1'b1;
         end
@@ -140,29 +140,25 @@ module rou_tag_alloc (
     // Lowest parent of each window, found in parallel and chosen afterwards
     reg [15:0] window_lowest;
     reg [15:0] spare_lowest;
-    reg [3:0]  window_index;
-    reg [3:0]  spare_index;
+    wire [3:0] window_index;
+    wire [3:0] spare_index;
     reg        seen_window;
     reg        seen_spare;
 
-    always @(*) begin
+    always @(*) begin : window_pick_loop
+        integer i;
         seen_window = 1'b0;
         seen_spare = 1'b0;
-        window_index = 4'd0;
-        spare_index = 4'd0;
         for (i = 0; i < 16; i = i + 1) begin
             window_lowest[i] = window[i] & ~seen_window;
             spare_lowest[i] = spare[i] & ~seen_spare;
             seen_window = seen_window | window[i];
             seen_spare = seen_spare | spare[i];
-            if (window_lowest[i]) begin
-                window_index = window_index | i[3:0];
-            end
-            if (spare_lowest[i]) begin
-                spare_index = spare_index | i[3:0];
-            end
         end
     end
+
+    assign window_index = {|(window_lowest & 16'hff00), |(window_lowest & 16'hf0f0), |(window_lowest & 16'hcccc), |(window_lowest & 16'haaaa)};
+    assign spare_index = {|(spare_lowest & 16'hff00), |(spare_lowest & 16'hf0f0), |(spare_lowest & 16'hcccc), |(spare_lowest & 16'haaaa)};
 
     wire [15:0] source = use_spare ? spare : window;
     wire [15:0] source_lowest = use_spare ? spare_lowest : window_lowest;
