@@ -1,0 +1,67 @@
+# Ganderet-ROU: testbench, protocol models, both levels' layout and sign-off
+#
+#   make bench         testbench runs in Verilator (make bench-poppy: the four-state simulator)
+#   make model         protocol models (outside CI; installs rumur if missing)
+#   make slice         slice: synthesis, floorplan, placement, views and picture
+#   make top           top: synthesis, floorplan, placement and picture, on the slice's views
+#   make check-plan    floorplan and scan targets of both placed levels, and the check's own bad cases
+#   make ci            what CI runs on every landing
+#   make signoff       every level from a clean build through sign-off
+#
+# The tools behind each step, and their versions, are listed in tools/README.rst.
+
+SHELL := /bin/bash
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS := $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+SLICE_FLOW := $(MAKE) --no-print-directory -f tools/flow.mk LEVEL=rou_slice
+TOP_FLOW := $(MAKE) --no-print-directory -f tools/flow_top.mk
+CI_OUT := build/ci
+
+.PHONY: bench bench-poppy model model-faults slice slice-equiv top check-plan early ci ci-function signoff clean
+
+# Simulation
+bench bench-poppy:
+	$(MAKE) --no-print-directory -f tools/sim.mk $@
+
+# Protocol models
+model model-faults:
+	$(MAKE) --no-print-directory -f model/model.mk $@
+
+# Slice partition
+slice:
+	$(SLICE_FLOW) synth floorplan place placed-def abstract picture
+
+slice-equiv:
+	$(MAKE) --no-print-directory -f tools/flow.mk -f tools/equiv.mk LEVEL=rou_slice equiv
+
+# Top level, on the slice's abstract and views
+top:
+	$(TOP_FLOW) top-synth top-floorplan top-place top-def top-timing top-picture
+
+# Floorplan and scan targets
+check-plan:
+	python3 scripts/check_plan.py slice --def build/rou_slice/rou_slice_placed.def --config flow/rou_slice/config.mk \
+		--abstract-lef build/rou_slice/abstract/rou_slice.lef --cell-lefs $(CELL_LEFS) \
+		--macro-lefs $(PLATFORM_LEF)/fakeregfile_128x64.lef $(PLATFORM_LEF)/fakeram7_256x32.lef
+	$(TOP_FLOW) top-check
+	python3 scripts/check_plan.py cases tests/cases/check_plan
+
+# Constraints and taps of both levels before routing
+early:
+	$(SLICE_FLOW) early
+	$(TOP_FLOW) top-early
+
+# Function: lock, design, bench and mutants
+ci-function:
+	signoff run signoff/rou_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+
+ci: ci-function slice slice-equiv top check-plan early
+
+# Sign-off of both levels; the slice first, since the top reads its run
+signoff: slice top
+	signoff run signoff/rou_slice.toml
+	signoff run signoff/rou_top.toml
+
+clean:
+	rm -rf build/rou_slice build/rou_top build/bench build/ci build/model build/signoff

@@ -1,0 +1,66 @@
+# Flow settings of the slice partition
+
+PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+FLOW_DIR = $(PROJECT_ROOT)/flow
+
+export DESIGN_NAME = rou_slice
+export DESIGN_NICKNAME = rou_slice
+export PLATFORM = asap7
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/rou_slice/synth/rou_slice.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/rou_slice_func.sdc
+export LAYOUT_SDC = $(SDC_FILE)
+export LAYOUT_CHECK_SDCS = $(PROJECT_ROOT)/constraints/rou_slice_func.sdc \
+                           $(PROJECT_ROOT)/constraints/rou_slice_shift.sdc
+
+# The layout keeps scan_en and test_mode free, so that the shift paths get
+# their hold repair; sign-off holds them per mode
+export LAYOUT_TEST_PINS_FREE = 1
+
+# Libraries: slow corner, three thresholds, the kit's SRAM views in place
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+# The core is sized for the starting utilization of 54%, taken over the
+# placed cells with scan flops, taps and port buffers (6,350 um2 with the
+# SRAMs in the first placement), and is 17 um taller than wide, so that two
+# slices and the 50 um vertical arm come out as wide as two slices and the
+# 20 um horizontal arm are high. Its corners lie on a 2.16 um grid, a whole
+# number of rows (0.27 um) and of M4 tracks (0.048 um), so that the SRAM
+# pins on the core's south edge meet the tracks.
+export DIE_AREA = 0 0 103.68 120.96
+export CORE_AREA = 2.16 2.16 101.52 118.80
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/common/dont_use.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/rou_slice/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/rou_slice/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_DIR)/rou_slice/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export SCAN_CHAINS = 8
+
+# Routing layers: the slice keeps to M1 to M5, so the top may cross it on M6
+# and M7
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Repair
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 0.010
+export TNS_END_PERCENT = 100
+
+export NUM_CORES = 8

@@ -1,0 +1,34 @@
+# Power grid of rou_top: M8 and M9 mesh over the die, down to the spine's rails and the slices' M5 pins
+
+# Supply nets
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# M6 and M7 carry no straps, so the clock trunk and the top's wires over the slices keep those layers.
+define_pdn_grid -name top -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+
+# The default cuts of the V6 layer in a stack from M5 stand closer than the deck allows, and those between
+# M8 and M9 break the GDS wire check, so both get a wider cut pitch.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Descriptor SRAMs
+# Their M4 supply rails are crossed by the core grid's M5 straps.
+define_pdn_grid -name descriptor_srams -voltage_domains CORE -macro -cells {fakeram_256x128} \
+    -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid descriptor_srams -layers {M4 M5}
+
+# Slices
+# Their supply pins are M5 straps, reached by stacked vias from the M8 straps above.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells {rou_slice} -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078

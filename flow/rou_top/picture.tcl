@@ -1,0 +1,16 @@
+# Picture of the placed top from its DEF
+
+foreach lef $::env(TOP_LEFS) {
+    read_lef $lef
+}
+read_def $::env(TOP_DEF)
+
+# The supply mesh is left out of the picture, where it would hide the spine's cells
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        foreach wire [$net getSWires] {
+            odb::dbSWire_destroy $wire
+        }
+    }
+}
+save_image -resolution 0.25 $::env(TOP_PICTURE)

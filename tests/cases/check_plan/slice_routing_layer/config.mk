@@ -1,0 +1,3 @@
+export CORE_AREA = 1 1 39 39
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
