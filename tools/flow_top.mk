@@ -1,0 +1,90 @@
+# rou_top flow: synthesis with gatesyn, floorplan and placement on laypnr through OpenROAD-flow-scripts
+
+TOP_BUILD := build/rou_top
+TOP_CONFIG := flow/rou_top/config.mk
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/rou_top/base
+TOP_REPORTS := $(TOP_BUILD)/reports/asap7/rou_top/base
+ASAP7_PLATFORM := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB := $(ASAP7_PLATFORM)/lib/NLDM
+TOP_THREADS ?= 4
+
+# Slice abstract, or the planned outline until the slice flow has written one
+SLICE_ABSTRACT := build/rou_slice/abstract
+TOP_SLICE_LEF ?= $(if $(wildcard $(SLICE_ABSTRACT)/rou_slice.lef),$(SLICE_ABSTRACT)/rou_slice.lef,$(TOP_BUILD)/placeholder/rou_slice.lef)
+TOP_SLICE_LIB ?= $(if $(wildcard $(SLICE_ABSTRACT)/rou_slice_SS.lib),$(SLICE_ABSTRACT)/rou_slice_SS.lib,$(TOP_BUILD)/placeholder/rou_slice.lib)
+
+TOP_RTL ?= $(wildcard rtl/top/*.v) $(wildcard rtl/common/*.v)
+TOP_SDC := constraints/rou_top_func.sdc
+
+TOP_MACRO_LIBS = $(TOP_SLICE_LIB) $(ASAP7_LIB)/fakeram_256x128.lib
+
+# Slice chain length, from the slice's placed layout once it exists
+SLICE_PLACED_DEF ?= build/rou_slice/rou_slice_placed.def
+SLICE_SCAN_FLOPS := $(if $(wildcard $(SLICE_PLACED_DEF)),$(shell grep -c -E '^ *- [^ ]+ SDFHx' $(SLICE_PLACED_DEF)),)
+TOP_CHAIN_ARGS := $(if $(SLICE_SCAN_FLOPS),SLICE_CHAIN_LENGTH=$(shell echo $$(( $(SLICE_SCAN_FLOPS) / 8 ))),)
+
+TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
+	WORK_HOME=$(abspath $(TOP_BUILD)) OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(TOP_THREADS) \
+	SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) SLICE_LIB=$(abspath $(TOP_SLICE_LIB)) \
+	$(TOP_CHAIN_ARGS) -o $(abspath $(TOP_RESULTS))/1_2_yosys.v -o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc
+
+.PHONY: top-synth top-floorplan top-place top-def top-timing top-picture top-early top-check \
+	top-clean-floorplan top-clean-place
+
+# Synthesis
+# The slices and SRAMs come in by their Liberty views, so both stay black boxes.
+$(TOP_BUILD)/synth/rou_top.v: $(TOP_RTL) $(TOP_SDC) $(TOP_SLICE_LIB) tools/synth.tcl
+	mkdir -p $(dir $@)
+	SYNTH_TOP=rou_top SYNTH_DIR=$(abspath $(TOP_BUILD)/synth) SYNTH_SOURCES="$(TOP_RTL)" SYNTH_INCLUDE=rtl/include \
+		SYNTH_SDC=$(TOP_SDC) SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" \
+		gatesyn tools/synth.tcl > $(TOP_BUILD)/synth/synth.log 2>&1 || (tail -30 $(TOP_BUILD)/synth/synth.log; exit 1)
+	grep -E '^(Note|Warning): \[(FLOW-040|FLOW-046|SEQ-011|PROOF-001)\]' $(TOP_BUILD)/synth/synth.log
+
+top-synth: $(TOP_BUILD)/synth/rou_top.v
+
+# Floorplan and placement
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth/rou_top.v
+	mkdir -p $(dir $@)
+	cp $< $@
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+
+top-floorplan: $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_ORFS) floorplan
+
+top-place: $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_ORFS) place
+
+# Placed layout as DEF, for the picture, the checks and early sign-off
+$(TOP_BUILD)/rou_top_placed.def: $(TOP_RESULTS)/3_place.odb
+	echo "read_db $(abspath $<); write_def $(abspath $@)" > $(TOP_BUILD)/write_def.tcl
+	laypnr -exit $(TOP_BUILD)/write_def.tcl > $(TOP_BUILD)/write_def.log 2>&1
+
+top-def: $(TOP_BUILD)/rou_top_placed.def
+
+top-picture: $(TOP_BUILD)/rou_top_placed.def
+	mkdir -p $(TOP_BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen TOP_DEF=$(abspath $<) TOP_PICTURE=$(abspath $(TOP_BUILD)/pictures/rou_top_placed.png) \
+		TOP_LEFS="$(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef $(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+		$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+		$(ASAP7_PLATFORM)/lef/fakeram_256x128.lef $(abspath $(TOP_SLICE_LEF))" \
+		openroad -exit flow/rou_top/picture.tcl > $(TOP_BUILD)/pictures/picture.log 2>&1
+
+top-early: $(TOP_BUILD)/rou_top_placed.def
+	signoff run signoff/rou_top.toml --early $< --out $(TOP_BUILD)/early
+
+# Floorplan and scan targets
+TOP_CHECK_ARGS = --def $(TOP_BUILD)/rou_top_placed.def --config $(TOP_CONFIG) --slice-lef $(TOP_SLICE_LEF) \
+	--sram-lef $(ASAP7_PLATFORM)/lef/fakeram_256x128.lef --cell-lefs $(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+top-check: $(TOP_BUILD)/rou_top_placed.def
+	python3 scripts/check_plan.py top $(TOP_CHECK_ARGS) --slice-def $(SLICE_PLACED_DEF)
+
+# Placed timing, in the flow's own session settings
+top-timing: $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/rou_top/report_timing.tcl) > $(TOP_BUILD)/placed_timing.txt 2>&1
+	grep -E "^(worst slack|tns)" $(TOP_BUILD)/placed_timing.txt
+
+# Restart from a stage whose scripts or settings changed
+top-clean-floorplan top-clean-place:
+	$(TOP_ORFS) $(subst top-clean-,clean_,$@)
