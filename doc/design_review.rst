@@ -109,8 +109,11 @@ covers it.
        1,180 flops against 475 in a slice chain.
      - serious
      - All 36 chains balanced to within 10% of their mean, with top segments
-       ahead of the slice chains and lockup latches between clock branches.
-     - ``scripts/check_plan.py`` (chain report), the scan shift simulation
+       and lockup latches between clock branches. The segments follow the
+       slice chains rather than lead them, so that a top flop drives every
+       ``scan_out`` port within its output budget.
+     - ``scripts/check_plan.py`` (chain report, 36 chains within 1% at the
+       first placement), the scan shift simulation (not written yet)
    * - 12
      - A registered ready stays high for the rest of the cycle in which a reset
        pin falls, so logic going into reset took a transfer. No minimum reset

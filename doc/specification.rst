@@ -565,11 +565,16 @@ Scan uses the kit's scan flops (``SDFH``, which have only QN). There are 8
 chains per slice and 4 at the top, and all 36 shift together from the top's
 ``scan_in`` and ``scan_out``, so all 36 are balanced to within 10% of their
 common mean. The top has far more flops than four chains of that mean can hold,
-so its extra flops are stitched as short segments ahead of the 32 slice chains.
-With the design review's estimates of about 475 flops per slice chain and 4,720
-at the top, the block holds 19,920 scan flops, or 553 per chain. The top's 4
-chains take 553 each and the remaining 2,508 go 78 ahead of each slice chain.
-The first synthesis replaces these figures. A chain that passes from one clock
+so its extra flops are stitched as short segments after the 32 slice chains.
+Each ``scan_in`` port feeds its slice chain directly, and the segment runs from
+the slice's ``scan_out`` pin to the top's ``scan_out`` port. The plan put the
+segments ahead of the slice chains, but then a slice's last flop drove a
+``scan_out`` port on the far edge of the die, which missed the 445 ps output
+budget in ``func`` by up to 93 ps at placement (the slice's scan path alone took
+331 ps). With the segments behind, a top flop drives each port. In the first
+placement (FLOWS_PER_SLICE of 128) a slice chain holds 708 or 709 flops, each
+segment 253 and each top chain 968 or 969, so all 36 chains lie within 1% of
+their mean of 962. A chain that passes from one clock
 branch to another gets a lockup latch (``DLLx1``).
 
 Floorplan

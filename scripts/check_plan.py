@@ -219,7 +219,7 @@ def trace_chains(design, macros, starts, misses, label):
             pin_net[(inst, pin)] = net
     lengths = {}
     for start in starts:
-        net = pin_net.get(("PIN", start))
+        net = pin_net.get(start if isinstance(start, tuple) else ("PIN", start))
         if net is None:
             misses.fail(f"{label}: {start} has no net")
             continue
@@ -376,9 +376,13 @@ def check_top(args, misses):
         misses.fail(f"core_clk at {clock} is not at the middle of the south edge (x = {centre_x:.3f})")
     misses.note(f"{len(design['pins'])} pins on their planned edges, core_clk at x = {centre_x:.3f}", since)
 
-    # Scan chains: top segments ahead of each slice chain, and the top's own chains
+    # Scan chains: each slice chain fed straight from its scan_in port and followed by a top segment to its
+    # scan_out port, and the top's own chains
     starts = [f"scan_in[{index}]" for index in range(SLICE_CHAINS * 4 + TOP_CHAINS)]
     traced = trace_chains(design, macros, starts, misses, "top")
+    segment_starts = [(f"u_slice{index // SLICE_CHAINS}", f"scan_out[{index % SLICE_CHAINS}]")
+                      for index in range(SLICE_CHAINS * 4)]
+    segments = trace_chains(design, macros, segment_starts, misses, "top segment")
     if args.slice_def:
         slice_design = read_def(args.slice_def)
         slice_lengths = trace_chains(slice_design, macros, [f"scan_in[{j}]" for j in range(SLICE_CHAINS)], misses, "slice")
@@ -391,10 +395,13 @@ def check_top(args, misses):
         if index < SLICE_CHAINS * 4:
             slice_name, chain = f"u_slice{index // SLICE_CHAINS}", index % SLICE_CHAINS
             inner = slice_lengths.get(f"scan_in[{chain}]")
+            segment_count, segment_end = segments.get(segment_starts[index], (0, None))
             if end != f"{slice_name}/scan_in[{chain}]":
-                misses.fail(f"top segment {start} ends at {end}, not {slice_name}/scan_in[{chain}]")
+                misses.fail(f"{start} reaches {end}, not {slice_name}/scan_in[{chain}]")
+            elif segment_end != f"scan_out[{index}]":
+                misses.fail(f"top segment after {slice_name}/scan_out[{chain}] ends at {segment_end}, not scan_out[{index}]")
             elif inner is not None and inner[1] == f"scan_out[{chain}]":
-                totals[start] = count + inner[0]
+                totals[start] = count + inner[0] + segment_count
         elif end != f"scan_out[{index}]":
             misses.fail(f"top chain {start} ends at {end}, not scan_out[{index}]")
         else:

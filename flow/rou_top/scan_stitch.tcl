@@ -1,9 +1,11 @@
 # Top scan chains, stitched by location after the first global placement
 
 # The 36 chains shift together from the top's ports. scan_in[32..35] start the top's own four chains, which
-# end on scan_out[32..35]. scan_in[8i+j] starts a top segment that ends at u_slice<i>/scan_in[j], ahead of
-# that slice chain. Segments and top chains are sized so that every chain comes out at the mean length, give
-# or take the spread of the slice chains.
+# end on scan_out[32..35]. scan_in[8i+j] drives u_slice<i>/scan_in[j] as in the RTL, and a top segment follows
+# that slice chain from u_slice<i>/scan_out[j] to scan_out[8i+j]. The segments come after the slice chains,
+# so that every scan_out port is driven by a top flop: a slice's last flop could not reach a port on the far
+# edge within the output budget. Segments and top chains are sized so that every chain comes out at the mean
+# length, give or take the spread of the slice chains.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -79,6 +81,55 @@ proc add_lockup {block master after_flop} {
     return $out
 }
 
+# Lockup latch at the start of a segment, clocked like the segment's first flop, so that the slice's last flop
+# and the top's first flop never sample on the same edge
+proc add_lockup_before {block master first_flop in_net} {
+    set latch [odb::dbInst_create $block $master "scan_lockup_$::lockup_count"]
+    incr ::lockup_count
+    lassign [centre $first_flop] x y
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+    [$latch findITerm D] connect $in_net
+    [$latch findITerm CLK] connect [[$first_flop findITerm CLK] getNet]
+    set out [odb::dbNet_create $block "scan_lockup_net_$::lockup_count"]
+    [$latch findITerm Q] connect $out
+    return $out
+}
+
+# Drivers left with no load after a port moves to its chain
+proc remove_dead_drivers {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        set loads 0
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver $pin
+            } else {
+                incr loads
+            }
+        }
+        if {$loads > 0} {
+            return
+        }
+        if {$driver eq ""} {
+            odb::dbNet_destroy $net
+            return
+        }
+        if {![regexp {^(BUF|INV|TIE)} [[[$driver getInst] getMaster] getName]]} {
+            return
+        }
+        set cell [$driver getInst]
+        set next "NULL"
+        set input [$cell findITerm A]
+        if {$input ne "NULL"} {
+            set next [$input getNet]
+        }
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
 # Top scan flops
 set flops {}
 foreach inst [$block getInsts] {
@@ -114,7 +165,7 @@ for {set slice 0} {$slice < 4} {incr slice} {
         error "no instance u_slice$slice"
     }
     for {set j 0} {$j < $slice_chains} {incr j} {
-        set pin [$inst findITerm "scan_in\[$j\]"]
+        set pin [$inst findITerm "scan_out\[$j\]"]
         set box [$pin getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -145,8 +196,8 @@ foreach entry $ranked {
 set ranked [concat [lrange $ranked $first end] [lrange $ranked 0 [expr {$first - 1}]]]
 
 # Stitch each chain
-# Within a chain the flops run from its scan_in port on the south edge towards the chain's end, the test clock
-# mux's domain first, and a lockup latch follows every change of clock root and the last flop of every segment.
+# Within a chain the flops run from its start towards the south edge, the test clock mux's domain first, and
+# a lockup latch follows every change of clock root and stands at the start of every segment.
 set position 0
 set report {}
 foreach sink $sinks {
@@ -154,35 +205,48 @@ foreach sink $sinks {
     set members [lrange $ranked $position [expr {$position + $length - 1}]]
     incr position $length
 
-    # A segment runs from the south edge towards its slice pin, a top chain out from the south edge.
-    set end_x $centre_x
-    set end_y 0
+    # A segment runs from its slice's scan_out pin towards the south edge, a top chain out from the south edge
+    # and back.
+    set start_x $centre_x
+    set start_y 0
     if {$kind eq "segment"} {
         set box [$slice_pin getBBox]
-        set end_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set end_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set start_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set start_y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
     set keyed {}
     foreach entry $members {
         lassign $entry a inst x y
         set root [clock_root [$inst findITerm CLK]]
-        set from_start [expr {hypot($x - $centre_x, $y)}]
-        set to_end [expr {$kind eq "segment" ? hypot($x - $end_x, $y - $end_y) : 0}]
+        set from_start [expr {hypot($x - $start_x, $y - $start_y)}]
+        set to_end [expr {$kind eq "segment" ? hypot($x - $centre_x, $y) : 0}]
         lappend keyed [list [expr {$root eq "core_clk"}] [expr {$from_start - $to_end}] $inst $root]
     }
     set keyed [lsort -real -index 1 $keyed]
     set keyed [lsort -integer -index 0 $keyed]
 
-    set net [port_net $block "scan_in\[$index\]"]
+    set latches 0
     if {$kind eq "segment"} {
-        set old [$slice_pin getNet]
-        if {$old ne "NULL"} {
-            $slice_pin disconnect
+        set out_port [$block findBTerm "scan_out\[$index\]"]
+        set port_old [$out_port getNet]
+        if {$port_old ne "NULL"} {
+            $out_port disconnect
+            remove_dead_drivers $port_old
         }
+        set net [$slice_pin getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "u_slice_scan_out_$index"]
+            $slice_pin connect $net
+        }
+        if {[llength $keyed] > 0} {
+            set net [add_lockup_before $block $lockup_master [lindex $keyed 0 2] $net]
+            incr latches
+        }
+    } else {
+        set net [port_net $block "scan_in\[$index\]"]
     }
     set previous ""
     set previous_root ""
-    set latches 0
     foreach item $keyed {
         lassign $item core distance inst root
         if {$previous ne "" && $root ne $previous_root} {
@@ -199,11 +263,7 @@ foreach sink $sinks {
         set previous_root $root
     }
     if {$kind eq "segment"} {
-        if {$previous ne ""} {
-            set net [add_lockup $block $lockup_master $previous]
-            incr latches
-        }
-        $slice_pin connect $net
+        $out_port connect $net
     } else {
         set out_port [$block findBTerm "scan_out\[$index\]"]
         set tie_net [$out_port getNet]

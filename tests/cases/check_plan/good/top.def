@@ -506,103 +506,103 @@ BLOCKAGES 4 ;
     - PLACEMENT RECT ( 0 58000 ) ( 42000 100000 ) ;
     - PLACEMENT RECT ( 58000 58000 ) ( 100000 100000 ) ;
 END BLOCKAGES
-NETS 144 ;
-    - n_scan_in[0] ( PIN scan_in[0] ) ( f0 SI ) + USE SIGNAL ;
-    - n_f0 ( f0 QN ) ( scan_lockup_0 D ) + USE SIGNAL ;
-    - n_scan_lockup_0 ( scan_lockup_0 Q ) ( u_slice0 scan_in[0] ) + USE SIGNAL ;
-    - n_scan_in[1] ( PIN scan_in[1] ) ( f1 SI ) + USE SIGNAL ;
-    - n_f1 ( f1 QN ) ( scan_lockup_1 D ) + USE SIGNAL ;
-    - n_scan_lockup_1 ( scan_lockup_1 Q ) ( u_slice0 scan_in[1] ) + USE SIGNAL ;
-    - n_scan_in[2] ( PIN scan_in[2] ) ( f2 SI ) + USE SIGNAL ;
-    - n_f2 ( f2 QN ) ( scan_lockup_2 D ) + USE SIGNAL ;
-    - n_scan_lockup_2 ( scan_lockup_2 Q ) ( u_slice0 scan_in[2] ) + USE SIGNAL ;
-    - n_scan_in[3] ( PIN scan_in[3] ) ( f3 SI ) + USE SIGNAL ;
-    - n_f3 ( f3 QN ) ( scan_lockup_3 D ) + USE SIGNAL ;
-    - n_scan_lockup_3 ( scan_lockup_3 Q ) ( u_slice0 scan_in[3] ) + USE SIGNAL ;
-    - n_scan_in[4] ( PIN scan_in[4] ) ( f4 SI ) + USE SIGNAL ;
-    - n_f4 ( f4 QN ) ( scan_lockup_4 D ) + USE SIGNAL ;
-    - n_scan_lockup_4 ( scan_lockup_4 Q ) ( u_slice0 scan_in[4] ) + USE SIGNAL ;
-    - n_scan_in[5] ( PIN scan_in[5] ) ( f5 SI ) + USE SIGNAL ;
-    - n_f5 ( f5 QN ) ( scan_lockup_5 D ) + USE SIGNAL ;
-    - n_scan_lockup_5 ( scan_lockup_5 Q ) ( u_slice0 scan_in[5] ) + USE SIGNAL ;
-    - n_scan_in[6] ( PIN scan_in[6] ) ( f6 SI ) + USE SIGNAL ;
-    - n_f6 ( f6 QN ) ( scan_lockup_6 D ) + USE SIGNAL ;
-    - n_scan_lockup_6 ( scan_lockup_6 Q ) ( u_slice0 scan_in[6] ) + USE SIGNAL ;
-    - n_scan_in[7] ( PIN scan_in[7] ) ( f7 SI ) + USE SIGNAL ;
-    - n_f7 ( f7 QN ) ( scan_lockup_7 D ) + USE SIGNAL ;
-    - n_scan_lockup_7 ( scan_lockup_7 Q ) ( u_slice0 scan_in[7] ) + USE SIGNAL ;
-    - n_scan_in[8] ( PIN scan_in[8] ) ( f8 SI ) + USE SIGNAL ;
-    - n_f8 ( f8 QN ) ( scan_lockup_8 D ) + USE SIGNAL ;
-    - n_scan_lockup_8 ( scan_lockup_8 Q ) ( u_slice1 scan_in[0] ) + USE SIGNAL ;
-    - n_scan_in[9] ( PIN scan_in[9] ) ( f9 SI ) + USE SIGNAL ;
-    - n_f9 ( f9 QN ) ( scan_lockup_9 D ) + USE SIGNAL ;
-    - n_scan_lockup_9 ( scan_lockup_9 Q ) ( u_slice1 scan_in[1] ) + USE SIGNAL ;
-    - n_scan_in[10] ( PIN scan_in[10] ) ( f10 SI ) + USE SIGNAL ;
-    - n_f10 ( f10 QN ) ( scan_lockup_10 D ) + USE SIGNAL ;
-    - n_scan_lockup_10 ( scan_lockup_10 Q ) ( u_slice1 scan_in[2] ) + USE SIGNAL ;
-    - n_scan_in[11] ( PIN scan_in[11] ) ( f11 SI ) + USE SIGNAL ;
-    - n_f11 ( f11 QN ) ( scan_lockup_11 D ) + USE SIGNAL ;
-    - n_scan_lockup_11 ( scan_lockup_11 Q ) ( u_slice1 scan_in[3] ) + USE SIGNAL ;
-    - n_scan_in[12] ( PIN scan_in[12] ) ( f12 SI ) + USE SIGNAL ;
-    - n_f12 ( f12 QN ) ( scan_lockup_12 D ) + USE SIGNAL ;
-    - n_scan_lockup_12 ( scan_lockup_12 Q ) ( u_slice1 scan_in[4] ) + USE SIGNAL ;
-    - n_scan_in[13] ( PIN scan_in[13] ) ( f13 SI ) + USE SIGNAL ;
-    - n_f13 ( f13 QN ) ( scan_lockup_13 D ) + USE SIGNAL ;
-    - n_scan_lockup_13 ( scan_lockup_13 Q ) ( u_slice1 scan_in[5] ) + USE SIGNAL ;
-    - n_scan_in[14] ( PIN scan_in[14] ) ( f14 SI ) + USE SIGNAL ;
-    - n_f14 ( f14 QN ) ( scan_lockup_14 D ) + USE SIGNAL ;
-    - n_scan_lockup_14 ( scan_lockup_14 Q ) ( u_slice1 scan_in[6] ) + USE SIGNAL ;
-    - n_scan_in[15] ( PIN scan_in[15] ) ( f15 SI ) + USE SIGNAL ;
-    - n_f15 ( f15 QN ) ( scan_lockup_15 D ) + USE SIGNAL ;
-    - n_scan_lockup_15 ( scan_lockup_15 Q ) ( u_slice1 scan_in[7] ) + USE SIGNAL ;
-    - n_scan_in[16] ( PIN scan_in[16] ) ( f16 SI ) + USE SIGNAL ;
-    - n_f16 ( f16 QN ) ( scan_lockup_16 D ) + USE SIGNAL ;
-    - n_scan_lockup_16 ( scan_lockup_16 Q ) ( u_slice2 scan_in[0] ) + USE SIGNAL ;
-    - n_scan_in[17] ( PIN scan_in[17] ) ( f17 SI ) + USE SIGNAL ;
-    - n_f17 ( f17 QN ) ( scan_lockup_17 D ) + USE SIGNAL ;
-    - n_scan_lockup_17 ( scan_lockup_17 Q ) ( u_slice2 scan_in[1] ) + USE SIGNAL ;
-    - n_scan_in[18] ( PIN scan_in[18] ) ( f18 SI ) + USE SIGNAL ;
-    - n_f18 ( f18 QN ) ( scan_lockup_18 D ) + USE SIGNAL ;
-    - n_scan_lockup_18 ( scan_lockup_18 Q ) ( u_slice2 scan_in[2] ) + USE SIGNAL ;
-    - n_scan_in[19] ( PIN scan_in[19] ) ( f19 SI ) + USE SIGNAL ;
-    - n_f19 ( f19 QN ) ( scan_lockup_19 D ) + USE SIGNAL ;
-    - n_scan_lockup_19 ( scan_lockup_19 Q ) ( u_slice2 scan_in[3] ) + USE SIGNAL ;
-    - n_scan_in[20] ( PIN scan_in[20] ) ( f20 SI ) + USE SIGNAL ;
-    - n_f20 ( f20 QN ) ( scan_lockup_20 D ) + USE SIGNAL ;
-    - n_scan_lockup_20 ( scan_lockup_20 Q ) ( u_slice2 scan_in[4] ) + USE SIGNAL ;
-    - n_scan_in[21] ( PIN scan_in[21] ) ( f21 SI ) + USE SIGNAL ;
-    - n_f21 ( f21 QN ) ( scan_lockup_21 D ) + USE SIGNAL ;
-    - n_scan_lockup_21 ( scan_lockup_21 Q ) ( u_slice2 scan_in[5] ) + USE SIGNAL ;
-    - n_scan_in[22] ( PIN scan_in[22] ) ( f22 SI ) + USE SIGNAL ;
-    - n_f22 ( f22 QN ) ( scan_lockup_22 D ) + USE SIGNAL ;
-    - n_scan_lockup_22 ( scan_lockup_22 Q ) ( u_slice2 scan_in[6] ) + USE SIGNAL ;
-    - n_scan_in[23] ( PIN scan_in[23] ) ( f23 SI ) + USE SIGNAL ;
-    - n_f23 ( f23 QN ) ( scan_lockup_23 D ) + USE SIGNAL ;
-    - n_scan_lockup_23 ( scan_lockup_23 Q ) ( u_slice2 scan_in[7] ) + USE SIGNAL ;
-    - n_scan_in[24] ( PIN scan_in[24] ) ( f24 SI ) + USE SIGNAL ;
-    - n_f24 ( f24 QN ) ( scan_lockup_24 D ) + USE SIGNAL ;
-    - n_scan_lockup_24 ( scan_lockup_24 Q ) ( u_slice3 scan_in[0] ) + USE SIGNAL ;
-    - n_scan_in[25] ( PIN scan_in[25] ) ( f25 SI ) + USE SIGNAL ;
-    - n_f25 ( f25 QN ) ( scan_lockup_25 D ) + USE SIGNAL ;
-    - n_scan_lockup_25 ( scan_lockup_25 Q ) ( u_slice3 scan_in[1] ) + USE SIGNAL ;
-    - n_scan_in[26] ( PIN scan_in[26] ) ( f26 SI ) + USE SIGNAL ;
-    - n_f26 ( f26 QN ) ( scan_lockup_26 D ) + USE SIGNAL ;
-    - n_scan_lockup_26 ( scan_lockup_26 Q ) ( u_slice3 scan_in[2] ) + USE SIGNAL ;
-    - n_scan_in[27] ( PIN scan_in[27] ) ( f27 SI ) + USE SIGNAL ;
-    - n_f27 ( f27 QN ) ( scan_lockup_27 D ) + USE SIGNAL ;
-    - n_scan_lockup_27 ( scan_lockup_27 Q ) ( u_slice3 scan_in[3] ) + USE SIGNAL ;
-    - n_scan_in[28] ( PIN scan_in[28] ) ( f28 SI ) + USE SIGNAL ;
-    - n_f28 ( f28 QN ) ( scan_lockup_28 D ) + USE SIGNAL ;
-    - n_scan_lockup_28 ( scan_lockup_28 Q ) ( u_slice3 scan_in[4] ) + USE SIGNAL ;
-    - n_scan_in[29] ( PIN scan_in[29] ) ( f29 SI ) + USE SIGNAL ;
-    - n_f29 ( f29 QN ) ( scan_lockup_29 D ) + USE SIGNAL ;
-    - n_scan_lockup_29 ( scan_lockup_29 Q ) ( u_slice3 scan_in[5] ) + USE SIGNAL ;
-    - n_scan_in[30] ( PIN scan_in[30] ) ( f30 SI ) + USE SIGNAL ;
-    - n_f30 ( f30 QN ) ( scan_lockup_30 D ) + USE SIGNAL ;
-    - n_scan_lockup_30 ( scan_lockup_30 Q ) ( u_slice3 scan_in[6] ) + USE SIGNAL ;
-    - n_scan_in[31] ( PIN scan_in[31] ) ( f31 SI ) + USE SIGNAL ;
-    - n_f31 ( f31 QN ) ( scan_lockup_31 D ) + USE SIGNAL ;
-    - n_scan_lockup_31 ( scan_lockup_31 Q ) ( u_slice3 scan_in[7] ) + USE SIGNAL ;
+NETS 176 ;
+    - n_scan_in[0] ( PIN scan_in[0] ) ( u_slice0 scan_in[0] ) + USE SIGNAL ;
+    - n_f0 ( f0 QN ) ( PIN scan_out[0] ) + USE SIGNAL ;
+    - n_scan_lockup_0 ( scan_lockup_0 Q ) ( f0 SI ) + USE SIGNAL ;
+    - n_scan_in[1] ( PIN scan_in[1] ) ( u_slice0 scan_in[1] ) + USE SIGNAL ;
+    - n_f1 ( f1 QN ) ( PIN scan_out[1] ) + USE SIGNAL ;
+    - n_scan_lockup_1 ( scan_lockup_1 Q ) ( f1 SI ) + USE SIGNAL ;
+    - n_scan_in[2] ( PIN scan_in[2] ) ( u_slice0 scan_in[2] ) + USE SIGNAL ;
+    - n_f2 ( f2 QN ) ( PIN scan_out[2] ) + USE SIGNAL ;
+    - n_scan_lockup_2 ( scan_lockup_2 Q ) ( f2 SI ) + USE SIGNAL ;
+    - n_scan_in[3] ( PIN scan_in[3] ) ( u_slice0 scan_in[3] ) + USE SIGNAL ;
+    - n_f3 ( f3 QN ) ( PIN scan_out[3] ) + USE SIGNAL ;
+    - n_scan_lockup_3 ( scan_lockup_3 Q ) ( f3 SI ) + USE SIGNAL ;
+    - n_scan_in[4] ( PIN scan_in[4] ) ( u_slice0 scan_in[4] ) + USE SIGNAL ;
+    - n_f4 ( f4 QN ) ( PIN scan_out[4] ) + USE SIGNAL ;
+    - n_scan_lockup_4 ( scan_lockup_4 Q ) ( f4 SI ) + USE SIGNAL ;
+    - n_scan_in[5] ( PIN scan_in[5] ) ( u_slice0 scan_in[5] ) + USE SIGNAL ;
+    - n_f5 ( f5 QN ) ( PIN scan_out[5] ) + USE SIGNAL ;
+    - n_scan_lockup_5 ( scan_lockup_5 Q ) ( f5 SI ) + USE SIGNAL ;
+    - n_scan_in[6] ( PIN scan_in[6] ) ( u_slice0 scan_in[6] ) + USE SIGNAL ;
+    - n_f6 ( f6 QN ) ( PIN scan_out[6] ) + USE SIGNAL ;
+    - n_scan_lockup_6 ( scan_lockup_6 Q ) ( f6 SI ) + USE SIGNAL ;
+    - n_scan_in[7] ( PIN scan_in[7] ) ( u_slice0 scan_in[7] ) + USE SIGNAL ;
+    - n_f7 ( f7 QN ) ( PIN scan_out[7] ) + USE SIGNAL ;
+    - n_scan_lockup_7 ( scan_lockup_7 Q ) ( f7 SI ) + USE SIGNAL ;
+    - n_scan_in[8] ( PIN scan_in[8] ) ( u_slice1 scan_in[0] ) + USE SIGNAL ;
+    - n_f8 ( f8 QN ) ( PIN scan_out[8] ) + USE SIGNAL ;
+    - n_scan_lockup_8 ( scan_lockup_8 Q ) ( f8 SI ) + USE SIGNAL ;
+    - n_scan_in[9] ( PIN scan_in[9] ) ( u_slice1 scan_in[1] ) + USE SIGNAL ;
+    - n_f9 ( f9 QN ) ( PIN scan_out[9] ) + USE SIGNAL ;
+    - n_scan_lockup_9 ( scan_lockup_9 Q ) ( f9 SI ) + USE SIGNAL ;
+    - n_scan_in[10] ( PIN scan_in[10] ) ( u_slice1 scan_in[2] ) + USE SIGNAL ;
+    - n_f10 ( f10 QN ) ( PIN scan_out[10] ) + USE SIGNAL ;
+    - n_scan_lockup_10 ( scan_lockup_10 Q ) ( f10 SI ) + USE SIGNAL ;
+    - n_scan_in[11] ( PIN scan_in[11] ) ( u_slice1 scan_in[3] ) + USE SIGNAL ;
+    - n_f11 ( f11 QN ) ( PIN scan_out[11] ) + USE SIGNAL ;
+    - n_scan_lockup_11 ( scan_lockup_11 Q ) ( f11 SI ) + USE SIGNAL ;
+    - n_scan_in[12] ( PIN scan_in[12] ) ( u_slice1 scan_in[4] ) + USE SIGNAL ;
+    - n_f12 ( f12 QN ) ( PIN scan_out[12] ) + USE SIGNAL ;
+    - n_scan_lockup_12 ( scan_lockup_12 Q ) ( f12 SI ) + USE SIGNAL ;
+    - n_scan_in[13] ( PIN scan_in[13] ) ( u_slice1 scan_in[5] ) + USE SIGNAL ;
+    - n_f13 ( f13 QN ) ( PIN scan_out[13] ) + USE SIGNAL ;
+    - n_scan_lockup_13 ( scan_lockup_13 Q ) ( f13 SI ) + USE SIGNAL ;
+    - n_scan_in[14] ( PIN scan_in[14] ) ( u_slice1 scan_in[6] ) + USE SIGNAL ;
+    - n_f14 ( f14 QN ) ( PIN scan_out[14] ) + USE SIGNAL ;
+    - n_scan_lockup_14 ( scan_lockup_14 Q ) ( f14 SI ) + USE SIGNAL ;
+    - n_scan_in[15] ( PIN scan_in[15] ) ( u_slice1 scan_in[7] ) + USE SIGNAL ;
+    - n_f15 ( f15 QN ) ( PIN scan_out[15] ) + USE SIGNAL ;
+    - n_scan_lockup_15 ( scan_lockup_15 Q ) ( f15 SI ) + USE SIGNAL ;
+    - n_scan_in[16] ( PIN scan_in[16] ) ( u_slice2 scan_in[0] ) + USE SIGNAL ;
+    - n_f16 ( f16 QN ) ( PIN scan_out[16] ) + USE SIGNAL ;
+    - n_scan_lockup_16 ( scan_lockup_16 Q ) ( f16 SI ) + USE SIGNAL ;
+    - n_scan_in[17] ( PIN scan_in[17] ) ( u_slice2 scan_in[1] ) + USE SIGNAL ;
+    - n_f17 ( f17 QN ) ( PIN scan_out[17] ) + USE SIGNAL ;
+    - n_scan_lockup_17 ( scan_lockup_17 Q ) ( f17 SI ) + USE SIGNAL ;
+    - n_scan_in[18] ( PIN scan_in[18] ) ( u_slice2 scan_in[2] ) + USE SIGNAL ;
+    - n_f18 ( f18 QN ) ( PIN scan_out[18] ) + USE SIGNAL ;
+    - n_scan_lockup_18 ( scan_lockup_18 Q ) ( f18 SI ) + USE SIGNAL ;
+    - n_scan_in[19] ( PIN scan_in[19] ) ( u_slice2 scan_in[3] ) + USE SIGNAL ;
+    - n_f19 ( f19 QN ) ( PIN scan_out[19] ) + USE SIGNAL ;
+    - n_scan_lockup_19 ( scan_lockup_19 Q ) ( f19 SI ) + USE SIGNAL ;
+    - n_scan_in[20] ( PIN scan_in[20] ) ( u_slice2 scan_in[4] ) + USE SIGNAL ;
+    - n_f20 ( f20 QN ) ( PIN scan_out[20] ) + USE SIGNAL ;
+    - n_scan_lockup_20 ( scan_lockup_20 Q ) ( f20 SI ) + USE SIGNAL ;
+    - n_scan_in[21] ( PIN scan_in[21] ) ( u_slice2 scan_in[5] ) + USE SIGNAL ;
+    - n_f21 ( f21 QN ) ( PIN scan_out[21] ) + USE SIGNAL ;
+    - n_scan_lockup_21 ( scan_lockup_21 Q ) ( f21 SI ) + USE SIGNAL ;
+    - n_scan_in[22] ( PIN scan_in[22] ) ( u_slice2 scan_in[6] ) + USE SIGNAL ;
+    - n_f22 ( f22 QN ) ( PIN scan_out[22] ) + USE SIGNAL ;
+    - n_scan_lockup_22 ( scan_lockup_22 Q ) ( f22 SI ) + USE SIGNAL ;
+    - n_scan_in[23] ( PIN scan_in[23] ) ( u_slice2 scan_in[7] ) + USE SIGNAL ;
+    - n_f23 ( f23 QN ) ( PIN scan_out[23] ) + USE SIGNAL ;
+    - n_scan_lockup_23 ( scan_lockup_23 Q ) ( f23 SI ) + USE SIGNAL ;
+    - n_scan_in[24] ( PIN scan_in[24] ) ( u_slice3 scan_in[0] ) + USE SIGNAL ;
+    - n_f24 ( f24 QN ) ( PIN scan_out[24] ) + USE SIGNAL ;
+    - n_scan_lockup_24 ( scan_lockup_24 Q ) ( f24 SI ) + USE SIGNAL ;
+    - n_scan_in[25] ( PIN scan_in[25] ) ( u_slice3 scan_in[1] ) + USE SIGNAL ;
+    - n_f25 ( f25 QN ) ( PIN scan_out[25] ) + USE SIGNAL ;
+    - n_scan_lockup_25 ( scan_lockup_25 Q ) ( f25 SI ) + USE SIGNAL ;
+    - n_scan_in[26] ( PIN scan_in[26] ) ( u_slice3 scan_in[2] ) + USE SIGNAL ;
+    - n_f26 ( f26 QN ) ( PIN scan_out[26] ) + USE SIGNAL ;
+    - n_scan_lockup_26 ( scan_lockup_26 Q ) ( f26 SI ) + USE SIGNAL ;
+    - n_scan_in[27] ( PIN scan_in[27] ) ( u_slice3 scan_in[3] ) + USE SIGNAL ;
+    - n_f27 ( f27 QN ) ( PIN scan_out[27] ) + USE SIGNAL ;
+    - n_scan_lockup_27 ( scan_lockup_27 Q ) ( f27 SI ) + USE SIGNAL ;
+    - n_scan_in[28] ( PIN scan_in[28] ) ( u_slice3 scan_in[4] ) + USE SIGNAL ;
+    - n_f28 ( f28 QN ) ( PIN scan_out[28] ) + USE SIGNAL ;
+    - n_scan_lockup_28 ( scan_lockup_28 Q ) ( f28 SI ) + USE SIGNAL ;
+    - n_scan_in[29] ( PIN scan_in[29] ) ( u_slice3 scan_in[5] ) + USE SIGNAL ;
+    - n_f29 ( f29 QN ) ( PIN scan_out[29] ) + USE SIGNAL ;
+    - n_scan_lockup_29 ( scan_lockup_29 Q ) ( f29 SI ) + USE SIGNAL ;
+    - n_scan_in[30] ( PIN scan_in[30] ) ( u_slice3 scan_in[6] ) + USE SIGNAL ;
+    - n_f30 ( f30 QN ) ( PIN scan_out[30] ) + USE SIGNAL ;
+    - n_scan_lockup_30 ( scan_lockup_30 Q ) ( f30 SI ) + USE SIGNAL ;
+    - n_scan_in[31] ( PIN scan_in[31] ) ( u_slice3 scan_in[7] ) + USE SIGNAL ;
+    - n_f31 ( f31 QN ) ( PIN scan_out[31] ) + USE SIGNAL ;
+    - n_scan_lockup_31 ( scan_lockup_31 Q ) ( f31 SI ) + USE SIGNAL ;
     - n_scan_in[32] ( PIN scan_in[32] ) ( f32 SI ) + USE SIGNAL ;
     - n_f32 ( f32 QN ) ( f33 SI ) + USE SIGNAL ;
     - n_f33 ( f33 QN ) ( f34 SI ) + USE SIGNAL ;
@@ -651,5 +651,37 @@ NETS 144 ;
     - n_f73 ( f73 QN ) ( f74 SI ) + USE SIGNAL ;
     - n_f74 ( f74 QN ) ( f75 SI ) + USE SIGNAL ;
     - n_f75 ( f75 QN ) ( PIN scan_out[35] ) + USE SIGNAL ;
+    - n_u_slice0_scan_out_0 ( u_slice0 scan_out[0] ) ( scan_lockup_0 D ) + USE SIGNAL ;
+    - n_u_slice0_scan_out_1 ( u_slice0 scan_out[1] ) ( scan_lockup_1 D ) + USE SIGNAL ;
+    - n_u_slice0_scan_out_2 ( u_slice0 scan_out[2] ) ( scan_lockup_2 D ) + USE SIGNAL ;
+    - n_u_slice0_scan_out_3 ( u_slice0 scan_out[3] ) ( scan_lockup_3 D ) + USE SIGNAL ;
+    - n_u_slice0_scan_out_4 ( u_slice0 scan_out[4] ) ( scan_lockup_4 D ) + USE SIGNAL ;
+    - n_u_slice0_scan_out_5 ( u_slice0 scan_out[5] ) ( scan_lockup_5 D ) + USE SIGNAL ;
+    - n_u_slice0_scan_out_6 ( u_slice0 scan_out[6] ) ( scan_lockup_6 D ) + USE SIGNAL ;
+    - n_u_slice0_scan_out_7 ( u_slice0 scan_out[7] ) ( scan_lockup_7 D ) + USE SIGNAL ;
+    - n_u_slice1_scan_out_0 ( u_slice1 scan_out[0] ) ( scan_lockup_8 D ) + USE SIGNAL ;
+    - n_u_slice1_scan_out_1 ( u_slice1 scan_out[1] ) ( scan_lockup_9 D ) + USE SIGNAL ;
+    - n_u_slice1_scan_out_2 ( u_slice1 scan_out[2] ) ( scan_lockup_10 D ) + USE SIGNAL ;
+    - n_u_slice1_scan_out_3 ( u_slice1 scan_out[3] ) ( scan_lockup_11 D ) + USE SIGNAL ;
+    - n_u_slice1_scan_out_4 ( u_slice1 scan_out[4] ) ( scan_lockup_12 D ) + USE SIGNAL ;
+    - n_u_slice1_scan_out_5 ( u_slice1 scan_out[5] ) ( scan_lockup_13 D ) + USE SIGNAL ;
+    - n_u_slice1_scan_out_6 ( u_slice1 scan_out[6] ) ( scan_lockup_14 D ) + USE SIGNAL ;
+    - n_u_slice1_scan_out_7 ( u_slice1 scan_out[7] ) ( scan_lockup_15 D ) + USE SIGNAL ;
+    - n_u_slice2_scan_out_0 ( u_slice2 scan_out[0] ) ( scan_lockup_16 D ) + USE SIGNAL ;
+    - n_u_slice2_scan_out_1 ( u_slice2 scan_out[1] ) ( scan_lockup_17 D ) + USE SIGNAL ;
+    - n_u_slice2_scan_out_2 ( u_slice2 scan_out[2] ) ( scan_lockup_18 D ) + USE SIGNAL ;
+    - n_u_slice2_scan_out_3 ( u_slice2 scan_out[3] ) ( scan_lockup_19 D ) + USE SIGNAL ;
+    - n_u_slice2_scan_out_4 ( u_slice2 scan_out[4] ) ( scan_lockup_20 D ) + USE SIGNAL ;
+    - n_u_slice2_scan_out_5 ( u_slice2 scan_out[5] ) ( scan_lockup_21 D ) + USE SIGNAL ;
+    - n_u_slice2_scan_out_6 ( u_slice2 scan_out[6] ) ( scan_lockup_22 D ) + USE SIGNAL ;
+    - n_u_slice2_scan_out_7 ( u_slice2 scan_out[7] ) ( scan_lockup_23 D ) + USE SIGNAL ;
+    - n_u_slice3_scan_out_0 ( u_slice3 scan_out[0] ) ( scan_lockup_24 D ) + USE SIGNAL ;
+    - n_u_slice3_scan_out_1 ( u_slice3 scan_out[1] ) ( scan_lockup_25 D ) + USE SIGNAL ;
+    - n_u_slice3_scan_out_2 ( u_slice3 scan_out[2] ) ( scan_lockup_26 D ) + USE SIGNAL ;
+    - n_u_slice3_scan_out_3 ( u_slice3 scan_out[3] ) ( scan_lockup_27 D ) + USE SIGNAL ;
+    - n_u_slice3_scan_out_4 ( u_slice3 scan_out[4] ) ( scan_lockup_28 D ) + USE SIGNAL ;
+    - n_u_slice3_scan_out_5 ( u_slice3 scan_out[5] ) ( scan_lockup_29 D ) + USE SIGNAL ;
+    - n_u_slice3_scan_out_6 ( u_slice3 scan_out[6] ) ( scan_lockup_30 D ) + USE SIGNAL ;
+    - n_u_slice3_scan_out_7 ( u_slice3 scan_out[7] ) ( scan_lockup_31 D ) + USE SIGNAL ;
 END NETS
 END DESIGN
