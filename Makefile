@@ -56,7 +56,10 @@ early:
 ci-function:
 	signoff run signoff/rou_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
 
-ci: ci-function slice slice-equiv top check-plan early
+CI_STEPS := ci-function slice slice-equiv top check-plan early
+
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # Sign-off of both levels; the slice first, since the top reads its run
 signoff: slice top

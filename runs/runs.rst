@@ -1,0 +1,89 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the SS corner with ideal clocks, after detailed placement.
+Overflow and DRC are empty until the first routed run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - slice sizing
+     - slice
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 4,252 at 64 flows, 5,334 at 128 (cells and SRAMs)
+     - sizing.rst
+   * - slice placement 1
+     - slice
+     - placement
+     - +21.2
+     - 0
+     - +7.8
+     -
+     -
+     - 6,190 of 10,675 (58%)
+     - slice_placement.rst
+   * - slice placement 2
+     - slice
+     - placement
+     - +11.8
+     - 0
+     - +8.0
+     -
+     -
+     - 6,373 of 11,589 (55.0%)
+     - slice_placement.rst
+   * - top placement 1
+     - top
+     - placement
+     - -3,153
+     - -262,504
+     - +14.8
+     -
+     -
+     -
+     - top_placement.rst
+   * - top placement 2
+     - top
+     - placement
+     - -93.5
+     - -744
+     - +33.4
+     -
+     -
+     - 13,604 of 26,694 (51.0%)
+     - top_placement.rst
+   * - top placement 3
+     - top
+     - placement
+     - +52.5
+     - 0
+     - +37.6
+     -
+     -
+     - 13,604 of 26,694 (51.0%)
+     - top_placement.rst
+   * - mutants 1
+     - top
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants.rst

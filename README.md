@@ -1,0 +1,79 @@
+# Ganderet-ROU
+
+Ganderet-ROU is the per-flow packet reorder unit of a router NPU. The dispatcher hands it a parent packet
+(flow, unit count, 128-bit descriptor) and gets a 10-bit tag back; the threads return one completion per work
+unit on eight completion ports, in any order; the block releases each parent, with its descriptor and unit
+results, to the queue manager in flow order. It is built in ASAP7 at 900 MHz as four copies of one hardened
+slice (`rou_slice`) around a top level (`rou_top`) that holds the completion crossbar, tag allocation, the
+descriptor SRAMs and the release merge: 32 SRAMs in all.
+
+![Placed top level: four mirrored slices around the cross-shaped spine](runs/rou_top_placed.png)
+
+**Status: not signed off.** Both levels are synthesized at full size and placed on the designed floorplan at
+1.111 ns. Clock trees, routing, GDS and sign-off are the next stage. The figures below were measured on commit
+`decf81e` (the README's own commit changes no RTL or flow setting).
+
+## Targets and measured results
+
+| target | limit | measured | run |
+|---|---|---|---|
+| setup, slice (placed, SS, ideal clocks) | >= 0 ps | +11.8 ps, TNS 0 | runs/slice_placement.rst |
+| hold, slice (placed, SS, ideal clocks) | >= 0 ps | +8.0 ps | runs/slice_placement.rst |
+| setup, top (placed, SS, ideal clocks) | >= 0 ps | +52.5 ps, TNS 0 | runs/top_placement.rst |
+| setup and hold, flat, extracted | >= 0 ps | not measured (no routing yet) | |
+| release throughput (`workload`) | 900 Mpkt/s | 900 | bench, Verilator |
+| completion throughput, least slice (`workload`) | 900 M/s | **846 (miss)** | bench, Verilator; doc/specification.rst, Throughput |
+| release latency (`latency`) | <= 16 cycles | 14 | bench |
+| one slice alone (`one_slice`) | 450 Mpkt/s stated | 458 | bench |
+| slice utilization at placement | 54% | 55.0% | `make check-plan` |
+| top utilization over the cross | 52% | 51.0% | `make check-plan` |
+| scan chains, 36 within 10% of mean | 10% | 0.7% (961 to 969 flops) | `make check-plan` |
+| SLVT share | <= 28% | 6.5% slice, 1.6% top (placed) | placed DEFs |
+| insertion delay, skew, tap arrivals | 595 ps, 100 ps, 20 ps | not measured (no clock tree yet) | |
+| hold buffers, idle power, static IR drop | 10%, 15%, 1% + 2% | not measured | |
+| mutants (sign-off) | 26 of 30, 14 of 20 | 23 of 30 (miss), 16 of 20 | runs/mutants.rst |
+
+Every open item is listed in `signoff/pending` with its figure.
+
+## What is closed and what is open
+
+Closed: the specification (`doc/specification.rst`), the port and register interface (`doc/interface.rst`), the
+review table (`doc/design_review.rst`), two protocol models (`make model`), the reference model and the
+self-checking testbench (eleven runs, passing in Verilator and in the four-state simulator), the whole RTL at
+full size with all 32 SRAMs (FLOWS_PER_SLICE = 128, set by the first synthesis, see `runs/sizing.rst`),
+constraints by mode, synthesis, scan, floorplan, power grid and placement of both levels, the placed slice proved
+equal to its RTL, and early sign-off of both levels.
+
+Open: the completion throughput under saturating uniform traffic (846 against 900; the specification explains why
+no bounded crossbar store reaches 900 there), the mutant score (23 of 30), coverage (held from RTL freeze on), the
+H-tree and slice clock trees, routing, GDS, the whole sign-off run and the project's own target scripts (insertion
+delay, skew, tap arrivals, hold-buffer area, idle power, flat timing, scan shift simulation), and RTL freeze.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: sign-off's lock, design, bench and mutant checks; the slice flow through placement with its layout checks; the slice's equivalence proof; the top flow through placement; the floorplan and scan check with its bad cases; early sign-off of both levels |
+| `make bench`, `make bench-poppy` | testbench runs in Verilator and in the four-state simulator |
+| `make model` | protocol models (not in CI; installs the Debian package rumur if missing) |
+| `make slice`, `make top` | one level from RTL through placement, views and picture |
+| `make signoff` | both levels and the sign-off command on each (fails until routing exists) |
+
+The project needs the machine's `signoff` command, which is the project's sign-off; only SIGNOFF PASS is signed
+off. Synthesis, the router, the simulator and the equivalence checker are named, with their versions and the step
+each runs, in [tools/README.rst](tools/README.rst). Build results go to `build/`, which is not committed.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | Verilog: `common/` wrappers (SRAMs, clock gate, synchronizers, clock mux), `slice/`, `top/`, and the build configuration |
+| `models/` | behavioural models of the three SRAM macros |
+| `tb/` | reference model and testbench; `tb/cells/` simulation models of the kit cells that the RTL instantiates |
+| `model/` | protocol models |
+| `constraints/` | SDC by level and mode |
+| `flow/` | flow settings and hook scripts by level |
+| `scripts/`, `tests/cases/` | the floorplan and scan check and its bad inputs |
+| `signoff/`, `design.json`, `designs/` | sign-off configurations, locked limits and open items |
+| `doc/` | specification, interface, review table, protocol models, integration notes |
+| `runs/` | run table, run records and layout pictures |
