@@ -629,6 +629,32 @@ slices sit on the die edge, well within the 12 um limit on channels to the edge.
 The rounded figures are snapped to the row height (0.27 um) and the site width
 by the floorplan script.
 
+The first synthesis and placement replace these estimates (see the run records
+on sizing and placement). The slice places 6,373 um2 of cells, taps, port
+buffers and SRAMs at FLOWS_PER_SLICE of 128, and the top 13,604 um2 on the
+cross, 2.4 times the top's estimate because of the crossbar's port stores and
+the release queues. The arms grow to hold the top at its utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First placement
+   * - die
+     - 283.4 x 284.0 um
+   * - slice (die of the block)
+     - 103.68 x 120.96 um, core 99.36 x 116.64 um, 55.0% after placement
+   * - vertical arm (width)
+     - 68 um
+   * - horizontal arm (height)
+     - 34 um
+   * - channel between a slice and the die edge
+     - 4 um
+   * - top over the cross
+     - 26,694 um2, 51.0% after placement
+
+The outline is fixed at RTL freeze, which has not been declared.
+
 Slices and macros
 ~~~~~~~~~~~~~~~~~
 
@@ -654,8 +680,11 @@ placed four times.
      - north-east
      - R180
 
-Inside the slice as drawn, the seven SRAMs stand in three columns along the west
-edge, away from the two pin edges, with their pins facing the logic. The merge
+Inside the slice as drawn, the seven SRAMs stand in one row along the south
+edge, away from the two pin edges. Their pins are all on one side edge, so they
+stand in pairs whose pin edges face a shared channel: unit-result banks 0 and 1,
+banks 2 and 3, and the two merge-word copies, which share every write. The link
+SRAM comes last, its pins towards the open core. The merge
 copies sit nearest the M1 logic, since the 218 ps read feeds the slice's
 critical loop.
 
@@ -703,9 +732,10 @@ tracks), so these pins use every other track on both. The south and north pins
 go on M5 and M7 across the 48 um of the arm.
 
 The slice's signal pins are on the two edges that face the spine, in the half of
-each edge nearest the spine's centre. As drawn, ``cin_*``, ``tmo_tick``, the
-reset and the test pins are on the north edge (M5), with ``core_clk`` in its
-middle, and ``new_*``, ``srel_*`` and ``err_*`` are on the east edge (M4). The
+each edge nearest the spine's centre. As drawn, ``core_clk`` is in the middle of the north edge and ``cin_*`` fill
+the north edge towards the north-east corner. The east edge carries, from south
+to north, the reset, ``tmo_tick``, ``test_mode`` and scan pins, then ``new_*``,
+``err_*`` and ``srel_*``. The
 mirrored placements then put the pins of all four slices at the same distance from the
 crossbar. The north and south slices trade distances to the dispatch logic and
 the release merge, so the longest wire is the same whichever slice it serves,
