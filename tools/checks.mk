@@ -1,0 +1,120 @@
+# The project's own checks in Poppy: control outputs after reset, and scan shift through every chain
+# make -f tools/checks.mk reset-x | reset-x-bad | scan-shift | scan-shift-bad
+
+SHELL := /bin/bash
+CHECKS_BUILD ?= build/own_checks
+CHECKS_THREADS ?= 2
+CHECKS_TIMEOUT ?= 1200
+
+.PHONY: reset-x reset-x-bad scan-shift scan-shift-bad
+
+# Reset check of the RTL
+RESET_X_BUILD := $(CHECKS_BUILD)/reset_x
+RESET_X_RTL := $(wildcard rtl/common/*.v rtl/slice/*.v rtl/top/*.v)
+RESET_X_MODELS := $(wildcard models/*.v tb/cells/*.v)
+RESET_X_BENCH := tests/reset_x/rou_reset_x_tb.sv
+RESET_X_FAULT := tests/cases/reset_x/rel_valid_without_reset.patch
+
+# Run folder $(1), RTL under $(2); the exit code goes to $(1)/exit_code, since a bad case must fail
+define reset_x_run
+	mkdir -p $(1)
+	printf '%s\n' -I $(2)/rtl/include $(addprefix $(2)/,$(RESET_X_RTL)) $(RESET_X_MODELS) $(RESET_X_BENCH) > $(1)/files.f
+	start=$$(date +%s.%N); \
+	timeout $(CHECKS_TIMEOUT) poppy sim -f $(1)/files.f --top rou_reset_x_tb --seed 1 --threads $(CHECKS_THREADS) \
+		--cache $(1)/cache > $(1)/run.log 2>&1; \
+	echo $$? > $(1)/exit_code; \
+	awk "BEGIN { printf \"simulation %.1f s, exit code %d\n\", $$(date +%s.%N) - $$start, $$(cat $(1)/exit_code) }"
+endef
+
+reset-x:
+	$(call reset_x_run,$(RESET_X_BUILD)/clean,.)
+	@grep -m10 'ERROR' $(RESET_X_BUILD)/clean/run.log || true
+	@grep -E '^(checked|RESET X|[0-9]+ unknown)' $(RESET_X_BUILD)/clean/run.log || true
+	@if [ "$$(cat $(RESET_X_BUILD)/clean/exit_code)" = 0 ] && grep -q '^RESET X PASS' $(RESET_X_BUILD)/clean/run.log \
+		&& ! grep -q 'ERROR' $(RESET_X_BUILD)/clean/run.log; then echo "reset-x: PASS"; \
+	else echo "reset-x: FAIL (log in $(RESET_X_BUILD)/clean/run.log)"; exit 1; fi
+
+reset-x-bad:
+	rm -rf $(RESET_X_BUILD)/fault
+	mkdir -p $(RESET_X_BUILD)/fault
+	cp -r rtl $(RESET_X_BUILD)/fault/rtl
+	patch -p1 -d $(RESET_X_BUILD)/fault < $(RESET_X_FAULT)
+	$(call reset_x_run,$(RESET_X_BUILD)/fault,$(RESET_X_BUILD)/fault)
+	@grep -m5 'ERROR' $(RESET_X_BUILD)/fault/run.log || true
+	@grep -E '^(checked|RESET X|[0-9]+ unknown)' $(RESET_X_BUILD)/fault/run.log || true
+	@if [ "$$(cat $(RESET_X_BUILD)/fault/exit_code)" != 0 ] \
+		&& grep -q 'rel_valid is [xz]' $(RESET_X_BUILD)/fault/run.log; \
+	then echo "reset-x-bad: the planted fault fails the check, as it must"; \
+	else echo "reset-x-bad: FAIL, the check did not catch rel_valid without its reset"; exit 1; fi
+
+# Scan shift of the placed netlists
+SCAN_BUILD := $(CHECKS_BUILD)/scan_shift
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+SCAN_LIBERTY := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT,\
+	$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+SCAN_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(ASAP7)/lef/fakeram_256x128.lef
+SLICE_NETLIST := build/rou_slice/rou_slice_placed.v
+SLICE_DEF := build/rou_slice/rou_slice_placed.def
+SLICE_LEF := build/rou_slice/abstract/rou_slice.lef
+TOP_DEF := build/rou_top/rou_top_placed.def
+SCAN_INPUTS := $(SLICE_NETLIST) $(SLICE_DEF) $(SLICE_LEF) $(TOP_DEF)
+SCAN_BAD_RECIPE := tests/cases/scan_shift/move_scan_input.py
+
+# Cell models are built from the kit's Liberty, so that every threshold has one. The flops sample with
+# nonblocking assignments, which keeps a zero-delay shift free of races between clock branches. Liberty has
+# no function for the clock gate, so the testbench's own model of it is used.
+$(SCAN_BUILD)/cells.v: $(SCAN_LIBERTY)
+	mkdir -p $(SCAN_BUILD)
+	[ $(words $(SCAN_LIBERTY)) = 15 ] || { echo "scan-shift: found $(words $(SCAN_LIBERTY)) of 15 Liberty files"; exit 1; }
+	TMPDIR=/tmp yosys -q -l $(SCAN_BUILD)/cells.log \
+		-p "$(foreach lib,$(SCAN_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+# Top netlist from the placed DEF; the run stops here when a level has not been placed
+$(SCAN_BUILD)/rou_top_placed.v: $(TOP_DEF) $(SLICE_LEF) tests/scan_shift/write_top_netlist.tcl
+	mkdir -p $(SCAN_BUILD)
+	NETLIST_LEFS="$(SCAN_LEFS) $(SLICE_LEF)" NETLIST_DEF=$(TOP_DEF) NETLIST_OUT=$@ \
+		laypnr -exit tests/scan_shift/write_top_netlist.tcl > $(SCAN_BUILD)/write_top_netlist.log 2>&1 \
+		|| { tail -5 $(SCAN_BUILD)/write_top_netlist.log; exit 1; }
+
+$(SCAN_INPUTS):
+	@echo "scan-shift: $@ is missing (make slice top first)"; exit 1
+
+# Run folder $(1), top netlist $(2); the verdict of the comparison goes to $(1)/compare_code
+define scan_shift_run
+	mkdir -p $(1)
+	printf '%s\n' $(SCAN_BUILD)/cells.v tb/cells/ICGx1_ASAP7_75t_R.v $(wildcard models/*.v) $(SLICE_NETLIST) $(2) \
+		tests/scan_shift/rou_scan_shift_tb.sv > $(1)/files.f
+	start=$$(date +%s.%N); \
+	timeout $(CHECKS_TIMEOUT) poppy sim -f $(1)/files.f --top rou_scan_shift_tb --timescale 1ns/1ps --seed 1 \
+		--threads $(CHECKS_THREADS) --cache $(SCAN_BUILD)/cache > $(1)/run.log 2>&1; \
+	echo $$? > $(1)/exit_code; \
+	awk "BEGIN { printf \"simulation %.1f s, exit code %d\n\", $$(date +%s.%N) - $$start, $$(cat $(1)/exit_code) }"
+	python3 tests/scan_shift/compare_chains.py --log $(1)/run.log --top-def $(TOP_DEF) --slice-def $(SLICE_DEF) \
+		--slice-lef $(SLICE_LEF) > $(1)/chains.txt 2>&1; echo $$? > $(1)/compare_code
+endef
+
+scan-shift: $(SCAN_INPUTS) $(SCAN_BUILD)/cells.v $(SCAN_BUILD)/rou_top_placed.v
+	$(call scan_shift_run,$(SCAN_BUILD)/clean,$(SCAN_BUILD)/rou_top_placed.v)
+	@cat $(SCAN_BUILD)/clean/chains.txt
+	@grep -m10 'ERROR' $(SCAN_BUILD)/clean/run.log || true
+	@if [ "$$(cat $(SCAN_BUILD)/clean/exit_code)" = 0 ] && [ "$$(cat $(SCAN_BUILD)/clean/compare_code)" = 0 ] \
+		&& ! grep -q 'ERROR' $(SCAN_BUILD)/clean/run.log; then echo "scan-shift: PASS"; \
+	else echo "scan-shift: FAIL (logs in $(SCAN_BUILD)/clean)"; exit 1; fi
+
+# Case $(1) of the recipe, and the message that must appear in the file $(2) of its run
+define scan_shift_bad_case
+	mkdir -p $(SCAN_BUILD)/bad_$(1)
+	python3 $(SCAN_BAD_RECIPE) $(1) $(SCAN_BUILD)/rou_top_placed.v $(SCAN_BUILD)/bad_$(1)/rou_top_placed.v
+	$(call scan_shift_run,$(SCAN_BUILD)/bad_$(1),$(SCAN_BUILD)/bad_$(1)/rou_top_placed.v)
+	@grep -m3 'ERROR' $(SCAN_BUILD)/bad_$(1)/run.log || true
+	@grep -E '^FAIL|^slice chains' $(SCAN_BUILD)/bad_$(1)/chains.txt | head -5 || true
+	@if [ "$$(cat $(SCAN_BUILD)/bad_$(1)/compare_code)" != 0 ] && grep -q '$(3)' $(SCAN_BUILD)/bad_$(1)/$(2); \
+	then echo "scan-shift-bad: $(1) fails the check, as it must"; \
+	else echo "scan-shift-bad: FAIL, the check did not catch the $(1) case"; exit 1; fi
+endef
+
+scan-shift-bad: $(SCAN_INPUTS) $(SCAN_BUILD)/cells.v $(SCAN_BUILD)/rou_top_placed.v
+	$(call scan_shift_bad_case,bypass,chains.txt,^FAIL chain .*measured)
+	$(call scan_shift_bad_case,ground,run.log,samples differ from the pattern)
