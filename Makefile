@@ -5,6 +5,7 @@
 #   make slice         slice: synthesis, floorplan, placement, views and picture
 #   make top           top: synthesis, floorplan, placement and picture, on the slice's views
 #   make check-plan    floorplan and scan targets of both placed levels, and the check's own bad cases
+#   make reset-x       no control output unknown after reset (four-state); make scan-shift: every chain shifts
 #   make ci            what CI runs on every landing
 #   make signoff       every level from a clean build through sign-off
 #
@@ -18,7 +19,8 @@ SLICE_FLOW := $(MAKE) --no-print-directory -f tools/flow.mk LEVEL=rou_slice
 TOP_FLOW := $(MAKE) --no-print-directory -f tools/flow_top.mk
 CI_OUT := build/ci
 
-.PHONY: bench bench-poppy model model-faults slice slice-equiv top check-plan early ci ci-function signoff clean
+.PHONY: bench bench-poppy model model-faults slice slice-equiv top check-plan early reset-x reset-x-bad scan-shift \
+	scan-shift-bad ci ci-function signoff clean
 
 # Simulation
 bench bench-poppy:
@@ -47,6 +49,11 @@ check-plan:
 	$(TOP_FLOW) top-check
 	python3 scripts/check_plan.py cases tests/cases/check_plan
 
+# Own checks: control outputs after reset (RTL) and scan shift through all 36 chains (placed netlists), each with
+# its bad case, which must fail
+reset-x reset-x-bad scan-shift scan-shift-bad:
+	$(MAKE) --no-print-directory -f tools/checks.mk $@
+
 # Constraints and taps of both levels before routing
 early:
 	$(SLICE_FLOW) early
@@ -56,7 +63,7 @@ early:
 ci-function:
 	signoff run signoff/rou_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
 
-CI_STEPS := ci-function slice slice-equiv top check-plan early
+CI_STEPS := ci-function slice slice-equiv top check-plan early reset-x reset-x-bad scan-shift scan-shift-bad
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
