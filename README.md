@@ -27,7 +27,8 @@ descriptor SRAMs and the release merge: 32 SRAMs in all.
 | one slice alone (`one_slice`) | 450 Mpkt/s stated | 458 | bench |
 | slice utilization at placement | 54% | 55.0% | `make check-plan` |
 | top utilization over the cross | 52% | 51.0% | `make check-plan` |
-| scan chains, 36 within 10% of mean | 10% | 0.7% (961 to 969 flops) | `make check-plan` |
+| scan chains, 36 within 10% of mean | 10% | 0.7% (961 to 969 flops) | `make check-plan`, `make scan-shift` |
+| no control output unknown after reset | none | none in 569 cycles | `make reset-x` |
 | SLVT share | <= 28% | 6.5% slice, 1.6% top (placed) | placed DEFs |
 | insertion delay, skew, tap arrivals | 595 ps, 100 ps, 20 ps | not measured (no clock tree yet) | |
 | hold buffers, idle power, static IR drop | 10%, 15%, 1% + 2% | not measured | |
@@ -42,18 +43,19 @@ review table (`doc/design_review.rst`), two protocol models (`make model`), the 
 self-checking testbench (eleven runs, passing in Verilator and in the four-state simulator), the whole RTL at
 full size with all 32 SRAMs (FLOWS_PER_SLICE = 128, set by the first synthesis, see `runs/sizing.rst`),
 constraints by mode, synthesis, scan, floorplan, power grid and placement of both levels, the placed slice proved
-equal to its RTL, and early sign-off of both levels.
+equal to its RTL, early sign-off of both levels, the four-state reset check and the scan shift simulation through
+all 36 chains.
 
 Open: the completion throughput under saturating uniform traffic (846 against 900; the specification explains why
 no bounded crossbar store reaches 900 there), the mutant score (23 of 30), coverage (held from RTL freeze on), the
 H-tree and slice clock trees, routing, GDS, the whole sign-off run and the project's own target scripts (insertion
-delay, skew, tap arrivals, hold-buffer area, idle power, flat timing, scan shift simulation), and RTL freeze.
+delay, skew, tap arrivals, hold-buffer area, idle power, flat timing), and RTL freeze.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks; the slice flow through placement with its layout checks; the slice's equivalence proof; the top flow through placement; the floorplan and scan check with its bad cases; early sign-off of both levels |
+| `make ci` | the test command: sign-off's lock, design, bench and mutant checks; the slice flow through placement with its layout checks; the slice's equivalence proof; the top flow through placement; the floorplan and scan check with its bad cases; early sign-off of both levels; the reset and scan shift checks with their bad cases |
 | `make bench`, `make bench-poppy` | testbench runs in Verilator and in the four-state simulator |
 | `make model` | protocol models (not in CI; installs the Debian package rumur if missing) |
 | `make slice`, `make top` | one level from RTL through placement, views and picture |
