@@ -353,10 +353,12 @@ The register port uses a four-phase handshake on ``cfg_clk``:
    cfg_ack    _______________________/~~~~~~~~~~~~~~~~\________
    cfg_rdata  =======================X  D(A)          X========
 
-Each half of the handshake crosses a two-flop synchronizer, so ``cfg_ack`` rises
-no earlier than two ``cfg_clk`` edges after ``cfg_req`` is sampled high, and
-falls no earlier than two edges after ``cfg_req`` is sampled low. A master must
-not rely on a fixed count. The access is performed once, at one ``core_clk``
+The request crosses to ``core_clk`` through a two-flop synchronizer and the
+acknowledge comes back through another, so ``cfg_ack`` rises no earlier than two
+``cfg_clk`` edges after ``cfg_req`` is sampled high. It falls at the first
+``cfg_clk`` edge that samples ``cfg_req`` low, and the next request is taken only
+once the core side has seen the request fall. A master must not rely on a fixed
+count. The access is performed once, at one ``core_clk``
 edge, and a read returns the register's value at that edge.
 
 Registers

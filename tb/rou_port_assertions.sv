@@ -11,6 +11,12 @@ module rou_port_assertions (
     input  logic       rel_ready,
     input  logic [255:0] rel_data,
     input  logic [21:0]  rel_info,
+    input  logic       cfg_clk,
+    input  logic       cfg_rst_n,
+    input  logic       test_mode,
+    input  logic       cfg_judged,
+    input  logic       cfg_req,
+    input  logic       cfg_ack,
     output int         failures
 );
 
@@ -61,6 +67,30 @@ module rou_port_assertions (
         else begin
           failures++;
           $display("ASSERTION no_accept_in_reset: ready high during core reset at %0t", $realtime);
+        end
+    end
+  end
+
+  // Register handshake crossing time, in edges of the register port's own clock
+  logic port_clock;
+  int request_edges;
+
+  assign port_clock = test_mode ? core_clk : cfg_clk;
+
+  initial request_edges = 0;
+
+  always @(posedge port_clock) begin
+    request_edges = (cfg_req === 1'b1) ? request_edges + 1 : 0;
+  end
+
+  // The edge that first samples the request counts as 1, so two edges after it gives 3
+  always @(posedge cfg_ack) begin
+    if (cfg_judged && cfg_rst_n === 1'b1 && core_rst_n === 1'b1) begin
+      ack_after_request: assert (request_edges >= 3)
+        else begin
+          failures++;
+          $display("ASSERTION ack_after_request: cfg_ack rose %0d edges after cfg_req was first sampled high at %0t",
+                   request_edges - 1, $realtime);
         end
     end
   end

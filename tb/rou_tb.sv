@@ -48,6 +48,7 @@ module rou_tb;
   localparam int LIVE_DELAY = 24;
   localparam int READY_QUIET = 17;
   localparam int CFG_LIMIT = 120;
+  localparam int TIMEOUT_DRAIN = 40;
   localparam int LATENCY_LIMIT = 16;
   localparam int CORE_RESET_CYCLES = 8;
   localparam real CFG_RESET_NS = 40.0;
@@ -261,6 +262,12 @@ module rou_tb;
     .rel_ready      (rel_ready),
     .rel_data       (rel_data),
     .rel_info       (rel_info),
+    .cfg_clk        (cfg_clk),
+    .cfg_rst_n      (cfg_rst_n),
+    .test_mode      (test_mode),
+    .cfg_judged     (reset_seen && cfg_reset_seen),
+    .cfg_req        (cfg_req),
+    .cfg_ack        (cfg_ack),
     .failures       (assertion_failures)
   );
 
@@ -1604,8 +1611,31 @@ module rou_tb;
     finish_checks(3000);
   endtask
 
+  // A lost unit's parent is released between 3 and 4 periods after it became head, plus the drain
+  task automatic timed_release(input int serial, input int period);
+    longint delay;
+    wait_release(serial, 4 * period + 400);
+    if (!release_edge.exists(serial)) begin
+      return;
+    end
+    delay = release_edge[serial] - model.parents[serial].accept_cycle;
+    $display("  parent %0d (tag %03x) timed out %0d cycles after its dispatch, period %0d", serial,
+             model.parents[serial].tag, delay, period);
+    if (!model.parents[serial].timed_out) begin
+      note($sformatf("parent %0d with a lost unit was released without a timeout", serial));
+    end
+    if (delay < 3 * longint'(period) || delay > 4 * longint'(period) + TIMEOUT_DRAIN) begin
+      note($sformatf("parent %0d timed out %0d cycles after its dispatch, expected %0d to %0d", serial, delay,
+                     3 * period, 4 * period + TIMEOUT_DRAIN));
+    end
+  endtask
+
   // Error injection, then the head timeout
   task automatic test_errors();
+    bit [31:0] error_before [1:4];
+    longint releases_before;
+    bit [31:0] value;
+    bit acked;
     int serial;
     int lost;
     int follower;
@@ -1695,6 +1725,38 @@ module rou_tb;
     wait_cycles(60);
     expect_error_count(CAUSE_FREE, "ERR_FREE_COUNT");
     expect_last_error("LAST_ERROR");
+
+    // A completion to every parent of every slice while all are free
+    sub_case("free_parent_sweep");
+    releases_before = releases_total;
+    for (int cause = 1; cause <= 4; cause++) begin
+      cfg_read_register(REG_ERR_FREE + 16'(4 * (cause - 1)), error_before[cause], acked);
+    end
+    for (int index = 0; index < 1024; index++) begin
+      tag = ((index % 4) << 8) | (index / 4);
+      word = {32'hD000_0000 | 32'(tag), 14'(tag), 4'(1 << (index % 4)), 2'(index / 16), 2'(index / 64), 10'(tag)};
+      add_item(word, cycle + 2 + index / 4, -1, 0);
+    end
+    wait_cycles(300);
+    while (!bench_idle()) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(40);
+    for (int cause = 1; cause <= 4; cause++) begin
+      cfg_read_register(REG_ERR_FREE + 16'(4 * (cause - 1)), value, acked);
+      if (value - error_before[cause] != (cause == CAUSE_FREE ? 1024 : 0)) begin
+        note($sformatf("error counter of cause %0d went from %0d to %0d over 1024 completions to free parents", cause,
+                       error_before[cause], value));
+      end
+    end
+    tag = 10'h2A5;
+    add_item({32'hD000_0400, 14'd7, 4'h8, 2'b11, 2'b01, 10'(tag)}, cycle, 5, 0);
+    wait_cycles(60);
+    expect_register(REG_LAST_ERROR, {1'b1, 16'h0, 3'(CAUSE_FREE), 2'b00, 10'(tag)}, "LAST_ERROR after the sweep");
+    expect_error_count(CAUSE_FREE, "ERR_FREE_COUNT after the sweep");
+    if (releases_total != releases_before) begin
+      note($sformatf("%0d releases after completions to free parents", releases_total - releases_before));
+    end
 
     // Errors of one cycle in several slices keep the lowest slice
     sub_case("same_cycle_errors");
@@ -1820,6 +1882,53 @@ module rou_tb;
     if (release_edge.exists(lost) && model.parents.exists(lost) && !model.parents[lost].timed_out) begin
       note("parent with a lost unit in an idle slice was released without a timeout");
     end
+
+    // Each slice in turn, alone, so that nothing else keeps its clock running. The write restarts
+    // the tick just before the dispatch, so the head waits almost 4 periods and a missed tick shows.
+    sub_case("timeout_every_slice");
+    for (int slice = 0; slice < 4; slice++) begin
+      cfg_write_register(REG_HEAD_TIMEOUT, 32'd200);
+      queue_dispatch(flow_in(slice, 40 + slice), 2 + slice % 3, PLAN_LOSE_LAST, cycle, lost);
+      timed_release(lost, 200);
+      wait_cycles(30);
+      expect_error_count(CAUSE_TIMEOUT, $sformatf("ERR_TIMEOUT_COUNT after a timeout in slice %0d", slice));
+      if (model.parents[lost].tag >= 0) begin
+        expect_register(REG_LAST_ERROR, {1'b1, 16'h0, 3'(CAUSE_TIMEOUT), 2'b00, 10'(model.parents[lost].tag)},
+                        $sformatf("LAST_ERROR after a timeout in slice %0d", slice));
+      end
+    end
+
+    // A lost unit in every flow, four flows of a slice per period, so that each engine keeps up with its expiries
+    sub_case("timeout_every_flow");
+    cfg_write_register(REG_HEAD_TIMEOUT, 32'd64);
+    parents_list.delete();
+    for (int index = 0; index < FLOWS_PER_SLICE; index++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        queue_dispatch(flow_in(slice, index), 1 + random_below(3), PLAN_LOSE_LAST, cycle + 16 * index, serial);
+        parents_list.push_back(serial);
+      end
+    end
+    foreach (parents_list[index]) begin
+      wait_release(parents_list[index], 16 * FLOWS_PER_SLICE + 8 * 64);
+    end
+    foreach (parents_list[index]) begin
+      serial = parents_list[index];
+      if (release_edge.exists(serial) && !model.parents[serial].timed_out) begin
+        note($sformatf("parent %0d with a lost unit was released without a timeout", serial));
+      end
+      if (release_edge.exists(serial) && release_edge[serial] - model.parents[serial].accept_cycle < 3 * 64) begin
+        note($sformatf("parent %0d of flow %0d timed out %0d cycles after its dispatch, under 3 periods", serial,
+                       model.parents[serial].order_flow, release_edge[serial] - model.parents[serial].accept_cycle));
+      end
+    end
+    wait_cycles(40);
+    expect_error_count(CAUSE_TIMEOUT, "ERR_TIMEOUT_COUNT after a timeout in every flow");
+
+    // A period of exactly 2^14
+    sub_case("timeout_period_16384");
+    cfg_write_register(REG_HEAD_TIMEOUT, 32'h0000_4000);
+    queue_dispatch(flow_in(2, 45), 3, PLAN_LOSE_LAST, cycle, lost);
+    timed_release(lost, 32'h4000);
     cfg_write_register(REG_HEAD_TIMEOUT, 32'd0);
     finish_checks(3000);
   endtask
@@ -2005,6 +2114,9 @@ module rou_tb;
       end
     end
     $display("FIGURE reread_completion_mpps %0d", least);
+    if (least < 880) begin
+      note($sformatf("a slice took %0d M completions/s with one waiting for it in every cycle", least));
+    end
     port_affinity = 0;
     drain(2000);
   endtask
@@ -2049,6 +2161,46 @@ module rou_tb;
     expect_register(REG_CTRL, 32'h0, "CTRL unchanged by a write to misaligned address 0003");
     cfg_write_register(REG_CTRL, 32'h1);
     expect_register(REG_CTRL, 32'h1, "CTRL set again");
+  endtask
+
+  // In test mode the register port runs on core_clk, so the core half sees a request within a few of its own cycles
+  task automatic register_map_test_mode();
+    bit [31:0] patterns [4];
+    sub_case("register_map_test_mode");
+    fork
+      core_reset_pulse(CORE_RESET_CYCLES);
+      cfg_reset_pulse(CFG_RESET_NS);
+      begin
+        #(2.0);
+        test_mode = 1'b1;
+      end
+    join
+    wait_live();
+    patterns[0] = 32'hFFFF_FFFF;
+    patterns[1] = 32'h2000_0000;
+    patterns[2] = 32'hA5A5_5A5A;
+    patterns[3] = 32'h5A5A_A5A5;
+    foreach (patterns[index]) begin
+      cfg_write_register(REG_HEAD_TIMEOUT, patterns[index]);
+      expect_register(REG_HEAD_TIMEOUT, patterns[index], "HEAD_TIMEOUT in test mode");
+    end
+    cfg_write_register(REG_HEAD_TIMEOUT, 32'h0);
+    cfg_write_register(REG_CTRL, 32'hFFFF_FFFF);
+    expect_register(REG_CTRL, 32'h1, "CTRL in test mode");
+    expect_register(REG_CONFIG, {12'h000, 4'd4, 8'h00, 8'(FLOWS_PER_SLICE)}, "CONFIG in test mode");
+
+    // Back to func through both resets
+    fork
+      core_reset_pulse(CORE_RESET_CYCLES);
+      cfg_reset_pulse(CFG_RESET_NS);
+      begin
+        #(2.0);
+        test_mode = 1'b0;
+      end
+    join
+    wait_live();
+    expect_register(REG_HEAD_TIMEOUT, 32'h0, "HEAD_TIMEOUT after leaving test mode");
+    enable_dispatch();
   endtask
 
   // Enable toggles and counter reads beside the random traffic
@@ -2194,6 +2346,7 @@ module rou_tb;
     traffic_defaults();
 
     register_map();
+    register_map_test_mode();
 
     sub_case("full_slice_dispatch");
     for (int index = 0; index < 360; index++) begin
