@@ -64,3 +64,31 @@ export HOLD_SLACK_MARGIN = 0.010
 export TNS_END_PERCENT = 100
 
 export NUM_CORES = 8
+
+# Clock tree, routing and finishing
+# These stages run from the placed database with POST_PLACE=1, so that the
+# floorplan and placement keep their single slow corner.
+ifeq ($(POST_PLACE),1)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Hold is repaired at both corners, 10 ps (in the kit's ps) beyond the SDC's
+# own 8 ps of uncertainty, for the gap between the flow's estimates and the
+# extracted sign-off timing
+export HOLD_SLACK_MARGIN = 10
+
+# Clock tree
+# A BUFx12 tree without inverters, skew bounded so that the builder does not
+# spend it on timing. The timing repair runs in the post-tree hook, once the
+# SDC has been read again with the port budgets against the built tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/rou_slice/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/rou_slice/post_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_inverters \
+                  -buf_list BUFx12f_ASAP7_75t_R -root_buf BUFx16f_ASAP7_75t_R \
+                  -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rou_slice/route.tcl
+endif

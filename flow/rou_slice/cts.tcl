@@ -1,0 +1,42 @@
+# Slice clock tree: SRAMs off the tree, clock wires on M5
+
+# Nets named like a port
+# Scan stitching moves a scan_out port onto its chain and leaves the old net,
+# a tie cell's net that also feeds an SRAM data pin, under the port's name.
+# A DEF reader joins the two by name, so the old net is renamed here.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set net [$block findNet [$bterm getName]]
+    if {$net ne "NULL" && [$net getName] ne [[$bterm getNet] getName]} {
+        set name [string map {[ _ ] {}} [$bterm getName]]_inside
+        puts "cts: net [$net getName] renamed $name, apart from its port"
+        $net rename $name
+    }
+}
+
+# The tree builder would put the seven SRAMs on a macro tree of their own,
+# clocked well ahead of the registers. We take their clock pins off here and
+# hang them on the register tree in the post-tree hook.
+set ::sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin ni {clk rclk wclk}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        lappend ::sram_clock_pins [list [$inst getName] $pin [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+
+# The platform estimates clock wires at 51 ohm/um, while the router puts the
+# trunks on M4 and M5 (19 ohm/um on M5)
+set_wire_rc -clock -layer M5
