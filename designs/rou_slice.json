@@ -2,13 +2,8 @@
   "top": "rou_slice",
   "files": [
     "rtl/common/rou_clock_gate.v",
-    "rtl/common/rou_clock_mux.v",
     "rtl/common/rou_regfile_128x64.v",
-    "rtl/common/rou_reset_sync.v",
-    "rtl/common/rou_rr_arbiter.v",
-    "rtl/common/rou_sram_256x128.v",
     "rtl/common/rou_sram_256x32.v",
-    "rtl/common/rou_sync.v",
     "rtl/slice/rou_slice.v",
     "rtl/slice/rou_slice_create_queue.v",
     "rtl/slice/rou_slice_error_output.v",
@@ -40,6 +35,11 @@
   "bench": {
     "top": "rou_tb",
     "files": [
+      "rtl/common/rou_clock_mux.v",
+      "rtl/common/rou_reset_sync.v",
+      "rtl/common/rou_rr_arbiter.v",
+      "rtl/common/rou_sram_256x128.v",
+      "rtl/common/rou_sync.v",
       "rtl/top/rou_cfg_port.v",
       "rtl/top/rou_cfg_target.v",
       "rtl/top/rou_cmp_port.v",

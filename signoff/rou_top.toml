@@ -52,3 +52,8 @@ reason = "a mutant on the gate's clock input puts logic into the clock path, whi
 [[mutants.keep]]
 module = "rou_clock_mux"
 reason = "the test clock mux is in the cfg clock path, where a mutant races the same way"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clock branches, and at the start of each top segment"
