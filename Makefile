@@ -2,7 +2,7 @@
 #
 #   make bench         testbench runs in Verilator (make bench-poppy: the four-state simulator)
 #   make model         protocol models (outside CI; installs rumur if missing)
-#   make slice         slice: synthesis, floorplan, placement, views and picture
+#   make slice         slice: synthesis, floorplan, placement, views and picture (make slice-route: on to GDS)
 #   make top           top: synthesis, floorplan, placement and picture, on the slice's views
 #   make check-plan    floorplan and scan targets of both placed levels, and the check's own bad cases
 #   make reset-x       no control output unknown after reset (four-state); make scan-shift: every chain shifts
@@ -19,7 +19,7 @@ SLICE_FLOW := $(MAKE) --no-print-directory -f tools/flow.mk LEVEL=rou_slice
 TOP_FLOW := $(MAKE) --no-print-directory -f tools/flow_top.mk
 CI_OUT := build/ci
 
-.PHONY: bench bench-poppy model model-faults slice slice-equiv top check-plan early reset-x reset-x-bad scan-shift \
+.PHONY: bench bench-poppy model model-faults slice slice-route slice-equiv top check-plan early reset-x reset-x-bad scan-shift \
 	scan-shift-bad ci ci-function signoff clean
 
 # Simulation
@@ -33,6 +33,10 @@ model model-faults:
 # Slice partition
 slice:
 	$(SLICE_FLOW) synth floorplan place placed-def abstract picture
+
+# Slice clock tree, routing and GDS, from the placed slice
+slice-route:
+	$(MAKE) --no-print-directory -f tools/flow_route.mk LEVEL=rou_slice route-clean route-seed finish final
 
 slice-equiv:
 	$(MAKE) --no-print-directory -f tools/flow.mk -f tools/equiv.mk LEVEL=rou_slice equiv
@@ -69,7 +73,7 @@ ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # Sign-off of both levels; the slice first, since the top reads its run
-signoff: slice top
+signoff: slice slice-route top
 	signoff run signoff/rou_slice.toml
 	signoff run signoff/rou_top.toml
 

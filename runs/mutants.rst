@@ -15,3 +15,10 @@ The second check ran all mutants: 23 of 30 caught over all modules (26 needed) a
 needed). The survivors point at gaps in the bench: head timeouts exercised in some slices only, completions to
 free parents sent to few parents, no check of the register acknowledge's timing in cfg clock edges, and a core
 reset alone in the middle of an access.
+
+The bench then got a head timeout in every slice and every flow, a completion to every free parent with exact
+counter deltas, a timeout period of 0x4000, register read-back in test mode, a minimum per-slice completion rate,
+and an assertion on the earliest ``cfg_ack`` in cfg clock edges. Each new check was first seen to fail on its
+planted fault in a copy of the RTL. The third check caught 29 of 30 over all modules and 19 of 20 in control
+logic. The survivors are the core reset of the register port's core half, which changes no outcome at the ports
+that the interface fixes, and one inverted age bit of one flow.

@@ -77,6 +77,16 @@ Overflow and DRC are empty until the first routed run.
      -
      - 13,604 of 26,694 (51.0%)
      - top_placement.rst
+   * - slice route 1
+     - slice
+     - GDS
+     - +42.3
+     - 0
+     - +6.1 (FF)
+     - 1 edge over derated capacity
+     - 0 router, 0 judged deck markers
+     - 57.4% after routing
+     - slice_route.rst
    * - mutants 1
      - top
      - RTL
@@ -86,4 +96,14 @@ Overflow and DRC are empty until the first routed run.
      -
      -
      -
+     - mutants.rst
+   * - mutants 2
+     - top
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     - 29 of 30, 19 of 20 caught
      - mutants.rst

@@ -10,15 +10,19 @@ descriptor SRAMs and the release merge: 32 SRAMs in all.
 ![Placed top level: four mirrored slices around the cross-shaped spine](runs/rou_top_placed.png)
 
 **Status: not signed off.** Both levels are synthesized at full size and placed on the designed floorplan at
-1.111 ns. Clock trees, routing, GDS and sign-off are the next stage. The figures below were measured on commit
-`decf81e` (the README's own commit changes no RTL or flow setting).
+1.111 ns. The slice is also routed to GDS and has been through sign-off; the top's H-tree, routing and GDS are the
+next stage. The RTL and the slice and top flows of these figures are those of commit `7ddaadf`; later commits
+change only the testbench, configuration and documents.
 
 ## Targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, slice (placed, SS, ideal clocks) | >= 0 ps | +11.8 ps, TNS 0 | runs/slice_placement.rst |
-| hold, slice (placed, SS, ideal clocks) | >= 0 ps | +8.0 ps | runs/slice_placement.rst |
+| setup, slice (routed, extracted, SS, sign-off) | >= 0 ps | +42.3 ps | runs/slice_route.rst |
+| hold, slice (routed, extracted, FF / TT / SS, sign-off) | >= 0 ps | +6.1 / +16.0 / +21.0 ps | runs/slice_route.rst |
+| slice clock: latency, skew, worst slew at TT | 595 ps, 100 ps, 60 ps | 308 ps, 34.2 ps, 26.5 ps (slice alone) | runs/slice_route.rst |
+| slice routing, DRC, LVS | clean | 0 router violations, drc and lvs pass | runs/slice_route.rst |
+| hold buffers, slice | < 10% of cell area | 2.4% | runs/slice_route.rst |
 | setup, top (placed, SS, ideal clocks) | >= 0 ps | +52.5 ps, TNS 0 | runs/top_placement.rst |
 | setup and hold, flat, extracted | >= 0 ps | not measured (no routing yet) | |
 | release throughput (`workload`) | 900 Mpkt/s | 900 | bench, Verilator |
@@ -30,9 +34,9 @@ descriptor SRAMs and the release merge: 32 SRAMs in all.
 | scan chains, 36 within 10% of mean | 10% | 0.7% (961 to 969 flops) | `make check-plan`, `make scan-shift` |
 | no control output unknown after reset | none | none in 569 cycles | `make reset-x` |
 | SLVT share | <= 28% | 6.5% slice, 1.6% top (placed) | placed DEFs |
-| insertion delay, skew, tap arrivals | 595 ps, 100 ps, 20 ps | not measured (no clock tree yet) | |
-| hold buffers, idle power, static IR drop | 10%, 15%, 1% + 2% | not measured | |
-| mutants (sign-off) | 26 of 30, 14 of 20 | 23 of 30 (miss), 16 of 20 | runs/mutants.rst |
+| insertion delay, skew, tap arrivals across both levels | 595 ps, 100 ps, 20 ps | not measured (no H-tree yet) | |
+| idle power, static IR drop | 15%, 1% + 2% | not measured | |
+| mutants (sign-off) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | runs/mutants.rst |
 
 Every open item is listed in `signoff/pending` with its figure.
 
@@ -44,11 +48,11 @@ self-checking testbench (eleven runs, passing in Verilator and in the four-state
 full size with all 32 SRAMs (FLOWS_PER_SLICE = 128, set by the first synthesis, see `runs/sizing.rst`),
 constraints by mode, synthesis, scan, floorplan, power grid and placement of both levels, the placed slice proved
 equal to its RTL, early sign-off of both levels, the four-state reset check and the scan shift simulation through
-all 36 chains.
+all 36 chains, and the slice's clock tree, routing and GDS (`make -f tools/flow_route.mk`; see runs/slice_route.rst).
 
 Open: the completion throughput under saturating uniform traffic (846 against 900; the specification explains why
-no bounded crossbar store reaches 900 there), the mutant score (23 of 30), coverage (held from RTL freeze on), the
-H-tree and slice clock trees, routing, GDS, the whole sign-off run and the project's own target scripts (insertion
+no bounded crossbar store reaches 900 there), coverage (held from RTL freeze on), the top's H-tree, routing and
+GDS, a whole sign-off run of the top and the project's own target scripts (insertion
 delay, skew, tap arrivals, hold-buffer area, idle power, flat timing), and RTL freeze.
 
 ## Use
