@@ -54,3 +54,7 @@ model = ["models/fakeram_256x128.v"]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the ungated to the gated slice clock"
+
+# SRAM power for the drop analysis, from the specification's estimates
+[power]
+macro_mw = { fakeregfile_128x64 = 2.0, fakeram7_256x32 = 1.5 }

@@ -57,3 +57,7 @@ reason = "the test clock mux is in the cfg clock path, where a mutant races the 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clock branches, and at the start of each top segment"
+
+# SRAM power for the drop analysis, from the specification's estimates
+[power]
+macro_mw = { fakeram_256x128 = 3.0 }

@@ -1,0 +1,32 @@
+name,figure,value
+rou_slice,bench_completion_mpps,846
+rou_slice,bench_completion_mpps_slice0,895
+rou_slice,bench_completion_mpps_slice1,878
+rou_slice,bench_completion_mpps_slice2,846
+rou_slice,bench_completion_mpps_slice3,866
+rou_slice,bench_cycles,10417
+rou_slice,bench_idle_cycles,2500
+rou_slice,bench_idle_from_ns,936
+rou_slice,bench_idle_to_ns,3714
+rou_slice,bench_one_flow_mpps,300
+rou_slice,bench_one_slice_mpps,458
+rou_slice,bench_power_from_ns,896
+rou_slice,bench_power_to_ns,4229
+rou_slice,bench_release_latency_cycles,14
+rou_slice,bench_release_latency_min_cycles,14
+rou_slice,bench_release_mpps,900
+rou_slice,bench_reread_completion_mpps,920
+rou_slice,bench_steady_release_mpps,872
+rou_slice,bench_steady_window_cycles,3000
+rou_slice,cell_area_um2,4556.7
+rou_slice,core_area_um2,11589.4
+rou_slice,die_area_um2,12541.1
+rou_slice,excepted_endpoints,0
+rou_slice,exceptions,2
+rou_slice,hold_slack_ns,0.006148
+rou_slice,period_ns,1.111
+rou_slice,power_mw,47.9225
+rou_slice,setup_slack_ns,0.042281
+rou_slice,synth_cells,24597
+rou_slice,timed_endpoints,25984
+rou_slice,wire_length_um,215338

@@ -9,9 +9,9 @@ descriptor SRAMs and the release merge: 32 SRAMs in all.
 
 ![Placed top level: four mirrored slices around the cross-shaped spine](runs/rou_top_placed.png)
 
-**Status: not signed off.** Both levels are synthesized at full size and placed on the designed floorplan at
-1.111 ns. The slice is also routed to GDS and has been through sign-off; the top's H-tree, routing and GDS are the
-next stage. The RTL and the slice and top flows of these figures are those of commit `7ddaadf`; later commits
+**Status: not signed off.** The slice partition passes its whole sign-off run (SIGNOFF PASS, figures recorded in
+`runs/signoff.csv`). The top is synthesized at full size and placed on the designed floorplan at 1.111 ns; its
+H-tree, routing, GDS and sign-off are the next stage, so the block as a whole is not signed off. The RTL and the slice and top flows of these figures are those of commit `7ddaadf`; later commits
 change only the testbench, configuration and documents.
 
 ## Targets and measured results
@@ -35,7 +35,9 @@ change only the testbench, configuration and documents.
 | no control output unknown after reset | none | none in 569 cycles | `make reset-x` |
 | SLVT share | <= 28% | 6.5% slice, 1.6% top (placed) | placed DEFs |
 | insertion delay, skew, tap arrivals across both levels | 595 ps, 100 ps, 20 ps | not measured (no H-tree yet) | |
-| idle power, static IR drop | 15%, 1% + 2% | not measured | |
+| static IR drop, slice | 1% | 0.15% (1.05 mV) | slice sign-off, SRAMs at the specification's figures added to their views |
+| coverage, slice RTL (all runs) | 90% lines and branches | 99.0% lines, 98.0% branches | slice sign-off |
+| idle power, static IR drop at the top | 15%, 2% | not measured | |
 | mutants (sign-off) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | runs/mutants.rst |
 
 Every open item is listed in `signoff/pending` with its figure.
