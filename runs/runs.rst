@@ -87,6 +87,16 @@ Overflow and DRC are empty until the first routed run.
      - 0 router, 0 judged deck markers
      - 57.4% after routing
      - slice_route.rst
+   * - slice sign-off
+     - slice
+     - sign-off
+     - +42.3
+     - 0
+     - +6.1 (FF)
+     -
+     - 0
+     - 4,557 cells (57.4%)
+     - slice_signoff.rst
    * - mutants 1
      - top
      - RTL

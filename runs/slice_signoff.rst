@@ -1,0 +1,64 @@
+Slice sign-off
+==============
+
+The routed slice (runs/slice_route.rst) went through the whole sign-off run with `signoff run
+signoff/rou_slice.toml --record`. The first whole run failed only on four open rows that no longer covered a
+failure (coverage, gatesim, power and ir) and on the record, which had no file yet. With those rows gone, the
+run passed and wrote runs/signoff.csv. A second run added the specification's SRAM figures (2.0 mW per 128x64,
+1.5 mW per 256x32) to the SRAMs' own power for the drop analysis, which raised the drop from 0.140% to 0.150%.
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 12 s
+    PASS  grid         7 of 7 items passed, 18 s
+    PASS  size         2 of 2 items passed, 24 s
+    PASS  structure    7 of 7 items passed, 27 s
+    PASS  macros       11 of 11 items passed, 38 s
+    PASS  crossings    2 of 2 items passed, 63 s
+    PASS  design       14 of 14 items passed, 83 s
+    PASS  coverage     3 of 3 items passed, 87 s
+    PASS  bench        14 of 14 items passed, 88 s
+    PASS  parasitics   3 of 3 items passed, 99 s
+    PASS  equiv        6 of 6 items passed, 100 s
+    PASS  electrical   13 of 13 items passed, 100 s
+    PASS  slack        36 of 36 items passed, 102 s
+    PASS  corners      11 of 11 items passed, 103 s
+    PASS  routing      6 of 6 items passed, 124 s
+    PASS  lvs          7 of 7 items passed, 124 s
+    PASS  rtl          6 of 6 items passed, 217 s
+    PASS  gatesim      22 of 22 items passed, 308 s
+    PASS  drc          3 of 3 items passed, 310 s
+    PASS  exceptions   3 of 3 items passed, 336 s
+    PASS  constrained  19 of 19 items passed, 337 s
+    PASS  clocks       10 of 10 items passed, 337 s
+    PASS  sdc          20 of 20 items passed, 337 s
+    PASS  power        3 of 3 items passed, 355 s
+    PASS  mutants      2 of 2 items passed, 373 s
+    PASS  ir           2 of 2 items passed, 385 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       31 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rou_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+======================== ==============
+figure                   value
+======================== ==============
+setup slack, SS          +42.3 ps
+hold slack, FF / TT / SS +6.1 / +16.0 / +21.0 ps
+clock latency (mean)     308 ps
+clock skew               34.2 ps
+port skew                8.5 ps
+power (workload)         47.9 mW, of which SRAMs 40.8 mW
+static drop              0.150% (1.05 mV)
+line / branch coverage   99.0% / 98.0%
+mutants                  90% / 85% (control)
+utilisation              57.4%
+======================== ==============
+
+The slice is judged here alone. Its latency counts into the block's insertion delay, and its ports are timed
+against the top only by flat timing, which has not been run.
