@@ -110,7 +110,7 @@ covers it.
      - serious
      - All 36 chains balanced to within 10% of their mean, with top segments
        and lockup latches between clock branches. The segments follow the
-       slice chains rather than lead them, so that a top flop drives every
+       slice chains rather than precede them, so that a top flop drives every
        ``scan_out`` port within its output budget.
      - ``scripts/check_plan.py`` (chain report, 36 chains within 1% at the
        first placement), the scan shift simulation (not written yet)

@@ -18,7 +18,7 @@ Run 2 missed by 93.5 ps, on the slices' scan outputs to the top's `scan_out` por
     scan_out[16] (out)                         726.5 ^   required 633.0   slack -93.5
 
 A slice on the far side of the die can't drive a south-edge port in the budget. The top's scan segments now
-follow the slice chains rather than lead them, so a top flop drives each `scan_out` port (run 3). All 36 chains
+follow the slice chains rather than precede them, so a top flop drives each `scan_out` port (run 3). All 36 chains
 stay within 1% of their mean (961 to 969 flops).
 
 ======================= ========== ========== ==========
