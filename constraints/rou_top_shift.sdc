@@ -28,10 +28,6 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
-# The slice view is written at the slow corner alone, so it gets the margin of a one-corner model.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */rou_slice]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */rou_slice]
-
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 

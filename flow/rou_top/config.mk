@@ -60,3 +60,47 @@ export MAX_ROUTING_LAYER = M7
 export TOP_SCAN_CHAINS = 4
 export SLICE_SCAN_CHAINS = 8
 export SLICE_CHAIN_LENGTH ?= 475
+
+# Clock tree, routing and finishing
+# These stages run from the placed database with POST_PLACE=1, so that the floorplan and placement keep their
+# single slow corner.
+ifeq ($(POST_PLACE),1)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_LIB) $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_LIB_FAST) $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib
+export SLICE_LIB_FAST ?= $(ROU_ROOT)/build/rou_slice/abstract/rou_slice_FF.lib
+export SLICE_LATENCY_SLOW ?= $(ROU_ROOT)/build/rou_slice/abstract/rou_slice_latency_SS.txt
+export SLICE_LATENCY_FAST ?= $(ROU_ROOT)/build/rou_slice/abstract/rou_slice_latency_FF.txt
+export LAYOUT_SDC = $(SDC_FILE)
+
+# The layout keeps scan_en and test_mode free, so that the shift paths get their hold repair; sign-off holds
+# them per mode
+export LAYOUT_TEST_PINS_FREE = 1
+
+# Repair: hold at both corners, 10 ps (in the kit's ps) beyond the SDC's own 8 ps of uncertainty, for the gap
+# between the flow's estimates and the extracted sign-off timing
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+
+# Clock tree
+# The tree builder makes the spine's tree, with its clock gates, from the core_clk port. The post-tree hook then
+# builds the H-tree to the four slices (htree.tcl), moves the spine's tree below the H-tree centre and balances it
+# to the slices' latency.
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_inverters \
+                  -buf_list BUFx12f_ASAP7_75t_R -root_buf BUFx16f_ASAP7_75t_R \
+                  -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
+
+# Finishing
+# The merged GDS takes the routed slice's own; the SRAMs have no layout in the kit.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl
+export ADDITIONAL_GDS = $(ROU_ROOT)/build/rou_slice/final/rou_slice.gds
+export GDS_ALLOW_EMPTY = fake.*
+endif

@@ -1,0 +1,144 @@
+# Spine tree against the slices: the length of the delay chain below the H-tree centre
+
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+
+# Rising arrival at a pin, midway between early and late, at one corner
+proc pin_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
+    set head "(core_clk ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+        error "spine: no core_clk arrival at $pin ($corner)"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+proc slice_latency {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {core_clk\s+([0-9.]+)} $text -> latency]} {
+        error "spine: no core_clk latency in $file"
+    }
+    return $latency
+}
+
+set ::slice_latency [dict create slow [slice_latency $::env(SLICE_LATENCY_SLOW)] \
+    fast [slice_latency $::env(SLICE_LATENCY_FAST)]]
+
+proc slice_taps {} {
+    set taps {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "rou_slice"} {
+            lappend taps [$inst getName]
+        }
+    }
+    lsort $taps
+}
+
+proc tap_arrivals {corner} {
+    lmap slice [slice_taps] { pin_arrival $slice/core_clk $corner }
+}
+
+# Target of the spine: the mean tap arrival plus the slices' own latency
+proc spine_offset {corner} {
+    set taps [tap_arrivals $corner]
+    set target [expr {[tcl::mathop::+ {*}$taps] / [llength $taps] + [dict get $::slice_latency $corner]}]
+    expr {$target - [mean_clock_arrival core_clk $corner]}
+}
+
+# Chain buffers, from the centre down to the spine tree's root
+proc spine_chain {} {
+    set block [ord::get_db_block]
+    set chain {}
+    set net [$block findNet htree_bar]
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match spine_delay_* [$inst getName]]} {
+                set next $inst
+            }
+        }
+        if {$next eq ""} {
+            return $chain
+        }
+        lappend chain [$next getName]
+        set net [[$next findITerm Y] getNet]
+    }
+}
+
+# The chain is set at the slow corner, where setup is judged, one BUFx12f a stage. New stages go in at its head,
+# and stages come out there; with none left, the centre drives the spine tree's root itself.
+proc balance_spine {estimate} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+    unset_dont_touch [get_nets htree_bar]
+    set stage_delay 22.0
+    for {set round 0} {$round < 4} {incr round} {
+        set chain [spine_chain]
+        if {[llength $chain]} {
+            set chain_delay [expr {[pin_arrival [lindex $chain end]/Y slow] - [pin_arrival [lindex $chain 0]/A slow]}]
+            set stage_delay [expr {$chain_delay / [llength $chain]}]
+            unset_dont_touch [get_cells $chain]
+        }
+        set offset [spine_offset slow]
+        set stages [expr {int(round($offset / $stage_delay))}]
+        puts [format "spine: %s round %d, %d stages of %.1f ps, spine %.1f ps from its target, %+d stages" \
+            $estimate $round [llength $chain] $stage_delay $offset $stages]
+        if {$stages == 0 || ($stages < 0 && ![llength $chain])} {
+            break
+        }
+        if {$estimate eq "-global_routing"} {
+            global_route -start_incremental
+        }
+        set bar [$block findNet htree_bar]
+        if {$stages > 0} {
+            set centre [$block findInst htree_centre]
+            lassign [[$centre findITerm Y] getAvgXY] found x y
+            for {set index 0} {$index < $stages} {incr index} {
+                set name spine_delay_[clock clicks]_$index
+                set buffer [odb::dbInst_create $block $master $name]
+                $buffer setLocation [expr {round($x) + 2000}] [expr {round($y) + ($index + 1) * 270}]
+                $buffer setPlacementStatus PLACED
+                set net [odb::dbNet_create $block $name]
+                $net setSigType CLOCK
+                foreach load [$bar getITerms] {
+                    set inst [$load getInst]
+                    if {[$load isInputSignal] && ([string match spine_delay_* [$inst getName]] ||
+                        ![string match htree_* [$inst getName]])} {
+                        $load disconnect
+                        $load connect $net
+                    }
+                }
+                [$buffer findITerm A] connect $bar
+                [$buffer findITerm Y] connect $net
+            }
+        } else {
+            set count [expr {min(-$stages, [llength $chain])}]
+            foreach name [lrange $chain 0 [expr {$count - 1}]] {
+                set head [$block findInst $name]
+                set output [[$head findITerm Y] getNet]
+                foreach load [$output getITerms] {
+                    if {[$load isInputSignal]} {
+                        $load disconnect
+                        $load connect $bar
+                    }
+                }
+                odb::dbInst_destroy $head
+                odb::dbNet_destroy $output
+            }
+        }
+        detailed_placement
+        if {$estimate eq "-global_routing"} {
+            global_route -end_incremental
+        }
+        estimate_parasitics $estimate
+    }
+    set chain [spine_chain]
+    if {[llength $chain]} {
+        set_dont_touch [get_cells $chain]
+    }
+    set_dont_touch [get_nets htree_bar]
+}
