@@ -5,7 +5,8 @@
 #   grt            global route with repair
 #   route          detailed route and filler cells
 #   finish         final report and merged GDS
-#   final          DEF, netlist and GDS into build/LEVEL/final, where sign-off reads them
+#   final          DEF, netlist, GDS and parasitics into build/LEVEL/final, where sign-off and the own checks read them
+#   views          abstract LEF and SS, FF and TT Liberty of the routed level, one corner a session
 #   route-signoff  sign-off of the final files into build/LEVEL_route/signoff (SIGNOFF_ONLY=groups)
 #   route-clean    removes build/LEVEL_route/flow
 
@@ -63,6 +64,7 @@ final:
 	cp $(ROUTE_RESULTS)/6_final.def $(FINAL_DIR)/$(LEVEL).def
 	cp $(ROUTE_RESULTS)/6_final.v $(FINAL_DIR)/$(LEVEL).v
 	cp $(ROUTE_RESULTS)/6_final.gds $(FINAL_DIR)/$(LEVEL).gds
+	cp $(ROUTE_RESULTS)/6_final.spef $(FINAL_DIR)/$(LEVEL).spef
 
 route-signoff:
 	cd $(PROJECT_ROOT) && signoff run signoff/$(LEVEL).toml --out build/$(LEVEL)_route/signoff \
@@ -70,3 +72,21 @@ route-signoff:
 
 route-clean:
 	rm -rf $(ROUTE_WORK)
+
+# Abstract LEF and Liberty of the routed level, with its extracted parasitics and built tree, one corner a
+# session, into build/LEVEL/abstract, where the top and sign-off read them
+VIEWS_DIR := $(PROJECT_ROOT)/build/$(LEVEL)/abstract
+VIEWS_SDC := $(VIEWS_DIR)/$(LEVEL)_views.sdc
+VIEWS_RUN = $(ROUTE_ORFS) $(KEEP_PLACED) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_abstract.tcl CORNERS= \
+	ABSTRACT_DB=$(ROUTE_RESULTS)/6_final.odb ABSTRACT_SPEF=$(ROUTE_RESULTS)/6_final.spef \
+	ABSTRACT_DIR=$(VIEWS_DIR) ABSTRACT_SDC=$(VIEWS_SDC)
+
+.PHONY: views
+views:
+	test -f $(ROUTE_RESULTS)/6_final.spef
+	mkdir -p $(VIEWS_DIR)
+	grep -v set_driving_cell $(PROJECT_ROOT)/constraints/$(LEVEL)_func.sdc > $(VIEWS_SDC)
+	$(VIEWS_RUN) RUN_LOG_NAME_STEM=6_9_views_ss CORNER=WC ABSTRACT_CORNER=SS
+	$(VIEWS_RUN) RUN_LOG_NAME_STEM=6_9_views_ff CORNER=BC ABSTRACT_CORNER=FF
+	$(VIEWS_RUN) RUN_LOG_NAME_STEM=6_9_views_tt CORNER=TC ABSTRACT_CORNER=TT
+	grep -h "^views:" $(ROUTE_LOGS)/6_9_views_*.log

@@ -88,3 +88,46 @@ top-timing: $(TOP_RESULTS)/3_place.odb
 # Restart from a stage whose scripts or settings changed
 top-clean-floorplan top-clean-place:
 	$(TOP_ORFS) $(subst top-clean-,clean_,$@)
+
+# Clock tree, routing and GDS, from the placed top, with both corners (POST_PLACE=1 in the top's settings)
+TOP_LOGS := $(TOP_BUILD)/logs/asap7/rou_top/base
+TOP_FINAL := $(TOP_BUILD)/final
+TOP_PLACED_FILES := 1_synth.odb 1_synth.sdc 2_1_floorplan.odb 2_1_floorplan.sdc 2_2_floorplan_macro.odb \
+	2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc 3_1_place_gp_skip_io.odb \
+	3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc
+TOP_ROUTE_ORFS = $(TOP_ORFS) POST_PLACE=1 NUM_CORES=8 $(foreach file,$(TOP_PLACED_FILES),-o $(abspath $(TOP_RESULTS))/$(file))
+
+.PHONY: top-cts top-grt top-route top-finish top-final top-layout top-report
+
+# Each stage runs again whenever it is asked for, and the later stages follow it.
+top-cts:
+	rm -f $(addprefix $(TOP_RESULTS)/,4_1_cts.odb 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_2_route.odb 5_3_fillcell.odb \
+		5_route.odb 6_1_fill.odb 6_final.odb 6_final.gds)
+	$(TOP_ROUTE_ORFS) cts
+	grep -h "^post_cts: \(round\|slow\|fast\)" $(TOP_LOGS)/4_1_cts.log
+
+top-grt:
+	rm -f $(addprefix $(TOP_RESULTS)/,5_1_grt.odb 5_2_route.odb 5_3_fillcell.odb 5_route.odb 6_1_fill.odb \
+		6_final.odb 6_final.gds)
+	$(TOP_ROUTE_ORFS) grt
+
+top-route:
+	rm -f $(addprefix $(TOP_RESULTS)/,5_2_route.odb 5_3_fillcell.odb 5_route.odb 6_1_fill.odb 6_final.odb 6_final.gds)
+	$(TOP_ROUTE_ORFS) route
+
+top-finish:
+	rm -f $(addprefix $(TOP_RESULTS)/,6_1_fill.odb 6_final.odb 6_final.gds)
+	$(TOP_ROUTE_ORFS) finish
+
+top-final:
+	test -f $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(TOP_FINAL)
+	for kind in def v gds spef; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/rou_top.$$kind; done
+
+# A report script on a saved stage, with both corners: make -f tools/flow_top.mk top-report REPORT_SCRIPT=... REPORT_DB=5_1_grt.odb
+top-report:
+	$(TOP_ROUTE_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(abspath $(REPORT_SCRIPT)) CHECK_DB=$(REPORT_DB) RUN_LOG_NAME_STEM=report_$(basename $(REPORT_DB))
+
+# The whole layout after placement
+top-layout:
+	$(MAKE) --no-print-directory -f $(lastword $(MAKEFILE_LIST)) top-cts top-grt top-route top-finish top-final
