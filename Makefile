@@ -6,6 +6,9 @@
 #   make top           top: synthesis, floorplan, placement and picture, on the slice's views
 #   make check-plan    floorplan and scan targets of both placed levels, and the check's own bad cases
 #   make reset-x       no control output unknown after reset (four-state); make scan-shift: every chain shifts
+#   make top-layout    top: clock tree with the H-tree, routing and GDS, on the routed slice's views
+#   make flat-timing   flat timing of both routed levels, with the clock targets (make flat-timing-bad: its bad cases)
+#   make final-figures hold-buffer area, SLVT share, utilization and the total drop of the routed levels
 #   make ci            what CI runs on every landing
 #   make signoff       every level from a clean build through sign-off
 #
@@ -19,8 +22,9 @@ SLICE_FLOW := $(MAKE) --no-print-directory -f tools/flow.mk LEVEL=rou_slice
 TOP_FLOW := $(MAKE) --no-print-directory -f tools/flow_top.mk
 CI_OUT := build/ci
 
-.PHONY: bench bench-poppy model model-faults slice slice-route slice-equiv top check-plan early reset-x reset-x-bad scan-shift \
-	scan-shift-bad ci ci-function signoff clean
+.PHONY: bench bench-poppy model model-faults slice slice-route slice-views slice-equiv top top-layout check-plan early reset-x \
+	reset-x-bad scan-shift scan-shift-bad flat-timing flat-timing-bad final-figures final-figures-cases ci ci-function signoff \
+	clean
 
 # Simulation
 bench bench-poppy:
@@ -36,7 +40,11 @@ slice:
 
 # Slice clock tree, routing and GDS, from the placed slice
 slice-route:
-	$(MAKE) --no-print-directory -f tools/flow_route.mk LEVEL=rou_slice route-clean route-seed finish final
+	$(MAKE) --no-print-directory -f tools/flow_route.mk LEVEL=rou_slice route-clean route-seed finish final views
+
+# Views of the routed slice, one corner a session, for the top
+slice-views:
+	$(MAKE) --no-print-directory -f tools/flow_route.mk LEVEL=rou_slice views
 
 slice-equiv:
 	$(MAKE) --no-print-directory -f tools/flow.mk -f tools/equiv.mk LEVEL=rou_slice equiv
@@ -44,6 +52,10 @@ slice-equiv:
 # Top level, on the slice's abstract and views
 top:
 	$(TOP_FLOW) top-synth top-floorplan top-place top-def top-timing top-picture
+
+# Top clock tree, H-tree, routing and GDS, from the placed top
+top-layout:
+	$(TOP_FLOW) top-layout
 
 # Floorplan and scan targets
 check-plan:
@@ -63,19 +75,43 @@ early:
 	$(SLICE_FLOW) early
 	$(TOP_FLOW) top-early
 
+# Flat timing of both routed levels and the clock targets (insertion delay, skew, H-tree taps), and its bad cases
+flat-timing flat-timing-bad:
+	$(MAKE) --no-print-directory -f tools/timing.mk $@
+
+# Final-layout figures that sign-off does not measure, and their bad cases
+SLICE_SRAM_LEFS := $(PLATFORM_LEF)/fakeregfile_128x64.lef $(PLATFORM_LEF)/fakeram7_256x32.lef
+FIGURES := build/final_figures
+
+final-figures: final-figures-cases
+	mkdir -p $(FIGURES)
+	set -o pipefail; python3 scripts/final_figures.py slice --def build/rou_slice/final/rou_slice.def \
+		--cell-lefs $(CELL_LEFS) --macro-lefs $(SLICE_SRAM_LEFS) | tee $(FIGURES)/rou_slice.txt
+	set -o pipefail; python3 scripts/final_figures.py top --def build/rou_top/final/rou_top.def \
+		--cell-lefs $(CELL_LEFS) --macro-lefs $(PLATFORM_LEF)/fakeram_256x128.lef \
+		--slice-lef build/rou_slice/abstract/rou_slice.lef --slice-def build/rou_slice/final/rou_slice.def \
+		--slice-macro-lefs $(SLICE_SRAM_LEFS) | tee $(FIGURES)/rou_top.txt
+	set -o pipefail; python3 scripts/final_figures.py ir-total --slice-report build/signoff/rou_slice/report.json \
+		--top-report build/signoff/rou_top/report.json | tee $(FIGURES)/ir_total.txt
+
+final-figures-cases:
+	python3 scripts/final_figures.py cases tests/cases/final_figures
+
 # Function: lock, design, bench and mutants
 ci-function:
 	signoff run signoff/rou_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
 
-CI_STEPS := ci-function slice slice-equiv top check-plan early reset-x reset-x-bad scan-shift scan-shift-bad
+CI_STEPS := ci-function slice slice-equiv top check-plan early reset-x reset-x-bad scan-shift scan-shift-bad final-figures-cases
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # Sign-off of both levels; the slice first, since the top reads its run
-signoff: slice slice-route top
+signoff: slice slice-route top top-layout
 	signoff run signoff/rou_slice.toml
-	signoff run signoff/rou_top.toml
+	signoff run signoff/rou_top.toml --record
+	$(MAKE) flat-timing flat-timing-bad final-figures
+	$(MAKE) scan-shift scan-shift-bad SCAN_NETLISTS=final
 
 clean:
 	rm -rf build/rou_slice build/rou_top build/bench build/ci build/model build/signoff

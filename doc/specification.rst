@@ -764,6 +764,20 @@ balanced to the mean latency of the slices' internal trees. The crossbar and
 release paths then see little skew, although they still cross between a tap and
 the spine's tree, which makes them hold-critical under OCV at both corners.
 
+The layout builds the clock in four steps. The tree builder first makes the
+spine's tree from the ``core_clk`` port, with the slices' and the descriptor
+SRAMs' clock pins taken off, so that the clock gates are balanced into it. The
+H-tree script then places its buffers: a root at the port, a buffer at the
+centre that drives the bar, one at each end of the bar, and a tap two or three
+rows inside the arm from each slice clock pin. The spine tree's root moves to
+the centre, fed from the bar through a chain of buffers. The chain's length is
+set at the slow corner so that the mean clock arrival at the spine's registers
+equals the mean tap arrival plus the slices' own mean latency, which the
+slice's views give per corner. It is set once on placement estimates and again
+on global routes, which add about 30 ps to the spine's tree. Each descriptor
+SRAM finally gets a clock buffer of its own, fed like the nearest leaf buffer
+of the spine's tree. Clock nets above the registers are routed on M6 and M7.
+
 .. list-table::
    :header-rows: 1
 

@@ -185,6 +185,11 @@ def utilization(components, macros, region_area, inside, misses, label, target):
         misses.note(text)
 
 
+# Buffers followed between two chain elements. Hold repair strings up to ten of them on a scan path of the routed
+# top, and seven on the placed one.
+BUFFER_DEPTH = 16
+
+
 def next_hop(design, macros, pin_net, net, depth):
     """The chain's next element on a net: a scan input, a lockup latch or an end, also behind buffers and inverters."""
     end = None
@@ -228,7 +233,7 @@ def trace_chains(design, macros, starts, misses, label):
         end = None
         while net and net not in seen:
             seen.add(net)
-            step, found_end = next_hop(design, macros, pin_net, net, 6)
+            step, found_end = next_hop(design, macros, pin_net, net, BUFFER_DEPTH)
             end = found_end or end
             if step is None:
                 break

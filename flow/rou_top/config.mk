@@ -83,6 +83,10 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
+# Slew is repaired with a fifth of each limit in hand: the scan enable's tree met 320 ps on global routes and
+# reached 354 ps once extracted.
+export SLEW_MARGIN = 20
+
 # Clock tree
 # The tree builder makes the spine's tree, with its clock gates, from the core_clk port. The post-tree hook then
 # builds the H-tree to the four slices (htree.tcl), moves the spine's tree below the H-tree centre and balances it

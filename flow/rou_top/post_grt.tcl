@@ -8,6 +8,16 @@ balance_spine -global_routing
 global_route -start_incremental
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -repair_tns $::env(TNS_END_PERCENT) -verbose
+
+# Hold in scan shift
+# In shift the test mux clocks the register port's domain from core_clk, so the paths into its synchronizers,
+# false for hold in func, become hold paths of one clock. Shift's hold checks differ from func's only by the test
+# mux and the scan enable, so both are held at 1 for a hold repair of their own and freed after it.
+set_case_analysis 1 [get_ports {test_mode scan_en}]
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+unset_case_analysis [get_ports {test_mode scan_en}]
+
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
