@@ -1,0 +1,94 @@
+Final-layout figures and scan shift on the routed netlists
+==========================================================
+
+We measured the targets that sign-off leaves to the project on the routed slice (the DEF that the slice's
+sign-off run passed) and on the first routed top, with ``scripts/final_figures.py``. Both levels meet the
+hold-buffer and SLVT limits with a wide margin. The combined IR drop could not be checked yet, because the top
+has no sign-off run. The scan shift simulation then ran on the routed netlists and shifted all 36 chains, but
+its comparison with the chains traced in the layout failed for a reason outside the simulation.
+
+Basis
+-----
+
+A standard cell is every placed component whose LEF class is CORE or ENDCAP, except the kit's spacers (CORE
+SPACER, which are the fill and decap cells). Taps and end caps are counted, and so are tie cells. SRAMs and the
+slice blocks are not. Hold buffers are the cells that hold repair inserted, which the flow names ``hold<N>``.
+Every one of them must be a buffer or delay cell (``BUF*`` or ``HB*``), and in both layouts they are all
+``BUFx2`` to ``BUFx6f``. The SLVT share counts cells whose master ends in ``_ASAP7_75t_SL``. The block figures
+add the top's cells to four copies of the slice's.
+
+The slice's utilization is its cells and SRAMs over the core, taken as the bounding box of the rows. The top's
+is its cells and descriptor SRAMs over the cross, which is the vertical arm between the slices over the full
+die height plus the horizontal arm across the rest of the die width. This is the cross that the plan check and
+the specification's placement table use (26,694 um2), so the edge channels around the slices are left out.
+Utilization has no limit and is only compared with the planned starting figure.
+
+Results
+-------
+
+=============================== =========== =========== =========== =========== ==============
+figure                          slice,      slice,      top,        top,        limit
+                                placed      routed      placed      routed
+=============================== =========== =========== =========== =========== ==============
+standard cells                  28,893      30,730      48,683      67,051
+hold-buffer area                0%          2.41%       0%          4.48%       under 10%
+SLVT share                      6.47%       1.82%       1.49%       3.03%       at most 28%
+utilization                     55.0%       57.4%       50.9%       58.2%       planned 54 / 52%
+block hold-buffer area                                  0%          3.13%       under 10%
+block SLVT share                                        4.99%       2.25%       at most 28%
+=============================== =========== =========== =========== =========== ==============
+
+The placed columns come from the placed DEFs present at the time of the run. The figures of the routed top::
+
+         top: 67051 standard cells with 3412 taps, 61684 fill and decap cells aside, 4 SRAMs, 4 slices
+    ok   top hold-buffer area 4.48% (5481 hold cells, 444.8 of 9924.1 um2), limit under 10%
+    ok   top SLVT share 3.03% (2032 of 67051 cells), limit at most 28%
+         block: the top and 4 slices, 189971 standard cells
+    ok   block hold-buffer area 3.13% (10905 hold cells, 890.1 of 28402.8 um2), limit under 10%
+    ok   block SLVT share 2.25% (4272 of 189971 cells), limit at most 28%
+    info top utilization 58.2% (15542 of 26694 um2), planned 52%, no limit
+    FIGURES PASS: 0 misses
+
+The slice's standard-cell area (4,619.7 um2) is the slice sign-off run's cell area (4,556.7 um2) plus its 2,159
+taps (63.0 um2), and its utilization equals the 57.4% of that run.
+
+The IR total reads ``ir_drop_pct`` from each level's sign-off report. The slice's passing run gave 0.150% when
+we first read it. The top's report does not exist yet, so ``ir-total`` fails, as it must, and the 3% total is
+unchecked. Later the slice's report was replaced by that of an earlier run, which has no drop figure, and
+``ir-total`` then failed on the slice as well.
+
+Scan shift on the routed netlists
+---------------------------------
+
+``make -f tools/checks.mk scan-shift`` now takes ``SCAN_NETLISTS=final`` (or ``SCAN_SLICE`` and ``SCAN_TOP``
+each on its own) and runs under ``build/scan_final``. It ran first with the routed slice and the placed top,
+then with both levels routed. In both runs the simulation passed (``SCAN SHIFT PASS 36 chains``), and the
+measured lengths (slice chains 708 to 709 flops, top chains 968 to 969) are those of the placed run. The
+comparison with the layout still failed. The chain trace of the plan check follows at most six buffers on a net,
+and repair and hold buffering put more on some scan nets. The current placed top has seven on ``scan_in[16]``,
+and in the routed top 18 chains and segments could not be traced. With the trace limit raised to 16 in a copy
+outside the repository, every one of the 36 measured chains equals its traced length, on both the placed and
+the routed top (10 is the least that the routed top needs). The limit must be raised in
+``scripts/check_plan.py``. Until then the comparison fails on either top.
+
+The bad cases ran on the routed netlists as well, and both failed the check as they must. In ``ground`` the
+simulation itself failed (``chain 10: 600 of 1238 samples differ from the pattern``). In ``bypass`` the
+simulation passed with chain 10 one flop short. Note that this case's verdict currently also rests on the trace
+faults, since the clean run shows ``FAIL chain`` lines too. With the deeper trace, only ``chain 10: measured 960
+(708 in the slice), traced 961`` remained, which is the planted fault.
+
+Bad cases of the figures script
+-------------------------------
+
+``final_figures.py cases tests/cases/final_figures`` runs 14 cases on small DEF, LEF and report fragments and
+passes only when each gives its expected result: 14 passed, 0 failed. Three good cases (slice, top with
+the block, IR total) must pass. The bad ones must fail: hold-buffer area at 15% and at exactly 10%, a hold cell
+that is an inverter, an SLVT share of 35%, a master with no LEF, a DEF cut off inside its COMPONENTS section, a top
+with three slices, a top without the slice's layout, an IR total of 3.05%, a report without ``ir_drop_pct`` and a
+missing report. A copy of the hold-area case with a good DEF made the runner fail (0 passed, 1 failed).
+
+Not done
+--------
+
+The combined IR drop waits for the top's sign-off run. The scan shift comparison waits for the deeper chain
+trace in the plan check.

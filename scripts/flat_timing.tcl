@@ -1,0 +1,266 @@
+# Flat timing of the block at one corner and one mode, with the slices linked as real hierarchy
+
+# Settings
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set design [expr {[info exists ::env(FLAT_DESIGN)] ? $::env(FLAT_DESIGN) : "rou_top"}]
+set design_dir [expr {[info exists ::env(FLAT_DESIGN_DIR)] ? $::env(FLAT_DESIGN_DIR) : "build/$design/final"}]
+set slice_dir [expr {[info exists ::env(FLAT_SLICE_DIR)] ? $::env(FLAT_SLICE_DIR) : "build/rou_slice/final"}]
+set slice_spef [expr {[info exists ::env(FLAT_SLICE_SPEF)] ? $::env(FLAT_SLICE_SPEF) : "$slice_dir/rou_slice.spef"}]
+set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/${design}_$mode.sdc"}]
+set extra_sdc [expr {[info exists ::env(FLAT_EXTRA_SDC)] ? $::env(FLAT_EXTRA_SDC) : ""}]
+set report_dir [expr {[info exists ::env(FLAT_REPORTS)] ? $::env(FLAT_REPORTS) : "build/flat_timing/${corner}_$mode"}]
+set clock_name core_clk
+set failures 0
+
+# One summary line per figure: corner, mode, scope, figure, value, verdict
+proc figure {scope name value verdict} {
+    global corner mode failures
+    puts [format "flat: %s %s %s %s %s %s" $corner $mode $scope $name $value $verdict]
+    if {$verdict eq "FAIL"} { incr failures }
+}
+
+proc give_up {scope name reason} {
+    figure $scope $name unmeasured FAIL
+    puts "flat: $reason"
+    puts [format "flat: %s %s verdict FAIL" $::corner $::mode]
+    exit 1
+}
+
+if {$corner ni {SS FF}} { give_up inputs corner "corner $corner is neither SS nor FF" }
+if {$mode ni {func shift}} { give_up inputs mode "mode $mode is neither func nor shift" }
+
+# Input files
+# The SRAM views are typical only, so both corners read the same three files.
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set liberty_files {}
+foreach vt {RVT LVT SLVT} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+        set stem $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib
+        lappend liberty_files [expr {[file exists $stem.gz] ? "$stem.gz" : $stem}]
+    }
+}
+foreach macro {fakeregfile_128x64 fakeram7_256x32 fakeram_256x128} {
+    lappend liberty_files $lib_dir/$macro.lib
+}
+
+set netlists [list $slice_dir/rou_slice.v]
+set design_spef $slice_spef
+if {$design ne "rou_slice"} {
+    lappend netlists $design_dir/$design.v
+    set design_spef $design_dir/$design.spef
+}
+set missing {}
+foreach path [concat $liberty_files $netlists [list $design_spef $slice_spef $sdc] $extra_sdc] {
+    if {![file readable $path]} { lappend missing $path }
+}
+if {[llength $missing]} { give_up inputs files "missing [join $missing {, }]" }
+
+# Libraries and netlists
+foreach path $liberty_files {
+    read_liberty $path
+}
+foreach path $netlists {
+    read_verilog $path
+}
+link_design $design
+
+# Parasitics
+# Each slice instance takes the slice's own SPEF under its path, so that the flat nets
+# through the slice pins join the top's wires to the slice's.
+# A SPEF net whose nodes the netlist lacks (a net renamed on one side only) leaves a
+# warning and wrong wires, so every warning counts.
+set slices [get_cells -quiet -filter "ref_name == rou_slice" *]
+set spef_messages {}
+if {$design eq "rou_slice"} {
+    with_output_to_variable text [list read_spef $slice_spef]
+    append spef_messages $text
+} else {
+    if {[llength $slices] != 4} { give_up design slice_instances "found [llength $slices] instances of rou_slice, not 4" }
+    with_output_to_variable text [list read_spef $design_spef]
+    append spef_messages $text
+    foreach slice $slices {
+        with_output_to_variable text [list read_spef -path [get_full_name $slice] $slice_spef]
+        append spef_messages $text
+    }
+}
+set spef_warnings [lsearch -all -inline -regexp [split $spef_messages "\n"] {(?i)warning}]
+foreach line [lrange $spef_warnings 0 4] {
+    puts "flat:   $line"
+}
+figure design spef_warnings [llength $spef_warnings] [expr {[llength $spef_warnings] ? "FAIL" : "PASS"}]
+
+# Drivers without parasitics
+# Outputs left open (unused SRAM read bits, a spare carry) have no wire in the SPEF and
+# are counted apart, since they load nothing. Drivers that lack only some of their loads
+# count as unannotated, and so does a driver whose net cannot be followed. The pins are
+# counted on the whole flat net, because get_pins -of_objects stops at the slice pins.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially} $annotation -> reported partial]} {
+    give_up design unannotated_drivers "no parasitic annotation report"
+}
+set unannotated {}
+set open_drivers 0
+foreach line [split $annotation "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    set pins 2
+    catch {
+        set driver [get_pins -quiet $name]
+        if {![llength $driver]} { set driver [get_ports -quiet $name] }
+        set net [get_nets -quiet -of_objects $driver]
+        set pins 0
+        if {[llength $net]} {
+            set connected [$net connected_pin_iterator]
+            while {[$connected has_next]} {
+                $connected next
+                incr pins
+            }
+            $connected finish
+        }
+    }
+    if {$pins > 1} { lappend unannotated $name } else { incr open_drivers }
+}
+puts "flat: $reported drivers without parasitics and $partial with some, $open_drivers of them open"
+foreach name [lrange $unannotated 0 9] {
+    puts "flat:   unannotated $name"
+}
+figure design unannotated_drivers [llength $unannotated] [expr {[llength $unannotated] ? "FAIL" : "PASS"}]
+
+# Constraints, behind the built tree
+set ::clock_tree_built 1
+read_sdc $sdc
+if {$extra_sdc ne ""} {
+    read_sdc $extra_sdc
+}
+set_propagated_clock [all_clocks]
+if {![llength [get_clocks -quiet $clock_name]]} { give_up $clock_name clock "$sdc defines no $clock_name" }
+
+# Slack by path group
+file mkdir $report_dir
+foreach {check side} {setup max hold min} {
+    foreach group [sta::path_group_names] {
+        if {$group eq "unconstrained"} continue
+        set scope [string map {" " _} $group]
+        set paths [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 1]
+        if {![llength $paths]} {
+            if {$group eq $clock_name} { give_up $scope ${check}_slack_ps "no $check path captured by $clock_name" }
+            continue
+        }
+        set slack [get_property [lindex $paths 0] slack]
+        figure $scope ${check}_slack_ps [format %.1f $slack] [expr {$slack < 0 ? "FAIL" : "PASS"}]
+    }
+    report_checks -path_delay $side -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+    report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 > $report_dir/$check.rpt
+}
+
+# Clock arrivals
+# Early and late rising arrivals at a pin that only core_clk reaches. The skew is taken
+# midway between them, as the port budgets are.
+proc rising_arrival {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    foreach time [list $early $late] {
+        if {![string is double -strict $time] || abs($time) > 1e6} { return {} }
+    }
+    return [list $early $late]
+}
+
+# Register and SRAM clock pins of both levels
+# all_registers ignores case analysis, so a register behind the test clock mux is kept
+# only where the mode lets the clock through. Clock gates, the mux and other cells that
+# pass the clock on are no sinks.
+set sinks {}
+set mixed 0
+foreach pin [all_registers -clock $clock_name -clock_pins] {
+    set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+    if {$clock_name ni $clocks} continue
+    if {[llength $clocks] > 1} { incr mixed; continue }
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_clock_gate]} continue
+    set clock_outputs [lmap output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        llength [get_property $output clocks]
+    }]
+    if {[tcl::mathop::+ 0 {*}$clock_outputs]} continue
+    lappend sinks $pin
+}
+if {$mixed} { give_up $clock_name insertion_delay_ps "$mixed clock pins see $clock_name and another clock in this mode" }
+if {![llength $sinks]} { give_up $clock_name insertion_delay_ps "no register clock pin reached by $clock_name" }
+
+# Insertion delay
+set insertion_limit 595.0
+set latest {}
+set unreached 0
+foreach pin $sinks {
+    set times [rising_arrival $pin]
+    if {![llength $times]} { incr unreached; continue }
+    set name [get_full_name $pin]
+    set arrival($name) $times
+    set late [lindex $times 1]
+    if {![llength $latest] || $late > [lindex $latest 0]} { set latest [list $late $name] }
+}
+if {$unreached} { give_up $clock_name insertion_delay_ps "$unreached of [llength $sinks] clock pins have no arrival of $clock_name" }
+puts "flat: latest clock arrival [format %.1f [lindex $latest 0]] ps at [lindex $latest 1], of [llength $sinks] clock pins"
+figure $clock_name insertion_delay_ps [format %.1f [lindex $latest 0]] \
+    [expr {[lindex $latest 0] > $insertion_limit ? "FAIL" : "PASS"}]
+
+# Skew across both levels, registers and SRAMs apart
+set skew_limit 100.0
+set register_times {}
+set sram_times {}
+foreach pin [all_registers -rise_clock $clock_name -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {![info exists arrival($name)]} continue
+    set middle [expr {([lindex $arrival($name) 0] + [lindex $arrival($name) 1]) / 2.0}]
+    if {[get_property [get_cells -of_objects $pin] is_memory]} {
+        lappend sram_times [list $middle $name]
+    } else {
+        lappend register_times [list $middle $name]
+    }
+}
+if {[llength $register_times] < 2} { give_up $clock_name register_skew_ps "[llength $register_times] rising-edge register clock pins" }
+set register_times [lsort -real -index 0 $register_times]
+set earliest [lindex $register_times 0]
+set latest [lindex $register_times end]
+set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+puts "flat: register clock arrival [format %.1f [lindex $earliest 0]] ps at [lindex $earliest 1]"
+puts "flat: register clock arrival [format %.1f [lindex $latest 0]] ps at [lindex $latest 1], of [llength $register_times] registers"
+figure $clock_name register_skew_ps [format %.1f $skew] [expr {$skew > $skew_limit ? "FAIL" : "PASS"}]
+if {![llength $sram_times]} { give_up $clock_name sram_arrival_ps "no SRAM clock pin reached by $clock_name" }
+set sram_times [lsort -real -index 0 $sram_times]
+puts "flat: SRAM clock arrival [format %.1f [lindex $sram_times 0 0]] ps at [lindex $sram_times 0 1]"
+puts "flat: SRAM clock arrival [format %.1f [lindex $sram_times end 0]] ps at [lindex $sram_times end 1], of [llength $sram_times] SRAMs"
+figure $clock_name sram_arrival_min_ps [format %.1f [lindex $sram_times 0 0]] REPORT
+figure $clock_name sram_arrival_max_ps [format %.1f [lindex $sram_times end 0]] REPORT
+
+# H-tree taps at the slice clock pins
+set tap_limit 20.0
+if {$design ne "rou_slice"} {
+    set tap_times {}
+    foreach slice $slices {
+        set pin [get_pins -quiet [get_full_name $slice]/$clock_name]
+        set times [expr {[llength $pin] ? [rising_arrival $pin] : {}}]
+        if {![llength $times]} { give_up $clock_name tap_spread_ps "no arrival at [get_full_name $slice]/$clock_name" }
+        set middle [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+        lappend tap_times $middle
+        puts [format "flat: tap %s %.1f ps (early %.1f, late %.1f)" [get_full_name $pin] $middle {*}$times]
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$tap_times] - [tcl::mathfunc::min {*}$tap_times]}]
+    figure $clock_name tap_spread_ps [format %.1f $spread] [expr {$spread > $tap_limit ? "FAIL" : "PASS"}]
+}
+
+# Clock pin slew
+# The constraints set no slew limit on clock paths, so the worst one is only reported.
+set worst_slew {}
+foreach pin $sinks {
+    set slew [get_property $pin slew_max]
+    if {![llength $worst_slew] || $slew > [lindex $worst_slew 0]} { set worst_slew [list $slew [get_full_name $pin]] }
+}
+puts "flat: worst clock pin slew at [lindex $worst_slew 1], no limit set"
+figure $clock_name clock_pin_slew_ps [format %.1f [lindex $worst_slew 0]] REPORT
+
+# Verdict
+puts [format "flat: %s %s verdict %s" $corner $mode [expr {$failures ? "FAIL" : "PASS"}]]
+if {$failures} {
+    exit 1
+}

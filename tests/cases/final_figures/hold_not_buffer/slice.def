@@ -1,0 +1,47 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN rou_slice ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 10800 3240 ) ;
+ROW ROW_0 asap7sc7p5t 540 270 FS DO 180 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 540 540 N DO 180 BY 1 STEP 54 0 ;
+ROW ROW_2 asap7sc7p5t 540 810 FS DO 180 BY 1 STEP 54 0 ;
+ROW ROW_3 asap7sc7p5t 540 1080 N DO 180 BY 1 STEP 54 0 ;
+ROW ROW_4 asap7sc7p5t 540 1350 FS DO 180 BY 1 STEP 54 0 ;
+ROW ROW_5 asap7sc7p5t 540 1620 N DO 180 BY 1 STEP 54 0 ;
+ROW ROW_6 asap7sc7p5t 540 1890 FS DO 180 BY 1 STEP 54 0 ;
+ROW ROW_7 asap7sc7p5t 540 2160 N DO 180 BY 1 STEP 54 0 ;
+ROW ROW_8 asap7sc7p5t 540 2430 FS DO 180 BY 1 STEP 54 0 ;
+ROW ROW_9 asap7sc7p5t 540 2700 N DO 180 BY 1 STEP 54 0 ;
+COMPONENTS 26 ;
+    - u_merge_words.u_copy_a.u_macro fakeregfile_128x64 + FIXED ( 540 270 ) N ;
+    - g0 NAND2xp5_ASAP7_75t_R + PLACED ( 2700 270 ) N ;
+    - g1 NAND2xp5_ASAP7_75t_R + PLACED ( 3700 270 ) N ;
+    - g2 NAND2xp5_ASAP7_75t_R + PLACED ( 4700 270 ) N ;
+    - g3 NAND2xp5_ASAP7_75t_R + PLACED ( 5700 270 ) N ;
+    - g4 NAND2xp5_ASAP7_75t_R + PLACED ( 6700 270 ) N ;
+    - g5 NAND2xp5_ASAP7_75t_R + PLACED ( 7700 270 ) N ;
+    - g6 NAND2xp5_ASAP7_75t_R + PLACED ( 2700 540 ) N ;
+    - g7 NAND2xp5_ASAP7_75t_R + PLACED ( 3700 540 ) N ;
+    - g8 NAND2xp5_ASAP7_75t_R + PLACED ( 4700 540 ) N ;
+    - g9 NAND2xp5_ASAP7_75t_R + PLACED ( 5700 540 ) N ;
+    - g10 NAND2xp5_ASAP7_75t_R + PLACED ( 6700 540 ) N ;
+    - g11 NAND2xp5_ASAP7_75t_R + PLACED ( 7700 540 ) N ;
+    - hold1 INVx1_ASAP7_75t_R + SOURCE TIMING + PLACED ( 2700 810 ) N ;
+    - s0 INVx1_ASAP7_75t_SL + PLACED ( 3700 810 ) N ;
+    - s1 INVx1_ASAP7_75t_SL + PLACED ( 4700 810 ) N ;
+    - s2 INVx1_ASAP7_75t_SL + PLACED ( 5700 810 ) N ;
+    - s3 INVx1_ASAP7_75t_SL + PLACED ( 6700 810 ) N ;
+    - i0 INVx1_ASAP7_75t_R + PLACED ( 2700 1080 ) N ;
+    - TAP_TAPCELL_ROW_0 TAPCELL_ASAP7_75t_R + PLACED ( 540 1620 ) N ;
+    - TAP_TAPCELL_ROW_1 TAPCELL_ASAP7_75t_R + PLACED ( 540 1890 ) N ;
+    - FILLER_0_0 DECAPx10_ASAP7_75t_R + PLACED ( 3700 1080 ) N ;
+    - FILLER_0_1 DECAPx10_ASAP7_75t_R + PLACED ( 4700 1080 ) N ;
+    - FILLER_0_2 DECAPx10_ASAP7_75t_R + PLACED ( 5700 1080 ) N ;
+    - FILLER_1_0 FILLER_ASAP7_75t_R + PLACED ( 2700 1350 ) N ;
+    - FILLER_1_1 FILLER_ASAP7_75t_R + PLACED ( 3700 1350 ) N ;
+END COMPONENTS
+PINS 0 ;
+END PINS
+END DESIGN
