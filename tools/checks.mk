@@ -47,19 +47,42 @@ reset-x-bad:
 	then echo "reset-x-bad: the planted fault fails the check, as it must"; \
 	else echo "reset-x-bad: FAIL, the check did not catch rel_valid without its reset"; exit 1; fi
 
-# Scan shift of the placed netlists
+# Scan shift of the placed netlists, or of the routed ones with SCAN_NETLISTS=final. SCAN_SLICE and SCAN_TOP
+# choose each level on its own, because the slice is routed well before the top.
+SCAN_NETLISTS ?= placed
+SCAN_SLICE ?= $(SCAN_NETLISTS)
+SCAN_TOP ?= $(SCAN_NETLISTS)
+ifneq ($(filter-out placed final,$(SCAN_SLICE) $(SCAN_TOP)),)
+$(error SCAN_SLICE and SCAN_TOP are placed or final, not $(SCAN_SLICE) and $(SCAN_TOP))
+endif
+ifeq ($(SCAN_SLICE) $(SCAN_TOP),placed placed)
 SCAN_BUILD := $(CHECKS_BUILD)/scan_shift
+else
+SCAN_BUILD := build/scan_final/slice_$(SCAN_SLICE)_top_$(SCAN_TOP)
+endif
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 SCAN_LIBERTY := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT,\
 	$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
 SCAN_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	$(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(ASAP7)/lef/fakeram_256x128.lef
+SLICE_LEF := build/rou_slice/abstract/rou_slice.lef
+ifeq ($(SCAN_SLICE),final)
+SLICE_NETLIST := build/rou_slice/final/rou_slice.v
+SLICE_DEF := build/rou_slice/final/rou_slice.def
+else
 SLICE_NETLIST := build/rou_slice/rou_slice_placed.v
 SLICE_DEF := build/rou_slice/rou_slice_placed.def
-SLICE_LEF := build/rou_slice/abstract/rou_slice.lef
+endif
+ifeq ($(SCAN_TOP),final)
+TOP_DEF := build/rou_top/final/rou_top.def
+TOP_NETLIST := build/rou_top/final/rou_top.v
+SCAN_INPUTS := $(SLICE_NETLIST) $(SLICE_DEF) $(SLICE_LEF) $(TOP_DEF) $(TOP_NETLIST)
+else
 TOP_DEF := build/rou_top/rou_top_placed.def
+TOP_NETLIST := $(SCAN_BUILD)/rou_top_placed.v
 SCAN_INPUTS := $(SLICE_NETLIST) $(SLICE_DEF) $(SLICE_LEF) $(TOP_DEF)
+endif
 SCAN_BAD_RECIPE := tests/cases/scan_shift/move_scan_input.py
 
 # Cell models are built from the kit's Liberty, so that every threshold has one. The flops sample with
@@ -79,7 +102,7 @@ $(SCAN_BUILD)/rou_top_placed.v: $(TOP_DEF) $(SLICE_LEF) tests/scan_shift/write_t
 		|| { tail -5 $(SCAN_BUILD)/write_top_netlist.log; exit 1; }
 
 $(SCAN_INPUTS):
-	@echo "scan-shift: $@ is missing (make slice top first)"; exit 1
+	@echo "scan-shift: $@ is missing (make slice top first, and route both for final netlists)"; exit 1
 
 # Run folder $(1), top netlist $(2); the verdict of the comparison goes to $(1)/compare_code
 define scan_shift_run
@@ -95,8 +118,9 @@ define scan_shift_run
 		--slice-lef $(SLICE_LEF) > $(1)/chains.txt 2>&1; echo $$? > $(1)/compare_code
 endef
 
-scan-shift: $(SCAN_INPUTS) $(SCAN_BUILD)/cells.v $(SCAN_BUILD)/rou_top_placed.v
-	$(call scan_shift_run,$(SCAN_BUILD)/clean,$(SCAN_BUILD)/rou_top_placed.v)
+scan-shift: $(SCAN_INPUTS) $(SCAN_BUILD)/cells.v $(TOP_NETLIST)
+	@echo "scan-shift: slice $(SLICE_NETLIST), top $(TOP_NETLIST)"
+	$(call scan_shift_run,$(SCAN_BUILD)/clean,$(TOP_NETLIST))
 	@cat $(SCAN_BUILD)/clean/chains.txt
 	@grep -m10 'ERROR' $(SCAN_BUILD)/clean/run.log || true
 	@if [ "$$(cat $(SCAN_BUILD)/clean/exit_code)" = 0 ] && [ "$$(cat $(SCAN_BUILD)/clean/compare_code)" = 0 ] \
@@ -106,8 +130,8 @@ scan-shift: $(SCAN_INPUTS) $(SCAN_BUILD)/cells.v $(SCAN_BUILD)/rou_top_placed.v
 # Case $(1) of the recipe, and the message that must appear in the file $(2) of its run
 define scan_shift_bad_case
 	mkdir -p $(SCAN_BUILD)/bad_$(1)
-	python3 $(SCAN_BAD_RECIPE) $(1) $(SCAN_BUILD)/rou_top_placed.v $(SCAN_BUILD)/bad_$(1)/rou_top_placed.v
-	$(call scan_shift_run,$(SCAN_BUILD)/bad_$(1),$(SCAN_BUILD)/bad_$(1)/rou_top_placed.v)
+	python3 $(SCAN_BAD_RECIPE) $(1) $(TOP_NETLIST) $(SCAN_BUILD)/bad_$(1)/$(notdir $(TOP_NETLIST))
+	$(call scan_shift_run,$(SCAN_BUILD)/bad_$(1),$(SCAN_BUILD)/bad_$(1)/$(notdir $(TOP_NETLIST)))
 	@grep -m3 'ERROR' $(SCAN_BUILD)/bad_$(1)/run.log || true
 	@grep -E '^FAIL|^slice chains' $(SCAN_BUILD)/bad_$(1)/chains.txt | head -5 || true
 	@if [ "$$(cat $(SCAN_BUILD)/bad_$(1)/compare_code)" != 0 ] && grep -q '$(3)' $(SCAN_BUILD)/bad_$(1)/$(2); \
@@ -115,6 +139,6 @@ define scan_shift_bad_case
 	else echo "scan-shift-bad: FAIL, the check did not catch the $(1) case"; exit 1; fi
 endef
 
-scan-shift-bad: $(SCAN_INPUTS) $(SCAN_BUILD)/cells.v $(SCAN_BUILD)/rou_top_placed.v
+scan-shift-bad: $(SCAN_INPUTS) $(SCAN_BUILD)/cells.v $(TOP_NETLIST)
 	$(call scan_shift_bad_case,bypass,chains.txt,^FAIL chain .*measured)
 	$(call scan_shift_bad_case,ground,run.log,samples differ from the pattern)

@@ -97,7 +97,7 @@ TOP_PLACED_FILES := 1_synth.odb 1_synth.sdc 2_1_floorplan.odb 2_1_floorplan.sdc 
 	3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc
 TOP_ROUTE_ORFS = $(TOP_ORFS) POST_PLACE=1 NUM_CORES=8 $(foreach file,$(TOP_PLACED_FILES),-o $(abspath $(TOP_RESULTS))/$(file))
 
-.PHONY: top-cts top-grt top-route top-finish top-final top-layout top-report
+.PHONY: top-cts top-grt top-route top-finish top-eco top-final top-layout top-report
 
 # Each stage runs again whenever it is asked for, and the later stages follow it.
 top-cts:
@@ -130,4 +130,14 @@ top-report:
 
 # The whole layout after placement
 top-layout:
-	$(MAKE) --no-print-directory -f $(lastword $(MAKEFILE_LIST)) top-cts top-grt top-route top-finish top-final
+	$(MAKE) --no-print-directory -f $(lastword $(MAKEFILE_LIST)) top-cts top-grt top-route top-eco top-final
+
+# Hold ECO on the routed top in scan shift, then the finishing stages again
+top-eco:
+	test -f $(TOP_RESULTS)/5_route.odb
+	$(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(abspath flow/rou_top/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_SDC=$(abspath constraints/rou_top_shift.sdc)
+	grep -E "^eco:|^worst slack" $(TOP_LOGS)/5_4_eco.log
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
+	rm -f $(addprefix $(TOP_RESULTS)/,6_1_fill.odb 6_final.odb 6_final.gds)
+	$(TOP_ROUTE_ORFS) finish

@@ -1,0 +1,90 @@
+# Flat timing of the block on laypnr, one session for each corner and mode, and the check's bad cases
+# make -f tools/timing.mk flat-timing | flat-timing-bad | flat-timing-slice
+
+SHELL := /bin/bash
+TOP_FINAL ?= build/rou_top/final
+SLICE_FINAL ?= build/rou_slice/final
+FLAT_SDC_DIR ?= constraints
+FLAT_BUILD ?= build/flat_timing
+FLAT_THREADS ?= 4
+FLAT_TIMEOUT ?= 1800
+FLAT_SCRIPT := scripts/flat_timing.tcl
+FLAT_CASES := tests/cases/flat_timing
+FLAT_SESSIONS := SS_func SS_shift FF_func FF_shift
+
+.PHONY: flat-timing flat-timing-slice flat-timing-bad
+.NOTPARALLEL:
+
+define newline
+
+
+endef
+
+# Session in folder $(1) for design $(2) at corner $(3) and mode $(4), with the settings $(5); the exit code goes
+# to $(1)/exit_code, since a bad case must fail
+define flat_session
+	mkdir -p $(1)
+	env FLAT_CORNER=$(3) FLAT_MODE=$(4) FLAT_DESIGN=$(2) FLAT_DESIGN_DIR=$(TOP_FINAL) FLAT_SLICE_DIR=$(SLICE_FINAL) \
+		FLAT_SDC=$(FLAT_SDC_DIR)/$(2)_$(4).sdc FLAT_REPORTS=$(1) $(5) \
+		timeout $(FLAT_TIMEOUT) laypnr -threads $(FLAT_THREADS) -exit $(FLAT_SCRIPT) > $(1)/run.log 2>&1; \
+	echo $$? > $(1)/exit_code
+	@grep '^flat: ' $(1)/run.log || tail -5 $(1)/run.log
+endef
+
+# Verdict of the sessions under $(1): each must exit 0 and end in PASS
+define flat_summary
+	@passed=0; failed=0; \
+	for session in $(FLAT_SESSIONS); do \
+		if [ "$$(cat $(1)/$$session/exit_code)" = 0 ] && grep -q '^flat: [A-Z]* [a-z]* verdict PASS' $(1)/$$session/run.log; \
+		then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$(2): $$session failed (log in $(1)/$$session/run.log)"; fi; \
+	done; \
+	grep -h -E '^flat: (SS|FF) (func|shift) ' $(foreach session,$(FLAT_SESSIONS),$(1)/$(session)/run.log) > $(1)/summary.txt; \
+	echo "$(2): $$passed sessions passed, $$failed failed"; \
+	[ $$failed = 0 ]
+endef
+
+flat-timing:
+	@for file in $(TOP_FINAL)/rou_top.v $(TOP_FINAL)/rou_top.spef $(SLICE_FINAL)/rou_slice.v $(SLICE_FINAL)/rou_slice.spef; do \
+		[ -f $$file ] || echo "flat-timing: $$file is missing, so the sessions will fail"; done
+	$(foreach session,$(FLAT_SESSIONS),$(call flat_session,$(FLAT_BUILD)/$(session),rou_top,$(firstword $(subst _, ,$(session))),$(lastword $(subst _, ,$(session))),)$(newline))
+	$(call flat_summary,$(FLAT_BUILD),flat-timing)
+
+# The slice alone, with its own constraints
+flat-timing-slice:
+	$(foreach session,$(FLAT_SESSIONS),$(call flat_session,$(FLAT_BUILD)/slice/$(session),rou_slice,$(firstword $(subst _, ,$(session))),$(lastword $(subst _, ,$(session))),)$(newline))
+	$(call flat_summary,$(FLAT_BUILD)/slice,flat-timing-slice)
+
+# Bad cases, at SS in func
+# Each case file holds the settings of one session and, under FLAT_EXPECT, the figure that must fail.
+FLAT_BAD_CASES := $(basename $(notdir $(wildcard $(FLAT_CASES)/*.env)))
+
+# The cut and renamed SPEF files lie where their case files name them
+FLAT_PARTIAL_SPEF := build/flat_timing/cases/rou_slice_partial.spef
+FLAT_RENAMED_SPEF := build/flat_timing/cases/rou_slice_renamed.spef
+
+$(FLAT_PARTIAL_SPEF): $(SLICE_FINAL)/rou_slice.spef
+	mkdir -p $(dir $@)
+	awk '/^\*D_NET/ { count++; skip = count <= 50 } skip && /^\*END/ { skip = 0; next } !skip' $< > $@
+
+$(FLAT_RENAMED_SPEF): $(SLICE_FINAL)/rou_slice.spef
+	mkdir -p $(dir $@)
+	sed '0,/^\*1 /s/^\*1 .*/*1 no_such_net/' $< > $@
+
+# A case counts only where the clean design passes the figure that the case must fail
+define flat_bad_case
+	$(call flat_session,$(FLAT_BUILD)/bad/$(1),rou_top,SS,func,$$(grep -E '^FLAT_[A-Z_]+=' $(FLAT_CASES)/$(1).env | grep -v '^FLAT_EXPECT='))
+	@expect="$$(sed -n 's/^FLAT_EXPECT=//p' $(FLAT_CASES)/$(1).env)"; \
+	if grep -q "^flat: SS func .*$$expect.* FAIL$$" $(FLAT_BUILD)/bad/clean/run.log; \
+	then echo "flat-timing-bad: $(1) proves nothing, since the clean design fails on $$expect too"; echo $(1) >> $(FLAT_BUILD)/bad/missed; \
+	elif [ "$$(cat $(FLAT_BUILD)/bad/$(1)/exit_code)" != 0 ] && grep -q "^flat: SS func .*$$expect.* FAIL$$" $(FLAT_BUILD)/bad/$(1)/run.log; \
+	then echo "flat-timing-bad: $(1) fails on $$expect, as it must"; \
+	else echo "flat-timing-bad: $(1) was not caught on $$expect"; echo $(1) >> $(FLAT_BUILD)/bad/missed; fi
+endef
+
+flat-timing-bad: $(FLAT_PARTIAL_SPEF) $(FLAT_RENAMED_SPEF)
+	rm -rf $(FLAT_BUILD)/bad
+	mkdir -p $(FLAT_BUILD)/bad
+	$(call flat_session,$(FLAT_BUILD)/bad/clean,rou_top,SS,func,)
+	$(foreach case,$(FLAT_BAD_CASES),$(call flat_bad_case,$(case))$(newline))
+	@if [ -s $(FLAT_BUILD)/bad/missed ]; then echo "flat-timing-bad: FAIL, missed $$(cat $(FLAT_BUILD)/bad/missed | xargs)"; exit 1; \
+	else echo "flat-timing-bad: all $(words $(FLAT_BAD_CASES)) cases fail, as they must"; fi
