@@ -9,6 +9,7 @@
 #   make top-layout    top: clock tree with the H-tree, routing and GDS, on the routed slice's views
 #   make flat-timing   flat timing of both routed levels, with the clock targets (make flat-timing-bad: its bad cases)
 #   make final-figures hold-buffer area, SLVT share, utilization and the total drop of the routed levels
+#   make idle-power    idle against full-load standard-cell power of the final netlists (make idle-power-bad: its bad cases)
 #   make ci            what CI runs on every landing
 #   make signoff       every level from a clean build through sign-off
 #
@@ -23,8 +24,8 @@ TOP_FLOW := $(MAKE) --no-print-directory -f tools/flow_top.mk
 CI_OUT := build/ci
 
 .PHONY: bench bench-poppy model model-faults slice slice-route slice-views slice-equiv top top-layout check-plan early reset-x \
-	reset-x-bad scan-shift scan-shift-bad flat-timing flat-timing-bad final-figures final-figures-cases ci ci-function signoff \
-	clean
+	reset-x-bad scan-shift scan-shift-bad flat-timing flat-timing-bad final-figures final-figures-cases idle-power idle-power-bad ci ci-function \
+	signoff clean
 
 # Simulation
 bench bench-poppy:
@@ -97,6 +98,10 @@ final-figures: final-figures-cases
 final-figures-cases:
 	python3 scripts/final_figures.py cases tests/cases/final_figures
 
+# Idle against full-load standard-cell power, and the check's bad cases, which read the last idle-power run
+idle-power idle-power-bad:
+	$(MAKE) --no-print-directory -f tools/power.mk $@
+
 # Function: lock, design, bench and mutants
 ci-function:
 	signoff run signoff/rou_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
@@ -112,6 +117,9 @@ signoff: slice slice-route top top-layout
 	signoff run signoff/rou_top.toml --record
 	$(MAKE) flat-timing flat-timing-bad final-figures
 	$(MAKE) scan-shift scan-shift-bad SCAN_NETLISTS=final
+	$(MAKE) idle-power
+	$(MAKE) idle-power-bad
 
 clean:
-	rm -rf build/rou_slice build/rou_top build/bench build/ci build/model build/signoff
+	rm -rf build/rou_slice build/rou_slice_route build/rou_top build/bench build/ci build/model build/signoff \
+		build/flat_timing build/final_figures build/idle_power build/scan_final

@@ -96,7 +96,7 @@ dict for {name iterm} [lsort -stride 2 -index 0 $slice_pins] {
     set index [string index $name end]
     set tap [htree_buffer htree_tap_$index $tap_master $x [expr {$y + $inward}]]
     [$tap findITerm A] connect [expr {$x < $port_x ? $drop_west : $drop_east}]
-    set tap_net [htree_net htree_tap_$index]
+    set tap_net [htree_net htree_tap_clock_$index]
     [$tap findITerm Y] connect $tap_net
     $iterm connect $tap_net
     lappend ::htree_taps $name
@@ -113,7 +113,7 @@ for {set stage 0} {$stage < 6} {incr stage} {
     set buffer [htree_buffer spine_delay_$stage $chain_master [expr {$port_x + 2.0}] \
         [expr {$bar_y + ($stage + 1) * $row_height}]]
     [$buffer findITerm A] connect $chain_input
-    set chain_input [htree_net spine_delay_$stage]
+    set chain_input [htree_net spine_delay_${stage}_out]
     [$buffer findITerm Y] connect $chain_input
     lappend ::spine_chain [$buffer getName]
 }
@@ -134,5 +134,5 @@ puts "htree: [llength $spine_roots] spine tree roots, [llength $::spine_chain] c
 
 # Keep the H-tree as built
 set_dont_touch [get_cells {htree_root htree_centre htree_west htree_east htree_tap_*}]
-set_dont_touch [get_nets {htree_trunk htree_bar htree_drop_west htree_drop_east htree_tap_*}]
+set_dont_touch [get_nets {htree_trunk htree_bar htree_drop_west htree_drop_east htree_tap_clock_*}]
 detailed_placement

@@ -102,7 +102,7 @@ proc balance_spine {estimate} {
                 set buffer [odb::dbInst_create $block $master $name]
                 $buffer setLocation [expr {round($x) + 2000}] [expr {round($y) + ($index + 1) * 270}]
                 $buffer setPlacementStatus PLACED
-                set net [odb::dbNet_create $block $name]
+                set net [odb::dbNet_create $block ${name}_out]
                 $net setSigType CLOCK
                 foreach load [$bar getITerms] {
                     set inst [$load getInst]
