@@ -1,0 +1,124 @@
+# Standard-cell power at idle against full load, on the final netlist (Poppy for activity, laypnr for power)
+# make -f tools/power.mk idle-power | idle-power-bad
+
+SHELL := /bin/bash
+POWER_BUILD ?= build/idle_power
+POWER_THREADS ?= 2
+POWER_TIMEOUT ?= 1200
+TOP_NETLIST ?= build/rou_top/final/rou_top.v
+TOP_SPEF ?= build/rou_top/final/rou_top.spef
+SLICE_NETLIST ?= build/rou_slice/final/rou_slice.v
+SLICE_SPEF ?= build/rou_slice/final/rou_slice.spef
+POWER_SCRIPT := scripts/idle_power.tcl
+POWER_COMPARE := python3 scripts/idle_power.py
+POWER_CASES := tests/cases/idle_power
+BENCH_PERIOD_NS := 1.111
+
+.PHONY: idle-power idle-power-bad
+.NOTPARALLEL:
+
+# Cell models, built from the kit's typical Liberty; the clock gate has no function there, so the project's own
+# model stands in
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+POWER_LIBERTY := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT,\
+	$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*)))
+
+$(POWER_BUILD)/cells.v: $(POWER_LIBERTY)
+	mkdir -p $(POWER_BUILD)
+	[ $(words $(POWER_LIBERTY)) = 15 ] || { echo "idle-power: found $(words $(POWER_LIBERTY)) of 15 Liberty files"; exit 1; }
+	TMPDIR=/tmp yosys -q -l $(POWER_BUILD)/cells.log \
+		-p "$(foreach lib,$(POWER_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+# Window times, from the same bench on the RTL in the same simulator and seed
+POWER_RTL := $(wildcard rtl/common/*.v rtl/slice/*.v rtl/top/*.v models/*.v tb/cells/*.v)
+POWER_BENCH := tb/rou_ref_model.sv tb/rou_port_assertions.sv tb/rou_tb.sv
+
+# Bench test $(1) on the file list $(2), into the log $(3), with more options in $(4)
+define power_sim
+	timeout $(POWER_TIMEOUT) poppy sim -f $(2) --top rou_tb --timescale 1ns/1ps --seed 1 --threads $(POWER_THREADS) \
+		--cache $(POWER_BUILD)/cache $(4) +test=$(1) +period_ns=$(BENCH_PERIOD_NS) > $(3) 2>&1
+endef
+
+# Netlist run of test $(1) over the window $(2): the run stops at the window's end, so Poppy must end it by its
+# time limit, within a clock period of that end, and not by a finish or an error
+define power_window
+	mkdir -p $(POWER_BUILD)/$(2); \
+	window=$$($(POWER_COMPARE) window --log $(POWER_BUILD)/rtl/$(1).log --name $(2)) || exit 1; \
+	set -- $$window; \
+	$(call power_sim,$(1),$(POWER_BUILD)/netlist.f,$(POWER_BUILD)/$(2)/run.log,--activity $(POWER_BUILD)/$(2)/activity.saif \
+		--activity-scope rou_tb.dut --activity-from $$1 -timeout $$2 --status $(POWER_BUILD)/$(2)/status.txt --status-ended); \
+	ended=$$(awk '$$1 == "timeout" { print $$2 }' $(POWER_BUILD)/$(2)/status.txt 2>/dev/null); \
+	if [ -z "$$ended" ] || [ "$$ended" -lt $$(($$2 - 1111)) ]; then \
+		echo "idle-power: the $(1) run on the netlist did not reach the end of its window at $$2 ps"; \
+		tail -3 $(POWER_BUILD)/$(2)/run.log $(POWER_BUILD)/$(2)/status.txt; exit 1; fi
+endef
+
+# Power of window $(1) from the activity file $(2), into the report folder $(3)
+define power_report
+	mkdir -p $(3); \
+	env POWER_WINDOW=$(1) POWER_ACTIVITY=$(2) POWER_SCOPE=rou_tb/dut POWER_REPORTS=$(3) \
+		POWER_TOP_NETLIST=$(POWER_INPUTS)/rou_top.v POWER_TOP_SPEF=$(POWER_INPUTS)/rou_top.spef \
+		POWER_SLICE_NETLIST=$(POWER_INPUTS)/rou_slice.v POWER_SLICE_SPEF=$(POWER_INPUTS)/rou_slice.spef \
+		timeout $(POWER_TIMEOUT) laypnr -threads $(POWER_THREADS) -exit $(POWER_SCRIPT) > $(3)/run.log 2>&1 \
+		|| { tail -5 $(3)/run.log; exit 1; }
+endef
+
+$(TOP_NETLIST) $(SLICE_NETLIST):
+	@echo "idle-power: $@ is missing (the level has not been routed)"; exit 1
+
+# The layout may be rewritten while the check runs, so the simulation and the power reports read one copy
+POWER_INPUTS := $(POWER_BUILD)/inputs
+
+idle-power: $(POWER_BUILD)/cells.v $(TOP_NETLIST) $(SLICE_NETLIST)
+	rm -rf $(POWER_INPUTS)
+	mkdir -p $(POWER_INPUTS) $(POWER_BUILD)/rtl
+	cp $(TOP_NETLIST) $(POWER_INPUTS)/rou_top.v
+	cp $(SLICE_NETLIST) $(POWER_INPUTS)/rou_slice.v
+	if [ -f $(TOP_SPEF) ]; then cp $(TOP_SPEF) $(POWER_INPUTS)/rou_top.spef; fi
+	if [ -f $(SLICE_SPEF) ]; then cp $(SLICE_SPEF) $(POWER_INPUTS)/rou_slice.spef; fi
+	sha256sum $(TOP_NETLIST) $(SLICE_NETLIST) > $(POWER_INPUTS)/netlists.sha256
+	printf '%s\n' -I rtl/include $(POWER_RTL) $(POWER_BENCH) > $(POWER_BUILD)/rtl/files.f
+	printf '%s\n' -I rtl/include $(POWER_BUILD)/cells.v tb/cells/ICGx1_ASAP7_75t_R.v $(wildcard models/*.v) \
+		$(POWER_INPUTS)/rou_slice.v $(POWER_INPUTS)/rou_top.v $(POWER_BENCH) > $(POWER_BUILD)/netlist.f
+	$(call power_sim,idle,$(POWER_BUILD)/rtl/files.f,$(POWER_BUILD)/rtl/idle.log) || { tail -3 $(POWER_BUILD)/rtl/idle.log; exit 1; }
+	$(call power_sim,workload,$(POWER_BUILD)/rtl/files.f,$(POWER_BUILD)/rtl/workload.log) \
+		|| { tail -3 $(POWER_BUILD)/rtl/workload.log; exit 1; }
+	start=$$(date +%s); \
+	( $(call power_window,idle,idle) ) & idle=$$!; \
+	( $(call power_window,workload,power) ) & load=$$!; \
+	wait $$idle; idle_code=$$?; wait $$load; load_code=$$?; \
+	echo "idle-power: netlist runs took $$(( $$(date +%s) - start )) s"; \
+	[ $$idle_code = 0 ] && [ $$load_code = 0 ]
+	( $(call power_report,idle,$(POWER_BUILD)/idle/activity.saif,$(POWER_BUILD)/idle/reports) ) & idle=$$!; \
+	( $(call power_report,power,$(POWER_BUILD)/power/activity.saif,$(POWER_BUILD)/power/reports) ) & load=$$!; \
+	wait $$idle; idle_code=$$?; wait $$load; load_code=$$?; \
+	[ $$idle_code = 0 ] && [ $$load_code = 0 ]
+	@grep -h '^parasitics' $(POWER_BUILD)/idle/reports/inputs.txt
+	set -o pipefail; $(POWER_COMPARE) compare --idle $(POWER_BUILD)/idle/reports --load $(POWER_BUILD)/power/reports \
+		--idle-log $(POWER_BUILD)/idle/run.log --load-log $(POWER_BUILD)/power/run.log \
+		--idle-reference $(POWER_BUILD)/rtl/idle.log --load-reference $(POWER_BUILD)/rtl/workload.log \
+		--idle-activity $(POWER_BUILD)/idle/activity.saif --load-activity $(POWER_BUILD)/power/activity.saif \
+		--summary $(POWER_BUILD)/summary.json | tee $(POWER_BUILD)/compare.txt
+
+# Bad case $(1): the comparison with the options $(2) must fail, with a line that matches $(3)
+define power_bad_case
+	mkdir -p $(POWER_BUILD)/bad_$(1)
+	$(POWER_COMPARE) compare $(2) > $(POWER_BUILD)/bad_$(1)/compare.txt; echo $$? > $(POWER_BUILD)/bad_$(1)/exit_code
+	@grep '^FAIL' $(POWER_BUILD)/bad_$(1)/compare.txt || true
+	@if [ "$$(cat $(POWER_BUILD)/bad_$(1)/exit_code)" = 1 ] && grep -q '$(strip $(3))' $(POWER_BUILD)/bad_$(1)/compare.txt; \
+	then echo "idle-power-bad: $(1) fails the check, as it must"; \
+	else echo "idle-power-bad: FAIL, the check did not catch the $(1) case"; exit 1; fi
+endef
+
+# Bad cases on the clean run's reports: the full-load window standing in for the idle one gives 100%, an
+# activity file with the RTL's names instead of the netlist's annotates almost no pin, and one from a run whose
+# registers stayed unknown holds almost no known net
+idle-power-bad:
+	@[ -f $(POWER_BUILD)/power/reports/groups.json ] || { echo "idle-power-bad: run idle-power first"; exit 1; }
+	$(call power_bad_case,full_load_as_idle,--idle $(POWER_BUILD)/power/reports --load $(POWER_BUILD)/power/reports,\
+		^FAIL idle standard-cell power is 100.00% of full load)
+	$(call power_report,idle,$(POWER_CASES)/rtl_names.saif,$(POWER_BUILD)/bad_rtl_names/reports)
+	$(call power_bad_case,rtl_names,--idle $(POWER_BUILD)/bad_rtl_names/reports --load $(POWER_BUILD)/power/reports,\
+		^FAIL idle: .* pins have activity from the simulation)
+	$(call power_bad_case,unknown_state,--idle $(POWER_BUILD)/idle/reports --load $(POWER_BUILD)/power/reports \
+		--idle-activity $(POWER_CASES)/unknown_state.saif,^FAIL idle: .* nets known for part of the window)
