@@ -102,9 +102,9 @@ final-figures-cases:
 idle-power idle-power-bad:
 	$(MAKE) --no-print-directory -f tools/power.mk $@
 
-# Function: lock, design, bench and mutants
+# Function: lock, design, bench, coverage (from RTL freeze on) and mutants
 ci-function:
-	signoff run signoff/rou_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+	signoff run signoff/rou_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
 CI_STEPS := ci-function slice slice-equiv top check-plan early reset-x reset-x-bad scan-shift scan-shift-bad final-figures-cases
 

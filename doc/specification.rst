@@ -653,7 +653,11 @@ the release queues. The arms grow to hold the top at its utilization.
    * - top over the cross
      - 26,694 um2, 51.0% after placement
 
-The outline is fixed at RTL freeze, which has not been declared.
+RTL freeze fixes this outline: a die of 283.424 x 284.040 um, the slice block
+of 103.68 x 120.96 um at (3.984, 3.984), (175.752, 3.984), (3.984, 159.096) and
+(175.752, 159.096) um in the orientations below, the vertical arm from x =
+107.664 to 175.752 um and the horizontal arm from y = 124.944 to 159.096 um. The
+pin plan below is fixed with it.
 
 Slices and macros
 ~~~~~~~~~~~~~~~~~
@@ -726,10 +730,10 @@ Pins
      - 280
      - vertical arm
 
-The completion edges are the tightest. 264 pins in the 19 um of the arm need
-both horizontal pin layers (M4 at 0.048 um and M6 at 0.064 um give 395 and 296
-tracks), so these pins use every other track on both. The south and north pins
-go on M5 and M7 across the 48 um of the arm.
+The completion edges are the tightest. 264 pins in the 34 um of the arm use
+both horizontal pin layers (M4 at 0.048 um and M6 at 0.064 um). The south and
+north pins go on M5 and M7 across the 68 um of the arm, with ``core_clk`` on M7
+at x = 141.712 um.
 
 The slice's signal pins are on the two edges that face the spine, in the half of
 each edge nearest the spine's centre. As drawn, ``core_clk`` is in the middle of the north edge and ``cin_*`` fill
@@ -799,7 +803,15 @@ Power
 -----
 
 The top's power mesh on M8 and M9 is fed from a bump array and reaches each
-slice's M5 straps through via stacks. Inside the slice the M5 straps cross the
+slice's M5 straps through via stacks. Both layers carry 1.6 um straps of VDD and
+VSS and nothing else, at a 10.8 um pitch on M8 and 5.4 um on M9 (M8 stays
+sparser because each of its crossings with an M5 strap takes a via stack through
+the M6 and M7 tracks). The bump array is 9 by 9
+at a 30 um pitch, centred on the die, with VDD and VSS alternating like a
+checkerboard; each bump is a 16 um pad on M9 that feeds the straps of its net
+under it. The drop analysis takes these pads as the only sources
+(``scripts/bump_plan.py`` writes their points into the top's sign-off
+configuration). Inside the slice the M5 straps cross the
 SRAMs' M4 power pins. The static IR drop limit of 3% per rail is shared between
 the levels, because their drops add: 1% (7 mV at 0.7 V) inside a slice and 2%
 (14 mV) at the top.

@@ -55,8 +55,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("config")
-    parser.add_argument("--count", type=int, default=6)
-    parser.add_argument("--pitch", type=float, default=45.0)
+    parser.add_argument("--count", type=int, default=9)
+    parser.add_argument("--pitch", type=float, default=30.0)
     parser.add_argument("--pad", type=float, default=16.0)
     args = parser.parse_args()
 

@@ -1,4 +1,4 @@
-# Hold ECO on the routed top, timed in scan shift on extracted wires
+# Hold and slew ECO on the routed top, timed in scan shift on extracted wires
 
 # The flow's own SDC is the functional one. In shift the register port's inputs count from core_clk and its
 # domain is clocked from core_clk through the test mux, about 80 ps later at FF than the spine's mean, so a few
@@ -21,35 +21,34 @@ source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 report_worst_slack -min
 
-# Hold buffers, placed among the routed cells
-# The routed cells are locked while the new ones are legalized, so that only these move, and each net that meets a
-# new cell loses its wires and is routed again.
+# Hold buffers and slew repair among the routed cells
+# Every net that meets a new, moved or resized cell loses its wires and is routed again.
 set block [ord::get_db_block]
 remove_fillers
 set routed_cells {}
 foreach inst [$block getInsts] {
-    set status [$inst getPlacementStatus]
-    dict set routed_cells [$inst getName] $status
-    if {$status eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
+    dict set routed_cells [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# The last setup repair before routing can leave a weak buffer on a wide net, such as a branch of the scan enable,
+# so slew is repaired again on the extracted wires. Nets of ports under case analysis are left alone by the
+# repair, so the shift SDC's constant ports are freed for it.
+unset_case_analysis [get_ports {test_mode scan_en core_rst_n cfg_rst_n}]
+repair_design -slew_margin $::env(SLEW_MARGIN)
 detailed_placement
 check_placement -verbose
 
-set added 0
+set changed 0
 set changed_nets {}
 foreach inst [$block getInsts] {
-    if {[dict exists $routed_cells [$inst getName]]} {
-        $inst setPlacementStatus [dict get $routed_cells [$inst getName]]
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $routed_cells $name] && [dict get $routed_cells $name] eq $now} {
         continue
     }
-    if {[$inst getPlacementStatus] ni {PLACED LOCKED}} {
-        continue
-    }
-    incr added
+    incr changed
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -63,7 +62,7 @@ dict for {name net} $changed_nets {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: $added cells added, [dict size $changed_nets] nets to route again"
+puts "eco: $changed cells new, moved or resized, [dict size $changed_nets] nets to route again"
 
 # Wires of the changed nets
 global_route -end_incremental
@@ -72,11 +71,13 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Timing after the ECO, on a new extraction
+# Timing after the ECO, on a new extraction, in shift again
+set_case_analysis 1 [get_ports {test_mode scan_en core_rst_n cfg_rst_n}]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
 read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
 report_worst_slack -min
 report_worst_slack -max
+report_check_types -max_slew -max_capacitance -violators
 
 write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -12,14 +12,19 @@ define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M9 carries nothing else, so its straps stand twice as dense as M8's: with both at 10.8 um the drop from the
+# bumps to the slices' pins read 6% against the top's 2%. M8 keeps the wider pitch, because each of its
+# crossings with an M5 strap takes a via stack through the M6 and M7 tracks.
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
 # The default cuts of the V6 layer in a stack from M5 stand closer than the deck allows, and those between
 # M8 and M9 break the GDS wire check, so both get a wider cut pitch.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+# A stack from M5 to M8 leaves an upright M6 pad as tall as its via array, and M6 may run upright for 0.64 um at
+# most; five rows also give the V6 and V7 arrays the same rows, so that M7 encloses every V7 cut.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 5
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Descriptor SRAMs
@@ -31,4 +36,4 @@ add_pdn_connect -grid descriptor_srams -layers {M4 M5}
 # Slices
 # Their supply pins are M5 straps, reached by stacked vias from the M8 straps above.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells {rou_slice} -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows 5

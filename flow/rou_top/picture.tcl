@@ -1,4 +1,4 @@
-# Picture of the placed top from its DEF
+# Picture of the top from its DEF, placed or routed
 
 foreach lef $::env(TOP_LEFS) {
     read_lef $lef
@@ -13,4 +13,4 @@ foreach net [[ord::get_db_block] getNets] {
         }
     }
 }
-save_image -resolution 0.25 $::env(TOP_PICTURE)
+save_image -resolution 0.6 $::env(TOP_PICTURE)
