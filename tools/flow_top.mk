@@ -97,7 +97,7 @@ TOP_PLACED_FILES := 1_synth.odb 1_synth.sdc 2_1_floorplan.odb 2_1_floorplan.sdc 
 	3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc
 TOP_ROUTE_ORFS = $(TOP_ORFS) POST_PLACE=1 NUM_CORES=8 $(foreach file,$(TOP_PLACED_FILES),-o $(abspath $(TOP_RESULTS))/$(file))
 
-.PHONY: top-cts top-grt top-route top-finish top-eco top-final top-layout top-report
+.PHONY: top-cts top-grt top-route top-finish top-eco top-final top-layout top-report top-routed-picture
 
 # Each stage runs again whenever it is asked for, and the later stages follow it.
 top-cts:
@@ -130,7 +130,7 @@ top-report:
 
 # The whole layout after placement
 top-layout:
-	$(MAKE) --no-print-directory -f $(lastword $(MAKEFILE_LIST)) top-cts top-grt top-route top-eco top-final
+	$(MAKE) --no-print-directory -f $(lastword $(MAKEFILE_LIST)) top-cts top-grt top-route top-eco top-final top-routed-picture
 
 # Hold ECO on the routed top in scan shift, then the finishing stages again
 top-eco:
@@ -141,3 +141,12 @@ top-eco:
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 	rm -f $(addprefix $(TOP_RESULTS)/,6_1_fill.odb 6_final.odb 6_final.gds)
 	$(TOP_ROUTE_ORFS) finish
+
+# Picture of the routed top
+top-routed-picture: $(TOP_FINAL)/rou_top.def
+	mkdir -p $(TOP_BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen TOP_DEF=$(abspath $<) TOP_PICTURE=$(abspath $(TOP_BUILD)/pictures/rou_top_routed.png) \
+		TOP_LEFS="$(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef $(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+		$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+		$(ASAP7_PLATFORM)/lef/fakeram_256x128.lef $(abspath $(TOP_SLICE_LEF))" \
+		openroad -exit flow/rou_top/picture.tcl > $(TOP_BUILD)/pictures/routed_picture.log 2>&1
