@@ -34,6 +34,12 @@ define_pdn_grid -name descriptor_srams -voltage_domains CORE -macro -cells {fake
 add_pdn_connect -grid descriptor_srams -layers {M4 M5}
 
 # Slices
-# Their supply pins are M5 straps, reached by stacked vias from the M8 straps above.
+# Their supply pins are thin M5 straps, 2.976 um apart, reached by stacked vias from M8. Over the slices M8 has
+# straps of its own at half the core grid's pitch, so that no point of a pin lies more than 2.7 um from a via
+# stack; the top's routing over the slices is light, while the spine keeps the sparser M8. The phase puts a VDD
+# and a VSS strap 1.35 um either side of each slice's middle row, where the drop analysis draws a hardened
+# block's current.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells {rou_slice} -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid slices -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 5.13
 add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows 5
+add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch 0.114

@@ -89,7 +89,7 @@ def main():
         print(f"FAIL {fault}")
     if faults:
         return 1
-    print(f"scan shift: {len(measured)} chains measured equal to the placed layout's chains")
+    print(f"scan shift: {len(measured)} chains measured equal to the layout's chains")
     return 0
 
 
