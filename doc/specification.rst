@@ -804,9 +804,9 @@ Power
 
 The top's power mesh on M8 and M9 is fed from a bump array and reaches each
 slice's M5 straps through via stacks. Both layers carry 1.6 um straps of VDD and
-VSS and nothing else, at a 10.8 um pitch on M8 and 5.4 um on M9 (M8 stays
-sparser because each of its crossings with an M5 strap takes a via stack through
-the M6 and M7 tracks). The bump array is 9 by 9
+VSS and nothing else, at 5.4 um on M9 and over the slices on M8, and at 10.8 um on M8 over the spine
+(each M8 crossing with an M5 strap takes a via stack through the M6 and M7
+tracks, which the spine needs for its own routing). The bump array is 9 by 9
 at a 30 um pitch, centred on the die, with VDD and VSS alternating like a
 checkerboard; each bump is a 16 um pad on M9 that feeds the straps of its net
 under it. The drop analysis takes these pads as the only sources
