@@ -803,10 +803,12 @@ Power
 -----
 
 The top's power mesh on M8 and M9 is fed from a bump array and reaches each
-slice's M5 straps through via stacks. Both layers carry 1.6 um straps of VDD and
-VSS and nothing else, at 5.4 um on M9 and over the slices on M8, and at 10.8 um on M8 over the spine
-(each M8 crossing with an M5 strap takes a via stack through the M6 and M7
-tracks, which the spine needs for its own routing). The bump array is 9 by 9
+slice's M5 straps through via stacks. M9 carries 1.6 um straps of VDD and VSS
+at a 5.4 um pitch, and M8 1.6 um straps at 10.8 um over the spine; each M8
+crossing with an M5 strap takes a via stack through the M6 and M7 tracks, which
+the spine needs for its own routing. Over the slices M8 has 0.8 um straps, VDD
+and VSS alternating every 1.35 um, so that every point of a slice's thin M5
+pins lies within 1.35 um of a via stack. The bump array is 9 by 9
 at a 30 um pitch, centred on the die, with VDD and VSS alternating like a
 checkerboard; each bump is a 16 um pad on M9 that feeds the straps of its net
 under it. The drop analysis takes these pads as the only sources

@@ -13,8 +13,10 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 # M9 carries nothing else, so its straps stand twice as dense as M8's: with both at 10.8 um the drop from the
-# bumps to the slices' pins read 6% against the top's 2%. M8 keeps the wider pitch, because each of its
-# crossings with an M5 strap takes a via stack through the M6 and M7 tracks.
+# bumps to the slices' pins read 6% against the top's 2%. Straps of 1 um and more need 1 um of spacing, so 1.6 um
+# is the widest that this pitch takes. Over the spine M8
+# keeps the wider pitch, because each of its crossings with an M5 strap takes a via stack through the M6 and M7
+# tracks.
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
@@ -35,11 +37,11 @@ add_pdn_connect -grid descriptor_srams -layers {M4 M5}
 
 # Slices
 # Their supply pins are thin M5 straps, 2.976 um apart, reached by stacked vias from M8. Over the slices M8 has
-# straps of its own at half the core grid's pitch, so that no point of a pin lies more than 2.7 um from a via
-# stack; the top's routing over the slices is light, while the spine keeps the sparser M8. The phase puts a VDD
-# and a VSS strap 1.35 um either side of each slice's middle row, where the drop analysis draws a hardened
-# block's current.
+# straps of its own, VDD and VSS alternating every 1.35 um, so that no point of a pin lies more than 1.35 um from
+# a via stack of its net; the top's routing over the slices is light, while the spine keeps the sparser M8. The
+# drop analysis draws a hardened block's current on its middle row, and with 1.35 um of phase a VDD and a VSS
+# strap lie 0.675 um either side of it.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells {rou_slice} -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid slices -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 5.13
+add_pdn_stripe -grid slices -layer M8 -width 0.8 -spacing 0.55 -pitch 2.7 -offset 0.405
 add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows 5
 add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch 0.114
