@@ -87,8 +87,11 @@ that is an inverter, an SLVT share of 35%, a master with no LEF, a DEF cut off i
 with three slices, a top without the slice's layout, an IR total of 3.05%, a report without ``ir_drop_pct`` and a
 missing report. A copy of the hold-area case with a good DEF made the runner fail (0 passed, 1 failed).
 
-Not done
---------
+Final layout
+------------
 
-The combined IR drop waits for the top's sign-off run. The scan shift comparison waits for the deeper chain
-trace in the plan check.
+On the layout of commit dd16be6 the top holds 63,252 standard cells with 3,412 taps; hold buffers take 4.61% of
+its cell area (5,443 cells, 437.9 of 9,506.4 um2) and 3.16% of the whole block's; SLVT cells are 3.10% of the
+top's cells and 2.25% of the block's. The plan check now follows up to 16 buffers on a scan path, and the shift
+of the routed netlists passes on all 36 chains (961 to 969 flops) with both bad cases failing. The combined drop
+is in the top's sign-off record.

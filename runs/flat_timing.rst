@@ -87,3 +87,11 @@ The TT corner was not timed. The script was run by the router's timer, which lin
 alone. OpenROAD itself refuses to link without LEF. The open timer (``sta``) ran it on the slice alone with
 the same figures to within 0.2 ps, but there the SPEF reader's warnings are printed past the script, so its
 ``spef_warnings`` figure reads 0 whatever the files hold.
+
+Final layout
+------------
+
+On the layout of commit dd16be6 (after the shift repair, the ECO and the last grid), all four sessions pass:
+setup +24.0 ps at SS and +259.8 ps at FF in func, hold +21.9 ps at SS and +10.0 ps at FF in both modes,
+insertion delay 572.1 ps at SS, skew across both levels 47.3 ps at SS and 33.4 ps at FF, and the taps within
+1.5 ps at SS and 1.3 ps at FF.

@@ -79,3 +79,9 @@ Not checked
 
 The simulation has no delays, so glitch power is not counted. Only the typical corner and one seed were run.
 SRAM power is reported but not judged here.
+
+Final layout
+------------
+
+On the layout of commit dd16be6, with both final SPEFs, idle standard-cell power is 8.889 mW against 62.389 mW
+at full load, 14.25% (limit 15%). The margin is thin; most of the idle power is the top's clock network.

@@ -117,3 +117,53 @@ Overflow and DRC are empty until the first routed run.
      -
      - 29 of 30, 19 of 20 caught
      - mutants.rst
+   * - top placement 4 (routed slice's views)
+     - top
+     - placement
+     - +48.2
+     - 0
+     - +26.8
+     -
+     -
+     - 51.0% over the cross
+     - top_route.rst
+   * - top route 1
+     - top
+     - GDS
+     - +31.2 (flat)
+     - 0
+     - -37.5 (FF shift, flat)
+     - 0 after detailed route
+     - 0 router
+     -
+     - top_route.rst
+   * - top sign-off 1
+     - top
+     - sign-off
+     - met
+     - 0
+     - met
+     -
+     - 616 M6.W.2, 122 V7.M7.EN.1
+     - drop 6.1%
+     - top_route.rst
+   * - top sign-off 2
+     - top
+     - sign-off
+     - +64.6
+     - 0
+     - +12.9 (FF)
+     -
+     - 0 judged
+     - drop 4.53%
+     - top_route.rst
+   * - top sign-off 3 to 5
+     - top
+     - sign-off
+     - +42.9
+     - 0
+     - +13.6 (FF)
+     -
+     - 0 judged
+     - drop 2.65%, 2.05%, then 1.955% (SIGNOFF OPEN, goal only)
+     - top_signoff.rst

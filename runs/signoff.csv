@@ -30,3 +30,35 @@ rou_slice,setup_slack_ns,0.042281
 rou_slice,synth_cells,24597
 rou_slice,timed_endpoints,25984
 rou_slice,wire_length_um,215338
+rou_top,bench_completion_mpps,846
+rou_top,bench_completion_mpps_slice0,895
+rou_top,bench_completion_mpps_slice1,878
+rou_top,bench_completion_mpps_slice2,846
+rou_top,bench_completion_mpps_slice3,866
+rou_top,bench_cycles,10417
+rou_top,bench_idle_cycles,2500
+rou_top,bench_idle_from_ns,936
+rou_top,bench_idle_to_ns,3714
+rou_top,bench_one_flow_mpps,300
+rou_top,bench_one_slice_mpps,458
+rou_top,bench_power_from_ns,896
+rou_top,bench_power_to_ns,4229
+rou_top,bench_release_latency_cycles,14
+rou_top,bench_release_latency_min_cycles,14
+rou_top,bench_release_mpps,900
+rou_top,bench_reread_completion_mpps,920
+rou_top,bench_steady_release_mpps,872
+rou_top,bench_steady_window_cycles,3000
+rou_top,cell_area_um2,9406.91
+rou_top,core_area_um2,80188.5
+rou_top,die_area_um2,80503.8
+rou_top,excepted_endpoints,220
+rou_top,exceptions,9
+rou_top,hold_slack_ns,0.013581
+rou_top,max_delays_ns,1
+rou_top,period_ns,1.111
+rou_top,power_mw,228.24
+rou_top,setup_slack_ns,0.042901
+rou_top,synth_cells,38559
+rou_top,timed_endpoints,53974
+rou_top,wire_length_um,727057

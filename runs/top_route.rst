@@ -57,6 +57,54 @@ was +14.3 ps; the router ended with 0 violations. The same run also showed the
 scan enable's tree at 354 ps of slew against 320 once extracted, so repair now
 keeps a fifth of each slew limit in hand.
 
+Power grid and drop
+-------------------
+
+The first whole sign-off run of the routed top passed everything but crossings
+(the register port had no entries yet), slew on a scan enable branch, the record
+and the static drop, which read 6.1% on VDD against the top's 2%, with bumps at
+45 um and M8 and M9 straps at 10.8 um. The deck also flagged 616 upright M6
+pads of 1.5 um (at most 0.64) and 122 V7 cuts without M7 enclosure, all in the
+stacks from M5 to M8, whose via arrays took the full 1.6 um of the M8 strap.
+
+Three grids were tried after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Drop (VDD / VSS)
+     - Result
+   * - bumps at 30 um, M8 and M9 straps at 5.4 um
+     - not measured
+     - the ECO's routing ended with 88 violations: the M8 stacks took the spine's M6 and M7 tracks every 5.4 um
+   * - bumps at 30 um, M9 at 5.4 um, M8 at 10.8 um, stacks of five rows
+     - 4.53% / 3.87%
+     - deck clean, routing clean
+   * - as above, with the slices' own M8 straps at 5.4 um
+     - 2.65% / 2.96%
+     - deck and routing clean
+   * - as above, M9 straps 2.2 um wide and the slices' M8 alternating every 1.35 um
+     - not measured
+     - 103 router markers, all M9 spacing: straps of 1 um and more need 1 um
+   * - M9 back to 1.6 um, the slices' M8 alternating every 1.35 um
+     - 2.05% / 2.02% (three feed points a strap under each pad)
+     - routing clean
+   * - as above, feed points every 2 um along each pad
+     - see the top sign-off record
+     - as above
+
+In the second grid the top's own cells dropped at most 4 mV, but the slices'
+nodes 31.7 mV. The current file shows why: the analysis draws each slice's
+current at its middle row (y = 64.464 and 219.576 um) on each of its 34 M5 pin
+straps, and 1.24 mA then runs along 4.1 um of 0.12 um M5 (3.9 ohm/um) to the
+nearest M8 crossing. The slices' macro grid now has M8 straps of its own, 0.8
+um wide, VDD and VSS alternating every 1.35 um, so that a stack of each net
+lies within 1.35 um of every pin point and 0.675 um either side of that row.
+The spine keeps M8 at 10.8 um. The bump plan first fed each pad's straps at
+three points; a 16 um pad meets its straps along its whole length, so the
+points now stand every 2 um.
+
 Results
 -------
 
@@ -65,48 +113,51 @@ Results
 
    * - Figure
      - First routed top
-     - With shift repair and ECO
+     - Final layout
      - Limit
    * - setup, SS func
      - +31.2 ps
-     - +13.3 ps
+     - +24.0 ps
      - 0
    * - hold, FF func
      - +9.5 ps
      - +10.0 ps
      - 0
-   * - hold, SS / FF shift
-     - -10.6 / -37.5 ps
-     - +21.9 / +10.0 ps
+   * - hold, FF shift
+     - -37.5 ps
+     - +10.0 ps
      - 0
    * - insertion delay, SS (late, derates included)
      - 574.4 ps
-     - 573.5 ps
+     - 572.1 ps
      - 595 ps
    * - register skew across both levels, SS / FF
      - 57.8 / 47.8 ps
-     - 57.3 / 45.3 ps
+     - 47.3 / 33.4 ps
      - 100 ps
    * - tap spread, SS / FF
      - 1.8 / 1.6 ps
-     - 2.6 / 2.2 ps
+     - 1.5 / 1.3 ps
      - 20 ps
    * - top hold-buffer area (``make final-figures``)
      - 4.5%
-     - 6.0%
+     - 4.6%
      - under 10%
-   * - top SLVT share
-     - 3.0%
-     - 2.4%
-     - 28%
+   * - standard-cell idle power (``make idle-power``)
+     - 13.9%
+     - 14.3%
+     - 15%
 
-The routed top holds 66,046 standard cells with its taps, against 38,585 out of
-synthesis: 7,277 hold buffers and about 11,000 buffers that the router's repair
-put on nets into and over the slices for sharper edges (``RSZ-9972``). No slew
-or capacitance limit asks for those, and they were left in. With the four
-slices the block holds 188,966 standard cells. Utilization over the cross is
-57.5% after routing. Detailed routing took under a minute and the whole layout
-from placement to GDS about four minutes on 8 threads.
+Figures of the final layout are from the own checks on the layout of commit
+dd16be6; the first column is the first routed top, before the shift repair
+and the ECO.
 
-Not covered here: the TT corner in flat timing, and the top's own sign-off run,
-which has its own record.
+The routed top holds 63,252 standard cells with its taps, against 38,559 out of
+synthesis: 5,443 hold buffers
+and about 11,000 buffers that the router's repair put on nets into and over the
+slices for sharper edges (``RSZ-9972``). No slew or capacitance limit asks for
+those, and they were left in. Detailed routing takes under a minute, and the
+whole layout from placement to GDS, ECO included, about five minutes on 8
+threads.
+
+Not covered here: the TT corner in flat timing.

@@ -1,0 +1,78 @@
+Top sign-off
+============
+
+The routed top of commit dd16be6, with the bump plan's feed points every 2 um along each pad, went through the
+whole sign-off run with ``signoff run signoff/rou_top.toml --record`` (22 minutes on this machine). It ends
+SIGNOFF OPEN: every check passes except the completion-throughput goal, which is the open row of
+``signoff/pending`` (846 against 900 Mcompletions/s under saturating uniform traffic). The run wrote the top's
+figures to runs/signoff.csv beside the slice's.
+
+Four earlier whole runs led here, each on a layout of its own (runs/top_route.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Failed
+     - Fix
+   * - 1
+     - crossings (no entries for the register port), slew on a scan enable branch (354 ps against 320), drop
+       6.1%, drc (upright M6 pads and V7 enclosure in the M5 to M8 stacks), record
+     - crossing entries, slew repair in the ECO, five-row stacks, bumps at 30 um and M9 at 5.4 um
+   * - 2
+     - drop 4.53%, record
+     - the slices' own M8 straps at 5.4 um
+   * - 3
+     - drop 2.65% / 2.96%
+     - the slices' M8 alternating every 1.35 um
+   * - 4
+     - drop 2.05% / 2.02%
+     - feed points every 2 um along each pad
+   * - 5
+     - none (goal open)
+     -
+
+Figures of run 5: setup +42.9 ps (SS), hold +13.6 ps (FF), both modes; clock latency 487 ps and skew 71.4 ps
+at the top's own registers, clock slew 29.8 ps, port skew 25.0 ps; static drop 1.955% (13.7 mV); 0 router
+violations and no judged deck marker; coverage 99.6% of lines and 99.3% of branches; 29 of 30 mutants and 19 of
+20 control mutants caught; power 228.2 mW with the slices' own runs. The top's slack times the slices by their
+views, so the flat figures of ``make flat-timing`` stand beside it (runs/flat_timing.rst). With the slice's
+0.150%, the drop of both levels is 2.10% (``make final-figures``, limit 3%).
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 32 s
+    PASS  size         2 of 2 items passed, 37 s
+    PASS  structure    7 of 7 items passed, 41 s
+    PASS  grid         7 of 7 items passed, 53 s
+    PASS  bench        15 of 15 items passed, 92 s
+    PASS  design       14 of 14 items passed, 94 s
+    PASS  macros       11 of 11 items passed, 111 s
+    PASS  crossings    8 of 8 items passed, 122 s
+    PASS  coverage     3 of 3 items passed, 204 s
+    PASS  parasitics   3 of 3 items passed, 231 s
+    PASS  electrical   13 of 13 items passed, 232 s
+    PASS  slack        39 of 39 items passed, 236 s
+    PASS  corners      11 of 11 items passed, 237 s
+    PASS  equiv        6 of 6 items passed, 364 s
+    PASS  rtl          6 of 6 items passed, 437 s
+    PASS  routing      6 of 6 items passed, 601 s
+    PASS  power        4 of 4 items passed, 619 s
+    PASS  gatesim      22 of 22 items passed, 639 s
+    PASS  lvs          7 of 7 items passed, 649 s
+    PASS  ir           2 of 2 items passed, 823 s
+    PASS  exceptions   3 of 3 items passed, 1157 s
+    PASS  clocks       13 of 13 items passed, 1157 s
+    PASS  constrained  19 of 19 items passed, 1158 s
+    PASS  sdc          23 of 23 items passed, 1159 s
+    PASS  mutants      4 of 4 items passed, 1293 s
+    PASS  drc          3 of 3 items passed, 1339 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        1 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       32 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN rou_top (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
