@@ -78,7 +78,10 @@ Pins and budgets
 Pins lie within the span of the spine's arms on each edge. The completion pins
 are on M4 and M6, and the south and north pins on M5 and M7. Inside the block,
 signals route on M1 to M7. M8 and M9 carry the block's power mesh, which is fed
-from the bump array over the block. The block's static IR drop budget is 3% per
+from the bump array over the block. The block was analysed with a 9 by 9 array
+of 16 um bumps at a 30 um pitch, centred on the die, VDD and VSS alternating
+like a checkerboard on the M9 straps; a chip whose bumps over the block are
+sparser must check the drop again. The block's static IR drop budget is 3% per
 rail, of which the top level takes 2% and each slice 1%.
 
 Throughput to plan for
