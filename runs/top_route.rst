@@ -160,4 +160,18 @@ those, and they were left in. Detailed routing takes under a minute, and the
 whole layout from placement to GDS, ECO included, about five minutes on 8
 threads.
 
-Not covered here: the TT corner in flat timing.
+Tap report
+----------
+
+The H-tree's own report (``reports/.../htree_taps.txt`` of the flow, written by the post-tree hook at both
+loaded corners on placement estimates), and the spine's chain, from the final layout's run::
+
+   slow  taps u_slice0 187.8, u_slice1 186.8, u_slice2 187.7, u_slice3 186.8  spread 1.1 ps  spine -2.4 ps from target
+   fast  taps u_slice0 114.9, u_slice1 114.1, u_slice2 114.8, u_slice3 114.1  spread 0.9 ps  spine 4.5 ps from target
+   spine: -global_routing round 1, 2 stages of 27.7 ps, spine 5.1 ps from its target, +0 stages
+   post_grt: slow taps 201.0 198.3 200.8 198.4, spine 1.9 ps from its target
+   post_grt: fast taps 122.7 120.4 122.6 120.4, spine 6.0 ps from its target
+
+On the extracted layout the taps lie within 1.5 ps at SS and 1.3 ps at FF (``make flat-timing``).
+
+Not covered here: the TT corner, in the tap report and in flat timing.
