@@ -14,7 +14,9 @@ south edge.
 The top's whole sign-off run gives SIGNOFF OPEN: every check passes, and the one open item is a goal. The block misses the completion-throughput goal under
 saturating uniform traffic (846 against 900 Mcompletions/s), which the specification explains. All figures
 below come from the layout built at commit `dd16be6` (RTL of commit `dfc110a`, unchanged since); the commits
-after it change only the drop analysis's feed points, the records and the documents.
+after it change only the drop analysis's feed points, the records and the documents. `make signoff` on a clean
+clone of commit `8aa0af5` rebuilt both levels, ran both sign-off runs and every own check with its bad cases in
+39 minutes, and reproduced `runs/signoff.csv` exactly.
 
 ## Targets and measured results
 
@@ -86,7 +88,7 @@ a failing test, named in its commit message, and coverage runs in CI.
 | `make slice`, `make top` | one level from RTL through placement, views and picture |
 | `make slice-route`, `make top-layout` | the slice to GDS with its routed views; the top's clock tree with the H-tree, routing, ECO and GDS |
 | `make flat-timing`, `make final-figures`, `make idle-power` | the project's own checks of the routed levels (`flat-timing-bad`, `idle-power-bad`: their bad cases) |
-| `make signoff` | both levels from a clean build to GDS, the sign-off command on each, and the own checks (about an hour) |
+| `make signoff` | both levels from a clean build to GDS, the sign-off command on each, and the own checks (39 minutes here) |
 
 The project needs the machine's `signoff` command, which is the project's sign-off; only SIGNOFF PASS is signed
 off. Synthesis, the router, the simulator and the equivalence checker are named, with their versions and the step
