@@ -1,4 +1,4 @@
-# Testbench of rou_top in Verilator (make bench) and in Poppy (make bench-poppy)
+# Testbench of rou_top in Verilator (make bench) and in Poppy (make bench-four-state)
 # Select runs by name with RUNS, for example: make bench RUNS="resets errors"
 
 BENCH_BUILD ?= build/bench
@@ -62,11 +62,11 @@ define bench_loop
 	[ $$failed -eq 0 ] || { echo "$$failed run(s) failed"; exit 1; }
 endef
 
-.PHONY: bench bench-poppy
+.PHONY: bench bench-four-state
 
 bench: $(VERILATOR_BENCH)
 	@$(call bench_loop,verilator,$(VERILATOR_BENCH))
 
-bench-poppy: $(POPPY_FILES)
+bench-four-state: $(POPPY_FILES)
 	@$(call bench_loop,poppy,poppy sim -f $(POPPY_FILES) --top $(BENCH_TOP) --seed 1 --threads $(BENCH_THREADS) \
 		--cache $(BENCH_BUILD)/poppy/cache)
