@@ -1,6 +1,6 @@
 # Ganderet-ROU: testbench, protocol models, both levels' layout and sign-off
 #
-#   make bench         testbench runs in Verilator (make bench-poppy: the four-state simulator)
+#   make bench         testbench runs in Verilator (make bench-four-state: the four-state simulator)
 #   make model         protocol models (outside CI; installs rumur if missing)
 #   make slice         slice: synthesis, floorplan, placement, views and picture (make slice-route: on to GDS)
 #   make top           top: synthesis, floorplan, placement and picture, on the slice's views
@@ -23,12 +23,13 @@ SLICE_FLOW := $(MAKE) --no-print-directory -f tools/flow.mk LEVEL=rou_slice
 TOP_FLOW := $(MAKE) --no-print-directory -f tools/flow_top.mk
 CI_OUT := build/ci
 
-.PHONY: bench bench-poppy model model-faults slice slice-route slice-views slice-equiv top top-layout check-plan early reset-x \
+.PHONY: bench bench-four-state model model-faults slice slice-route slice-views slice-equiv top top-layout check-plan early \
+	reset-x \
 	reset-x-bad scan-shift scan-shift-bad flat-timing flat-timing-bad final-figures final-figures-cases idle-power idle-power-bad ci ci-function \
 	signoff clean
 
 # Simulation
-bench bench-poppy:
+bench bench-four-state:
 	$(MAKE) --no-print-directory -f tools/sim.mk $@
 
 # Protocol models

@@ -83,7 +83,7 @@ a failing test, named in its commit message, and coverage runs in CI.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks; the slice flow through placement with its layout checks; the slice's equivalence proof; the top flow through placement; the floorplan and scan check with its bad cases; early sign-off of both levels; the reset and scan shift checks with their bad cases; the bad cases of the final-layout figures (about 18 minutes) |
-| `make bench`, `make bench-poppy` | testbench runs in Verilator and in the four-state simulator |
+| `make bench`, `make bench-four-state` | testbench runs in Verilator and in the four-state simulator |
 | `make model` | protocol models (not in CI; installs the Debian package rumur if missing) |
 | `make slice`, `make top` | one level from RTL through placement, views and picture |
 | `make slice-route`, `make top-layout` | the slice to GDS with its routed views; the top's clock tree with the H-tree, routing, ECO and GDS |
