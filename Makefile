@@ -24,9 +24,8 @@ TOP_FLOW := $(MAKE) --no-print-directory -f tools/flow_top.mk
 CI_OUT := build/ci
 
 .PHONY: bench bench-four-state model model-faults slice slice-route slice-views slice-equiv top top-layout check-plan early \
-	reset-x \
-	reset-x-bad scan-shift scan-shift-bad flat-timing flat-timing-bad final-figures final-figures-cases idle-power idle-power-bad ci ci-function \
-	signoff clean
+	reset-x reset-x-bad scan-shift scan-shift-bad flat-timing flat-timing-bad final-figures final-figures-cases \
+	idle-power idle-power-bad ci ci-function signoff clean
 
 # Simulation
 bench bench-four-state:
