@@ -21,3 +21,7 @@ uncertainty_ns = [0.008, 0.033]
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+[[goal]]
+figure = "die_area_um2"        # outline frozen at RTL freeze: 103.68 x 120.96 um
+max = 12541.2

@@ -89,3 +89,7 @@ min = 900
 [[goal]]
 figure = "bench_completion_mpps"   # FIGURE completion_mpps: the least slice's rate
 min = 900
+
+[[goal]]
+figure = "die_area_um2"            # outline frozen at RTL freeze: 283.424 x 284.040 um
+max = 80503.8
