@@ -137,6 +137,7 @@ if {![llength [get_clocks -quiet $clock_name]]} { give_up $clock_name clock "$sd
 
 # Slack by path group
 file mkdir $report_dir
+file delete $report_dir/slice_ports.txt
 foreach {check side} {setup max hold min} {
     foreach group [sta::path_group_names] {
         if {$group eq "unconstrained"} continue
@@ -226,6 +227,11 @@ set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
 puts "flat: register clock arrival [format %.1f [lindex $earliest 0]] ps at [lindex $earliest 1]"
 puts "flat: register clock arrival [format %.1f [lindex $latest 0]] ps at [lindex $latest 1], of [llength $register_times] registers"
 figure $clock_name register_skew_ps [format %.1f $skew] [expr {$skew > $skew_limit ? "FAIL" : "PASS"}]
+
+# Mean register arrival, which the chip's spine is balanced against
+set mean [expr {[tcl::mathop::+ {*}[lmap entry $register_times { lindex $entry 0 }]] / [llength $register_times]}]
+figure $clock_name register_mean_arrival_ps [format %.1f $mean] REPORT
+
 if {![llength $sram_times]} { give_up $clock_name sram_arrival_ps "no SRAM clock pin reached by $clock_name" }
 set sram_times [lsort -real -index 0 $sram_times]
 puts "flat: SRAM clock arrival [format %.1f [lindex $sram_times 0 0]] ps at [lindex $sram_times 0 1]"
@@ -258,6 +264,136 @@ foreach pin $sinks {
 }
 puts "flat: worst clock pin slew at [lindex $worst_slew 1], no limit set"
 figure $clock_name clock_pin_slew_ps [format %.1f [lindex $worst_slew 0]] REPORT
+
+# Slew at the clock port, from the SDC's driving cell
+set port_slew [get_property [get_ports $clock_name] slew_max_rise]
+figure $clock_name port_slew_ps [format %.1f $port_slew] REPORT
+
+# Slice ports
+# In func, the SS session takes the worst setup slack of the paths through each slice port, and the FF session
+# the worst hold slack, over the four instances. Bus bits count as one port.
+proc port_pin_value {pin} {
+    set net [get_property $pin net]
+    if {![llength $net]} { return open }
+    set inside [get_full_name [get_property $pin instance]]/
+    set outside 0
+    set value X
+    set connected [$net connected_pin_iterator]
+    while {[$connected has_next]} {
+        set other [$connected next]
+        if {[get_property $other is_hierarchical]} continue
+        if {[string first $inside [get_full_name $other]] != 0} { incr outside }
+        if {$value eq "X"} { set value [sta::pin_sim_logic_value $other] }
+    }
+    $connected finish
+    if {!$outside} { return open }
+    return $value
+}
+
+if {$design ne "rou_slice" && $mode eq "func"} {
+    set check [expr {$corner eq "SS" ? "setup" : "hold"}]
+    set side [expr {$corner eq "SS" ? "max" : "min"}]
+    set slice_names [lsort [lmap slice $slices { get_full_name $slice }]]
+
+    # Pins of every instance, grouped by port
+    set ports {}
+    set pin_lists {}
+    foreach slice $slice_names {
+        set names {}
+        foreach pin [get_pins $slice/*] {
+            set name [get_property $pin name]
+            set port [regsub {\[[0-9]+\]$} $name {}]
+            if {$port ni $ports} { lappend ports $port }
+            dict lappend slice_pins($slice) $port $pin
+            lappend names $name
+            set port_direction($port) [get_property $pin direction]
+        }
+        dict set pin_lists $slice [lsort $names]
+    }
+    set port_faults 0
+    set first [lindex $slice_names 0]
+    foreach slice [lrange $slice_names 1 end] {
+        if {[dict get $pin_lists $slice] ne [dict get $pin_lists $first]} {
+            puts "flat: $slice has other pins than $first"
+            incr port_faults
+        }
+    }
+
+    # Worst path through each port on each instance
+    # A port without paths on any instance is listed with the reason. One that is timed on some instances and not
+    # on others fails, because one set of budgets must hold in every orientation, and so does a connected port
+    # that carries a changing signal but no constrained path.
+    set rows {}
+    set worst {}
+    set listed_bits 0
+    foreach port $ports {
+        set slacks {}
+        set bits 0
+        foreach slice $slice_names {
+            set pins [expr {[dict exists $slice_pins($slice) $port] ? [dict get $slice_pins($slice) $port] : {}}]
+            set bits [llength $pins]
+            set paths [expr {[llength $pins] ? [find_timing_paths -through $pins -path_delay $side \
+                -group_path_count 1 -sort_by_slack] : {}}]
+            lappend slacks [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : {}}]
+        }
+        incr listed_bits $bits
+        set timed [lmap slack $slacks { expr {$slack ne ""} }]
+        set direction [expr {$port_direction($port) eq "input" ? "in" : "out"}]
+        if {1 ni $timed} {
+            set pin [lindex [dict get $slice_pins($first) $port] 0]
+            if {[llength [get_property $pin clocks]]} {
+                set reason clock
+            } else {
+                set value [port_pin_value $pin]
+                set reason [expr {$value in {0 1} ? "constant $value" : $value eq "open" ? "open" : "unconstrained"}]
+            }
+            set verdict [expr {$reason eq "unconstrained" ? "FAIL" : "PASS"}]
+            lappend rows [format "%-14s %-4s %5d  no path (%s)%s" $port $direction $bits $reason \
+                [expr {$verdict eq "FAIL" ? "  FAIL" : ""}]]
+            puts "flat:   slice port $port has no $check path ($reason)"
+            if {$verdict eq "FAIL"} { incr port_faults }
+            continue
+        }
+        if {0 in $timed} {
+            set missing {}
+            foreach slice $slice_names slack $slacks {
+                if {$slack eq ""} { lappend missing $slice }
+            }
+            puts "flat:   slice port $port has no $check path at [join $missing {, }]"
+            incr port_faults
+        }
+        set port_worst {}
+        foreach slice $slice_names slack $slacks {
+            if {$slack ne "" && (![llength $port_worst] || $slack < [lindex $port_worst 0])} { set port_worst [list $slack $slice] }
+        }
+        if {![llength $worst] || [lindex $port_worst 0] < [lindex $worst 0]} { set worst [concat $port_worst $port] }
+        set columns [lmap slack $slacks { expr {$slack eq "" ? "none" : [format %+.1f $slack]} }]
+        lappend rows [format "%-14s %-4s %5d  %9s  %-9s %9s %9s %9s %9s%s" $port $direction $bits \
+            [format %+.1f [lindex $port_worst 0]] [lindex $port_worst 1] {*}$columns \
+            [expr {[lindex $port_worst 0] < 0 || 0 in $timed ? "  FAIL" : ""}]]
+        puts [format "flat:   slice port %s %s %+.1f ps at %s" $port $check {*}$port_worst]
+    }
+
+    # Every pin of an instance must sit in one row.
+    set instance_bits [llength [dict get $pin_lists $first]]
+    if {$listed_bits != $instance_bits} {
+        puts "flat: the table lists $listed_bits bits of the $instance_bits pins of $first"
+        incr port_faults
+    }
+
+    set table [open $report_dir/slice_ports.txt w]
+    puts $table "Worst $check slack through each slice port, $corner $mode, over [join $slice_names {, }] (ps)"
+    puts $table ""
+    puts $table [format "%-14s %-4s %5s  %9s  %-9s %9s %9s %9s %9s" port dir bits worst at {*}$slice_names]
+    puts $table [join $rows "\n"]
+    close $table
+    puts "flat: slice port table in $report_dir/slice_ports.txt"
+
+    figure slice_ports ports [llength $ports] [expr {$port_faults ? "FAIL" : "PASS"}]
+    if {![llength $worst]} { give_up slice_ports ${check}_slack_ps "no $check path through any slice port" }
+    puts [format "flat: worst slice port %s, %+.1f ps at %s" [lindex $worst 2] {*}[lrange $worst 0 1]]
+    figure slice_ports ${check}_slack_ps [format %.1f [lindex $worst 0]] [expr {[lindex $worst 0] < 0 ? "FAIL" : "PASS"}]
+}
 
 # Verdict
 puts [format "flat: %s %s verdict %s" $corner $mode [expr {$failures ? "FAIL" : "PASS"}]]
