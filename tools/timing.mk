@@ -43,11 +43,25 @@ define flat_summary
 	[ $$failed = 0 ]
 endef
 
+FLAT_INPUTS := $(TOP_FINAL)/rou_top.v $(TOP_FINAL)/rou_top.spef $(SLICE_FINAL)/rou_slice.v $(SLICE_FINAL)/rou_slice.spef
+
+# Slice port table: the setup part of SS func and the hold part of FF func, under the checksums of the inputs. It is
+# written only when every session has passed.
+define flat_port_table
+	@for part in $(1)/SS_func/slice_ports.txt $(1)/FF_func/slice_ports.txt; do \
+		[ -f $$part ] || { echo "flat-timing: $$part is missing, so there is no slice port table"; exit 1; }; done; \
+	{ echo "Slice ports in flat timing, on these files (sha256):"; sha256sum $(FLAT_INPUTS); echo; \
+		cat $(1)/SS_func/slice_ports.txt; echo; cat $(1)/FF_func/slice_ports.txt; } > $(1)/slice_ports.txt; \
+	echo "flat-timing: slice port table in $(1)/slice_ports.txt"
+endef
+
 flat-timing:
-	@for file in $(TOP_FINAL)/rou_top.v $(TOP_FINAL)/rou_top.spef $(SLICE_FINAL)/rou_slice.v $(SLICE_FINAL)/rou_slice.spef; do \
+	@rm -f $(FLAT_BUILD)/slice_ports.txt
+	@for file in $(FLAT_INPUTS); do \
 		[ -f $$file ] || echo "flat-timing: $$file is missing, so the sessions will fail"; done
 	$(foreach session,$(FLAT_SESSIONS),$(call flat_session,$(FLAT_BUILD)/$(session),rou_top,$(firstword $(subst _, ,$(session))),$(lastword $(subst _, ,$(session))),)$(newline))
 	$(call flat_summary,$(FLAT_BUILD),flat-timing)
+	$(call flat_port_table,$(FLAT_BUILD))
 
 # The slice alone, with its own constraints
 flat-timing-slice:
