@@ -3,9 +3,8 @@ Integration notes
 
 Ganderet-ROU is one hard block, ``rou_top``, with four instances of the hardened
 slice ``rou_slice`` inside it. The NPU places two of them, one per half of the
-thread array. Each is a square of about 242 um (an estimate until the first
-synthesis, fixed at RTL freeze) and brings its clock tree from the
-``core_clk`` pin.
+thread array. Each is 283.424 by 284.040 um, fixed at RTL freeze, and brings
+its clock tree from the ``core_clk`` pin.
 
 Clocks
 ------
@@ -18,17 +17,99 @@ Clocks
      - Source and pin
    * - ``core_clk``
      - 900 MHz in ``func``, 100 MHz in ``shift``
-     - chip clock spine, pin at the exact middle of the south edge
+     - chip clock spine, pin on M7 at the exact middle of the south edge
    * - ``cfg_clk``
      - 100 MHz
      - asynchronous to ``core_clk``, south edge
 
-The block's H-tree runs from the ``core_clk`` pin to the four slices, and any
-flop and SRAM clock pin is reached in 595 ps or less, with 100 ps or less of skew
-inside the block. The chip's spine must deliver ``core_clk`` to the pin with its
-skew budget, because the block's port budgets are taken against the mean
-clock arrival at the block's port registers. Setup uncertainty is 33 ps and hold
-uncertainty 8 ps.
+The ``core_clk`` pin is a 0.032 by 0.070 um shape on M7 at x = 141.712 um on
+the south edge. The H-tree's root buffer (``htree_root``, a BUFx16f) sits right
+behind it, and the tree runs north on M7 to the centre of the spine, east and
+west on M6, and down to one tap at each slice clock pin. The spine's own
+registers and SRAMs hang on a tree from the centre, balanced to the slices'
+internal latency (specification, Clock tree). Setup uncertainty is 33 ps and
+hold uncertainty 8 ps.
+
+What the chip must deliver
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block was timed with the pin driven by a ``BUFx4f_ASAP7_75t_R``, which the
+constraints give every input, ``core_clk`` included. They set no input
+transition and no clock latency, so the model driver starts from an ideal edge
+and every figure below counts from that edge. This gives a rising slew at the
+pin of 14.8 ps at SS and 7.6 ps at FF, and the driver's own delay (4.5 ps at
+SS, 2.3 ps at FF) is part of each arrival. A slower edge from the spine delays
+the root buffer and so every arrival in the block by about the same amount,
+which leaves skew and tap spread as they are but eats into the 23 ps left on
+insertion delay. The chip must then time the block flat with its own edge.
+
+The port budgets of the block count from the mean clock arrival at its
+registers. In flat timing that mean lies 489.5 ps after the ideal edge at SS and
+277.6 ps at FF. The top's own registers alone, as the top's sign-off measures
+them, give 486.6 and 275.4 ps. The spine should therefore treat the pin as a
+clock sink with that insertion delay at each corner. For example, if the chip
+clocks the registers that exchange data with the block at time T, the edge
+should reach the pin at T - 489.5 ps at SS and T - 277.6 ps at FF. An offset
+of d either way is skew between the chip and the block, which the block's
+budgets do not contain beyond the uncertainty above. It comes out of the
+chip's side of the budgets. A late pin takes d of hold from the chip's paths
+into the block and d of setup from those out of it, and an early pin does the
+reverse. Note that the block's latency at FF is 0.57 of that at SS, so a chip
+tree that scales differently between corners leaves an offset at one of them.
+
+What the block's tree adds
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Arrivals are midway between the early and late arrival with the 5% derates,
+except insertion delay, which is the latest late arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps from the ideal edge)
+     - SS
+     - FF
+     - Limit
+   * - H-tree tap arrival at the four slice clock pins
+     - 190.2 to 191.6
+     - 116.0 to 117.3
+     -
+   * - tap spread
+     - 1.5
+     - 1.3
+     - 20
+   * - register clock arrival, earliest to latest, both levels
+     - 469.1 to 516.4
+     - 259.0 to 292.5
+     -
+   * - mean register clock arrival
+     - 489.5
+     - 277.6
+     -
+   * - SRAM clock arrival, earliest to latest
+     - 407.9 to 528.7
+     - 231.3 to 302.2
+     -
+   * - insertion delay to any flop or SRAM clock pin
+     - 572.1
+     - 325.7
+     - 595
+   * - skew across both levels (registers)
+     - 47.3
+     - 33.4
+     - 100
+   * - worst slew at a flop or SRAM clock pin
+     - 58.0
+     - 30.0
+     -
+
+These figures are from ``make flat-timing`` in ``func``, at commit 55ac839 on
+the layout of commit dd16be6 (``rou_top.def`` sha256 ``2d218696``, SPEF files
+``2563aa08`` for the top and ``5689b2bd`` for the slice). In ``shift`` they are
+the same, except that the latest arrival at FF is 333.8 ps, at a scan lockup
+latch of the top. The latest arrival at SS is the read clock of a merge-word
+SRAM in ``u_slice0``, and the earliest SRAM arrival is at a descriptor SRAM
+of the top (``u_desc_banks.u_sram3``). The TT corner was not timed.
 
 Resets
 ------
@@ -83,6 +164,196 @@ of 16 um bumps at a 30 um pitch, centred on the die, VDD and VSS alternating
 like a checkerboard on the M9 straps; a chip whose bumps over the block are
 sparser must check the drop again. The block's static IR drop budget is 3% per
 rail, of which the top level takes 2% and each slice 1%.
+
+Slice port budgets
+------------------
+
+Every slice port is registered on both sides of the slice edge, so a path
+across it runs from a flop in one level to a flop in the other within one
+cycle. The period of 1,111 ps less the 33 ps setup uncertainty leaves 1,078 ps.
+The top's side takes 600 ps for its own flop, the wire along the spine with one
+or two repeaters, and the offset between the spine's tree and the slice's. The
+slice keeps the other 478 ps for the short wire from its pin to its register.
+The longest wire is about 175 um, from the dispatch logic at the south end of
+the spine to the create pins of a north slice, or from the release pins of a
+south slice to the release merge at the north end. On M4 that is about 60 ps
+before buffering, so both sides have room. A minimum of 0 ps leaves hold to the
+top, which repairs hold on the crossbar and release paths in any case. Budgets
+count from the mean clock arrival at the slice's registers, with a
+``BUFx4f_ASAP7_75t_R`` driving each input and 10 fF on each output. The
+mirrored slices show the same pins to the spine, and the north and south
+slices trade wire lengths to the two ends, so one set of budgets holds in all
+four orientations (specification, Slice ports and budgets).
+
+The table gives each port's budget and the worst flat slack of the paths
+through it over ``u_slice0`` (R0), ``u_slice1`` (MY), ``u_slice2`` (MX) and
+``u_slice3`` (R180), with the instance where it occurs. Setup is at SS and hold
+at FF, both in ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Budget max / min (ps)
+     - Top's end of the wire
+     - Setup, SS (ps)
+     - Hold, FF (ps)
+   * - ``core_clk``
+     - in
+     - none (clock)
+     - H-tree tap (see Clocks)
+     - no path
+     - no path
+   * - ``core_rst_n``
+     - in
+     - 600 / 0
+     - the slice's reset register in the top
+     - +443.4 ``u_slice1``
+     - +67.8 ``u_slice3``
+   * - ``cin_valid``
+     - in
+     - 600 / 0
+     - the slice's crossbar feed, spine centre
+     - +543.5 ``u_slice3``
+     - +89.5 ``u_slice0``
+   * - ``cin_data[61:0]``
+     - in
+     - 600 / 0
+     - the slice's crossbar feed, spine centre
+     - +390.7 ``u_slice1``
+     - +44.7 ``u_slice0``
+   * - ``cin_credit``
+     - out
+     - 600 / 0
+     - the slice's crossbar feed, spine centre
+     - +616.7 ``u_slice0``
+     - +70.7 ``u_slice2``
+   * - ``new_valid``
+     - in
+     - 600 / 0
+     - dispatch, south end (longest to the north slices)
+     - +435.7 ``u_slice2``
+     - +75.2 ``u_slice3``
+   * - ``new_parent[7:0]``
+     - in
+     - 600 / 0
+     - dispatch, south end
+     - +410.2 ``u_slice2``
+     - +86.5 ``u_slice3``
+   * - ``new_flow[6:0]``
+     - in
+     - 600 / 0
+     - dispatch, south end
+     - +586.2 ``u_slice1``
+     - +71.8 ``u_slice2``
+   * - ``new_count[1:0]``
+     - in
+     - 600 / 0
+     - dispatch, south end
+     - +513.8 ``u_slice1``
+     - +77.9 ``u_slice0``
+   * - ``new_credit``
+     - out
+     - 600 / 0
+     - dispatch, south end
+     - +451.8 ``u_slice2``
+     - +95.4 ``u_slice3``
+   * - ``srel_valid``
+     - out
+     - 600 / 0
+     - release queue and merge, north end (longest from the south slices)
+     - +184.0 ``u_slice0``
+     - +114.5 ``u_slice2``
+   * - ``srel_parent[7:0]``
+     - out
+     - 600 / 0
+     - release queue and merge, north end
+     - +498.1 ``u_slice3``
+     - +51.6 ``u_slice0``
+   * - ``srel_handles[127:0]``
+     - out
+     - 600 / 0
+     - release queue and merge, north end
+     - +114.5 ``u_slice1``
+     - +59.0 ``u_slice3``
+   * - ``srel_info[21:0]``
+     - out
+     - 600 / 0
+     - release queue and merge, north end
+     - +342.7 ``u_slice1``
+     - +51.8 ``u_slice2``
+   * - ``srel_credit``
+     - in
+     - 600 / 0
+     - release queue and merge, north end
+     - +567.4 ``u_slice0``
+     - +95.8 ``u_slice2``
+   * - ``err_valid``
+     - out
+     - 600 / 0
+     - error registers of the control block, south end
+     - +401.3 ``u_slice3``
+     - +68.3 ``u_slice1``
+   * - ``err_cause[2:0]``
+     - out
+     - 600 / 0
+     - error registers of the control block, south end
+     - +415.1 ``u_slice2``
+     - +46.8 ``u_slice0``
+   * - ``err_parent[7:0]``
+     - out
+     - 600 / 0
+     - error registers of the control block, south end
+     - +410.9 ``u_slice2``
+     - +44.7 ``u_slice0``
+   * - ``tmo_tick``
+     - in
+     - 600 / 0
+     - timeout tick of the control block, one for all four
+     - +354.0 ``u_slice2``
+     - +84.2 ``u_slice0``
+   * - ``scan_en``
+     - in
+     - 600 / 0
+     - ``scan_en`` pin, south edge
+     - no path (0 in ``func``)
+     - no path (0 in ``func``)
+   * - ``test_mode``
+     - in
+     - 600 / 0
+     - ``test_mode`` pin, south edge
+     - no path (0 in ``func``)
+     - no path (0 in ``func``)
+   * - ``scan_in[7:0]``
+     - in
+     - 600 / 0
+     - the top's ``scan_in`` pins, south edge
+     - +48.4 ``u_slice2``
+     - +28.0 ``u_slice0``
+   * - ``scan_out[7:0]``
+     - out
+     - 600 / 0
+     - lockup latch of the top's chain
+     - +92.0 ``u_slice2``
+     - +71.3 ``u_slice0``
+
+Every port meets setup and hold at all four instances. The release request is
+tightest at the south slices on four of its five ports, and the create, error
+and tick ports mostly at the north ones, as the longest wires in the derivation
+predict. The smallest
+functional margins are +114.5 ps of setup on ``srel_handles`` and +44.7 ps of
+hold on ``cin_data`` and ``err_parent``. ``scan_in`` and ``scan_out`` are timed
+in ``func`` although they carry no function there. ``scan_in`` ends at the scan
+inputs of the slice's first scan flops and ``scan_out`` at the top's lockup
+latches. Each slice chain starts at a ``scan_in`` pin of the top, so the smallest
+margin of the table (+48.4 ps at ``u_slice2``) is what the top pin's 445 ps
+budget and the wire from the south edge to a north slice leave. In ``shift``
+these ports are timed at 10 ns, where the whole block passes setup and hold.
+The figures come from ``make flat-timing`` at commit 55ac839 on the layout of
+commit dd16be6 (``rou_top.v`` sha256 ``b0faa221``, ``rou_top.spef``
+``2563aa08``, ``rou_slice.v`` ``1c1e7ccd``, ``rou_slice.spef`` ``5689b2bd``).
+The target writes each instance's figure to ``build/flat_timing/slice_ports.txt``.
 
 Throughput to plan for
 ----------------------
