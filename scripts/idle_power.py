@@ -1,9 +1,13 @@
 #!/usr/bin/env python3
-"""Standard-cell power of rou_top with traffic stopped, against its power under the sustained workload."""
+"""Standard-cell power of rou_top with traffic stopped against its power under the sustained workload, and the
+block's power by kind at the TT and SS corners."""
 
 import argparse
+import hashlib
 import json
+import math
 import re
+import subprocess
 import sys
 from pathlib import Path
 
@@ -14,6 +18,14 @@ IDLE_LIMIT_PCT = 15.0
 ANNOTATED_MIN_PCT = 95.0
 KNOWN_MIN_PCT = 50.0
 PERIOD_PS = 1111
+
+# Parts of the block's power split, as each power session reports them
+CLOCK_CELL_PARTS = (("htree", "H-tree buffers"), ("clock_buffers", "other clock buffers and inverters"),
+                    ("clock_gates", "clock gates"))
+INSTANCE_REPORTS = ("srams", "htree", "clock_buffers", "clock_gates", "registers", "register_clock_pins")
+SPLIT_SESSIONS = (("idle", "TT"), ("full load", "TT"), ("idle", "SS"), ("full load", "SS"))
+SUM_TOLERANCE = 0.005
+SRAM_COUNT = 32
 
 FAILURE_LINE = re.compile(r"^(MISMATCH|ASSERTION|BENCH FAIL)|\berror\b", re.IGNORECASE)
 
@@ -208,6 +220,198 @@ def compare(args):
     return 0
 
 
+def instance_sum(path, label, verdict):
+    """Number of instances in a report_power -instances JSON file, and their summed power in mW."""
+    entries = read_json(path, verdict)
+    if entries is None:
+        return None
+    if not isinstance(entries, list) or not entries:
+        verdict.check(False, f"{label}: {path} holds no instance")
+        return None
+    sums = dict.fromkeys(("internal", "switching", "leakage", "total"), 0.0)
+    for entry in entries:
+        for key in sums:
+            value = entry.get(key) if isinstance(entry, dict) else None
+            if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value) or value < 0:
+                verdict.check(False, f"{label}: {path} gives {key} {value!r} for "
+                                     f"{entry.get('name', 'an instance') if isinstance(entry, dict) else entry!r}")
+                return None
+            sums[key] += value * 1e3
+    return len(entries), sums
+
+
+def session_inputs(path, label, verdict):
+    """The inputs.txt of a power session as a dictionary of its lines."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        verdict.check(False, f"{label}: {path} can't be read ({error})")
+        return None
+    found = {}
+    for line in lines:
+        for key in ("window", "corner", "activity", "netlists", "srams", "standard cells", "clock gates",
+                    "htree buffers", "clock buffers", "registers"):
+            if line.startswith(key + " "):
+                found[key] = line[len(key) + 1:].strip()
+        if line.startswith("parasitics "):
+            found.setdefault("parasitics", []).append(line.split()[1:])
+    return found
+
+
+def close_to(value, reference):
+    return abs(value - reference) <= SUM_TOLERANCE * max(abs(reference), 1e-6)
+
+
+def split_session(window, corner, folder, verdict):
+    """Power of one session in mW by kind, with the cell counts behind each part."""
+    label = f"{window} {corner}"
+    folder = Path(folder)
+    inputs = session_inputs(folder / "inputs.txt", label, verdict)
+    groups = read_json(folder / "groups.json", verdict)
+    reports = {name: instance_sum(folder / f"{name}.json", label, verdict) for name in INSTANCE_REPORTS}
+    if inputs is None or groups is None or None in reports.values():
+        return None
+
+    group_mw = {}
+    for group in ("Total", "Sequential", "Combinational", "Clock", "Macro", "Pad"):
+        value = groups.get(group, {}).get("total") if isinstance(groups.get(group), dict) else None
+        if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value):
+            verdict.check(False, f"{label}: {folder / 'groups.json'} gives no total for the {group} group")
+            return None
+        group_mw[group] = value * 1e3
+
+    verdict.check(inputs.get("corner") == corner, f"{label}: the session ran at {inputs.get('corner', 'no corner')}")
+    levels = {parts[0]: parts[1] for parts in inputs.get("parasitics", []) if len(parts) == 2}
+    verdict.check(set(levels) == {"slice", "top"} and "none" not in levels.values(),
+                  f"{label}: parasitics of both levels read ("
+                  + ", ".join(f"{level} {levels.get(level, 'not listed')}" for level in ("slice", "top")) + ")")
+    counts = {name: count for name, (count, _) in reports.items()}
+    for name, key in (("srams", "srams"), ("htree", "htree buffers"), ("clock_buffers", "clock buffers"),
+                      ("clock_gates", "clock gates"), ("registers", "registers"), ("register_clock_pins", "registers")):
+        verdict.check(inputs.get(key) == str(counts[name]),
+                      f"{label}: {name} report holds {counts[name]} instances, the session counted {inputs.get(key)}")
+    verdict.check(counts["srams"] == SRAM_COUNT, f"{label}: {counts['srams']} SRAMs reported ({SRAM_COUNT} expected)")
+
+    sums = {name: values for name, (_, values) in reports.items()}
+    clock_cells_mw = sum(sums[name]["total"] for name, _ in CLOCK_CELL_PARTS)
+    verdict.check(close_to(clock_cells_mw, group_mw["Clock"]),
+                  f"{label}: clock cells add up to {clock_cells_mw:.4f} mW, the Clock group to {group_mw['Clock']:.4f}")
+    verdict.check(close_to(sums["registers"]["total"], group_mw["Sequential"]),
+                  f"{label}: registers add up to {sums['registers']['total']:.4f} mW, "
+                  f"the Sequential group to {group_mw['Sequential']:.4f}")
+    verdict.check(close_to(sums["srams"]["total"], group_mw["Macro"]),
+                  f"{label}: SRAMs add up to {sums['srams']['total']:.4f} mW, the Macro group to {group_mw['Macro']:.4f}")
+    clock_pins_mw = sums["register_clock_pins"]["internal"]
+    verdict.check(0.0 < clock_pins_mw <= sums["registers"]["internal"] * (1 + SUM_TOLERANCE),
+                  f"{label}: register clock pins take {clock_pins_mw:.4f} mW of the registers' "
+                  f"{sums['registers']['internal']:.4f} mW internal power")
+
+    figure = {name: sums[name]["total"] for name, _ in CLOCK_CELL_PARTS}
+    figure["register_clock_pins"] = clock_pins_mw
+    figure["clock_network"] = clock_cells_mw + clock_pins_mw
+    figure["standard_cells"] = group_mw["Total"] - sums["srams"]["total"] - group_mw["Pad"]
+    figure["other_cells"] = figure["standard_cells"] - figure["clock_network"]
+    figure["srams"] = sums["srams"]["total"]
+    figure["total"] = group_mw["Total"]
+    verdict.check(figure["other_cells"] >= 0.0,
+                  f"{label}: {figure['other_cells']:.4f} mW left for the other standard cells")
+    return {"figures": figure, "counts": counts, "activity": inputs.get("activity"),
+            "netlists": inputs.get("netlists")}
+
+
+def checksums(folder, verdict):
+    """sha1 of the netlists and SPEFs that the sessions read."""
+    found = {}
+    for name in ("rou_top.v", "rou_slice.v", "rou_top.spef", "rou_slice.spef"):
+        path = Path(folder) / name
+        digest = hashlib.sha1()
+        try:
+            with open(path, "rb") as handle:
+                for block in iter(lambda: handle.read(1 << 20), b""):
+                    digest.update(block)
+        except OSError as error:
+            verdict.check(False, f"{path} can't be read for its checksum ({error})")
+            continue
+        found[name] = digest.hexdigest()
+    return found
+
+
+def commit(verdict):
+    try:
+        result = subprocess.run(["git", "describe", "--always", "--dirty", "--abbrev=7"], capture_output=True,
+                                text=True, timeout=60, check=True)
+    except (OSError, subprocess.SubprocessError) as error:
+        verdict.check(False, f"the commit can't be read ({error})")
+        return None
+    return result.stdout.strip()
+
+
+def split(args):
+    verdict = Verdict()
+    folders = (args.idle_tt, args.load_tt, args.idle_ss, args.load_ss)
+    sessions = {(window, corner): split_session(window, corner, folder, verdict)
+                for (window, corner), folder in zip(SPLIT_SESSIONS, folders)}
+    read = [session for session in sessions.values() if session is not None]
+    if read:
+        verdict.check(len({session["netlists"] for session in read}) == 1,
+                      "every session read the same netlists")
+        verdict.check(len({tuple(sorted(session["counts"].items())) for session in read}) == 1,
+                      "every session found the same cells in each part")
+    for window in ("idle", "full load"):
+        pair = [sessions[(window, corner)] for corner in ("TT", "SS")]
+        if None not in pair:
+            verdict.check(pair[0]["activity"] == pair[1]["activity"],
+                          f"{window}: both corners read the activity {pair[0]['activity']}")
+    sums = checksums(args.inputs, verdict)
+    revision = commit(verdict)
+
+    counts = read[0]["counts"] if read else {}
+    rows = (("htree", f"H-tree buffers ({counts.get('htree', '?')})"),
+            ("clock_buffers", f"other clock buffers and inverters ({counts.get('clock_buffers', '?')})"),
+            ("clock_gates", f"clock gates ({counts.get('clock_gates', '?')})"),
+            ("register_clock_pins", f"register clock pins ({counts.get('registers', '?')} registers)"),
+            ("clock_network", "clock network"),
+            ("other_cells", "other standard cells"),
+            ("standard_cells", "standard cells"),
+            ("srams", f"SRAMs ({counts.get('srams', '?')}), estimate *"),
+            ("total", "whole block, estimate *"))
+    lines = ["Power of rou_top with its four slices, flat, from the final netlists and both SPEFs, in mW",
+             *(f"{name:<15} sha1 {digest}" for name, digest in sums.items()),
+             f"{'commit':<15} {revision or 'unread'}", ""]
+    header = f"{'kind':<46}" + "".join(f"{window.replace('full load', 'full') + ' ' + corner:>10}"
+                                       for window, corner in SPLIT_SESSIONS)
+    lines += [header, "-" * len(header)]
+    for key, text in rows:
+        cells = []
+        for session in SPLIT_SESSIONS:
+            figure = sessions[session]["figures"][key] if sessions[session] else None
+            cells.append(f"{figure:10.3f}" if figure is not None else f"{'unread':>10}")
+        lines.append(f"{text:<46}" + "".join(cells))
+    lines.append("")
+    for corner in ("TT", "SS"):
+        idle, load = sessions[("idle", corner)], sessions[("full load", corner)]
+        if idle and load and load["figures"]["standard_cells"] > 0.0:
+            share = 100.0 * idle["figures"]["standard_cells"] / load["figures"]["standard_cells"]
+            lines.append(f"standard-cell idle power at {corner}: {share:.2f}% of full load")
+    lines += ["* The SRAMs have typical models only. The SS sessions read the same models, so every SRAM figure,",
+              "  and the whole block's, is an estimate from typical-only models."]
+    table = "\n".join(lines) + "\n"
+
+    print()
+    print(table, end="")
+    Path(args.output).write_text(table)
+    if args.json:
+        Path(args.json).write_text(json.dumps({
+            "commit": revision, "sha1": sums,
+            "sessions": {f"{window} {corner}": sessions[(window, corner)] for window, corner in SPLIT_SESSIONS},
+            "failures": verdict.failures}, indent=2) + "\n")
+    if verdict.failures:
+        print(f"power split: FAIL ({len(verdict.failures)} failed)")
+        return 1
+    print("power split: PASS")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -229,6 +433,16 @@ def main():
     compare_parser.add_argument("--limit-pct", type=float, default=IDLE_LIMIT_PCT)
     compare_parser.add_argument("--summary", help="figures as JSON")
     compare_parser.set_defaults(run=compare)
+
+    split_parser = commands.add_parser("split", help="the block's power by kind, at TT and SS")
+    split_parser.add_argument("--idle-tt", required=True, help="report folder of the idle window at TT")
+    split_parser.add_argument("--load-tt", required=True, help="report folder of the full-load window at TT")
+    split_parser.add_argument("--idle-ss", required=True, help="report folder of the idle window at SS")
+    split_parser.add_argument("--load-ss", required=True, help="report folder of the full-load window at SS")
+    split_parser.add_argument("--inputs", required=True, help="folder of the netlists and SPEFs that were read")
+    split_parser.add_argument("--output", required=True, help="the table as text")
+    split_parser.add_argument("--json", help="figures, checksums and commit as JSON")
+    split_parser.set_defaults(run=split)
 
     args = parser.parse_args()
     return args.run(args)
