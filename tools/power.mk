@@ -1,4 +1,5 @@
-# Standard-cell power at idle against full load, on the final netlist (Poppy for activity, laypnr for power)
+# Standard-cell power at idle against full load, and the block's power by kind at TT and SS, on the final netlists
+# (Poppy for activity, laypnr for power)
 # make -f tools/power.mk idle-power | idle-power-bad
 
 SHELL := /bin/bash
@@ -53,10 +54,10 @@ define power_window
 		tail -3 $(POWER_BUILD)/$(2)/run.log $(POWER_BUILD)/$(2)/status.txt; exit 1; fi
 endef
 
-# Power of window $(1) from the activity file $(2), into the report folder $(3)
+# Power of window $(1) from the activity file $(2), into the report folder $(3), at corner $(4)
 define power_report
 	mkdir -p $(3); \
-	env POWER_WINDOW=$(1) POWER_ACTIVITY=$(2) POWER_SCOPE=rou_tb/dut POWER_REPORTS=$(3) \
+	env POWER_WINDOW=$(1) POWER_ACTIVITY=$(2) POWER_SCOPE=rou_tb/dut POWER_REPORTS=$(3) POWER_CORNER=$(4) \
 		POWER_TOP_NETLIST=$(POWER_INPUTS)/rou_top.v POWER_TOP_SPEF=$(POWER_INPUTS)/rou_top.spef \
 		POWER_SLICE_NETLIST=$(POWER_INPUTS)/rou_slice.v POWER_SLICE_SPEF=$(POWER_INPUTS)/rou_slice.spef \
 		timeout $(POWER_TIMEOUT) laypnr -threads $(POWER_THREADS) -exit $(POWER_SCRIPT) > $(3)/run.log 2>&1 \
@@ -69,6 +70,27 @@ $(TOP_NETLIST) $(SLICE_NETLIST):
 # The layout may be rewritten while the check runs, so the simulation and the power reports read one copy
 POWER_INPUTS := $(POWER_BUILD)/inputs
 
+# The 15% check reads the TT folders, whose names stay as they were before the SS sessions came in
+POWER_REPORTS_TT := reports
+POWER_REPORTS_SS := reports_ss
+
+define newline
+
+
+endef
+
+# Both windows at corner $(1), side by side
+define power_corner
+	( $(call power_report,idle,$(POWER_BUILD)/idle/activity.saif,$(POWER_BUILD)/idle/$(POWER_REPORTS_$(1)),$(1)) ) & idle=$$!; \
+	( $(call power_report,power,$(POWER_BUILD)/power/activity.saif,$(POWER_BUILD)/power/$(POWER_REPORTS_$(1)),$(1)) ) & load=$$!; \
+	wait $$idle; idle_code=$$?; wait $$load; load_code=$$?; \
+	[ $$idle_code = 0 ] && [ $$load_code = 0 ]
+endef
+
+# Arguments of the split of the block's power, with the idle SS reports taken from $(1)
+power_split_args = split --idle-tt $(POWER_BUILD)/idle/reports --load-tt $(POWER_BUILD)/power/reports \
+	--idle-ss $(1) --load-ss $(POWER_BUILD)/power/reports_ss --inputs $(POWER_INPUTS)
+
 idle-power: $(POWER_BUILD)/cells.v $(TOP_NETLIST) $(SLICE_NETLIST)
 	rm -rf $(POWER_INPUTS)
 	mkdir -p $(POWER_INPUTS) $(POWER_BUILD)/rtl
@@ -77,6 +99,7 @@ idle-power: $(POWER_BUILD)/cells.v $(TOP_NETLIST) $(SLICE_NETLIST)
 	if [ -f $(TOP_SPEF) ]; then cp $(TOP_SPEF) $(POWER_INPUTS)/rou_top.spef; fi
 	if [ -f $(SLICE_SPEF) ]; then cp $(SLICE_SPEF) $(POWER_INPUTS)/rou_slice.spef; fi
 	sha256sum $(TOP_NETLIST) $(SLICE_NETLIST) > $(POWER_INPUTS)/netlists.sha256
+	sha1sum $(TOP_NETLIST) $(SLICE_NETLIST) > $(POWER_INPUTS)/netlists.sha1
 	printf '%s\n' -I rtl/include $(POWER_RTL) $(POWER_BENCH) > $(POWER_BUILD)/rtl/files.f
 	printf '%s\n' -I rtl/include $(POWER_BUILD)/cells.v tb/cells/ICGx1_ASAP7_75t_R.v $(wildcard models/*.v) \
 		$(POWER_INPUTS)/rou_slice.v $(POWER_INPUTS)/rou_top.v $(POWER_BENCH) > $(POWER_BUILD)/netlist.f
@@ -89,36 +112,51 @@ idle-power: $(POWER_BUILD)/cells.v $(TOP_NETLIST) $(SLICE_NETLIST)
 	wait $$idle; idle_code=$$?; wait $$load; load_code=$$?; \
 	echo "idle-power: netlist runs took $$(( $$(date +%s) - start )) s"; \
 	[ $$idle_code = 0 ] && [ $$load_code = 0 ]
-	( $(call power_report,idle,$(POWER_BUILD)/idle/activity.saif,$(POWER_BUILD)/idle/reports) ) & idle=$$!; \
-	( $(call power_report,power,$(POWER_BUILD)/power/activity.saif,$(POWER_BUILD)/power/reports) ) & load=$$!; \
-	wait $$idle; idle_code=$$?; wait $$load; load_code=$$?; \
-	[ $$idle_code = 0 ] && [ $$load_code = 0 ]
+	$(foreach corner,TT SS,$(call power_corner,$(corner))$(newline))
 	@grep -h '^parasitics' $(POWER_BUILD)/idle/reports/inputs.txt
 	set -o pipefail; $(POWER_COMPARE) compare --idle $(POWER_BUILD)/idle/reports --load $(POWER_BUILD)/power/reports \
 		--idle-log $(POWER_BUILD)/idle/run.log --load-log $(POWER_BUILD)/power/run.log \
 		--idle-reference $(POWER_BUILD)/rtl/idle.log --load-reference $(POWER_BUILD)/rtl/workload.log \
 		--idle-activity $(POWER_BUILD)/idle/activity.saif --load-activity $(POWER_BUILD)/power/activity.saif \
-		--summary $(POWER_BUILD)/summary.json | tee $(POWER_BUILD)/compare.txt
+		--summary $(POWER_BUILD)/summary.json | tee $(POWER_BUILD)/compare.txt; compared=$$?; \
+	$(POWER_COMPARE) $(call power_split_args,$(POWER_BUILD)/idle/reports_ss) --output $(POWER_BUILD)/power_split.txt \
+		--json $(POWER_BUILD)/power_split.json; split=$$?; \
+	[ $$compared = 0 ] && [ $$split = 0 ]
 
-# Bad case $(1): the comparison with the options $(2) must fail, with a line that matches $(3)
+# Bad case $(1): the check with the arguments $(2) must fail, with a line that matches $(3)
 define power_bad_case
 	mkdir -p $(POWER_BUILD)/bad_$(1)
-	$(POWER_COMPARE) compare $(2) > $(POWER_BUILD)/bad_$(1)/compare.txt; echo $$? > $(POWER_BUILD)/bad_$(1)/exit_code
+	$(POWER_COMPARE) $(2) > $(POWER_BUILD)/bad_$(1)/compare.txt; echo $$? > $(POWER_BUILD)/bad_$(1)/exit_code
 	@grep '^FAIL' $(POWER_BUILD)/bad_$(1)/compare.txt || true
 	@if [ "$$(cat $(POWER_BUILD)/bad_$(1)/exit_code)" = 1 ] && grep -q '$(strip $(3))' $(POWER_BUILD)/bad_$(1)/compare.txt; \
 	then echo "idle-power-bad: $(1) fails the check, as it must"; \
 	else echo "idle-power-bad: FAIL, the check did not catch the $(1) case"; exit 1; fi
 endef
 
+# Bad case $(1) of the split: the clean run's idle SS reports with the case file in place of their $(2), which
+# must fail with a line that matches $(3)
+define power_split_bad_case
+	rm -rf $(POWER_BUILD)/bad_$(1)
+	mkdir -p $(POWER_BUILD)/bad_$(1)
+	cp -r $(POWER_BUILD)/idle/reports_ss $(POWER_BUILD)/bad_$(1)/reports
+	cp $(POWER_CASES)/$(1).json $(POWER_BUILD)/bad_$(1)/reports/$(2)
+	$(call power_bad_case,$(1),$(call power_split_args,$(POWER_BUILD)/bad_$(1)/reports) \
+		--output $(POWER_BUILD)/bad_$(1)/power_split.txt,$(3))
+endef
+
 # Bad cases on the clean run's reports: the full-load window standing in for the idle one gives 100%, an
 # activity file with the RTL's names instead of the netlist's annotates almost no pin, and one from a run whose
-# registers stayed unknown holds almost no known net
+# registers stayed unknown holds almost no known net. For the split, a session that found no clock gate must not
+# give a zero, and a group total that can't be read must not pass.
 idle-power-bad:
 	@[ -f $(POWER_BUILD)/power/reports/groups.json ] || { echo "idle-power-bad: run idle-power first"; exit 1; }
-	$(call power_bad_case,full_load_as_idle,--idle $(POWER_BUILD)/power/reports --load $(POWER_BUILD)/power/reports,\
+	$(call power_bad_case,full_load_as_idle,compare --idle $(POWER_BUILD)/power/reports --load $(POWER_BUILD)/power/reports,\
 		^FAIL idle standard-cell power is 100.00% of full load)
-	$(call power_report,idle,$(POWER_CASES)/rtl_names.saif,$(POWER_BUILD)/bad_rtl_names/reports)
-	$(call power_bad_case,rtl_names,--idle $(POWER_BUILD)/bad_rtl_names/reports --load $(POWER_BUILD)/power/reports,\
+	$(call power_report,idle,$(POWER_CASES)/rtl_names.saif,$(POWER_BUILD)/bad_rtl_names/reports,TT)
+	$(call power_bad_case,rtl_names,compare --idle $(POWER_BUILD)/bad_rtl_names/reports --load $(POWER_BUILD)/power/reports,\
 		^FAIL idle: .* pins have activity from the simulation)
-	$(call power_bad_case,unknown_state,--idle $(POWER_BUILD)/idle/reports --load $(POWER_BUILD)/power/reports \
+	$(call power_bad_case,unknown_state,compare --idle $(POWER_BUILD)/idle/reports --load $(POWER_BUILD)/power/reports \
 		--idle-activity $(POWER_CASES)/unknown_state.saif,^FAIL idle: .* nets known for part of the window)
+	@[ -f $(POWER_BUILD)/idle/reports_ss/groups.json ] || { echo "idle-power-bad: the last idle-power run has no SS reports"; exit 1; }
+	$(call power_split_bad_case,split_no_clock_gates,clock_gates.json,^FAIL idle SS: .*clock_gates.json holds no instance)
+	$(call power_split_bad_case,split_unread_group,groups.json,^FAIL idle SS: .* gives no total for the Clock group)
