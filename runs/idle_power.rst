@@ -7,44 +7,92 @@ its four slice instances taken from the slice netlist, cell models built from th
 and the project's SRAM models. The simulator runs the bench's own idle and workload tests on this netlist
 from an unknown start, with seed 1, and records the activity of every net over the window that each test
 prints (``idle_from_ns`` to ``idle_to_ns`` and ``power_from_ns`` to ``power_to_ns``). The router then reads
-each activity file with ``read_saif`` and reports power at the typical corner with both final SPEFs. The 32
-SRAMs are reported apart and left out of the ratio.
+each activity file with ``read_saif`` and reports power with both final SPEFs, once at TT and once at SS. The
+15% check uses the TT reports, and the 32 SRAMs are reported apart and left out of its ratio.
 
 The window times come from the same tests on the RTL, in the same simulator and with the same seed. The netlist
 run must print the same window start, and it is stopped at the window's end, so it never reaches the bench's
-final verdict. The bench itself is judged on the final netlist by sign-off's gate-level check. The top was
-routed again several times while we worked, so the check copies both netlists and SPEFs before it starts, and
-the simulation and the power reports read the same copy.
+final verdict. The bench itself is judged on the final netlist by sign-off's gate-level check. The layout can be
+rewritten while the check runs, so the check copies both netlists and SPEFs before it starts, and the
+simulation and every power report read the same copy.
 
 Result
 ------
 
+These figures come from the final netlists of today's build, ``rou_top.v`` with sha1 ``9ae575a6c82d``
+(sha256 ``b0faa221``) and ``rou_slice.v`` with sha1 ``42fdbfd0ce72``, with the SPEFs ``rou_top.spef`` (sha1
+``98e8bc6444f9``) and ``rou_slice.spef`` (sha1 ``ac48abc67afd``). The check ran from a clean clone of commit
+``e1c2fef``.
+
 =========== ========================= ========= ========= ========== ============= ============
 window      length                    cells     clock     sequential combinational SRAMs, apart
 =========== ========================= ========= ========= ========== ============= ============
-idle        2,500 cycles (955 ns on)  8.703 mW  5.748 mW  2.870 mW   0.085 mW      13.810 mW
-full load   3,000 cycles (916 ns on)  62.665 mW 25.053 mW 22.824 mW  14.783 mW     139.975 mW
+idle        2,500 cycles (955 ns on)  8.889 mW  5.929 mW  2.869 mW   0.091 mW      13.810 mW
+full load   3,000 cycles (916 ns on)  62.389 mW 25.207 mW 22.815 mW  14.367 mW     139.981 mW
 =========== ========================= ========= ========= ========== ============= ============
 
-Idle standard-cell power is 13.89% of full load, which passes. These figures come from the top netlist whose
-sha256 begins with 33539db6. The three routings of the top before it gave 13.81%, 13.90% and 13.90%. Every one of
-the 724,519 pins got its activity from the simulation. In the idle window 77.5% of the 2,219,280 recorded nets
-held a known value for part of the window, and in the full-load window 99.3% did. The rest stay unknown because
-the test never writes them, for example the state of parents and flows that it never uses.
+Idle standard-cell power is 14.25% of full load at TT, which passes with 0.75 points of margin. The clock,
+sequential and combinational columns are the router's own groups. All 719,050 pins got their activity from the
+simulation. In the idle window 77.6% of the 2,211,410 recorded nets held a known value for part of the window,
+and in the full-load window 99.4% did. The rest stay unknown because the test never writes them, for example
+the state of parents and flows that it never uses.
 
-Most of the idle power is the top's own clock. A one-off report of every instance's power on the previous
-routing, summed by level, puts 7.53 mW of the idle figure in the top: 4.33 mW in its clock buffers and 3.20 mW in
-its other cells. Those are mostly registers and clock gates whose clock keeps running, because almost no data
-switches at idle (the combinational group takes 0.08 mW over the whole block). The four slices take 1.17 mW
-together, 0.69 mW of it in their clock buffers (13.67 mW at full load). The margin of 1.1 points therefore rests
-on the top's clock tree and on how many top registers stay clocked with no traffic.
+Power by kind
+-------------
+
+The check also splits the power of the whole block (top and four slices, flat) by kind, at TT and at SS, and
+writes the table to ``build/idle_power/power_split.txt``. The run is the one above.
+
+====================================== ========== ========== ========== ==========
+kind, mW                               idle TT    full TT    idle SS    full SS
+====================================== ========== ========== ========== ==========
+H-tree buffers (8)                     0.085      0.085      0.067      0.067
+other clock buffers, inverters (4,744) 5.266      22.493     4.132      17.489
+clock gates (4,076)                    0.577      2.629      0.495      2.120
+register clock pins (34,712 registers) 2.853      19.835     2.262      15.685
+**clock network**                      **8.781**  **45.042** **6.956**  **35.361**
+other standard cells                   0.108      17.347     0.905      14.609
+**standard cells**                     **8.889**  **62.389** **7.860**  **49.970**
+SRAMs (32), estimate                   13.810     139.981    13.810     139.980
+whole block, estimate                  22.699     202.370    21.670     189.950
+====================================== ========== ========== ========== ==========
+
+A clock cell is a standard cell whose every output carries a clock in the timer. That gives the 8 H-tree buffers
+(``htree_*``), 4,744 other buffers of the slices' and the spine's trees (BUFx12f and BUFx16f, with the test clock
+mux, one AO22x2), and the 4,076 clock gates. Each figure includes the switching power of the clock nets that the
+cell drives, so the wires and the clock-pin capacitance of registers and SRAMs are counted there. The register
+clock pins are the internal power that the registers (flops, lockup latches and reset synchronizers) draw at
+their clock pin. We find it in the same session, after every other report, by setting every other register pin
+to zero activity at its own duty and reporting the registers again. The duty is kept because the clock pin's
+power tables depend on the state of D and QN. The clock parts must add up to the router's clock group, and the
+registers to its sequential group, within 0.5%, and they do. Note that the clock network here is larger than
+the clock column of the table above, which leaves the register clock pins in the sequential group.
+
+The SS sessions read the kit's SS Liberty (0.63 V, 100 C) for every standard cell, with the same SPEFs and the
+same activity files. The SRAMs have typical models only, so the SS sessions read those models too. Every SRAM
+figure, and so every whole-block figure, is an estimate from typical-only models, and the SRAM figures are
+nearly the same at both corners.
+
+At SS the idle standard-cell power is 15.73% of full load, above the 15% that the check holds at TT. The
+dynamic power falls with the supply, but the leakage of the standard cells rises from 0.11 mW at TT to 0.98 mW
+at 100 C, and at idle it is a far larger share. The check stays at TT, as before, and the SS ratio is reported
+only.
+
+Earlier netlists
+----------------
+
+An earlier routing of the top (sha256 beginning with ``33539db6``) gave 13.89% (8.703 against 62.665 mW), and
+the three routings before it gave 13.81%, 13.90% and 13.90%. On one of those routings a report of every
+instance, summed by level, put 7.53 mW of the idle figure in the top (4.33 mW in its clock buffers) and 1.17 mW
+in the four slices. The margin therefore rests on the top's clock tree and on how many top registers stay
+clocked with no traffic.
 
 On the placed top, before its clock tree was built, the same check gave a far lower ratio. The top then had
 estimated placement parasitics and an ideal clock net, so the clock buffers that switch in both windows were
 missing.
 
 ============================== ================== =============
-figure                         placed top         routed top
+figure (earlier netlists)      placed top         routed top
 ============================== ================== =============
 top parasitics                 placement estimate final SPEF
 standard cells, idle           4.203 mW           8.703 mW
@@ -59,29 +107,30 @@ On the placed netlist we also ran both windows with every register starting at 0
 Run time
 --------
 
-The whole check takes about two minutes (105 s from an empty build folder, 104 s on the last run). The two
-netlist runs go side by side with two threads each and took 82 to 91 s together, and a power report takes 14 s.
+``make idle-power`` took 2 minutes 0 seconds on the run above. The two netlist runs go side by side with two
+threads each and took 75 s together. The four power sessions run two at a time, each pair in about 17 s, and
+the compare and the split take 10 s. ``make idle-power-bad`` took 12 s.
 
 Bad cases
 ---------
 
-``idle-power-bad`` runs three cases on the clean run's reports, and each one fails as it must:
+``idle-power-bad`` runs five cases on the clean run's reports, and each one fails as it must:
 
 - the full-load reports given as the idle ones (``FAIL idle standard-cell power is 100.00% of full load``);
-- an activity file with RTL names (``tests/cases/idle_power/rtl_names.saif``), which annotates 4 of 724,519
-  pins (``FAIL idle: 4 of 724519 pins have activity from the simulation``) and leaves the rest at the default
-  activity, for 295% of full load;
+- an activity file with RTL names (``tests/cases/idle_power/rtl_names.saif``), which annotates 4 of 719,050
+  pins (``FAIL idle: 4 of 719050 pins have activity from the simulation``) and leaves the rest at the default
+  activity, for 294% of full load;
 - an activity file in which most nets stay unknown (``tests/cases/idle_power/unknown_state.saif``), as after a
-  run whose reset never acted (``FAIL idle: 3 of 10 nets known for part of the window``).
+  run whose reset never acted (``FAIL idle: 3 of 10 nets known for part of the window``);
+- idle SS reports whose clock-gate list is empty (``tests/cases/idle_power/split_no_clock_gates.json``), as from
+  a session that found no clock, which must not give a zero (``FAIL idle SS: ... clock_gates.json holds no
+  instance``);
+- idle SS reports whose clock group total can't be read (``tests/cases/idle_power/split_unread_group.json``),
+  which fails with ``FAIL idle SS: ... gives no total for the Clock group``.
 
 Not checked
 -----------
 
-The simulation has no delays, so glitch power is not counted. Only the typical corner and one seed were run.
-SRAM power is reported but not judged here.
-
-Final layout
-------------
-
-On the layout of commit dd16be6, with both final SPEFs, idle standard-cell power is 8.889 mW against 62.389 mW
-at full load, 14.25% (limit 15%). The margin is thin; most of the idle power is the top's clock network.
+The simulation has no delays, so glitch power is not counted. One seed was run. The power of the ``core_clk``
+input net up to the H-tree's root buffer is not reported. SRAM power is reported but not judged, and it is an
+estimate at both corners. No FF figures were made, and the SS ratio is not held to the limit.
