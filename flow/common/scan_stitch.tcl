@@ -152,6 +152,7 @@ proc connect_scan_output {block index net} {
     set old_net [$port getNet]
     if {$old_net ne "NULL"} {
         $port disconnect
+        rename_port_net $block $old_net $index
     }
     set port_net [odb::dbNet_create $block "scan_chain_out_$index"]
     $port connect $port_net
@@ -168,6 +169,19 @@ proc connect_scan_output {block index net} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     remove_dead_drivers $old_net
+}
+
+# A tie net left behind under the port's name, which may still feed SRAM data
+# pins, takes another name: a DEF reader would join it to the port by name.
+proc rename_port_net {block net index} {
+    if {![regexp {^scan_out\[} [$net getName]]} {
+        return
+    }
+    set name "scan_out_tie_$index"
+    if {[$block findNet $name] ne "NULL"} {
+        error "scan stitch: net $name exists already"
+    }
+    $net rename $name
 }
 
 proc remove_dead_drivers {net} {

@@ -1,18 +1,6 @@
 # Slice clock tree: SRAMs off the tree, clock wires on M5
 
-# Nets named like a port
-# Scan stitching moves a scan_out port onto its chain and leaves the old net,
-# a tie cell's net that also feeds an SRAM data pin, under the port's name.
-# A DEF reader joins the two by name, so the old net is renamed here.
 set block [ord::get_db_block]
-foreach bterm [$block getBTerms] {
-    set net [$block findNet [$bterm getName]]
-    if {$net ne "NULL" && [$net getName] ne [[$bterm getNet] getName]} {
-        set name [string map {[ _ ] {}} [$bterm getName]]_inside
-        puts "cts: net [$net getName] renamed $name, apart from its port"
-        $net rename $name
-    }
-}
 
 # The tree builder would put the seven SRAMs on a macro tree of their own,
 # clocked well ahead of the registers. We take their clock pins off here and

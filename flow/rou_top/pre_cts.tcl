@@ -5,18 +5,6 @@
 # would put both on a macro tree of their own.
 set block [ord::get_db_block]
 
-# Nets named like a port
-# Scan stitching moves a scan_out port onto its chain and leaves the old net, a tie cell's net, under the port's
-# name. A DEF reader joins the two by name, so the old net is renamed here.
-foreach bterm [$block getBTerms] {
-    set net [$block findNet [$bterm getName]]
-    if {$net ne "NULL" && [$net getName] ne [[$bterm getNet] getName]} {
-        set name [string map {[ _ ] {}} [$bterm getName]]_inside
-        puts "pre_cts: net [$net getName] renamed $name, apart from its port"
-        $net rename $name
-    }
-}
-
 set clock_net [[$block findBTerm core_clk] getNet]
 set ::slice_clock_pins {}
 set ::sram_clock_pins {}

@@ -97,6 +97,19 @@ proc add_lockup_before {block master first_flop in_net} {
 }
 
 # Drivers left with no load after a port moves to its chain
+# A tie net left behind under the port's name, which may still feed SRAM data
+# pins, takes another name: a DEF reader would join it to the port by name.
+proc rename_port_net {block net index} {
+    if {![regexp {^scan_out\[} [$net getName]]} {
+        return
+    }
+    set name "scan_out_tie_$index"
+    if {[$block findNet $name] ne "NULL"} {
+        error "scan stitch: net $name exists already"
+    }
+    $net rename $name
+}
+
 proc remove_dead_drivers {net} {
     while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
         set driver ""
@@ -231,6 +244,7 @@ foreach sink $sinks {
         set port_old [$out_port getNet]
         if {$port_old ne "NULL"} {
             $out_port disconnect
+            rename_port_net $block $port_old $index
             remove_dead_drivers $port_old
         }
         set net [$slice_pin getNet]
