@@ -1,5 +1,7 @@
 # rou_top flow: synthesis with gatesyn, floorplan and placement on laypnr through OpenROAD-flow-scripts
 
+SHELL := /bin/bash
+
 TOP_BUILD := build/rou_top
 TOP_CONFIG := flow/rou_top/config.mk
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/rou_top/base
@@ -25,6 +27,7 @@ TOP_CHAIN_ARGS := $(if $(SLICE_SCAN_FLOPS),SLICE_CHAIN_LENGTH=$(shell echo $$(( 
 
 TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
 	WORK_HOME=$(abspath $(TOP_BUILD)) OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(TOP_THREADS) \
+	PRE_FLOORPLAN_TCL=$(abspath tools/top_noise_cures.tcl) \
 	SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) SLICE_LIB=$(abspath $(TOP_SLICE_LIB)) \
 	$(TOP_CHAIN_ARGS) -o $(abspath $(TOP_RESULTS))/1_2_yosys.v -o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc
 
@@ -142,7 +145,7 @@ top-eco:
 	rm -f $(addprefix $(TOP_RESULTS)/,6_1_fill.odb 6_final.odb 6_final.gds)
 	$(TOP_ROUTE_ORFS) finish
 
-# Picture of the routed top
+# Pictures of the routed top: the whole layout, and its structure without fill, supplies and signal wires
 top-routed-picture: $(TOP_FINAL)/rou_top.def
 	mkdir -p $(TOP_BUILD)/pictures
 	QT_QPA_PLATFORM=offscreen TOP_DEF=$(abspath $<) TOP_PICTURE=$(abspath $(TOP_BUILD)/pictures/rou_top_routed.png) \
@@ -150,3 +153,27 @@ top-routed-picture: $(TOP_FINAL)/rou_top.def
 		$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 		$(ASAP7_PLATFORM)/lef/fakeram_256x128.lef $(abspath $(TOP_SLICE_LEF))" \
 		openroad -exit flow/rou_top/picture.tcl > $(TOP_BUILD)/pictures/routed_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen TOP_DEF=$(abspath $<) TOP_PICTURE=$(abspath $(TOP_BUILD)/pictures/rou_top_structure.png) \
+		TOP_LEFS="$(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef $(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+		$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+		$(ASAP7_PLATFORM)/lef/fakeram_256x128.lef $(abspath $(TOP_SLICE_LEF))" \
+		openroad -exit flow/rou_top/picture_structure.tcl > $(TOP_BUILD)/pictures/structure_picture.log 2>&1
+
+# The top's cells by the stage that added them, from each saved stage's instances
+ORIGIN_STAGES := 2_1_floorplan 2_3_floorplan_tapcell 3_3_place_gp 3_4_place_resized 4_1_cts 5_1_grt 5_4_eco 6_final
+ORIGIN_DIR := $(TOP_BUILD)/cell_origin
+ORIGIN_LEFS = $(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef $(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(ASAP7_PLATFORM)/lef/fakeram_256x128.lef $(abspath $(TOP_SLICE_LEF))
+
+.PHONY: top-cell-origin
+top-cell-origin:
+	mkdir -p $(ORIGIN_DIR)
+	for stage in $(ORIGIN_STAGES); do \
+		test -f $(TOP_RESULTS)/$$stage.odb || { echo "top-cell-origin: no $$stage.odb"; exit 1; }; \
+		CELL_LIST_LEFS="$(ORIGIN_LEFS)" CELL_LIST_DB=$(abspath $(TOP_RESULTS))/$$stage.odb \
+			CELL_LIST_OUT=$(abspath $(ORIGIN_DIR))/$$stage.txt \
+			laypnr -threads 1 -exit $(abspath scripts/list_cells.tcl) > $(ORIGIN_DIR)/$$stage.log 2>&1 \
+			|| { tail -5 $(ORIGIN_DIR)/$$stage.log; exit 1; }; \
+	done
+	set -o pipefail; python3 scripts/cell_origin.py $(ORIGIN_DIR) | tee $(ORIGIN_DIR)/cell_origin.txt
