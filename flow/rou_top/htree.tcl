@@ -132,6 +132,14 @@ foreach iterm $spine_roots {
 [$root findITerm A] connect $clock_net
 puts "htree: [llength $spine_roots] spine tree roots, [llength $::spine_chain] chain stages"
 
+# Spaced wires for the H-tree
+# The trunk and the bar run over 100 um on M7 and M6 through the spine's busiest wiring. Twice the spacing
+# there keeps their coupling low and the tap arrivals steady whatever is routed beside them.
+create_ndr -name htree_spaced -spacing {M6:M7 *2}
+foreach name {htree_trunk htree_bar htree_drop_west htree_drop_east} {
+    assign_ndr -ndr htree_spaced -net $name
+}
+
 # Keep the H-tree as built
 set_dont_touch [get_cells {htree_root htree_centre htree_west htree_east htree_tap_*}]
 set_dont_touch [get_nets {htree_trunk htree_bar htree_drop_west htree_drop_east htree_tap_clock_*}]
