@@ -19,6 +19,9 @@ package rou_ref_pkg;
   // Cycles from the pop of a timed-out head to its release at the port, with no stall
   localparam int TIMEOUT_SLACK = 80;
 
+  // A slice pops its timed-out heads one at a time, so each may follow the one before by this much
+  localparam int TIMEOUT_GAP = 12;
+
   class rou_parent;
     int serial;
     int order_flow;
@@ -77,6 +80,7 @@ package rou_ref_pkg;
 
     rou_parent parents [int];
     int tag_owner [int];
+    int freed_holder [int];
     int flow_list [MAX_FLOWS][$];
     int tag_wait_serial [$];
     longint tag_wait_due [$];
@@ -102,7 +106,14 @@ package rou_ref_pkg;
     bit timeout_on;
     int timeout_period;
     int timeout_period_max;
+    longint timeout_restart_cycle;
+    longint last_timeout_release [SLICES];
     longint last_stall_cycle;
+
+    // Tags handed out again, before or after the release that freed them was taken
+    int early_reuses;
+    int late_reuses;
+    longint least_reuse_gap;
 
     function new(int flows);
       flows_per_slice = flows;
@@ -137,6 +148,7 @@ package rou_ref_pkg;
     function void reset_state();
       parents.delete();
       tag_owner.delete();
+      freed_holder.delete();
       for (int flow = 0; flow < MAX_FLOWS; flow++) begin
         flow_list[flow].delete();
       end
@@ -166,7 +178,14 @@ package rou_ref_pkg;
       timeout_on = 0;
       timeout_period = 0;
       timeout_period_max = 0;
+      timeout_restart_cycle = -1;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        last_timeout_release[slice] = -1000;
+      end
       last_stall_cycle = -1;
+      early_reuses = 0;
+      late_reuses = 0;
+      least_reuse_gap = -1;
     endfunction
 
     // Flow fold by XOR of the identifier's chunks of the ordering-flow width
@@ -201,6 +220,11 @@ package rou_ref_pkg;
           timeout_period_max = period;
         end
       end
+    endfunction
+
+    // A write of HEAD_TIMEOUT restarts the tick, which puts off every timeout that has not expired
+    function void timeout_restarted(longint cycle);
+      timeout_restart_cycle = cycle;
     endfunction
 
     function void start_edge();
@@ -287,6 +311,16 @@ package rou_ref_pkg;
         owner = parents[tag_owner[int'(tag)]];
         if (!owner.released && !freeable(owner, cycle)) begin
           note($sformatf("tag %03x handed out at edge %0d while parent %0d still holds it", tag, cycle, owner.serial));
+        end
+        if (!owner.released) begin
+          early_reuses++;
+        end
+      end else if (freed_holder.exists(int'(tag))) begin
+        owner = parents[freed_holder[int'(tag)]];
+        freed_holder.delete(int'(tag));
+        late_reuses++;
+        if (least_reuse_gap < 0 || cycle - owner.release_cycle < least_reuse_gap) begin
+          least_reuse_gap = cycle - owner.release_cycle;
         end
       end
       tag_owner[int'(tag)] = serial;
@@ -380,6 +414,7 @@ package rou_ref_pkg;
       int length;
       bit [3:0] included;
       bit [31:0] seen_handle;
+      longint head_from;
       rou_parent parent;
       rou_parent next;
       release_count++;
@@ -418,9 +453,14 @@ package rou_ref_pkg;
         note($sformatf("parent %0d (tag %03x) released at edge %0d with units %b of %0d", serial, parent.tag, cycle, parent.arrived,
                        parent.count));
       end
-      if (timed && parent.head_known && last_stall_cycle < parent.head_high && cycle > parent.head_high + 4 * longint'(timeout_period_max) + TIMEOUT_SLACK) begin
-        note($sformatf("parent %0d timed out late, at edge %0d, head since edge %0d, period %0d", serial, cycle, parent.head_high,
+      head_from = parent.head_high > timeout_restart_cycle ? parent.head_high : timeout_restart_cycle;
+      if (timed && parent.head_known && last_stall_cycle < parent.head_high && cycle > head_from + 4 * longint'(timeout_period_max) + TIMEOUT_SLACK
+          && cycle > last_timeout_release[parent.slice] + TIMEOUT_GAP) begin
+        note($sformatf("parent %0d timed out late, at edge %0d, head since edge %0d, period %0d", serial, cycle, head_from,
                        timeout_period_max));
+      end
+      if (timed) begin
+        last_timeout_release[parent.slice] = cycle;
       end
 
       // Expected content
@@ -494,6 +534,7 @@ package rou_ref_pkg;
       end
       if (parent.tag >= 0 && tag_owner.exists(parent.tag) && tag_owner[parent.tag] == serial) begin
         tag_owner.delete(parent.tag);
+        freed_holder[parent.tag] = serial;
       end
     endfunction
 

@@ -39,6 +39,7 @@ module rou_tb;
   localparam int PLAN_RANGE = 6;
   localparam int PLAN_SAME_CYCLE = 7;
   localparam int PLAN_TAG_CYCLE = 8;
+  localparam int PLAN_ONE_PORT = 9;
 
   localparam int REL_ALWAYS = 0;
   localparam int REL_RANDOM = 1;
@@ -230,6 +231,15 @@ module rou_tb;
   longint release_edge [int];
   longint release_valid_edge [int];
   longint presented_edge [int];
+  longint accept_edges [int][$];
+  int accept_ports [int][$];
+  longint port_accept_edge [8];
+
+  // Descriptor writes and release reads by edge, valid while rel_ready stays high
+  bit count_meets;
+  int write_bank_at [longint];
+  int read_bank_at [longint];
+  int bank_meets;
 
   // Measurement windows
   bit measure_completions;
@@ -249,6 +259,9 @@ module rou_tb;
   bit enable_off_known;
   int head_timeout_value;
   longint enable_off_from;
+  bit cfg_at_once;
+  longint request_count;
+  longint ack_count;
 
   rou_port_assertions u_assertions (
     .core_clk       (core_clk),
@@ -466,6 +479,12 @@ module rou_tb;
           add_item(unit_word(parent, order[position]), cycle + 1, (port + position) % 8, serial);
         end
       end
+      PLAN_ONE_PORT: begin
+        port = random_below(8);
+        for (int position = 0; position < parent.count; position++) begin
+          add_item(unit_word(parent, order[position]), cycle + 1, port, serial);
+        end
+      end
       default: begin
         for (int position = 0; position < parent.count; position++) begin
           add_item(unit_word(parent, order[position]), cycle + random_below(delay_max + 1), -1, serial);
@@ -586,12 +605,24 @@ module rou_tb;
     core_resets++;
   endfunction
 
+  // With rel_ready high throughout, a descriptor is written the edge before its tag returns and read
+  // two edges before its release is taken
+  function automatic void note_bank(ref int mine [longint], ref int other [longint], input longint at, input int bank);
+    mine[at] = bank;
+    if (other.exists(at) && other[at] == bank) begin
+      bank_meets++;
+    end
+  endfunction
+
   function automatic void take_release();
     int serial;
     if ($isunknown(rel_data) || $isunknown(rel_info)) begin
       note($sformatf("release at edge %0d carries unknown bits", cycle));
     end
     serial = int'(rel_data[31:0]);
+    if (count_meets && model.parents.exists(serial) && model.parents[serial].tag >= 0) begin
+      note_bank(read_bank_at, write_bank_at, cycle - 2, model.parents[serial].tag & 3);
+    end
     model.release_seen(rel_data, rel_info, cycle);
     release_edge[serial] = cycle;
     release_valid_edge[serial] = rel_valid_since;
@@ -698,6 +729,9 @@ module rou_tb;
     serial = model.tag_step(disp_tag_valid === 1'b1, disp_tag, cycle);
     if (serial >= 0) begin
       tag_edge[serial] = cycle;
+      if (count_meets) begin
+        note_bank(write_bank_at, read_bank_at, cycle - 1, int'(disp_tag[1:0]));
+      end
       schedule_units(serial);
     end
 
@@ -706,6 +740,9 @@ module rou_tb;
       if (presenting[port] && cmp_ready[port] === 1'b1) begin
         cause = model.completion(port, presented[port].word, cycle);
         unit_edge[presented[port].serial] = cycle;
+        accept_edges[presented[port].serial].push_back(cycle);
+        accept_ports[presented[port].serial].push_back(port);
+        port_accept_edge[port] = cycle;
         presenting[port] = 0;
         if (measure_completions) begin
           accepted_in_window[presented[port].word[9:8]]++;
@@ -800,12 +837,17 @@ module rou_tb;
     acked = 0;
     read_data = 0;
     ack_time = 0;
-    @(posedge cfg_clk);
+    // At once: the request rises at the edge that saw the last acknowledge low
+    if (!cfg_at_once) begin
+      @(posedge cfg_clk);
+    end
+    cfg_at_once = 0;
     while (cfg_rst_n !== 1'b1) begin
       @(posedge cfg_clk);
     end
     cfg_abort = 0;
     cfg_phase = 1;
+    request_count = counter_value(address);
     cfg_req <= 1'b1;
     cfg_write <= write;
     cfg_addr <= address;
@@ -821,6 +863,7 @@ module rou_tb;
         read_data = cfg_rdata;
         ack_time = $realtime;
         last_ack_cycle = cycle;
+        ack_count = counter_value(address);
         if ($isunknown(cfg_rdata) && !write) begin
           note($sformatf("cfg_rdata unknown for address %04x", address));
         end
@@ -869,6 +912,9 @@ module rou_tb;
       enable_off_known = 1;
       enable_off_from = last_ack_cycle;
     end
+    if (address == REG_HEAD_TIMEOUT && acked) begin
+      model.timeout_restarted(last_ack_cycle);
+    end
   endtask
 
   task automatic cfg_read_register(input bit [15:0] address, output bit [31:0] data, output bit acked);
@@ -909,15 +955,13 @@ module rou_tb;
     return 0;
   endfunction
 
-  // A counter read under traffic returns its value at one core_clk edge of the access
+  // A counter read under traffic counts every transfer made before cfg_req rose and none made after cfg_ack rose
   task automatic expect_counter_live(input bit [15:0] address, input string name);
     bit [31:0] value;
     bit acked;
-    longint low;
-    low = counter_value(address);
     cfg_read_register(address, value, acked);
-    if (acked && (longint'(value) < (low & 32'hFFFF_FFFF) || longint'(value) > (counter_value(address) & 32'hFFFF_FFFF))) begin
-      note($sformatf("%s reads %0d under traffic, expected %0d to %0d", name, value, low, counter_value(address)));
+    if (acked && (longint'(value) < (request_count & 32'hFFFF_FFFF) || longint'(value) > (ack_count & 32'hFFFF_FFFF))) begin
+      note($sformatf("%s reads %0d under traffic, expected %0d to %0d", name, value, request_count, ack_count));
     end
   endtask
 
@@ -1553,6 +1597,71 @@ module rou_tb;
     enable_dispatch();
   endtask
 
+  // A write raised in each cfg_clk cycle after the reset pin rises, across the end of the stretched reset
+  task automatic access_at_reset_end(input int kind, input int wait_edges);
+    bit [31:0] value;
+    bit [31:0] unused;
+    bit acked;
+    realtime ack_time;
+    realtime release_time;
+    model.context_name = $sformatf("resets access_at_reset_end kind %0d edge %0d", kind, wait_edges);
+    value = 32'h0050_0000 | ($urandom & 32'h000F_FFFF);
+    @(posedge cfg_clk);
+    #(0.4);
+    if (kind == 0) begin
+      core_reset_pulse(CORE_RESET_CYCLES);
+    end else if (kind == 1) begin
+      cfg_reset_pulse(CFG_RESET_NS);
+    end else begin
+      fork
+        core_reset_pulse(CORE_RESET_CYCLES);
+        cfg_reset_pulse(CFG_RESET_NS);
+      join
+    end
+    release_time = $realtime;
+    repeat (wait_edges) @(posedge cfg_clk);
+    cfg_at_once = 1;
+    cfg_access(1, REG_HEAD_TIMEOUT, value, unused, acked, ack_time);
+    if (!acked) begin
+      note($sformatf("write raised %0d cfg_clk edges after a reset was not acknowledged", wait_edges));
+    end else if (ack_time - release_time < 18 * cfg_period_ns) begin
+      note($sformatf("write acknowledged %0.1f ns after the reset pin rose, before the cfg side's 18 cycles of reset",
+                     ack_time - release_time));
+    end
+    expect_register(REG_HEAD_TIMEOUT, value, "HEAD_TIMEOUT written around the end of a reset");
+    cfg_write_register(REG_HEAD_TIMEOUT, 32'h0);
+    if (kind != 1) begin
+      enable_dispatch();
+    end
+  endtask
+
+  // The master keeps cfg_req high through a cfg reset, so the write is performed after it
+  task automatic request_through_cfg_reset(input int step, input real fraction);
+    bit [31:0] value;
+    bit [31:0] unused;
+    bit acked;
+    realtime ack_time;
+    model.context_name = $sformatf("resets request_through_cfg_reset step %0d", step);
+    value = 32'h0060_0000 | ($urandom & 32'h000F_FFFF);
+    fork
+      cfg_access(1, REG_HEAD_TIMEOUT, value, unused, acked, ack_time);
+      begin
+        @(posedge cfg_clk);
+        repeat (step) @(posedge cfg_clk);
+        #(fraction * cfg_period_ns);
+        cfg_reset_seen = 1;
+        cfg_rst_n = 1'b0;
+        #(CFG_RESET_NS);
+        cfg_rst_n = 1'b1;
+      end
+    join
+    if (!acked) begin
+      note("write held through a cfg reset was never acknowledged");
+    end
+    expect_register(REG_HEAD_TIMEOUT, value, "HEAD_TIMEOUT written with the request held through a cfg reset");
+    cfg_write_register(REG_HEAD_TIMEOUT, 32'h0);
+  endtask
+
   task automatic test_resets();
     realtime access_start;
     realtime access_ns;
@@ -1608,6 +1717,18 @@ module rou_tb;
       access_during_core_reset(step);
       wait_cycles(50);
     end
+    $display("DIRECTED access_at_reset_end");
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int edges = 1; edges <= 22; edges++) begin
+        access_at_reset_end(kind, edges);
+        wait_cycles(20);
+      end
+    end
+    $display("DIRECTED request_through_cfg_reset");
+    for (int step = 0; step < cfg_steps; step++) begin
+      request_through_cfg_reset(step, 0.2 + 0.6 * random_below(100) / 100.0);
+      wait_cycles(20);
+    end
     finish_checks(3000);
   endtask
 
@@ -1628,6 +1749,142 @@ module rou_tb;
       note($sformatf("parent %0d timed out %0d cycles after its dispatch, expected %0d to %0d", serial, delay,
                      3 * period, 4 * period + TIMEOUT_DRAIN));
     end
+  endtask
+
+  // Each write of HEAD_TIMEOUT restarts the tick, so writes closer than the period hold a lost unit's head
+  task automatic timeout_rewrite();
+    int lost;
+    longint last_write;
+    longint delay;
+    longint stop_at;
+    sub_case("timeout_rewrite");
+    cfg_write_register(REG_HEAD_TIMEOUT, 32'd300);
+    queue_dispatch(flow_in(1, 61), 2, PLAN_LOSE_LAST, cycle, lost);
+    stop_at = cycle + 2400;
+    while (cycle < stop_at) begin
+      cfg_write_register(REG_HEAD_TIMEOUT, 32'd300);
+      if (release_edge.exists(lost)) begin
+        note($sformatf("parent %0d timed out while HEAD_TIMEOUT was rewritten more often than its period", lost));
+        break;
+      end
+    end
+    last_write = last_ack_cycle;
+    wait_release(lost, 1600);
+    if (release_edge.exists(lost)) begin
+      delay = release_edge[lost] - last_write;
+      $display("  parent %0d timed out %0d cycles after the last write of HEAD_TIMEOUT", lost, delay);
+      if (!model.parents[lost].timed_out || delay < 3 * 300 || delay > 4 * 300 + TIMEOUT_DRAIN) begin
+        note($sformatf("parent %0d released %0d cycles after the last write, expected a timeout after %0d to %0d", lost, delay,
+                       3 * 300, 4 * 300 + TIMEOUT_DRAIN));
+      end
+    end
+  endtask
+
+  // Every flow of slice 2 times out on one tick, and HEAD_TIMEOUT is cleared while the slice pops them
+  task automatic timeout_off_while_expired();
+    int parents [$];
+    int serial;
+    int flow;
+    int previous_flow;
+    longint first_release;
+    longint last_release;
+    longint widest_gap;
+    longint previous_release;
+    sub_case("timeout_off_while_expired");
+    gen_on = 0;
+    drain(2000);
+    cfg_write_register(REG_HEAD_TIMEOUT, 32'd200);
+    for (int index = 0; index < FLOWS_PER_SLICE; index++) begin
+      queue_dispatch(flow_in(2, index), 1 + random_below(3), PLAN_LOSE_LAST, cycle, serial);
+      parents.push_back(serial);
+    end
+    wait_release(parents[0], 1200);
+    cfg_write_register(REG_HEAD_TIMEOUT, 32'd0);
+    foreach (parents[index]) begin
+      wait_release(parents[index], 1200);
+    end
+
+    // Popped one at a time, lowest flow first
+    previous_flow = -1;
+    previous_release = -1;
+    widest_gap = 0;
+    first_release = -1;
+    last_release = -1;
+    for (int step = 0; step < parents.size(); step++) begin
+      serial = -1;
+      foreach (parents[index]) begin
+        if (release_edge.exists(parents[index]) && release_edge[parents[index]] > previous_release
+            && (serial < 0 || release_edge[parents[index]] < release_edge[serial])) begin
+          serial = parents[index];
+        end
+      end
+      if (serial < 0) begin
+        break;
+      end
+      flow = model.parents[serial].order_flow >> 2;
+      if (!model.parents[serial].timed_out) begin
+        note($sformatf("parent %0d of flow %0d released without a timeout", serial, flow));
+      end
+      if (flow <= previous_flow) begin
+        note($sformatf("flow %0d timed out after flow %0d on one tick", flow, previous_flow));
+      end
+      if (previous_release >= 0 && release_edge[serial] - previous_release > widest_gap) begin
+        widest_gap = release_edge[serial] - previous_release;
+      end
+      if (first_release < 0) begin
+        first_release = release_edge[serial];
+      end
+      last_release = release_edge[serial];
+      previous_flow = flow;
+      previous_release = release_edge[serial];
+    end
+    $display("  %0d flows timed out on one tick, released over %0d cycles, at most %0d apart, HEAD_TIMEOUT cleared at edge %0d",
+             parents.size(), last_release - first_release, widest_gap, last_ack_cycle);
+    if (last_ack_cycle >= last_release) begin
+      note("HEAD_TIMEOUT was cleared only after every timed-out head had left");
+    end
+    wait_cycles(30);
+    expect_error_count(CAUSE_TIMEOUT, "ERR_TIMEOUT_COUNT after timeouts on one tick");
+  endtask
+
+  // A completion error and a head timeout of one slice, the error swept across the timeout's cycle.
+  // A first parent without an error gives the delay from the write of HEAD_TIMEOUT to the release.
+  task automatic timeout_meets_error();
+    int lost;
+    int tag;
+    int free_tag;
+    longint delay;
+    bit [31:0] value;
+    bit acked;
+    sub_case("timeout_meets_error");
+    gen_on = 0;
+    drain(2000);
+    delay = 0;
+    for (int trial = -1; trial < 28; trial++) begin
+      cfg_write_register(REG_HEAD_TIMEOUT, 32'd40);
+      queue_dispatch(flow_in(3, 50 + (trial + 8) % 8), 1, PLAN_LOSE_LAST, cycle, lost);
+      wait_tag(lost, 100);
+      tag = model.parents[lost].tag;
+      free_tag = 10'h300 | ((tag + 128) & 8'hFF);
+      if (trial >= 0) begin
+        add_item({32'hB000_0000 | 32'(trial), 14'd20, 4'h4, 2'b00, 2'b00, 10'(free_tag)}, last_ack_cycle + delay - 26 + trial,
+                 trial % 8, 0);
+      end
+      wait_release(lost, 400);
+      if (trial < 0 && release_edge.exists(lost)) begin
+        delay = release_edge[lost] - last_ack_cycle;
+        $display("  timeout released %0d cycles after the write of HEAD_TIMEOUT", delay);
+      end
+      wait_cycles(40);
+      expect_error_count(CAUSE_TIMEOUT, "ERR_TIMEOUT_COUNT");
+      expect_error_count(CAUSE_FREE, "ERR_FREE_COUNT");
+      cfg_read_register(REG_LAST_ERROR, value, acked);
+      if (acked && value != {1'b1, 16'h0, 3'(CAUSE_TIMEOUT), 2'b00, 10'(tag)}
+          && (trial < 0 || value != {1'b1, 16'h0, 3'(CAUSE_FREE), 2'b00, 10'(free_tag)})) begin
+        note($sformatf("LAST_ERROR reads %08x after a timeout of tag %03x and an error for tag %03x", value, tag, free_tag));
+      end
+    end
+    cfg_write_register(REG_HEAD_TIMEOUT, 32'd0);
   endtask
 
   // Error injection, then the head timeout
@@ -1786,6 +2043,12 @@ module rou_tb;
         add_item({32'hE000_0000 | 32'(index), 14'd10, 4'h2, 2'b00, 2'b00, 10'(tags[index])}, cycle + 2, ports[index], 0);
       end
       wait_cycles(60);
+      for (int index = 1; index < slices; index++) begin
+        if (port_accept_edge[ports[index]] != port_accept_edge[ports[0]]) begin
+          note($sformatf("completions for errors in one cycle taken at edges %0d and %0d", port_accept_edge[ports[0]],
+                         port_accept_edge[ports[index]]));
+        end
+      end
       expect_register(REG_LAST_ERROR, {1'b1, 16'h0, 3'(CAUSE_FREE), 2'b00, 10'(tags[0])}, "LAST_ERROR after errors in one cycle");
       wait_cycles(30);
     end
@@ -1924,6 +2187,10 @@ module rou_tb;
     wait_cycles(40);
     expect_error_count(CAUSE_TIMEOUT, "ERR_TIMEOUT_COUNT after a timeout in every flow");
 
+    timeout_rewrite();
+    timeout_off_while_expired();
+    timeout_meets_error();
+
     // A period of exactly 2^14
     sub_case("timeout_period_16384");
     cfg_write_register(REG_HEAD_TIMEOUT, 32'h0000_4000);
@@ -1989,6 +2256,10 @@ module rou_tb;
     rel_mode = REL_RANDOM;
     rel_percent = 60;
     wait_cycles(600);
+    report_reuse("tag_reuse_full_slice");
+    if (model.early_reuses == 0) begin
+      note("no tag came back on disp_tag before the release that freed it was taken");
+    end
     finish_checks(4000);
   endtask
 
@@ -2161,6 +2432,38 @@ module rou_tb;
     expect_register(REG_CTRL, 32'h0, "CTRL unchanged by a write to misaligned address 0003");
     cfg_write_register(REG_CTRL, 32'h1);
     expect_register(REG_CTRL, 32'h1, "CTRL set again");
+    back_to_back_writes();
+  endtask
+
+  // Each request rises at the first edge that samples the previous acknowledge low
+  task automatic back_to_back_writes();
+    bit [31:0] values [3];
+    bit [31:0] value;
+    bit acked;
+    sub_case("back_to_back_writes");
+    for (int trial = 0; trial < 8; trial++) begin
+      for (int index = 0; index < 3; index++) begin
+        values[index] = 32'h4000_0000 | 32'($urandom & 32'h0FFF_FFFF);
+      end
+      cfg_write_register(REG_HEAD_TIMEOUT, values[0]);
+      cfg_at_once = 1;
+      cfg_write_register(REG_HEAD_TIMEOUT, values[1]);
+      cfg_at_once = 1;
+      cfg_read_register(REG_HEAD_TIMEOUT, value, acked);
+      if (acked && value != values[1]) begin
+        note($sformatf("HEAD_TIMEOUT reads %08x after writes of %08x and %08x back to back", value, values[0], values[1]));
+      end
+      cfg_at_once = 1;
+      cfg_write_register(REG_CTRL, 32'(trial % 2));
+      cfg_at_once = 1;
+      cfg_write_register(REG_HEAD_TIMEOUT, values[2]);
+      cfg_at_once = 1;
+      expect_register(REG_CTRL, 32'(trial % 2), "CTRL written just before HEAD_TIMEOUT");
+      cfg_at_once = 1;
+      expect_register(REG_HEAD_TIMEOUT, values[2], "HEAD_TIMEOUT written just after CTRL");
+    end
+    cfg_write_register(REG_HEAD_TIMEOUT, 32'h0);
+    cfg_write_register(REG_CTRL, 32'h1);
   endtask
 
   // In test mode the register port runs on core_clk, so the core half sees a request within a few of its own cycles
@@ -2333,6 +2636,141 @@ module rou_tb;
     drain(2000);
   endtask
 
+  // Writes to every read-only register while traffic updates the counters, which must lose no event
+  task automatic counter_write_under_traffic();
+    bit [15:0] addresses [$];
+    sub_case("counter_write_under_traffic");
+    for (bit [15:0] address = REG_STATUS; address <= REG_RELEASE_COUNT; address += 4) begin
+      addresses.push_back(address);
+    end
+    traffic_defaults();
+    delay_max = 2;
+    error_percent = 10;
+    gen_on = 1;
+    wait_cycles(100);
+    foreach (addresses[index]) begin
+      cfg_write_register(addresses[index], 32'h0);
+      cfg_write_register(addresses[index], 32'hFFFF_FFFF);
+    end
+    drain(3000);
+    check_counters();
+    traffic_defaults();
+  endtask
+
+  // Units of a parent whose completions were taken at one edge, or at consecutive edges on one port
+  function automatic bit units_together(int serial, bit one_port);
+    rou_parent parent;
+    if (!model.parents.exists(serial) || !accept_edges.exists(serial)) begin
+      return 0;
+    end
+    parent = model.parents[serial];
+    if (accept_edges[serial].size() != parent.count) begin
+      return 0;
+    end
+    for (int index = 1; index < parent.count; index++) begin
+      if (one_port) begin
+        if (accept_ports[serial][index] != accept_ports[serial][0] || accept_edges[serial][index] != accept_edges[serial][index - 1] + 1) begin
+          return 0;
+        end
+      end else if (accept_edges[serial][index] != accept_edges[serial][0]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic same_parent_cases();
+    int first;
+    int together;
+    int parents;
+    sub_case("same_parent_back_to_back");
+    first = next_serial + 1;
+    default_plan = PLAN_SAME_CYCLE;
+    count_fixed = 4;
+    slice_mask = 4'b0010;
+    gen_on = 1;
+    wait_cycles(400);
+    slice_mask = 4'hF;
+    wait_cycles(400);
+    drain(3000);
+    together = 0;
+    parents = 0;
+    for (int serial = first; serial <= next_serial; serial++) begin
+      if (plan_of.exists(serial) && plan_of[serial] == PLAN_SAME_CYCLE) begin
+        parents++;
+        together += units_together(serial, 0);
+      end
+    end
+    $display("  %0d of %0d parents had all four units taken at one edge on four ports", together, parents);
+    if (together == 0) begin
+      note("no parent had its units taken at one edge");
+    end
+    traffic_defaults();
+
+    sub_case("same_parent_one_port");
+    first = next_serial + 1;
+    default_plan = PLAN_ONE_PORT;
+    dispatch_percent = 30;
+    gen_on = 1;
+    wait_cycles(600);
+    drain(3000);
+    together = 0;
+    parents = 0;
+    for (int serial = first; serial <= next_serial; serial++) begin
+      if (plan_of.exists(serial) && plan_of[serial] == PLAN_ONE_PORT && model.parents[serial].count > 1) begin
+        parents++;
+        together += units_together(serial, 1);
+      end
+    end
+    $display("  %0d of %0d parents had their units taken at consecutive edges on one port", together, parents);
+    if (together == 0) begin
+      note("no parent had its units taken back to back on one port");
+    end
+    traffic_defaults();
+  endtask
+
+  // Releases at one per cycle while a dispatch is accepted in every cycle, so descriptor writes and
+  // release reads meet on one bank. rel_ready stays high, so each read is two edges before its release.
+  task automatic bank_meet();
+    int held [$];
+    int serial;
+    sub_case("bank_meet");
+    drain(2000);
+    traffic_defaults();
+    for (int index = 0; index < 192; index++) begin
+      queue_dispatch(flow_in(index % 4, (index / 4) % FLOWS_PER_SLICE), 1, PLAN_HOLD, cycle, serial);
+      held.push_back(serial);
+    end
+    while (dispatch_queue.size() != 0 || model.tag_wait_serial.size() != 0 || disp_pending) begin
+      @(posedge core_clk);
+    end
+    write_bank_at.delete();
+    read_bank_at.delete();
+    bank_meets = 0;
+    count_meets = 1;
+    flow_mode = FLOW_BALANCED;
+    count_fixed = 1;
+    delay_max = 30;
+    gen_on = 1;
+    foreach (held[index]) begin
+      send_all_units(held[index], cycle + index / 8);
+    end
+    wait_cycles(400);
+    gen_on = 0;
+    drain(3000);
+    count_meets = 0;
+    $display("  %0d descriptor writes met a release read on the same bank at the same edge", bank_meets);
+    if (bank_meets == 0) begin
+      note("no descriptor write met a release read on its bank");
+    end
+    traffic_defaults();
+  endtask
+
+  function automatic void report_reuse(string name);
+    $display("  %s: %0d tags handed out again before the release that freed them was taken, %0d after, least gap %0d cycles",
+             name, model.early_reuses, model.late_reuses, model.least_reuse_gap);
+  endfunction
+
   task automatic test_directed();
     int serial;
     int held [$];
@@ -2414,17 +2852,9 @@ module rou_tb;
     drain(3000);
     traffic_defaults();
 
-    sub_case("same_parent_back_to_back");
-    default_plan = PLAN_SAME_CYCLE;
-    count_fixed = 4;
-    slice_mask = 4'b0010;
-    gen_on = 1;
-    wait_cycles(400);
-    slice_mask = 4'hF;
-    wait_cycles(400);
-    drain(3000);
-    traffic_defaults();
-
+    same_parent_cases();
+    counter_write_under_traffic();
+    bank_meet();
     reread_saturation();
     create_queue_full();
     late_unit_after_reuse();
@@ -2445,6 +2875,7 @@ module rou_tb;
     gen_on = 1;
     wait_cycles(1500);
     drain(3000);
+    report_reuse("tag_reuse");
     traffic_defaults();
 
     sub_case("inputs_stop_after_head");
@@ -2598,6 +3029,14 @@ module rou_tb;
     rel_valid_before = 0;
     cfg_phase = 0;
     cfg_abort = 0;
+    cfg_at_once = 0;
+    request_count = 0;
+    ack_count = 0;
+    count_meets = 0;
+    bank_meets = 0;
+    for (int port = 0; port < 8; port++) begin
+      port_accept_edge[port] = -1;
+    end
     last_ack_cycle = 0;
     head_timeout_value = 0;
     enable_off_known = 1;
