@@ -403,7 +403,8 @@ by reading.
      - ``CONFIG``
      - RO
      - constant
-     - [7:0] ``FLOWS_PER_SLICE`` (0x40), [19:16] number of slices (4)
+     - [7:0] ``FLOWS_PER_SLICE`` (0x80 as built), [19:16] number of slices
+       (4)
    * - 0x0010
      - ``ERR_FREE_COUNT``
      - RO
@@ -461,66 +462,18 @@ has been read for the release, which may be before the release is taken on
 all, because accesses wait for the core to run. Its other bits are raw state and
 may change in any cycle.
 
-``LAST_ERROR`` holds the most recent error event and sets its valid bit. When
-several slices report an error in one cycle, the lowest slice's event is kept,
-and each error counter counts all events of the cycle.
-
-Clearing ``CTRL.enable`` takes effect within two ``core_clk`` cycles of the
-write, and ``disp_ready`` is low by the time ``cfg_ack`` rises. Dispatches
-accepted before that are processed normally. Writing ``HEAD_TIMEOUT`` restarts
-the tick period, and flows keep their ages.
+``LAST_ERROR`` holds the most recent error event and sets its valid bit. A
+counter counts an event within three ``core_clk`` edges of its transfer on the
+port. What a write or a read does while traffic changes a register is given in
+Requests that meet.
 
 Ordering
 --------
 
 Parents of one ordering flow are released in the order their dispatches were
 accepted. There is no ordering between different flows, and the release merge
-serves the four slices round-robin. The table gives the outcome wherever two
-requests can meet on one parent, flow, memory or register.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 35 65
-
-   * - Case
-     - Outcome
-   * - Completions to one parent in consecutive cycles, or in one cycle on
-       different ports
-     - All are merged. Their order is free and does not change the release,
-       because the status is ORed, the length summed and each handle kept by
-       its unit index.
-   * - Several ports with completions for one slice in one cycle
-     - The slice takes one per cycle, round-robin over the ports. The others
-       wait in their queues.
-   * - The last completion of a parent and the parent's release
-     - The release carries the last unit's handle, status and length. It
-       follows the completion by the latency given below.
-   * - A completion for a parent that is already done, or being released
-     - It is dropped with cause 4 (or 3 or 2) while the parent is allocated and
-       cause 1 once it is free. Around the release either cause can be seen.
-       The release is not changed by it.
-   * - A dispatch and a release on one descriptor bank
-     - Both are served. The release may be delayed by one cycle, and it always
-       carries the descriptor of its own dispatch. Dispatch is not slowed.
-   * - A create and a pop on one flow
-     - The new parent is released after the old one, also when its append meets
-       the pop of the flow's only parent. It then becomes the flow's head.
-   * - Releases from several slices in one cycle
-     - One per cycle, round-robin over the slices. Their order is free.
-   * - A tag freed and dispatched again
-     - The allocator rotates, so a freed parent is reused as late as the free
-       map allows, with no minimum. With ``rel_ready`` low, a tag can come back
-       on ``disp_tag`` before the release that freed it is taken on ``rel_*``.
-   * - A completion from an earlier holder of a tag after the tag was reused
-     - It is taken as a unit of the new parent. This can only be seen when it
-       repeats a unit (cause 4), is past the new count (cause 3) or differs in
-       count (cause 2). A completion with the same count and a unit the new
-       parent has not yet received can't be detected, and the true unit later
-       counts as repeated.
-   * - A register read while the counter counts
-     - It returns the value at the ``core_clk`` edge the access is performed.
-   * - A write to ``CTRL`` and a dispatch
-     - See Registers. The order is free within the two cycles.
+serves the four slices round-robin. Where two requests can meet on one parent,
+flow, memory or register, the outcome is given in Requests that meet.
 
 Errors
 ------
@@ -557,9 +510,11 @@ Head timeout
 
 A parent that stays at the head of its flow without all its units is released
 after a timeout, so that one lost unit can't block its flow and then all
-dispatch. With ``HEAD_TIMEOUT`` = P (1 to 2^32 - 1), the parent is released
-between 3P and 4P cycles after it became its flow's head, plus a few cycles of
-drain. The timeout does not start while the head is complete, so a stall on
+dispatch. With ``HEAD_TIMEOUT`` = P (1 to 2^32 - 1) and left unchanged, the
+parent is released between 3P and 4P cycles after it became its flow's head,
+plus a few cycles of drain. A write to ``HEAD_TIMEOUT`` while heads wait, and
+many heads of one slice that time out together, are covered in Requests that
+meet. The timeout does not start while the head is complete, so a stall on
 ``rel_ready`` cannot cause one. After a core reset the timeout is off.
 
 Once the timeout starts, new units of that parent are dropped as cause 1. Units
@@ -615,6 +570,9 @@ Core reset alone
   ``disp_ready`` rises only once ``CTRL.enable`` has been written to 1.
 * The register port's cfg side keeps running. An access begun while the core is
   in reset waits without acknowledge and is performed after the reset ends.
+  The cfg side sees the core reset through its own synchronizer and stretch
+  counter, so no access is acknowledged until 18 ``cfg_clk`` cycles after the
+  pin rises.
 
 Register accesses that meet a core reset:
 
@@ -668,3 +626,188 @@ sustains half a release per cycle (450 Mpkt/s) when its flows hold several
 parents, because its single-port link memory is used once by each create to a
 non-empty flow and once by each release. Traffic whose flows all fold into one
 slice is therefore limited to 450 Mpkt/s.
+
+Requests that meet
+------------------
+
+The tables give the outcome wherever two requests can meet on one parent, flow,
+memory, tag or register, or say that the order is free and what a user may
+rely on. The last column names the testbench run (``+test=``) and the case
+within it, which the run's log marks with a ``DIRECTED`` line. Every case
+checks each release and register read against the reference model, so a row's
+outcome is checked together with everything else the case does.
+
+Completions and releases
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Case
+     - Outcome
+     - Testbench case
+   * - Completions to one parent taken at one edge on several ports
+     - All are merged. The slice takes them one per cycle in the order its
+       round-robin arbiter picks, which is free. The release is the same in any
+       order, because the status is ORed, the length summed and each handle
+       kept by its unit index.
+     - ``directed``, ``same_parent_back_to_back``
+   * - Completions to one parent at consecutive edges on one port
+     - Taken at consecutive edges like any others, and merged as above.
+     - ``directed``, ``same_parent_one_port``
+   * - Completions for one slice taken at one edge on several ports
+     - The slice takes one per cycle, round-robin over the ports. The others
+       wait in their ports' stores, and ``cmpN_ready`` falls only when port
+       N's store is full.
+     - ``directed``, ``reread_saturation``
+   * - A completion presented in the cycle in which its tag is returned
+     - It is merged. The parent is in place by then, also when the slice's
+       create queue is full.
+     - ``directed``, ``completion_in_tag_cycle`` and ``create_queue_full``
+   * - The last completion of a parent and the parent's release
+     - The release carries the last unit's handle, status and length, and
+       follows the completion by the latency given in Latency and rates.
+     - ``latency``, and ``directed``, ``inputs_stop_after_head``
+   * - A completion for a parent that is already done, or being released
+     - It is dropped with cause 4 (or 3 or 2) while the parent is allocated
+       and with cause 1 once it is free. Around the release either cause can be
+       seen. The release is not changed by it.
+     - ``errors``, ``repeated_unit_during_release``
+   * - The last unit of a head and the head's timeout
+     - A unit taken before the timeout starts is merged and can complete the
+       parent, which is then released without an error. A later one is
+       dropped as cause 1 (see Head timeout).
+     - ``errors``, ``timeout_last_unit_in_flight``
+   * - A create and a pop on one flow
+     - The new parent is released after the old one, also when its append
+       meets the pop of the flow's only parent. It then becomes the flow's
+       head.
+     - ``directed``, ``append_around_pop`` and ``done_during_head_load``
+   * - Releases of several slices ready in one cycle
+     - One per cycle, round-robin over the slices. Their order is free.
+     - ``workload`` (release burst)
+   * - A dispatch and a release on one descriptor bank in one cycle
+     - Both are served and dispatch is never held back. The release read has
+       the bank, and the new descriptor waits in the bank's one-entry write
+       buffer, which is written in the next cycle without a read. A release
+       read waits one cycle for each cycle in which that buffer is full and
+       another descriptor for the bank is written, and the merge serves other
+       slices meanwhile where it can. Every release carries the descriptor of
+       its own dispatch.
+     - ``directed``, ``bank_meet``
+   * - A tag freed and handed out again
+     - A parent goes back into its slice's free map two edges after its
+       descriptor has been read for the release. The allocator hands it out
+       only when its rotating search comes back to the parent's group, so never
+       in the cycle in which it is freed, and a free that meets the search in
+       one cycle is kept. No tag is held by two parents. With ``rel_ready``
+       low, a tag can come back on ``disp_tag`` before the release that freed
+       it is taken on ``rel_*``, so the dispatcher must not tie anything to a
+       tag once the parent's last completion has been sent.
+     - ``stalls``, ``tag_reuse_full_slice``, and ``directed``, ``tag_reuse``
+   * - A completion from an earlier holder of a tag after the tag was reused
+     - It is taken as a unit of the new parent. This can only be seen when it
+       repeats a unit (cause 4), is past the new count (cause 3) or differs in
+       count (cause 2). A completion with the same count and a unit the new
+       parent has not yet received can't be detected, and the true unit later
+       counts as repeated.
+     - ``directed``, ``late_unit_after_reuse``
+   * - A core reset and a transfer on a data port in one cycle
+     - No transfer is taken from the moment ``core_rst_n`` falls (see Core
+       reset alone).
+     - ``resets``, ``core_reset_in_access``
+
+Errors and head timeouts
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Case
+     - Outcome
+     - Testbench case
+   * - Error events of several slices in one cycle
+     - Each error counter counts every event of the cycle, and ``LAST_ERROR``
+       keeps the lowest slice's event.
+     - ``errors``, ``same_cycle_errors``
+   * - A completion error and a head timeout of one slice in one cycle
+     - Both are counted. The timeout's event follows one cycle later, so
+       ``LAST_ERROR`` holds the timeout unless a later error replaces it.
+     - ``errors``, ``timeout_meets_error``
+   * - Heads of one slice that time out on one tick
+     - They are released one at a time, lowest flow first, about 6 cycles
+       apart when nothing else waits. At 128 flows the last one leaves about
+       760 cycles after the first. Other slices are not held up.
+     - ``errors``, ``timeout_off_while_expired``
+   * - A write to ``HEAD_TIMEOUT`` while heads wait
+     - The write restarts the tick, and every flow keeps its age of 0 to 3
+       ticks. A head that keeps waiting is released between P and 4P cycles
+       after the write, P being the new value, and exactly 4P after it (plus
+       the drain) if it had not aged yet. Writes closer together than P
+       therefore hold every timeout off.
+     - ``errors``, ``timeout_rewrite`` and ``timeout_every_slice``
+   * - ``HEAD_TIMEOUT`` written to 0 while timed-out heads wait to be released
+     - Ageing stops at once, but a head that has already timed out is still
+       released with the timeout.
+     - ``errors``, ``timeout_off_while_expired``
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Case
+     - Outcome
+     - Testbench case
+   * - A read of a counter while traffic counts
+     - The read returns the counter's value at the edge the access is
+       performed. It includes every event whose transfer was made before
+       ``cfg_req`` rose and none made after ``cfg_ack`` rose. Other registers
+       also return the value of that edge.
+     - ``random`` (counter reads beside the traffic). The other registers are
+       read only while they are still.
+   * - A write to a counter or another read-only register in a cycle in which
+       traffic updates it
+     - The write is acknowledged and ignored, and the events of that cycle are
+       counted. No register is cleared by a read or by a write, so no clear
+       can meet an increment.
+     - ``directed``, ``counter_write_under_traffic``
+   * - A read of a counter while it wraps
+     - Counters wrap from 2^32 - 1 to 0 without a flag, and a read returns the
+       value of one edge, so differences are taken modulo 2^32. At one event
+       per cycle a counter wraps after 4.77 s. An error counter can count four
+       events in a cycle.
+     - none, because 2^32 events are out of reach in simulation
+   * - A write to ``CTRL.enable`` while dispatches are offered
+     - Clearing it takes effect within two ``core_clk`` cycles of the write,
+       and ``disp_ready`` is low by the time ``cfg_ack`` rises. Whether a
+       dispatch offered within those two cycles is taken is free. Dispatches
+       taken before are processed normally.
+     - ``random`` (enable cleared and set beside the traffic), and
+       ``directed``, ``register_map``
+   * - Two register accesses back to back
+     - They are performed one at a time, in order, each once. The second
+       request may rise at the first edge that samples ``cfg_ack`` low. It is
+       held until the core side has seen the first request fall, so it can take
+       a few cycles longer. A read after a write returns the written value.
+     - ``directed``, ``back_to_back_writes``
+   * - A register access and a core reset
+     - As the table in Core reset alone gives. An access raised in any cycle
+       after the pin rises, including the first one and the cycles around the
+       end of the stretched reset, is held and performed once.
+     - ``resets``, ``core_reset_in_access``, ``access_during_core_reset``,
+       ``access_after_reset`` and ``access_at_reset_end``
+   * - A register access and a cfg reset
+     - As Register reset alone gives, also when the master holds ``cfg_req``
+       high through the reset.
+     - ``resets``, ``cfg_reset_in_access``, ``request_through_cfg_reset``,
+       ``access_after_reset`` and ``access_at_reset_end``
+   * - A register access and both resets
+     - The whole block is cleared, and an access raised after the pins rise is
+       held and performed once.
+     - ``resets``, ``both_resets_in_access``, ``access_after_reset`` and
+       ``access_at_reset_end``
