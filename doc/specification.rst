@@ -353,7 +353,9 @@ dispatch to run at one per cycle with flows spread at random, the create queue
 needs the credit round trip plus about two entries. With a depth of 4 and a
 round trip of four cycles we estimate that about one dispatch cycle in twenty
 would be lost, which would hold ``release_mpps`` near 850, so ``NEW_DEPTH`` is 8,
-which loses none in the same estimate. The ``workload`` run measures it.
+which loses none in the same estimate. In the ``workload`` run's steady window
+dispatch is accepted in every cycle and no slice is short of create credits or
+parents (Throughput).
 
 The port budgets are set against the mean clock arrival at the slice's
 registers. One set serves all four orientations, because the mirrored slices
@@ -467,9 +469,55 @@ Per-slice queues of depth 2 (T of about 40) gave 0.937 per cycle for the least
 slice, the shared stores (T of 72) give 0.965, and 899.5 M/s would need some
 5,400 entries. The slice itself takes a completion in every cycle in which one
 waits for it, and traffic that gives each port its own slice reaches 900. The
-``workload`` run's ``completion_mpps`` is therefore a listed miss (846). The top releases one parent per cycle (900 Mpkt/s). Dispatch writes
-and release reads share the descriptor banks, but with four banks, one read per
-cycle and the write buffers, neither loses a cycle.
+``workload`` run's ``completion_mpps`` is therefore a listed miss (846).
+
+The least slice's figure comes from a window of 3,000 cycles, in which the walk
+moves slowly, so it depends on the seed more than on small changes to the
+crossbar. Over seeds 1 to 40 of the ``workload`` run it lies between 813 and
+872 (mean 852). The four slices together take 0.968 completions per slice and
+cycle, in the ``workload`` run and in the crossbar's unit testbench alike. In
+about half of a slice's idle cycles its next completion waits at the pins of a
+port whose input register is already leaving, held only because the registered
+``cmpN_ready`` left out the pop that made room a cycle earlier. Letting
+``cmpN_ready`` count the pops of its own cycle removes more than half of these idle
+cycles but raises the mean rate by only 0.1% (to 0.969 per cycle) and leaves the
+mean of ``completion_mpps`` over the 40 seeds unchanged, because the walk itself
+is unchanged. The design therefore keeps the ready that leaves the pops out,
+which also keeps the pops off the path to the ready register.
+
+The top releases one parent per cycle (900 Mpkt/s). Dispatch writes and release
+reads share the descriptor banks, but with four banks, one read per cycle and
+the write buffers, neither loses a cycle. The ``workload`` run measures the
+release rate under two kinds of traffic (Verilator, seed 1, RTL of commit
+``dfc110a``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Traffic
+     - Measured
+   * - ``release_mpps``
+     - burst out of a full block: every slice holds about 255 completed
+       parents, taken while the queue manager stalled, and ``rel_ready`` then
+       stays high
+     - 900 (1,020 releases in 1,020 cycles)
+   * - ``steady_release_mpps``
+     - sustained parents of four units, a dispatch offered in every cycle and
+       spread evenly over the slices, completions on all eight ports, and
+       ``rel_ready`` always high, over 3,000 cycles
+     - 872
+
+The burst tests the release path alone, and it gives one release per cycle. The
+steady figure is set by the completions. A parent of four units is released
+only after its slice has taken four completions, so the block can release at
+most a quarter of the completions that the four slices take together. In the
+steady window the slices took 11,619 completions (0.968 per slice and cycle, the
+crossbar's limit above) and the block released 2,905 parents, which is 872
+Mpkt/s. Dispatch was accepted in all 3,000 cycles, no slice was short of
+parents or create credits, and the parents in use grew by about 95. Steady
+traffic of four-unit parents would reach 900 Mpkt/s only with one completion
+per slice and cycle.
 
 One slice alone is slower. A create to a non-empty flow writes the link SRAM and
 each pop reads it, and the only 256x32 in the kit is single-port. One slice
@@ -478,10 +526,15 @@ whose flows hold several parents each therefore sustains half a packet per cycle
 slices, which the flow fold gives for ordinary traffic. This limit is stated in
 the Port and register interface and measured by the ``one_slice`` run.
 
-The ``workload`` run prints ``FIGURE release_mpps`` (releases per cycle times 900,
-over a window with releases waiting) and ``FIGURE completion_mpps`` (the least
-slice's completions per cycle times 900, over a window with completions waiting).
-Both goals are 900.
+The ``workload`` run prints ``FIGURE release_mpps`` and
+``FIGURE steady_release_mpps`` (releases per cycle times 900, over a window with
+releases waiting) and ``FIGURE completion_mpps`` (the least slice's completions
+per cycle times 900, over a window with completions waiting). The goals of
+``release_mpps`` and ``completion_mpps`` are 900. The testbench's crossbar monitor
+(``tb/rou_crossbar_stats.sv``) prints the idle cycles of each slice by where its
+next completion waits, and the dispatch stalls by cause, over the same window.
+It reads the crossbar's internal signals, so it runs in ``make bench`` but not in
+sign-off.
 
 Clocks, resets and modes
 ------------------------
@@ -884,7 +937,8 @@ simulator, with a watchdog, and sign-off appends ``+period_ns=1.111``.
      - What it checks
    * - ``workload``
      - all 8 ports and 4 slices busy, ``FIGURE release_mpps``,
-       ``FIGURE completion_mpps`` and ``FIGURE cycles``, activity for power
+       ``FIGURE steady_release_mpps``, ``FIGURE completion_mpps`` and
+       ``FIGURE cycles``, activity for power
    * - ``idle``
      - traffic stopped with clocks running, activity for idle power
    * - ``latency``
