@@ -1,0 +1,2 @@
+# expect: pin cin_credit is missing
+/^  PIN cin_credit$/,/^  END cin_credit$/d

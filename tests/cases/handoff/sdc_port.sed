@@ -1,0 +1,2 @@
+# expect: no_such_port
+$a set_false_path -from [get_ports no_such_port]

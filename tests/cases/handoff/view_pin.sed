@@ -1,0 +1,2 @@
+# expect: pins for
+/^    pin("cin_credit") {$/,/^    }$/d
