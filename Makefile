@@ -25,7 +25,7 @@ CI_OUT := build/ci
 
 .PHONY: bench bench-four-state model model-faults slice slice-route slice-views slice-equiv top top-layout check-plan early \
 	reset-x reset-x-bad scan-shift scan-shift-bad flat-timing flat-timing-bad final-figures final-figures-cases \
-	idle-power idle-power-bad ci ci-function signoff clean
+	idle-power idle-power-bad ci ci-function signoff handoff clean
 
 # Simulation
 bench bench-four-state:
@@ -119,6 +119,10 @@ signoff: slice slice-route top top-layout
 	$(MAKE) scan-shift scan-shift-bad SCAN_NETLISTS=final
 	$(MAKE) idle-power
 	$(MAKE) idle-power-bad
+
+# Hand-off views of both routed levels into build/handoff, each read back by the tool that uses it
+handoff:
+	$(MAKE) --no-print-directory -f tools/handoff.mk handoff
 
 clean:
 	rm -rf build/rou_slice build/rou_slice_route build/rou_top build/bench build/ci build/model build/signoff \

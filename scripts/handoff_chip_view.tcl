@@ -61,15 +61,16 @@ proc at_mean_arrival {clock} {
 }
 
 # Constraints
-# The level's SDC is read as it is, less the helper that would measure the mean arrival inside the block.
+# The level's SDC is read as it is, less the source line of the mean arrival procedures, whose own
+# at_mean_arrival would measure inside the block.
 set chip_sdc [file rootname $figures_file].sdc
-set helper_lines [regexp -all -line {^\s*source\s+\S*/sdc\.tcl\s*$} $sdc_text]
-regsub -all -line {^\s*source\s+\S*/sdc\.tcl\s*$} $sdc_text "# (mean arrival helper left out)" sdc_text
+set dropped_lines [regexp -all -line {^\s*source\s+\S*/sdc\.tcl\s*$} $sdc_text]
+regsub -all -line {^\s*source\s+\S*/sdc\.tcl\s*$} $sdc_text "# (mean arrival procedures left out)" sdc_text
 set chip_file [open $chip_sdc w]
 puts -nonewline $chip_file $sdc_text
 close $chip_file
 read_sdc $chip_sdc
-puts "handoff: $helper_lines helper line(s) left out of $::env(HANDOFF_SDC)"
+puts "handoff: $dropped_lines source line(s) of the mean arrival procedures left out of $::env(HANDOFF_SDC)"
 
 foreach clock [all_clocks] {
     if {![$clock is_virtual]} { set_propagated_clock $clock }

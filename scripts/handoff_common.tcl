@@ -1,4 +1,4 @@
-# Shared by the hand-off sessions: libraries, port groups and the figures that are compared
+# Used by the hand-off sessions: libraries, port groups and the figures that are compared
 
 # Kit libraries of one corner
 # The SRAM views are typical only, so every corner reads the same three files.
