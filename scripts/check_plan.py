@@ -204,7 +204,7 @@ def next_hop(design, macros, pin_net, net, depth):
             return (inst, "Q", 0), None
         elif pin.startswith("scan_in[") and master in macros and macros[master]["class"] == "BLOCK":
             end = f"{inst}/{pin}"
-        elif pin == "A" and re.match(r"(BUF|INV|HB)", master):
+        elif pin == "A" and re.match(r"(BUF|INV|HB|CKINV)", master):
             buffers.append(inst)
     if end is None and depth > 0:
         for inst in buffers:
