@@ -366,33 +366,59 @@ runs at half rate. One full slice stops all dispatch until it releases parents.
 Hand-off views
 --------------
 
+``make handoff`` writes the views of both routed levels from their databases
+into ``build/handoff``, reads each back in the tool that will use it, and
+compares every timing view with the routed level it stands for. It needs
+``build/`` as ``make signoff`` leaves it and takes about a minute and a half.
+``build/handoff/MANIFEST.txt`` gives the checksum of every file and the commit
+that wrote them, and ``build/handoff/check/comparison.rst`` the comparison.
+
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Contents
+     - File under ``build/handoff``
+     - Read back by
    * - GDS
-     - ``rou_top`` with the four slices merged in
+     - ``gds/rou_top.gds``, with the slices merged in
+     - KLayout: one top cell, outline equal to the die, four ``rou_slice``
+       instances on their placed boxes, no empty cell but the SRAMs
    * - LEF
-     - abstract of ``rou_top`` with its pins and obstructions
+     - ``lef/rou_top.lef``, ``lef/rou_slice.lef``
+     - the router, on the level's database: class BLOCK, size equal to the die,
+       every pin with its layers and shapes
    * - Liberty
-     - timing views of ``rou_top`` at SS and FF
+     - ``lib/rou_top_{SS,FF,TT}.lib``, ``lib/rou_slice_{SS,FF,TT}.lib``, with
+       ``*_latency_*.txt``
+     - a wrapper that instantiates the level from its view, under the level's
+       ``func`` SDC: worst setup and hold slack per port group and the clock
+       latency against the layout at the same corner
    * - netlist
-     - the routed Verilog netlist of ``rou_top`` and ``rou_slice``
+     - ``netlist/rou_top.v``, ``netlist/rou_slice.v``
+     - linked from the hand-off files, every instance bound to a library cell
    * - SPEF
-     - extracted parasitics of both levels
+     - ``spef/{rou_top,rou_slice}_{SS,FF,TT}.spef``
+     - read with no warning in the layout sessions. The kit has one set of
+       extraction rules, so each level's three files hold one extraction.
    * - SDC
-     - constraints of ``rou_top`` for ``func`` and ``shift``
+     - ``sdc/{rou_top,rou_slice}_{func,shift}.sdc``
+     - read against the netlist without a warning
    * - databases
-     - the routed slice and top databases
-   * - clock
-     - the H-tree script and its tap-arrival report at each corner
-   * - budgets
-     - the slice port budgets
-   * - power
-     - idle and full-load power from the testbench's ``idle`` and ``workload``
-       runs
+     - ``db/{rou_top,rou_slice}.{def,odb}``
+     - the router, in the layout and LEF sessions
 
-The Makefile builds these views from a clean checkout. Until the block is signed
-off, the figures in the README are the latest measured ones and the open items
-are listed there.
+A view may be at most 1 ps optimistic and 11.1 ps (1% of the period)
+pessimistic against its layout, and its clock latency must agree within 1 ps.
+The Liberty views cover ``func``. They carry the block's derates in their setup
+and hold arcs only, so the chip applies its own derates to the rest. They
+cannot carry clock reconvergence credit, so on output ports the chip sees the
+view up to about 32 ps pessimistic at SS. The reset pins are bounded in the SDC
+by ``set_max_delay`` without clock latency, which a Liberty view cannot hold,
+so the chip must take that 1 ns bound from the SDC. The SDCs source the
+sign-off command's clock helper, so a chip flow needs that file or must place
+the outside clock itself, as the wrapper does. The comparison of the views
+with their layouts is in the Hand-off views run record.
+
+The H-tree script is ``flow/rou_top/htree.tcl``, and its tap-arrival report is
+written at SS and FF by the top's post-tree hook. The slice budgets are the
+table above, and the power figures the section below.
