@@ -37,4 +37,26 @@ foreach net [$block getNets] {
         }
     }
 }
+# H-tree wires drawn 2 um wide, since their own width is under a pixel here
+# The widened copies are obstructions of this session only, and no layout is written.
+set margin [$block getDbUnitsPerMicron]
+foreach net [$block getNets] {
+    if {![regexp {^(htree|spine_delay|tap_clock)} [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} continue
+            odb::dbObstruction_create $block [$path_shape cget -layer] \
+                [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+                [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]
+        }
+    }
+}
+
 save_image -resolution 0.25 $::env(TOP_PICTURE)
