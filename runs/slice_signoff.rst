@@ -1,6 +1,35 @@
 Slice sign-off
 ==============
 
+Release run
+-----------
+
+In the clean-clone ``make signoff`` of commit 3bedeac the slice gave SIGNOFF PASS with 28 checks passed. The goal
+on the frozen outline passed (``die_area_um2`` 12,541 of at most 12,541.2 um2), and the record check compared
+the run's 33 figures with ``runs/signoff.csv`` and found every one equal. The clone has no locked limits beside
+it, so its lock check reads N/A; in the working tree ``signoff run --only lock`` passes (2 of 2 items).
+
+::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  slack        36 of 36 items passed, 120 s
+    PASS  lvs          7 of 7 items passed, 148 s
+    PASS  gatesim      22 of 22 items passed, 395 s
+    PASS  drc          3 of 3 items passed, 399 s
+    PASS  clocks       10 of 10 items passed, 405 s
+    PASS  mutants      2 of 2 items passed, 471 s
+    PASS  ir           2 of 2 items passed, 486 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       33 of 33 items passed, 0 s
+    SIGNOFF PASS rou_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Figures of the release run: setup +42.3 ps (SS), hold +6.1 / +16.0 / +21.0 ps (FF / TT / SS), port skew 8.5 ps
+(SS), clock slew 26.5 ps, power 47.9 mW (TT, workload), static drop 0.150% (1.05 mV), coverage 99.653% of lines
+and 99.32% of branches in the slice's own run, 27 of 30 mutants and 18 of 20 control mutants caught.
+
+First runs
+----------
+
 The routed slice (runs/slice_route.rst) went through the whole sign-off run with `signoff run
 signoff/rou_slice.toml --record`. The first whole run failed only on four open rows that no longer covered a
 failure (coverage, gatesim, power and ir) and on the record, which had no file yet. With those rows gone, the
@@ -61,4 +90,4 @@ utilisation              57.4%
 ======================== ==============
 
 The slice is judged here alone. Its latency counts into the block's insertion delay, and its ports are timed
-against the top only by flat timing, which has not been run.
+against the top by flat timing (runs/flat_timing.rst).

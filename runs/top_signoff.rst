@@ -1,12 +1,58 @@
 Top sign-off
 ============
 
-The routed top of commit dd16be6, with the bump plan's feed points every 2 um along each pad, went through the
-whole sign-off run with ``signoff run signoff/rou_top.toml --record`` (22 minutes on this machine). It ends
-SIGNOFF OPEN: every check passes except the completion-throughput goal, which is the open row of
-``signoff/pending`` (846 against 900 Mcompletions/s under saturating uniform traffic). The run wrote the top's
-figures to runs/signoff.csv beside the slice's.
+Release run
+-----------
 
+The release run took a clean clone of commit 3bedeac through ``make signoff`` (42 min 48 s on this machine, of
+which the top's sign-off run was about 22 min). The slice gave SIGNOFF PASS and the top SIGNOFF OPEN, open only on
+the completion-throughput goal that ``signoff/pending`` lists (846 against 900 Mcompletions/s under saturating
+uniform traffic). Every other check of both levels passed, and so did every own check that ``make signoff`` runs
+after them. The run wrote ``runs/signoff.csv``, which is committed as it came out. Its slice rows equal those of
+the earlier slice run, and its top rows are of the top without the router's crosstalk cures
+(runs/top_crosstalk_repair.rst).
+
+The clone has no locked limits beside it, so the lock check reads N/A there. In the working tree, where they are,
+``signoff run --only lock`` passes for both levels (2 of 2 items each). The top's goals are 2 of 3: the frozen
+outline (``die_area_um2`` 80,503.8 um2) and the release goal pass.
+
+Top figures of the release run: setup +46.9 ps (SS, ``cmp6_valid`` to a clock gate's enable), hold +5.4 ps (FF,
+``release_path[2].u_queue.head[132]`` to a descriptor-buffer scan input, +26.1 ps at SS), the same in ``shift``;
+port skew 25.2 ps of 55.6 at SS, clock slew 24.8 ps of 60; static drop 1.955% on VDD (13.7 mV) and 1.924% on
+VSS; 0 router violations, and the deck check passed on its 258 rules (the marker file lists 115,605 markers, such as
+GATE.S.1 inside the kit's cells, which that check does not judge); coverage 99.878% of lines and 99.753% of branches; 29 of 30
+mutants and 19 of 20 control mutants caught; power 227.7 mW at TT with the slices' own runs.
+
+::
+
+    PASS  placement    4 of 4 items passed, 27 s
+    PASS  bench        15 of 15 items passed, 111 s
+    PASS  crossings    8 of 8 items passed, 123 s
+    PASS  slack        39 of 39 items passed, 225 s
+    PASS  corners      11 of 11 items passed, 228 s
+    PASS  equiv        6 of 6 items passed, 233 s
+    PASS  routing      6 of 6 items passed, 492 s
+    PASS  lvs          7 of 7 items passed, 625 s
+    PASS  gatesim      22 of 22 items passed, 649 s
+    PASS  ir           2 of 2 items passed, 811 s
+    PASS  clocks       13 of 13 items passed, 1074 s
+    PASS  drc          3 of 3 items passed, 1296 s
+    PASS  mutants      4 of 4 items passed, 1303 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        2 of 3 items passed, 0 s
+            fail bench_completion_mpps: 846 (at least 900) [open: 846 against 900 (workload, ...
+    N/A   record       32 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN rou_top (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna,
+        rebuilt, faults, record
+
+The excerpt leaves out the checks that passed with nothing to note (size, structure, grid, design, macros,
+parasitics, electrical, coverage, rtl, power, exceptions, constrained, sdc). The full log is
+``build/signoff/rou_top`` of the run.
+
+Earlier runs
+------------
+
+The top of commit dd16be6, with the router's crosstalk cures, gave the same verdict in its fifth whole run.
 Four earlier whole runs led here, each on a layout of its own (runs/top_route.rst):
 
 .. list-table::
