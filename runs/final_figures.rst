@@ -90,8 +90,21 @@ missing report. A copy of the hold-area case with a good DEF made the runner fai
 Final layout
 ------------
 
-On the layout of commit dd16be6 the top holds 63,252 standard cells with 3,412 taps; hold buffers take 4.61% of
-its cell area (5,443 cells, 437.9 of 9,506.4 um2) and 3.16% of the whole block's; SLVT cells are 3.10% of the
-top's cells and 2.25% of the block's. The plan check now follows up to 16 buffers on a scan path, and the shift
-of the routed netlists passes on all 36 chains (961 to 969 flops) with both bad cases failing. The combined drop
-is in the top's sign-off record.
+On the layout of commit dd16be6 the top held 63,252 standard cells with 3,412 taps; hold buffers took 4.61% of
+its cell area and SLVT cells 3.10% of its cells.
+
+The release run (clean clone of commit 3bedeac, ``make signoff``) measured the release layout, the top without
+the router's crosstalk cures::
+
+         top: 56082 standard cells with 3412 taps, 67789 fill and decap cells aside, 4 SRAMs, 4 slices
+    ok   top hold-buffer area 5.25% (5684 hold cells, 466.5 of 8879.1 um2), limit under 10%
+    ok   top SLVT share 1.36% (763 of 56082 cells), limit at most 28%
+         block: the top and 4 slices, 179002 standard cells
+    ok   block hold-buffer area 3.33% (11108 hold cells, 911.7 of 27357.7 um2), limit under 10%
+    ok   block SLVT share 1.68% (3003 of 179002 cells), limit at most 28%
+    info top utilization 54.3% (14497 of 26694 um2), planned 52%, no limit
+    ok   static IR drop of both levels 2.10% (slice 0.150% and top 1.955%), limit at most 3%
+
+The slice's figures are unchanged (2.41% hold-buffer area, 1.82% SLVT, 57.4% utilization). The plan check follows
+up to 16 buffers or inverters on a scan path, clock inverters included, and the shift of the routed netlists
+passed on all 36 chains (961 to 969 flops), each equal to its traced length, with both bad cases failing.

@@ -131,4 +131,7 @@ pass at every corner and mode without them.
 The idle ratio rose by 0.2 points: the buffers that went had switched with traffic, so full-load power fell by
 1.0 mW and idle power by only 0.02 mW. Its margin is now 0.56 points. Hold at the top's sign-off fell from 13.6 to
 5.4 ps, because the ECO's hold repair ends closer to zero on this layout; it is still met at every corner and
-mode. The drop, DRC and LVS of this layout were judged in the release run, not here.
+mode. The drop, DRC and LVS of this layout were judged in the release run, not here. That run (a clean clone of
+commit ``3bedeac``, ``make signoff``) rebuilt the top and gave every "after" figure of both tables exactly,
+with 1.955% of drop, 0 router violations and the deck, LVS and every other check but the completion goal
+passing (runs/top_signoff.rst).
