@@ -167,3 +167,43 @@ Overflow and DRC are empty until the first routed run.
      - 0 judged
      - drop 2.65%, 2.05%, then 1.955% (SIGNOFF OPEN, goal only)
      - top_signoff.rst
+   * - crossbar third attempt
+     - top
+     - bench
+     -
+     -
+     -
+     -
+     -
+     - least slice 846 kept (ready counting its own cycle's pops: same 40-seed mean, not taken)
+     - crossbar_third_attempt.rst
+   * - top without crosstalk cures
+     - top
+     - sign-off timing
+     - +31.2 (flat)
+     - 0
+     - +5.5 (FF, flat)
+     - 0 after detailed route
+     - 0 router
+     - 8,779.6 cells (was 9,406.9)
+     - top_crosstalk_repair.rst
+   * - release attempt at fbed337
+     - both
+     - sign-off
+     - +46.9 (top)
+     - 0
+     - +5.4 (top, FF)
+     -
+     - 0 judged
+     - scan shift trace failed on clock inverters (fixed in cdd3beb)
+     - top_signoff.rst
+   * - release run at 3bedeac
+     - both
+     - sign-off and hand-off
+     - +46.9 (top), +31.2 (flat)
+     - 0
+     - +5.4 (top, FF), +5.5 (flat)
+     -
+     - 0 judged
+     - slice PASS, top OPEN on the goal only; hand-off compare over its bound on dispatch setup
+     - top_signoff.rst, handoff.rst

@@ -12,6 +12,11 @@ after them. The run wrote ``runs/signoff.csv``, which is committed as it came ou
 the earlier slice run, and its top rows are of the top without the router's crosstalk cures
 (runs/top_crosstalk_repair.rst).
 
+A first clean-clone run, of commit fbed337, gave the same verdicts and figures but stopped at the scan shift:
+the chain trace took the pair of ``CKINVDCx16`` cells that placement repair had put on the path from
+``scan_in[28]`` for a chain's end, and reported two chains unstitched that the simulation had shifted whole.
+Commit cdd3beb made the trace follow clock inverters, and the release run passed it on all 36 chains.
+
 The clone has no locked limits beside it, so the lock check reads N/A there. In the working tree, where they are,
 ``signoff run --only lock`` passes for both levels (2 of 2 items each). The top's goals are 2 of 3: the frozen
 outline (``die_area_um2`` 80,503.8 um2) and the release goal pass.
