@@ -13,8 +13,9 @@ the earlier slice run, and its top rows are of the top without the router's cros
 (runs/top_crosstalk_repair.rst).
 
 A first clean-clone run, of commit fbed337, gave the same verdicts and figures but stopped at the scan shift:
-the chain trace took the pair of ``CKINVDCx16`` cells that placement repair had put on the path from
-``scan_in[28]`` for a chain's end, and reported two chains unstitched that the simulation had shifted whole.
+the chain trace did not pass the ``CKINVDCx16`` cells that repair had put on some scan paths (on the one from
+``scan_in[26]``, for example), and reported two chains and one slice segment unstitched that the simulation had
+shifted whole.
 Commit cdd3beb made the trace follow clock inverters, and the release run passed it on all 36 chains.
 
 The clone has no locked limits beside it, so the lock check reads N/A there. In the working tree, where they are,
