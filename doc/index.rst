@@ -9,3 +9,4 @@ Ganderet-ROU
    protocol_models
    design_review
    integration
+   release_notes

@@ -1,0 +1,139 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``3bedeac``. Its figures come from one run on a clean clone
+of that commit: ``make signoff`` (both levels from RTL to GDS, the sign-off
+command on each level and every check of the project's own, 43 minutes), then
+``make handoff`` and, since that target stops at a failed comparison, its bad
+cases alone (``make -f tools/handoff.mk handoff-bad``). The commits after
+``3bedeac`` change run records, documents and the script of the structure
+picture only, so the release builds the same layout and views.
+
+The RTL is that of the RTL freeze (commit ``dfc110a``), at full size with
+``FLOWS_PER_SLICE`` = 128 and all 32 SRAMs. The layout differs from the earlier
+top of commit ``dd16be6`` in two ways. The router's crosstalk cures are off at
+the top, which saved 7,170 standard cells and 627 um2, and the H-tree's trunk,
+bar and drops have a rule of double spacing on M6 and M7. The scan stitch now
+names the tie nets that it leaves, so the slice needs no rename after it.
+
+What is signed off
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Notes
+   * - ``rou_slice``
+     - SIGNOFF PASS
+     - 28 checks passed, the frozen outline goal met (12,541 um2), the run's
+       33 figures equal to the committed record
+   * - ``rou_top``
+     - SIGNOFF OPEN
+     - 27 checks passed, open on the completion-throughput goal alone, which
+       the open items list; the frozen outline goal met (80,503.8 um2)
+
+In the clone the lock check reads N/A, because the locked limits are not beside
+it. In the working tree it passes at both levels.
+
+The project's own checks of the routed block all passed in the same run: flat
+timing of both levels at SS and FF in both modes, with the clock targets and
+the slice port table, the final-layout figures (hold buffers, SLVT share, drop
+of both levels), idle power, the scan shift of all 36 chains in the routed
+netlists, and the bad cases of each.
+
+Listed miss
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Best figure
+     - Cause
+   * - completion throughput of the least slice under saturating uniform
+       traffic (``workload``)
+     - 900 Mcompletions/s
+     - 846 (Verilator seed 1; 813 to 872 over seeds 1 to 40, mean 852)
+     - Each completion port takes its words in order and cannot refuse one by
+       its slice, so each slice's share of the crossbar's 72 entries is a
+       random walk without drift, and the slice idles when it reaches zero
+       (specification, Throughput). Three designs of different kinds were
+       measured: per-slice queues of depth 2 (841), the shared port store
+       (846, kept) and a ready that counts its own cycle's pops (same 40-seed
+       mean, not taken).
+
+The burst out of a full block gives 900 Mpkt/s of releases
+(``release_mpps``). Sustained four-unit parents at full dispatch give 872
+(``steady_release_mpps``), which the completion limit sets.
+
+Hand-off views
+--------------
+
+``make handoff`` builds GDS, LEF, Liberty at SS, TT and FF, the final netlists,
+SPEF by corner, SDC by mode and both levels' databases under
+``build/handoff``, and reads each back. The netlists, SDCs, LEFs and GDS read
+back as the layouts give them, and every bad case failed as it must. The
+comparison of the Liberty views with their layouts missed the project's own
+bound on one group. The top's view reads the dispatch inputs 16.48 ps (SS) and
+12.74 ps (TT) more pessimistic than the layout, against a bound of 11.1 ps, and
+``make handoff`` therefore ends in a failure. A pessimistic view hides no miss
+from the chip, but it costs the chip that much of its budget on
+``disp_valid`` and ``disp_data``. The run record on the hand-off views gives
+the comparison and what is known of the cause.
+
+Known weaknesses and margins
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Release figure
+     - Note
+   * - hold, top sign-off and flat (FF)
+     - 0 ps
+     - +5.4 and +5.5 ps
+     - the thinnest margin of the block
+   * - hold, slice sign-off (FF)
+     - 0 ps
+     - +6.1 ps
+     - on scan inputs of the slice
+   * - standard-cell idle power (TT)
+     - 15%
+     - 14.44%
+     - 0.56 points of margin. At SS the ratio is 15.68%, reported only.
+   * - insertion delay (SS)
+     - 595 ps
+     - 564.2 ps
+     - 31 ps of margin for the chip's spine
+   * - static drop, top
+     - 2%
+     - 1.955%
+     - 0.045 points of margin, with the bump plan's feed points
+   * - slice ports, smallest margin over four instances
+     - 0 ps
+     - +104.2 ps setup (SS), +25.5 ps hold (FF)
+     - integration notes, Slice port budgets
+   * - standard cells of the block
+     - about 120,000 planned
+     - 179,002
+     - the top's own logic is 38,559 cells after synthesis against 16,000
+       planned
+   * - reset pins in the Liberty views
+     - none
+     - not bounded
+     - the chip takes their bound from the SDC
+   * - output ports in the Liberty views
+     - none
+     - up to 32 ps pessimistic (SS)
+     - the views cannot carry clock reconvergence credit
+
+The SRAMs of the kit have typical models only, so every SRAM power figure and
+the whole block's power are estimates (integration notes, Power).

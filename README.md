@@ -8,66 +8,128 @@ slice (`rou_slice`) around a top level (`rou_top`) that holds the completion cro
 descriptor SRAMs and the release merge: 32 SRAMs in all, clocked through an H-tree from the middle of the
 south edge.
 
-![Routed top level: four mirrored slices around the cross-shaped spine](runs/rou_top_routed.png)
+![Routed top level without supplies, fill and taps: the four mirrored slices, the descriptor SRAMs in the vertical arm, the spine's cells on the cross and the H-tree from the south edge](runs/rou_top_structure.png)
 
-**Status: not signed off.** Both levels are routed to GDS. The slice's whole sign-off run gives SIGNOFF PASS.
-The top's whole sign-off run gives SIGNOFF OPEN: every check passes, and the one open item is a goal. The block misses the completion-throughput goal under
-saturating uniform traffic (846 against 900 Mcompletions/s), which the specification explains. All figures
-below come from the layout built at commit `dd16be6` (RTL of commit `dfc110a`, unchanged since); the commits
-after it change only the drop analysis's feed points, the records and the documents. `make signoff` on a clean
-clone of commit `8aa0af5` rebuilt both levels, ran both sign-off runs and every own check with its bad cases in
-39 minutes, and reproduced `runs/signoff.csv` exactly.
+**Status: release 1.0 at commit `3bedeac`; not signed off.** A clean clone of that commit ran `make signoff`
+(both levels from RTL to GDS, both sign-off runs and every own check, 43 minutes) and then `make handoff`. The
+slice gives SIGNOFF PASS. The top gives SIGNOFF OPEN: every check passes, and the one open item is the
+completion-throughput goal under saturating uniform traffic (846 against 900 Mcompletions/s), which
+`signoff/pending` lists with its cause. The hand-off views build and read back, and their comparison with the
+layout misses the project's own bound on one port group (below). Every figure in this file comes from that run
+unless its row names another; the commits after `3bedeac` change records, documents and the picture script
+only. The release notes are in `doc/release_notes.rst`.
 
 ## Targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, flat across both levels (extracted, SS, func) | >= 0 ps | +24.0 ps | `make flat-timing` |
-| hold, flat across both levels (extracted, FF, func / shift) | >= 0 ps | +10.0 / +10.0 ps | `make flat-timing` |
-| setup and hold, top sign-off (slice by its views, SS, TT, FF, both modes) | >= 0 ps | +42.9 ps (SS), +13.6 ps (FF) | top sign-off (runs/top_signoff.rst) |
+| setup, flat across both levels (extracted, SS, func) | >= 0 ps | +31.2 ps | `make flat-timing` |
+| hold, flat across both levels (extracted, FF, func / shift) | >= 0 ps | +5.5 / +5.5 ps | `make flat-timing` |
+| setup and hold, top sign-off (slice by its views, SS, TT, FF, both modes) | >= 0 ps | +46.9 ps (SS), +5.4 ps (FF) | top sign-off |
 | setup and hold, slice sign-off | >= 0 ps | +42.3 ps (SS), +6.1 ps (FF) | slice sign-off |
-| insertion delay, `core_clk` port to any flop or SRAM clock pin (SS, late) | 595 ps | 572.1 ps | `make flat-timing` |
-| skew across both levels (SS / FF) | 100 ps | 47.3 / 33.4 ps | `make flat-timing` |
-| H-tree tap arrivals (SS / FF) | within 20 ps | 1.5 / 1.3 ps | `make flat-timing` |
+| insertion delay, `core_clk` port to any flop or SRAM clock pin (SS, late) | 595 ps | 564.2 ps | `make flat-timing` |
+| skew across both levels (SS / FF, func) | 100 ps | 41.0 / 29.6 ps (50.5 ps in shift at FF) | `make flat-timing` |
+| H-tree tap arrivals (SS / FF) | within 20 ps | 3.0 / 2.8 ps | `make flat-timing` |
 | routing, DRC, LVS | clean | 0 router violations, drc and lvs pass at both levels | sign-off of each level |
+| die area, frozen outline (slice / top) | 12,541.2 / 80,503.8 um2 | 12,541 / 80,503.8 um2 | sign-off goals |
 | static IR drop, top (bump array as sources) | 2% | 1.955% (13.7 mV) | top sign-off |
-| static IR drop, slice | 1% | 0.15% | slice sign-off |
+| static IR drop, slice | 1% | 0.150% | slice sign-off |
 | static IR drop, both levels together | 3% | 2.10% | `make final-figures` |
-| hold buffers, top / whole block | < 10% of cell area | 4.6% / 3.2% | `make final-figures` |
-| SLVT share, top / whole block | <= 28% of cells | 3.1% / 2.3% | `make final-figures` |
-| standard-cell idle power | <= 15% of full load | 14.3% (8.89 against 62.39 mW) | `make idle-power` |
-| release throughput (`workload`) | 900 Mpkt/s | 900 | bench |
+| hold buffers, top / whole block | < 10% of cell area | 5.25% / 3.33% | `make final-figures` |
+| SLVT share, top / whole block | <= 28% of cells | 1.36% / 1.68% | `make final-figures` |
+| standard-cell idle power (TT) | <= 15% of full load | 14.44% (8.865 against 61.409 mW) | `make idle-power` |
+| release throughput, burst out of a full block (`release_mpps`) | 900 Mpkt/s | 900 (1,020 releases in 1,020 cycles) | bench, `workload` |
+| release throughput, sustained four-unit parents at full dispatch (`steady_release_mpps`) | none (report) | 872, set by the completions: 11,619 taken in 3,000 cycles give 2,905 releases | bench, `workload` |
 | completion throughput, least slice (`workload`) | 900 M/s | **846 (miss)** | bench; specification, Throughput |
 | release latency (`latency`) | <= 16 cycles | 14 | bench |
 | one slice alone (`one_slice`) | 450 Mpkt/s stated | 458 | bench |
-| utilization, slice / top over the cross (placed) | 54% / 52% | 55.0% / 51.0% | `make check-plan` |
+| utilization, slice / top over the cross (placed) | 54% / 52% planned | 55.0% / 50.3% (57.4% / 54.3% routed) | `make check-plan` in CI at `cdd3beb`; `make final-figures` |
 | scan chains, 36 within 10% of their mean | 10% | 0.7% (961 to 969 flops), shifted in the routed netlists | `make check-plan`, `make scan-shift SCAN_NETLISTS=final` |
-| no control output unknown after reset | none | none in 569 cycles | `make reset-x` |
-| coverage of the RTL, all runs | 90% lines and branches | 99.6% lines, 99.3% branches | top sign-off |
+| no control output unknown after reset | none | none in 569 cycles | `make reset-x` in CI at `cdd3beb` |
+| coverage of the RTL, all runs | 90% lines and branches | 99.878% lines, 99.753% branches | top sign-off |
 | mutants (sign-off) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | top sign-off |
 
-Every open item is listed in `signoff/pending` with its figure. The sign-off figures of both levels are in
-`runs/signoff.csv`; the run records in `runs/` give the cause and fix of each step.
+Standard cells by origin, top level (placed, without fill and taps), from `make -f tools/flow_top.mk
+top-cell-origin`:
+
+| origin | cells | area (um2) |
+|---|---|---|
+| synthesis | 37,976 | 7,214.4 |
+| placement repair | 5,465 | 408.6 |
+| clock tree, with the H-tree | 2,128 | 581.7 |
+| repair after the tree | 1,413 | 108.0 |
+| hold buffers | 5,684 | 466.5 |
+| routing repair | 1 | 0.1 |
+| ECO | 3 | 0.2 |
+| top, total | 52,670 (56,082 with 3,412 taps) | 8,779.6 |
+| whole block: the top and four slices of 30,730, taps included | 179,002 | |
+
+The sign-off figures of both levels are in `runs/signoff.csv`, as the release run wrote them. The run records in
+`runs/` give the cause and fix of each step, and `runs/runs.rst` lists them.
+
+## Hand-off views
+
+`make handoff` builds the views that chip integration takes, from the routed databases that `make signoff`
+leaves in `build/`, into `build/handoff` (none is committed), and reads each back in the tool that will use it
+(about two minutes):
+
+| view | files under `build/handoff` |
+|---|---|
+| GDS, the slices merged into the top | `gds/rou_top.gds` |
+| LEF | `lef/rou_top.lef`, `lef/rou_slice.lef` |
+| Liberty at SS, TT and FF, with each level's clock latency | `lib/rou_top_{SS,TT,FF}.lib`, `lib/rou_slice_{SS,TT,FF}.lib` |
+| final netlists | `netlist/rou_top.v`, `netlist/rou_slice.v` |
+| SPEF by corner | `spef/{rou_top,rou_slice}_{SS,TT,FF}.spef` |
+| SDC by mode | `sdc/{rou_top,rou_slice}_{func,shift}.sdc` |
+| databases | `db/{rou_top,rou_slice}.{def,odb}` |
+
+In the release run every view was read back: the netlists linked (166,986 leaf instances in the top with its slices, 28,578 in the slice), the
+SDCs read without a warning, the LEFs and the GDS matched the layouts, and the bad cases all failed as they
+must. The comparison of each Liberty view with its routed level (144 figures) failed on one group: the top's
+dispatch inputs read 16.48 ps (SS) and 12.74 ps (TT) more pessimistic in the view than in the layout, over the
+bound of 11.1 ps that the check allows, and 10.76 ps at FF; every other compared figure agrees within 0.8 ps,
+and the reset pins, which the views cannot bound, are left out of the comparison. The view is pessimistic, so it
+hides no miss from the chip. `runs/handoff.rst` gives the comparison and what is known of the cause, and
+`doc/integration.rst` what the chip must deliver and take.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/specification.rst`), the port and register interface (`doc/interface.rst`), the
-review table (`doc/design_review.rst`), two protocol models (`make model`), the reference model and the
-self-checking testbench (eleven runs, passing in Verilator and in the four-state simulator), the whole RTL at
-full size with all 32 SRAMs, constraints by mode, synthesis, scan (36 chains), floorplans, power grids, placement,
-clock trees (the slice's own tree, the top's H-tree script `flow/rou_top/htree.tcl` with its tap report, and the
-spine's tree balanced to the slices' latency), routing, a scripted hold and slew ECO on the routed top, and GDS
-of both levels; the slice's whole sign-off run; flat timing of both levels with the clock targets, the
-final-layout figures and idle power, each as a check of the project's own with bad cases that must fail; the
-scan shift through every chain of the routed netlists; RTL freeze.
+Closed: the specification (`doc/specification.rst`), the port and register interface (`doc/interface.rst`, with
+every place where two requests meet on one resource and a testbench case for each), the review table
+(`doc/design_review.rst`), two protocol models (`make model`), the reference model and the self-checking
+testbench (eleven runs, passing in Verilator and in the four-state simulator), the whole RTL at full size with all
+32 SRAMs, constraints by mode, synthesis, scan (36 chains), floorplans, power grids, placement, clock trees (the
+slice's own tree, the top's H-tree script `flow/rou_top/htree.tcl` with its tap report, and the spine's tree
+balanced to the slices' latency), routing, a scripted hold and slew ECO on the routed top, and GDS of both
+levels; the slice's whole sign-off run; flat timing of both levels with the clock targets, the final-layout
+figures and idle power, each as a check of the project's own with bad cases that must fail; the scan shift
+through every chain of the routed netlists; the frozen outline as a sign-off goal at both levels; the router's
+crosstalk cures turned off at the top, with the cells by origin before and after
+(`runs/top_crosstalk_repair.rst`); the hand-off views and the integration notes (clock, slice port budgets,
+power); RTL freeze; release 1.0.
 
-Open: the completion throughput under saturating uniform traffic (846 against 900; the specification explains why
-no bounded crossbar store reaches 900 there). It is the only row of `signoff/pending`, and the top cannot reach
-SIGNOFF PASS until the goal is met.
+Open:
 
-Noted weaknesses: the top's own logic is 38,559 cells against the plan's 16,000, so the block holds about 186,000
-standard cells against the plan's 120,000; the router's repair adds about 11,000 buffers on nets into and over the
-slices that no limit asks for; the insertion delay keeps 23 ps and idle power 0.7 points of margin.
+- The completion throughput under saturating uniform traffic (846 against 900). It is the only row of
+  `signoff/pending`, and the top cannot reach SIGNOFF PASS until the goal is met. Three crossbar designs of
+  different kinds were measured (841, 846 kept, and a third with the same 40-seed mean, not taken:
+  `runs/crossbar_third_attempt.rst`). The specification (Throughput) explains why no bounded crossbar store
+  reaches 900 under this traffic.
+- The hand-off comparison's miss on the top's dispatch inputs (view 16.48 ps pessimistic at SS against a bound
+  of 11.1 ps), whose cause inside the view writer is in `runs/handoff.rst`.
+
+Known weaknesses and margins:
+
+- Hold is thin: +5.4 ps at the top's sign-off and +5.5 ps flat, both at FF, and +6.1 ps at the slice's.
+- Idle power keeps 0.56 points of margin at TT (14.44% against 15%). At SS the ratio is 15.68%, which the
+  specification does not judge.
+- The top's own logic is 38,559 cells after synthesis against the plan's estimate of 16,000, so the block holds
+  about 179,000 standard cells against the plan's 120,000.
+- The smallest port margin between slice and top is +104.2 ps of setup at SS and +25.5 ps of hold at FF over all
+  four slices (`doc/integration.rst`, Slice port budgets).
+- The Liberty views cannot bound the reset pins, which the SDC bounds with `set_max_delay`, and cannot carry
+  clock reconvergence credit, so the chip sees up to 32 ps of pessimism on output ports at SS.
+- The lock check reads N/A in a clone that has no locked limits beside it; it passes in the working tree.
 
 ## RTL freeze
 
@@ -82,13 +144,14 @@ a failing test, named in its commit message, and coverage runs in CI.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks; the slice flow through placement with its layout checks; the slice's equivalence proof; the top flow through placement; the floorplan and scan check with its bad cases; early sign-off of both levels; the reset and scan shift checks with their bad cases; the bad cases of the final-layout figures (about 18 minutes) |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks; the slice flow through placement with its layout checks; the slice's equivalence proof; the top flow through placement; the floorplan and scan check with its bad cases; early sign-off of both levels; the reset and scan shift checks with their bad cases; the bad cases of the final-layout figures (about 20 minutes) |
 | `make bench`, `make bench-four-state` | testbench runs in Verilator and in the four-state simulator |
 | `make model` | protocol models (not in CI; installs the Debian package rumur if missing) |
 | `make slice`, `make top` | one level from RTL through placement, views and picture |
-| `make slice-route`, `make top-layout` | the slice to GDS with its routed views; the top's clock tree with the H-tree, routing, ECO and GDS |
+| `make slice-route`, `make top-layout` | the slice to GDS with its routed views; the top's clock tree with the H-tree, routing, ECO, GDS and pictures |
 | `make flat-timing`, `make final-figures`, `make idle-power` | the project's own checks of the routed levels (`flat-timing-bad`, `idle-power-bad`: their bad cases) |
-| `make signoff` | both levels from a clean build to GDS, the sign-off command on each, and the own checks (39 minutes here) |
+| `make signoff` | both levels from a clean build to GDS, the sign-off command on each, the own checks and the top's cells by origin (43 minutes here) |
+| `make handoff` | after `make signoff`: the hand-off views into `build/handoff`, each read back, and the read-back's bad cases |
 
 The project needs the machine's `signoff` command, which is the project's sign-off; only SIGNOFF PASS is signed
 off. Synthesis, the router, the simulator and the equivalence checker are named, with their versions and the step
@@ -103,8 +166,8 @@ each runs, in [tools/README.rst](tools/README.rst). Build results go to `build/`
 | `tb/` | reference model and testbench; `tb/cells/` simulation models of the kit cells that the RTL instantiates |
 | `model/` | protocol models |
 | `constraints/` | SDC by level and mode |
-| `flow/` | flow settings and hook scripts by level, with the top's H-tree, spine balance and ECO |
-| `scripts/`, `tests/` | the project's own checks (floorplan and scan, flat timing, final-layout figures, idle power, reset and scan shift) with their bad inputs, and the bump plan |
+| `flow/` | flow settings and hook scripts by level, with the top's H-tree, spine balance, ECO and pictures |
+| `scripts/`, `tests/` | the project's own checks (floorplan and scan, flat timing, final-layout figures, idle power, reset and scan shift, hand-off read-back) with their bad inputs, and the bump plan |
 | `signoff/`, `design.json`, `designs/` | sign-off configurations, locked limits and open items |
-| `doc/` | specification, interface, review table, protocol models, integration notes |
+| `doc/` | specification, interface, review table, protocol models, integration notes, release notes |
 | `runs/` | run table, run records, sign-off figures and layout pictures |
