@@ -37,25 +37,26 @@ The block was timed with the pin driven by a ``BUFx4f_ASAP7_75t_R``, which the
 constraints give every input, ``core_clk`` included. They set no input
 transition and no clock latency, so the model driver starts from an ideal edge
 and every figure below counts from that edge. This gives a rising slew at the
-pin of 14.8 ps at SS and 7.6 ps at FF, and the driver's own delay (4.5 ps at
+pin of 14.9 ps at SS and 7.6 ps at FF, and the driver's own delay (4.6 ps at
 SS, 2.3 ps at FF) is part of each arrival. A slower edge from the spine delays
 the root buffer and so every arrival in the block by about the same amount,
-which leaves skew and tap spread as they are but eats into the 23 ps left on
-insertion delay. The chip must then time the block flat with its own edge.
+which leaves skew and tap spread as they are but eats into the 30.8 ps left
+on insertion delay. The chip must then time the block flat with its own edge.
 
 The port budgets of the block count from the mean clock arrival at its
-registers. In flat timing that mean lies 489.5 ps after the ideal edge at SS and
-277.6 ps at FF. The top's own registers alone, as the top's sign-off measures
-them, give 486.6 and 275.4 ps. The spine should therefore treat the pin as a
-clock sink with that insertion delay at each corner. For example, if the chip
-clocks the registers that exchange data with the block at time T, the edge
-should reach the pin at T - 489.5 ps at SS and T - 277.6 ps at FF. An offset
-of d either way is skew between the chip and the block, which the block's
-budgets do not contain beyond the uncertainty above. It comes out of the
-chip's side of the budgets. A late pin takes d of hold from the chip's paths
-into the block and d of setup from those out of it, and an early pin does the
-reverse. Note that the block's latency at FF is 0.57 of that at SS, so a chip
-tree that scales differently between corners leaves an offset at one of them.
+registers. In flat timing that mean lies 484.0 ps after the ideal edge at SS
+and 273.7 ps at FF. The top's own registers alone, as the top's sign-off in the
+same run measures them, give 484.0 and 273.4 ps. The spine should therefore
+treat the pin as a clock sink with that insertion delay at each corner. For
+example, if the chip clocks the registers that exchange data with the block at
+time T, the edge should reach the pin at T - 484.0 ps at SS and T - 273.7 ps at
+FF. An offset of d either way is skew between the chip and the block, which the
+block's budgets do not contain beyond the uncertainty above. It comes out of
+the chip's side of the budgets. A late pin takes d of hold from the chip's
+paths into the block and d of setup from those out of it, and an early pin does
+the reverse. Note that the block's latency at FF is 0.57 of that at SS, so a
+chip tree that scales differently between corners leaves an offset at one of
+them.
 
 What the block's tree adds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -71,45 +72,49 @@ except insertion delay, which is the latest late arrival.
      - FF
      - Limit
    * - H-tree tap arrival at the four slice clock pins
-     - 190.2 to 191.6
-     - 116.0 to 117.3
+     - 180.9 to 184.0
+     - 109.5 to 112.3
      -
    * - tap spread
-     - 1.5
-     - 1.3
+     - 3.0
+     - 2.8
      - 20
    * - register clock arrival, earliest to latest, both levels
-     - 469.1 to 516.4
-     - 259.0 to 292.5
+     - 467.7 to 508.7
+     - 259.0 to 288.6
      -
    * - mean register clock arrival
-     - 489.5
-     - 277.6
+     - 484.0
+     - 273.7
      -
    * - SRAM clock arrival, earliest to latest
-     - 407.9 to 528.7
-     - 231.3 to 302.2
+     - 406.5 to 521.0
+     - 226.6 to 297.1
      -
    * - insertion delay to any flop or SRAM clock pin
-     - 572.1
-     - 325.7
+     - 564.2
+     - 320.4
      - 595
    * - skew across both levels (registers)
-     - 47.3
-     - 33.4
+     - 41.0
+     - 29.6
      - 100
    * - worst slew at a flop or SRAM clock pin
      - 58.0
      - 30.0
      -
 
-These figures are from ``make flat-timing`` in ``func``, at commit 55ac839 on
-the layout of commit dd16be6 (``rou_top.def`` sha256 ``2d218696``, SPEF files
-``2563aa08`` for the top and ``5689b2bd`` for the slice). In ``shift`` they are
-the same, except that the latest arrival at FF is 333.8 ps, at a scan lockup
-latch of the top. The latest arrival at SS is the read clock of a merge-word
-SRAM in ``u_slice0``, and the earliest SRAM arrival is at a descriptor SRAM
-of the top (``u_desc_banks.u_sram3``). The TT corner was not timed.
+These figures are from ``make flat-timing`` in ``func``, in the release run
+(``make signoff`` in a clean clone of commit ``3bedeac``), on ``rou_top.def``
+sha256 ``1d59affe``, ``rou_top.v`` ``9ee99b50``, ``rou_top.spef`` ``e51b5ef0``,
+``rou_slice.v`` ``bed01552`` and ``rou_slice.spef`` ``bcc07e8b``. In ``shift``
+they are the same to within 0.1 ps, except at FF. There a register of the
+register port (``u_control.u_cfg_port``), which shift clocks from ``core_clk``
+through the test clock mux, sets the insertion delay at 331.4 ps and the latest
+register arrival at 309.5 ps, which widens the skew to 50.5 ps. The latest
+arrival at SS is the read clock of a merge-word SRAM in ``u_slice2``, and the
+earliest SRAM arrival is at a descriptor SRAM of the top
+(``u_desc_banks.u_sram0``). The TT corner was not timed flat.
 
 Resets
 ------
@@ -209,110 +214,110 @@ at FF, both in ``func``.
      - in
      - 600 / 0
      - the slice's reset register in the top
-     - +443.4 ``u_slice1``
-     - +67.8 ``u_slice3``
+     - +496.9 ``u_slice1``
+     - +85.7 ``u_slice3``
    * - ``cin_valid``
      - in
      - 600 / 0
      - the slice's crossbar feed, spine centre
-     - +543.5 ``u_slice3``
-     - +89.5 ``u_slice0``
+     - +562.2 ``u_slice3``
+     - +96.3 ``u_slice0``
    * - ``cin_data[61:0]``
      - in
      - 600 / 0
      - the slice's crossbar feed, spine centre
-     - +390.7 ``u_slice1``
-     - +44.7 ``u_slice0``
+     - +279.2 ``u_slice1``
+     - +53.7 ``u_slice0``
    * - ``cin_credit``
      - out
      - 600 / 0
      - the slice's crossbar feed, spine centre
-     - +616.7 ``u_slice0``
-     - +70.7 ``u_slice2``
+     - +684.4 ``u_slice0``
+     - +63.7 ``u_slice2``
    * - ``new_valid``
      - in
      - 600 / 0
      - dispatch, south end (longest to the north slices)
-     - +435.7 ``u_slice2``
-     - +75.2 ``u_slice3``
+     - +398.3 ``u_slice0``
+     - +77.0 ``u_slice3``
    * - ``new_parent[7:0]``
      - in
      - 600 / 0
      - dispatch, south end
-     - +410.2 ``u_slice2``
-     - +86.5 ``u_slice3``
+     - +369.2 ``u_slice1``
+     - +82.0 ``u_slice1``
    * - ``new_flow[6:0]``
      - in
      - 600 / 0
      - dispatch, south end
-     - +586.2 ``u_slice1``
-     - +71.8 ``u_slice2``
+     - +539.4 ``u_slice2``
+     - +66.8 ``u_slice3``
    * - ``new_count[1:0]``
      - in
      - 600 / 0
      - dispatch, south end
-     - +513.8 ``u_slice1``
-     - +77.9 ``u_slice0``
+     - +475.0 ``u_slice1``
+     - +82.0 ``u_slice2``
    * - ``new_credit``
      - out
      - 600 / 0
      - dispatch, south end
-     - +451.8 ``u_slice2``
-     - +95.4 ``u_slice3``
+     - +470.7 ``u_slice2``
+     - +89.2 ``u_slice1``
    * - ``srel_valid``
      - out
      - 600 / 0
      - release queue and merge, north end (longest from the south slices)
-     - +184.0 ``u_slice0``
-     - +114.5 ``u_slice2``
+     - +179.8 ``u_slice0``
+     - +94.7 ``u_slice2``
    * - ``srel_parent[7:0]``
      - out
      - 600 / 0
      - release queue and merge, north end
-     - +498.1 ``u_slice3``
-     - +51.6 ``u_slice0``
+     - +453.7 ``u_slice1``
+     - +49.1 ``u_slice3``
    * - ``srel_handles[127:0]``
      - out
      - 600 / 0
      - release queue and merge, north end
-     - +114.5 ``u_slice1``
-     - +59.0 ``u_slice3``
+     - +291.9 ``u_slice1``
+     - +54.1 ``u_slice3``
    * - ``srel_info[21:0]``
      - out
      - 600 / 0
      - release queue and merge, north end
-     - +342.7 ``u_slice1``
-     - +51.8 ``u_slice2``
+     - +418.8 ``u_slice1``
+     - +47.1 ``u_slice3``
    * - ``srel_credit``
      - in
      - 600 / 0
      - release queue and merge, north end
-     - +567.4 ``u_slice0``
-     - +95.8 ``u_slice2``
+     - +351.9 ``u_slice1``
+     - +86.0 ``u_slice3``
    * - ``err_valid``
      - out
      - 600 / 0
      - error registers of the control block, south end
-     - +401.3 ``u_slice3``
-     - +68.3 ``u_slice1``
+     - +422.0 ``u_slice3``
+     - +65.7 ``u_slice1``
    * - ``err_cause[2:0]``
      - out
      - 600 / 0
      - error registers of the control block, south end
-     - +415.1 ``u_slice2``
-     - +46.8 ``u_slice0``
+     - +525.0 ``u_slice2``
+     - +88.1 ``u_slice1``
    * - ``err_parent[7:0]``
      - out
      - 600 / 0
      - error registers of the control block, south end
-     - +410.9 ``u_slice2``
-     - +44.7 ``u_slice0``
+     - +462.3 ``u_slice2``
+     - +86.1 ``u_slice1``
    * - ``tmo_tick``
      - in
      - 600 / 0
      - timeout tick of the control block, one for all four
-     - +354.0 ``u_slice2``
-     - +84.2 ``u_slice0``
+     - +309.0 ``u_slice3``
+     - +117.6 ``u_slice0``
    * - ``scan_en``
      - in
      - 600 / 0
@@ -329,31 +334,38 @@ at FF, both in ``func``.
      - in
      - 600 / 0
      - the top's ``scan_in`` pins, south edge
-     - +48.4 ``u_slice2``
-     - +28.0 ``u_slice0``
+     - +110.2 ``u_slice2``
+     - +25.5 ``u_slice0``
    * - ``scan_out[7:0]``
      - out
      - 600 / 0
      - lockup latch of the top's chain
-     - +92.0 ``u_slice2``
-     - +71.3 ``u_slice0``
+     - +104.2 ``u_slice2``
+     - +55.1 ``u_slice3``
 
 Every port meets setup and hold at all four instances. The release request is
-tightest at the south slices on four of its five ports, and the create, error
-and tick ports mostly at the north ones, as the longest wires in the derivation
-predict. The smallest
-functional margins are +114.5 ps of setup on ``srel_handles`` and +44.7 ps of
-hold on ``cin_data`` and ``err_parent``. ``scan_in`` and ``scan_out`` are timed
-in ``func`` although they carry no function there. ``scan_in`` ends at the scan
+tightest at the south slices on all five of its ports, and the error and tick
+ports at the north ones, as the longest wires in the derivation predict. The
+create ports do not follow the wire length. ``new_valid``, ``new_parent`` and
+``new_count`` are tightest at a south slice, and at ``u_slice0`` the top drives
+``new_valid`` through three inverters of about 90 ps each. The smallest
+functional margins are +179.8 ps of setup on ``srel_valid`` at ``u_slice0``,
+where the valid fans out into the top's release queue, and +47.1 ps of hold on
+``srel_info`` at ``u_slice3``. ``scan_in`` and ``scan_out`` are timed in
+``func`` although they carry no function there. ``scan_in`` ends at the scan
 inputs of the slice's first scan flops and ``scan_out`` at the top's lockup
-latches. Each slice chain starts at a ``scan_in`` pin of the top, so the smallest
-margin of the table (+48.4 ps at ``u_slice2``) is what the top pin's 445 ps
-budget and the wire from the south edge to a north slice leave. In ``shift``
-these ports are timed at 10 ns, where the whole block passes setup and hold.
-The figures come from ``make flat-timing`` at commit 55ac839 on the layout of
-commit dd16be6 (``rou_top.v`` sha256 ``b0faa221``, ``rou_top.spef``
-``2563aa08``, ``rou_slice.v`` ``1c1e7ccd``, ``rou_slice.spef`` ``5689b2bd``).
-The target writes each instance's figure to ``build/flat_timing/slice_ports.txt``.
+latches. Each slice chain starts at a ``scan_in`` pin of the top, so the
+``scan_in`` margin (+110.2 ps at ``u_slice2``) is what the top pin's 445 ps
+budget and the wire from the south edge to a north slice leave. The smallest
+setup margin of the table, +104.2 ps on ``scan_out`` at ``u_slice2``, ends at a
+lockup latch that opens on the falling edge, so that path has half a period.
+The smallest hold margin is +25.5 ps on ``scan_in`` at ``u_slice0``. In
+``shift`` these ports are timed at 10 ns, where the whole block passes setup
+and hold. The figures come from ``make flat-timing`` in the release run
+(``make signoff`` in a clean clone of commit ``3bedeac``), on ``rou_top.v``
+sha256 ``9ee99b50``, ``rou_top.spef`` ``e51b5ef0``, ``rou_slice.v``
+``bed01552`` and ``rou_slice.spef`` ``bcc07e8b``. The target writes each
+instance's figure to ``build/flat_timing/slice_ports.txt``.
 
 Throughput to plan for
 ----------------------
@@ -362,6 +374,66 @@ The block makes one release per cycle (900 Mpkt/s) when flows spread over two or
 more slices, and takes one completion per slice per cycle. One slice alone is
 limited to 450 Mpkt/s, so traffic whose flow identifiers all fold into one slice
 runs at half rate. One full slice stops all dispatch until it releases parents.
+
+Power
+-----
+
+The table gives the power of the whole block, top and four slices, at 900 MHz
+in ``func``. Idle is the bench's idle test, 2,500 cycles with traffic stopped,
+and full load 3,000 cycles of its sustained workload. The activity of each
+comes from a simulation of the routed netlists, and the power is reported with
+both levels' extracted parasitics. The clock network is the H-tree, the clock
+buffers and gates of the spine and the slices with the clock nets they drive,
+and the power that registers draw at their clock pins. The ``core_clk`` input
+net up to the H-tree's root buffer is not included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power (mW)
+     - Idle, TT
+     - Full load, TT
+     - Idle, SS
+     - Full load, SS
+   * - clock network
+     - 8.783
+     - 45.102
+     - 6.958
+     - 35.409
+   * - other standard cells
+     - 0.082
+     - 16.308
+     - 0.734
+     - 13.631
+   * - standard cells
+     - 8.865
+     - 61.410
+     - 7.691
+     - 49.040
+   * - SRAMs (32), estimate
+     - 13.810
+     - 140.000
+     - 13.810
+     - 140.000
+   * - whole block, estimate
+     - 22.675
+     - 201.410
+     - 21.501
+     - 189.040
+
+The kit's SRAM models are typical only, so the SRAM figures are estimates and
+the same figure stands at SS. The whole-block figures include them and are
+estimates too. They are not the fixed SRAM figures that the drop analysis
+takes (specification, Power). The specification limits the standard-cell idle
+power to 15% of full load, and that limit is judged at TT, where the block
+gives 14.44%. SS gives 15.68%, because the standard cells' leakage grows at
+100 C while their dynamic power falls, and that figure is a report only.
+
+The figures come from ``make idle-power`` in the release run (``make signoff``
+in a clean clone of commit ``3bedeac``), on ``rou_top.v`` sha256 ``9ee99b50``,
+``rou_top.spef`` ``e51b5ef0``, ``rou_slice.v`` ``bed01552`` and
+``rou_slice.spef`` ``bcc07e8b``. ``build/idle_power/power_split.txt`` holds the
+table with the clock network split into its parts.
 
 Hand-off views
 --------------
@@ -421,4 +493,4 @@ with their layouts is in the Hand-off views run record.
 
 The H-tree script is ``flow/rou_top/htree.tcl``, and its tap-arrival report is
 written at SS and FF by the top's post-tree hook. The slice budgets are the
-table above, and the power figures the section below.
+table above, and the power figures the Power section above.
