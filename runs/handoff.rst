@@ -3,10 +3,12 @@ Hand-off views
 
 ``make handoff`` writes the views that chip integration takes from the block into ``build/handoff``, reads each
 one back in the tool that will use it, and compares every timing view with the routed layout that it stands for.
-The run recorded here took 1 min 26 s on 4 threads (two earlier runs on the same layouts took 1 min 9 s and
-1 min 20 s while other jobs ran on the machine), at commit ``6b3d747``, on the routed layouts that
-``make signoff`` left in ``build/`` (``rou_top.v`` with SHA-256 ``b0faa2213c2ca616…``, ``rou_slice.v`` with
-``1c1e7ccdf2fc12dc…``). ``build/handoff/MANIFEST.txt`` lists the checksum of every view.
+The run recorded here is the release run at commit ``3bedeac``, in a clean clone, on the routed layouts that
+``make signoff`` had just left in its ``build/`` (``rou_top.v`` with SHA-256 ``9ee99b5083fb1eba…``,
+``rou_slice.v`` with ``bed01552355539ae…``). ``build/handoff/MANIFEST.txt`` lists the checksum of every view.
+``make handoff`` took 52 s on 4 threads and stopped at the end of its read-back, on the failed comparison described
+below, before its bad cases. These were run afterwards on the same views as ``make -f tools/handoff.mk handoff-bad``
+(29 s).
 
 What was built
 --------------
@@ -78,10 +80,11 @@ What was read back
      - the hand-off copies of the router's databases read, and each level's SPEF read under each corner's name
        with no warning
 
-The netlists linked with 174,156 leaf instances (top with its slices) and 28,578 (slice), and all four SDCs read
-without a warning. The LEF of each level gave 283.424 x 284.040 um with 1,128 pins (top) and 103.680 x 120.960 um with 278 pins
-(slice), as in the layouts. The GDS gave the die outline, the slices at ``r0``, ``m90``, ``m0`` and ``r180`` in the
-four quadrants, and 287 cells with only the three SRAMs empty.
+Every read-back but the timing comparison passed (13 of the 14 steps). The netlists linked with 166,986 leaf
+instances (top with its slices) and 28,578 (slice), and all four SDCs read without a warning. The LEF of each level
+gave 283.424 x 284.040 um with 1,128 pins (top) and 103.680 x 120.960 um with 278 pins (slice), as in the layouts.
+The GDS gave the die outline, the slices at ``r0``, ``m90``, ``m0`` and ``r180`` in the four quadrants, and 290
+cells with only the three SRAMs empty.
 
 How the timing views are compared
 ---------------------------------
@@ -95,17 +98,30 @@ clock-to-output arcs. Neither side has a driving cell, since the views are writt
 
 A view cannot give the clock reconvergence credit that a port path gets in the layout, where the launching register
 and the reference register share part of the tree. The layout session therefore reports each group twice, and the
-view is compared with the figures without that credit. The credit is up to 32.1 ps (top, SS) and 24.1 ps (slice,
+view is compared with the figures without that credit. The credit is up to 33.79 ps (top, SS) and 24.11 ps (slice,
 SS), and the chip sees the view that much pessimistic on output ports. Clock latency is compared without derates on
 both sides, since the views' clock tree paths leave them out.
 
 A view may hide no slack and cost little: the comparison fails where the view's slack is more than 1.0 ps above the
 layout's or more than 11.1 ps (1% of the ``func`` period) below it, or where a latency differs by more than 1.0 ps,
-a figure is missing on one side, or a group has paths on one side only. The pessimism bound was set after the first
-run had shown the largest pessimism (7.84 ps), which is explained below.
+a figure is missing on one side, or a group has paths on one side only. The pessimism bound was set after a run on
+earlier layouts had shown 7.84 ps of pessimism on the dispatch inputs' hold.
 
 Results
 -------
+
+The comparison fails on the dispatch inputs' setup of the top at SS and TT:
+
+.. code-block:: text
+
+   handoff-compare: FAIL rou_top SS dispatch_in setup_slack_ps: over tolerance (layout 113.78, view 97.30)
+   handoff-compare: FAIL rou_top TT dispatch_in setup_slack_ps: over tolerance (layout 264.67, view 251.93)
+   handoff-check: 13 passed, 1 failed
+
+The view is 16.48 ps (SS) and 12.74 ps (TT) pessimistic there, against the bound of 11.1 ps, and 10.76 ps at FF,
+inside it. This is a miss of the project's own check, and the check is kept failing. The release's views are the
+ones of this run, so a chip that times the block from them sees the dispatch inputs' setup up to 16.5 ps worse than
+the layout has it. The cause is traced below.
 
 Top level at SS, one of the six tables in ``build/handoff/check/comparison.rst`` (slack and latency in ps; "no
 CRPR" is the layout without reconvergence credit, which the view is held to):
@@ -117,40 +133,40 @@ CRPR" is the layout without reconvergence credit, which the view is held to):
      - Setup: layout / no CRPR / view
      - Hold: layout / no CRPR / view
    * - completion in
-     - 54.48 / 54.48 / 54.48
-     - 12.09 / 12.09 / 12.09
+     - 64.46 / 64.46 / 64.45
+     - 16.76 / 16.76 / 16.76
    * - completion out
-     - 130.50 / 98.40 / 98.23
-     - 168.29 / 136.19 / 135.85
+     - 101.50 / 67.71 / 67.63
+     - 185.10 / 158.55 / 158.27
    * - dispatch in
-     - 83.90 / 83.90 / 81.81
-     - 47.76 / 47.76 / 39.92
+     - 113.78 / 113.78 / 97.30 (fails)
+     - 35.81 / 35.81 / 35.81
    * - dispatch out
-     - 103.99 / 71.90 / 71.53
-     - 211.93 / 179.83 / 179.36
+     - 168.94 / 142.39 / 142.78
+     - 175.72 / 149.16 / 148.87
    * - release in
-     - 92.05 / 92.05 / 92.05
-     - 55.82 / 55.82 / 55.83
+     - 67.24 / 67.24 / 67.23
+     - 88.06 / 88.06 / 88.07
    * - release out
-     - 231.21 / 207.15 / 207.01
-     - 75.41 / 51.36 / 50.83
+     - 113.80 / 87.25 / 87.16
+     - 86.40 / 59.85 / 59.27
    * - register in
-     - 5161.62 / 5161.62 / 5161.62
-     - 150.78 / 150.78 / 150.77
+     - 5061.78 / 5061.78 / 5061.77
+     - 209.15 / 209.15 / 209.15
    * - register out
-     - 5638.48 / 5608.11 / 5607.76
-     - 108.46 / 92.92 / 92.49
+     - 5592.69 / 5562.38 / 5561.58
+     - 118.78 / 88.47 / 88.08
    * - reset in
-     - 219.45 / 219.45 / 1178.20 (not compared)
+     - 335.11 / 335.11 / 1266.62 (not compared)
      - no path / no path / no path
    * - test in
-     - 87.44 / 87.44 / 87.43
-     - 57.78 / 57.78 / 57.78
+     - 138.17 / 138.17 / 138.17
+     - 28.96 / 28.96 / 28.97
    * - test out
-     - 174.26 / 142.16 / 141.31
-     - 135.09 / 102.99 / 102.83
+     - 160.46 / 126.67 / 126.47
+     - 115.16 / 81.37 / 81.14
 
-The latency with the slices' inner trees is 390.74 to 535.57 ps for ``core_clk`` and 247.87 to 294.65 ps for
+The latency with the slices' inner trees is 389.18 to 527.99 ps for ``core_clk`` and 297.20 to 334.81 ps for
 ``cfg_clk``, the same in the view and the layout.
 
 Every level and corner:
@@ -162,42 +178,136 @@ Every level and corner:
      - View slack against the layout without CRPR (ps)
      - Latency difference (ps)
      - Largest reconvergence credit (ps)
+     - Verdict
    * - ``rou_top`` SS
-     - -7.84 to +0.01
+     - -16.48 to +0.39
      - 0.00
-     - 32.10
+     - 33.79
+     - fails (dispatch in, setup)
    * - ``rou_top`` FF
-     - -1.89 to +0.01
+     - -10.76 to +0.01
      - 0.00
-     - 21.73
+     - 25.45
+     - passes
    * - ``rou_top`` TT
-     - -2.48 to +0.01
+     - -12.74 to +0.01
      - 0.00
-     - 23.48
+     - 32.40
+     - fails (dispatch in, setup)
    * - ``rou_slice`` SS
      - -0.68 to +0.00
      - 0.00
      - 24.11
+     - passes
    * - ``rou_slice`` FF
      - -0.37 to +0.01
      - 0.00
      - 11.43
+     - passes
    * - ``rou_slice`` TT
      - -0.39 to +0.01
      - 0.00
      - 19.58
+     - passes
 
-Input groups match to 0.01 ps and output groups to 0.9 ps, except the dispatch inputs of the top. There the view's
-rising hold arc of ``disp_data[116]`` is 386.60 ps at zero transitions, against 377.38 ps from the layout's path
-(capture clock 508.33, library hold -13.43, data 117.52), while its falling arc agrees within 0.4 ps. The view is
-therefore 7.84 ps pessimistic on dispatch hold at SS and 2.1 ps on dispatch setup. We did not trace the cause inside
-the model writer.
+Apart from the dispatch inputs of the top, input groups match to 0.01 ps and output groups to 0.8 ps.
 
 The reset pins of the top are not compared. The SDC bounds them by ``set_max_delay -ignore_clock_latency`` to the
 reset synchronizers, while the view turns those paths into recovery arcs at the block's clock pin that hold the inner
-clock latency, so the view shows 959 ps (SS), 536 ps (FF) and 694 ps (TT) more slack than the layout. The chip must
-take the reset pins' bound from the SDC, not from the view. The slice's reset, which is synchronous, compares within
-0.01 ps.
+clock latency, so the view shows 931.51 ps (SS), 534.92 ps (FF) and 679.45 ps (TT) more slack than the layout. The
+chip must take the reset pins' bound from the SDC, not from the view. The slice's reset, which is synchronous,
+compares within 0.01 ps.
+
+Dispatch setup
+--------------
+
+We timed the release's top database again in sessions of the router with the same libraries, SPEF and SDC as the
+view session. Written again there, the views and the whole comparison came out as in the release run. The worst port
+is ``disp_data[0]``. In the layout its path passes four inverters (``rebuffer7421``, ``rebuffer7422``,
+``rebuffer2295``, ``rebuffer2294``), an AO32 and an AO21 to ``u_dispatch.in_data[0]``, an SDFHx1 clocked behind the
+clock gate ``clockgate$_660``. At SS, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``disp_data[0]``, SS
+     - falling
+     - rising
+   * - data delay from the pin, late
+     - 417.07
+     - 382.77
+   * - capture clock, early
+     - 432.65
+     - 432.65
+   * - library setup
+     - 27.03
+     - 38.46
+   * - setup seen from the pin, layout
+     - 11.45
+     - -11.42
+   * - view's setup arc at zero transitions
+     - 27.94
+     - -7.80
+
+Both edges share the capture clock but are off by different amounts, so the difference lies on the data side. We
+ruled out the following:
+
+- Derates. With every derate removed in the writing session, the falling arc stays 15.72 ps and the rising arc
+  3.45 ps above the layout timed the same way. With only the late or only the early derates it is 16.49 or 15.72 ps.
+- Reconvergence credit. The arcs are the same when the writing session has it off.
+- Other endpoints. ``disp_data[0]`` reaches only that register's D pin. The listing searched every path group, the
+  clock-gate enables among them, and unconstrained endpoints.
+- Input and clock transitions. Both sides are timed at zero transition, the view at the first entry of its tables.
+
+Compared port by port, 66 of the 290 dispatch input arcs are more than 2 ps above the layout (33 bits, both edges,
+up to 18.52 ps on ``disp_data[92]``), while all 1,042 arcs of the completion and release inputs agree within
+0.01 ps. The two bits that we traced, ``disp_data[0]`` and ``disp_data[92]``, each reach their AO21 twice, at A2
+straight from the inverters and at B through the AO32, 81 ps later on ``disp_data[0]``. The excess sits at that
+gate. With the AO21's A2 arc disabled in the writing session, the falling arc's excess fell from 16.49 to 3.71 ps.
+With the AO32's B2 arc disabled instead, so that only the A2 way is left, 13.61 ps remained.
+
+The cause is the router's timing of gate inputs that carry one signal as switching together, which is on by
+default. In the layout it shows where inputs share a net (the register port case below), and it moved the dispatch
+setup paths by 0.015 ps at most. The model writer also takes the two inputs of the AO21, which one port reaches by
+two ways, as switching together. With this timing turned off in the writing session, the ``disp_data[0]`` arcs
+became 11.45 and -11.42 ps, equal to the layout, and all 66 dispatch arcs came within 0.01 ps. The same timing
+raises the view's hold arcs on the dispatch bits by up to 19.26 ps (``disp_data[96]``). In this layout none of
+those bits becomes the group's worst, so dispatch hold agrees here. It is the likely cause of the 7.84 ps of hold
+pessimism on the earlier layouts, which were not timed again.
+
+Turning the joint switching off was tried in two places, on all six comparisons (in ps, view slack against the
+layout without CRPR):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, corner
+     - As released
+     - Off in the writing only
+     - Off in the whole top session
+   * - ``rou_top`` SS
+     - -16.48 to +0.39, fails
+     - -0.80 to +1.28, fails (register in, hold)
+     - -0.80 to +0.39, passes
+   * - ``rou_top`` FF
+     - -10.76 to +0.01, passes
+     - -0.34 to +0.27, passes
+     - -0.34 to +0.01, passes
+   * - ``rou_top`` TT
+     - -12.74 to +0.01, fails
+     - -0.63 to +0.55, passes
+     - -0.63 to +0.01, passes
+   * - ``rou_slice`` SS, FF, TT
+     - -0.68 to +0.01, passes
+     - unchanged
+     - unchanged
+
+Off in the writing only, the views lose the joint switching on inputs that do share a net, which the layout keeps.
+The register port's hold at SS then comes out 1.28 ps optimistic, over the 1.0 ps bound, on the path from
+``cfg_req`` through the AO32 ``_49338_``, whose A1 and B1 share a net. Off in the whole session, every view figure
+agrees within 0.01 ps, but the layout figures that the view is held to move by up to 1.28 ps (register port hold at
+SS, 209.15 to 210.43), which changes the check's reference. Neither change is part of this release, and the check
+stays failing with its cause known.
 
 Bad inputs
 ----------
@@ -207,7 +317,8 @@ wrong layer (``tests/cases/handoff/lef_*.sed`` on the slice's LEF); a GDS with o
 emptied and a shape beyond the die (``spoil_gds.py``); a Liberty cut short and one without a pin
 (``view_*.sed`` on the slice's SS view); the slice's FF view timed against its SS layout; a netlist with an unknown
 cell and an SDC that names a missing port (``netlist_cell.sed``, ``sdc_port.sed``); and nine pairs of figure
-files for the comparison itself (``tests/cases/handoff/compare``), of which the clean pair must pass.
+files for the comparison itself (``tests/cases/handoff/compare``), of which the clean pair must pass. The run
+ended with "every bad case fails, as it must".
 
 Not checked
 -----------
@@ -217,6 +328,8 @@ Not checked
   file, or must place the outside clock itself as the wrapper session does.
 - Driving cells are left out on both sides of the comparison, so the views' tables are checked at zero input
   transition only.
+- The slice's views come from the same model writer with joint switching on. They compare within 0.7 ps, and were
+  not written again without it.
 - The shapes of the supply pins in the LEF are checked by layer, not shape by shape.
 - The GDS is not run through DRC or LVS here, and the SPEF and netlists are not compared with the GDS. Sign-off of
   each level covers those on the same files.
