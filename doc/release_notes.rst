@@ -84,8 +84,10 @@ bound on one group. The top's view reads the dispatch inputs 16.48 ps (SS) and
 12.74 ps (TT) more pessimistic than the layout, against a bound of 11.1 ps, and
 ``make handoff`` therefore ends in a failure. A pessimistic view hides no miss
 from the chip, but it costs the chip that much of its budget on
-``disp_valid`` and ``disp_data``. The run record on the hand-off views gives
-the comparison and what is known of the cause.
+``disp_data``. The view writer times the two inputs of a gate that one
+dispatch bit reaches by two ways as switching together, although they switch
+81 ps apart. The run record on the hand-off views gives the comparison, the
+evidence and two measured ways out, neither of which this release takes.
 
 Known weaknesses and margins
 ----------------------------

@@ -89,7 +89,7 @@ must. The comparison of each Liberty view with its routed level (144 figures) fa
 dispatch inputs read 16.48 ps (SS) and 12.74 ps (TT) more pessimistic in the view than in the layout, over the
 bound of 11.1 ps that the check allows, and 10.76 ps at FF; every other compared figure agrees within 0.8 ps,
 and the reset pins, which the views cannot bound, are left out of the comparison. The view is pessimistic, so it
-hides no miss from the chip. `runs/handoff.rst` gives the comparison and what is known of the cause, and
+hides no miss from the chip. `runs/handoff.rst` gives the comparison and the cause (open items below), and
 `doc/integration.rst` what the chip must deliver and take.
 
 ## What is closed and what is open
@@ -116,7 +116,9 @@ Open:
   `runs/crossbar_third_attempt.rst`). The specification (Throughput) explains why no bounded crossbar store
   reaches 900 under this traffic.
 - The hand-off comparison's miss on the top's dispatch inputs (view 16.48 ps pessimistic at SS against a bound
-  of 11.1 ps), whose cause inside the view writer is in `runs/handoff.rst`.
+  of 11.1 ps). The view writer times the two inputs of a gate that one dispatch bit reaches by two ways as
+  switching together, although they switch 81 ps apart; `runs/handoff.rst` gives the evidence and two measured
+  ways out, neither taken.
 
 Known weaknesses and margins:
 
