@@ -481,6 +481,9 @@ that wrote them, and ``build/handoff/check/comparison.rst`` the comparison.
 
 A view may be at most 1 ps optimistic and 11.1 ps (1% of the period)
 pessimistic against its layout, and its clock latency must agree within 1 ps.
+In release 1.0 the top's view misses that bound on the dispatch inputs, where
+it is 16.48 ps pessimistic at SS, 12.74 ps at TT and 10.76 ps at FF, so the
+chip loses that much of the ``disp_data`` budget (Hand-off views run record).
 The Liberty views cover ``func``. They carry the block's derates in their setup
 and hold arcs only, so the chip applies its own derates to the rest. They
 cannot carry clock reconvergence credit, so on output ports the chip sees the

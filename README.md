@@ -117,7 +117,7 @@ Open:
   reaches 900 under this traffic.
 - The hand-off comparison's miss on the top's dispatch inputs (view 16.48 ps pessimistic at SS against a bound
   of 11.1 ps). The view writer times the two inputs of a gate that one dispatch bit reaches by two ways as
-  switching together, although they switch 81 ps apart; `runs/handoff.rst` gives the evidence and two measured
+  switching together, although they switch apart (81 ps on `disp_data[0]`); `runs/handoff.rst` gives the evidence and two measured
   ways out, neither taken.
 
 Known weaknesses and margins:
