@@ -86,8 +86,9 @@ bound on one group. The top's view reads the dispatch inputs 16.48 ps (SS) and
 from the chip, but it costs the chip that much of its budget on
 ``disp_data``. The view writer times the two inputs of a gate that one
 dispatch bit reaches by two ways as switching together, although they switch
-apart (81 ps on ``disp_data[0]``). The run record on the hand-off views gives the comparison, the
-evidence and two measured ways out, neither of which this release takes.
+apart (81 ps on ``disp_data[0]``). The run record on the hand-off views
+gives the comparison, the evidence and two measured ways out, neither of which
+this release takes.
 
 Known weaknesses and margins
 ----------------------------
