@@ -11,7 +11,6 @@ it, so its lock check reads N/A; in the working tree ``signoff run --only lock``
 
 ::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  slack        36 of 36 items passed, 120 s
     PASS  lvs          7 of 7 items passed, 148 s
     PASS  gatesim      22 of 22 items passed, 395 s
