@@ -17,7 +17,8 @@ completion-throughput goal under saturating uniform traffic (846 against 900 Mco
 `signoff/pending` lists with its cause. The hand-off views build and read back, and their comparison with the
 layout misses the project's own bound on one port group (below). Every figure in this file comes from that run
 unless its row names another; the commits after `3bedeac` change records, documents and the picture script
-only. The release notes are in `doc/release_notes.rst`.
+only. CI (`.ci/run` on a clean clone with an empty HOME) passed at `b9d17bb` in 20 minutes. The release notes
+are in `doc/release_notes.rst`.
 
 ## Targets and measured results
 
@@ -43,9 +44,9 @@ only. The release notes are in `doc/release_notes.rst`.
 | completion throughput, least slice (`workload`) | 900 M/s | **846 (miss)** | bench; specification, Throughput |
 | release latency (`latency`) | <= 16 cycles | 14 | bench |
 | one slice alone (`one_slice`) | 450 Mpkt/s stated | 458 | bench |
-| utilization, slice / top over the cross (placed) | 54% / 52% planned | 55.0% / 50.3% (57.4% / 54.3% routed) | `make check-plan` in CI at `cdd3beb`; `make final-figures` |
+| utilization, slice / top over the cross (placed) | 54% / 52% planned | 55.0% / 50.3% (57.4% / 54.3% routed) | `make check-plan` in CI at `b9d17bb`; `make final-figures` |
 | scan chains, 36 within 10% of their mean | 10% | 0.7% (961 to 969 flops), shifted in the routed netlists | `make check-plan`, `make scan-shift SCAN_NETLISTS=final` |
-| no control output unknown after reset | none | none in 569 cycles | `make reset-x` in CI at `cdd3beb` |
+| no control output unknown after reset | none | none in 569 cycles | `make reset-x` in CI at `b9d17bb` |
 | coverage of the RTL, all runs | 90% lines and branches | 99.878% lines, 99.753% branches | top sign-off |
 | mutants (sign-off) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | top sign-off |
 
