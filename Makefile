@@ -11,7 +11,7 @@
 #   make final-figures hold-buffer area, SLVT share, utilization and the total drop of the routed levels
 #   make idle-power    idle against full-load standard-cell power of the final netlists (make idle-power-bad: its bad cases)
 #   make ci            what CI runs on every landing
-#   make signoff       every level from a clean build through sign-off
+#   make signoff       every level from a clean build through sign-off, held to runs/signoff.csv (RECORD=1 renews it)
 #
 # The tools behind each step, and their versions, are listed in tools/README.rst.
 
@@ -111,10 +111,13 @@ CI_STEPS := ci-function slice slice-equiv top check-plan early reset-x reset-x-b
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# Sign-off of both levels; the slice first, since the top reads its run
+# Sign-off of both levels; the slice first, since the top reads its run. Each level's figures are held to the
+# committed runs/signoff.csv; RECORD=1 writes this run's figures there instead, for a change that moves them.
+SIGNOFF_RECORD := $(if $(filter 1,$(RECORD)),--record,)
+
 signoff: slice slice-route top top-layout
-	signoff run signoff/rou_slice.toml
-	signoff run signoff/rou_top.toml --record
+	signoff run signoff/rou_slice.toml $(SIGNOFF_RECORD)
+	signoff run signoff/rou_top.toml $(SIGNOFF_RECORD)
 	$(MAKE) flat-timing flat-timing-bad final-figures
 	$(MAKE) scan-shift scan-shift-bad SCAN_NETLISTS=final
 	$(MAKE) idle-power
