@@ -6,6 +6,8 @@ module rou_cmp_port #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
+    input  wire         test_mode,
     input  wire         cmp_valid,
     output wire         cmp_ready,
     input  wire [63:0]  cmp_data,
@@ -24,10 +26,24 @@ module rou_cmp_port #(
     wire       push_certain;
     wire       room_next;
 
+    // Branch gate of the port register and its queues. Everything here holds still while no
+    // completion is offered or stored and ready is already up; ready is low only after reset
+    // or while a word waits, so a low ready keeps the gate open until it rises.
+    wire gated_clk;
+    wire queue_busy;
+    wire clock_enable = ~rst_n | test_mode | cmp_valid | input_valid | ~ready_reg | queue_busy;
+
+    rou_clock_gate u_branch_gate (
+        .clk         (clk),
+        .enable      (clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+    );
+
     assign cmp_ready = ready_reg;
     assign cmp_accept = cmp_valid & ready_reg;
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (!rst_n) begin
             input_valid <= 1'b0;
         end else begin
@@ -35,7 +51,7 @@ module rou_cmp_port #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (cmp_accept) begin
             input_slice <= cmp_data[9:8];
             input_word <= {cmp_data[63:10], cmp_data[7:0]};
@@ -47,8 +63,9 @@ module rou_cmp_port #(
         .WIDTH      (62),
         .BODY_DEPTH (BODY_DEPTH)
     ) u_voq (
-        .clk          (clk),
+        .clk          (gated_clk),
         .rst_n        (rst_n),
+        .busy         (queue_busy),
         .push         (input_valid),
         .push_slice   (input_slice),
         .push_data    (input_word),
@@ -67,7 +84,7 @@ module rou_cmp_port #(
 
     assign input_held = cmp_accept | (input_valid & ~push_certain);
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (!rst_n) begin
             ready_reg <= 1'b0;
         end else begin

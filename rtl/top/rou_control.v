@@ -119,6 +119,8 @@ module rou_control #(
     ) u_regs (
         .clk               (core_clk),
         .rst_n             (core_reset_n),
+        .scan_en           (scan_en),
+        .test_mode         (test_mode),
         .access_write      (access_write),
         .access_address    (access_address),
         .access_write_data (access_write_data),

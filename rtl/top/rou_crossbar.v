@@ -10,6 +10,8 @@ module rou_crossbar #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
+    input  wire         test_mode,
     input  wire [7:0]   cmp_valid,
     output wire [7:0]   cmp_ready,
     input  wire [511:0] cmp_data,
@@ -36,6 +38,8 @@ module rou_crossbar #(
             ) u_port (
                 .clk         (clk),
                 .rst_n       (rst_n),
+                .scan_en     (scan_en),
+                .test_mode   (test_mode),
                 .cmp_valid   (cmp_valid[port]),
                 .cmp_ready   (cmp_ready[port]),
                 .cmp_data    (cmp_data[64*port+63:64*port]),
@@ -56,6 +60,8 @@ module rou_crossbar #(
             rou_slice_feed u_feed (
                 .clk         (clk),
                 .rst_n       (rst_n),
+                .scan_en     (scan_en),
+                .test_mode   (test_mode),
                 .queue_valid (slice_queue_valid[8*slice+7:8*slice]),
                 .queue_data  (slice_queue_data[496*slice+495:496*slice]),
                 .queue_pop   (slice_queue_pop[8*slice+7:8*slice]),

@@ -9,6 +9,8 @@
 module rou_desc_banks (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
+    input  wire         test_mode,
     input  wire         write_valid,
     input  wire [9:0]   write_tag,
     input  wire [127:0] write_data,
@@ -33,6 +35,18 @@ module rou_desc_banks (
     reg  [3:0]   read_bank;
     reg          read_forward;
 
+    // Branch gate of the write buffers and the read registers. The SRAMs keep the ungated clock
+    // and their own enables.
+    wire gated_clk;
+    wire clock_enable = ~rst_n | test_mode | write_valid | read_valid | (|buffer_valid) | (|read_bank);
+
+    rou_clock_gate u_branch_gate (
+        .clk         (clk),
+        .enable      (clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+    );
+
     wire [7:0] read_row = read_tag[9:2];
     wire [7:0] write_row = write_tag[9:2];
 
@@ -48,7 +62,7 @@ module rou_desc_banks (
             assign write_bank[b] = write_here;
 
             // Write buffer
-            always @(posedge clk) begin
+            always @(posedge gated_clk) begin
                 if (!rst_n) begin
                     buffer_valid[b] <= 1'b0;
                 end else if (read_here) begin
@@ -58,7 +72,7 @@ module rou_desc_banks (
                 end
             end
 
-            always @(posedge clk) begin
+            always @(posedge gated_clk) begin
                 if (write_here & (read_here | buffer_valid[b])) begin
                     buffer_row[8 * b +: 8] <= write_row;
                     buffer_data[128 * b +: 128] <= write_data;
@@ -112,7 +126,7 @@ module rou_desc_banks (
     // Read bank and buffer forward for the data cycle
     wire [1:0] forward_bank = read_tag[1:0];
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (!rst_n) begin
             read_bank <= 4'd0;
         end else begin
@@ -120,7 +134,7 @@ module rou_desc_banks (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (read_valid) begin
             read_forward <= buffer_valid[forward_bank] & (buffer_row[8 * forward_bank +: 8] == read_row);
         end

@@ -13,6 +13,8 @@ module rou_dispatch #(
 ) (
     input  wire                   clk,
     input  wire                   rst_n,
+    input  wire                   scan_en,
+    input  wire                   test_mode,
     input  wire                   ctrl_enable,
     input  wire                   disp_valid,
     input  wire                   port_ready,
@@ -43,13 +45,24 @@ module rou_dispatch #(
 
     genvar s;
 
+    // Branch gate
+    wire gated_clk;
+    wire clock_enable;
+
+    rou_clock_gate u_branch_gate (
+        .clk         (clk),
+        .enable      (clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+    );
+
     // Input register
     wire accept = disp_valid & port_ready;
 
     reg         in_valid;
     reg [143:0] in_data;
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (!rst_n) begin
             in_valid <= 1'b0;
         end else begin
@@ -57,7 +70,7 @@ module rou_dispatch #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (accept) begin
             in_data <= disp_data;
         end
@@ -88,7 +101,7 @@ module rou_dispatch #(
         for (s = 0; s < 4; s = s + 1) begin : create
             assign take[s] = in_valid & (slice == s);
 
-            always @(posedge clk) begin
+            always @(posedge gated_clk) begin
                 if (!rst_n) begin
                     new_valid[s] <= 1'b0;
                 end else begin
@@ -96,7 +109,7 @@ module rou_dispatch #(
                 end
             end
 
-            always @(posedge clk) begin
+            always @(posedge gated_clk) begin
                 if (take[s]) begin
                     new_parent[8 * s +: 8] <= head_parent[8 * s +: 8];
                     new_flow[FLOW_BITS * s +: FLOW_BITS] <= flow;
@@ -107,7 +120,7 @@ module rou_dispatch #(
     endgenerate
 
     // Descriptor write and tag return
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (!rst_n) begin
             write_valid <= 1'b0;
             disp_tag_valid <= 1'b0;
@@ -117,7 +130,7 @@ module rou_dispatch #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (in_valid) begin
             write_tag <= {slice, parent};
             write_data <= in_data[127:0];
@@ -131,8 +144,9 @@ module rou_dispatch #(
     reg  [3:0]               credit_return;
     reg  [4*CREDIT_BITS-1:0] credit;
     wire [3:0]               slice_ok;
+    wire [3:0]               slice_quiet_ok;
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (!rst_n) begin
             credit_return <= 4'd0;
         end else begin
@@ -145,7 +159,7 @@ module rou_dispatch #(
             wire [CREDIT_BITS-1:0] count = credit[CREDIT_BITS * s +: CREDIT_BITS];
             wire [CREDIT_BITS-1:0] after_send = count + credit_return[s] - take[s];
 
-            always @(posedge clk) begin
+            always @(posedge gated_clk) begin
                 if (!rst_n) begin
                     credit[CREDIT_BITS * s +: CREDIT_BITS] <= NEW_DEPTH;
                 end else begin
@@ -160,16 +174,29 @@ module rou_dispatch #(
             wire parent_ok = take[s] ? has_three[s] : has_two[s];
 
             assign slice_ok[s] = credit_ok & parent_ok;
+
+            // The same with nothing taken, sent or returned, for the clock enable
+            assign slice_quiet_ok[s] = (count != {CREDIT_BITS{1'b0}}) & has_two[s];
         end
     endgenerate
 
     // Registered ready
-    always @(posedge clk) begin
+    wire ready_next = ctrl_enable & (&slice_ok);
+
+    always @(posedge gated_clk) begin
         if (!rst_n) begin
             ready <= 1'b0;
         end else begin
-            ready <= ctrl_enable & (&slice_ok);
+            ready <= ready_next;
         end
     end
+
+    // Without a dispatch in the pipeline, a create or a credit in flight, the only register that
+    // can move is ready, when the enable register or a slice's parents change. The ready term
+    // leaves out the dispatch port, which opens the gate by itself.
+    wire ready_quiet = ctrl_enable & (&slice_quiet_ok);
+
+    assign clock_enable = ~rst_n | test_mode | disp_valid | in_valid | write_valid | disp_tag_valid |
+                          (|new_valid) | (|new_credit) | (|credit_return) | (ready ^ ready_quiet);
 
 endmodule

@@ -8,6 +8,8 @@ module rou_regs #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        test_mode,
     input  wire        access_write,
     input  wire [15:0] access_address,
     input  wire [31:0] access_write_data,
@@ -37,6 +39,17 @@ module rou_regs #(
     localparam [15:0] ADDRESS_COMPLETION_BASE = 16'h0044;
     localparam [15:0] ADDRESS_RELEASE_COUNT = 16'h0064;
 
+    // Branch gate of the registers and counters
+    wire gated_clk;
+    wire clock_enable;
+
+    rou_clock_gate u_branch_gate (
+        .clk         (clk),
+        .enable      (clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+    );
+
     // Writable registers
     reg        enable;
     reg [31:0] timeout_period;
@@ -46,7 +59,7 @@ module rou_regs #(
     assign write_ctrl = access_write & (access_address == ADDRESS_CTRL);
     assign write_timeout = access_write & (access_address == ADDRESS_HEAD_TIMEOUT);
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (!rst_n) begin
             enable <= 1'b0;
             timeout_period <= 32'd0;
@@ -74,7 +87,7 @@ module rou_regs #(
     reg [35:0] parents_held;
     reg [3:0]  slice_free;
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (!rst_n) begin
             dispatch_event <= 1'b0;
             completion_event <= 8'd0;
@@ -92,7 +105,7 @@ module rou_regs #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         error_cause <= err_cause;
         error_parent <= err_parent;
     end
@@ -102,7 +115,7 @@ module rou_regs #(
     reg [31:0] release_count;
     reg [31:0] completion_count [0:7];
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (!rst_n) begin
             dispatch_count <= 32'd0;
             release_count <= 32'd0;
@@ -115,7 +128,7 @@ module rou_regs #(
     genvar port;
     generate
         for (port = 0; port < 8; port = port + 1) begin : g_completion
-            always @(posedge clk) begin
+            always @(posedge gated_clk) begin
                 if (!rst_n) begin
                     completion_count[port] <= 32'd0;
                 end else begin
@@ -142,7 +155,7 @@ module rou_regs #(
                 end
             end
 
-            always @(posedge clk) begin
+            always @(posedge gated_clk) begin
                 if (!rst_n) begin
                     cause_events[cause] <= 3'd0;
                     error_count[cause] <= 32'd0;
@@ -172,7 +185,7 @@ module rou_regs #(
         endcase
     end
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (!rst_n) begin
             last_valid <= 1'b0;
             last_cause <= 3'd0;
@@ -183,6 +196,17 @@ module rou_regs #(
             last_tag <= {first_slice, error_parent[8*first_slice +: 8]};
         end
     end
+
+    // Clock enable: a write, an event arriving or being counted, or a copied status that differs.
+    // The error cause and parent copies follow their slices only while an error is reported, which
+    // is the only time they are read.
+    wire counting = dispatch_event | (|completion_event) | release_event | (|error_valid) |
+                    (|cause_events[1]) | (|cause_events[2]) | (|cause_events[3]) | (|cause_events[4]) |
+                    (|cause_events[5]);
+    wire arriving = dispatch_accept | (|cmp_accept) | release_accept | (|err_valid);
+    wire status_moved = (parents_held != parents_in_use) | (slice_free != slice_has_free);
+
+    assign clock_enable = ~rst_n | test_mode | access_write | arriving | counting | status_moved;
 
     // Read data, zero for an unmapped address
     localparam [7:0] FLOWS = FLOWS_PER_SLICE;

@@ -9,6 +9,8 @@
 module rou_release_merge (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
+    input  wire         test_mode,
     input  wire [3:0]   head_valid,
     input  wire [31:0]  head_parent,
     input  wire [511:0] head_handles,
@@ -31,6 +33,18 @@ module rou_release_merge (
     localparam WIDTH = 278;
 
     integer i;
+
+    // Branch gate. With no queue head waiting, nothing selected, in flight, stored or on the port,
+    // and no free or accept pulse to clear, every register holds.
+    wire gated_clk;
+    wire clock_enable;
+
+    rou_clock_gate u_branch_gate (
+        .clk         (clk),
+        .enable      (clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+    );
 
     reg             flight_valid;
     reg [1:0]       flight_slice;
@@ -85,7 +99,7 @@ module rou_release_merge (
     rou_rr_arbiter #(
         .WIDTH (4)
     ) u_arbiter (
-        .clk     (clk),
+        .clk     (gated_clk),
         .rst_n   (rst_n),
         .request (request),
         .advance (granted),
@@ -114,7 +128,7 @@ module rou_release_merge (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (!rst_n) begin
             selected_valid <= 1'b0;
         end else if (selected_open) begin
@@ -122,7 +136,7 @@ module rou_release_merge (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (granted) begin
             selected_slice <= grant_slice;
             selected_parent <= grant_parent;
@@ -132,7 +146,7 @@ module rou_release_merge (
     end
 
     // Read in flight
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (!rst_n) begin
             flight_valid <= 1'b0;
         end else begin
@@ -140,7 +154,7 @@ module rou_release_merge (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (read_go) begin
             flight_slice <= selected_slice;
             flight_parent <= selected_parent;
@@ -158,7 +172,7 @@ module rou_release_merge (
     wire skid_pop = output_load & skid_used;
     wire landing_to_skid = flight_valid & ~(output_load & ~skid_used);
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (!rst_n) begin
             rel_valid <= 1'b0;
             skid_count <= 2'd0;
@@ -180,7 +194,7 @@ module rou_release_merge (
 
     wire [WIDTH-1:0] skid_head = skid_read ? skid_entry1 : skid_entry0;
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (skid_pop) begin
             {rel_info, rel_data} <= skid_head;
         end else if (output_load & flight_valid) begin
@@ -190,7 +204,7 @@ module rou_release_merge (
 
     // Every landing is also written into the free skid entry, which keeps rel_ready off these
     // enables. Only the pointer decides whether the entry counts.
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (flight_valid & ~skid_write) begin
             skid_entry0 <= landing;
         end
@@ -199,8 +213,11 @@ module rou_release_merge (
         end
     end
 
+    assign clock_enable = ~rst_n | test_mode | (|head_valid) | selected_valid | flight_valid | rel_valid |
+                          skid_used | (|free_valid) | release_accept;
+
     // Parent back to its free map, and the accepted release
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (!rst_n) begin
             free_valid <= 4'd0;
             release_accept <= 1'b0;
@@ -210,7 +227,7 @@ module rou_release_merge (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (flight_valid) begin
             free_parent <= flight_parent;
         end

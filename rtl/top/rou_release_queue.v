@@ -12,6 +12,8 @@ module rou_release_queue #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
+    input  wire         test_mode,
     input  wire         srel_valid,
     input  wire [7:0]   srel_parent,
     input  wire [127:0] srel_handles,
@@ -38,6 +40,17 @@ module rou_release_queue #(
     reg [POINTER_BITS-1:0] write_pointer;
     reg [COUNT_BITS-1:0]   count;
 
+    // Branch gate. An empty queue with no credit to send holds still until a request arrives.
+    wire gated_clk;
+    wire clock_enable;
+
+    rou_clock_gate u_branch_gate (
+        .clk         (clk),
+        .enable      (clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+    );
+
     wire [WIDTH-1:0] request = {srel_info, srel_handles, srel_parent};
     wire             stored = (count != {COUNT_BITS{1'b0}});
     wire             head_free = ~head_held | pop;
@@ -45,7 +58,7 @@ module rou_release_queue #(
     wire             head_from_slice = head_free & ~stored & srel_valid;
     wire             store_push = srel_valid & ~head_from_slice;
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (!rst_n) begin
             head_held <= 1'b0;
             count <= {COUNT_BITS{1'b0}};
@@ -73,7 +86,7 @@ module rou_release_queue #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (head_from_store) begin
             head <= oldest;
         end else if (head_from_slice) begin
@@ -85,7 +98,7 @@ module rou_release_queue #(
     genvar e;
     generate
         for (e = 0; e < STORE; e = e + 1) begin : g_entry
-            always @(posedge clk) begin
+            always @(posedge gated_clk) begin
                 if (store_push && write_pointer == e) begin
                     entries[WIDTH * e +: WIDTH] <= request;
                 end
@@ -93,13 +106,15 @@ module rou_release_queue #(
         end
     endgenerate
 
+    assign clock_enable = ~rst_n | test_mode | srel_valid | head_held | stored | srel_credit;
+
     assign head_valid = head_held;
     assign head_parent = head[7:0];
     assign head_handles = head[135:8];
     assign head_info = head[157:136];
 
     // Credit back to the slice
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (!rst_n) begin
             srel_credit <= 1'b0;
         end else begin

@@ -7,6 +7,8 @@ module rou_slice_feed #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
+    input  wire         test_mode,
     input  wire [7:0]   queue_valid,
     input  wire [495:0] queue_data,
     output wire [7:0]   queue_pop,
@@ -17,6 +19,18 @@ module rou_slice_feed #(
 
     localparam CREDIT_BITS = $clog2(CIN_DEPTH + 1);
 
+    // Branch gate. The feed holds still while no queue head waits, no credit comes back and its
+    // output register is empty; the credit pulse is taken at the edge it arrives.
+    wire gated_clk;
+    wire clock_enable;
+
+    rou_clock_gate u_branch_gate (
+        .clk         (clk),
+        .enable      (clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+    );
+
     // Credits for the slice intake queue
     reg                   credit_return;
     reg [CREDIT_BITS-1:0] credit_count;
@@ -24,7 +38,7 @@ module rou_slice_feed #(
     reg                   credit_left;
     wire                  send;
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (!rst_n) begin
             credit_return <= 1'b0;
         end else begin
@@ -42,7 +56,7 @@ module rou_slice_feed #(
     end
 
     // The arbiter reads a registered flag rather than decoding the count
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (!rst_n) begin
             credit_count <= CIN_DEPTH[CREDIT_BITS-1:0];
             credit_left <= 1'b1;
@@ -61,7 +75,7 @@ module rou_slice_feed #(
     rou_rr_arbiter #(
         .WIDTH (8)
     ) u_arbiter (
-        .clk     (clk),
+        .clk     (gated_clk),
         .rst_n   (rst_n),
         .request (request),
         .advance (1'b1),
@@ -73,7 +87,7 @@ module rou_slice_feed #(
     rou_rr_arbiter #(
         .WIDTH (8)
     ) u_pop_arbiter (
-        .clk     (clk),
+        .clk     (gated_clk),
         .rst_n   (rst_n),
         .request (request),
         .advance (1'b1),
@@ -98,7 +112,7 @@ module rou_slice_feed #(
     reg        output_valid;
     reg [61:0] output_word;
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (!rst_n) begin
             output_valid <= 1'b0;
         end else begin
@@ -106,11 +120,13 @@ module rou_slice_feed #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (send) begin
             output_word <= selected;
         end
     end
+
+    assign clock_enable = ~rst_n | test_mode | (|queue_valid) | cin_credit | credit_return | output_valid;
 
     assign cin_valid = output_valid;
     assign cin_data = output_word;

@@ -9,6 +9,8 @@
 module rou_tag_alloc (
     input  wire       clk,
     input  wire       rst_n,
+    input  wire       scan_en,
+    input  wire       test_mode,
     input  wire       take,
     output wire [7:0] head_parent,
     output wire       has_two,
@@ -32,6 +34,18 @@ module rou_tag_alloc (
     reg [7:0]   queue_entry1;
     reg [7:0]   queue_entry2;
     reg [1:0]   queue_count;
+
+    // Branch gate. Once the tag queue is full, the window holds parents, the spare is loaded and the
+    // next group is found, the allocator waits for a take or a free and every register holds.
+    wire gated_clk;
+    wire clock_enable;
+
+    rou_clock_gate u_branch_gate (
+        .clk         (clk),
+        .enable      (clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+    );
 
     // Snapshot of the searched group into the spare window
     wire snapshot = search_valid & ~spare_valid;
@@ -87,7 +101,7 @@ module rou_tag_alloc (
 
     wire [15:0] group_pick_after = seen_after ? above_first_after : above_first;
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (!rst_n) begin
             search_valid <= 1'b0;
             search_after <= 16'd0;
@@ -101,7 +115,7 @@ module rou_tag_alloc (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (search_run) begin
             search_group <= group_pick_index;
         end
@@ -122,7 +136,7 @@ module rou_tag_alloc (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (!rst_n) begin
             free_map <= {256{1'b1}};
         end else if (snapshot | free_valid) begin
@@ -166,7 +180,7 @@ module rou_tag_alloc (
 
     wire [7:0] push_parent = {source_group, source_index};
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (!rst_n) begin
             window <= 16'd0;
         end else if (push | use_spare) begin
@@ -174,13 +188,13 @@ module rou_tag_alloc (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (use_spare) begin
             window_group <= spare_group;
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (!rst_n) begin
             spare_valid <= 1'b0;
         end else if (snapshot) begin
@@ -190,7 +204,7 @@ module rou_tag_alloc (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (snapshot) begin
             spare <= free_map[16 * search_group +: 16];
             spare_group <= search_group;
@@ -200,7 +214,7 @@ module rou_tag_alloc (
     // Tag queue, head in entry 0
     wire [1:0] write_slot = take ? queue_count - 2'd1 : queue_count;
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (!rst_n) begin
             queue_count <= 2'd0;
         end else begin
@@ -208,7 +222,7 @@ module rou_tag_alloc (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (push && write_slot == 2'd0) begin
             queue_entry0 <= push_parent;
         end else if (take) begin
@@ -231,7 +245,10 @@ module rou_tag_alloc (
     // Parents handed out and not yet freed, counted a cycle late to keep take off the adder
     reg taken;
 
-    always @(posedge clk) begin
+    assign clock_enable = ~rst_n | test_mode | take | taken | free_valid | ~search_valid | ~spare_valid |
+                          (queue_count != 2'd3) | window_empty;
+
+    always @(posedge gated_clk) begin
         if (!rst_n) begin
             taken <= 1'b0;
             parents_in_use <= 9'd0;

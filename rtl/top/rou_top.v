@@ -119,6 +119,8 @@ module rou_top #(
     rou_crossbar u_crossbar (
         .clk        (core_clk),
         .rst_n      (core_reset_n),
+        .scan_en    (scan_en),
+        .test_mode  (test_mode),
         .cmp_valid  (cmp_valid),
         .cmp_ready  (cmp_ready),
         .cmp_data   (cmp_data),
@@ -159,6 +161,8 @@ module rou_top #(
     ) u_dispatch (
         .clk             (core_clk),
         .rst_n           (core_reset_n),
+        .scan_en         (scan_en),
+        .test_mode       (test_mode),
         .ctrl_enable     (ctrl_enable),
         .disp_valid      (disp_valid),
         .port_ready      (disp_ready),
@@ -190,6 +194,8 @@ module rou_top #(
             rou_tag_alloc u_alloc (
                 .clk            (core_clk),
                 .rst_n          (core_reset_n),
+                .scan_en        (scan_en),
+                .test_mode      (test_mode),
                 .take           (take[s]),
                 .head_parent    (head_parent[8 * s +: 8]),
                 .has_two        (has_two[s]),
@@ -213,6 +219,8 @@ module rou_top #(
     rou_desc_banks u_desc_banks (
         .clk          (core_clk),
         .rst_n        (core_reset_n),
+        .scan_en      (scan_en),
+        .test_mode    (test_mode),
         .write_valid  (write_valid),
         .write_tag    (write_tag),
         .write_data   (write_data),
@@ -240,6 +248,8 @@ module rou_top #(
             rou_release_queue u_queue (
                 .clk          (core_clk),
                 .rst_n        (core_reset_n),
+                .scan_en      (scan_en),
+                .test_mode    (test_mode),
                 .srel_valid   (srel_valid[s]),
                 .srel_parent  (srel_parent[8 * s +: 8]),
                 .srel_handles (srel_handles[128 * s +: 128]),
@@ -257,6 +267,8 @@ module rou_top #(
     rou_release_merge u_release_merge (
         .clk            (core_clk),
         .rst_n          (core_reset_n),
+        .scan_en        (scan_en),
+        .test_mode      (test_mode),
         .head_valid     (head_valid),
         .head_parent    (release_parent),
         .head_handles   (release_handles),

@@ -12,6 +12,7 @@ module rou_voq #(
 ) (
     input  wire               clk,
     input  wire               rst_n,
+    output wire               busy,
     input  wire               push,
     input  wire [1:0]         push_slice,
     input  wire [WIDTH-1:0]   push_data,
@@ -190,6 +191,7 @@ module rou_voq #(
     end
 
     assign head_valid = head_full;
+    assign busy = (|head_full) | (|body_valid);
     assign head_data = {head_word[3], head_word[2], head_word[1], head_word[0]};
 
 endmodule
