@@ -90,18 +90,26 @@ module rou_regs #(
     always @(posedge gated_clk) begin
         if (!rst_n) begin
             dispatch_event <= 1'b0;
-            completion_event <= 8'd0;
             release_event <= 1'b0;
             error_valid <= 4'd0;
             parents_held <= 36'd0;
             slice_free <= 4'd0;
         end else begin
             dispatch_event <= dispatch_accept;
-            completion_event <= cmp_accept;
             release_event <= release_accept;
             error_valid <= err_valid;
             parents_held <= parents_in_use;
             slice_free <= slice_has_free;
+        end
+    end
+
+    // Completions come straight from the ports, so they are taken on the ungated clock and counted
+    // from this register
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            completion_event <= 8'd0;
+        end else begin
+            completion_event <= cmp_accept;
         end
     end
 
@@ -203,7 +211,7 @@ module rou_regs #(
     wire counting = dispatch_event | (|completion_event) | release_event | (|error_valid) |
                     (|cause_events[1]) | (|cause_events[2]) | (|cause_events[3]) | (|cause_events[4]) |
                     (|cause_events[5]);
-    wire arriving = dispatch_accept | (|cmp_accept) | release_accept | (|err_valid);
+    wire arriving = dispatch_accept | release_accept | (|err_valid);
     wire status_moved = (parents_held != parents_in_use) | (slice_free != slice_has_free);
 
     assign clock_enable = ~rst_n | test_mode | access_write | arriving | counting | status_moved;
