@@ -91,10 +91,6 @@ export SLEW_MARGIN = 20
 # The tree builder makes the spine's tree, with its clock gates, from the core_clk port. The post-tree hook then
 # builds the H-tree to the four slices (htree.tcl), moves the spine's tree below the H-tree centre and balances it
 # to the slices' latency.
-# The platform bars every ICG from the flow's cell choice, which leaves the tree builder a buffer under each clock
-# gate it can't size. The top's branch gates drive whole register groups, so the tree builder may size the kit's
-# plain gates; the DC variants stay barred, as in synthesis. The override keeps the platform's later setting out.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx*DC*
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_inverters \

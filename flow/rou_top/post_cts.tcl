@@ -29,6 +29,9 @@ proc tree_leaf_nets {root} {
                 continue
             }
             set inst [$iterm getInst]
+            if {[string match htree_* [$inst getName]]} {
+                continue
+            }
             if {[string match BUF* [[$inst getMaster] getName]]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
@@ -47,7 +50,12 @@ proc tree_leaf_nets {root} {
 }
 
 set buffer_master [$db findMaster BUFx12f_ASAP7_75t_R]
-set leaves [tree_leaf_nets [$block findNet spine_clock]]
+# The spine tree hangs from the last delay stage, or from the H-tree bar when the balance left none
+set spine_net [$block findNet spine_clock]
+if {$spine_net eq "NULL"} {
+    set spine_net [$block findNet htree_bar]
+}
+set leaves [tree_leaf_nets $spine_net]
 set count 0
 foreach entry $::sram_clock_pins {
     lassign $entry inst_name pin

@@ -70,8 +70,7 @@ proc spine_chain {} {
 }
 
 # The chain is set at the slow corner, where setup is judged, one BUFx12f a stage. New stages go in at its head,
-# and stages come out there. The last stage stays, because its output is the spine clock net that the SRAM clocks
-# and the reports find by name; a spine later than its target with one stage is reported as it is.
+# and stages come out there; with none left, the centre drives the spine tree's root itself.
 proc balance_spine {estimate} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
@@ -88,7 +87,7 @@ proc balance_spine {estimate} {
         set stages [expr {int(round($offset / $stage_delay))}]
         puts [format "spine: %s round %d, %d stages of %.1f ps, spine %.1f ps from its target, %+d stages" \
             $estimate $round [llength $chain] $stage_delay $offset $stages]
-        if {$stages == 0 || ($stages < 0 && [llength $chain] <= 1)} {
+        if {$stages == 0 || ($stages < 0 && ![llength $chain])} {
             break
         }
         if {$estimate eq "-global_routing"} {
@@ -117,7 +116,7 @@ proc balance_spine {estimate} {
                 [$buffer findITerm Y] connect $net
             }
         } else {
-            set count [expr {min(-$stages, [llength $chain] - 1)}]
+            set count [expr {min(-$stages, [llength $chain])}]
             foreach name [lrange $chain 0 [expr {$count - 1}]] {
                 set head [$block findInst $name]
                 set output [[$head findITerm Y] getNet]
