@@ -6,6 +6,7 @@
 #   make top           top: synthesis, floorplan, placement and picture, on the slice's views
 #   make check-plan    floorplan and scan targets of both placed levels, and the check's own bad cases
 #   make reset-x       no control output unknown after reset (four-state); make scan-shift: every chain shifts
+#   make branch-gates  the top's branch clock gates against a copy with all of them held open (and its bad case)
 #   make top-layout    top: clock tree with the H-tree, routing and GDS, on the routed slice's views
 #   make flat-timing   flat timing of both routed levels, with the clock targets (make flat-timing-bad: its bad cases)
 #   make final-figures hold-buffer area, SLVT share, utilization and the total drop of the routed levels
@@ -24,8 +25,8 @@ TOP_FLOW := $(MAKE) --no-print-directory -f tools/flow_top.mk
 CI_OUT := build/ci
 
 .PHONY: bench bench-four-state model model-faults slice slice-route slice-views slice-equiv top top-layout check-plan early \
-	reset-x reset-x-bad scan-shift scan-shift-bad flat-timing flat-timing-bad final-figures final-figures-cases \
-	idle-power idle-power-bad ci ci-function signoff handoff clean
+	reset-x reset-x-bad scan-shift scan-shift-bad branch-gates branch-gates-bad flat-timing flat-timing-bad final-figures \
+	final-figures-cases idle-power idle-power-bad ci ci-function signoff handoff clean
 
 # Simulation
 bench bench-four-state:
@@ -66,9 +67,9 @@ check-plan:
 	$(TOP_FLOW) top-check
 	python3 scripts/check_plan.py cases tests/cases/check_plan
 
-# Own checks: control outputs after reset (RTL) and scan shift through all 36 chains (placed netlists), each with
-# its bad case, which must fail
-reset-x reset-x-bad scan-shift scan-shift-bad:
+# Own checks: control outputs after reset (RTL), the top's branch clock gates (RTL) and scan shift through all 36
+# chains (placed netlists), each with its bad case, which must fail
+reset-x reset-x-bad scan-shift scan-shift-bad branch-gates branch-gates-bad:
 	$(MAKE) --no-print-directory -f tools/checks.mk $@
 
 # Constraints and taps of both levels before routing
@@ -106,7 +107,8 @@ idle-power idle-power-bad:
 ci-function:
 	signoff run signoff/rou_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
-CI_STEPS := ci-function slice slice-equiv top check-plan early reset-x reset-x-bad scan-shift scan-shift-bad final-figures-cases
+CI_STEPS := ci-function slice slice-equiv top check-plan early reset-x reset-x-bad branch-gates branch-gates-bad scan-shift scan-shift-bad \
+	final-figures-cases
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

@@ -21,6 +21,8 @@ module crossbar_tb #(
     ) dut (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (1'b0),
+        .test_mode  (1'b0),
         .cmp_valid  (cmp_valid),
         .cmp_ready  (cmp_ready),
         .cmp_data   (cmp_data),

@@ -18,6 +18,8 @@ module rou_tag_alloc_tb;
     rou_tag_alloc u_dut (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_en        (1'b0),
+        .test_mode      (1'b0),
         .take           (take),
         .head_parent    (head_parent),
         .has_two        (has_two),
