@@ -6,7 +6,7 @@ CHECKS_BUILD ?= build/own_checks
 CHECKS_THREADS ?= 2
 CHECKS_TIMEOUT ?= 1200
 
-.PHONY: reset-x reset-x-bad scan-shift scan-shift-bad
+.PHONY: reset-x reset-x-bad scan-shift scan-shift-bad branch-gates branch-gates-bad
 
 # Reset check of the RTL
 RESET_X_BUILD := $(CHECKS_BUILD)/reset_x
@@ -46,6 +46,45 @@ reset-x-bad:
 		&& grep -q 'rel_valid is [xz]' $(RESET_X_BUILD)/fault/run.log; \
 	then echo "reset-x-bad: the planted fault fails the check, as it must"; \
 	else echo "reset-x-bad: FAIL, the check did not catch rel_valid without its reset"; exit 1; fi
+
+# Branch clock gates of the top: the design against a copy with every branch gate held open, from one stimulus.
+# The bad case runs the same bench on a copy of the RTL whose release queues do not wake on srel_valid.
+BRANCH_GATES_BUILD := $(CHECKS_BUILD)/branch_gates
+BRANCH_GATES_LIST := tests/branch_gates/rou_branch_gate_tb.f
+BRANCH_GATES_FAULT_FILE := rtl/top/rou_release_queue.v
+BRANCH_GATES_FAULT := /assign clock_enable/s/ | srel_valid//
+
+# Run folder $(1), file list $(2); the exit code goes to $(1)/exit_code, since the bad case must fail
+define branch_gates_run
+	mkdir -p $(1)
+	start=$$(date +%s.%N); \
+	timeout $(CHECKS_TIMEOUT) poppy sim -f $(2) --top rou_branch_gate_tb --seed 1 --threads $(CHECKS_THREADS) \
+		--cache $(1)/cache > $(1)/run.log 2>&1; \
+	echo $$? > $(1)/exit_code; \
+	awk "BEGIN { printf \"simulation %.1f s, exit code %d\n\", $$(date +%s.%N) - $$start, $$(cat $(1)/exit_code) }"
+endef
+
+branch-gates:
+	$(call branch_gates_run,$(BRANCH_GATES_BUILD)/clean,$(BRANCH_GATES_LIST))
+	@grep -v '^closed after' $(BRANCH_GATES_BUILD)/clean/run.log | grep -v 'warning:' || true
+	@if [ "$$(cat $(BRANCH_GATES_BUILD)/clean/exit_code)" = 0 ] && grep -q '^BRANCH GATES PASS' $(BRANCH_GATES_BUILD)/clean/run.log \
+		&& ! grep -q 'ERROR' $(BRANCH_GATES_BUILD)/clean/run.log; then echo "branch-gates: PASS"; \
+	else echo "branch-gates: FAIL (log in $(BRANCH_GATES_BUILD)/clean/run.log)"; exit 1; fi
+
+branch-gates-bad:
+	rm -rf $(BRANCH_GATES_BUILD)/fault
+	mkdir -p $(BRANCH_GATES_BUILD)/fault
+	cp -r rtl $(BRANCH_GATES_BUILD)/fault/rtl
+	sed -i '$(BRANCH_GATES_FAULT)' $(BRANCH_GATES_BUILD)/fault/$(BRANCH_GATES_FAULT_FILE)
+	@if cmp -s $(BRANCH_GATES_FAULT_FILE) $(BRANCH_GATES_BUILD)/fault/$(BRANCH_GATES_FAULT_FILE); then \
+		echo "branch-gates-bad: FAIL, the fault could not be planted in $(BRANCH_GATES_FAULT_FILE)"; exit 1; fi
+	sed 's|^rtl/|$(BRANCH_GATES_BUILD)/fault/rtl/|; s|^-I rtl/|-I $(BRANCH_GATES_BUILD)/fault/rtl/|' $(BRANCH_GATES_LIST) \
+		> $(BRANCH_GATES_BUILD)/fault/files.f
+	$(call branch_gates_run,$(BRANCH_GATES_BUILD)/fault,$(BRANCH_GATES_BUILD)/fault/files.f)
+	@grep -m5 'PORT MISMATCH\|BRANCH GATE ' $(BRANCH_GATES_BUILD)/fault/run.log || true
+	@if [ "$$(cat $(BRANCH_GATES_BUILD)/fault/exit_code)" != 0 ] && grep -q 'PORT MISMATCH' $(BRANCH_GATES_BUILD)/fault/run.log; \
+	then echo "branch-gates-bad: the planted fault fails the check, as it must"; \
+	else echo "branch-gates-bad: FAIL, the check did not catch a release queue that sleeps through srel_valid"; exit 1; fi
 
 # Scan shift of the placed netlists, or of the routed ones with SCAN_NETLISTS=final. SCAN_SLICE and SCAN_TOP
 # choose each level on its own, because the slice is routed well before the top.
@@ -104,11 +143,11 @@ $(SCAN_BUILD)/rou_top_placed.v: $(TOP_DEF) $(SLICE_LEF) tests/scan_shift/write_t
 $(SCAN_INPUTS):
 	@echo "scan-shift: $@ is missing (make slice top first, and route both for final netlists)"; exit 1
 
-# Run folder $(1), top netlist $(2); the verdict of the comparison goes to $(1)/compare_code
+# Run folder $(1), top netlist $(2), more bench files $(3); the verdict of the comparison goes to $(1)/compare_code
 define scan_shift_run
 	mkdir -p $(1)
-	printf '%s\n' $(SCAN_BUILD)/cells.v tb/cells/ICGx1_ASAP7_75t_R.v $(wildcard models/*.v) $(SLICE_NETLIST) $(2) \
-		tests/scan_shift/rou_scan_shift_tb.sv > $(1)/files.f
+	printf '%s\n' $(SCAN_BUILD)/cells.v tb/cells/ICGx1_ASAP7_75t_R.v tests/cells/rou_icg_cells.v $(wildcard models/*.v) $(SLICE_NETLIST) $(2) \
+		tests/scan_shift/rou_scan_shift_tb.sv $(3) > $(1)/files.f
 	start=$$(date +%s.%N); \
 	timeout $(CHECKS_TIMEOUT) poppy sim -f $(1)/files.f --top rou_scan_shift_tb --timescale 1ns/1ps --seed 1 \
 		--threads $(CHECKS_THREADS) --cache $(SCAN_BUILD)/cache > $(1)/run.log 2>&1; \
@@ -116,6 +155,17 @@ define scan_shift_run
 	awk "BEGIN { printf \"simulation %.1f s, exit code %d\n\", $$(date +%s.%N) - $$start, $$(cat $(1)/exit_code) }"
 	python3 tests/scan_shift/compare_chains.py --log $(1)/run.log --top-def $(TOP_DEF) --slice-def $(SLICE_DEF) \
 		--slice-lef $(SLICE_LEF) > $(1)/chains.txt 2>&1; echo $$? > $(1)/compare_code
+endef
+
+# The same shift with ENA of every branch clock gate held at 0, so that scan_en alone must open them, into the run
+# folder $(1). With $(2) set to --close-first, one gate's SE is held at 0 too, which is the bad case. Every branch gate
+# of the RTL must be found in the netlist.
+SCAN_BRANCH_GATES := 24
+
+define scan_gates_low_run
+	mkdir -p $(SCAN_BUILD)/$(1)
+	python3 tests/scan_shift/hold_gates_low.py --netlist $(TOP_NETLIST) --output $(SCAN_BUILD)/$(1)/hold_gates_low.sv $(2)
+	$(call scan_shift_run,$(SCAN_BUILD)/$(1),$(TOP_NETLIST),$(SCAN_BUILD)/$(1)/hold_gates_low.sv)
 endef
 
 scan-shift: $(SCAN_INPUTS) $(SCAN_BUILD)/cells.v $(TOP_NETLIST)
@@ -126,6 +176,15 @@ scan-shift: $(SCAN_INPUTS) $(SCAN_BUILD)/cells.v $(TOP_NETLIST)
 	@if [ "$$(cat $(SCAN_BUILD)/clean/exit_code)" = 0 ] && [ "$$(cat $(SCAN_BUILD)/clean/compare_code)" = 0 ] \
 		&& ! grep -q 'ERROR' $(SCAN_BUILD)/clean/run.log; then echo "scan-shift: PASS"; \
 	else echo "scan-shift: FAIL (logs in $(SCAN_BUILD)/clean)"; exit 1; fi
+	$(call scan_gates_low_run,gates_low,)
+	@cat $(SCAN_BUILD)/gates_low/chains.txt
+	@grep -m10 'ERROR' $(SCAN_BUILD)/gates_low/run.log || true
+	@grep '^BRANCH GATES LOW' $(SCAN_BUILD)/gates_low/run.log || true
+	@if [ "$$(cat $(SCAN_BUILD)/gates_low/exit_code)" = 0 ] && [ "$$(cat $(SCAN_BUILD)/gates_low/compare_code)" = 0 ] \
+		&& ! grep -q 'ERROR' $(SCAN_BUILD)/gates_low/run.log \
+		&& grep -q '^BRANCH GATES LOW $(SCAN_BRANCH_GATES)$$' $(SCAN_BUILD)/gates_low/run.log; \
+	then echo "scan-shift: PASS with ENA of all $(SCAN_BRANCH_GATES) branch gates at 0"; \
+	else echo "scan-shift: FAIL with the branch gates' ENA at 0 (logs in $(SCAN_BUILD)/gates_low)"; exit 1; fi
 
 # Case $(1) of the recipe, and the message that must appear in the file $(2) of its run
 define scan_shift_bad_case
@@ -142,3 +201,10 @@ endef
 scan-shift-bad: $(SCAN_INPUTS) $(SCAN_BUILD)/cells.v $(TOP_NETLIST)
 	$(call scan_shift_bad_case,bypass,chains.txt,^FAIL chain .*measured)
 	$(call scan_shift_bad_case,ground,run.log,samples differ from the pattern)
+	$(call scan_gates_low_run,bad_gate_closed,--close-first)
+	@grep -m3 'ERROR' $(SCAN_BUILD)/bad_gate_closed/run.log || true
+	@if [ "$$(cat $(SCAN_BUILD)/bad_gate_closed/compare_code)" != 0 ] \
+		&& grep -q '^BRANCH GATES LOW [0-9]* FIRST CLOSED' $(SCAN_BUILD)/bad_gate_closed/run.log \
+		&& grep -q 'shows no pattern\|samples differ from the pattern' $(SCAN_BUILD)/bad_gate_closed/run.log; \
+	then echo "scan-shift-bad: gate_closed fails the check, as it must"; \
+	else echo "scan-shift-bad: FAIL, the check did not catch a branch gate closed in shift"; exit 1; fi

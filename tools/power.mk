@@ -32,7 +32,7 @@ $(POWER_BUILD)/cells.v: $(POWER_LIBERTY)
 
 # Window times, from the same bench on the RTL in the same simulator and seed
 POWER_RTL := $(wildcard rtl/common/*.v rtl/slice/*.v rtl/top/*.v models/*.v tb/cells/*.v)
-POWER_BENCH := tb/rou_ref_model.sv tb/rou_port_assertions.sv tb/rou_tb.sv
+POWER_BENCH := tb/rou_ref_model.sv tb/rou_port_assertions.sv tb/rou_tb.sv tb/rou_branch_gate_checks.sv
 
 # Bench test $(1) on the file list $(2), into the log $(3), with more options in $(4)
 define power_sim
@@ -101,7 +101,7 @@ idle-power: $(POWER_BUILD)/cells.v $(TOP_NETLIST) $(SLICE_NETLIST)
 	sha256sum $(TOP_NETLIST) $(SLICE_NETLIST) > $(POWER_INPUTS)/netlists.sha256
 	sha1sum $(TOP_NETLIST) $(SLICE_NETLIST) > $(POWER_INPUTS)/netlists.sha1
 	printf '%s\n' -I rtl/include $(POWER_RTL) $(POWER_BENCH) > $(POWER_BUILD)/rtl/files.f
-	printf '%s\n' -I rtl/include $(POWER_BUILD)/cells.v tb/cells/ICGx1_ASAP7_75t_R.v $(wildcard models/*.v) \
+	printf '%s\n' -I rtl/include $(POWER_BUILD)/cells.v tb/cells/ICGx1_ASAP7_75t_R.v tests/cells/rou_icg_cells.v $(wildcard models/*.v) \
 		$(POWER_INPUTS)/rou_slice.v $(POWER_INPUTS)/rou_top.v $(POWER_BENCH) > $(POWER_BUILD)/netlist.f
 	$(call power_sim,idle,$(POWER_BUILD)/rtl/files.f,$(POWER_BUILD)/rtl/idle.log) || { tail -3 $(POWER_BUILD)/rtl/idle.log; exit 1; }
 	$(call power_sim,workload,$(POWER_BUILD)/rtl/files.f,$(POWER_BUILD)/rtl/workload.log) \
@@ -115,6 +115,7 @@ idle-power: $(POWER_BUILD)/cells.v $(TOP_NETLIST) $(SLICE_NETLIST)
 	$(foreach corner,TT SS,$(call power_corner,$(corner))$(newline))
 	@grep -h '^parasitics' $(POWER_BUILD)/idle/reports/inputs.txt
 	set -o pipefail; $(POWER_COMPARE) compare --idle $(POWER_BUILD)/idle/reports --load $(POWER_BUILD)/power/reports \
+		--idle-ss $(POWER_BUILD)/idle/reports_ss --load-ss $(POWER_BUILD)/power/reports_ss \
 		--idle-log $(POWER_BUILD)/idle/run.log --load-log $(POWER_BUILD)/power/run.log \
 		--idle-reference $(POWER_BUILD)/rtl/idle.log --load-reference $(POWER_BUILD)/rtl/workload.log \
 		--idle-activity $(POWER_BUILD)/idle/activity.saif --load-activity $(POWER_BUILD)/power/activity.saif \
@@ -152,6 +153,9 @@ idle-power-bad:
 	@[ -f $(POWER_BUILD)/power/reports/groups.json ] || { echo "idle-power-bad: run idle-power first"; exit 1; }
 	$(call power_bad_case,full_load_as_idle,compare --idle $(POWER_BUILD)/power/reports --load $(POWER_BUILD)/power/reports,\
 		^FAIL idle standard-cell power is 100.00% of full load)
+	$(call power_bad_case,full_load_as_idle_ss,compare --idle $(POWER_BUILD)/idle/reports --load $(POWER_BUILD)/power/reports \
+		--idle-ss $(POWER_BUILD)/power/reports_ss --load-ss $(POWER_BUILD)/power/reports_ss,\
+		^FAIL idle standard-cell power at SS is 100.00% of full load)
 	$(call power_report,idle,$(POWER_CASES)/rtl_names.saif,$(POWER_BUILD)/bad_rtl_names/reports,TT)
 	$(call power_bad_case,rtl_names,compare --idle $(POWER_BUILD)/bad_rtl_names/reports --load $(POWER_BUILD)/power/reports,\
 		^FAIL idle: .* pins have activity from the simulation)
@@ -160,3 +164,46 @@ idle-power-bad:
 	@[ -f $(POWER_BUILD)/idle/reports_ss/groups.json ] || { echo "idle-power-bad: the last idle-power run has no SS reports"; exit 1; }
 	$(call power_split_bad_case,split_no_clock_gates,clock_gates.json,^FAIL idle SS: .*clock_gates.json holds no instance)
 	$(call power_split_bad_case,split_unread_group,groups.json,^FAIL idle SS: .* gives no total for the Clock group)
+
+# Idle power by unit and kind, and the clock branches that run with traffic stopped, from the inputs and activity
+# files of the last idle-power run (laypnr per instance, then the split)
+UNITS_SCRIPT := scripts/idle_units.tcl
+UNITS_SPLIT := python3 scripts/idle_units.py
+UNITS_BUILD := $(POWER_BUILD)/units
+
+# Per-instance reports of window $(1) at corner $(2)
+define units_report
+	env POWER_WINDOW=$(1) POWER_CORNER=$(2) POWER_ACTIVITY=$(POWER_BUILD)/$(1)/activity.saif POWER_SCOPE=rou_tb/dut \
+		POWER_REPORTS=$(UNITS_BUILD)/$(1)_$(2) POWER_INPUTS=$(POWER_INPUTS) \
+		timeout $(POWER_TIMEOUT) laypnr -threads $(POWER_THREADS) -exit $(UNITS_SCRIPT) > $(UNITS_BUILD)/$(1)_$(2).log 2>&1 \
+		|| { tail -5 $(UNITS_BUILD)/$(1)_$(2).log; exit 1; }
+endef
+
+units_args = --top-netlist $(POWER_INPUTS)/rou_top.v --slice-netlist $(POWER_INPUTS)/rou_slice.v --idle "idle TT"
+
+.PHONY: idle-units idle-units-bad
+
+idle-units:
+	@[ -f $(POWER_BUILD)/idle/activity.saif ] && [ -f $(POWER_BUILD)/power/activity.saif ] \
+		|| { echo "idle-units: run idle-power first"; exit 1; }
+	rm -rf $(UNITS_BUILD)
+	mkdir -p $(UNITS_BUILD)
+	( $(call units_report,idle,TT) ) & a=$$!; ( $(call units_report,idle,SS) ) & b=$$!; \
+	( $(call units_report,power,TT) ) & c=$$!; ( $(call units_report,power,SS) ) & d=$$!; \
+	wait $$a && wait $$b && wait $$c && wait $$d
+	$(UNITS_SPLIT) $(units_args) --reports "idle TT=$(UNITS_BUILD)/idle_TT" "idle SS=$(UNITS_BUILD)/idle_SS" \
+		"full TT=$(UNITS_BUILD)/power_TT" "full SS=$(UNITS_BUILD)/power_SS" --output $(UNITS_BUILD)/units.txt \
+		--json $(UNITS_BUILD)/units.json > /dev/null
+	@echo "idle-units: table in $(UNITS_BUILD)/units.txt"
+
+# A session that recorded no clock gate pins must not give a table
+idle-units-bad:
+	@[ -f $(UNITS_BUILD)/idle_TT/instances.json ] || { echo "idle-units-bad: run idle-units first"; exit 1; }
+	rm -rf $(UNITS_BUILD)/bad_no_gate_pins
+	mkdir -p $(UNITS_BUILD)/bad_no_gate_pins
+	cp $(UNITS_BUILD)/idle_TT/instances.json $(UNITS_BUILD)/bad_no_gate_pins/
+	head -1 $(UNITS_BUILD)/idle_TT/gate_pins.tsv > $(UNITS_BUILD)/bad_no_gate_pins/gate_pins.tsv
+	@if $(UNITS_SPLIT) $(units_args) --reports "idle TT=$(UNITS_BUILD)/bad_no_gate_pins" \
+		--output $(UNITS_BUILD)/bad_no_gate_pins/units.txt > $(UNITS_BUILD)/bad_no_gate_pins/split.txt; \
+	then echo "idle-units-bad: FAIL, a report without gate pins gave a table"; exit 1; \
+	else grep '^FAIL' $(UNITS_BUILD)/bad_no_gate_pins/split.txt; echo "idle-units-bad: the report without gate pins fails, as it must"; fi
