@@ -11,8 +11,9 @@ import subprocess
 import sys
 from pathlib import Path
 
-# Limit of the specification
+# Limit of the specification, held at TT and SS, and the release's own aim at TT, which is printed
 IDLE_LIMIT_PCT = 15.0
+IDLE_AIM_TT_PCT = 10.0
 
 # Activity that a figure needs
 ANNOTATED_MIN_PCT = 95.0
@@ -207,12 +208,31 @@ def compare(args):
     print()
     verdict.check(ratio <= args.limit_pct,
                   f"idle standard-cell power is {ratio:.2f}% of full load (limit {args.limit_pct:g}%)")
+    print(f"idle standard-cell power at TT against the aim of {IDLE_AIM_TT_PCT:g}%: {ratio:.2f}%, "
+          f"{'met' if ratio <= IDLE_AIM_TT_PCT else 'missed'}")
+
+    # The same limit at SS
+    ratio_ss = None
+    if args.idle_ss or args.load_ss:
+        idle_ss = measure("idle SS", args.idle_ss, verdict) if args.idle_ss else None
+        load_ss = measure("full load SS", args.load_ss, verdict) if args.load_ss else None
+        verdict.check(idle_ss is not None and load_ss is not None, "both SS windows were read")
+        if idle_ss is not None and load_ss is not None:
+            verdict.check(load_ss["cells_mw"] > 0.0, f"full load SS: {load_ss['cells_mw']:.3f} mW in standard cells")
+            if load_ss["cells_mw"] > 0.0:
+                ratio_ss = 100.0 * idle_ss["cells_mw"] / load_ss["cells_mw"]
+                verdict.check(ratio_ss <= args.limit_pct,
+                              f"idle standard-cell power at SS is {ratio_ss:.2f}% of full load "
+                              f"(limit {args.limit_pct:g}%)")
 
     if args.summary:
         Path(args.summary).write_text(json.dumps({
             "idle": idle, "full_load": load, "idle_pct_of_full_load": ratio, "limit_pct": args.limit_pct,
+            "idle_pct_of_full_load_ss": ratio_ss, "aim_tt_pct": IDLE_AIM_TT_PCT,
             "failures": verdict.failures}, indent=2) + "\n")
     print(f"idle_power_pct {ratio:.2f}")
+    if ratio_ss is not None:
+        print(f"idle_power_pct_ss {ratio_ss:.2f}")
     if verdict.failures:
         print(f"idle power: FAIL ({len(verdict.failures)} failed)")
         return 1
@@ -430,6 +450,8 @@ def main():
     compare_parser.add_argument("--load-reference", help="RTL run of the workload test")
     compare_parser.add_argument("--idle-activity", help="activity file of the idle window")
     compare_parser.add_argument("--load-activity", help="activity file of the full-load window")
+    compare_parser.add_argument("--idle-ss", help="report folder of the idle window at SS")
+    compare_parser.add_argument("--load-ss", help="report folder of the full-load window at SS")
     compare_parser.add_argument("--limit-pct", type=float, default=IDLE_LIMIT_PCT)
     compare_parser.add_argument("--summary", help="figures as JSON")
     compare_parser.set_defaults(run=compare)
