@@ -564,9 +564,54 @@ enabled while any of these holds:
 The credit and tick terms matter when a slice has gone quiet. Without them a
 credit returned by the top would be lost, ``new_credit`` could stay high for many
 cycles and count many times, and a head waiting for a lost unit would not age.
-Register banks are gated by synthesis, and a bank with a synchronous reset has
-the reset in its gate's enable. SRAM clocks are gated by the SRAMs' enables.
-Clock gates, the test clock mux and synchronizers sit behind wrapper modules.
+
+The top gates each of its own register groups at the root of its branch, with
+one clock gate a group and the test enable on ``scan_en``, so that the spine's
+tree below the gate stops with the group. Each enable holds the group's reset,
+``test_mode``, the events that enter the group and the state that the group must
+still move. A branch gate is clocked earlier than its registers by the tree
+below it, so an enable path has less time than a register's. Only the completion
+ports and dispatch take a port of the block into their enable, their own valid,
+next to the port. The registers that count completions take them on the ungated
+clock rather than from the eight ports across the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (gates)
+     - Enable, besides the reset and ``test_mode``
+   * - completion port with its queues (8)
+     - ``cmpN_valid``, a word in the port register, ``cmpN_ready`` low, a word
+       in a queue head or the shared body
+   * - slice feed (4)
+     - a queue head waiting for the slice, ``cin_credit``, a credit being
+       counted, the ``cin`` output register full
+   * - release queue (4)
+     - ``srel_valid``, the head register full, entries stored, ``srel_credit``
+       high
+   * - release merge (1)
+     - a queue head waiting, a request selected or in flight, ``rel_valid``,
+       the skid used, a free or accept pulse high
+   * - tag allocator (4)
+     - a take, a take one cycle old, a free, a search or snapshot pending, the
+       tag queue not full, the window empty
+   * - descriptor write buffers and read registers (1)
+     - a descriptor write or read, a full write buffer, a read in its data
+       cycle
+   * - dispatch (1)
+     - ``disp_valid``, a dispatch in the pipeline, a create or tag valid,
+       ``new_credit`` or a credit being counted, ``disp_ready`` about to change
+   * - registers and counters (1)
+     - a register write, a dispatch, release or error event arriving, an
+       event being counted, a status copy that differs from its source
+
+The reset synchronizers, the register port's handshake, the timeout tick, the
+slice reset pipeline, the completion event register, the lockup latches and the
+descriptor SRAMs' clock pins stay on the ungated clock, 138 registers in all.
+Within each group synthesis gates the register banks, and a bank with a
+synchronous reset has the reset in its gate's enable. SRAM clocks are gated by the
+SRAMs' enables. Clock gates, the test clock mux and synchronizers sit behind
+wrapper modules.
 
 Resets
 ~~~~~~
@@ -682,7 +727,80 @@ slices sit on the die edge, well within the 12 um limit on channels to the edge.
 The rounded figures are snapped to the row height (0.27 um) and the site width
 by the floorplan script.
 
-The first synthesis and placement replace these estimates (see the run records
+Synthesis replaces the top's estimate of 16,000 cells. At the release 1.1 RTL it
+makes 38,166 standard cells for the top, and 24,604 for each slice at
+FLOWS_PER_SLICE of 128, so the block holds 136,582 cells after synthesis against
+the first estimate of 120,000, 14% more. Placement then adds port buffers, taps,
+the clock trees, repair and hold buffers (see the release notes for the placed
+counts). The top's planned size is made of these parts, as
+``scripts/synth_units.py`` counts them in the synthesized netlist (logic goes with
+the unit whose registers it mostly feeds, so the split of the logic is an
+estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the top
+     - Registers
+     - Clock gates
+     - Logic
+     - Cells
+   * - completion port stores (per-slice queues of 8 ports)
+     - 4,144
+     - 704
+     - 7,780
+     - 12,628
+   * - tag allocation (four 256-bit free maps, windows, tag queues)
+     - 1,416
+     - 60
+     - 5,590
+     - 7,066
+   * - release queues (4 x 4 entries of 158 bits)
+     - 2,560
+     - 436
+     - 2,038
+     - 5,034
+   * - release merge with its skid
+     - 1,178
+     - 198
+     - 2,386
+     - 3,762
+   * - registers and counters
+     - 640
+     - 16
+     - 1,660
+     - 2,316
+   * - slice feeds
+     - 340
+     - 48
+     - 1,615
+     - 2,003
+   * - completion port registers, dispatch, descriptor write buffers
+     - 1,469
+     - 251
+     - 944
+     - 2,664
+   * - register port, timeout tick, resets
+     - 238
+     - 21
+     - 734
+     - 993
+   * - logic that feeds only ports or slices
+     - 0
+     - 0
+     - 1,700
+     - 1,700
+   * - **top**
+     - **11,985**
+     - **1,734**
+     - **24,447**
+     - **38,166**
+
+The plan's 16,000 left out that the crossbar's port stores and the release queues
+are flip-flop stores of 62 and 158 bits a word. They hold 6,704 registers between
+them, and their select logic is as large again.
+
+The first synthesis and placement replace the outline's estimates (see the run records
 on sizing and placement). The slice places 6,373 um2 of cells, taps, port
 buffers and SRAMs at FLOWS_PER_SLICE of 128, and the top 13,604 um2 on the
 cross, 2.4 times the top's estimate because of the crossbar's port stores and
@@ -823,7 +941,9 @@ the spine's tree, which makes them hold-critical under OCV at both corners.
 
 The layout builds the clock in four steps. The tree builder first makes the
 spine's tree from the ``core_clk`` port, with the slices' and the descriptor
-SRAMs' clock pins taken off, so that the clock gates are balanced into it. The
+SRAMs' clock pins taken off, so that the clock gates are balanced into it. It
+sizes the clock gates in this step only (the platform otherwise bars them), so
+that each branch gate drives the tree of its group without a buffer under it. The
 H-tree script then places its buffers: a root at the port, a buffer at the
 centre that drives the bar, one at each end of the bar, and a tap two or three
 rows inside the arm from each slice clock pin. The spine tree's root moves to
@@ -877,9 +997,11 @@ For IR analysis the SRAMs are taken at 1.5 mW per 256x32, 2.0 mW per 128x64 and
 activity on the final netlist.
 
 With traffic stopped, the clock network is most of what still switches. The slice
-root gates close, so idle power is mainly the H-tree, the spine's tree, the gates
-and the slices' input registers. The idle target is 15% of full load, from the
-``idle`` and ``workload`` runs.
+root gates and the top's branch gates close, so idle power is mainly the slices'
+trees above their root gates and their input registers, the spine's tree above
+its branch gates, the H-tree and the few ungated registers of the top. The idle
+limit is 15% of full load at TT and at SS, from the ``idle`` and ``workload``
+runs, and release 1.1 aims at 10% at TT.
 
 Targets
 -------
