@@ -202,6 +202,80 @@ covers it.
      - ``errors`` (timeout with no unit, timeout with the last unit in flight),
        ``directed``
 
+Branch clock gates of the top (release 1.1)
+-------------------------------------------
+
+The change that gates each of the top's register groups at its branch root was
+reviewed the same way, by one reviewer with the specification and the change
+alone. The reviewer ran the gated top in lockstep with the ungated RTL of
+release 1.0 over the eleven bench runs (no difference at any port, slice port,
+signal between groups or readable register) and removed each of the 62 enable
+terms in turn. Rows G1 to G3 are the findings, and the rows after them the cases
+that were worked and found correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The registers' gate opened on the completion pulses, combinational from
+       the eight completion ports at both ends of the horizontal arm, at a gate
+       clocked ahead of its 640 registers. On the first layout its enable was
+       the worst setup endpoint (-45.8 ps after the tree), and a missed enable
+       would lose a completion count.
+     - serious
+     - The completion pulses are registered on the ungated clock and the gate
+       opens from that register.
+     - top sign-off slack; ``make branch-gates`` (register reads after traffic)
+   * - G2
+     - The specification still said that the register banks are gated by
+       synthesis and did not list the branch gates or their enables.
+     - minor
+     - Clocks and clock gating lists the 24 gates, their enables and what stays
+       ungated.
+     - document review
+   * - G3
+     - The locked bench fails on only 32 of the 62 single-term removals, and
+       assertions that restate the enables cannot find a term left out of both.
+     - minor
+     - A lockstep bench compares the design with a copy whose branch gates are
+       held open, from a stimulus that stops every group and wakes it by each
+       kind of event; each term must be seen holding its gate open alone or
+       stand on a listed exception.
+     - ``make branch-gates`` and ``branch-gates-bad`` in CI
+   * - G4
+     - Safety: can a register of a stopped group move? Worked for each of the
+       eight group kinds, including pulses that must clear, arbiter pointers,
+       status copies and the error cause and parent, which are read only with
+       an error.
+     - no fault
+     - Every state bit that the group's own clock moves is a term of its enable.
+     - bound checks in ``make bench``; ``make branch-gates``
+   * - G5
+     - Waking: a completion, a dispatch, a register write or read, each
+       returned credit, a timeout tick, an error and a core reset arriving at a
+       stopped group.
+     - no fault
+     - Each event is a term or is taken on the ungated clock; a read captures
+       registers that hold their value while stopped.
+     - ``make branch-gates``; ``resets``, ``directed``, ``errors``
+   * - G6
+     - Deadlock: a gate closing while its group still has work that only its
+       own clock can advance, also with ``rel_ready`` held low.
+     - no fault
+     - The stored state of every group is in its enable.
+     - ``stalls``; ``make branch-gates``
+   * - G7
+     - Test: scan shift with every functional enable low, and ``test_mode``.
+     - no fault
+     - Test enable on ``scan_en``; ``test_mode`` in every enable.
+     - ``make scan-shift`` with every branch gate's enable held at 0
+
 Register behaviour at the limits (enable, counter wrap, error priority, unmapped
 addresses and accesses during reset) was left open by the review and is settled
 in the Port and register interface. The findings of the protocol models are
