@@ -1084,6 +1084,16 @@ simulator, with a watchdog, and sign-off appends ``+period_ns=1.111``.
    * - ``random``
      - random traffic with ``+seed=N``
 
+``make bench`` also compiles ``tb/rou_slice_assertions.sv``, which is bound
+into every slice and judges it from its own ports. It checks that the oldest
+create is appended by its second cycle at the head of the create queue (appends
+and pops alternate), that releases leave in flow order, that a head timed out
+with cause 5 has seen four ticks of ``tmo_tick`` as head, and that a slice with
+every parent released and no transfer or credit at its ports for 8 cycles keeps
+its root clock gate closed. Like the crossbar monitor it binds into the design,
+which the sign-off bench does not allow, so it runs in ``make bench`` and
+``make bench-four-state`` only.
+
 The two Murphi models of the Protocol models document check the parent life
 cycle and the slice pipeline cycle by cycle, and ``make model`` runs them. What
 they find, and what their writer had to decide, is recorded there and taken into

@@ -207,3 +207,13 @@ Overflow and DRC are empty until the first routed run.
      - 0 judged
      - slice PASS, top OPEN on the goal only; hand-off compare over its bound on dispatch setup
      - top_signoff.rst, handoff.rst
+   * - mutant survivors
+     - both
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     - slice 29 of 30 and 18 of 20 with the slice checks in the sign-off bench, which fails its design rule
+     - mutant_survivors.rst

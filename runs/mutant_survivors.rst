@@ -1,0 +1,143 @@
+Mutant survivors
+================
+
+The sign-off run of release commit 3bedeac left seven mutants alive: 3, 11 and 19 of the slice's whole set, 93
+and 109 of its control set, and 28 (whole set) and 108 (control set) of the top. The mutants are drawn in the
+netlist that Yosys reads from the RTL and flattens, so in a mutant run only the ports of the mutated level and
+the kit's cells inside it keep their names. A check can therefore see a slice mutant only at the ports of
+``rou_slice`` or at its clock gate cell, and a top mutant only at the ports of ``rou_top``, where the testbench
+already looks.
+
+We added ``tb/rou_slice_assertions.sv``. It binds a checker into every ``rou_slice`` that keeps a small model of
+the slice from its ports (creates, create credits, releases, error events and ``tmo_tick``), and a counter into
+the kit's gate cell that counts the edges of each slice's root gate (``u_clock_gate``). Its checks are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule (specification)
+   * - ``create_append_alternates``, ``create_append_waits``
+     - the oldest create is appended by its second cycle at the head of the create queue, because appends and
+       pops alternate on the link port (Order lists and release scanner)
+   * - ``release_in_flow_order``
+     - a slice releases only the head of a flow (Ordering)
+   * - ``timeout_after_four_ticks``
+     - a cause 5 error names a parent that saw four ticks while it was head, since a tick at age 3 times it out
+       (Head timeout)
+   * - ``quiet_clock_stopped``
+     - with every parent released and no transfer or credit at the slice's ports for 8 cycles, the root gate
+       stays closed (Clocks and clock gating)
+
+The tick count is exact: over the eleven runs the timed-out heads of the original RTL saw 4 ticks at the least,
+and the oldest create waited one cycle at the most.
+
+Survivors
+---------
+
+Each mutation was applied by hand to a copy of the RTL outside the repository and run through the eleven bench
+runs in Verilator with the new file. The flow of mutants 93 and 109 (39 and 23) was read from the position of the
+mutated register in the netlist's ``flow_busy`` vector. The column "ports" says whether any slice or top output
+changed in the eleven runs, compared cycle by cycle with the unmutated netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it changes
+     - Ports
+     - Outcome
+   * - 3, ``held_valid`` inverted in ``outputs_busy``
+     - the root gate stays enabled while the error buffer is empty, so a slice clock never stops
+     - no valid output changes
+     - caught by ``quiet_clock_stopped`` in all eleven runs, at edge 53 (37 in ``resets`` and ``random_2``)
+   * - 19, ``port_next_free`` always 1
+     - a pop can be picked while an append waits behind the pop in R0, so appends wait as long as pops keep
+       coming
+     - yes
+     - caught by ``create_append_alternates`` in 8 of 11 runs (not ``idle``, ``latency``, ``errors``)
+   * - 11, ``timeout_error`` stuck at 1 in the write of ``held_parent``
+     - any completion error, or a held event, overwrites the held timeout's parent
+     - no
+     - stays: the held event is wrong only if a second completion error follows the one that met the timeout.
+       In the eleven runs the buffer fills once (``timeout_meets_error``) and empties the next cycle, so
+       ``held_parent`` is overwritten once and never read.
+   * - 93 and 109, ``flow_busy`` of flow 39 and 23 cleared in R1
+     - in R1 of a pop the timeout engine may take the flow, if its head expired and then completed before the
+       engine came to it, and time out the new head at once
+     - no
+     - stay: in no run and no flow is a flow expired and not ready in R1 of its pop. At the ports it would be a
+       timeout of a head that saw no tick, which ``timeout_after_four_ticks`` reports.
+   * - 28, core reset of ``u_cfg_target`` lost
+     - the register port's core half keeps its state through a core reset alone
+     - no
+     - stays: the cfg half withdraws its request at the first ``cfg_clk`` edge of the reset and holds off for 18
+       ``cfg_clk`` cycles after it, long after the core half is back, so no outcome that the interface fixes
+       changes. It can only be seen inside the top, which the top's mutant netlist does not keep.
+   * - 108, bit 0 of flow 7's age in ``u_slice0`` inverted when it holds
+     - the age toggles on every slice clock edge between ticks, so a busy slice can time flow 7 out on its second
+       or third tick
+     - yes, in ``errors``
+     - caught in the RTL by ``timeout_after_four_ticks`` (``errors``, parent 157 after 3 ticks). It stays in the
+       top's sign-off: there the slices are flattened into ``rou_top``, and at its ports the release came 202
+       cycles after dispatch with a period of 64, which lies inside the 3 to 4 periods that the interface
+       allows, because the head became head 34 cycles before its first tick.
+
+The first two lines below come from the slice's sign-off mutant runs of the next section, the third from the
+hand-mutated RTL.
+
+::
+
+    %Error: rou_slice_assertions.sv:263: ... quiet_clock_stopped: slice rou_tb.dut.u_slice0 clock ran at edge 53
+        after 8 quiet edges with no parent held
+    %Error: rou_slice_assertions.sv:172: ... create_append_alternates: slice rou_tb.dut.u_slice0 appended parent 16
+        in cycle 809, 2 cycles after it reached the head of the create queue
+    %Error: rou_slice_assertions.sv:217: ... timeout_after_four_ticks: slice rou_tb.dut.u_slice0 timed out parent 157
+        at edge 13447 after 3 ticks at the head of its flow, at least 4 needed
+
+In the four-state simulator the same mutants fail ``idle`` (3) and ``one_slice`` (19) with seed 1. Mutant 108
+fails ``errors`` there only with seed 3, because the toggling age meets a tick at age 3 only for some traffic.
+
+Sign-off bench
+--------------
+
+With the file added to the sign-off bench in ``design.json`` and ``designs/rou_slice.json``, ``signoff run
+--only design,bench,mutants`` gave (slice shown):
+
+::
+
+    FAIL  design       13 of 14 items passed, 5 s
+            fail bench/inside: 2 places where the bench reaches inside the design:
+            tb/rou_slice_assertions.sv:271 bind ICGx1_ASAP7_75t_R, tb/rou_slice_assertions.sv:275 bind rou_slice
+    PASS  mutants      2 of 2 items passed, 200 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and set
+     - Release run (3bedeac)
+     - Checks in the sign-off bench
+   * - slice, all
+     - 27 of 30 (survivors 3, 11, 19)
+     - 29 of 30 (survivor 11)
+   * - slice, control
+     - 18 of 20 (93, 109)
+     - 18 of 20 (93, 109)
+   * - top, all
+     - 29 of 30 (28)
+     - 29 of 30 (28)
+   * - top, control
+     - 19 of 20 (108)
+     - 19 of 20 (108)
+
+The sign-off bench may not bind into the design, so the file stays out of it, like the crossbar monitor, and
+runs in ``make bench`` and ``make bench-four-state``. The sign-off figures therefore remain those of the release
+run. With the file out, ``design`` and ``bench`` pass on both levels, and both make targets pass all eleven runs
+with it in.
+
+Not checked
+-----------
+
+No gate-level run was made with the file. The synthesized and final netlists that sign-off simulates are
+flattened down to the cells' logic, so they hold no gate cell to count, and the quiet-slice check prints a note
+and does not run there. Where gate cells exist but none is a slice's root gate, it fails.
