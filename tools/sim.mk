@@ -8,7 +8,8 @@ BENCH_THREADS ?= 2
 
 BENCH_INCLUDE := rtl/include
 BENCH_DESIGN := $(wildcard rtl/common/*.v rtl/slice/*.v rtl/top/*.v models/*.v tb/cells/*.v)
-BENCH_FILES := tb/rou_ref_model.sv tb/rou_port_assertions.sv tb/rou_tb.sv tb/rou_crossbar_stats.sv tb/rou_branch_gate_checks.sv
+BENCH_FILES := tb/rou_ref_model.sv tb/rou_port_assertions.sv tb/rou_tb.sv tb/rou_crossbar_stats.sv tb/rou_branch_gate_checks.sv \
+	tb/rou_slice_assertions.sv
 
 # Runs, named as sign-off names them
 BENCH_RUNS := workload idle latency one_slice resets errors stalls directed random_1 random_2 random_3
