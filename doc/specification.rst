@@ -728,8 +728,8 @@ The rounded figures are snapped to the row height (0.27 um) and the site width
 by the floorplan script.
 
 Synthesis replaces the top's estimate of 16,000 cells. At the release 1.1 RTL it
-makes 38,166 standard cells for the top, and 24,604 for each slice at
-FLOWS_PER_SLICE of 128, so the block holds 136,582 cells after synthesis against
+makes 38,166 standard cells for the top, and 24,597 for each slice at
+FLOWS_PER_SLICE of 128, so the block holds 136,554 cells after synthesis against
 the first estimate of 120,000, 14% more. Placement then adds port buffers, taps,
 the clock trees, repair and hold buffers (see the release notes for the placed
 counts). The top's planned size is made of these parts, as

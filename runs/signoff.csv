@@ -49,16 +49,16 @@ rou_top,bench_release_mpps,900
 rou_top,bench_reread_completion_mpps,920
 rou_top,bench_steady_release_mpps,872
 rou_top,bench_steady_window_cycles,3000
-rou_top,cell_area_um2,8779.59
+rou_top,cell_area_um2,8649.38
 rou_top,core_area_um2,80188.5
 rou_top,die_area_um2,80503.8
-rou_top,excepted_endpoints,220
+rou_top,excepted_endpoints,212
 rou_top,exceptions,9
-rou_top,hold_slack_ns,0.005402
+rou_top,hold_slack_ns,0.015481
 rou_top,max_delays_ns,1
 rou_top,period_ns,1.111
-rou_top,power_mw,227.691
-rou_top,setup_slack_ns,0.046917
-rou_top,synth_cells,38559
-rou_top,timed_endpoints,53974
-rou_top,wire_length_um,697088
+rou_top,power_mw,225.544
+rou_top,setup_slack_ns,0.077076
+rou_top,synth_cells,38166
+rou_top,timed_endpoints,54006
+rou_top,wire_length_um,653132
