@@ -1,6 +1,110 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is commit ``1fec72c``. Its figures come from one run on a clean clone
+of that commit with the locked limits beside it: ``make signoff`` (both levels
+from RTL to GDS, both sign-off runs held to the committed record, and every check
+of the project's own), then ``make handoff``. The run record of the release gives
+every figure beside 1.0's.
+
+With traffic stopped, the block's standard cells drew 14.44% of their full-load
+power at TT in 1.0, and nearly all of it was the top's clock tree, which ran above
+every clock gate. Release 1.1 puts a clock gate at the root of each of the top's
+own register groups (each completion port with its queues, each slice feed, each
+release queue, the release merge, each tag allocator, the descriptor write
+buffers, dispatch and the registers and counters), so that the tree below a
+group stops with it. The tree builder now sizes the clock gates, which gives the
+top a tree of 844 cells instead of 2,128, and the port buffers are kept through
+the repairs. The slice is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or aim
+     - 1.0
+     - 1.1
+   * - standard-cell idle power, TT
+     - 15% (aim 10%)
+     - 14.44%
+     - 3.36%
+   * - standard-cell idle power, SS
+     - 15%
+     - 15.68%
+     - 4.90%
+   * - standard-cell power at full load, TT
+     - no more than 1.0
+     - 61.409 mW
+     - 60.757 mW
+   * - insertion delay (SS)
+     - 595 ps
+     - 564.2 ps
+     - 566.9 ps
+   * - hold, flat and top sign-off (FF)
+     - 0 ps
+     - +5.5 and +5.4 ps
+     - +10.0 and +15.5 ps
+   * - hold buffers, top / block
+     - under 10%
+     - 5.25% / 3.33%
+     - 7.54% / 4.06%
+
+The slice gives SIGNOFF PASS and the top SIGNOFF OPEN on the completion
+throughput goal alone, as in 1.0. The new checks of the branch gates are
+assertions bound into the gated modules, which run in ``make bench``, and a
+lockstep bench against a copy with every branch gate held open
+(``make branch-gates``), which CI runs. Sign-off refuses a bench that reaches
+inside the design, so neither runs in sign-off's own bench and mutants; the same
+holds for the new checks of the slice that answer the mutants left alive in 1.0
+(run record on mutant survivors).
+
+Listed miss and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The completion throughput of the least slice stays at 846 against 900
+Mcompletions/s, the only row of ``signoff/pending``, with the cause and the three
+attempts of release 1.0. The hand-off views read back and their comparison with
+the layouts passes on every figure, so 1.0's miss on the dispatch inputs is gone.
+Sign-off's mutants leave 11, 28 and 106 alive in the top and 3, 11 and 19 in the
+slice; mutant 11 of the top is a clock-enable term stuck at 1, which only keeps
+the dispatch gate open longer.
+
+Known weaknesses and margins of 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Release figure
+     - Note
+   * - hold, flat (FF) and slice sign-off (FF)
+     - 0 ps
+     - +10.0 and +6.1 ps
+     - the thinnest margins of the block
+   * - hold buffers, top
+     - under 10%
+     - 7.54%
+     - 2,015 more than in 1.0
+   * - insertion delay (SS)
+     - 595 ps
+     - 566.9 ps
+     - 28.1 ps of margin for the chip's spine
+   * - static drop, top
+     - 2%
+     - 1.955%
+     - unchanged from 1.0
+   * - checks bound into the design
+     - none
+     - outside sign-off's bench
+     - sign-off's bench may not reach inside the design
+
+Release 1.0 is still built from its own commit, ``3bedeac``.
+
 Release 1.0
 -----------
 
@@ -20,7 +124,7 @@ bar and drops have a rule of double spacing on M6 and M7. The scan stitch now
 names the tie nets that it leaves, so the slice needs no rename after it.
 
 What is signed off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +151,7 @@ of both levels), idle power, the scan shift of all 36 chains in the routed
 netlists, and the bad cases of each.
 
 Listed miss
------------
+~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +177,7 @@ The burst out of a full block gives 900 Mpkt/s of releases
 (``steady_release_mpps``), which the completion limit sets.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` builds GDS, LEF, Liberty at SS, TT and FF, the final netlists,
 SPEF by corner, SDC by mode and both levels' databases under
@@ -91,7 +195,7 @@ gives the comparison, the evidence and two measured ways out, neither of which
 this release takes.
 
 Known weaknesses and margins
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

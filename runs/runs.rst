@@ -217,3 +217,23 @@ Overflow and DRC are empty until the first routed run.
      -
      - slice 29 of 30 and 18 of 20 with the slice checks in the sign-off bench, which fails its design rule
      - mutant_survivors.rst
+   * - idle split of 1.0 and branch gates
+     - top
+     - routed, several layouts
+     - +31.2 (flat)
+     -
+     - +10.0 (flat, FF)
+     - 0
+     - 0
+     - top 8,649.4 of cells
+     - idle_clock_branches.rst
+   * - release 1.1
+     - both
+     - sign-off, hand-off
+     - +31.2 (flat), +77.1 (top)
+     - 0
+     - +10.0 (flat), +15.5 (top)
+     - 0
+     - 0
+     - top 8,649.4 of cells
+     - release_1_1.rst

@@ -10,62 +10,67 @@ south edge.
 
 ![Routed top level without supplies, fill and taps: the four mirrored slices, the descriptor SRAMs in the vertical arm, the spine's cells on the cross and the H-tree from the south edge](runs/rou_top_structure.png)
 
-**Status: release 1.0 at commit `3bedeac`; not signed off.** A clean clone of that commit ran `make signoff`
-(both levels from RTL to GDS, both sign-off runs and every own check, 43 minutes) and then `make handoff`. The
-slice gives SIGNOFF PASS. The top gives SIGNOFF OPEN: every check passes, and the one open item is the
-completion-throughput goal under saturating uniform traffic (846 against 900 Mcompletions/s), which
-`signoff/pending` lists with its cause. The hand-off views build and read back, and their comparison with the
-layout misses the project's own bound on one port group (below). Every figure in this file comes from that run
-unless its row names another; the commits after `3bedeac` change records, documents and the picture script
-only. CI (`.ci/run` on a clean clone with an empty HOME) passed at `b9d17bb` in 20 minutes. The release notes
-are in `doc/release_notes.rst`.
+**Status: release 1.1 at commit `1fec72c`; not signed off.** Release 1.1 gates each of the top's own register
+groups at the root of its clock branch, which takes the block's standard-cell power with traffic stopped from
+14.44% to 3.36% of full load at TT (4.90% at SS). A clean clone of that commit, with the locked limits beside it,
+ran `make signoff` (both levels from RTL to GDS, both sign-off runs held to the committed record, and every own
+check) and then `make handoff`. The slice gives SIGNOFF PASS. The top gives SIGNOFF OPEN: every check passes,
+and the one open item is the completion-throughput goal under saturating uniform traffic (846 against 900
+Mcompletions/s), which `signoff/pending` lists with its cause. Every figure in this file comes from that run
+unless its row names another. Release 1.0 (commit `3bedeac`) is built from its own commit; its figures are in
+the release notes. The release notes are in `doc/release_notes.rst`.
 
 ## Targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
 | setup, flat across both levels (extracted, SS, func) | >= 0 ps | +31.2 ps | `make flat-timing` |
-| hold, flat across both levels (extracted, FF, func / shift) | >= 0 ps | +5.5 / +5.5 ps | `make flat-timing` |
-| setup and hold, top sign-off (slice by its views, SS, TT, FF, both modes) | >= 0 ps | +46.9 ps (SS), +5.4 ps (FF) | top sign-off |
+| hold, flat across both levels (extracted, FF, func / shift) | >= 0 ps | +10.0 / +10.0 ps | `make flat-timing` |
+| setup and hold, top sign-off (slice by its views, SS, TT, FF, both modes) | >= 0 ps | +77.1 ps (SS), +15.5 ps (FF) | top sign-off |
 | setup and hold, slice sign-off | >= 0 ps | +42.3 ps (SS), +6.1 ps (FF) | slice sign-off |
-| insertion delay, `core_clk` port to any flop or SRAM clock pin (SS, late) | 595 ps | 564.2 ps | `make flat-timing` |
-| skew across both levels (SS / FF, func) | 100 ps | 41.0 / 29.6 ps (50.5 ps in shift at FF) | `make flat-timing` |
-| H-tree tap arrivals (SS / FF) | within 20 ps | 3.0 / 2.8 ps | `make flat-timing` |
+| insertion delay, `core_clk` port to any flop or SRAM clock pin (SS, late) | 595 ps | 566.9 ps | `make flat-timing` |
+| skew across both levels (SS / FF, func) | 100 ps | 49.6 / 36.3 ps | `make flat-timing` |
+| H-tree tap arrivals (SS / FF) | within 20 ps | 1.8 / 1.6 ps | `make flat-timing` |
 | routing, DRC, LVS | clean | 0 router violations, drc and lvs pass at both levels | sign-off of each level |
 | die area, frozen outline (slice / top) | 12,541.2 / 80,503.8 um2 | 12,541 / 80,503.8 um2 | sign-off goals |
 | static IR drop, top (bump array as sources) | 2% | 1.955% (13.7 mV) | top sign-off |
 | static IR drop, slice | 1% | 0.150% | slice sign-off |
 | static IR drop, both levels together | 3% | 2.10% | `make final-figures` |
-| hold buffers, top / whole block | < 10% of cell area | 5.25% / 3.33% | `make final-figures` |
-| SLVT share, top / whole block | <= 28% of cells | 1.36% / 1.68% | `make final-figures` |
-| standard-cell idle power (TT) | <= 15% of full load | 14.44% (8.865 against 61.409 mW) | `make idle-power` |
+| hold buffers, top / whole block | < 10% of cell area | 7.54% / 4.06% | `make final-figures` |
+| SLVT share, top / whole block | <= 28% of cells | 0.96% / 1.55% | `make final-figures` |
+| standard-cell idle power, TT | <= 15% of full load (release aim 10%) | 3.36% (2.042 against 60.757 mW) | `make idle-power` |
+| standard-cell idle power, SS | <= 15% of full load | 4.90% (2.384 against 48.638 mW) | `make idle-power` |
+| standard-cell power at full load, TT | no more than 1.0's 61.409 mW | 60.757 mW | `make idle-power` |
 | release throughput, burst out of a full block (`release_mpps`) | 900 Mpkt/s | 900 (1,020 releases in 1,020 cycles) | bench, `workload` |
 | release throughput, sustained four-unit parents at full dispatch (`steady_release_mpps`) | none (report) | 872, set by the completions: 11,619 taken in 3,000 cycles give 2,905 releases | bench, `workload` |
 | completion throughput, least slice (`workload`) | 900 M/s | **846 (miss)** | bench; specification, Throughput |
 | release latency (`latency`) | <= 16 cycles | 14 | bench |
 | one slice alone (`one_slice`) | 450 Mpkt/s stated | 458 | bench |
-| utilization, slice / top over the cross (placed) | 54% / 52% planned | 55.0% / 50.3% (57.4% / 54.3% routed) | `make check-plan` in CI at `b9d17bb`; `make final-figures` |
+| utilization, slice / top over the cross (placed) | 54% / 52% planned | 55.0% / 50.0% (57.4% / 53.8% routed) | `make check-plan` in CI at `1fec72c`; `make final-figures` |
 | scan chains, 36 within 10% of their mean | 10% | 0.7% (961 to 969 flops), shifted in the routed netlists | `make check-plan`, `make scan-shift SCAN_NETLISTS=final` |
-| no control output unknown after reset | none | none in 569 cycles | `make reset-x` in CI at `b9d17bb` |
-| coverage of the RTL, all runs | 90% lines and branches | 99.878% lines, 99.753% branches | top sign-off |
-| mutants (sign-off) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | top sign-off |
+| no control output unknown after reset | none | none in 569 cycles | `make reset-x` in CI at `1fec72c` |
+| coverage of the RTL, all runs | 90% lines and branches | 99.879% lines, 99.754% branches | top sign-off |
+| mutants (sign-off), top / slice | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 / 27 of 30, 18 of 20 | sign-off of each level |
 
 Standard cells by origin, top level (placed, without fill and taps), from `make -f tools/flow_top.mk
 top-cell-origin`:
 
 | origin | cells | area (um2) |
 |---|---|---|
-| synthesis | 37,976 | 7,214.4 |
-| placement repair | 5,465 | 408.6 |
-| clock tree, with the H-tree | 2,128 | 581.7 |
-| repair after the tree | 1,413 | 108.0 |
-| hold buffers | 5,684 | 466.5 |
-| routing repair | 1 | 0.1 |
+| synthesis | 37,770 | 7,250.3 |
+| placement repair | 5,619 | 476.6 |
+| clock tree, with the H-tree | 844 | 224.1 |
+| repair after the tree | 381 | 36.8 |
+| hold buffers | 7,699 | 659.7 |
+| routing repair | 23 | 1.7 |
 | ECO | 3 | 0.2 |
-| top, total | 52,670 (56,082 with 3,412 taps) | 8,779.6 |
-| whole block: the top and four slices of 30,730, taps included | 179,002 | |
+| top, total | 52,339 (55,751 with 3,412 taps) | 8,649.4 |
+| whole block: the top and four slices of 30,730, taps included | 178,671 | |
 
-The sign-off figures of both levels are in `runs/signoff.csv`, as the release run wrote them. The run records in
+The sign-off figures of both levels are in `runs/signoff.csv`, and `make signoff` holds each level's run to
+them. A change that moves the figures is recorded by `make signoff RECORD=1`, which writes the run's figures
+into that file instead of comparing them; the file is then committed with the change, and a clean-clone run
+compares against it. The run records in
 `runs/` give the cause and fix of each step, and `runs/runs.rst` lists them.
 
 ## Hand-off views
@@ -84,14 +89,14 @@ leaves in `build/`, into `build/handoff` (none is committed), and reads each bac
 | SDC by mode | `sdc/{rou_top,rou_slice}_{func,shift}.sdc` |
 | databases | `db/{rou_top,rou_slice}.{def,odb}` |
 
-In the release run every view was read back: the netlists linked (166,986 leaf instances in the top with its slices, 28,578 in the slice), the
-SDCs read without a warning, the LEFs and the GDS matched the layouts, and the bad cases all failed as they
-must. The comparison of each Liberty view with its routed level (144 figures) failed on one group: the top's
-dispatch inputs read 16.48 ps (SS) and 12.74 ps (TT) more pessimistic in the view than in the layout, over the
-bound of 11.1 ps that the check allows, and 10.76 ps at FF; every other compared figure agrees within 0.8 ps,
-and the reset pins, which the views cannot bound, are left out of the comparison. The view is pessimistic, so it
-hides no miss from the chip. `runs/handoff.rst` gives the comparison and the cause (open items below), and
-`doc/integration.rst` what the chip must deliver and take.
+In the release run every view was read back: the netlists linked (166,655 leaf instances in the top with its
+slices, 28,578 in the slice), the SDCs read without a warning, the LEFs and the GDS matched the layouts, and the
+bad cases all failed as they must. The comparison of each Liberty view with its routed level passed on every
+compared figure (141), so `make handoff` ends without a failure. The miss of 1.0 on the top's dispatch inputs is
+gone: on those inputs the view now agrees with the layout within 0.01 ps at every corner. We did not trace
+which change of the 1.1 netlist removed the joint switching that caused it. The reset pins, which the views cannot bound, are left out of the
+comparison. `runs/handoff.rst` gives the comparison, and `doc/integration.rst` what the chip must deliver and
+take.
 
 ## What is closed and what is open
 
@@ -107,7 +112,12 @@ figures and idle power, each as a check of the project's own with bad cases that
 through every chain of the routed netlists; the frozen outline as a sign-off goal at both levels; the router's
 crosstalk cures turned off at the top, with the cells by origin before and after
 (`runs/top_crosstalk_repair.rst`); the hand-off views and the integration notes (clock, slice port budgets,
-power); RTL freeze; release 1.0.
+power); RTL freeze; release 1.0; release 1.1, with a branch clock gate at the root of each of the top's register
+groups (specification, Clocks and clock gating), its review (`doc/design_review.rst`, G1 to G7), checks bound
+into the gated modules, a lockstep bench of the gates in CI (`make branch-gates`), the scan shift with every
+gate's functional enable held low, and the split of idle power by unit and clock branch
+(`runs/idle_clock_branches.rst`); the checks of the slice that answer the mutants left alive in 1.0
+(`runs/mutant_survivors.rst`).
 
 Open:
 
@@ -116,27 +126,32 @@ Open:
   different kinds were measured (841, 846 kept, and a third with the same 40-seed mean, not taken:
   `runs/crossbar_third_attempt.rst`). The specification (Throughput) explains why no bounded crossbar store
   reaches 900 under this traffic.
-- The hand-off comparison's miss on the top's dispatch inputs (view 16.48 ps pessimistic at SS against a bound
-  of 11.1 ps). The view writer times the two inputs of a gate that one dispatch bit reaches by two ways as
-  switching together, although they switch apart (81 ps on `disp_data[0]`); `runs/handoff.rst` gives the evidence and two measured
-  ways out, neither taken.
+- Surviving mutants of sign-off's draw: in the top, 11 (a dispatch enable term stuck at 1, which only keeps the
+  gate open longer) and 28 and 106 (as in 1.0); in the slice, 3, 11 and 19. The new checks that kill 3, 19 and
+  the age mutant are bound into the design, so they run in `make bench` and not in sign-off's bench
+  (`runs/mutant_survivors.rst` gives each survivor and why 11, 28, 93 and 109 cannot be seen at the ports).
 
 Known weaknesses and margins:
 
-- Hold is thin: +5.4 ps at the top's sign-off and +5.5 ps flat, both at FF, and +6.1 ps at the slice's.
-- Idle power keeps 0.56 points of margin at TT (14.44% against 15%). At SS the ratio is 15.68%, which the
-  specification does not judge.
-- The top's own logic is 38,559 cells after synthesis against the plan's estimate of 16,000, so the block holds
-  about 179,000 standard cells against the plan's 120,000.
-- The smallest port margin between slice and top is +104.2 ps of setup at SS and +25.5 ps of hold at FF over all
-  four slices (`doc/integration.rst`, Slice port budgets).
+- Hold is thinnest at the flat timing of both levels, +10.0 ps at FF, and at the slice's sign-off, +6.1 ps. The
+  hold repair of 1.1 added 2,015 buffers at the top, 7.54% of its cell area against the limit of 10%.
+- The insertion delay leaves 28.1 ps of the 595 ps limit (566.9 ps at a slice's merge-word SRAM).
+- The checks of the branch gates and of the slice that answer the surviving mutants are bound into the design,
+  which sign-off's bench refuses (it may not reach inside the design). They run in `make bench` and CI's
+  lockstep bench, not in sign-off's bench and mutants, whose figures stay those of the locked bench: the mutants
+  listed in `runs/mutant_survivors.rst` still survive there.
+- The top's own logic is 38,166 cells after synthesis against the plan's estimate of 16,000 (specification,
+  Outline, gives what it is made of), so the block holds 178,671 placed standard cells against the plan's
+  120,000.
 - The Liberty views cannot bound the reset pins, which the SDC bounds with `set_max_delay`, and cannot carry
   clock reconvergence credit, so the chip sees up to 32 ps of pessimism on output ports at SS.
-- The lock check reads N/A in a clone that has no locked limits beside it; it passes in the working tree.
+- The lock check reads N/A in a clone that has no locked limits beside it; with them beside it, it passes.
 
 ## RTL freeze
 
-RTL freeze is declared on the RTL of commit `dfc110a`, which every figure above was built from. The freeze fixes
+RTL freeze is declared on the RTL of commit `dfc110a`, which release 1.0 was built from. Release 1.1 changes the
+top's RTL for the branch clock gates (commits `228b9f0` and `76a3f36`, each naming the report or review finding
+behind it); the slice's RTL is unchanged. The freeze fixes
 the outline and pin plan of the specification (Floorplan): a die of 283.424 x 284.040 um, the 103.68 x 120.96 um
 slice block at its four positions and orientations, the vertical arm from x = 107.664 to 175.752 um and the
 horizontal arm from y = 124.944 to 159.096 um, `core_clk` on M7 at the middle of the south edge, and the ports by
@@ -147,13 +162,15 @@ a failing test, named in its commit message, and coverage runs in CI.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks; the slice flow through placement with its layout checks; the slice's equivalence proof; the top flow through placement; the floorplan and scan check with its bad cases; early sign-off of both levels; the reset and scan shift checks with their bad cases; the bad cases of the final-layout figures (about 20 minutes) |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks; the slice flow through placement with its layout checks; the slice's equivalence proof; the top flow through placement; the floorplan and scan check with its bad cases; early sign-off of both levels; the reset, branch-gate and scan shift checks with their bad cases; the bad cases of the final-layout figures (about 20 minutes) |
 | `make bench`, `make bench-four-state` | testbench runs in Verilator and in the four-state simulator |
 | `make model` | protocol models (not in CI; installs the Debian package rumur if missing) |
 | `make slice`, `make top` | one level from RTL through placement, views and picture |
 | `make slice-route`, `make top-layout` | the slice to GDS with its routed views; the top's clock tree with the H-tree, routing, ECO, GDS and pictures |
 | `make flat-timing`, `make final-figures`, `make idle-power` | the project's own checks of the routed levels (`flat-timing-bad`, `idle-power-bad`: their bad cases) |
-| `make signoff` | both levels from a clean build to GDS, the sign-off command on each, the own checks and the top's cells by origin (43 minutes here) |
+| `make branch-gates` | the top's branch clock gates against a copy with every gate held open (`branch-gates-bad`: its bad case) |
+| `make -f tools/power.mk idle-units` | after `make idle-power`: power by unit and kind, and the clock branches that run with traffic stopped |
+| `make signoff` | both levels from a clean build to GDS, the sign-off command on each held to `runs/signoff.csv`, the own checks and the top's cells by origin; `make signoff RECORD=1` writes the figures into `runs/signoff.csv` instead |
 | `make handoff` | after `make signoff`: the hand-off views into `build/handoff`, each read back, and the read-back's bad cases |
 
 The project needs the machine's `signoff` command, which is the project's sign-off; only SIGNOFF PASS is signed
