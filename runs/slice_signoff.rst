@@ -1,8 +1,55 @@
 Slice sign-off
 ==============
 
-Release run
------------
+Release 1.1 run
+---------------
+
+In the clean-clone ``make signoff`` of commit 1fec72c, with the locked limits beside it, the slice gave SIGNOFF
+PASS with 29 checks passed, the lock check among them. Its RTL and layout are those of 1.0 (the same final
+netlist), and the record check found all 33 figures equal to ``runs/signoff.csv``. Its mutants caught 27 of 30
+and 18 of 20, as in 1.0 (survivors 3, 11, 19, 93 and 109; the run record on mutant survivors gives the checks
+outside sign-off's bench that kill 3 and 19).
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 15 s
+    PASS  grid         7 of 7 items passed, 20 s
+    PASS  size         2 of 2 items passed, 29 s
+    PASS  structure    7 of 7 items passed, 29 s
+    PASS  macros       11 of 11 items passed, 36 s
+    PASS  crossings    2 of 2 items passed, 67 s
+    PASS  design       14 of 14 items passed, 95 s
+    PASS  parasitics   3 of 3 items passed, 105 s
+    PASS  electrical   13 of 13 items passed, 106 s
+    PASS  slack        36 of 36 items passed, 107 s
+    PASS  bench        14 of 14 items passed, 110 s
+    PASS  corners      11 of 11 items passed, 111 s
+    PASS  equiv        6 of 6 items passed, 113 s
+    PASS  coverage     3 of 3 items passed, 115 s
+    PASS  lvs          7 of 7 items passed, 138 s
+    PASS  routing      6 of 6 items passed, 139 s
+    PASS  rtl          6 of 6 items passed, 189 s
+    PASS  drc          3 of 3 items passed, 385 s
+    PASS  gatesim      22 of 22 items passed, 391 s
+    PASS  exceptions   3 of 3 items passed, 398 s
+    PASS  constrained  19 of 19 items passed, 399 s
+    PASS  clocks       10 of 10 items passed, 399 s
+    PASS  sdc          20 of 20 items passed, 399 s
+    PASS  mutants      2 of 2 items passed, 455 s
+    PASS  power        3 of 3 items passed, 486 s
+    PASS  ir           2 of 2 items passed, 525 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       33 of 33 items passed, 0 s
+    SIGNOFF PASS rou_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.0 run
+---------------
 
 In the clean-clone ``make signoff`` of commit 3bedeac the slice gave SIGNOFF PASS with 28 checks passed. The goal
 on the frozen outline passed (``die_area_um2`` 12,541 of at most 12,541.2 um2), and the record check compared

@@ -1,8 +1,58 @@
 Top sign-off
 ============
 
-Release run
------------
+Release 1.1 run
+---------------
+
+The release run of 1.1 took a clean clone of commit 1fec72c, with the locked limits beside it, through
+``make signoff`` (47 min 3 s). The top gave SIGNOFF OPEN, open only on the completion-throughput goal, and its
+figures equal the committed record (34 of 34). Top figures: setup +77.1 ps (SS, ``cmp7_valid`` to the enable of
+port 7's branch gate), hold +15.5 ps (FF); port skew 22.2 ps of 55.6 at SS, clock slew 35.5 ps of 60; static drop
+1.955% on VDD (13.7 mV) and 1.924% on VSS; 0 router violations and the deck check passed on its 258 rules;
+coverage 99.879% of lines and 99.754% of branches; 28 of 30 mutants and 19 of 20 control mutants caught
+(survivors 11, a dispatch clock-enable term stuck at 1, 28 and 106); power 225.5 mW at TT with the slices' own
+runs. The lock check passed (3 of 3).
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 27 s
+    PASS  size         2 of 2 items passed, 31 s
+    PASS  structure    7 of 7 items passed, 36 s
+    PASS  grid         7 of 7 items passed, 44 s
+    PASS  design       14 of 14 items passed, 97 s
+    PASS  bench        15 of 15 items passed, 115 s
+    PASS  crossings    7 of 7 items passed, 126 s
+    PASS  macros       11 of 11 items passed, 132 s
+    PASS  parasitics   3 of 3 items passed, 212 s
+    PASS  electrical   13 of 13 items passed, 212 s
+    PASS  slack        39 of 39 items passed, 216 s
+    PASS  corners      11 of 11 items passed, 217 s
+    PASS  coverage     3 of 3 items passed, 225 s
+    PASS  equiv        6 of 6 items passed, 273 s
+    PASS  routing      6 of 6 items passed, 477 s
+    PASS  rtl          6 of 6 items passed, 488 s
+    PASS  gatesim      22 of 22 items passed, 598 s
+    PASS  lvs          7 of 7 items passed, 643 s
+    PASS  power        4 of 4 items passed, 699 s
+    PASS  ir           2 of 2 items passed, 968 s
+    PASS  exceptions   3 of 3 items passed, 1063 s
+    PASS  clocks       13 of 13 items passed, 1063 s
+    PASS  constrained  19 of 19 items passed, 1064 s
+    PASS  sdc          23 of 23 items passed, 1065 s
+    PASS  mutants      4 of 4 items passed, 1340 s
+    PASS  drc          3 of 3 items passed, 1399 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        2 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       34 of 34 items passed, 0 s
+    SIGNOFF OPEN rou_top (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.0 run
+---------------
 
 The release run took a clean clone of commit 3bedeac through ``make signoff`` (42 min 48 s on this machine, of
 which the top's sign-off run was about 22 min). The slice gave SIGNOFF PASS and the top SIGNOFF OPEN, open only on
