@@ -135,6 +135,17 @@ runs in ``make bench`` and ``make bench-four-state``. The sign-off figures there
 run. With the file out, ``design`` and ``bench`` pass on both levels, and both make targets pass all eleven runs
 with it in.
 
+Release 1.1
+-----------
+
+The release run of 1.1 (clean clone of commit 1fec72c) draws the top's mutants again over the RTL with branch
+clock gates. It caught 28 of 30 and 19 of 20. Mutant 28 (the register port's core reset) and the age bit of one
+flow (now number 106) survive as above. The new survivor, 11, holds ``count != 0`` at 1 in dispatch's
+``slice_quiet_ok``, a term of the dispatch branch gate's enable. It can only open the gate in cycles in which
+``disp_ready`` would not change, so no port and no register differs; it costs power alone. The proof that would
+set it aside did not decide within its time, so it counts as a survivor. The slice's draw is unchanged (27 of 30,
+18 of 20, with 3, 11, 19, 93 and 109 surviving in sign-off's bench).
+
 Not checked
 -----------
 
