@@ -17,8 +17,9 @@ ran `make signoff` (both levels from RTL to GDS, both sign-off runs held to the 
 check) and then `make handoff`. The slice gives SIGNOFF PASS. The top gives SIGNOFF OPEN: every check passes,
 and the one open item is the completion-throughput goal under saturating uniform traffic (846 against 900
 Mcompletions/s), which `signoff/pending` lists with its cause. Every figure in this file comes from that run
-unless its row names another. Release 1.0 (commit `3bedeac`) is built from its own commit; its figures are in
-the release notes. The release notes are in `doc/release_notes.rst`.
+unless its row names another. CI (`.ci/run` on a clean clone with an empty HOME) passed at `1fec72c` in 18 minutes. The commits after
+`1fec72c` change documents, records and pictures only. Release 1.0 (commit `3bedeac`) is built from its own
+commit; its figures are in the release notes. The release notes are in `doc/release_notes.rst`.
 
 ## Targets and measured results
 
