@@ -30,6 +30,13 @@ registers and SRAMs hang on a tree from the centre, balanced to the slices'
 internal latency (specification, Clock tree). Setup uncertainty is 33 ps and
 hold uncertainty 8 ps.
 
+Each slice gates its tree at its root, and since release 1.1 each of the top's
+own register groups has a clock gate at the root of its branch of the spine's
+tree. With traffic stopped these gates close, and what still toggles is the
+H-tree, the spine's tree above the branch gates, the slices' trees above their
+root gates, and the few registers that stay on the ungated clock (specification,
+Clocks and clock gating). The Power section below gives what that costs.
+
 What the chip must deliver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -37,19 +44,19 @@ The block was timed with the pin driven by a ``BUFx4f_ASAP7_75t_R``, which the
 constraints give every input, ``core_clk`` included. They set no input
 transition and no clock latency, so the model driver starts from an ideal edge
 and every figure below counts from that edge. This gives a rising slew at the
-pin of 14.9 ps at SS and 7.6 ps at FF, and the driver's own delay (4.6 ps at
+pin of 14.7 ps at SS and 7.5 ps at FF, and the driver's own delay (4.5 ps at
 SS, 2.3 ps at FF) is part of each arrival. A slower edge from the spine delays
 the root buffer and so every arrival in the block by about the same amount,
-which leaves skew and tap spread as they are but eats into the 30.8 ps left
+which leaves skew and tap spread as they are but eats into the 28.1 ps left
 on insertion delay. The chip must then time the block flat with its own edge.
 
 The port budgets of the block count from the mean clock arrival at its
-registers. In flat timing that mean lies 484.0 ps after the ideal edge at SS
-and 273.7 ps at FF. The top's own registers alone, as the top's sign-off in the
-same run measures them, give 484.0 and 273.4 ps. The spine should therefore
+registers. In flat timing that mean lies 490.7 ps after the ideal edge at SS
+and 280.2 ps at FF. The top's own registers alone, as the top's sign-off in the
+same run measures them, give 490.7 and 282.1 ps. The spine should therefore
 treat the pin as a clock sink with that insertion delay at each corner. For
 example, if the chip clocks the registers that exchange data with the block at
-time T, the edge should reach the pin at T - 484.0 ps at SS and T - 273.7 ps at
+time T, the edge should reach the pin at T - 490.7 ps at SS and T - 280.2 ps at
 FF. An offset of d either way is skew between the chip and the block, which the
 block's budgets do not contain beyond the uncertainty above. It comes out of
 the chip's side of the budgets. A late pin takes d of hold from the chip's
@@ -72,32 +79,32 @@ except insertion delay, which is the latest late arrival.
      - FF
      - Limit
    * - H-tree tap arrival at the four slice clock pins
-     - 180.9 to 184.0
-     - 109.5 to 112.3
+     - 184.5 to 186.3
+     - 112.4 to 114.0
      -
    * - tap spread
-     - 3.0
-     - 2.8
+     - 1.8
+     - 1.6
      - 20
    * - register clock arrival, earliest to latest, both levels
-     - 467.7 to 508.7
-     - 259.0 to 288.6
+     - 468.0 to 517.6
+     - 265.1 to 301.4
      -
    * - mean register clock arrival
-     - 484.0
-     - 273.7
+     - 490.7
+     - 280.2
      -
    * - SRAM clock arrival, earliest to latest
-     - 406.5 to 521.0
-     - 226.6 to 297.1
+     - 198.6 to 523.4
+     - 116.9 to 298.8
      -
    * - insertion delay to any flop or SRAM clock pin
-     - 564.2
-     - 320.4
+     - 566.9
+     - 324.5
      - 595
    * - skew across both levels (registers)
-     - 41.0
-     - 29.6
+     - 49.6
+     - 36.3
      - 100
    * - worst slew at a flop or SRAM clock pin
      - 58.0
@@ -105,16 +112,20 @@ except insertion delay, which is the latest late arrival.
      -
 
 These figures are from ``make flat-timing`` in ``func``, in the release run
-(``make signoff`` in a clean clone of commit ``3bedeac``), on ``rou_top.def``
-sha256 ``1d59affe``, ``rou_top.v`` ``9ee99b50``, ``rou_top.spef`` ``e51b5ef0``,
-``rou_slice.v`` ``bed01552`` and ``rou_slice.spef`` ``bcc07e8b``. In ``shift``
-they are the same to within 0.1 ps, except at FF. There a register of the
-register port (``u_control.u_cfg_port``), which shift clocks from ``core_clk``
-through the test clock mux, sets the insertion delay at 331.4 ps and the latest
-register arrival at 309.5 ps, which widens the skew to 50.5 ps. The latest
-arrival at SS is the read clock of a merge-word SRAM in ``u_slice2``, and the
-earliest SRAM arrival is at a descriptor SRAM of the top
-(``u_desc_banks.u_sram0``). The TT corner was not timed flat.
+(``make signoff`` and ``make handoff`` on a clean clone of commit ``1fec72c``),
+on ``rou_top.def`` sha256 ``1cf9b4e1``, ``rou_top.v`` ``cfb1ec49``,
+``rou_top.spef`` ``f3deb6b9``, ``rou_slice.v`` ``bed01552`` and
+``rou_slice.spef`` ``bcc07e8b``. The latest arrival at SS is the read clock of
+a merge-word SRAM in ``u_slice0``, and at FF a register of a release queue of
+the top (``release_path[1].u_queue``). The earliest SRAM arrival is at a
+descriptor SRAM (``u_desc_banks.u_sram0``). The descriptor SRAMs' clock pins
+stay on the ungated clock, and each has a buffer fed like the nearest leaf of
+the spine's tree above the branch gates, so they are clocked about 290 ps ahead
+of the mean register at SS. In ``shift`` the figures are those of ``func``,
+except that at SS a register of the register port (``u_control.u_cfg_port``),
+which shift clocks from ``core_clk`` through the test clock mux, is the
+earliest register at 466.0 ps and widens the skew to 51.6 ps. The TT corner
+was not timed flat.
 
 Resets
 ------
@@ -214,110 +225,110 @@ at FF, both in ``func``.
      - in
      - 600 / 0
      - the slice's reset register in the top
-     - +496.9 ``u_slice1``
-     - +85.7 ``u_slice3``
+     - +279.4 ``u_slice1``
+     - +81.1 ``u_slice2``
    * - ``cin_valid``
      - in
      - 600 / 0
      - the slice's crossbar feed, spine centre
-     - +562.2 ``u_slice3``
-     - +96.3 ``u_slice0``
+     - +513.9 ``u_slice3``
+     - +131.5 ``u_slice0``
    * - ``cin_data[61:0]``
      - in
      - 600 / 0
      - the slice's crossbar feed, spine centre
-     - +279.2 ``u_slice1``
-     - +53.7 ``u_slice0``
+     - +317.2 ``u_slice1``
+     - +56.1 ``u_slice0``
    * - ``cin_credit``
      - out
      - 600 / 0
      - the slice's crossbar feed, spine centre
-     - +684.4 ``u_slice0``
-     - +63.7 ``u_slice2``
+     - +454.0 ``u_slice3``
+     - +83.5 ``u_slice2``
    * - ``new_valid``
      - in
      - 600 / 0
      - dispatch, south end (longest to the north slices)
-     - +398.3 ``u_slice0``
-     - +77.0 ``u_slice3``
+     - +449.6 ``u_slice2``
+     - +154.3 ``u_slice1``
    * - ``new_parent[7:0]``
      - in
      - 600 / 0
      - dispatch, south end
-     - +369.2 ``u_slice1``
-     - +82.0 ``u_slice1``
+     - +282.4 ``u_slice0``
+     - +111.0 ``u_slice3``
    * - ``new_flow[6:0]``
      - in
      - 600 / 0
      - dispatch, south end
-     - +539.4 ``u_slice2``
-     - +66.8 ``u_slice3``
+     - +355.6 ``u_slice1``
+     - +89.7 ``u_slice3``
    * - ``new_count[1:0]``
      - in
      - 600 / 0
      - dispatch, south end
-     - +475.0 ``u_slice1``
-     - +82.0 ``u_slice2``
+     - +356.0 ``u_slice1``
+     - +111.9 ``u_slice2``
    * - ``new_credit``
      - out
      - 600 / 0
      - dispatch, south end
-     - +470.7 ``u_slice2``
-     - +89.2 ``u_slice1``
+     - +227.7 ``u_slice2``
+     - +101.0 ``u_slice1``
    * - ``srel_valid``
      - out
      - 600 / 0
      - release queue and merge, north end (longest from the south slices)
-     - +179.8 ``u_slice0``
-     - +94.7 ``u_slice2``
+     - +257.8 ``u_slice0``
+     - +110.0 ``u_slice3``
    * - ``srel_parent[7:0]``
      - out
      - 600 / 0
      - release queue and merge, north end
-     - +453.7 ``u_slice1``
-     - +49.1 ``u_slice3``
+     - +589.0 ``u_slice0``
+     - +32.1 ``u_slice3``
    * - ``srel_handles[127:0]``
      - out
      - 600 / 0
      - release queue and merge, north end
-     - +291.9 ``u_slice1``
-     - +54.1 ``u_slice3``
+     - +344.0 ``u_slice1``
+     - +37.4 ``u_slice2``
    * - ``srel_info[21:0]``
      - out
      - 600 / 0
      - release queue and merge, north end
-     - +418.8 ``u_slice1``
-     - +47.1 ``u_slice3``
+     - +471.5 ``u_slice1``
+     - +31.9 ``u_slice1``
    * - ``srel_credit``
      - in
      - 600 / 0
      - release queue and merge, north end
-     - +351.9 ``u_slice1``
-     - +86.0 ``u_slice3``
+     - +543.2 ``u_slice1``
+     - +95.8 ``u_slice3``
    * - ``err_valid``
      - out
      - 600 / 0
      - error registers of the control block, south end
-     - +422.0 ``u_slice3``
-     - +65.7 ``u_slice1``
+     - +246.0 ``u_slice3``
+     - +64.1 ``u_slice1``
    * - ``err_cause[2:0]``
      - out
      - 600 / 0
      - error registers of the control block, south end
-     - +525.0 ``u_slice2``
-     - +88.1 ``u_slice1``
+     - +578.2 ``u_slice3``
+     - +35.7 ``u_slice0``
    * - ``err_parent[7:0]``
      - out
      - 600 / 0
      - error registers of the control block, south end
-     - +462.3 ``u_slice2``
-     - +86.1 ``u_slice1``
+     - +521.0 ``u_slice3``
+     - +34.1 ``u_slice0``
    * - ``tmo_tick``
      - in
      - 600 / 0
      - timeout tick of the control block, one for all four
-     - +309.0 ``u_slice3``
-     - +117.6 ``u_slice0``
+     - +408.9 ``u_slice2``
+     - +86.8 ``u_slice0``
    * - ``scan_en``
      - in
      - 600 / 0
@@ -334,38 +345,38 @@ at FF, both in ``func``.
      - in
      - 600 / 0
      - the top's ``scan_in`` pins, south edge
-     - +110.2 ``u_slice2``
-     - +25.5 ``u_slice0``
+     - +163.1 ``u_slice3``
+     - +22.0 ``u_slice0``
    * - ``scan_out[7:0]``
      - out
      - 600 / 0
      - lockup latch of the top's chain
-     - +104.2 ``u_slice2``
-     - +55.1 ``u_slice3``
+     - +139.4 ``u_slice3``
+     - +57.0 ``u_slice3``
 
 Every port meets setup and hold at all four instances. The release request is
 tightest at the south slices on all five of its ports, and the error and tick
 ports at the north ones, as the longest wires in the derivation predict. The
-create ports do not follow the wire length. ``new_valid``, ``new_parent`` and
-``new_count`` are tightest at a south slice, and at ``u_slice0`` the top drives
-``new_valid`` through three inverters of about 90 ps each. The smallest
-functional margins are +179.8 ps of setup on ``srel_valid`` at ``u_slice0``,
-where the valid fans out into the top's release queue, and +47.1 ps of hold on
-``srel_info`` at ``u_slice3``. ``scan_in`` and ``scan_out`` are timed in
+create ports do not follow the wire length. ``new_parent``, ``new_flow`` and
+``new_count`` are tightest at a south slice. The smallest functional margins are
++227.7 ps of setup on ``new_credit`` at ``u_slice2`` and +31.9 ps of hold on
+``srel_info`` at ``u_slice1``. ``scan_in`` and ``scan_out`` are timed in
 ``func`` although they carry no function there. ``scan_in`` ends at the scan
 inputs of the slice's first scan flops and ``scan_out`` at the top's lockup
 latches. Each slice chain starts at a ``scan_in`` pin of the top, so the
-``scan_in`` margin (+110.2 ps at ``u_slice2``) is what the top pin's 445 ps
+``scan_in`` margin (+163.1 ps at ``u_slice3``) is what the top pin's 445 ps
 budget and the wire from the south edge to a north slice leave. The smallest
-setup margin of the table, +104.2 ps on ``scan_out`` at ``u_slice2``, ends at a
-lockup latch that opens on the falling edge, so that path has half a period.
-The smallest hold margin is +25.5 ps on ``scan_in`` at ``u_slice0``. In
-``shift`` these ports are timed at 10 ns, where the whole block passes setup
-and hold. The figures come from ``make flat-timing`` in the release run
-(``make signoff`` in a clean clone of commit ``3bedeac``), on ``rou_top.v``
-sha256 ``9ee99b50``, ``rou_top.spef`` ``e51b5ef0``, ``rou_slice.v``
-``bed01552`` and ``rou_slice.spef`` ``bcc07e8b``. The target writes each
-instance's figure to ``build/flat_timing/slice_ports.txt``.
+setup margin of the table, +139.4 ps on ``scan_out`` at ``u_slice3``, ends at a
+lockup latch that opens on the falling edge, so that path has half a period. The
+smallest hold margin is +22.0 ps on ``scan_in`` at ``u_slice0``. In ``shift``
+these ports are timed at 10 ns, where the whole block passes setup and hold. The
+figures come from ``make flat-timing`` in the release run (``make signoff`` and
+``make handoff`` on a clean clone of commit ``1fec72c``), on ``rou_top.v``
+sha256 ``cfb1ec49``, ``rou_top.spef`` ``f3deb6b9``, ``rou_slice.v`` ``bed01552``
+and ``rou_slice.spef`` ``bcc07e8b``. The target writes each instance's figure to
+``build/flat_timing/slice_ports.txt``. Release 1.0 had +104.2 ps of setup and
++25.5 ps of hold at worst. The slice is unchanged, so the differences lie in the
+top's side of each path.
 
 Throughput to plan for
 ----------------------
@@ -396,44 +407,48 @@ net up to the H-tree's root buffer is not included.
      - Idle, SS
      - Full load, SS
    * - clock network
-     - 8.783
-     - 45.102
-     - 6.958
-     - 35.409
+     - 1.962
+     - 44.615
+     - 1.659
+     - 35.153
    * - other standard cells
-     - 0.082
-     - 16.308
-     - 0.734
-     - 13.631
+     - 0.081
+     - 16.142
+     - 0.726
+     - 13.484
    * - standard cells
-     - 8.865
-     - 61.410
-     - 7.691
-     - 49.040
+     - 2.042
+     - 60.757
+     - 2.384
+     - 48.638
    * - SRAMs (32), estimate
      - 13.810
-     - 140.000
+     - 139.993
      - 13.810
-     - 140.000
+     - 139.992
    * - whole block, estimate
-     - 22.675
-     - 201.410
-     - 21.501
-     - 189.040
+     - 15.852
+     - 200.750
+     - 16.194
+     - 188.630
 
 The kit's SRAM models are typical only, so the SRAM figures are estimates and
-the same figure stands at SS. The whole-block figures include them and are
-estimates too. They are not the fixed SRAM figures that the drop analysis
+the SS sessions read the same models. The whole-block figures include them and
+are estimates too. They are not the fixed SRAM figures that the drop analysis
 takes (specification, Power). The specification limits the standard-cell idle
-power to 15% of full load, and that limit is judged at TT, where the block
-gives 14.44%. SS gives 15.68%, because the standard cells' leakage grows at
-100 C while their dynamic power falls, and that figure is a report only.
+power to 15% of full load at TT and at SS. The block gives 3.36% at TT, against
+the release's aim of 10%, and 4.90% at SS. Of the 2.042 mW idle at TT, 1.962 mW
+is still the clock network, mostly in the clock buffers and inverters other
+than the H-tree (1.352 mW) and at the register clock pins (0.503 mW).
+Release 1.0, without the branch gates, gave 8.865 mW idle against 61.410 mW
+full load at TT (14.44%) and 15.68% at SS.
 
-The figures come from ``make idle-power`` in the release run (``make signoff``
-in a clean clone of commit ``3bedeac``), on ``rou_top.v`` sha256 ``9ee99b50``,
-``rou_top.spef`` ``e51b5ef0``, ``rou_slice.v`` ``bed01552`` and
-``rou_slice.spef`` ``bcc07e8b``. ``build/idle_power/power_split.txt`` holds the
-table with the clock network split into its parts.
+The figures come from ``make idle-power`` in the release run (``make
+signoff`` and ``make handoff`` on a clean clone of commit ``1fec72c``), on
+``rou_top.v`` sha256 ``cfb1ec49``, ``rou_top.spef`` ``f3deb6b9``,
+``rou_slice.v`` ``bed01552`` and ``rou_slice.spef`` ``bcc07e8b``.
+``build/idle_power/power_split.txt`` holds the table with the clock network
+split into its parts.
 
 Hand-off views
 --------------
@@ -479,20 +494,21 @@ that wrote them, and ``build/handoff/check/comparison.rst`` the comparison.
      - ``db/{rou_top,rou_slice}.{def,odb}``
      - the router, in the layout and LEF sessions
 
-A view may be at most 1 ps optimistic and 11.1 ps (1% of the period)
-pessimistic against its layout, and its clock latency must agree within 1 ps.
-In release 1.0 the top's view misses that bound on the dispatch inputs, where
-it is 16.48 ps pessimistic at SS, 12.74 ps at TT and 10.76 ps at FF, so the
-chip loses that much of the ``disp_data`` budget (Hand-off views run record).
-The Liberty views cover ``func``. They carry the block's derates in their setup
-and hold arcs only, so the chip applies its own derates to the rest. They
-cannot carry clock reconvergence credit, so on output ports the chip sees the
-view up to about 32 ps pessimistic at SS. The reset pins are bounded in the SDC
-by ``set_max_delay`` without clock latency, which a Liberty view cannot hold,
-so the chip must take that 1 ns bound from the SDC. The SDCs source the
-sign-off command's clock helper, so a chip flow needs that file or must place
-the outside clock itself, as the wrapper does. The comparison of the views
-with their layouts is in the Hand-off views run record.
+A view may be at most 1 ps optimistic and 11.1 ps (1% of the period) pessimistic
+against its layout, and its clock latency must agree within 1 ps. In release 1.1
+every view keeps to that bound. The views are at most 1.03 ps pessimistic (the
+top's release outputs at TT) and 0.01 ps optimistic, and every latency agrees.
+The top's dispatch inputs, where release 1.0's view was 16.48 ps pessimistic at
+SS, now agree within 0.01 ps at every corner. The Liberty views cover ``func``.
+They carry the block's derates in their setup and hold arcs only, so the chip
+applies its own derates to the rest. They cannot carry clock reconvergence
+credit, so on output ports the chip sees the view up to 45.0 ps pessimistic at
+SS (hold of the dispatch outputs). The reset pins are bounded in the SDC by
+``set_max_delay`` without clock latency, which a Liberty view cannot hold, so
+the chip must take that 1 ns bound from the SDC. The SDCs source the sign-off
+command's clock helper, so a chip flow needs that file or must place the outside
+clock itself, as the wrapper does. The comparison of the views with their
+layouts is in the Hand-off views run record.
 
 The H-tree script is ``flow/rou_top/htree.tcl``, and its tap-arrival report is
 written at SS and FF by the top's post-tree hook. The slice budgets are the

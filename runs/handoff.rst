@@ -3,12 +3,11 @@ Hand-off views
 
 ``make handoff`` writes the views that chip integration takes from the block into ``build/handoff``, reads each
 one back in the tool that will use it, and compares every timing view with the routed layout that it stands for.
-The run recorded here is the release run at commit ``3bedeac``, in a clean clone, on the routed layouts that
-``make signoff`` had just left in its ``build/`` (``rou_top.v`` with SHA-256 ``9ee99b5083fb1eba…``,
-``rou_slice.v`` with ``bed01552355539ae…``). ``build/handoff/MANIFEST.txt`` lists the checksum of every view.
-``make handoff`` took 52 s on 4 threads and stopped at the end of its read-back, on the failed comparison described
-below, before its bad cases. These were run afterwards on the same views as ``make -f tools/handoff.mk handoff-bad``
-(29 s).
+The run recorded here is release 1.1's release run, ``make signoff`` and ``make handoff`` on a clean clone of
+commit ``1fec72c``, on the routed layouts that ``make signoff`` had just left in its ``build/`` (``rou_top.v`` with
+SHA-256 ``cfb1ec495cf89d83…``, ``rou_slice.v`` with ``bed01552355539ae…``). ``build/handoff/MANIFEST.txt`` lists
+the checksum of every view and names commit ``1fec72c``. ``make handoff`` took 83 s on 4 threads, going by the
+times of its files: 50 s for the views, their read-back and the comparison, and 33 s for the bad cases. It passed.
 
 What was built
 --------------
@@ -80,10 +79,10 @@ What was read back
      - the hand-off copies of the router's databases read, and each level's SPEF read under each corner's name
        with no warning
 
-Every read-back but the timing comparison passed (13 of the 14 steps). The netlists linked with 166,986 leaf
+Every read-back passed, the timing comparison among them (14 of 14 steps). The netlists linked with 166,655 leaf
 instances (top with its slices) and 28,578 (slice), and all four SDCs read without a warning. The LEF of each level
 gave 283.424 x 284.040 um with 1,128 pins (top) and 103.680 x 120.960 um with 278 pins (slice), as in the layouts.
-The GDS gave the die outline, the slices at ``r0``, ``m90``, ``m0`` and ``r180`` in the four quadrants, and 290
+The GDS gave the die outline, the slices at ``r0``, ``m90``, ``m0`` and ``r180`` in the four quadrants, and 306
 cells with only the three SRAMs empty.
 
 How the timing views are compared
@@ -98,9 +97,9 @@ clock-to-output arcs. Neither side has a driving cell, since the views are writt
 
 A view cannot give the clock reconvergence credit that a port path gets in the layout, where the launching register
 and the reference register share part of the tree. The layout session therefore reports each group twice, and the
-view is compared with the figures without that credit. The credit is up to 33.79 ps (top, SS) and 24.11 ps (slice,
-SS), and the chip sees the view that much pessimistic on output ports. Clock latency is compared without derates on
-both sides, since the views' clock tree paths leave them out.
+view is compared with the figures without that credit. The credit is up to 45.00 ps (top, SS, hold of the dispatch
+outputs) and 24.11 ps (slice, SS), and the chip sees the view that much pessimistic on output ports. Clock latency
+is compared without derates on both sides, since the views' clock tree paths leave them out.
 
 A view may hide no slack and cost little: the comparison fails where the view's slack is more than 1.0 ps above the
 layout's or more than 11.1 ps (1% of the ``func`` period) below it, or where a latency differs by more than 1.0 ps,
@@ -110,7 +109,173 @@ earlier layouts had shown 7.84 ps of pessimism on the dispatch inputs' hold.
 Results
 -------
 
-The comparison fails on the dispatch inputs' setup of the top at SS and TT:
+The comparison passes at every level and corner:
+
+.. code-block:: text
+
+   handoff-compare: 144 figures, 138 compared, 3 not comparable; view slack -1.03 to +0.01 ps against the layout without reconvergence credit
+   handoff-compare: PASS
+   handoff-check: 14 passed, 0 failed
+
+Top level at SS, one of the six tables in ``build/handoff/check/comparison.rst`` (slack and latency in ps; "no
+CRPR" is the layout without reconvergence credit, which the view is held to):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Setup: layout / no CRPR / view
+     - Hold: layout / no CRPR / view
+   * - completion in
+     - 101.54 / 101.54 / 101.54
+     - 5.34 / 5.34 / 5.34
+   * - completion out
+     - 112.83 / 79.97 / 79.75
+     - 169.71 / 142.93 / 142.67
+   * - dispatch in
+     - 124.32 / 124.32 / 124.32
+     - 59.97 / 59.97 / 59.97
+   * - dispatch out
+     - 116.19 / 83.32 / 83.00
+     - 187.00 / 142.00 / 141.35
+   * - release in
+     - 100.67 / 100.67 / 100.67
+     - 42.76 / 42.76 / 42.76
+   * - release out
+     - 178.75 / 153.76 / 153.06
+     - 93.48 / 68.49 / 68.03
+   * - register in
+     - 5301.99 / 5301.99 / 5301.99
+     - 103.15 / 103.15 / 103.15
+   * - register out
+     - 5596.11 / 5571.42 / 5570.94
+     - 127.68 / 100.06 / 99.74
+   * - reset in
+     - 320.55 / 320.55 / 1221.49 (not compared)
+     - no path / no path / no path
+   * - test in
+     - 183.01 / 183.01 / 183.01
+     - 50.67 / 50.67 / 50.66
+   * - test out
+     - 163.49 / 138.50 / 137.71
+     - 150.11 / 125.12 / 124.56
+
+The latency with the slices' inner trees is 187.19 to 530.61 ps for ``core_clk`` and 253.59 to 285.34 ps for
+``cfg_clk``, the same in the view and the layout.
+
+Every level and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, corner
+     - View slack against the layout without CRPR (ps)
+     - Latency difference (ps)
+     - Largest reconvergence credit (ps)
+     - Verdict
+   * - ``rou_top`` SS
+     - -0.79 to +0.00
+     - 0.00
+     - 45.00
+     - passes
+   * - ``rou_top`` FF
+     - -0.51 to +0.01
+     - 0.00
+     - 28.16
+     - passes
+   * - ``rou_top`` TT
+     - -1.03 to +0.01
+     - 0.00
+     - 38.79
+     - passes
+   * - ``rou_slice`` SS
+     - -0.68 to +0.00
+     - 0.00
+     - 24.11
+     - passes
+   * - ``rou_slice`` FF
+     - -0.37 to +0.01
+     - 0.00
+     - 11.43
+     - passes
+   * - ``rou_slice`` TT
+     - -0.39 to +0.01
+     - 0.00
+     - 19.58
+     - passes
+
+Input groups match to 0.01 ps and output groups to 1.03 ps (the top's release outputs at TT). The slice's figures
+are those of 1.0, since its views and layout are the same files.
+
+The reset pins of the top are not compared. The SDC bounds them by ``set_max_delay -ignore_clock_latency`` to the
+reset synchronizers, while the view turns those paths into recovery arcs at the block's clock pin that hold the inner
+clock latency, so the view shows 900.94 ps (SS), 505.73 ps (FF) and 647.62 ps (TT) more slack than the layout. The
+chip must take the reset pins' bound from the SDC, not from the view. The slice's reset, which is synchronous,
+compares within 0.01 ps.
+
+Dispatch inputs
+---------------
+
+Release 1.0's comparison failed on the top's dispatch inputs, where the view was 16.48 ps (SS), 12.74 ps (TT) and
+10.76 ps (FF) pessimistic on setup (below). In 1.1 the dispatch inputs agree within 0.01 ps at every corner, on
+setup and hold:
+
+========== ======================= =======================
+corner     setup: layout / view    hold: layout / view
+========== ======================= =======================
+SS         124.32 / 124.32         59.97 / 59.97
+FF         353.28 / 353.27         26.68 / 26.68
+TT         270.31 / 270.31         39.89 / 39.89
+========== ======================= =======================
+
+The hand-off scripts and the model writer's settings are those of 1.0, so the joint switching of gate inputs that
+one port reaches by two ways is still on. What changed is the netlist. We walked the hand-off copy of the top's
+netlist from each ``disp_data`` pin through its logic to the first register. Four bits still reach an AO21 at both
+A2 and B (``disp_data[72]``, ``[90]``, ``[109]`` and ``[139]``), where 1.0 had 33 bits whose arcs stood more than 2
+ps above the layout. ``disp_data[0]``, 1.0's worst port, now passes two inverters and the B1 input of one AO32 to
+``u_dispatch.in_data[0]`` and reaches no other input on the way. None of the four bits sets the group's slack in the
+view. We did not time their arcs one by one.
+
+Bad inputs
+----------
+
+Each bad input made its check fail with the expected finding: a LEF with a wrong size, a missing pin and a pin on the
+wrong layer (``tests/cases/handoff/lef_*.sed`` on the slice's LEF); a GDS with one slice removed, a standard cell
+emptied and a shape beyond the die (``spoil_gds.py``); a Liberty cut short and one without a pin
+(``view_*.sed`` on the slice's SS view); the slice's FF view timed against its SS layout; a netlist with an unknown
+cell and an SDC that names a missing port (``netlist_cell.sed``, ``sdc_port.sed``); and nine pairs of figure
+files for the comparison itself (``tests/cases/handoff/compare``), of which the clean pair must pass. Since the
+read-back passed, they ran inside ``make handoff``, which ended with "every bad case fails, as it must".
+
+Not checked
+-----------
+
+- The Liberty views cover ``func`` only. Scan shift is timed in the block's own sign-off, not through a view.
+- The committed SDCs source the sign-off command's ``sdc.tcl`` for the mean clock arrival, so a chip flow needs that
+  file, or must place the outside clock itself as the wrapper session does.
+- Driving cells are left out on both sides of the comparison, so the views' tables are checked at zero input
+  transition only.
+- The views come from the model writer with joint switching on. The slice's compare within 0.7 ps and the top's
+  within 1.03 ps, and neither was written again without it. The four dispatch bits that still reach an AO21 by two
+  ways were not timed arc by arc.
+- The shapes of the supply pins in the LEF are checked by layer, not shape by shape.
+- The GDS is not run through DRC or LVS here, and the SPEF and netlists are not compared with the GDS. Sign-off of
+  each level covers those on the same files.
+- The DEF copies are read as text only, for the die and the slice placements that the GDS is held to.
+
+Release 1.0
+-----------
+
+This section is history. Its figures are of release 1.0's release run, ``make signoff`` and ``make handoff`` on a
+clean clone of commit ``3bedeac`` (``rou_top.v`` with SHA-256 ``9ee99b5083fb1eba…``, and the same slice files as
+1.1). ``make handoff`` took 52 s on 4 threads and stopped at the end of its read-back, on the failed comparison
+described below, before its bad cases. These were run afterwards on the same views as ``make -f tools/handoff.mk
+handoff-bad`` (29 s), and each failed as it must. Every read-back but the timing comparison passed (13 of the 14
+steps). The netlists linked with 166,986 leaf instances (top with its slices) and 28,578 (slice), the LEFs gave the
+same sizes and pin counts as in 1.1, and the GDS had 290 cells with only the three SRAMs empty. The largest
+reconvergence credit of the top was 33.79 ps (SS).
+
+The comparison failed on the dispatch inputs' setup of the top at SS and TT:
 
 .. code-block:: text
 
@@ -119,11 +284,11 @@ The comparison fails on the dispatch inputs' setup of the top at SS and TT:
    handoff-check: 13 passed, 1 failed
 
 The view is 16.48 ps (SS) and 12.74 ps (TT) pessimistic there, against the bound of 11.1 ps, and 10.76 ps at FF,
-inside it. This is a miss of the project's own check, and the check is kept failing. The release's views are the
-ones of this run, so a chip that times the block from them sees the dispatch inputs' setup up to 16.5 ps worse than
+inside it. This was a miss of the project's own check, and the check was kept failing. Release 1.0's views are the
+ones of that run, so a chip that times 1.0 from them sees the dispatch inputs' setup up to 16.5 ps worse than
 the layout has it. The cause is traced below.
 
-Top level at SS, one of the six tables in ``build/handoff/check/comparison.rst`` (slack and latency in ps; "no
+Top level at SS, from that run's ``build/handoff/check/comparison.rst`` (slack and latency in ps; "no
 CRPR" is the layout without reconvergence credit, which the view is held to):
 
 .. list-table::
@@ -212,18 +377,15 @@ Every level and corner:
 
 Apart from the dispatch inputs of the top, input groups match to 0.01 ps and output groups to 0.8 ps.
 
-The reset pins of the top are not compared. The SDC bounds them by ``set_max_delay -ignore_clock_latency`` to the
-reset synchronizers, while the view turns those paths into recovery arcs at the block's clock pin that hold the inner
-clock latency, so the view shows 931.51 ps (SS), 534.92 ps (FF) and 679.45 ps (TT) more slack than the layout. The
-chip must take the reset pins' bound from the SDC, not from the view. The slice's reset, which is synchronous,
-compares within 0.01 ps.
+The top's reset pins, not compared, showed 931.51 ps (SS), 534.92 ps (FF) and 679.45 ps (TT) more slack in the
+view than in the layout.
 
-Dispatch setup
---------------
+Dispatch setup in 1.0
+~~~~~~~~~~~~~~~~~~~~~
 
-We timed the release's top database again in sessions of the router with the same libraries, SPEF and SDC as the
-view session. Written again there, the views and the whole comparison came out as in the release run. The worst port
-is ``disp_data[0]``. In the layout its path passes four inverters (``rebuffer7421``, ``rebuffer7422``,
+We timed 1.0's top database again in sessions of the router with the same libraries, SPEF and SDC as the view
+session. Written again there, the views and the whole comparison came out as in that release run. The worst port was
+``disp_data[0]``. In the layout its path passes four inverters (``rebuffer7421``, ``rebuffer7422``,
 ``rebuffer2295``, ``rebuffer2294``), an AO32 and an AO21 to ``u_dispatch.in_data[0]``, an SDFHx1 clocked behind the
 clock gate ``clockgate$_660``. At SS, in ps:
 
@@ -306,31 +468,4 @@ Off in the writing only, the views lose the joint switching on inputs that do sh
 The register port's hold at SS then comes out 1.28 ps optimistic, over the 1.0 ps bound, on the path from
 ``cfg_req`` through the AO32 ``_49338_``, whose A1 and B1 share a net. Off in the whole session, every view figure
 agrees within 0.01 ps, but the layout figures that the view is held to move by up to 1.28 ps (register port hold at
-SS, 209.15 to 210.43), which changes the check's reference. Neither change is part of this release, and the check
-stays failing with its cause known.
-
-Bad inputs
-----------
-
-Each bad input made its check fail with the expected finding: a LEF with a wrong size, a missing pin and a pin on the
-wrong layer (``tests/cases/handoff/lef_*.sed`` on the slice's LEF); a GDS with one slice removed, a standard cell
-emptied and a shape beyond the die (``spoil_gds.py``); a Liberty cut short and one without a pin
-(``view_*.sed`` on the slice's SS view); the slice's FF view timed against its SS layout; a netlist with an unknown
-cell and an SDC that names a missing port (``netlist_cell.sed``, ``sdc_port.sed``); and nine pairs of figure
-files for the comparison itself (``tests/cases/handoff/compare``), of which the clean pair must pass. The run
-ended with "every bad case fails, as it must".
-
-Not checked
------------
-
-- The Liberty views cover ``func`` only. Scan shift is timed in the block's own sign-off, not through a view.
-- The committed SDCs source the sign-off command's ``sdc.tcl`` for the mean clock arrival, so a chip flow needs that
-  file, or must place the outside clock itself as the wrapper session does.
-- Driving cells are left out on both sides of the comparison, so the views' tables are checked at zero input
-  transition only.
-- The slice's views come from the same model writer with joint switching on. They compare within 0.7 ps, and were
-  not written again without it.
-- The shapes of the supply pins in the LEF are checked by layer, not shape by shape.
-- The GDS is not run through DRC or LVS here, and the SPEF and netlists are not compared with the GDS. Sign-off of
-  each level covers those on the same files.
-- The DEF copies are read as text only, for the die and the slice placements that the GDS is held to.
+SS, 209.15 to 210.43), which changes the check's reference. Neither change was made in 1.0 or 1.1.

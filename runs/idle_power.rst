@@ -8,7 +8,8 @@ and the project's SRAM models. The simulator runs the bench's own idle and workl
 from an unknown start, with seed 1, and records the activity of every net over the window that each test
 prints (``idle_from_ns`` to ``idle_to_ns`` and ``power_from_ns`` to ``power_to_ns``). The router then reads
 each activity file with ``read_saif`` and reports power with both final SPEFs, once at TT and once at SS. The
-15% check uses the TT reports, and the 32 SRAMs are reported apart and left out of its ratio.
+check holds the ratio to 15% at TT and at SS, and prints the TT ratio against release 1.1's aim of 10%. The 32
+SRAMs are reported apart and left out of every ratio.
 
 The window times come from the same tests on the RTL, in the same simulator and with the same seed. The netlist
 run must print the same window start, and it is stopped at the window's end, so it never reaches the bench's
@@ -19,25 +20,32 @@ simulation and every power report read the same copy.
 Result
 ------
 
-These figures are from the release run, ``make idle-power`` as part of ``make signoff`` in a clean clone of
-commit ``3bedeac``, on the final netlists ``rou_top.v`` (sha256 ``9ee99b50``, sha1 ``38087ad9eaf1``) and
-``rou_slice.v`` (sha256 ``bed01552``, sha1 ``a06a3bc4ef8e``), with the SPEFs ``rou_top.spef`` (sha256
-``e51b5ef0``, sha1 ``3f3307f741d7``) and ``rou_slice.spef`` (sha256 ``bcc07e8b``, sha1 ``8453d04965ff``). The
-split below names the commit as ``3bedeac-dirty``, because ``make signoff`` rewrites ``runs/signoff.csv`` in the
-clone before this step. No other file of the clone differs from the commit.
+These figures are from release 1.1's release run (``make signoff`` and ``make handoff`` on a clean clone of
+commit ``1fec72c``), in which ``make idle-power`` runs as part of ``make signoff``. The final netlists are
+``rou_top.v`` (sha256 ``cfb1ec49``, sha1 ``d37d09c697dc``) and ``rou_slice.v`` (sha256 ``bed01552``, sha1
+``a06a3bc4ef8e``), with the SPEFs ``rou_top.spef`` (sha256 ``f3deb6b9``, sha1 ``3b73d198c738``) and
+``rou_slice.spef`` (sha256 ``bcc07e8b``, sha1 ``8453d04965ff``). The split names the commit as ``1fec72c``,
+with no local change, since ``make signoff`` no longer rewrites ``runs/signoff.csv`` unless asked to.
 
 =========== ========================= ========= ========= ========== ============= ============
 window      length                    cells     clock     sequential combinational SRAMs, apart
 =========== ========================= ========= ========= ========== ============= ============
-idle        2,500 cycles (955 ns on)  8.865 mW  5.930 mW  2.870 mW   0.065 mW      13.810 mW
-full load   3,000 cycles (916 ns on)  61.409 mW 25.266 mW 23.195 mW  12.946 mW     140.001 mW
+idle        2,500 cycles (955 ns on)  2.042 mW  1.459 mW  0.519 mW   0.063 mW      13.810 mW
+full load   3,000 cycles (916 ns on)  60.757 mW 25.241 mW 22.728 mW  12.792 mW     139.993 mW
 =========== ========================= ========= ========= ========== ============= ============
 
-Idle standard-cell power is 14.44% of full load at TT, which passes with 0.56 points of margin. The clock,
-sequential and combinational columns are the router's own groups. All 704,748 pins got their activity from the
-simulation. In the idle window 77.6% of the 2,193,305 recorded nets held a known value for part of the window,
-and in the full-load window 99.4% did. The rest stay unknown because the test never writes them, for example
-the state of parents and flows that it never uses.
+Idle standard-cell power is 3.36% of full load at TT and 4.90% at SS, so the check passes at both corners with
+more than 10 points of margin, and the TT figure meets the aim of 10%. The check prints::
+
+   ok   idle standard-cell power is 3.36% of full load (limit 15%)
+   idle standard-cell power at TT against the aim of 10%: 3.36%, met
+   ok   idle standard-cell power at SS is 4.90% of full load (limit 15%)
+   idle power: PASS
+
+The clock, sequential and combinational columns are the router's own groups. All 704,632 pins got their activity
+from the simulation. In the idle window 77.5% of the 2,201,300 recorded nets held a known value for part of the
+window, and in the full-load window 99.4% did. The rest stay unknown because the test never writes them, for
+example the state of parents and flows that it never uses.
 
 Power by kind
 -------------
@@ -49,43 +57,74 @@ writes the table to ``build/idle_power/power_split.txt``. The run is the one abo
 kind, mW                               idle TT    full TT    idle SS    full SS
 ====================================== ========== ========== ========== ==========
 H-tree buffers (8)                     0.083      0.083      0.065      0.065
-other clock buffers, inverters (4,745) 5.270      22.552     4.136      17.536
-clock gates (4,076)                    0.577      2.631      0.495      2.123
-register clock pins (34,712 registers) 2.853      19.835     2.262      15.685
-**clock network**                      **8.783**  **45.102** **6.958**  **35.409**
-other standard cells                   0.082      16.308     0.734      13.631
-**standard cells**                     **8.865**  **61.410** **7.691**  **49.040**
-SRAMs (32), estimate                   13.810     140.000    13.810     140.000
-whole block, estimate                  22.675     201.410    21.501     189.040
+other clock buffers, inverters (3,461) 1.352      21.840     1.097      16.954
+clock gates (4,106)                    0.024      3.319      0.092      2.813
+register clock pins (34,710 registers) 0.503      19.373     0.405      15.321
+**clock network**                      **1.962**  **44.615** **1.659**  **35.153**
+other standard cells                   0.081      16.142     0.726      13.484
+**standard cells**                     **2.042**  **60.757** **2.384**  **48.638**
+SRAMs (32), estimate                   13.810     139.993    13.810     139.992
+whole block, estimate                  15.852     200.750    16.194     188.630
 ====================================== ========== ========== ========== ==========
 
 A clock cell is a standard cell whose every output carries a clock in the timer. That gives the 8 H-tree buffers
-(``htree_*``), 4,745 other buffers of the slices' and the spine's trees (BUFx12f and BUFx16f, with the test clock
-mux, one AO22x2), and the 4,076 clock gates. Each figure includes the switching power of the clock nets that the
-cell drives, so the wires and the clock-pin capacitance of registers and SRAMs are counted there. The register
-clock pins are the internal power that the registers (flops, lockup latches and reset synchronizers) draw at
-their clock pin. We find it in the same session, after every other report, by setting every other register pin
-to zero activity at its own duty and reporting the registers again. The duty is kept because the clock pin's
-power tables depend on the state of D and QN. The clock parts must add up to the router's clock group, and the
-registers to its sequential group, within 0.5%, and they do. Note that the clock network here is larger than
-the clock column of the table above, which leaves the register clock pins in the sequential group. Both files
-hold 61.4095 mW for the full-load standard cells at TT and 140.0005 mW for the SRAMs, and they round the last
-digit apart (61.409 and 140.001 in the check, 61.410 and 140.000 in the split).
+(``htree_*``), 3,461 other buffers and inverters of the slices' and the spine's trees (with the test clock mux,
+one AO22x2), and the 4,106 clock gates, among them the 24 branch gates of the top and the four slices' root gates.
+Each figure includes the switching power of the clock nets that the cell drives, so the wires and the clock-pin
+capacitance of registers and SRAMs are counted there. The register clock pins are the internal power that the
+registers (flops, lockup latches and reset synchronizers) draw at their clock pin. We find it in the same session,
+after every other report, by setting every other register pin to zero activity at its own duty and reporting the
+registers again. The duty is kept because the clock pin's power tables depend on the state of D and QN. The clock
+parts must add up to the router's clock group, and the registers to its sequential group, within 0.5%, and they
+do. Note that the clock network here is larger than the clock column of the table above, which leaves the register
+clock pins in the sequential group.
 
 The SS sessions read the kit's SS Liberty (0.63 V, 100 C) for every standard cell, with the same SPEFs and the
 same activity files. The SRAMs have typical models only, so the SS sessions read those models too. Every SRAM
-figure, and so every whole-block figure, is an estimate from typical-only models, and the SRAM figures are the
-same at both corners.
+figure, and so every whole-block figure, is an estimate from typical-only models.
 
-At SS the idle standard-cell power is 15.68% of full load, above the 15% that the check holds at TT. The
-dynamic power falls with the supply, but the leakage of the standard cells at idle rises from 0.09 mW at TT to
-0.81 mW at 100 C (the leakage column of the router's clock, sequential and combinational groups), and at idle
-it is a far larger share. The check stays at TT, as before, and the SS ratio is reported only.
+The SS ratio is higher than the TT one because the dynamic power falls with the supply while the leakage of the
+standard cells rises at 100 C. At idle the leakage of the router's clock, sequential and combinational groups is
+0.09 mW at TT and 0.85 mW at SS, which is more than a third of the idle figure at SS.
 
 Earlier netlists
 ----------------
 
-This section is history. Its figures are of netlists before the release, except in the column headed release.
+This section is history. Its figures are of netlists before release 1.1, except in the columns headed 1.1.
+
+Release 1.0 passed at TT with 0.56 points to spare (14.44%) and missed the limit at SS (15.68%), which the check
+then only reported. Release 1.1 gates each of the top's own register groups at the root of its branch, lets the
+tree builder size the clock gates, and leaves 138 of the top's registers on the ungated clock (specification,
+Clocks and clock gating, and the run record Idle power by unit and clock branch). The 1.0 figures are from the
+release run of commit ``3bedeac``, on ``rou_top.v`` sha256 ``9ee99b50`` (sha1 ``38087ad9eaf1``) and
+``rou_top.spef`` ``e51b5ef0``, with the same slice files. The split of 1.0 names its commit as ``3bedeac-dirty``,
+because that run's ``make signoff`` rewrote ``runs/signoff.csv`` in the clone before this step.
+
+====================================== ===================== =====================
+figure, mW                             1.0                   1.1
+====================================== ===================== =====================
+standard cells, idle TT / full TT      8.865 / 61.409        2.042 / 60.757
+idle over full load, TT                14.44%                3.36%
+standard cells, idle SS / full SS      7.691 / 49.040        2.384 / 48.638
+idle over full load, SS                15.68%                4.90%
+clock network, idle TT / full TT       8.783 / 45.102        1.962 / 44.615
+other clock buffers, idle / full TT    5.270 / 22.552        1.352 / 21.840
+clock gates, idle / full TT            0.577 / 2.631         0.024 / 3.319
+register clock pins, idle / full TT    2.853 / 19.835        0.503 / 19.373
+other standard cells, idle / full TT   0.082 / 16.308        0.081 / 16.142
+clock network, idle SS / full SS       6.958 / 35.409        1.659 / 35.153
+SRAMs, idle / full TT, estimate        13.810 / 140.001      13.810 / 139.993
+clock buffers, clock gates, registers  4,745, 4,076, 34,712  3,461, 4,106, 34,710
+pins annotated                         704,748               704,632
+====================================== ===================== =====================
+
+Idle power fell by 6.82 mW at TT, almost all of it in the clock network: 3.92 mW in the clock buffers and
+inverters other than the H-tree, 2.35 mW at the register clock pins and 0.55 mW in the clock gates. Full load fell
+by 0.65 mW at TT, with 1,284 fewer clock buffers, although the clock gates draw 0.69 mW more there. The idle
+leakage at SS was 0.81 mW of 7.691 mW in 1.0 and is 0.85 mW of 2.384 mW now, so the SS ratio stays above the TT
+one.
+
+The layouts before release 1.0 follow, except in the column headed 1.0.
 
 The layout of commit ``dd16be6`` (``rou_top.v`` sha256 ``b0faa221``), checked from a clean clone of commit
 ``e1c2fef``, gave 14.25% at TT and 15.73% at SS. Its top still had the router's crosstalk cures, whose buffers
@@ -93,7 +132,7 @@ switched with traffic, so full-load power was higher and idle power nearly the s
 crosstalk repair turned off).
 
 ================================ ============= =============
-figure, TT                       ``dd16be6``   release
+figure, TT                       ``dd16be6``   1.0
 ================================ ============= =============
 standard cells, idle             8.889 mW      8.865 mW
 standard cells, full load        62.389 mW     61.409 mW
@@ -129,21 +168,22 @@ On the placed netlist we also ran both windows with every register starting at 0
 Run time
 --------
 
-In the release run ``make idle-power`` took 2 minutes 37 seconds from its first file to the split, going by the
-times of its files. The two netlist runs go side by side with two threads each and took 104 s together. The four
-power sessions run two at a time, the TT pair in 18 s and the SS pair in 21 s, and the compare and the split
-took 11 s. ``make idle-power-bad`` took 14 s.
+In the release run ``make idle-power`` took 2 minutes 29 seconds from its first file to the split, going by the
+times of its files. The two netlist runs go side by side with two threads each and took 98 s together. The four
+power sessions run two at a time, the TT pair in 18 s and the SS pair in 19 s, and the compare and the split
+took 12 s. ``make idle-power-bad`` took 14 s.
 
 Bad cases
 ---------
 
-``idle-power-bad`` runs five cases on the clean run's reports, and in the release run each one failed as it
-must:
+``idle-power-bad`` runs six cases on the clean run's reports, and in the release run each one failed as it must:
 
 - the full-load reports given as the idle ones (``FAIL idle standard-cell power is 100.00% of full load``);
-- an activity file with RTL names (``tests/cases/idle_power/rtl_names.saif``), which annotates 4 of 704,748
-  pins (``FAIL idle: 4 of 704748 pins have activity from the simulation``) and leaves the rest at the default
-  activity, for 294.59% of full load;
+- the full-load SS reports given as the idle SS ones, with the TT reports left clean, so that only the SS limit
+  can fail (``FAIL idle standard-cell power at SS is 100.00% of full load``);
+- an activity file with RTL names (``tests/cases/idle_power/rtl_names.saif``), which annotates 4 of 704,632
+  pins (``FAIL idle: 4 of 704632 pins have activity from the simulation``) and leaves the rest at the default
+  activity, for 297.63% of full load;
 - an activity file in which most nets stay unknown (``tests/cases/idle_power/unknown_state.saif``), as after a
   run whose reset never acted (``FAIL idle: 3 of 10 nets known for part of the window``);
 - idle SS reports whose clock-gate list is empty (``tests/cases/idle_power/split_no_clock_gates.json``), as from
@@ -152,9 +192,13 @@ must:
 - idle SS reports whose clock group total can't be read (``tests/cases/idle_power/split_unread_group.json``),
   which fails with ``FAIL idle SS: ... gives no total for the Clock group``.
 
+In release 1.0 the SS case did not exist, and the RTL-names case gave 4 of 704,748 pins and 294.59%.
+
 Not checked
 -----------
 
 The simulation has no delays, so glitch power is not counted. One seed was run. The power of the ``core_clk``
 input net up to the H-tree's root buffer is not reported. SRAM power is reported but not judged, and it is an
-estimate at both corners. No FF figures were made, and the SS ratio is not held to the limit.
+estimate at both corners. No FF figures were made. The split by unit and clock branch (``make -f tools/power.mk
+idle-units``) is not part of ``make signoff`` and was not run in the release run, so this record gives no
+figure by unit and no clock gate enable duty.

@@ -47,10 +47,13 @@ slice ports, worst setup SS / hold FF (ps)               +104.2 / +25.5 +139.4 /
 static IR drop, top / both levels                        1.955% / 2.10% 1.955% / 2.10%
 ======================================================== ============== ==============
 
-The insertion delay grew by 2.7 ps and stays at a slice's merge-word SRAM: the spine's tree, with its new gate
-level, arrives no later than the slices, because the tree builder sizes the branch gates and needs fewer levels
-above them, and the spine's delay chain is now empty. The skew grew by 8.6 ps at SS, from the spine's tree,
-which now sits on the slices' target from below. The hold repair added 2,015 hold buffers at the top, because
+The insertion delay grew by 2.7 ps and stays at a slice's merge-word SRAM. The spine's tree, with its new gate
+level, needs its whole delay chain removed to come near the slices: the tree builder sizes the branch gates and
+needs fewer levels above them, but on global routes the spine is still 17.6 ps later than its target with no
+stage left, and on the extracted layout its mean register arrival (490.7 ps) is about 5 ps later than the mean
+tap arrival plus the slices' latency. The skew grew by 8.6 ps at SS from that offset. The descriptor SRAMs'
+clocks now come off the tree above the branch gates, so they arrive far earlier than before (198.6 ps at SS
+against 406.5 ps), and every path to and from them still meets timing. The hold repair added 2,015 hold buffers at the top, because
 the branch subtrees change the clock arrival of the registers on each side of the crossbar and release paths;
 the worst hold grew from +5.4 to +15.5 ps at the top's sign-off.
 

@@ -92,12 +92,13 @@ leaves in `build/`, into `build/handoff` (none is committed), and reads each bac
 
 In the release run every view was read back: the netlists linked (166,655 leaf instances in the top with its
 slices, 28,578 in the slice), the SDCs read without a warning, the LEFs and the GDS matched the layouts, and the
-bad cases all failed as they must. The comparison of each Liberty view with its routed level passed on every
-compared figure (141), so `make handoff` ends without a failure. The miss of 1.0 on the top's dispatch inputs is
-gone: on those inputs the view now agrees with the layout within 0.01 ps at every corner. We did not trace
-which change of the 1.1 netlist removed the joint switching that caused it. The reset pins, which the views cannot bound, are left out of the
-comparison. `runs/handoff.rst` gives the comparison, and `doc/integration.rst` what the chip must deliver and
-take.
+bad cases all failed as they must. The comparison of each Liberty view with its routed level gave 144 figures,
+of which 138 were compared and the reset pins' 3 were not comparable, since the views cannot bound them. Every
+compared figure passed, with the view within -1.03 to +0.01 ps of the layout, so `make handoff` ends without a
+failure. The miss of 1.0 on the top's dispatch inputs is gone: on those inputs the view now agrees with the
+layout within 0.01 ps at every corner. Four dispatch bits still reach one gate by two ways, but none of them
+sets the group's slack now. `runs/handoff.rst` gives the comparison, and `doc/integration.rst` what the chip
+must deliver and take.
 
 ## What is closed and what is open
 
@@ -145,7 +146,7 @@ Known weaknesses and margins:
   Outline, gives what it is made of), so the block holds 178,671 placed standard cells against the plan's
   120,000.
 - The Liberty views cannot bound the reset pins, which the SDC bounds with `set_max_delay`, and cannot carry
-  clock reconvergence credit, so the chip sees up to 32 ps of pessimism on output ports at SS.
+  clock reconvergence credit, so the chip sees up to 45 ps of pessimism on output ports at SS (32 ps in 1.0).
 - The lock check reads N/A in a clone that has no locked limits beside it; with them beside it, it passes.
 
 ## RTL freeze
