@@ -67,7 +67,8 @@ Listed miss and open items
 The completion throughput of the least slice stays at 846 against 900
 Mcompletions/s, the only row of ``signoff/pending``, with the cause and the three
 attempts of release 1.0. The hand-off views read back and their comparison with
-the layouts passes on every figure, so 1.0's miss on the dispatch inputs is gone.
+the layouts passes on every compared figure (138 of 144; the reset pins' figures
+cannot be compared), so 1.0's miss on the dispatch inputs is gone.
 Sign-off's mutants leave 11, 28 and 106 alive in the top and 3, 11 and 19 in the
 slice; mutant 11 of the top is a clock-enable term stuck at 1, which only keeps
 the dispatch gate open longer.
@@ -102,6 +103,14 @@ Known weaknesses and margins of 1.1
      - none
      - outside sign-off's bench
      - sign-off's bench may not reach inside the design
+   * - output ports in the Liberty views
+     - none
+     - up to 45 ps pessimistic (SS)
+     - the views cannot carry clock reconvergence credit
+   * - descriptor SRAM clock arrival (SS)
+     - none
+     - 198.6 ps, about 290 ps ahead of the mean register
+     - every path to and from the SRAMs meets timing
 
 Release 1.0 is still built from its own commit, ``3bedeac``.
 
