@@ -239,6 +239,100 @@ puts "flat: SRAM clock arrival [format %.1f [lindex $sram_times end 0]] ps at [l
 figure $clock_name sram_arrival_min_ps [format %.1f [lindex $sram_times 0 0]] REPORT
 figure $clock_name sram_arrival_max_ps [format %.1f [lindex $sram_times end 0]] REPORT
 
+# Skew over every sink
+# The specification's skew target counts the same pins as its insertion-delay target: every rising-edge flop and
+# every SRAM clock pin that core_clk reaches, each at its arrival midway between early and late.
+set sink_times [lsort -real -index 0 [concat $register_times $sram_times]]
+set earliest_sink [lindex $sink_times 0]
+set latest_sink [lindex $sink_times end]
+set sink_skew [expr {[lindex $latest_sink 0] - [lindex $earliest_sink 0]}]
+foreach {kind times} [list register $register_times SRAM $sram_times] {
+    puts [format "flat: earliest %s %.1f ps at %s" $kind {*}[lindex $times 0]]
+    puts [format "flat: latest %s %.1f ps at %s" $kind {*}[lindex $times end]]
+}
+puts [format "flat: skew over %d flop and SRAM clock pins, %.1f to %.1f ps" [llength $sink_times] \
+    [lindex $earliest_sink 0] [lindex $latest_sink 0]]
+figure $clock_name clock_skew_ps [format %.1f $sink_skew] [expr {$sink_skew > $skew_limit ? "FAIL" : "PASS"}]
+
+# SRAM table
+# Every SRAM clock pin of the top and of one slice (u_slice0): its arrival, the cells of its clock path from the
+# port, and the worst slack of the paths that the SRAM launches and captures. Each session writes its corner and
+# mode; the table is a report, judged by the figures above.
+proc clock_net_driver {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} { return {} }
+    set found {}
+    set connected [$net connected_pin_iterator]
+    while {[$connected has_next]} {
+        set other [$connected next]
+        if {[get_property $other is_hierarchical]} continue
+        set direction [get_property $other direction]
+        if {[$other is_top_level_port] ? $direction eq "input" : $direction eq "output"} { set found $other }
+    }
+    $connected finish
+    return $found
+}
+
+proc clock_path_cells {pin} {
+    global clock_name
+    set cells {}
+    set at $pin
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [clock_net_driver $at]
+        if {![llength $driver]} { return [list unknown {*}$cells] }
+        if {[$driver is_top_level_port]} { return $cells }
+        set cell [get_cells -of_objects $driver]
+        set cells [linsert $cells 0 [list [get_full_name $cell] [get_property $cell ref_name]]]
+        set at {}
+        foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+            if {$clock_name in [lmap clock [get_property $input clocks] { get_name $clock }]} { set at $input; break }
+        }
+        if {![llength $at]} { return [list unknown {*}$cells] }
+    }
+    return [list unknown {*}$cells]
+}
+
+proc worst_slack {args} {
+    set paths [find_timing_paths {*}$args -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} { return none }
+    format %+.1f [get_property [lindex $paths 0] slack]
+}
+
+set table [open $report_dir/sram_table.txt w]
+puts $table "SRAM clock pins of the top and of u_slice0, $corner $mode (ps; arrival midway between early and late)"
+puts $table "vs_mean: against the mean register arrival; levels: cells from the port; buf, inv, gate: buffers, inverters"
+puts $table "and clock gates among them; slacks of the worst paths that the SRAM launches (from) and captures (to)"
+puts $table ""
+puts $table [format "%-52s %7s %7s %7s %7s %6s %4s %4s %4s %10s %10s %10s %10s" pin arrival early late vs_mean levels buf inv gate \
+    from_setup from_hold to_setup to_hold]
+set path_lines {}
+foreach entry $sram_times {
+    lassign $entry middle name
+    if {[string match u_slice* $name] && ![string match u_slice0/* $name]} continue
+    set pin [get_pins $name]
+    set cell [get_cells -of_objects $pin]
+    set cells [clock_path_cells $pin]
+    set counts {buf 0 inv 0 gate 0}
+    foreach item $cells {
+        set master [lindex $item 1]
+        if {[string match BUF* $master]} { dict incr counts buf }
+        if {[string match INV* $master]} { dict incr counts inv }
+        if {[string match ICG* $master]} { dict incr counts gate }
+    }
+    lassign $arrival($name) early late
+    puts $table [format "%-52s %7.1f %7.1f %7.1f %+7.1f %6d %4d %4d %4d %10s %10s %10s %10s" $name $middle $early $late \
+        [expr {$middle - $mean}] [llength $cells] {*}[dict values $counts] \
+        [worst_slack -from $cell -path_delay max] [worst_slack -from $cell -path_delay min] \
+        [worst_slack -to $cell -path_delay max] [worst_slack -to $cell -path_delay min]]
+    lappend path_lines "$name: [join [lmap item $cells { lindex $item 1 }] { > }]"
+    puts [format "flat: SRAM %s %.1f ps, %d cells from the port" $name $middle [llength $cells]]
+}
+puts $table ""
+puts $table "Clock paths from the port (masters in order):"
+puts $table [join $path_lines "\n"]
+close $table
+puts "flat: SRAM table in $report_dir/sram_table.txt"
+
 # H-tree taps at the slice clock pins
 set tap_limit 20.0
 if {$design ne "rou_slice"} {
@@ -253,6 +347,38 @@ if {$design ne "rou_slice"} {
     }
     set spread [expr {[tcl::mathfunc::max {*}$tap_times] - [tcl::mathfunc::min {*}$tap_times]}]
     figure $clock_name tap_spread_ps [format %.1f $spread] [expr {$spread > $tap_limit ? "FAIL" : "PASS"}]
+
+    # Spine balance on the extracted layout
+    # The spine's delay chain is set so that the top's registers see the slices' mean latency. Here the offset is
+    # the slices' mean register arrival minus the top's (positive: the spine is early), with the chain's stages
+    # and their mean delay, which give the offset with one stage more or one less: the room left either way. The
+    # descriptor SRAMs' chain is counted too.
+    set top_arrivals [lmap entry $register_times { expr {[string match u_slice* [lindex $entry 1]] ? [continue] : [lindex $entry 0]} }]
+    set slice_arrivals [lmap entry $register_times { expr {[string match u_slice* [lindex $entry 1]] ? [lindex $entry 0] : [continue]} }]
+    if {![llength $top_arrivals] || ![llength $slice_arrivals]} { give_up $clock_name spine_offset_ps "no top or no slice registers" }
+    set offset [expr {[tcl::mathop::+ {*}$slice_arrivals] / [llength $slice_arrivals] -
+        [tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
+    foreach {chain_name pattern} {spine spine_delay_* SRAM sram_clock_delay_*} {
+        set stage_delays {}
+        foreach cell [get_cells -quiet $pattern] {
+            set input [rising_arrival [get_pins [get_full_name $cell]/A]]
+            set output [rising_arrival [get_pins [get_full_name $cell]/Y]]
+            if {![llength $input] || ![llength $output]} { give_up $clock_name ${chain_name}_chain "no arrival at [get_full_name $cell]" }
+            lappend stage_delays [expr {([lindex $output 0] + [lindex $output 1] - [lindex $input 0] - [lindex $input 1]) / 2.0}]
+        }
+        set stage_count($chain_name) [llength $stage_delays]
+        set stage_delay($chain_name) [expr {[llength $stage_delays] ? [tcl::mathop::+ {*}$stage_delays] / [llength $stage_delays] : 0.0}]
+        puts [format "flat: %s chain %d stages of %.1f ps" $chain_name $stage_count($chain_name) $stage_delay($chain_name)]
+    }
+    if {$stage_count(spine)} {
+        puts [format "flat: spine %+.1f ps from the slices' mean register arrival, %+.1f with a stage more, %+.1f with one less" \
+            $offset [expr {$offset - $stage_delay(spine)}] [expr {$offset + $stage_delay(spine)}]]
+    } else {
+        puts [format "flat: spine %+.1f ps from the slices' mean register arrival, with no stage to take out" $offset]
+    }
+    figure $clock_name spine_offset_ps [format %.1f $offset] REPORT
+    figure $clock_name spine_chain_stages $stage_count(spine) REPORT
+    figure $clock_name sram_chain_stages $stage_count(SRAM) REPORT
 }
 
 # Clock pin slew
