@@ -1,4 +1,4 @@
-# SRAM clocks onto the register tree, then the port budgets and repair
+# SRAM clocks onto the register tree at the registers' latency, then the port budgets and repair
 
 # Leaf nets of the buffer tree below a clock net, those that reach
 # registers or clock gates
@@ -87,6 +87,29 @@ dict for {key pins} $pins_of {
 }
 global_connect
 detailed_placement
+
+# Each SRAM's clock at the registers' latency
+source [file join [file dirname [info script]] sram_balance.tcl]
+set ::clock_tree_built 1
+source $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set count 0
+dict for {key pins} $pins_of {
+    lassign $key inst_name root_name
+    balance_sram [$block findInst sram_clock_buffer_$count] [lmap pin $pins { format %s/%s $inst_name $pin }]
+    incr count
+}
+foreach corner {slow fast} {
+    set count 0
+    set line {}
+    dict for {key pins} $pins_of {
+        lassign $key inst_name root_name
+        lappend line [format "%s %.1f" [lindex [split $inst_name .] end-1] [pin_arrival $inst_name/[lindex $pins 0] $corner]]
+        incr count
+    }
+    puts [format "sram: %s, mean register %.1f ps, SRAM clocks %s" $corner [mean_clock_arrival core_clk $corner] [join $line ", "]]
+}
 
 # Port budgets against the built tree
 # SDC_FILE is unset in this stage, so the constraints come under their own

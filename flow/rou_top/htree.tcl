@@ -103,11 +103,14 @@ dict for {name iterm} [lsort -stride 2 -index 0 $slice_pins] {
 }
 
 # Spine clock
-# The spine's registers must see the slices' internal latency on top of the tap arrival, so the centre feeds the
-# spine's tree through a chain of buffers whose length the post-tree hook sets. The tree's root buffers move to
-# the centre with it.
+# The spine's registers must see the slices' internal latency on top of the tap arrival, so the spine's tree
+# hangs from a chain of buffers whose length the post-tree hook sets. The chain starts on the trunk at the
+# centre, ahead of the centre buffer, so that the spine's tree can meet its target with stages left in the
+# chain: fed from the bar, behind the centre buffer, the spine ended late with none. The tree's root buffers
+# move to the centre with it.
+set ::spine_feed htree_trunk
 set chain_master [$db findMaster BUFx12f_ASAP7_75t_R]
-set chain_input $bar
+set chain_input $trunk
 set ::spine_chain {}
 for {set stage 0} {$stage < 6} {incr stage} {
     set buffer [htree_buffer spine_delay_$stage $chain_master [expr {$port_x + 2.0}] \

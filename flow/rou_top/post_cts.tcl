@@ -1,5 +1,5 @@
-# H-tree, spine balanced to the slices, SRAM clocks onto the register tree, tap report, then the port budgets and
-# repair
+# H-tree, spine balanced to the slices, descriptor SRAM clocks balanced to the registers, tap report, then the
+# port budgets and repair
 
 source $::env(TOP_FLOW_DIR)/htree.tcl
 
@@ -14,87 +14,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 balance_spine -placement
 
-# SRAM clocks on the register tree
-# Each SRAM gets a buffer of its own, driven from the net that feeds the nearest leaf buffer of the spine's tree,
-# so that it is clocked with the registers that it talks to.
-proc tree_leaf_nets {root} {
-    set leaves {}
-    set pending [list $root]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        set leaf 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[string match htree_* [$inst getName]]} {
-                continue
-            }
-            if {[string match BUF* [[$inst getMaster] getName]]} {
-                foreach out [$inst getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                        lappend pending [$out getNet]
-                    }
-                }
-            } else {
-                set leaf 1
-            }
-        }
-        if {$leaf} {
-            lappend leaves $net
-        }
-    }
-    return $leaves
-}
-
-set buffer_master [$db findMaster BUFx12f_ASAP7_75t_R]
-# The spine tree hangs from the last delay stage, or from the H-tree bar when the balance left none
-set spine_net [$block findNet spine_clock]
-if {$spine_net eq "NULL"} {
-    set spine_net [$block findNet htree_bar]
-}
-set leaves [tree_leaf_nets $spine_net]
-set count 0
-foreach entry $::sram_clock_pins {
-    lassign $entry inst_name pin
-    set sram [$block findInst $inst_name]
-    lassign [[$sram findITerm $pin] getAvgXY] found pin_x pin_y
-    set best ""
-    set best_distance 0
-    foreach net $leaves {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            continue
-        }
-        lassign [$driver getAvgXY] found x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "post_cts: no leaf buffer of the spine tree for $inst_name"
-    }
-    set leaf_buffer [[$best getFirstOutput] getInst]
-    set parent_net [[$leaf_buffer findITerm A] getNet]
-    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$count]
-    set net [odb::dbNet_create $block sram_clock_$count]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent_net
-    [$buffer findITerm Y] connect $net
-    [$sram findITerm $pin] connect $net
-    $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
-    $buffer setPlacementStatus PLACED
-    puts [format "post_cts: %s on %s, fed like %s, %.1f um away" $inst_name [$buffer getName] \
-        [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
-    incr count
-}
+# Descriptor SRAM clocks at the registers' latency
+source $::env(TOP_FLOW_DIR)/sram_balance.tcl
+hang_srams
 global_connect
 detailed_placement
 estimate_parasitics -placement
+balance_srams -placement
 
 # Tap arrivals
 # The H-tree's own report: the arrival at each slice clock pin at both corners, from placement estimates. The

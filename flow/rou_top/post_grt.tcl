@@ -1,9 +1,11 @@
-# Spine balanced again on global routes, then hold repair
+# Spine and descriptor SRAM clocks balanced again on global routes, then hold repair
 
 # The global routes put about 30 ps more on the spine's tree than the placement estimate did, against little on
 # the H-tree, so the chain is set again here and the hold paths between the levels repaired after it.
 source $::env(TOP_FLOW_DIR)/spine_balance.tcl
 balance_spine -global_routing
+source $::env(TOP_FLOW_DIR)/sram_balance.tcl
+balance_srams -global_routing
 
 global_route -start_incremental
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \

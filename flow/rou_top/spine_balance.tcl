@@ -48,11 +48,16 @@ proc spine_offset {corner} {
     expr {$target - [mean_clock_arrival core_clk $corner]}
 }
 
-# Chain buffers, from the centre down to the spine tree's root
+# The net that feeds the chain: the trunk at the centre (htree.tcl)
+if {![info exists ::spine_feed]} {
+    set ::spine_feed htree_trunk
+}
+
+# Chain buffers, from the feed down to the spine tree's root
 proc spine_chain {} {
     set block [ord::get_db_block]
     set chain {}
-    set net [$block findNet htree_bar]
+    set net [$block findNet $::spine_feed]
     while {1} {
         set next ""
         foreach iterm [$net getITerms] {
@@ -70,11 +75,13 @@ proc spine_chain {} {
 }
 
 # The chain is set at the slow corner, where setup is judged, one BUFx12f a stage. New stages go in at its head,
-# and stages come out there; with none left, the centre drives the spine tree's root itself.
+# and stages come out there; with none left, the feed drives the spine tree's root itself. Each round's line gives
+# the offset and the chain's length, and the last line the offsets with one stage more and one stage less, which
+# is the room that the balance has left either way.
 proc balance_spine {estimate} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-    unset_dont_touch [get_nets htree_bar]
+    unset_dont_touch [get_nets $::spine_feed]
     set stage_delay 22.0
     for {set round 0} {$round < 4} {incr round} {
         set chain [spine_chain]
@@ -93,7 +100,7 @@ proc balance_spine {estimate} {
         if {$estimate eq "-global_routing"} {
             global_route -start_incremental
         }
-        set bar [$block findNet htree_bar]
+        set bar [$block findNet $::spine_feed]
         if {$stages > 0} {
             set centre [$block findInst htree_centre]
             lassign [[$centre findITerm Y] getAvgXY] found x y
@@ -140,5 +147,15 @@ proc balance_spine {estimate} {
     if {[llength $chain]} {
         set_dont_touch [get_cells $chain]
     }
-    set_dont_touch [get_nets htree_bar]
+    set_dont_touch [get_nets $::spine_feed]
+    spine_room $estimate $stage_delay
+}
+
+# Room of the balance: the offset now, with one stage more, and with one stage less (none if the chain is empty)
+proc spine_room {estimate stage_delay} {
+    set offset [spine_offset slow]
+    set length [llength [spine_chain]]
+    set less [expr {$length ? [format %+.1f [expr {$offset + $stage_delay}]] : "none"}]
+    puts [format "spine: %s room, %d stages of %.1f ps, spine %+.1f ps from its target, %+.1f with a stage more, %s with one less" \
+        $estimate $length $stage_delay $offset [expr {$offset - $stage_delay}] $less]
 }

@@ -1,0 +1,183 @@
+# Descriptor SRAM clocks at the registers' latency: a delay chain from the spine tree's root, set at the slow
+# corner from measured arrivals, as the spine's chain is
+#
+# The tree builder would put the SRAMs on a macro tree of their own, so their clock pins are off the tree while it
+# is built (pre_cts.tcl). Hung on the spine's tree above the branch gates they were clocked about 290 ps ahead of
+# the registers. Here they hang instead from one chain of buffers that starts on the spine tree's root net at the
+# centre, where all four clock pins lie, and ends in one buffer for each SRAM beside its pin. The chain's length
+# is set so that the mean arrival at the four pins equals the spine's target: the mean tap arrival plus the
+# slices' own mean latency (spine_balance.tcl), which is also the mean arrival of the spine's registers. The
+# chain follows the spine's chain, since it hangs below it. Stages go in and come out at the chain's head.
+
+set ::sram_stage_master BUFx4f_ASAP7_75t_R
+set ::sram_driver_master BUFx12f_ASAP7_75t_R
+
+# The spine tree's root net: the end of the spine's chain, or its feed when the chain is empty
+proc spine_root_net {} {
+    set block [ord::get_db_block]
+    set chain [spine_chain]
+    if {[llength $chain]} {
+        return [[[$block findInst [lindex $chain end]] findITerm Y] getNet]
+    }
+    $block findNet $::spine_feed
+}
+
+# Chain stages, from the head down to the net that feeds the SRAMs' own buffers
+proc sram_chain {} {
+    set block [ord::get_db_block]
+    set chain {}
+    set net [spine_root_net]
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match sram_clock_delay_* [[$iterm getInst] getName]]} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq ""} {
+            return $chain
+        }
+        lappend chain [$next getName]
+        set net [[$next findITerm Y] getNet]
+    }
+}
+
+# The net that the SRAMs' own buffers hang from
+proc sram_chain_end {} {
+    set chain [sram_chain]
+    if {[llength $chain]} {
+        return [[[[ord::get_db_block] findInst [lindex $chain end]] findITerm Y] getNet]
+    }
+    spine_root_net
+}
+
+# The SRAMs' clock pins, found by their buffers' nets, so that a later stage finds them too
+proc sram_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![regexp {^sram_clock_[0-9]+$} [$net getName]]} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {![llength $pins]} {
+        error "sram: no SRAM clock pin on an sram_clock net"
+    }
+    lsort $pins
+}
+
+proc sram_mean_arrival {corner} {
+    set times [lmap pin [sram_pins] { pin_arrival $pin $corner }]
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+proc sram_offset {corner} {
+    set taps [tap_arrivals $corner]
+    set target [expr {[tcl::mathop::+ {*}$taps] / [llength $taps] + [dict get $::slice_latency $corner]}]
+    expr {$target - [sram_mean_arrival $corner]}
+}
+
+# One buffer beside each SRAM's clock pin, fed from the chain's end (first call, after the tree)
+proc hang_srams {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::sram_driver_master]
+    set feed [sram_chain_end]
+    set count 0
+    foreach entry $::sram_clock_pins {
+        lassign $entry inst_name pin
+        set sram [$block findInst $inst_name]
+        lassign [[$sram findITerm $pin] getAvgXY] found pin_x pin_y
+        set buffer [odb::dbInst_create $block $master sram_clock_buffer_$count]
+        set net [odb::dbNet_create $block sram_clock_$count]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        [$sram findITerm $pin] connect $net
+        $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+        $buffer setPlacementStatus PLACED
+        puts "sram: $inst_name on [$buffer getName]"
+        incr count
+    }
+}
+
+# Set the chain's length at the slow corner, in up to four rounds
+proc balance_srams {estimate} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $::sram_stage_master]
+    set stage_delay 20.0
+    for {set round 0} {$round < 4} {incr round} {
+        set chain [sram_chain]
+        if {[llength $chain]} {
+            set chain_delay [expr {[pin_arrival [lindex $chain end]/Y slow] - [pin_arrival [lindex $chain 0]/A slow]}]
+            set stage_delay [expr {$chain_delay / [llength $chain]}]
+            unset_dont_touch [get_cells $chain]
+        }
+        set offset [sram_offset slow]
+        set stages [expr {int(round($offset / $stage_delay))}]
+        puts [format "sram: %s round %d, %d stages of %.1f ps, SRAMs %+.1f ps from the target, %+d stages" \
+            $estimate $round [llength $chain] $stage_delay $offset $stages]
+        if {$stages == 0 || ($stages < 0 && ![llength $chain])} {
+            break
+        }
+        if {$estimate eq "-global_routing"} {
+            global_route -start_incremental
+        }
+        set head_net [spine_root_net]
+        if {$stages > 0} {
+            # New stages stand in a column beside the centre, above the bar
+            set centre [$block findInst htree_centre]
+            lassign [[$centre findITerm Y] getAvgXY] found x y
+            set first [llength $chain]
+            for {set index 0} {$index < $stages} {incr index} {
+                set name sram_clock_delay_[clock clicks]_$index
+                set buffer [odb::dbInst_create $block $master $name]
+                $buffer setLocation [expr {round($x) - 6 * $dbu}] [expr {round($y) + ($first + $index + 1) * 270}]
+                $buffer setPlacementStatus PLACED
+                set net [odb::dbNet_create $block ${name}_out]
+                $net setSigType CLOCK
+                foreach load [$head_net getITerms] {
+                    set inst [$load getInst]
+                    if {[$load isInputSignal] && ([string match sram_clock_delay_* [$inst getName]] ||
+                        [string match sram_clock_buffer_* [$inst getName]])} {
+                        $load disconnect
+                        $load connect $net
+                    }
+                }
+                [$buffer findITerm A] connect $head_net
+                [$buffer findITerm Y] connect $net
+            }
+        } else {
+            set count [expr {min(-$stages, [llength $chain])}]
+            foreach name [lrange $chain 0 [expr {$count - 1}]] {
+                set head [$block findInst $name]
+                set output [[$head findITerm Y] getNet]
+                foreach load [$output getITerms] {
+                    if {[$load isInputSignal]} {
+                        $load disconnect
+                        $load connect $head_net
+                    }
+                }
+                odb::dbInst_destroy $head
+                odb::dbNet_destroy $output
+            }
+        }
+        detailed_placement
+        if {$estimate eq "-global_routing"} {
+            global_route -end_incremental
+        }
+        estimate_parasitics $estimate
+    }
+    set chain [sram_chain]
+    if {[llength $chain]} {
+        set_dont_touch [get_cells $chain]
+    }
+    set_dont_touch [get_cells sram_clock_buffer_*]
+    foreach corner {slow fast} {
+        set times [lmap pin [sram_pins] { format %.1f [pin_arrival $pin $corner] }]
+        puts [format "sram: %s %s, %d stages, SRAM clocks %s, %+.1f ps from the target" $estimate $corner \
+            [llength $chain] [join $times " "] [sram_offset $corner]]
+    }
+}
