@@ -54,6 +54,40 @@ proc clock_root {iterm} {
     }
 }
 
+# Branch gate of a flop: the clock gate nearest the root on its clock path, or "ungated"
+proc branch_gate {iterm} {
+    set net [$iterm getNet]
+    set gate ungated
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver $pin
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set cell [$driver getInst]
+        if {[regexp {^ICG} [[$cell getMaster] getName]]} {
+            set gate [$cell getName]
+            set net [[$cell findITerm CLK] getNet]
+            continue
+        }
+        set inputs {}
+        foreach pin [$cell getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+                lappend inputs $pin
+            }
+        }
+        if {[llength $inputs] != 1} {
+            break
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return $gate
+}
+
 proc port_net {block name} {
     set port [$block findBTerm $name]
     if {$port eq "NULL"} {
@@ -210,7 +244,10 @@ set ranked [concat [lrange $ranked $first end] [lrange $ranked 0 [expr {$first -
 
 # Stitch each chain
 # Within a chain the flops run from its start towards the south edge, the test clock mux's domain first, and
-# a lockup latch follows every change of clock root and stands at the start of every segment.
+# a lockup latch follows every change of clock root and stands at the start of every segment. The flops of one
+# branch gate follow each other, its group placed by its members' mean distance along the chain: below
+# different branch gates two flops share only the spine's tree above the gates, and a shift path between them
+# took more hold delay than one under the same gate (release 1.1's hold cells by class of path).
 set position 0
 set report {}
 foreach sink $sinks {
@@ -228,15 +265,28 @@ foreach sink $sinks {
         set start_y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
     set keyed {}
+    set group_sum {}
+    set group_count {}
     foreach entry $members {
         lassign $entry a inst x y
         set root [clock_root [$inst findITerm CLK]]
+        set gate [branch_gate [$inst findITerm CLK]]
         set from_start [expr {hypot($x - $start_x, $y - $start_y)}]
         set to_end [expr {$kind eq "segment" ? hypot($x - $centre_x, $y) : 0}]
-        lappend keyed [list [expr {$root eq "core_clk"}] [expr {$from_start - $to_end}] $inst $root]
+        set distance [expr {$from_start - $to_end}]
+        lappend keyed [list [expr {$root eq "core_clk"}] $distance $inst $root $gate]
+        dict set group_sum $gate [expr {[dict exists $group_sum $gate] ? [dict get $group_sum $gate] + $distance : $distance}]
+        dict incr group_count $gate
     }
+    set keyed [lmap item $keyed {
+        set gate [lindex $item 4]
+        linsert $item 1 [expr {[dict get $group_sum $gate] / [dict get $group_count $gate]}]
+    }]
+    set keyed [lsort -real -index 2 $keyed]
     set keyed [lsort -real -index 1 $keyed]
     set keyed [lsort -integer -index 0 $keyed]
+    set keyed [lmap item $keyed { lreplace $item 1 1 }]
+    set groups [llength [lsort -unique [lmap item $keyed { lindex $item 4 }]]]
 
     set latches 0
     if {$kind eq "segment"} {
@@ -262,7 +312,7 @@ foreach sink $sinks {
     set previous ""
     set previous_root ""
     foreach item $keyed {
-        lassign $item core distance inst root
+        lassign $item core distance inst root gate
         if {$previous ne "" && $root ne $previous_root} {
             set net [add_lockup $block $lockup_master $previous]
             incr latches
@@ -295,7 +345,8 @@ foreach sink $sinks {
         }
         $out_port connect $net
     }
-    lappend report [format "%-4s scan_in\[%d\] %5d flops %2d lockup latches" $kind $index [llength $keyed] $latches]
+    lappend report [format "%-4s scan_in\[%d\] %5d flops %2d lockup latches %2d branch gates" $kind $index \
+        [llength $keyed] $latches $groups]
 }
 
 set report_file [open $::env(REPORTS_DIR)/scan_chains.txt w]
