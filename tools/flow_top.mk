@@ -159,6 +159,25 @@ top-routed-picture: $(TOP_FINAL)/rou_top.def
 		$(ASAP7_PLATFORM)/lef/fakeram_256x128.lef $(abspath $(TOP_SLICE_LEF))" \
 		openroad -exit flow/rou_top/picture_structure.tcl > $(TOP_BUILD)/pictures/structure_picture.log 2>&1
 
+# The top's hold cells by class of path, on the final database with its parasitics
+.PHONY: top-hold-classes
+top-hold-classes:
+	test -f $(TOP_RESULTS)/6_final.odb
+	$(TOP_ROUTE_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(abspath scripts/hold_classes.tcl) CHECK_DB=6_final.odb \
+		RUN_LOG_NAME_STEM=hold_classes > $(TOP_BUILD)/hold_classes.log 2>&1 || { tail -5 $(TOP_BUILD)/hold_classes.log; exit 1; }
+	grep "^hold_classes:" $(TOP_BUILD)/hold_classes.log | tail -3
+	cp $(TOP_REPORTS)/hold_classes.txt $(TOP_BUILD)/hold_classes.txt
+
+# Its bad case: an unconnected hold cell must fail the count
+.PHONY: top-hold-classes-bad
+top-hold-classes-bad:
+	test -f $(TOP_RESULTS)/6_final.odb
+	if $(TOP_ROUTE_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(abspath scripts/hold_classes.tcl) CHECK_DB=6_final.odb \
+		RUN_LOG_NAME_STEM=hold_classes_bad HOLD_CLASSES_BAD=1 > $(TOP_BUILD)/hold_classes_bad.log 2>&1; \
+	then echo "top-hold-classes-bad: an unconnected hold cell was not caught"; exit 1; fi
+	grep "^hold_classes: FAIL" $(TOP_BUILD)/hold_classes_bad.log
+	echo "top-hold-classes-bad: fails, as it must"
+
 # The top's cells by the stage that added them, from each saved stage's instances
 ORIGIN_STAGES := 2_1_floorplan 2_3_floorplan_tapcell 3_3_place_gp 3_4_place_resized 4_1_cts 5_1_grt 5_4_eco 6_final
 ORIGIN_DIR := $(TOP_BUILD)/cell_origin
