@@ -124,7 +124,7 @@ signoff: slice slice-route top top-layout
 	$(MAKE) scan-shift scan-shift-bad SCAN_NETLISTS=final
 	$(MAKE) idle-power
 	$(MAKE) idle-power-bad
-	$(TOP_FLOW) top-cell-origin
+	$(TOP_FLOW) top-cell-origin top-hold-classes-bad top-hold-classes
 
 # Hand-off views of both routed levels into build/handoff, each read back by the tool that uses it
 handoff:

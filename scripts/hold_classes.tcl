@@ -28,6 +28,11 @@ if {[file exists $spef]} {
 }
 set_propagated_clock [all_clocks]
 
+# Bad case: a hold cell on no path, whose class cannot be found
+if {[info exists ::env(HOLD_CLASSES_BAD)] && $::env(HOLD_CLASSES_BAD) eq "1"} {
+    odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] hold999999
+}
+
 proc pin_kind {pin} {
     if {[$pin is_top_level_port]} {
         return port
