@@ -188,6 +188,28 @@ foreach pin [all_registers -clock $clock_name -clock_pins] {
 if {$mixed} { give_up $clock_name insertion_delay_ps "$mixed clock pins see $clock_name and another clock in this mode" }
 if {![llength $sinks]} { give_up $clock_name insertion_delay_ps "no register clock pin reached by $clock_name" }
 
+# SRAM clock pins that all_registers leaves out
+# A register file's write clock has timing checks but no arc to an output, so only its read clock comes back
+# from all_registers. Every other input of an SRAM that core_clk reaches as a clock is a sink too.
+set listed {}
+set memories {}
+foreach pin $sinks {
+    dict set listed [get_full_name $pin] 1
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_memory] && $cell ni $memories} { lappend memories $cell }
+}
+set write_clocks 0
+foreach cell $memories {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[dict exists $listed [get_full_name $pin]]} continue
+        if {$clock_name ni [lmap clock [get_property $pin clocks] { get_name $clock }]} continue
+        lappend sinks $pin
+        dict set listed [get_full_name $pin] 1
+        incr write_clocks
+    }
+}
+puts "flat: [llength $memories] SRAMs, $write_clocks more clock pins of theirs than all_registers gives"
+
 # Insertion delay
 set insertion_limit 595.0
 set latest {}
@@ -209,13 +231,17 @@ figure $clock_name insertion_delay_ps [format %.1f [lindex $latest 0]] \
 set skew_limit 100.0
 set register_times {}
 set sram_times {}
+set rising {}
 foreach pin [all_registers -rise_clock $clock_name -edge_triggered -clock_pins] {
+    dict set rising [get_full_name $pin] 1
+}
+foreach pin $sinks {
     set name [get_full_name $pin]
     if {![info exists arrival($name)]} continue
     set middle [expr {([lindex $arrival($name) 0] + [lindex $arrival($name) 1]) / 2.0}]
     if {[get_property [get_cells -of_objects $pin] is_memory]} {
         lappend sram_times [list $middle $name]
-    } else {
+    } elseif {[dict exists $rising $name]} {
         lappend register_times [list $middle $name]
     }
 }
@@ -235,7 +261,7 @@ figure $clock_name register_mean_arrival_ps [format %.1f $mean] REPORT
 if {![llength $sram_times]} { give_up $clock_name sram_arrival_ps "no SRAM clock pin reached by $clock_name" }
 set sram_times [lsort -real -index 0 $sram_times]
 puts "flat: SRAM clock arrival [format %.1f [lindex $sram_times 0 0]] ps at [lindex $sram_times 0 1]"
-puts "flat: SRAM clock arrival [format %.1f [lindex $sram_times end 0]] ps at [lindex $sram_times end 1], of [llength $sram_times] SRAMs"
+puts "flat: SRAM clock arrival [format %.1f [lindex $sram_times end 0]] ps at [lindex $sram_times end 1], of [llength $sram_times] SRAM clock pins"
 figure $clock_name sram_arrival_min_ps [format %.1f [lindex $sram_times 0 0]] REPORT
 figure $clock_name sram_arrival_max_ps [format %.1f [lindex $sram_times end 0]] REPORT
 
