@@ -19,6 +19,8 @@ ORIGINS = ["synthesis", "placement repair", "clock tree", "repair after the tree
            "ECO", "taps and end caps", "fill"]
 PHYSICAL = {"taps and end caps", "fill"}
 CLOCK_TREE_NAME = re.compile(r"^(clkbuf|clkload|htree|spine_delay|tap_clock|sram_clock|cts)", re.IGNORECASE)
+# Delay chain stages that the balance on global routes may add
+CLOCK_CHAIN_NAME = re.compile(r"^(spine_delay|sram_clock_delay)")
 HOLD_NAME = re.compile(r"^hold\d")
 FILL_MASTER = re.compile(r"^(FILLER|DECAP)")
 TAP_MASTER = re.compile(r"^TAPCELL")
@@ -47,6 +49,8 @@ def origin_of(name, master, stage_origin):
         return "hold buffers"
     if stage_origin == "clock tree" and not CLOCK_TREE_NAME.match(name):
         return "repair after the tree"
+    if stage_origin == "routing repair" and CLOCK_CHAIN_NAME.match(name):
+        return "clock tree"
     return stage_origin
 
 

@@ -105,7 +105,7 @@ foreach corner {slow fast} {
     set line {}
     dict for {key pins} $pins_of {
         lassign $key inst_name root_name
-        lappend line [format "%s %.1f" [lindex [split $inst_name .] end-1] [pin_arrival $inst_name/[lindex $pins 0] $corner]]
+        lappend line [format "%s %.1f" $inst_name [pin_arrival $inst_name/[lindex $pins 0] $corner]]
         incr count
     }
     puts [format "sram: %s, mean register %.1f ps, SRAM clocks %s" $corner [mean_clock_arrival core_clk $corner] [join $line ", "]]

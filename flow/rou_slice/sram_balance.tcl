@@ -4,12 +4,13 @@
 # That feed follows the tree's depth where the SRAM stands, not the registers' latency: in release 1.1 the link
 # SRAM's clock came 57.6 ps ahead of the mean register at SS, and the merge-word SRAMs' 32.7 ps after it. Here each
 # SRAM's clock is moved to the mean register arrival in up to five rounds: a late SRAM's buffer is fed one level
-# higher in the tree while it has no delay stages, and an early one gets stages (BUFx4f) between its feed and its
-# buffer. Stages go in and come out next to the feed.
+# higher in the tree while it has no delay stages, and an early one gets stages (BUFx12f, which scale between the
+# corners like the tree) between its feed and its buffer. Stages go in and come out at the feed's end of the chain,
+# and are placed beside the SRAM's buffer.
 
 source /opt/signoff/sdc.tcl
 
-set ::sram_stage_master BUFx4f_ASAP7_75t_R
+set ::sram_stage_master BUFx12f_ASAP7_75t_R
 
 # Rising arrival at a pin, midway between early and late, at one corner
 proc pin_arrival {pin corner} {
@@ -47,7 +48,8 @@ proc balance_sram {buffer pins} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::sram_stage_master]
     set name [$buffer getName]
-    set stage_delay 20.0
+    regexp {([0-9]+)$} $name -> number
+    set stage_delay 22.0
     for {set round 0} {$round < 5} {incr round} {
         set stages [sram_stages $buffer]
         if {[llength $stages]} {
@@ -67,7 +69,7 @@ proc balance_sram {buffer pins} {
         if {$change > 0} {
             lassign [[$head findITerm A] getAvgXY] found x y
             for {set index 0} {$index < $change} {incr index} {
-                set stage [odb::dbInst_create $block $master sram_clock_delay_[clock clicks]_$index]
+                set stage [odb::dbInst_create $block $master sram_clock_delay_${number}_${round}_$index]
                 $stage setLocation [expr {round($x)}] [expr {round($y)}]
                 $stage setPlacementStatus PLACED
                 set net [odb::dbNet_create $block [$stage getName]_out]

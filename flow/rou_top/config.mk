@@ -98,6 +98,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_inverters \
                   -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# The spine's delay chain hangs from the trunk, ahead of the centre buffer, so that the balance keeps stages to
+# take out. From the bar it kept one stage of 34 ps and left the spine 24 ps early once extracted.
+export TOP_SPINE_FEED = htree_trunk
+
+# The descriptor SRAMs are clocked this far (ps at SS, scaled at FF) ahead of the spine's target, which keeps them
+# inside the registers' spread. Their inputs need about 50 ps of hold at every corner, and at the registers'
+# latency the hold repair put 1,269 cells on the paths into them, against 451 with this advance.
+export TOP_SRAM_ADVANCE = 25
+
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl

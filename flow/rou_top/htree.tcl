@@ -108,9 +108,9 @@ dict for {name iterm} [lsort -stride 2 -index 0 $slice_pins] {
 # centre, ahead of the centre buffer, so that the spine's tree can meet its target with stages left in the
 # chain: fed from the bar, behind the centre buffer, the spine ended late with none. The tree's root buffers
 # move to the centre with it.
-set ::spine_feed htree_trunk
+set ::spine_feed $::env(TOP_SPINE_FEED)
 set chain_master [$db findMaster BUFx12f_ASAP7_75t_R]
-set chain_input $trunk
+set chain_input [$block findNet $::spine_feed]
 set ::spine_chain {}
 for {set stage 0} {$stage < 6} {incr stage} {
     set buffer [htree_buffer spine_delay_$stage $chain_master [expr {$port_x + 2.0}] \

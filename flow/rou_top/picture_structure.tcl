@@ -22,7 +22,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Only the H-tree's wires stay: trunk, bar, drops, taps and the spine's delay chain
+# Only the H-tree's wires stay: trunk, bar, drops, taps, the spine's delay chain and the descriptor SRAMs' chain
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         foreach wire [$net getSWires] {
@@ -30,7 +30,7 @@ foreach net [$block getNets] {
         }
         continue
     }
-    if {![regexp {^(htree|spine_delay|tap_clock)} [$net getName]]} {
+    if {![regexp {^(htree|spine_delay|spine_clock|sram_clock|tap_clock)} [$net getName]]} {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
@@ -41,7 +41,7 @@ foreach net [$block getNets] {
 # The widened copies are obstructions of this session only, and no layout is written.
 set margin [$block getDbUnitsPerMicron]
 foreach net [$block getNets] {
-    if {![regexp {^(htree|spine_delay|tap_clock)} [$net getName]]} continue
+    if {![regexp {^(htree|spine_delay|spine_clock|sram_clock|tap_clock)} [$net getName]]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     set paths [odb::dbWirePathItr]

@@ -270,7 +270,7 @@ foreach sink $sinks {
     foreach entry $members {
         lassign $entry a inst x y
         set root [clock_root [$inst findITerm CLK]]
-        set gate [branch_gate [$inst findITerm CLK]]
+        set gate "$root [branch_gate [$inst findITerm CLK]]"
         set from_start [expr {hypot($x - $start_x, $y - $start_y)}]
         set to_end [expr {$kind eq "segment" ? hypot($x - $centre_x, $y) : 0}]
         set distance [expr {$from_start - $to_end}]
@@ -345,7 +345,7 @@ foreach sink $sinks {
         }
         $out_port connect $net
     }
-    lappend report [format "%-4s scan_in\[%d\] %5d flops %2d lockup latches %2d branch gates" $kind $index \
+    lappend report [format "%-4s scan_in\[%d\] %5d flops %2d lockup latches %2d clock groups" $kind $index \
         [llength $keyed] $latches $groups]
 }
 

@@ -48,9 +48,35 @@ proc spine_offset {corner} {
     expr {$target - [mean_clock_arrival core_clk $corner]}
 }
 
-# The net that feeds the chain: the trunk at the centre (htree.tcl)
-if {![info exists ::spine_feed]} {
-    set ::spine_feed htree_trunk
+# The net that feeds the chain (htree.tcl)
+set ::spine_feed $::env(TOP_SPINE_FEED)
+
+# Cells and nets that a balance may reconnect: the feed, both delay chains and the SRAMs' own buffers. They are
+# kept from repair between the balances, so each balance frees them first and keeps them again at its end.
+proc clock_chain_cells {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^(spine_delay_|sram_clock_delay_|sram_clock_buffer_)} [$inst getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    return $names
+}
+
+proc release_clock_chains {} {
+    set cells [clock_chain_cells]
+    if {[llength $cells]} {
+        unset_dont_touch [get_cells $cells]
+    }
+    unset_dont_touch [get_nets $::spine_feed]
+}
+
+proc keep_clock_chains {} {
+    set cells [clock_chain_cells]
+    if {[llength $cells]} {
+        set_dont_touch [get_cells $cells]
+    }
+    set_dont_touch [get_nets $::spine_feed]
 }
 
 # Chain buffers, from the feed down to the spine tree's root
@@ -81,14 +107,13 @@ proc spine_chain {} {
 proc balance_spine {estimate} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-    unset_dont_touch [get_nets $::spine_feed]
+    release_clock_chains
     set stage_delay 22.0
     for {set round 0} {$round < 4} {incr round} {
         set chain [spine_chain]
         if {[llength $chain]} {
             set chain_delay [expr {[pin_arrival [lindex $chain end]/Y slow] - [pin_arrival [lindex $chain 0]/A slow]}]
             set stage_delay [expr {$chain_delay / [llength $chain]}]
-            unset_dont_touch [get_cells $chain]
         }
         set offset [spine_offset slow]
         set stages [expr {int(round($offset / $stage_delay))}]
@@ -105,7 +130,7 @@ proc balance_spine {estimate} {
             set centre [$block findInst htree_centre]
             lassign [[$centre findITerm Y] getAvgXY] found x y
             for {set index 0} {$index < $stages} {incr index} {
-                set name spine_delay_[clock clicks]_$index
+                set name spine_delay_[string index $estimate 1]${round}_$index
                 set buffer [odb::dbInst_create $block $master $name]
                 $buffer setLocation [expr {round($x) + 2000}] [expr {round($y) + ($index + 1) * 270}]
                 $buffer setPlacementStatus PLACED
@@ -143,11 +168,7 @@ proc balance_spine {estimate} {
         }
         estimate_parasitics $estimate
     }
-    set chain [spine_chain]
-    if {[llength $chain]} {
-        set_dont_touch [get_cells $chain]
-    }
-    set_dont_touch [get_nets $::spine_feed]
+    keep_clock_chains
     spine_room $estimate $stage_delay
 }
 

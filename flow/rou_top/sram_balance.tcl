@@ -9,7 +9,9 @@
 # slices' own mean latency (spine_balance.tcl), which is also the mean arrival of the spine's registers. The
 # chain follows the spine's chain, since it hangs below it. Stages go in and come out at the chain's head.
 
-set ::sram_stage_master BUFx4f_ASAP7_75t_R
+# BUFx12f stages scale between the corners like the spine's tree; BUFx4f stages left the SRAMs 20 ps early at
+# FF, and the last one drove the four SRAM buffers with 108 ps of slew at SS.
+set ::sram_stage_master BUFx12f_ASAP7_75t_R
 set ::sram_driver_master BUFx12f_ASAP7_75t_R
 
 # The spine tree's root net: the end of the spine's chain, or its feed when the chain is empty
@@ -75,12 +77,14 @@ proc sram_mean_arrival {corner} {
 
 proc sram_offset {corner} {
     set taps [tap_arrivals $corner]
-    set target [expr {[tcl::mathop::+ {*}$taps] / [llength $taps] + [dict get $::slice_latency $corner]}]
+    set target [expr {[tcl::mathop::+ {*}$taps] / [llength $taps] + [dict get $::slice_latency $corner] -
+        $::env(TOP_SRAM_ADVANCE) * [dict get $::slice_latency $corner] / [dict get $::slice_latency slow]}]
     expr {$target - [sram_mean_arrival $corner]}
 }
 
 # One buffer beside each SRAM's clock pin, fed from the chain's end (first call, after the tree)
 proc hang_srams {} {
+    release_clock_chains
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::sram_driver_master]
     set feed [sram_chain_end]
@@ -107,13 +111,13 @@ proc balance_srams {estimate} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set master [[ord::get_db] findMaster $::sram_stage_master]
-    set stage_delay 20.0
+    release_clock_chains
+    set stage_delay 22.0
     for {set round 0} {$round < 4} {incr round} {
         set chain [sram_chain]
         if {[llength $chain]} {
             set chain_delay [expr {[pin_arrival [lindex $chain end]/Y slow] - [pin_arrival [lindex $chain 0]/A slow]}]
             set stage_delay [expr {$chain_delay / [llength $chain]}]
-            unset_dont_touch [get_cells $chain]
         }
         set offset [sram_offset slow]
         set stages [expr {int(round($offset / $stage_delay))}]
@@ -132,7 +136,7 @@ proc balance_srams {estimate} {
             lassign [[$centre findITerm Y] getAvgXY] found x y
             set first [llength $chain]
             for {set index 0} {$index < $stages} {incr index} {
-                set name sram_clock_delay_[clock clicks]_$index
+                set name sram_clock_delay_[string index $estimate 1]${round}_$index
                 set buffer [odb::dbInst_create $block $master $name]
                 $buffer setLocation [expr {round($x) - 6 * $dbu}] [expr {round($y) + ($first + $index + 1) * 270}]
                 $buffer setPlacementStatus PLACED
@@ -171,10 +175,7 @@ proc balance_srams {estimate} {
         estimate_parasitics $estimate
     }
     set chain [sram_chain]
-    if {[llength $chain]} {
-        set_dont_touch [get_cells $chain]
-    }
-    set_dont_touch [get_cells sram_clock_buffer_*]
+    keep_clock_chains
     foreach corner {slow fast} {
         set times [lmap pin [sram_pins] { format %.1f [pin_arrival $pin $corner] }]
         puts [format "sram: %s %s, %d stages, SRAM clocks %s, %+.1f ps from the target" $estimate $corner \
