@@ -276,6 +276,111 @@ that were worked and found correct.
      - Test enable on ``scan_en``; ``test_mode`` in every enable.
      - ``make scan-shift`` with every branch gate's enable held at 0
 
+Clock balance of every sink (release 1.2)
+-----------------------------------------
+
+The change that puts every SRAM clock at its level's register latency, feeds
+the spine's delay chain from the trunk and groups each scan chain by branch
+gate was reviewed by one reviewer with the specification and the change alone.
+The reviewer read the flow scripts and their logs, and ran read-only timing
+sessions of the rebuilt block and of its global-route database. Rows C1 to C6
+are the findings and the rows after them the cases that were worked and found
+correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The balances kept their chains, the SRAMs' buffers and the feed net from
+       repair, and a later balance had to reconnect them: a spine chain that
+       lost its last stage on global routes, or ended empty after the tree (as
+       in 1.1), would have stopped the flow.
+     - serious
+     - Each balance frees what it may reconnect and keeps it again at its end.
+     - the release run, whose spine balance takes out a stage on global routes
+       with the SRAM chain below it
+   * - C2
+     - Fed from the trunk, the spine's tree no longer shares the centre buffer
+       with the taps, so every path between a slice and the spine loses about
+       12 ps of reconvergence credit at SS and 8.5 ps at FF; the tap-to-spine
+       hold cells grew.
+     - minor
+     - The bar feed was built and measured: one stage of 34 ps was left, the
+       spine came out 24 ps early once extracted, and the skew over every sink
+       rose to 65.6 ps. The trunk feed stays, and the loss is in the
+       specification (Clock tree).
+     - release 1.2 record (spine feed); hold classes
+   * - C3
+     - The descriptor SRAMs' chain of ``BUFx4f`` stages scaled unlike the tree:
+       the SRAMs were 20 ps early at FF and their buffers saw 108 ps of slew.
+     - minor
+     - ``BUFx12f`` stages at both levels. The SRAMs then met the registers'
+       mean at both corners but took 1,269 hold cells on their inputs, so they
+       are clocked one stage (25 ps at SS) ahead, inside the registers' spread.
+     - ``make flat-timing`` SRAM table at FF; hold classes
+   * - C4
+     - The specification still described the bar feed and the nearest-leaf
+       SRAM feed, and said that a chain takes a lockup latch between clock
+       branches, where the stitch adds one at a change of clock root.
+     - minor
+     - Clock tree and Modes and scan rewritten; integration notes and this
+       table follow the change.
+     - document review
+   * - C5
+     - New chain stages were named from the system clock, so two builds of one
+       commit differed in names.
+     - minor
+     - Stages are named by stage of the flow and round.
+     - the release run against the working build
+   * - C6
+     - The structure picture left out the SRAM chain, the cell count would put
+       stages added on global routes under routing repair, the slice's summary
+       line named every bank alike, and the scan groups mixed the two clock
+       roots under one key.
+     - minor
+     - All four mended.
+     - the pictures and cell counts of the release run
+   * - C7
+     - Slice SRAM gating: a buffer moved one level up must stay below the
+       slice's root gate.
+     - no fault
+     - A move crosses only buffers and stops at the gate.
+     - SRAM table (one gate on every slice SRAM's path)
+   * - C8
+     - Descriptor SRAM gating: the SRAMs stay on the ungated clock and gate
+       their accesses by their own enables.
+     - no fault
+     - Unchanged.
+     - ``make bench``
+   * - C9
+     - Balance loops: insertion and removal at the chain's head, a dead band of
+       half a stage, the SRAM balance after the spine's on global routes.
+     - no fault
+     - Both converge in two or three rounds.
+     - the ``spine:`` and ``sram:`` lines of the flow logs
+   * - C10
+     - Descriptor SRAM reads and writes on the new clock, at SS and FF.
+     - no fault
+     - All meet setup and hold; the port-to-spine hold cells grew from 1,637
+       to 2,578 without a cause found in the review.
+     - SRAM table; release 1.2 record (hold classes)
+   * - C11
+     - Scan order: chain members, lengths and the lockup rule.
+     - no fault
+     - Unchanged; shift hold is met at both corners.
+     - ``make check-plan``, ``make scan-shift``
+   * - C12
+     - Idle power with the chain's cells on the ungated clock.
+     - no fault
+     - 3.63% of full load at TT, 5.55% at SS on the reviewed build.
+     - ``make idle-power``
+
 Register behaviour at the limits (enable, counter wrap, error priority, unmapped
 addresses and accesses during reset) was left open by the review and is settled
 in the Port and register interface. The findings of the protocol models are

@@ -673,7 +673,11 @@ budget in ``func`` by up to 93 ps at placement (the slice's scan path alone took
 placement (FLOWS_PER_SLICE of 128) a slice chain holds 708 or 709 flops, each
 segment 253 and each top chain 968 or 969, so all 36 chains lie within 1% of
 their mean of 962. A chain that passes from one clock
-branch to another gets a lockup latch (``DLLx1``).
+root to another (``core_clk`` and the test clock mux's output) gets a lockup
+latch (``DLLx1``), and so does the start of every segment. At the top each chain takes
+the flops of one branch gate in a row, since a shift path between flops under
+different branch gates shares only the tree above the gates and needs more
+hold delay (release 1.1 put 4,353 hold cells on such paths).
 
 Floorplan
 ---------
@@ -938,6 +942,8 @@ The spine's own registers and SRAMs hang on a tree from the H-tree's centre,
 balanced to the mean latency of the slices' internal trees. The crossbar and
 release paths then see little skew, although they still cross between a tap and
 the spine's tree, which makes them hold-critical under OCV at both corners.
+Every SRAM is clocked at the mean latency of the registers of its level, so
+that the skew over every flop and SRAM clock pin stays within the target.
 
 The layout builds the clock in four steps. The tree builder first makes the
 spine's tree from the ``core_clk`` port, with the slices' and the descriptor
@@ -947,13 +953,31 @@ that each branch gate drives the tree of its group without a buffer under it. Th
 H-tree script then places its buffers: a root at the port, a buffer at the
 centre that drives the bar, one at each end of the bar, and a tap two or three
 rows inside the arm from each slice clock pin. The spine tree's root moves to
-the centre, fed from the bar through a chain of buffers. The chain's length is
-set at the slow corner so that the mean clock arrival at the spine's registers
-equals the mean tap arrival plus the slices' own mean latency, which the
-slice's views give per corner. It is set once on placement estimates and again
-on global routes, which add about 30 ps to the spine's tree. Each descriptor
-SRAM finally gets a clock buffer of its own, fed like the nearest leaf buffer
-of the spine's tree. Clock nets above the registers are routed on M6 and M7.
+the centre, fed through a chain of buffers from the trunk, just ahead of the
+centre buffer. The chain's length is set at the slow corner so that the mean
+clock arrival at the spine's registers equals the mean tap arrival plus the
+slices' own mean latency, which the slice's views give per corner. It is set
+once on placement estimates and again on global routes, which add about 30 ps
+to the spine's tree. Fed from the trunk, the chain keeps stages at its target
+(four in release 1.2), so that the balance can add or take out a stage either
+way. Fed from the bar, as in 1.1, the spine ended late with none left, or in
+1.2 with one stage of 34 ps that left it 24 ps early once extracted. The trunk
+feed costs the paths between the slices and the spine the centre buffer's
+reconvergence credit, about 12 ps at SS and 8.5 ps at FF.
+
+The four descriptor SRAMs, whose clock pins all lie next to the centre, hang
+from a second chain of ``BUFx12f`` stages that starts on the spine tree's root
+net and ends in one ``BUFx12f`` beside each clock pin. Its length is set in the
+same way, after the spine's chain on placement estimates and again on global
+routes, to the same target less 25 ps at SS (scaled by the slices' latency at
+FF). The SRAMs' inputs need about 50 ps of hold at every corner, and this
+advance, which keeps them inside the registers' spread, takes about two thirds
+of the hold cells off the paths into them. Inside the slice each SRAM's buffer
+first takes the net above the nearest leaf of the slice's tree, below the
+slice's root gate. It then moves one tree level up while it is late, or gets
+``BUFx12f`` stages while it is early, until it meets the slice's mean register
+arrival at the slow corner. Clock nets above the registers are routed on M6
+and M7.
 
 .. list-table::
    :header-rows: 1
@@ -965,9 +989,13 @@ of the spine's tree. Clock nets above the registers are routed on M6 and M7.
      - 595 ps
      - H-tree to tap 250 ps, slice tree with its root gate 320 ps, margin
        25 ps
-   * - skew across both levels
+   * - skew across both levels, over every flop and SRAM clock pin that
+       ``core_clk`` reaches (the pins of the insertion-delay target, each at
+       its arrival midway between early and late, register files' read and
+       write clocks both counted)
      - 100 ps
-     - tap spread 20 ps, inside a slice 50 ps, spine tree against slices 30 ps
+     - tap spread 20 ps, inside a slice 50 ps, spine tree against slices 30 ps,
+       each SRAM within the registers' spread of its level
    * - tap arrivals
      - within 20 ps
      -
@@ -1020,7 +1048,7 @@ Targets
      - setup 33 ps, hold 8 ps
    * - insertion delay
      - 595 ps or less
-   * - skew across both levels
+   * - skew across both levels, every flop and SRAM clock pin
      - 100 ps or less
    * - H-tree tap arrivals
      - within 20 ps of each other
