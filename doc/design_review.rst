@@ -322,7 +322,8 @@ correct.
      - minor
      - ``BUFx12f`` stages at both levels. The SRAMs then met the registers'
        mean at both corners but took 1,269 hold cells on their inputs, so they
-       are clocked one stage (25 ps at SS) ahead, inside the registers' spread.
+       are clocked one stage (25 ps at SS) ahead, within 10 ps of the earliest
+       register.
      - ``make flat-timing`` SRAM table at FF; hold classes
    * - C4
      - The specification still described the bar feed and the nearest-leaf

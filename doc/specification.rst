@@ -971,8 +971,8 @@ net and ends in one ``BUFx12f`` beside each clock pin. Its length is set in the
 same way, after the spine's chain on placement estimates and again on global
 routes, to the same target less 25 ps at SS (scaled by the slices' latency at
 FF). The SRAMs' inputs need about 50 ps of hold at every corner, and this
-advance, which keeps them inside the registers' spread, takes about two thirds
-of the hold cells off the paths into them. Inside the slice each SRAM's buffer
+advance, which puts them within 10 ps of the earliest register, takes about two
+thirds of the hold cells off the paths into them. Inside the slice each SRAM's buffer
 first takes the net above the nearest leaf of the slice's tree, below the
 slice's root gate. It then moves one tree level up while it is late, or gets
 ``BUFx12f`` stages while it is early, until it meets the slice's mean register
@@ -995,7 +995,7 @@ and M7.
        write clocks both counted)
      - 100 ps
      - tap spread 20 ps, inside a slice 50 ps, spine tree against slices 30 ps,
-       each SRAM within the registers' spread of its level
+       each SRAM within 10 ps of its level's register spread
    * - tap arrivals
      - within 20 ps
      -

@@ -102,9 +102,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # take out. From the bar it kept one stage of 34 ps and left the spine 24 ps early once extracted.
 export TOP_SPINE_FEED = htree_trunk
 
-# The descriptor SRAMs are clocked this far (ps at SS, scaled at FF) ahead of the spine's target, which keeps them
-# inside the registers' spread. Their inputs need about 50 ps of hold at every corner, and at the registers'
-# latency the hold repair put 1,269 cells on the paths into them, against 451 with this advance.
+# The descriptor SRAMs are clocked this far (ps at SS, scaled at FF) ahead of the spine's target, within 10 ps of
+# the earliest register. Their inputs need about 50 ps of hold at every corner, and at the registers' latency the
+# hold repair put 1,269 cells on the paths into them, against 451 with this advance.
 export TOP_SRAM_ADVANCE = 25
 
 # Routing
