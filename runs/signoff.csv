@@ -18,18 +18,18 @@ rou_slice,bench_release_mpps,900
 rou_slice,bench_reread_completion_mpps,920
 rou_slice,bench_steady_release_mpps,872
 rou_slice,bench_steady_window_cycles,3000
-rou_slice,cell_area_um2,4556.7
+rou_slice,cell_area_um2,4553.93
 rou_slice,core_area_um2,11589.4
 rou_slice,die_area_um2,12541.1
 rou_slice,excepted_endpoints,0
 rou_slice,exceptions,2
-rou_slice,hold_slack_ns,0.006148
+rou_slice,hold_slack_ns,0.009552
 rou_slice,period_ns,1.111
-rou_slice,power_mw,47.9225
-rou_slice,setup_slack_ns,0.042281
+rou_slice,power_mw,47.9365
+rou_slice,setup_slack_ns,0.045111
 rou_slice,synth_cells,24597
 rou_slice,timed_endpoints,25984
-rou_slice,wire_length_um,215338
+rou_slice,wire_length_um,215693
 rou_top,bench_completion_mpps,846
 rou_top,bench_completion_mpps_slice0,895
 rou_top,bench_completion_mpps_slice1,878
@@ -49,16 +49,16 @@ rou_top,bench_release_mpps,900
 rou_top,bench_reread_completion_mpps,920
 rou_top,bench_steady_release_mpps,872
 rou_top,bench_steady_window_cycles,3000
-rou_top,cell_area_um2,8649.38
+rou_top,cell_area_um2,8332.21
 rou_top,core_area_um2,80188.5
 rou_top,die_area_um2,80503.8
-rou_top,excepted_endpoints,212
+rou_top,excepted_endpoints,204
 rou_top,exceptions,9
-rou_top,hold_slack_ns,0.015481
+rou_top,hold_slack_ns,0.012274
 rou_top,max_delays_ns,1
 rou_top,period_ns,1.111
-rou_top,power_mw,225.544
-rou_top,setup_slack_ns,0.077076
-rou_top,synth_cells,38166
-rou_top,timed_endpoints,54006
-rou_top,wire_length_um,653132
+rou_top,power_mw,225.141
+rou_top,setup_slack_ns,0.043946
+rou_top,synth_cells,37498
+rou_top,timed_endpoints,54002
+rou_top,wire_length_um,624719
