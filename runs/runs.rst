@@ -237,3 +237,33 @@ Overflow and DRC are empty until the first routed run.
      - 0
      - top 8,649.4 of cells
      - release_1_1.rst
+   * - SRAM clocks and hold cells of 1.1
+     - both
+     - routed (1.1 release layouts)
+     - +31.2 (flat)
+     -
+     - +10.0 (flat, FF)
+     -
+     -
+     - skew over every sink 324.9 ps (SS); 4,828 of 7,699 top hold cells on scan shift paths
+     - sram_clocks.rst
+   * - clock balance of every sink, six top layouts
+     - both
+     - routed, flat timing
+     - +36.2 (flat)
+     -
+     - +9.7 (flat, FF)
+     - 0
+     -
+     - skew over every sink 41.8 to 91.0 ps (SS); top hold cells 4,434 to 5,761
+     - release_1_2.rst
+   * - release 1.2
+     - both
+     - sign-off, hand-off
+     - +36.2 (flat), +43.9 (top)
+     - 0
+     - +9.7 (flat), +12.3 (top)
+     - 0
+     - 0
+     - top 8,332.2 of cells; skew over every sink 54.0 ps (SS)
+     - release_1_2.rst
