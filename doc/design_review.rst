@@ -338,7 +338,8 @@ correct.
        commit differed in names.
      - minor
      - Stages are named by stage of the flow and round.
-     - the release run against the working build
+     - the release run: its DEF and SPEF of both levels are byte for byte
+       those of the working build
    * - C6
      - The structure picture left out the SRAM chain, the cell count would put
        stages added on global routes under routing repair, the slice's summary

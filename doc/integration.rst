@@ -26,8 +26,9 @@ The ``core_clk`` pin is a 0.032 by 0.070 um shape on M7 at x = 141.712 um on
 the south edge. The H-tree's root buffer (``htree_root``, a BUFx16f) sits right
 behind it, and the tree runs north on M7 to the centre of the spine, east and
 west on M6, and down to one tap at each slice clock pin. The spine's own
-registers and SRAMs hang on a tree from the centre, balanced to the slices'
-internal latency (specification, Clock tree). Setup uncertainty is 33 ps and
+registers hang on a tree from the centre, fed through a delay chain from the
+trunk and balanced to the slices' internal latency, and the descriptor SRAMs on
+a chain of their own set 25 ps ahead of it (specification, Clock tree). Setup uncertainty is 33 ps and
 hold uncertainty 8 ps.
 
 Each slice gates its tree at its root, and since release 1.1 each of the top's
@@ -44,19 +45,19 @@ The block was timed with the pin driven by a ``BUFx4f_ASAP7_75t_R``, which the
 constraints give every input, ``core_clk`` included. They set no input
 transition and no clock latency, so the model driver starts from an ideal edge
 and every figure below counts from that edge. This gives a rising slew at the
-pin of 14.7 ps at SS and 7.5 ps at FF, and the driver's own delay (4.5 ps at
+pin of 14.8 ps at SS and 7.6 ps at FF, and the driver's own delay (4.5 ps at
 SS, 2.3 ps at FF) is part of each arrival. A slower edge from the spine delays
 the root buffer and so every arrival in the block by about the same amount,
-which leaves skew and tap spread as they are but eats into the 28.1 ps left
+which leaves skew and tap spread as they are but eats into the 42.6 ps left
 on insertion delay. The chip must then time the block flat with its own edge.
 
 The port budgets of the block count from the mean clock arrival at its
-registers. In flat timing that mean lies 490.7 ps after the ideal edge at SS
-and 280.2 ps at FF. The top's own registers alone, as the top's sign-off in the
-same run measures them, give 490.7 and 282.1 ps. The spine should therefore
+registers. In flat timing that mean lies 484.4 ps after the ideal edge at SS
+and 276.4 ps at FF. The top's own registers alone, as the top's sign-off in the
+same run measures them, give 486.0 and 281.1 ps. The spine should therefore
 treat the pin as a clock sink with that insertion delay at each corner. For
 example, if the chip clocks the registers that exchange data with the block at
-time T, the edge should reach the pin at T - 490.7 ps at SS and T - 280.2 ps at
+time T, the edge should reach the pin at T - 484.4 ps at SS and T - 276.4 ps at
 FF. An offset of d either way is skew between the chip and the block, which the
 block's budgets do not contain beyond the uncertainty above. It comes out of
 the chip's side of the budgets. A late pin takes d of hold from the chip's
@@ -79,53 +80,54 @@ except insertion delay, which is the latest late arrival.
      - FF
      - Limit
    * - H-tree tap arrival at the four slice clock pins
-     - 184.5 to 186.3
-     - 112.4 to 114.0
+     - 181.1 to 182.4
+     - 110.7 to 111.9
      -
    * - tap spread
-     - 1.8
-     - 1.6
+     - 1.3
+     - 1.2
      - 20
    * - register clock arrival, earliest to latest, both levels
-     - 468.0 to 517.6
-     - 265.1 to 301.4
+     - 460.8 to 507.1
+     - 262.9 to 288.1
      -
    * - mean register clock arrival
-     - 490.7
-     - 280.2
+     - 484.4
+     - 276.4
      -
-   * - SRAM clock arrival, earliest to latest
-     - 198.6 to 523.4
-     - 116.9 to 298.8
+   * - SRAM clock arrival, earliest to latest (56 pins)
+     - 453.2 to 491.5
+     - 253.8 to 282.0
      -
    * - insertion delay to any flop or SRAM clock pin
-     - 566.9
-     - 324.5
+     - 552.4
+     - 310.7
      - 595
-   * - skew across both levels (registers)
-     - 49.6
-     - 36.3
+   * - skew across both levels, every flop and SRAM clock pin
+     - 54.0
+     - 34.3
      - 100
+   * - skew across both levels, registers only
+     - 46.3
+     - 25.3
+     -
    * - worst slew at a flop or SRAM clock pin
-     - 58.0
-     - 30.0
+     - 57.1
+     - 29.0
      -
 
 These figures are from ``make flat-timing`` in ``func``, in the release run
-(``make signoff`` and ``make handoff`` on a clean clone of commit ``1fec72c``),
-on ``rou_top.def`` sha256 ``1cf9b4e1``, ``rou_top.v`` ``cfb1ec49``,
-``rou_top.spef`` ``f3deb6b9``, ``rou_slice.v`` ``bed01552`` and
-``rou_slice.spef`` ``bcc07e8b``. The latest arrival at SS is the read clock of
-a merge-word SRAM in ``u_slice0``, and at FF a register of a release queue of
-the top (``release_path[1].u_queue``). The earliest SRAM arrival is at a
-descriptor SRAM (``u_desc_banks.u_sram0``). The descriptor SRAMs' clock pins
-stay on the ungated clock, and each has a buffer fed like the nearest leaf of
-the spine's tree above the branch gates, so they are clocked about 290 ps ahead
-of the mean register at SS. In ``shift`` the figures are those of ``func``,
-except that at SS a register of the register port (``u_control.u_cfg_port``),
-which shift clocks from ``core_clk`` through the test clock mux, is the
-earliest register at 466.0 ps and widens the skew to 51.6 ps. The TT corner
-was not timed flat.
+(``make signoff`` and ``make handoff`` on a clean clone of commit ``2ad9f65``),
+on the files whose checksums the flat-timing record gives. The latest arrival at
+SS is a register of a slice's order lists (``u_slice0/u_order_lists.heads[944]``),
+and at FF a register of a completion port's queue (``u_crossbar.g_port[6]``).
+The earliest sink at both corners is a descriptor SRAM, whose chain is set
+25 ps (SS) ahead of the spine's target so that its inputs need less hold delay,
+and the earliest register is the reset synchronizer's first stage
+(``u_control.u_reset_ctrl.u_core.u_first``). In ``shift`` the figures are those
+of ``func``. The TT corner was not timed flat. Releases 1.0 and 1.1 reported the
+skew over registers only; over every flop and SRAM clock pin they give 114.5
+and 324.9 ps at SS (release notes).
 
 Resets
 ------
@@ -495,15 +497,37 @@ that wrote them, and ``build/handoff/check/comparison.rst`` the comparison.
      - the router, in the layout and LEF sessions
 
 A view may be at most 1 ps optimistic and 11.1 ps (1% of the period) pessimistic
-against its layout, and its clock latency must agree within 1 ps. In release 1.1
-every view keeps to that bound. The views are at most 1.03 ps pessimistic (the
-top's release outputs at TT) and 0.01 ps optimistic, and every latency agrees.
-The top's dispatch inputs, where release 1.0's view was 16.48 ps pessimistic at
-SS, now agree within 0.01 ps at every corner. The Liberty views cover ``func``.
+against its layout, and its clock latency must agree within 1 ps. In release 1.2
+every view keeps to that bound. The views are at most 3.25 ps pessimistic (the
+top's dispatch inputs, hold at SS) and 0.01 ps optimistic, and every latency
+agrees. Each view carries the
+mean clock latency of its level's registers, which the file beside it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View latency (ps)
+     - 1.1 SS / TT / FF
+     - 1.2 SS / TT / FF
+   * - ``rou_slice``, ``core_clk``
+     - 300.19 / 212.62 / 163.56
+     - 300.86 / 212.93 / 163.71
+   * - ``rou_top``, ``core_clk``
+     - 484.77 / 353.47 / 278.87
+     - 471.98 / 343.85 / 271.29
+   * - ``rou_top``, ``cfg_clk``
+     - 269.01 / 193.82 / 151.67
+     - 123.04 / 88.18 / 68.74
+
+The top's ``core_clk`` latency fell by 12.8 ps at SS with the spine's new
+balance, and its ``cfg_clk`` latency by 146 ps: the tree builder gave the
+register port's domain two buffer levels below the test clock mux, against
+seven in 1.1. The chip aims its clocks by these
+figures (What the chip must deliver). The Liberty views cover ``func``.
 They carry the block's derates in their setup and hold arcs only, so the chip
 applies its own derates to the rest. They cannot carry clock reconvergence
-credit, so on output ports the chip sees the view up to 45.0 ps pessimistic at
-SS (hold of the dispatch outputs). The reset pins are bounded in the SDC by
+credit, so on output ports the chip sees the view up to 38.3 ps pessimistic at
+SS (setup of the completion outputs; 45.0 ps in 1.1). The reset pins are bounded in the SDC by
 ``set_max_delay`` without clock latency, which a Liberty view cannot hold, so
 the chip must take that 1 ns bound from the SDC. The SDCs source the sign-off
 command's clock helper, so a chip flow needs that file or must place the outside

@@ -1,6 +1,129 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``2ad9f65``. Its figures come from one run on a clean clone
+of that commit with the locked limits beside it: ``make signoff`` (both levels
+from RTL to GDS, both sign-off runs held to the committed record, and every check
+of the project's own), then ``make handoff``. The run record of the release gives
+every figure beside 1.1's, with the six layouts that led to it.
+
+The specification's skew target counts every flop and SRAM clock pin that
+``core_clk`` reaches. Releases 1.0 and 1.1 measured it over registers only, and
+on the full measure both miss it (see their sections). Release 1.2 measures it
+over all 34,600 sinks in flat timing and balances every SRAM: the descriptor
+SRAMs hang from a delay chain whose length is set from measured arrivals, one
+stage ahead of the registers for their inputs' hold, and each slice SRAM is
+moved to the slice's mean register arrival. The spine's delay chain hangs from
+the trunk, so that its balance keeps stages either way, and the top's scan
+chains take one branch gate's flops in a row, which took most of the hold cells
+that 1.1 had added. The RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or aim
+     - 1.1
+     - 1.2
+   * - skew over every flop and SRAM clock pin, SS / FF
+     - 100 ps (aim 60 ps)
+     - 324.9 / 184.6 ps (miss)
+     - 54.0 / 34.3 ps
+   * - skew over registers only, SS / FF
+     - none (report)
+     - 49.6 / 36.3 ps
+     - 46.3 / 25.3 ps
+   * - insertion delay (SS)
+     - 595 ps
+     - 566.9 ps
+     - 552.4 ps
+   * - spine's delay chain on the extracted layout
+     - a stage of room each way
+     - no stage left, about 5 ps late
+     - four stages, 5.6 ps early
+   * - hold, flat and top sign-off (FF)
+     - 0 ps
+     - +10.0 and +15.5 ps
+     - +9.7 and +12.3 ps
+   * - setup, flat and top sign-off (SS)
+     - 0 ps
+     - +31.2 and +77.1 ps
+     - +36.2 and +43.9 ps
+   * - hold buffers, top / block
+     - under 10% (aim 5.25% at the top)
+     - 7.54% / 4.06%
+     - 5.10% / 3.09%
+   * - standard-cell idle power, TT / SS
+     - 15% (aim 10% at TT)
+     - 3.36% / 4.90%
+     - 3.67% / 5.23%
+   * - standard-cell power at full load, TT
+     - no more than 1.0's 61.409 mW
+     - 60.757 mW
+     - 59.203 mW
+
+The slice gives SIGNOFF PASS and the top SIGNOFF OPEN on the completion
+throughput goal alone, as in 1.1. Flat timing gains two bad cases, one
+descriptor SRAM clocked 200 ps late and one slice SRAM 200 ps early, and both
+fail the new figure. The top's hold cells are counted by class of path in
+``make signoff`` (``scripts/hold_classes.tcl``), with a bad case of their own.
+
+Listed miss and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The completion throughput of the least slice stays at 846 against 900
+Mcompletions/s, the only row of ``signoff/pending``. The hand-off views read back
+and their comparison with the layouts passes on every compared figure (138 of
+144; the reset pins' figures cannot be compared). Sign-off's mutants leave the
+same survivors as in 1.1.
+
+Known weaknesses and margins of 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Release figure
+     - Note
+   * - hold, flat (FF) and slice sign-off (FF)
+     - 0 ps
+     - +9.7 and +9.6 ps
+     - the thinnest margins of the block, both inside the slice
+   * - setup, top sign-off (SS)
+     - 0 ps
+     - +43.9 ps
+     - 33.2 ps less than 1.1, on a slice's ``scan_out`` into a segment's
+       lockup latch
+   * - hold cells on the top's input-port paths
+     - none
+     - 2,843 (1,637 in 1.1)
+     - most go in right after the tree on placement estimates, and many
+       paths end far above the margin; cause not found
+   * - trunk feed of the spine's chain
+     - none
+     - about 12 ps (SS) of reconvergence credit lost
+     - on every path between a slice and the spine
+   * - descriptor SRAM clocks
+     - none
+     - 453.2 ps at SS, 7.6 ps ahead of the earliest register
+     - set 25 ps ahead of the spine's target for their inputs' hold
+   * - static drop, top
+     - 2%
+     - 1.955%
+     - unchanged from 1.0
+   * - output ports in the Liberty views
+     - none
+     - up to 38.3 ps pessimistic (SS)
+     - the views cannot carry clock reconvergence credit
+
+Releases 1.1 and 1.0 are still built from their own commits, ``1fec72c`` and
+``3bedeac``.
+
 Release 1.1
 -----------
 
@@ -66,7 +189,16 @@ Listed miss and open items
 
 The completion throughput of the least slice stays at 846 against 900
 Mcompletions/s, the only row of ``signoff/pending``, with the cause and the three
-attempts of release 1.0. The hand-off views read back and their comparison with
+attempts of release 1.0.
+
+Release 1.1 also misses the skew target as the specification states it, over
+every flop and SRAM clock pin: 324.9 ps at SS and 184.6 ps at FF against
+100 ps. Its release run measured the skew over registers only (49.6 and
+36.3 ps) and reported the SRAM arrivals beside it without a limit (198.6 to
+523.4 ps at SS); the full measure comes from those recorded arrivals and from
+``make flat-timing`` of release 1.2 run on 1.1's layouts. The earliest sink is
+the descriptor SRAM ``u_desc_banks.u_sram0``, clocked from the spine's tree
+above the branch gates (run record on the SRAM clocks of 1.1). The hand-off views read back and their comparison with
 the layouts passes on every compared figure (138 of 144; the reset pins' figures
 cannot be compared), so 1.0's miss on the dispatch inputs is gone.
 Sign-off's mutants leave 11, 28 and 106 alive in the top and 3, 11 and 19 in the
@@ -184,6 +316,14 @@ Listed miss
 The burst out of a full block gives 900 Mpkt/s of releases
 (``release_mpps``). Sustained four-unit parents at full dispatch give 872
 (``steady_release_mpps``), which the completion limit sets.
+
+Release 1.0 also misses the skew target as the specification states it, over
+every flop and SRAM clock pin: 114.5 ps at SS against 100 ps (70.5 ps at FF in
+func, 82.9 ps in shift). Its release run measured the skew over registers only
+(41.0 ps) and gave the SRAM arrivals, 406.5 to 521.0 ps at SS, without a limit;
+the full measure comes from those recorded arrivals and from ``make
+flat-timing`` of release 1.2 run on 1.0's layouts. The earliest sink is the
+descriptor SRAM ``u_desc_banks.u_sram0``.
 
 Hand-off views
 ~~~~~~~~~~~~~~

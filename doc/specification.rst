@@ -734,7 +734,8 @@ by the floorplan script.
 Synthesis replaces the top's estimate of 16,000 cells. At the release 1.1 RTL it
 makes 38,166 standard cells for the top, and 24,597 for each slice at
 FLOWS_PER_SLICE of 128, so the block holds 136,554 cells after synthesis against
-the first estimate of 120,000, 14% more. Placement then adds port buffers, taps,
+the first estimate of 120,000, 14% more. Release 1.2 keeps that RTL, and with the
+slice's new timing views the top synthesizes to 37,498 cells. Placement then adds port buffers, taps,
 the clock trees, repair and hold buffers (see the release notes for the placed
 counts). The top's planned size is made of these parts, as
 ``scripts/synth_units.py`` counts them in the synthesized netlist (logic goes with

@@ -10,46 +10,51 @@ south edge.
 
 ![Routed top level without supplies, fill and taps: the four mirrored slices, the descriptor SRAMs in the vertical arm, the spine's cells on the cross and the H-tree from the south edge](runs/rou_top_structure.png)
 
-**Status: release 1.1 at commit `1fec72c`; not signed off.** Release 1.1 gates each of the top's own register
-groups at the root of its clock branch, which takes the block's standard-cell power with traffic stopped from
-14.44% to 3.36% of full load at TT (4.90% at SS). A clean clone of that commit, with the locked limits beside it,
-ran `make signoff` (both levels from RTL to GDS, both sign-off runs held to the committed record, and every own
-check) and then `make handoff`. The slice gives SIGNOFF PASS. The top gives SIGNOFF OPEN: every check passes,
-and the one open item is the completion-throughput goal under saturating uniform traffic (846 against 900
-Mcompletions/s), which `signoff/pending` lists with its cause. Every figure in this file comes from that run
-unless its row names another. CI (`.ci/run` on a clean clone with an empty HOME) passed at `1fec72c` in 18 minutes. The commits after
-`1fec72c` change documents, records and pictures only. Release 1.0 (commit `3bedeac`) is built from its own
-commit; its figures are in the release notes. The release notes are in `doc/release_notes.rst`.
+**Status: release 1.2 at commit `2ad9f65`; not signed off.** Release 1.2 clocks every SRAM at its level's register
+latency and counts the skew target over every flop and SRAM clock pin, as the specification states it. Over those
+pins the skew across both levels is 54.0 ps at SS and 34.3 ps at FF, where releases 1.0 and 1.1 missed the 100 ps
+target at SS (114.5 and 324.9 ps: they measured registers only). The spine's clock balance keeps four stages of
+room, and the top's hold cells fell from 7.54% to 5.10% of its cell area. A clean clone of that commit, with the
+locked limits beside it, ran `make signoff` (both levels from RTL to GDS, both sign-off runs held to the committed
+record, and every own check) and then `make handoff`. The slice gives SIGNOFF PASS. The top gives SIGNOFF OPEN:
+every check passes, and the one open item is the completion-throughput goal under saturating uniform traffic (846
+against 900 Mcompletions/s), which `signoff/pending` lists with its cause. Every figure in this file comes from
+that run unless its row names another. CI (`.ci/run` on a clean clone with an empty HOME) passed at `2ad9f65` in
+18 minutes. The commits after `2ad9f65` change documents, records and pictures only. Releases 1.0 (commit
+`3bedeac`) and 1.1 (commit `1fec72c`) are built from their own commits; their figures are in the release notes.
+The release notes are in `doc/release_notes.rst`.
 
 ## Targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, flat across both levels (extracted, SS, func) | >= 0 ps | +31.2 ps | `make flat-timing` |
-| hold, flat across both levels (extracted, FF, func / shift) | >= 0 ps | +10.0 / +10.0 ps | `make flat-timing` |
-| setup and hold, top sign-off (slice by its views, SS, TT, FF, both modes) | >= 0 ps | +77.1 ps (SS), +15.5 ps (FF) | top sign-off |
-| setup and hold, slice sign-off | >= 0 ps | +42.3 ps (SS), +6.1 ps (FF) | slice sign-off |
-| insertion delay, `core_clk` port to any flop or SRAM clock pin (SS, late) | 595 ps | 566.9 ps | `make flat-timing` |
-| skew across both levels (SS / FF, func) | 100 ps | 49.6 / 36.3 ps | `make flat-timing` |
-| H-tree tap arrivals (SS / FF) | within 20 ps | 1.8 / 1.6 ps | `make flat-timing` |
+| setup, flat across both levels (extracted, SS, func) | >= 0 ps | +36.2 ps | `make flat-timing` |
+| hold, flat across both levels (extracted, FF, func / shift) | >= 0 ps | +9.7 / +9.7 ps | `make flat-timing` |
+| setup and hold, top sign-off (slice by its views, SS, TT, FF, both modes) | >= 0 ps | +43.9 ps (SS), +12.3 ps (FF) | top sign-off |
+| setup and hold, slice sign-off | >= 0 ps | +45.1 ps (SS), +9.6 ps (FF) | slice sign-off |
+| insertion delay, `core_clk` port to any flop or SRAM clock pin (SS, late) | 595 ps | 552.4 ps | `make flat-timing` |
+| skew across both levels, every flop and SRAM clock pin (SS / FF, func and shift) | 100 ps (release aim 60 ps) | 54.0 / 34.3 ps | `make flat-timing` |
+| skew across both levels, registers only (SS / FF) | none (report) | 46.3 / 25.3 ps | `make flat-timing` |
+| H-tree tap arrivals (SS / FF) | within 20 ps | 1.3 / 1.2 ps | `make flat-timing` |
+| spine balance on the extracted layout (SS) | one stage of room each way | 4 stages; +5.6 ps, -20.1 with one more, +31.4 with one less | `make flat-timing` |
 | routing, DRC, LVS | clean | 0 router violations, drc and lvs pass at both levels | sign-off of each level |
 | die area, frozen outline (slice / top) | 12,541.2 / 80,503.8 um2 | 12,541 / 80,503.8 um2 | sign-off goals |
 | static IR drop, top (bump array as sources) | 2% | 1.955% (13.7 mV) | top sign-off |
-| static IR drop, slice | 1% | 0.150% | slice sign-off |
-| static IR drop, both levels together | 3% | 2.10% | `make final-figures` |
-| hold buffers, top / whole block | < 10% of cell area | 7.54% / 4.06% | `make final-figures` |
-| SLVT share, top / whole block | <= 28% of cells | 0.96% / 1.55% | `make final-figures` |
-| standard-cell idle power, TT | <= 15% of full load (release aim 10%) | 3.36% (2.042 against 60.757 mW) | `make idle-power` |
-| standard-cell idle power, SS | <= 15% of full load | 4.90% (2.384 against 48.638 mW) | `make idle-power` |
-| standard-cell power at full load, TT | no more than 1.0's 61.409 mW | 60.757 mW | `make idle-power` |
+| static IR drop, slice | 1% | 0.173% | slice sign-off |
+| static IR drop, both levels together | 3% | 2.13% | `make final-figures` |
+| hold buffers, top / whole block | < 10% of cell area (release aim 5.25% at the top) | 5.10% / 3.09% | `make final-figures`; by class of path in `make -f tools/flow_top.mk top-hold-classes` |
+| SLVT share, top / whole block | <= 28% of cells | 1.18% / 1.55% | `make final-figures` |
+| standard-cell idle power, TT | <= 15% of full load (aim 10%) | 3.67% (2.170 against 59.203 mW) | `make idle-power` |
+| standard-cell idle power, SS | <= 15% of full load | 5.23% (2.481 against 47.403 mW) | `make idle-power` |
+| standard-cell power at full load, TT | no more than 1.0's 61.409 mW | 59.203 mW | `make idle-power` |
 | release throughput, burst out of a full block (`release_mpps`) | 900 Mpkt/s | 900 (1,020 releases in 1,020 cycles) | bench, `workload` |
 | release throughput, sustained four-unit parents at full dispatch (`steady_release_mpps`) | none (report) | 872, set by the completions: 11,619 taken in 3,000 cycles give 2,905 releases | bench, `workload` |
 | completion throughput, least slice (`workload`) | 900 M/s | **846 (miss)** | bench; specification, Throughput |
 | release latency (`latency`) | <= 16 cycles | 14 | bench |
 | one slice alone (`one_slice`) | 450 Mpkt/s stated | 458 | bench |
-| utilization, slice / top over the cross (placed) | 54% / 52% planned | 55.0% / 50.0% (57.4% / 53.8% routed) | `make check-plan` in CI at `1fec72c`; `make final-figures` |
+| utilization, slice / top over the cross (placed) | 54% / 52% planned | 55.0% / 50.0% (57.4% / 52.6% routed) | `make check-plan` in CI at `2ad9f65`; `make final-figures` |
 | scan chains, 36 within 10% of their mean | 10% | 0.7% (961 to 969 flops), shifted in the routed netlists | `make check-plan`, `make scan-shift SCAN_NETLISTS=final` |
-| no control output unknown after reset | none | none in 569 cycles | `make reset-x` in CI at `1fec72c` |
+| no control output unknown after reset | none | none in 569 cycles | `make reset-x` in CI at `2ad9f65` |
 | coverage of the RTL, all runs | 90% lines and branches | 99.879% lines, 99.754% branches | top sign-off |
 | mutants (sign-off), top / slice | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 / 27 of 30, 18 of 20 | sign-off of each level |
 
@@ -58,15 +63,15 @@ top-cell-origin`:
 
 | origin | cells | area (um2) |
 |---|---|---|
-| synthesis | 37,770 | 7,250.3 |
-| placement repair | 5,619 | 476.6 |
-| clock tree, with the H-tree | 844 | 224.1 |
-| repair after the tree | 381 | 36.8 |
-| hold buffers | 7,699 | 659.7 |
-| routing repair | 23 | 1.7 |
+| synthesis | 37,014 | 7,228.1 |
+| placement repair | 5,207 | 374.7 |
+| clock tree, with the H-tree and the delay chains | 805 | 213.5 |
+| repair after the tree | 1,087 | 85.1 |
+| hold buffers | 5,210 | 430.0 |
+| routing repair | 6 | 0.5 |
 | ECO | 3 | 0.2 |
-| top, total | 52,339 (55,751 with 3,412 taps) | 8,649.4 |
-| whole block: the top and four slices of 30,730, taps included | 178,671 | |
+| top, total | 49,332 (52,744 with 3,412 taps) | 8,332.2 |
+| whole block: the top and four slices of 30,651, taps included | 175,348 | |
 
 The sign-off figures of both levels are in `runs/signoff.csv`, and `make signoff` holds each level's run to
 them. A change that moves the figures is recorded by `make signoff RECORD=1`, which writes the run's figures
@@ -94,11 +99,9 @@ In the release run every view was read back: the netlists linked (166,655 leaf i
 slices, 28,578 in the slice), the SDCs read without a warning, the LEFs and the GDS matched the layouts, and the
 bad cases all failed as they must. The comparison of each Liberty view with its routed level gave 144 figures,
 of which 138 were compared and the reset pins' 3 were not comparable, since the views cannot bound them. Every
-compared figure passed, with the view within -1.03 to +0.01 ps of the layout, so `make handoff` ends without a
-failure. The miss of 1.0 on the top's dispatch inputs is gone: on those inputs the view now agrees with the
-layout within 0.01 ps at every corner. Four dispatch bits still reach one gate by two ways, but none of them
-sets the group's slack now. `runs/handoff.rst` gives the comparison, and `doc/integration.rst` what the chip
-must deliver and take.
+compared figure passed, with the view within -3.25 to +0.01 ps of the layout, so `make handoff` ends without a
+failure. `runs/handoff.rst` gives the comparison, and `doc/integration.rst` what the chip must deliver and
+take.
 
 ## What is closed and what is open
 
@@ -119,7 +122,11 @@ groups (specification, Clocks and clock gating), its review (`doc/design_review.
 into the gated modules, a lockstep bench of the gates in CI (`make branch-gates`), the scan shift with every
 gate's functional enable held low, and the split of idle power by unit and clock branch
 (`runs/idle_clock_branches.rst`); the checks of the slice that answer the mutants left alive in 1.0
-(`runs/mutant_survivors.rst`).
+(`runs/mutant_survivors.rst`); release 1.2, with the skew over every flop and SRAM clock pin in flat timing
+(with bad cases that move one descriptor SRAM's clock and one slice SRAM's), the table of every SRAM's clock
+and the top's hold cells by class of path (`runs/sram_clocks.rst`), every SRAM at its level's register latency,
+the spine's balance with room both ways, the scan chains grouped by branch gate, its review
+(`doc/design_review.rst`, C1 to C12) and its attempts (`runs/release_1_2.rst`).
 
 Open:
 
@@ -135,25 +142,32 @@ Open:
 
 Known weaknesses and margins:
 
-- Hold is thinnest at the flat timing of both levels, +10.0 ps at FF, and at the slice's sign-off, +6.1 ps. The
-  hold repair of 1.1 added 2,015 buffers at the top, 7.54% of its cell area against the limit of 10%.
-- The insertion delay leaves 28.1 ps of the 595 ps limit (566.9 ps at a slice's merge-word SRAM).
+- Hold is thinnest at the flat timing of both levels, +9.7 ps at FF (a slice's own path; +10.0 ps in 1.1), and
+  at the slice's sign-off, +9.6 ps. The top's sign-off gives +43.9 ps of setup at SS, on a slice's `scan_out`
+  into a segment's lockup latch, and +12.3 ps of hold at FF, against +77.1 and +15.5 ps in 1.1.
+- The top's hold cells on paths from its input ports grew from 1,637 in 1.1 to 2,843, most of them put in by
+  the repair right after the tree on placement estimates, and many of those paths end far above the margin; the
+  cause was not found (`runs/release_1_2.rst`). The spine's delay chain hangs from the trunk, which costs the
+  paths between the slices and the spine about 12 ps of reconvergence credit at SS.
+- The descriptor SRAMs are clocked 25 ps (SS) ahead of the spine's target, for their inputs' hold, which sets
+  the earliest sink of the skew (453.2 ps at SS against the earliest register's 460.8 ps).
+- The insertion delay leaves 42.6 ps of the 595 ps limit (552.4 ps at a slice register).
 - The checks of the branch gates and of the slice that answer the surviving mutants are bound into the design,
   which sign-off's bench refuses (it may not reach inside the design). They run in `make bench` and CI's
   lockstep bench, not in sign-off's bench and mutants, whose figures stay those of the locked bench: the mutants
   listed in `runs/mutant_survivors.rst` still survive there.
-- The top's own logic is 38,166 cells after synthesis against the plan's estimate of 16,000 (specification,
-  Outline, gives what it is made of), so the block holds 178,671 placed standard cells against the plan's
-  120,000.
+- The top's own logic is 37,498 cells after synthesis (38,166 in 1.1, from the same RTL with the slice's earlier
+  timing views) against the plan's estimate of 16,000 (specification, Outline, gives what it is made of), so the
+  block holds 175,348 placed standard cells against the plan's 120,000.
 - The Liberty views cannot bound the reset pins, which the SDC bounds with `set_max_delay`, and cannot carry
-  clock reconvergence credit, so the chip sees up to 45 ps of pessimism on output ports at SS (32 ps in 1.0).
+  clock reconvergence credit, so the chip sees up to 38.3 ps of pessimism on output ports at SS (45 ps in 1.1).
 - The lock check reads N/A in a clone that has no locked limits beside it; with them beside it, it passes.
 
 ## RTL freeze
 
 RTL freeze is declared on the RTL of commit `dfc110a`, which release 1.0 was built from. Release 1.1 changes the
 top's RTL for the branch clock gates (commits `228b9f0` and `76a3f36`, each naming the report or review finding
-behind it); the slice's RTL is unchanged. The freeze fixes
+behind it); the slice's RTL is unchanged. Release 1.2 changes no RTL. The freeze fixes
 the outline and pin plan of the specification (Floorplan): a die of 283.424 x 284.040 um, the 103.68 x 120.96 um
 slice block at its four positions and orientations, the vertical arm from x = 107.664 to 175.752 um and the
 horizontal arm from y = 124.944 to 159.096 um, `core_clk` on M7 at the middle of the south edge, and the ports by
@@ -172,7 +186,7 @@ a failing test, named in its commit message, and coverage runs in CI.
 | `make flat-timing`, `make final-figures`, `make idle-power` | the project's own checks of the routed levels (`flat-timing-bad`, `idle-power-bad`: their bad cases) |
 | `make branch-gates` | the top's branch clock gates against a copy with every gate held open (`branch-gates-bad`: its bad case) |
 | `make -f tools/power.mk idle-units` | after `make idle-power`: power by unit and kind, and the clock branches that run with traffic stopped |
-| `make signoff` | both levels from a clean build to GDS, the sign-off command on each held to `runs/signoff.csv`, the own checks and the top's cells by origin; `make signoff RECORD=1` writes the figures into `runs/signoff.csv` instead |
+| `make signoff` | both levels from a clean build to GDS, the sign-off command on each held to `runs/signoff.csv`, the own checks, the top's cells by origin and its hold cells by class of path; `make signoff RECORD=1` writes the figures into `runs/signoff.csv` instead |
 | `make handoff` | after `make signoff`: the hand-off views into `build/handoff`, each read back, and the read-back's bad cases |
 
 The project needs the machine's `signoff` command, which is the project's sign-off; only SIGNOFF PASS is signed
