@@ -227,110 +227,110 @@ at FF, both in ``func``.
      - in
      - 600 / 0
      - the slice's reset register in the top
-     - +279.4 ``u_slice1``
-     - +81.1 ``u_slice2``
+     - +537.0 ``u_slice1``
+     - +69.9 ``u_slice2``
    * - ``cin_valid``
      - in
      - 600 / 0
      - the slice's crossbar feed, spine centre
-     - +513.9 ``u_slice3``
-     - +131.5 ``u_slice0``
+     - +557.5 ``u_slice3``
+     - +92.3 ``u_slice1``
    * - ``cin_data[61:0]``
      - in
      - 600 / 0
      - the slice's crossbar feed, spine centre
-     - +317.2 ``u_slice1``
-     - +56.1 ``u_slice0``
+     - +471.9 ``u_slice1``
+     - +61.8 ``u_slice2``
    * - ``cin_credit``
      - out
      - 600 / 0
      - the slice's crossbar feed, spine centre
-     - +454.0 ``u_slice3``
-     - +83.5 ``u_slice2``
+     - +347.2 ``u_slice2``
+     - +84.7 ``u_slice1``
    * - ``new_valid``
      - in
      - 600 / 0
      - dispatch, south end (longest to the north slices)
-     - +449.6 ``u_slice2``
-     - +154.3 ``u_slice1``
+     - +360.8 ``u_slice3``
+     - +99.4 ``u_slice0``
    * - ``new_parent[7:0]``
      - in
      - 600 / 0
      - dispatch, south end
-     - +282.4 ``u_slice0``
-     - +111.0 ``u_slice3``
+     - +417.3 ``u_slice2``
+     - +80.2 ``u_slice1``
    * - ``new_flow[6:0]``
      - in
      - 600 / 0
      - dispatch, south end
-     - +355.6 ``u_slice1``
-     - +89.7 ``u_slice3``
+     - +479.6 ``u_slice2``
+     - +73.6 ``u_slice1``
    * - ``new_count[1:0]``
      - in
      - 600 / 0
      - dispatch, south end
-     - +356.0 ``u_slice1``
-     - +111.9 ``u_slice2``
+     - +509.9 ``u_slice2``
+     - +81.1 ``u_slice0``
    * - ``new_credit``
      - out
      - 600 / 0
      - dispatch, south end
-     - +227.7 ``u_slice2``
-     - +101.0 ``u_slice1``
+     - +223.9 ``u_slice3``
+     - +68.1 ``u_slice1``
    * - ``srel_valid``
      - out
      - 600 / 0
      - release queue and merge, north end (longest from the south slices)
-     - +257.8 ``u_slice0``
-     - +110.0 ``u_slice3``
+     - +261.4 ``u_slice0``
+     - +94.1 ``u_slice2``
    * - ``srel_parent[7:0]``
      - out
      - 600 / 0
      - release queue and merge, north end
-     - +589.0 ``u_slice0``
-     - +32.1 ``u_slice3``
+     - +373.8 ``u_slice3``
+     - +37.8 ``u_slice2``
    * - ``srel_handles[127:0]``
      - out
      - 600 / 0
      - release queue and merge, north end
-     - +344.0 ``u_slice1``
-     - +37.4 ``u_slice2``
+     - +339.3 ``u_slice0``
+     - +44.1 ``u_slice2``
    * - ``srel_info[21:0]``
      - out
      - 600 / 0
      - release queue and merge, north end
-     - +471.5 ``u_slice1``
-     - +31.9 ``u_slice1``
+     - +386.1 ``u_slice3``
+     - +43.0 ``u_slice2``
    * - ``srel_credit``
      - in
      - 600 / 0
      - release queue and merge, north end
-     - +543.2 ``u_slice1``
-     - +95.8 ``u_slice3``
+     - +472.7 ``u_slice1``
+     - +80.9 ``u_slice3``
    * - ``err_valid``
      - out
      - 600 / 0
      - error registers of the control block, south end
-     - +246.0 ``u_slice3``
-     - +64.1 ``u_slice1``
+     - +215.7 ``u_slice3``
+     - +53.4 ``u_slice1``
    * - ``err_cause[2:0]``
      - out
      - 600 / 0
      - error registers of the control block, south end
-     - +578.2 ``u_slice3``
-     - +35.7 ``u_slice0``
+     - +575.0 ``u_slice2``
+     - +85.6 ``u_slice3``
    * - ``err_parent[7:0]``
      - out
      - 600 / 0
      - error registers of the control block, south end
-     - +521.0 ``u_slice3``
-     - +34.1 ``u_slice0``
+     - +564.3 ``u_slice2``
+     - +79.3 ``u_slice3``
    * - ``tmo_tick``
      - in
      - 600 / 0
      - timeout tick of the control block, one for all four
-     - +408.9 ``u_slice2``
-     - +86.8 ``u_slice0``
+     - +403.2 ``u_slice2``
+     - +92.7 ``u_slice1``
    * - ``scan_en``
      - in
      - 600 / 0
@@ -347,38 +347,45 @@ at FF, both in ``func``.
      - in
      - 600 / 0
      - the top's ``scan_in`` pins, south edge
-     - +163.1 ``u_slice3``
-     - +22.0 ``u_slice0``
+     - +120.0 ``u_slice3``
+     - +27.8 ``u_slice1``
    * - ``scan_out[7:0]``
      - out
      - 600 / 0
      - lockup latch of the top's chain
-     - +139.4 ``u_slice3``
-     - +57.0 ``u_slice3``
+     - +45.8 ``u_slice1``
+     - +55.9 ``u_slice0``
 
-Every port meets setup and hold at all four instances. The release request is
-tightest at the south slices on all five of its ports, and the error and tick
-ports at the north ones, as the longest wires in the derivation predict. The
-create ports do not follow the wire length. ``new_parent``, ``new_flow`` and
-``new_count`` are tightest at a south slice. The smallest functional margins are
-+227.7 ps of setup on ``new_credit`` at ``u_slice2`` and +31.9 ps of hold on
-``srel_info`` at ``u_slice1``. ``scan_in`` and ``scan_out`` are timed in
+Every port meets setup and hold at all four instances. In setup the create,
+error and tick ports are tightest at a north slice, as the longest wires in the
+derivation predict. The release request follows the wire on three of its five
+ports (``srel_valid``, ``srel_handles`` and ``srel_credit`` are tightest at a
+south slice), while ``srel_parent`` and ``srel_info`` are tightest at
+``u_slice3`` with more than 370 ps to spare. The smallest functional margins are
++215.7 ps of setup on ``err_valid`` at ``u_slice3`` and +37.8 ps of hold on
+``srel_parent`` at ``u_slice2``. ``scan_in`` and ``scan_out`` are timed in
 ``func`` although they carry no function there. ``scan_in`` ends at the scan
 inputs of the slice's first scan flops and ``scan_out`` at the top's lockup
 latches. Each slice chain starts at a ``scan_in`` pin of the top, so the
-``scan_in`` margin (+163.1 ps at ``u_slice3``) is what the top pin's 445 ps
+``scan_in`` margin (+120.0 ps at ``u_slice3``) is what the top pin's 445 ps
 budget and the wire from the south edge to a north slice leave. The smallest
-setup margin of the table, +139.4 ps on ``scan_out`` at ``u_slice3``, ends at a
-lockup latch that opens on the falling edge, so that path has half a period. The
-smallest hold margin is +22.0 ps on ``scan_in`` at ``u_slice0``. In ``shift``
-these ports are timed at 10 ns, where the whole block passes setup and hold. The
-figures come from ``make flat-timing`` in the release run (``make signoff`` and
-``make handoff`` on a clean clone of commit ``1fec72c``), on ``rou_top.v``
-sha256 ``cfb1ec49``, ``rou_top.spef`` ``f3deb6b9``, ``rou_slice.v`` ``bed01552``
-and ``rou_slice.spef`` ``bcc07e8b``. The target writes each instance's figure to
-``build/flat_timing/slice_ports.txt``. Release 1.0 had +104.2 ps of setup and
-+25.5 ps of hold at worst. The slice is unchanged, so the differences lie in the
-top's side of each path.
+setup margin of the table, +45.8 ps on ``scan_out`` at ``u_slice1``, ends at a
+lockup latch that opens on the falling edge, so that path has half a period. In
+the top's sign-off the worst of these paths (``u_slice1/scan_out[2]``) also
+carries five hold buffers, 158 ps at SS. The smallest hold margin is +27.8 ps on
+``scan_in`` at ``u_slice1``. In ``shift`` these ports are timed at 10 ns, where
+the whole block passes setup and hold. The figures come from ``make
+flat-timing`` in the release run (``make signoff`` and ``make handoff`` on a
+clean clone of commit ``2ad9f65``), on ``rou_top.v`` sha256 ``47a969d2``,
+``rou_top.spef`` ``ff7d19d0``, ``rou_slice.v`` ``2387cf0e`` and
+``rou_slice.spef`` ``21cf3941``. The target writes each instance's figure to
+``build/flat_timing/slice_ports.txt``.
+
+Release 1.1 had +139.4 ps of setup on ``scan_out`` at ``u_slice3`` and +22.0 ps
+of hold on ``scan_in`` at ``u_slice0`` at worst, and +227.7 ps of setup on
+``new_credit`` as its smallest functional margin. Release 1.2 laid out the slice
+again with its SRAM clocks rebalanced, and rebuilt the top's tree and hold
+repair, so the differences from 1.1 lie on both sides of each path.
 
 Throughput to plan for
 ----------------------
@@ -409,46 +416,50 @@ net up to the H-tree's root buffer is not included.
      - Idle, SS
      - Full load, SS
    * - clock network
-     - 1.962
-     - 44.615
-     - 1.659
-     - 35.153
+     - 2.091
+     - 44.203
+     - 1.771
+     - 34.851
    * - other standard cells
-     - 0.081
-     - 16.142
-     - 0.726
-     - 13.484
+     - 0.080
+     - 15.000
+     - 0.711
+     - 12.553
    * - standard cells
-     - 2.042
-     - 60.757
-     - 2.384
-     - 48.638
+     - 2.170
+     - 59.203
+     - 2.481
+     - 47.403
    * - SRAMs (32), estimate
      - 13.810
-     - 139.993
+     - 140.007
      - 13.810
-     - 139.992
+     - 140.007
    * - whole block, estimate
-     - 15.852
-     - 200.750
-     - 16.194
-     - 188.630
+     - 15.980
+     - 199.210
+     - 16.291
+     - 187.410
 
 The kit's SRAM models are typical only, so the SRAM figures are estimates and
 the SS sessions read the same models. The whole-block figures include them and
 are estimates too. They are not the fixed SRAM figures that the drop analysis
 takes (specification, Power). The specification limits the standard-cell idle
-power to 15% of full load at TT and at SS. The block gives 3.36% at TT, against
-the release's aim of 10%, and 4.90% at SS. Of the 2.042 mW idle at TT, 1.962 mW
+power to 15% of full load at TT and at SS. The block gives 3.67% at TT, against
+the release's aim of 10%, and 5.23% at SS. Of the 2.170 mW idle at TT, 2.091 mW
 is still the clock network, mostly in the clock buffers and inverters other
-than the H-tree (1.352 mW) and at the register clock pins (0.503 mW).
-Release 1.0, without the branch gates, gave 8.865 mW idle against 61.410 mW
-full load at TT (14.44%) and 15.68% at SS.
+than the H-tree (1.479 mW) and at the register clock pins (0.504 mW).
+
+Release 1.1 gave 2.042 mW idle against 60.757 mW full load at TT (3.36%) and
+4.90% at SS. Idle power has risen by 0.128 mW since then, nearly all of it in
+the clock buffers and inverters (1.352 mW in 1.1), and full load has fallen by
+1.554 mW. Release 1.0, without the branch gates, gave 8.865 mW idle against
+61.410 mW full load at TT (14.44%) and 15.68% at SS.
 
 The figures come from ``make idle-power`` in the release run (``make
-signoff`` and ``make handoff`` on a clean clone of commit ``1fec72c``), on
-``rou_top.v`` sha256 ``cfb1ec49``, ``rou_top.spef`` ``f3deb6b9``,
-``rou_slice.v`` ``bed01552`` and ``rou_slice.spef`` ``bcc07e8b``.
+signoff`` and ``make handoff`` on a clean clone of commit ``2ad9f65``), on
+``rou_top.v`` sha256 ``47a969d2``, ``rou_top.spef`` ``ff7d19d0``,
+``rou_slice.v`` ``2387cf0e`` and ``rou_slice.spef`` ``21cf3941``.
 ``build/idle_power/power_split.txt`` holds the table with the clock network
 split into its parts.
 
