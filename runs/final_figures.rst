@@ -108,3 +108,44 @@ the router's crosstalk cures::
 The slice's figures are unchanged (2.41% hold-buffer area, 1.82% SLVT, 57.4% utilization). The plan check follows
 up to 16 buffers or inverters on a scan path, clock inverters included, and the shift of the routed netlists
 passed on all 36 chains (961 to 969 flops), each equal to its traced length, with both bad cases failing.
+
+Release 1.2
+-----------
+
+The release run of 1.2 (clean clone of the release commit ``2ad9f65``, ``make signoff``) measured both rebuilt
+levels. The 1.1 figures are from the release run of commit ``1fec72c``. The figures script's 14 cases passed
+again, and each of the three measurements ended with ``FIGURES PASS: 0 misses``::
+
+         slice: 30651 standard cells with 2159 taps, 35521 fill and decap cells aside, 7 SRAMs
+    ok   slice hold-buffer area 2.17% (1233 hold cells, 100.2 of 4616.9 um2), limit under 10%
+    ok   slice SLVT share 1.71% (524 of 30651 cells), limit at most 28%
+         top: 52744 standard cells with 3412 taps, 68381 fill and decap cells aside, 4 SRAMs, 4 slices
+    ok   top hold-buffer area 5.10% (5210 hold cells, 430.0 of 8431.7 um2), limit under 10%
+    ok   top SLVT share 1.18% (620 of 52744 cells), limit at most 28%
+         block: the top and 4 slices, 175348 standard cells
+    ok   block hold-buffer area 3.09% (10142 hold cells, 830.9 of 26899.3 um2), limit under 10%
+    ok   block SLVT share 1.55% (2716 of 175348 cells), limit at most 28%
+    info top utilization 52.6% (14050 of 26694 um2), planned 52%, no limit
+    ok   static IR drop of both levels 2.13% (slice 0.173% and top 1.955%), limit at most 3%
+
+=============================== ======================== ======================== ==============
+figure                          1.1                      1.2                      limit
+=============================== ======================== ======================== ==============
+slice standard cells            30,730                   30,651
+slice hold-buffer area          2.41% (1,356 cells)      2.17% (1,233 cells)      under 10%
+slice SLVT share                1.82%                    1.71%                    at most 28%
+slice utilization               57.4%                    57.4%                    planned 54%
+top standard cells              55,751                   52,744
+top hold-buffer area            7.54% (7,699 cells)      5.10% (5,210 cells)      under 10%
+top SLVT share                  0.96%                    1.18%                    at most 28%
+top utilization                 53.8%                    52.6%                    planned 52%
+block hold-buffer area          4.06% (13,123 cells)     3.09% (10,142 cells)     under 10%
+block SLVT share                1.55%                    1.55%                    at most 28%
+static IR drop, both levels     2.10% (0.150 + 1.955)    2.13% (0.173 + 1.955)    at most 3%
+=============================== ======================== ======================== ==============
+
+The top has 2,489 fewer hold cells than in 1.1, and each slice 123 fewer. The top's drop is unchanged, while the
+slice's rose from 0.150% to 0.173%, and the slice's sign-off now finds its worst point at one of the SRAM clock
+buffers that 1.2 adds (``sram_clock_buffer_3``). The shift of the routed netlists passed on all 36 chains (961 to
+969 flops), each equal to its traced length, and again with the enables of all 24 branch gates held at 0. Its
+three bad cases (``bypass``, ``ground`` and ``gate_closed``) failed as they must.

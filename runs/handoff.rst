@@ -8,6 +8,7 @@ commit ``1fec72c``, on the routed layouts that ``make signoff`` had just left in
 SHA-256 ``cfb1ec495cf89d83…``, ``rou_slice.v`` with ``bed01552355539ae…``). ``build/handoff/MANIFEST.txt`` lists
 the checksum of every view and names commit ``1fec72c``. ``make handoff`` took 83 s on 4 threads, going by the
 times of its files: 50 s for the views, their read-back and the comparison, and 33 s for the bad cases. It passed.
+Release 1.2's run is recorded in a section of its own below.
 
 What was built
 --------------
@@ -262,6 +263,68 @@ Not checked
 - The GDS is not run through DRC or LVS here, and the SPEF and netlists are not compared with the GDS. Sign-off of
   each level covers those on the same files.
 - The DEF copies are read as text only, for the die and the slice placements that the GDS is held to.
+
+Release 1.2
+-----------
+
+Release 1.2's release run, ``make signoff`` and ``make handoff`` on a clean clone of the release commit
+``2ad9f65``, wrote the views from both rebuilt levels (``rou_top.v`` with SHA-256 ``47a969d228d56e7a…``,
+``rou_slice.v`` with ``2387cf0ee8ef3908…``), and ``MANIFEST.txt`` names commit ``2ad9f65``. ``make handoff`` took
+67 s on 4 threads: about 38 s for the views, their read-back and the comparison, and 29 s for the bad cases, going
+by the times of its files. It passed:
+
+.. code-block:: text
+
+   handoff-compare: 144 figures, 138 compared, 3 not comparable; view slack -3.25 to +0.01 ps against the layout without reconvergence credit
+   handoff-compare: PASS
+   handoff-check: 14 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, corner
+     - View against the layout without CRPR, 1.1 (ps)
+     - Same, 1.2 (ps)
+     - Largest reconvergence credit, 1.1 / 1.2 (ps)
+   * - ``rou_top`` SS
+     - -0.79 to +0.00
+     - -3.25 to +0.00
+     - 45.00 / 38.27
+   * - ``rou_top`` FF
+     - -0.51 to +0.01
+     - -0.42 to +0.01
+     - 28.16 / 22.21
+   * - ``rou_top`` TT
+     - -1.03 to +0.01
+     - -0.83 to +0.01
+     - 38.79 / 33.41
+   * - ``rou_slice`` SS
+     - -0.68 to +0.00
+     - -0.62 to +0.01
+     - 24.11 / 29.21
+   * - ``rou_slice`` FF
+     - -0.37 to +0.01
+     - -0.26 to +0.01
+     - 11.43 / 15.02
+   * - ``rou_slice`` TT
+     - -0.39 to +0.01
+     - -0.43 to +0.01
+     - 19.58 / 22.05
+
+Every latency agrees to 0.00 ps. The widest figure is the top's dispatch input hold at SS, 3.25 ps pessimistic in
+the view (layout 74.52 ps, view 71.27 ps) and inside the 11.1 ps bound, where 1.1 agreed within 0.01 ps. The joint
+switching of gate inputs that one port reaches by two ways raised the dispatch hold arcs in 1.0 (below) and may be
+the cause here, but we did not trace the path. The three figures not comparable are again the top's reset pins,
+where the view shows 782.92 ps (SS), 437.16 ps (FF) and 561.17 ps (TT) more slack than the layout. With the
+slices' inner trees the top's ``core_clk`` latency at SS is 435.95 to 516.70 ps (187.19 to 530.61 ps in 1.1), and
+its ``cfg_clk`` latency 109.32 to 134.97 ps (253.59 to 285.34 ps). We did not trace why the ``cfg_clk`` tree came
+out that much earlier.
+
+Every read-back passed. The netlists linked with 163,332 leaf instances (top with its slices) and 28,499 (slice),
+and all four SDCs read without a warning. The LEFs gave the same sizes and pin counts as in 1.1, and the GDS had the
+slices at ``r0``, ``m90``, ``m0`` and ``r180`` and 305 cells with only the three SRAMs empty. Every bad case failed
+with its expected finding, and the nine pairs of the comparison's own cases came out as expected. The views were
+not written again with the joint switching off, and the dispatch bits were not timed arc by arc.
 
 Release 1.0
 -----------

@@ -25,7 +25,8 @@ commit ``1fec72c``), in which ``make idle-power`` runs as part of ``make signoff
 ``rou_top.v`` (sha256 ``cfb1ec49``, sha1 ``d37d09c697dc``) and ``rou_slice.v`` (sha256 ``bed01552``, sha1
 ``a06a3bc4ef8e``), with the SPEFs ``rou_top.spef`` (sha256 ``f3deb6b9``, sha1 ``3b73d198c738``) and
 ``rou_slice.spef`` (sha256 ``bcc07e8b``, sha1 ``8453d04965ff``). The split names the commit as ``1fec72c``,
-with no local change, since ``make signoff`` no longer rewrites ``runs/signoff.csv`` unless asked to.
+with no local change, since ``make signoff`` no longer rewrites ``runs/signoff.csv`` unless asked to. Release
+1.2's figures are in a section of their own below.
 
 =========== ========================= ========= ========= ========== ============= ============
 window      length                    cells     clock     sequential combinational SRAMs, apart
@@ -86,6 +87,53 @@ figure, and so every whole-block figure, is an estimate from typical-only models
 The SS ratio is higher than the TT one because the dynamic power falls with the supply while the leakage of the
 standard cells rises at 100 C. At idle the leakage of the router's clock, sequential and combinational groups is
 0.09 mW at TT and 0.85 mW at SS, which is more than a third of the idle figure at SS.
+
+Release 1.2
+-----------
+
+Release 1.2's release run (``make signoff`` on a clean clone of the release commit ``2ad9f65``) ran the check on
+both rebuilt levels: ``rou_top.v`` (sha256 ``47a969d2``, sha1 ``011025c8f81e``), ``rou_slice.v`` (``2387cf0e``,
+sha1 ``c9548eef1f44``), ``rou_top.spef`` (``ff7d19d0``, sha1 ``6f592d8dc407``) and ``rou_slice.spef``
+(``21cf3941``, sha1 ``7ae59c78c79b``). The split names commit ``2ad9f65``. Both netlist runs started their windows
+where the RTL runs did (955 ns idle, 916 ns full load), all 696,267 pins got their activity from the simulation,
+and 77.6% of the 2,155,233 recorded nets held a known value for part of the idle window (99.4% at full load). The
+check prints::
+
+   ok   idle standard-cell power is 3.67% of full load (limit 15%)
+   idle standard-cell power at TT against the aim of 10%: 3.67%, met
+   ok   idle standard-cell power at SS is 5.23% of full load (limit 15%)
+   idle power: PASS
+
+====================================== ===================== =====================
+figure, mW                             1.1                   1.2
+====================================== ===================== =====================
+standard cells, idle TT / full TT      2.042 / 60.757        2.170 / 59.203
+idle over full load, TT                3.36%                 3.67%
+standard cells, idle SS / full SS      2.384 / 48.638        2.481 / 47.403
+idle over full load, SS                4.90%                 5.23%
+H-tree buffers, idle / full TT         0.083 / 0.083         0.082 / 0.082
+other clock buffers, idle / full TT    1.352 / 21.840        1.479 / 21.567
+clock gates, idle / full TT            0.024 / 3.319         0.027 / 3.173
+register clock pins, idle / full TT    0.503 / 19.373        0.504 / 19.381
+clock network, idle TT / full TT       1.962 / 44.615        2.091 / 44.203
+other standard cells, idle / full TT   0.081 / 16.142        0.080 / 15.000
+clock network, idle SS / full SS       1.659 / 35.153        1.771 / 34.851
+SRAMs, idle / full TT, estimate        13.810 / 139.993      13.810 / 140.007
+clock buffers, clock gates, registers  3,461, 4,106, 34,710  3,442, 4,106, 34,708
+pins annotated                         704,632               696,267
+====================================== ===================== =====================
+
+Both ratios stay far inside the limit, and the TT figure meets the aim of 10%. Idle power rose by 0.128 mW at TT,
+almost all of it in the clock buffers and inverters other than the H-tree (0.127 mW), although there are 19 fewer
+of them. Release 1.2 adds ungated ``BUFx12f`` stages at the top (four in the spine's chain and eleven in the
+descriptor SRAMs' chain), which switch in both windows, but without the split by unit we can't say how much of
+the rise they take. Full load fell by 1.554 mW at TT, 1.142 mW of it in the other standard cells, and the block
+has 2,981 fewer hold cells than in 1.1 (Final-layout figures).
+
+``make idle-power`` took 2 minutes 42 seconds from its first file to the split, of which the two netlist runs took
+119 s together. ``make idle-power-bad`` took about 10 s, and each of its six cases failed as it must (the
+RTL-names case annotated 4 of 696,267 pins, for 297.26% of full load). As in 1.1, the split by unit and clock
+branch was not run, and the SRAM figures are estimates from typical-only models.
 
 Earlier netlists
 ----------------

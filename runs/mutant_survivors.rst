@@ -146,6 +146,15 @@ flow (now number 106) survive as above. The new survivor, 11, holds ``count != 0
 set it aside did not decide within its time, so it counts as a survivor. The slice's draw is unchanged (27 of 30,
 18 of 20, with 3, 11, 19, 93 and 109 surviving in sign-off's bench).
 
+Release 1.2
+-----------
+
+The release run of 1.2 (clean clone of the release commit 2ad9f65) changed the layouts of both levels and not
+their RTL, and sign-off drew the same mutants as in 1.1 at both levels, each with the same verdict. The top caught
+28 of 30 and 19 of 20, with 11 and 28 of the whole set and 106 of the control set surviving (18 was again proved
+equivalent). The slice caught 27 of 30 and 18 of 20, with 3, 11, 19, 93 and 109 surviving. These are 1.1's
+survivors, so the draw asks for no new test.
+
 Not checked
 -----------
 

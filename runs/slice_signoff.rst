@@ -1,6 +1,54 @@
 Slice sign-off
 ==============
 
+Release 1.2 run
+---------------
+
+In the clean-clone ``make signoff`` of the release commit 2ad9f65, with the locked limits beside it, the slice
+gave SIGNOFF PASS with 29 checks passed, the lock check among them (3 of 3). Its layout is new in 1.2, with each
+SRAM clock balanced to the slice's mean register arrival, and its RTL is that of 1.1. The record check found all
+33 figures equal to ``runs/signoff.csv``. Figures: setup +45.1 ps (SS, ``u_merge.m1_row_hit2`` to
+``u_merge.m2_row[28]``), hold +9.6 / +15.6 / +21.2 ps (FF / TT / SS, ``u_order_lists.r0_timeout`` to the scan
+input of ``u_order_lists.heads[469]``), port skew 7.3 ps (SS), clock slew 26.8 ps, power 47.9 mW (TT, workload),
+static drop 0.173% on VDD (1.21 mV, at the SRAM clock buffer ``sram_clock_buffer_3``) and 0.169% on VSS, 0 router
+violations and the deck check passed on its 258 rules, coverage 99.653% of lines and 99.32% of branches. Its
+mutants caught 27 of 30 and 18 of 20, with the survivors of 1.1 (3, 11, 19, 93 and 109). Against 1.1 the setup
+rose from +42.3 to +45.1 ps, the FF hold from +6.1 to +9.6 ps and the drop from 0.150% to 0.173%. The excerpt
+leaves out the five checks that do not apply, which the last line names.
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  placement    4 of 4 items passed, 15 s
+    PASS  grid         7 of 7 items passed, 20 s
+    PASS  size         2 of 2 items passed, 25 s
+    PASS  structure    7 of 7 items passed, 27 s
+    PASS  macros       11 of 11 items passed, 43 s
+    PASS  crossings    2 of 2 items passed, 64 s
+    PASS  design       14 of 14 items passed, 86 s
+    PASS  parasitics   3 of 3 items passed, 102 s
+    PASS  electrical   13 of 13 items passed, 102 s
+    PASS  slack        36 of 36 items passed, 104 s
+    PASS  corners      11 of 11 items passed, 106 s
+    PASS  equiv        6 of 6 items passed, 113 s
+    PASS  bench        14 of 14 items passed, 118 s
+    PASS  coverage     3 of 3 items passed, 129 s
+    PASS  routing      6 of 6 items passed, 138 s
+    PASS  lvs          7 of 7 items passed, 139 s
+    PASS  rtl          6 of 6 items passed, 181 s
+    PASS  exceptions   3 of 3 items passed, 380 s
+    PASS  constrained  19 of 19 items passed, 380 s
+    PASS  clocks       10 of 10 items passed, 380 s
+    PASS  sdc          20 of 20 items passed, 380 s
+    PASS  gatesim      22 of 22 items passed, 407 s
+    PASS  drc          3 of 3 items passed, 408 s
+    PASS  power        3 of 3 items passed, 457 s
+    PASS  mutants      2 of 2 items passed, 464 s
+    PASS  ir           2 of 2 items passed, 498 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       33 of 33 items passed, 0 s
+    SIGNOFF PASS rou_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Release 1.1 run
 ---------------
 

@@ -1,6 +1,56 @@
 Top sign-off
 ============
 
+Release 1.2 run
+---------------
+
+The release run of 1.2 took a clean clone of the release commit 2ad9f65, with the locked limits beside it,
+through ``make signoff`` (41 min 56 s). The top gave SIGNOFF OPEN, open only on the completion-throughput goal
+(846 against 900), and its figures equal the committed record (34 of 34). Top figures, with the slices timed by
+their views: setup +43.9 ps (SS, ``u_slice1/scan_out[2]`` to the lockup latch ``scan_lockup_33``), hold +12.3 ps
+(FF, ``u_control.u_regs.error_count[1][0]`` to the scan input of ``error_count[1][1]``, +30.3 ps at SS), the
+same in ``shift``; port skew 19.7 ps of 55.6 at SS, clock slew 26.5 ps of 60; static drop 1.955% on VDD
+(13.7 mV) and 1.924% on VSS; 0 router violations and the deck check passed on its 258 rules; coverage 99.879% of
+lines and 99.754% of branches; 28 of 30 mutants and 19 of 20 control mutants caught (survivors 11, 28 and 106,
+as in 1.1); power 225.1 mW at TT with the slices' own runs. The lock check passed (3 of 3). Against 1.1 the
+worst setup moved from the enable of port 7's branch gate (+77.1 ps) to a slice's scan output into a lockup latch
+of the top, and the worst hold fell from +15.5 to +12.3 ps. The excerpt leaves out the four checks that do not
+apply, which the last line names.
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  placement    4 of 4 items passed, 32 s
+    PASS  size         2 of 2 items passed, 37 s
+    PASS  structure    7 of 7 items passed, 43 s
+    PASS  grid         7 of 7 items passed, 54 s
+    PASS  design       14 of 14 items passed, 103 s
+    PASS  bench        15 of 15 items passed, 120 s
+    PASS  crossings    7 of 7 items passed, 124 s
+    PASS  macros       11 of 11 items passed, 127 s
+    PASS  parasitics   3 of 3 items passed, 203 s
+    PASS  electrical   13 of 13 items passed, 203 s
+    PASS  slack        39 of 39 items passed, 210 s
+    PASS  corners      11 of 11 items passed, 212 s
+    PASS  coverage     3 of 3 items passed, 234 s
+    PASS  equiv        6 of 6 items passed, 254 s
+    PASS  rtl          6 of 6 items passed, 518 s
+    PASS  routing      6 of 6 items passed, 539 s
+    PASS  lvs          7 of 7 items passed, 622 s
+    PASS  power        4 of 4 items passed, 628 s
+    PASS  gatesim      22 of 22 items passed, 631 s
+    PASS  ir           2 of 2 items passed, 788 s
+    PASS  exceptions   3 of 3 items passed, 984 s
+    PASS  clocks       13 of 13 items passed, 984 s
+    PASS  constrained  19 of 19 items passed, 985 s
+    PASS  sdc          23 of 23 items passed, 986 s
+    PASS  drc          3 of 3 items passed, 1247 s
+    PASS  mutants      4 of 4 items passed, 1256 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        2 of 3 items passed, 0 s
+    PASS  record       34 of 34 items passed, 0 s
+    SIGNOFF OPEN rou_top (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults
+
 Release 1.1 run
 ---------------
 
