@@ -143,6 +143,9 @@ What failed and what was not checked
 The port-to-spine class grew from 1,637 to 2,843 cells, and its cause was not found. Most of these cells go in at
 the repair right after the tree, on placement estimates, and many paths end far above the margin: ``cmp2_data[5]``
 into its port register takes four hold cells there and one more on global routes, and ends at +43.2 ps at FF on
-the extracted layout, against a margin of 10 ps. Leaving hold out of that repair made the class larger (layout 5). The review's other open point,
+the extracted layout, against a margin of 10 ps. On the placement estimates of the tree's stage that path had
++19.6 ps after its four cells, with the port register clocked 43.2 ps after the reference register of the port
+budgets, against 34.4 ps once extracted; the repair on global routes then added the fifth. Leaving hold out of
+that repair made the class larger (layout 5). The review's other open point,
 the reconvergence credit of the trunk feed, is answered by layout 6 and stays as a cost. TT was not timed flat. The
 completion-throughput goal stays open at 846 against 900 (the listed row).
