@@ -67,7 +67,8 @@ define eco_stage
 	$(4) run RUN_SCRIPT=$(abspath flow/common/eco_function.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 		ECO_START=$(3)/6_final.odb ECO_PATCHED=$(abspath $(5)) \
 		ECO_SDC=$(abspath constraints/$(7)_func.sdc) ECO_SDC_SHIFT=$(abspath constraints/$(7)_shift.sdc) \
-		ECO_NETLIST_SCRIPT=$(abspath scripts/eco_netlist.py) ECO_MACRO_LEFS="$(6)"
+		ECO_NETLIST_SCRIPT=$(abspath scripts/eco_netlist.py) ECO_NETLIST_UPDATE=$(abspath tools/eco_update_netlist.tcl) \
+		ECO_MACRO_LEFS="$(6)"
 	test -f $(2)/6_1_fill.odb
 	$(4) do-6_report do-gds
 endef
