@@ -52,7 +52,8 @@ source $results/eco_clocks.tcl
 # Netlist update among the routed cells
 remove_fillers
 global_route -start_incremental
-update_netlist $results/eco_target.v
+source $::env(ECO_NETLIST_UPDATE)
+eco_update_netlist $results/eco_target.v
 
 set added {}
 set removed {}
