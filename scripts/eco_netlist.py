@@ -210,12 +210,11 @@ def main():
         siblings = clock_groups.get(pins.get("CLK"), [])
         if not siblings:
             sys.exit(f"eco_netlist: no routed register shares the clock of {name}")
-        siblings = sorted(siblings, key=lambda other: (-len(common_prefix(other, name)), other))
+        siblings = sorted(siblings, key=lambda other: (-likeness(other, name), other))
         anchor = siblings[0]
         anchor_pins = routed[anchor][1]
         chain_inserts[anchor].append(name)
-        leaves = sorted({routed[other][1]["CLK"] for other in clock_groups[pins.get("CLK")]})
-        tcl.append(f"dict set ::eco_clock_leaves {{{name}}} {{{' '.join(leaves)}}}")
+        tcl.append(f"dict set ::eco_clock_sibling {{{name}}} {{{anchor}}}")
         new_cells.append((arguments.flop, name, {
             "CLK": anchor_pins["CLK"], "D": target(pins["D"]), "SE": anchor_pins["SE"], "SI": None,
             "QN": "eco_q_" + sanitize(name)}))
@@ -286,13 +285,20 @@ def sanitize(name):
     return re.sub(r"[^A-Za-z0-9_]", "_", name)
 
 
-def common_prefix(first, second):
-    length = 0
+def likeness(first, second):
+    """Characters that two names share at their start and at their end, so that error_count[6][31] finds
+    error_count[5][31]"""
+    start = 0
     for a, b in zip(first, second):
         if a != b:
             break
-        length += 1
-    return first[:length]
+        start += 1
+    end = 0
+    for a, b in zip(reversed(first), reversed(second)):
+        if a != b:
+            break
+        end += 1
+    return min(start + end, len(first), len(second))
 
 
 if __name__ == "__main__":

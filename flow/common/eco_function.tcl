@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
 write_verilog $results/eco_routed.v
 exec python3 $::env(ECO_NETLIST_SCRIPT) --routed $results/eco_routed.v --patched $::env(ECO_PATCHED) \
     --macro-lefs {*}$::env(ECO_MACRO_LEFS) --out $results/eco_target.v --tcl $results/eco_clocks.tcl >@ stdout
-set ::eco_clock_leaves {}
+set ::eco_clock_sibling {}
 set ::eco_chain_anchor {}
 source $results/eco_clocks.tcl
 
@@ -148,32 +148,22 @@ proc legalize_new {block start} {
 }
 legalize_new $block $start
 
-# New registers take the nearest leaf of their clock group's tree
+# New registers hang from the leaf of the register they sit beside in the chain, the same bit of the
+# neighbouring counter, so that their paths see the clock arrivals that the neighbour's paths were closed with
 foreach inst $added {
     set name [string map {\\ {}} [$inst getName]]
-    if {![dict exists $::eco_clock_leaves $name]} {
+    if {![dict exists $::eco_clock_sibling $name]} {
         continue
     }
+    set net [[$inst findITerm CLK] getNet]
     lassign [$inst getLocation] x y
-    set best ""
-    set best_distance 0
-    foreach leaf [dict get $::eco_clock_leaves $name] {
-        set net [$block findNet $leaf]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lassign [[$iterm getInst] getLocation] leaf_x leaf_y
-                set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-                if {$best eq "" || $distance < $best_distance} {
-                    set best $net
-                    set best_distance $distance
-                }
-            }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] leaf_x leaf_y
+            puts "eco: $name clocked from [$net getName] like [dict get $::eco_clock_sibling $name],\
+                [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / 1000.0}] um from its leaf buffer"
         }
     }
-    set clock_pin [$inst findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect $best
-    puts "eco: $name clocked from [$best getName], [expr {$best_distance / 1000.0}] um from its leaf buffer"
 }
 
 # Nets to route again: every net on a new or resized cell, and every net whose pins changed since the start
@@ -238,23 +228,35 @@ puts "eco: [dict size $touched] nets to route"
 route_touched $block $touched
 extracted_timing eco_routed
 
-# Repair on extracted wires. Start cells are dont_touch meanwhile, so the repair buffers and resizes only the
-# new logic and never moves a start cell; the scan shift's hold is repaired in its own constraints afterwards.
-set held {}
+# Repair on extracted wires. Start cells, and the start nets that the ECO left alone, are dont_touch meanwhile,
+# so the repair sizes and buffers only the new logic and never moves a start cell. The new logic is given the
+# setup margin that the start layout's own paths were closed with; a hold repair runs only where a path misses,
+# since a margin would pad paths that the ECO never touched. The scan shift's hold is repaired in its own
+# constraints afterwards.
+set held_cells {}
 foreach inst [$block getInsts] {
     if {[dict exists $start [$inst getName]] && ![$inst isDoNotTouch]} {
         $inst setDoNotTouch 1
-        lappend held $inst
+        lappend held_cells $inst
+    }
+}
+set held_nets {}
+set start_nets {}
+dict for {key net_name} $start_connections {
+    dict set start_nets $net_name 1
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $start_nets $name] && ![dict exists $touched $name] && ![$net isDoNotTouch]
+        && [$net getSigType] ni {POWER GROUND}} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
     }
 }
 global_route -start_incremental
 set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
 repair_design -slew_margin $slew_margin
-# Only a path that misses is repaired: the start layout meets both, and a margin would pad paths the ECO never
-# touched.
-if {[sta::worst_slack_cmd max] < 0} {
-    repair_timing -setup -setup_margin 0 -verbose
-}
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 if {[sta::worst_slack_cmd min] < 0} {
     repair_timing -hold -hold_margin 0 -verbose
 }
@@ -263,8 +265,11 @@ if {[sta::worst_slack_cmd min] < 0} {
     repair_timing -hold -hold_margin 0 -verbose
 }
 read_mode $::env(ECO_SDC)
-foreach inst $held {
+foreach inst $held_cells {
     $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
 }
 legalize_new $block $start
 
