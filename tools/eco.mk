@@ -13,6 +13,9 @@ ECO_BUILD := build/eco
 ECO_SOURCES := $(ECO_BUILD)/src
 ECO_THREADS ?= 8
 
+# Setup margin for the new logic (ps at SS): what the 1.2 sign-off left on the top's own paths
+ECO_SETUP_MARGIN ?= 40
+
 # Synthesis of the patched RTL, as for 1.2
 ECO_SLICE_RTL = $(wildcard $(ECO_SOURCES)/rtl/slice/*.v) $(wildcard $(ECO_SOURCES)/rtl/common/*.v)
 ECO_TOP_RTL = $(wildcard $(ECO_SOURCES)/rtl/top/*.v) $(wildcard $(ECO_SOURCES)/rtl/common/*.v)
@@ -68,7 +71,7 @@ define eco_stage
 		ECO_START=$(3)/6_final.odb ECO_PATCHED=$(abspath $(5)) \
 		ECO_SDC=$(abspath constraints/$(7)_func.sdc) ECO_SDC_SHIFT=$(abspath constraints/$(7)_shift.sdc) \
 		ECO_NETLIST_SCRIPT=$(abspath scripts/eco_netlist.py) ECO_NETLIST_UPDATE=$(abspath tools/eco_update_netlist.tcl) \
-		ECO_MACRO_LEFS="$(6)"
+		ECO_MACRO_LEFS="$(6)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 	test -f $(2)/6_1_fill.odb
 	$(4) do-6_report do-gds
 endef
