@@ -6,12 +6,16 @@ CHECKS_BUILD ?= build/own_checks
 CHECKS_THREADS ?= 2
 CHECKS_TIMEOUT ?= 1200
 
+# RTL, models and cells under CHECKS_SOURCES, for example build/eco/src for release 1.3
+CHECKS_SOURCES ?= .
+checks_root := $(if $(filter .,$(CHECKS_SOURCES)),,$(CHECKS_SOURCES)/)
+
 .PHONY: reset-x reset-x-bad scan-shift scan-shift-bad branch-gates branch-gates-bad
 
 # Reset check of the RTL
 RESET_X_BUILD := $(CHECKS_BUILD)/reset_x
-RESET_X_RTL := $(wildcard rtl/common/*.v rtl/slice/*.v rtl/top/*.v)
-RESET_X_MODELS := $(wildcard models/*.v tb/cells/*.v)
+RESET_X_RTL := $(patsubst $(checks_root)%,%,$(wildcard $(addprefix $(checks_root),rtl/common/*.v rtl/slice/*.v rtl/top/*.v)))
+RESET_X_MODELS := $(wildcard $(addprefix $(checks_root),models/*.v tb/cells/*.v))
 RESET_X_BENCH := tests/reset_x/rou_reset_x_tb.sv
 RESET_X_FAULT := tests/cases/reset_x/rel_valid_without_reset.patch
 
@@ -27,7 +31,7 @@ define reset_x_run
 endef
 
 reset-x:
-	$(call reset_x_run,$(RESET_X_BUILD)/clean,.)
+	$(call reset_x_run,$(RESET_X_BUILD)/clean,$(CHECKS_SOURCES))
 	@grep -m10 'ERROR' $(RESET_X_BUILD)/clean/run.log || true
 	@grep -E '^(checked|RESET X|[0-9]+ unknown)' $(RESET_X_BUILD)/clean/run.log || true
 	@if [ "$$(cat $(RESET_X_BUILD)/clean/exit_code)" = 0 ] && grep -q '^RESET X PASS' $(RESET_X_BUILD)/clean/run.log \
@@ -37,7 +41,7 @@ reset-x:
 reset-x-bad:
 	rm -rf $(RESET_X_BUILD)/fault
 	mkdir -p $(RESET_X_BUILD)/fault
-	cp -r rtl $(RESET_X_BUILD)/fault/rtl
+	cp -r $(checks_root)rtl $(RESET_X_BUILD)/fault/rtl
 	patch -p1 -d $(RESET_X_BUILD)/fault < $(RESET_X_FAULT)
 	$(call reset_x_run,$(RESET_X_BUILD)/fault,$(RESET_X_BUILD)/fault)
 	@grep -m5 'ERROR' $(RESET_X_BUILD)/fault/run.log || true
@@ -91,13 +95,16 @@ branch-gates-bad:
 SCAN_NETLISTS ?= placed
 SCAN_SLICE ?= $(SCAN_NETLISTS)
 SCAN_TOP ?= $(SCAN_NETLISTS)
+SCAN_SLICE_DIR ?= build/rou_slice
+SCAN_TOP_DIR ?= build/rou_top
+SCAN_FINAL_BUILD ?= build/scan_final
 ifneq ($(filter-out placed final,$(SCAN_SLICE) $(SCAN_TOP)),)
 $(error SCAN_SLICE and SCAN_TOP are placed or final, not $(SCAN_SLICE) and $(SCAN_TOP))
 endif
 ifeq ($(SCAN_SLICE) $(SCAN_TOP),placed placed)
 SCAN_BUILD := $(CHECKS_BUILD)/scan_shift
 else
-SCAN_BUILD := build/scan_final/slice_$(SCAN_SLICE)_top_$(SCAN_TOP)
+SCAN_BUILD := $(SCAN_FINAL_BUILD)/slice_$(SCAN_SLICE)_top_$(SCAN_TOP)
 endif
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 SCAN_LIBERTY := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT,\
@@ -105,20 +112,20 @@ SCAN_LIBERTY := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLV
 SCAN_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	$(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(ASAP7)/lef/fakeram_256x128.lef
-SLICE_LEF := build/rou_slice/abstract/rou_slice.lef
+SLICE_LEF := $(SCAN_SLICE_DIR)/abstract/rou_slice.lef
 ifeq ($(SCAN_SLICE),final)
-SLICE_NETLIST := build/rou_slice/final/rou_slice.v
-SLICE_DEF := build/rou_slice/final/rou_slice.def
+SLICE_NETLIST := $(SCAN_SLICE_DIR)/final/rou_slice.v
+SLICE_DEF := $(SCAN_SLICE_DIR)/final/rou_slice.def
 else
-SLICE_NETLIST := build/rou_slice/rou_slice_placed.v
-SLICE_DEF := build/rou_slice/rou_slice_placed.def
+SLICE_NETLIST := $(SCAN_SLICE_DIR)/rou_slice_placed.v
+SLICE_DEF := $(SCAN_SLICE_DIR)/rou_slice_placed.def
 endif
 ifeq ($(SCAN_TOP),final)
-TOP_DEF := build/rou_top/final/rou_top.def
-TOP_NETLIST := build/rou_top/final/rou_top.v
+TOP_DEF := $(SCAN_TOP_DIR)/final/rou_top.def
+TOP_NETLIST := $(SCAN_TOP_DIR)/final/rou_top.v
 SCAN_INPUTS := $(SLICE_NETLIST) $(SLICE_DEF) $(SLICE_LEF) $(TOP_DEF) $(TOP_NETLIST)
 else
-TOP_DEF := build/rou_top/rou_top_placed.def
+TOP_DEF := $(SCAN_TOP_DIR)/rou_top_placed.def
 TOP_NETLIST := $(SCAN_BUILD)/rou_top_placed.v
 SCAN_INPUTS := $(SLICE_NETLIST) $(SLICE_DEF) $(SLICE_LEF) $(TOP_DEF)
 endif
@@ -146,7 +153,8 @@ $(SCAN_INPUTS):
 # Run folder $(1), top netlist $(2), more bench files $(3); the verdict of the comparison goes to $(1)/compare_code
 define scan_shift_run
 	mkdir -p $(1)
-	printf '%s\n' $(SCAN_BUILD)/cells.v tb/cells/ICGx1_ASAP7_75t_R.v tests/cells/rou_icg_cells.v $(wildcard models/*.v) $(SLICE_NETLIST) $(2) \
+	printf '%s\n' $(SCAN_BUILD)/cells.v $(checks_root)tb/cells/ICGx1_ASAP7_75t_R.v tests/cells/rou_icg_cells.v \
+		$(wildcard $(checks_root)models/*.v) $(SLICE_NETLIST) $(2) \
 		tests/scan_shift/rou_scan_shift_tb.sv $(3) > $(1)/files.f
 	start=$$(date +%s.%N); \
 	timeout $(CHECKS_TIMEOUT) poppy sim -f $(1)/files.f --top rou_scan_shift_tb --timescale 1ns/1ps --seed 1 \

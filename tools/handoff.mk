@@ -7,7 +7,8 @@
 SHELL := /bin/bash
 .NOTPARALLEL:
 
-HANDOFF := build/handoff
+HANDOFF ?= build/handoff
+HANDOFF_TARGET ?= handoff
 CHECK := $(HANDOFF)/check
 HANDOFF_THREADS ?= 4
 HANDOFF_TIMEOUT ?= 1800
@@ -16,11 +17,11 @@ LAYPNR := timeout $(HANDOFF_TIMEOUT) laypnr -threads $(HANDOFF_THREADS) -exit
 KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 
 # Routed results, as make signoff leaves them
-SLICE_RESULTS := build/rou_slice_route/flow/results/asap7/rou_slice/base
-TOP_RESULTS := build/rou_top/results/asap7/rou_top/base
-SLICE_FINAL := build/rou_slice/final
-TOP_FINAL := build/rou_top/final
-SLICE_ABSTRACT := build/rou_slice/abstract
+SLICE_RESULTS ?= build/rou_slice_route/flow/results/asap7/rou_slice/base
+TOP_RESULTS ?= build/rou_top/results/asap7/rou_top/base
+SLICE_FINAL ?= build/rou_slice/final
+TOP_FINAL ?= build/rou_top/final
+SLICE_ABSTRACT ?= build/rou_slice/abstract
 HANDOFF_SOURCES := $(SLICE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb \
 	$(foreach kind,def v gds spef,$(SLICE_FINAL)/rou_slice.$(kind) $(TOP_FINAL)/rou_top.$(kind)) \
 	$(SLICE_ABSTRACT)/rou_slice.lef $(foreach corner,$(CORNERS),$(SLICE_ABSTRACT)/rou_slice_$(corner).lib \
@@ -62,8 +63,9 @@ handoff-views:
 	cp $(SLICE_FINAL)/rou_slice.def $(TOP_FINAL)/rou_top.def $(HANDOFF)/db/
 	cp $(SLICE_RESULTS)/6_final.odb $(HANDOFF)/db/rou_slice.odb
 	cp $(TOP_RESULTS)/6_final.odb $(HANDOFF)/db/rou_top.odb
+	cp $(SLICE_FINAL)/rou_slice.spef $(HANDOFF)/spef/rou_slice_SS.spef
+	cp $(TOP_FINAL)/rou_top.spef $(HANDOFF)/spef/rou_top_SS.spef
 	for level in rou_slice rou_top; do \
-		cp build/$$level/final/$$level.spef $(HANDOFF)/spef/$${level}_SS.spef; \
 		ln $(HANDOFF)/spef/$${level}_SS.spef $(HANDOFF)/spef/$${level}_FF.spef; \
 		ln $(HANDOFF)/spef/$${level}_SS.spef $(HANDOFF)/spef/$${level}_TT.spef; \
 		for mode in func shift; do cp constraints/$${level}_$$mode.sdc $(HANDOFF)/sdc/; done; \
@@ -115,7 +117,7 @@ handoff-check:
 		HANDOFF_DB=$(HANDOFF)/db/rou_top.odb $(LAYPNR) scripts/handoff_lef_check.tcl 2>&1 \
 		| tee $(CHECK)/lef_rou_top.log | grep '^lef:')
 	$(call step,gds,$(call gds_check,$(HANDOFF)/gds/rou_top.gds) | tee $(CHECK)/gds.log)
-	cd $(HANDOFF) && { echo "# Written by make handoff at commit $$(git -C $(CURDIR) rev-parse --short HEAD) from the routed layouts"; \
+	cd $(HANDOFF) && { echo "# Written by make $(HANDOFF_TARGET) at commit $$(git -C $(CURDIR) rev-parse --short HEAD) from the routed layouts"; \
 		echo "# under build, which the checksums of netlist/*.v name"; \
 		find . -path ./check -prune -o -type f ! -name MANIFEST.txt -print | sort | xargs sha256sum; } > MANIFEST.txt
 	@echo "handoff-check: $$(cat $(CHECK)/passed 2>/dev/null | wc -l) passed, $$(cat $(CHECK)/failed 2>/dev/null | wc -l) failed"

@@ -30,9 +30,12 @@ $(POWER_BUILD)/cells.v: $(POWER_LIBERTY)
 	TMPDIR=/tmp yosys -q -l $(POWER_BUILD)/cells.log \
 		-p "$(foreach lib,$(POWER_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
 
-# Window times, from the same bench on the RTL in the same simulator and seed
-POWER_RTL := $(wildcard rtl/common/*.v rtl/slice/*.v rtl/top/*.v models/*.v tb/cells/*.v)
-POWER_BENCH := tb/rou_ref_model.sv tb/rou_port_assertions.sv tb/rou_tb.sv tb/rou_branch_gate_checks.sv
+# Window times, from the same bench on the RTL in the same simulator and seed. The RTL, models, cells and
+# bench lie under POWER_SOURCES, for example build/eco/src for release 1.3.
+POWER_SOURCES ?= .
+power_root := $(if $(filter .,$(POWER_SOURCES)),,$(POWER_SOURCES)/)
+POWER_RTL := $(wildcard $(addprefix $(power_root),rtl/common/*.v rtl/slice/*.v rtl/top/*.v models/*.v tb/cells/*.v))
+POWER_BENCH := $(addprefix $(power_root),tb/rou_ref_model.sv tb/rou_port_assertions.sv tb/rou_tb.sv tb/rou_branch_gate_checks.sv)
 
 # Bench test $(1) on the file list $(2), into the log $(3), with more options in $(4)
 define power_sim
@@ -100,8 +103,9 @@ idle-power: $(POWER_BUILD)/cells.v $(TOP_NETLIST) $(SLICE_NETLIST)
 	if [ -f $(SLICE_SPEF) ]; then cp $(SLICE_SPEF) $(POWER_INPUTS)/rou_slice.spef; fi
 	sha256sum $(TOP_NETLIST) $(SLICE_NETLIST) > $(POWER_INPUTS)/netlists.sha256
 	sha1sum $(TOP_NETLIST) $(SLICE_NETLIST) > $(POWER_INPUTS)/netlists.sha1
-	printf '%s\n' -I rtl/include $(POWER_RTL) $(POWER_BENCH) > $(POWER_BUILD)/rtl/files.f
-	printf '%s\n' -I rtl/include $(POWER_BUILD)/cells.v tb/cells/ICGx1_ASAP7_75t_R.v tests/cells/rou_icg_cells.v $(wildcard models/*.v) \
+	printf '%s\n' -I $(power_root)rtl/include $(POWER_RTL) $(POWER_BENCH) > $(POWER_BUILD)/rtl/files.f
+	printf '%s\n' -I $(power_root)rtl/include $(POWER_BUILD)/cells.v $(power_root)tb/cells/ICGx1_ASAP7_75t_R.v tests/cells/rou_icg_cells.v \
+		$(wildcard $(power_root)models/*.v) \
 		$(POWER_INPUTS)/rou_slice.v $(POWER_INPUTS)/rou_top.v $(POWER_BENCH) > $(POWER_BUILD)/netlist.f
 	$(call power_sim,idle,$(POWER_BUILD)/rtl/files.f,$(POWER_BUILD)/rtl/idle.log) || { tail -3 $(POWER_BUILD)/rtl/idle.log; exit 1; }
 	$(call power_sim,workload,$(POWER_BUILD)/rtl/files.f,$(POWER_BUILD)/rtl/workload.log) \

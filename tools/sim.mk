@@ -1,18 +1,28 @@
 # Testbench of rou_top in Verilator (make bench) and in Poppy (make bench-four-state)
 # Select runs by name with RUNS, for example: make bench RUNS="resets errors"
+# SOURCE_ROOT holds the RTL, models and cells, BENCH_ROOT the testbench, for example build/eco/src for release 1.3
 
 BENCH_BUILD ?= build/bench
 BENCH_TOP := rou_tb
 BENCH_PERIOD_NS := 1.111
 BENCH_THREADS ?= 2
 
-BENCH_INCLUDE := rtl/include
-BENCH_DESIGN := $(wildcard rtl/common/*.v rtl/slice/*.v rtl/top/*.v models/*.v tb/cells/*.v)
-BENCH_FILES := tb/rou_ref_model.sv tb/rou_port_assertions.sv tb/rou_tb.sv tb/rou_crossbar_stats.sv tb/rou_branch_gate_checks.sv \
-	tb/rou_slice_assertions.sv
+SOURCE_ROOT ?= .
+BENCH_ROOT ?= $(SOURCE_ROOT)
+source_prefix = $(if $(filter .,$(1)),,$(1)/)
+design_root := $(call source_prefix,$(SOURCE_ROOT))
+bench_root := $(call source_prefix,$(BENCH_ROOT))
 
-# Runs, named as sign-off names them
-BENCH_RUNS := workload idle latency one_slice resets errors stalls directed random_1 random_2 random_3
+# Checks that bind into the design, which sign-off's bench runs without
+BENCH_CHECKS ?= tb/rou_crossbar_stats.sv tb/rou_branch_gate_checks.sv tb/rou_slice_assertions.sv
+
+BENCH_INCLUDE := $(design_root)rtl/include
+BENCH_DESIGN := $(wildcard $(design_root)rtl/common/*.v $(design_root)rtl/slice/*.v $(design_root)rtl/top/*.v \
+	$(design_root)models/*.v $(design_root)tb/cells/*.v)
+BENCH_FILES := $(addprefix $(bench_root),tb/rou_ref_model.sv tb/rou_port_assertions.sv tb/rou_tb.sv $(BENCH_CHECKS))
+
+# Runs, named as sign-off names them. Release 1.3 adds status (BENCH_EXTRA_RUNS=status).
+BENCH_RUNS := workload idle latency one_slice resets errors stalls directed random_1 random_2 random_3 $(BENCH_EXTRA_RUNS)
 bench_args_workload := +test=workload
 bench_args_idle := +test=idle
 bench_args_latency := +test=latency
@@ -24,6 +34,7 @@ bench_args_directed := +test=directed
 bench_args_random_1 := +test=random +seed=1
 bench_args_random_2 := +test=random +seed=2
 bench_args_random_3 := +test=random +seed=3
+bench_args_status := +test=status
 RUNS ?= $(BENCH_RUNS)
 
 bench_space := $(subst ,, )
@@ -63,7 +74,7 @@ define bench_loop
 	[ $$failed -eq 0 ] || { echo "$$failed run(s) failed"; exit 1; }
 endef
 
-.PHONY: bench bench-four-state
+.PHONY: bench bench-four-state bench-bad
 
 bench: $(VERILATOR_BENCH)
 	@$(call bench_loop,verilator,$(VERILATOR_BENCH))
@@ -71,3 +82,15 @@ bench: $(VERILATOR_BENCH)
 bench-four-state: $(POPPY_FILES)
 	@$(call bench_loop,poppy,poppy sim -f $(POPPY_FILES) --top $(BENCH_TOP) --seed 1 --threads $(BENCH_THREADS) \
 		--cache $(BENCH_BUILD)/poppy/cache)
+
+# A later release's bench on this RTL, which passes only when every run in BENCH_MUST_FAIL fails
+bench-bad: $(VERILATOR_BENCH)
+	@test -n "$(BENCH_MUST_FAIL)" || { echo "BENCH_MUST_FAIL names no run"; exit 1; }
+	@{ $(call bench_loop,verilator,$(VERILATOR_BENCH)); } | tee $(BENCH_BUILD)/verilator/verdicts.txt; \
+	failed=" $$(awk '$$2 == "FAIL" { printf "%s ", $$1 }' $(BENCH_BUILD)/verilator/verdicts.txt)"; \
+	echo "runs that failed:$$failed"; \
+	for run in $(BENCH_MUST_FAIL); do \
+		case "$$failed" in *" $$run "*) ;; *) echo "run $$run passed, so the bench does not see the change"; exit 1;; esac; \
+		echo "cases of $$run that failed:"; \
+		grep -o '^MISMATCH \[[^]]*\]' $(BENCH_BUILD)/verilator/$$run.log | sort | uniq -c | sed 's/^ */    /'; \
+	done

@@ -72,9 +72,12 @@ flat-timing-slice:
 # Each case file holds the settings of one session and, under FLAT_EXPECT, the figure that must fail.
 FLAT_BAD_CASES := $(basename $(notdir $(wildcard $(FLAT_CASES)/*.env)))
 
-# The cut and renamed SPEF files lie where their case files name them
-FLAT_PARTIAL_SPEF := build/flat_timing/cases/rou_slice_partial.spef
-FLAT_RENAMED_SPEF := build/flat_timing/cases/rou_slice_renamed.spef
+# The cut and renamed SPEF files lie where their case files name them, with FLAT_BUILD in place of
+# build/flat_timing, so that a second build folder gets its own copies
+FLAT_PARTIAL_SPEF := $(FLAT_BUILD)/cases/rou_slice_partial.spef
+FLAT_RENAMED_SPEF := $(FLAT_BUILD)/cases/rou_slice_renamed.spef
+flat_rebase = $(if $(filter build/flat_timing,$(FLAT_BUILD)),, | sed 's|=build/flat_timing/|=$(FLAT_BUILD)/|')
+flat_case_settings = $$(grep -E '^FLAT_[A-Z_]+=' $(FLAT_CASES)/$(1).env | grep -v '^FLAT_EXPECT='$(flat_rebase))
 
 $(FLAT_PARTIAL_SPEF): $(SLICE_FINAL)/rou_slice.spef
 	mkdir -p $(dir $@)
@@ -86,7 +89,7 @@ $(FLAT_RENAMED_SPEF): $(SLICE_FINAL)/rou_slice.spef
 
 # A case counts only where the clean design passes the figure that the case must fail
 define flat_bad_case
-	$(call flat_session,$(FLAT_BUILD)/bad/$(1),rou_top,SS,func,$$(grep -E '^FLAT_[A-Z_]+=' $(FLAT_CASES)/$(1).env | grep -v '^FLAT_EXPECT='))
+	$(call flat_session,$(FLAT_BUILD)/bad/$(1),rou_top,SS,func,$(call flat_case_settings,$(1)))
 	@expect="$$(sed -n 's/^FLAT_EXPECT=//p' $(FLAT_CASES)/$(1).env)"; \
 	if grep -q "^flat: SS func .*$$expect.* FAIL$$" $(FLAT_BUILD)/bad/clean/run.log; \
 	then echo "flat-timing-bad: $(1) proves nothing, since the clean design fails on $$expect too"; echo $(1) >> $(FLAT_BUILD)/bad/missed; \

@@ -1,0 +1,170 @@
+# Equivalence of the routed netlists of release 1.3 with the patched RTL, by eqcheck
+# make -f tools/eco_equiv.mk eco-equiv-slice | eco-equiv-top | eco-equiv-bad
+
+SHELL := /bin/bash
+ECO_EQUIV_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
+ECO_EQUIV_ROOT := $(abspath $(dir $(ECO_EQUIV_MK))/..)
+ECO_EQUIV_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+RTL_ROOT ?= $(ECO_EQUIV_ROOT)/build/eco/src
+EQUIV_OUT ?= $(ECO_EQUIV_ROOT)/build/eco_equiv
+EQUIV_THREADS ?= 4
+EQUIV_WALL ?= 1800
+SLICE_NETLIST ?= $(ECO_EQUIV_ROOT)/build/eco/rou_slice/final/rou_slice.v
+TOP_NETLIST ?= $(ECO_EQUIV_ROOT)/build/eco/rou_top/final/rou_top.v
+SLICE_LIB ?= $(firstword $(wildcard $(ECO_EQUIV_ROOT)/build/eco/rou_slice/abstract/rou_slice_SS.lib) \
+	$(ECO_EQUIV_ROOT)/build/rou_slice/abstract/rou_slice_SS.lib)
+
+# Synthesis of the release whose RTL is compared, for its hints and for naming the registers that differ
+SYNTH_BUILD ?= $(if $(filter $(ECO_EQUIV_ROOT)/build/eco/src,$(abspath $(RTL_ROOT))),$(ECO_EQUIV_ROOT)/build/eco,$(ECO_EQUIV_ROOT)/build)
+
+# eqcheck refuses paths through symbolic links and inputs in its own folder,
+# so each job runs in the real folder behind EQUIV_OUT with its inputs one below
+ECO_EQUIV_DIR = $(or $(shell mkdir -p $(EQUIV_OUT) && cd $(EQUIV_OUT) && pwd -P),$(error cannot make $(EQUIV_OUT)))
+
+ECO_EQUIV_CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(ECO_EQUIV_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(ECO_EQUIV_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(ECO_EQUIV_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(ECO_EQUIV_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz $(ECO_EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+eco_equiv_comma := ,
+eco_equiv_space := $(subst ,, )
+
+# scan_out off the port list, its declaration kept as a wire
+ECO_EQUIV_PORT_EDIT := -e 's/^(module\s+\S+\s*\()(.*?)(\);)/$$1 . join(",", grep { !m{^\s*scan_out\s*$$} } split(m{,}, $$2)) . $$3/mse;' \
+	-e 's/^(\s*)output(\s+\[\d+:0\])?\s+scan_out;/$${1}wire$${2} scan_out;/m;'
+
+# Points that differ in a report, and with "paired" its registers without partner, the bits of one name joined
+define ECO_EQUIV_POINTS
+import json, re, sys
+report = json.load(open(sys.argv[1]))
+kinds = {"differs": [entry["golden"] for entry in report.get("comparison", {}).get("differences", [])]}
+if sys.argv[2:] == ["paired"]:
+    unmatched = report.get("diagnosis", {}).get("unmatched", [])
+    kinds["is only in the synthesized RTL"] = [entry["register"] for entry in unmatched if entry["design"] == "golden"]
+    kinds["is only in the netlist"] = [entry["register"] for entry in unmatched if entry["design"] != "golden"]
+for kind, names in kinds.items():
+    words = {}
+    for name in names:
+        name = re.sub(r"\$$_\w+_|:data$$", "", name)
+        match = re.fullmatch(r"(.*)\[(\d+)\]", name)
+        base, index = (match.group(1), int(match.group(2))) if match else (name, None)
+        words.setdefault(base, []).append(index)
+    for base, indexes in words.items():
+        bits = sorted(index for index in indexes if index is not None)
+        if not bits:
+            span = ""
+        elif bits == list(range(bits[0], bits[-1] + 1)) and len(bits) > 1:
+            span = f"[{bits[-1]}:{bits[0]}]"
+        else:
+            span = "[" + ",".join(str(bit) for bit in bits) + "]"
+        print(f"  {base}{span} {kind}")
+endef
+export ECO_EQUIV_POINTS
+
+.PHONY: eco-equiv-slice eco-equiv-top eco-equiv-bad
+
+# Levels
+eco-equiv-slice: EQUIV_LEVEL := rou_slice
+eco-equiv-slice: NETLIST ?= $(SLICE_NETLIST)
+eco-equiv-slice: EQUIV_RTL_DIRS := slice common
+eco-equiv-slice: EQUIV_LIBS = $(ECO_EQUIV_CELL_LIBS) $(ECO_EQUIV_LIB_DIR)/fakeregfile_128x64.lib \
+	$(ECO_EQUIV_LIB_DIR)/fakeram7_256x32.lib
+eco-equiv-slice: EQUIV_CLOCKS := 'core_clk'
+eco-equiv-slice: EQUIV_CONSTANTS := scan_en: 0
+
+# The slices are boxes compared at their pins. test_mode is held at 0 with
+# scan_en, because in test mode the clock mux feeds the cfg_clk registers from
+# core_clk. control_rule is off with two clocks, so crossings go unchecked here.
+eco-equiv-top: EQUIV_LEVEL := rou_top
+eco-equiv-top: NETLIST ?= $(TOP_NETLIST)
+eco-equiv-top: EQUIV_RTL_DIRS := top common
+eco-equiv-top: EQUIV_LIBS = $(ECO_EQUIV_CELL_LIBS) $(ECO_EQUIV_LIB_DIR)/fakeram_256x128.lib $(SLICE_LIB)
+eco-equiv-top: EQUIV_CLOCKS := 'core_clk', 'cfg_clk'
+eco-equiv-top: EQUIV_CONSTANTS := scan_en: 0, test_mode: 0
+
+eco-equiv-slice eco-equiv-top: RUN = $(ECO_EQUIV_DIR)/$(EQUIV_LEVEL)
+eco-equiv-slice eco-equiv-top: EQUIV_SOURCES = $(wildcard $(addprefix $(RTL_ROOT)/rtl/,$(addsuffix /*.v,$(EQUIV_RTL_DIRS))))
+eco-equiv-slice eco-equiv-top: EQUIV_SYNTH = $(SYNTH_BUILD)/$(EQUIV_LEVEL)/synth/$(EQUIV_LEVEL).v
+
+# The scan outputs are tied low in the RTL and carry the chains in the netlist,
+# so both sides lose them. The netlist's copy also gets a wire in place of each
+# lockup latch, which drives only SI pins that scan_en at 0 masks, and loses
+# any fill, tap or decap instance, which has no pins and no Liberty view.
+# Clock tree, hold buffers, tie cells and resized clock gates stay as routed.
+eco-equiv-slice eco-equiv-top:
+	@test -s $(NETLIST) || { echo "$@: FAIL, no netlist $(NETLIST)"; exit 1; }
+	@test -n "$(EQUIV_SOURCES)" || { echo "$@: FAIL, no RTL under $(RTL_ROOT)/rtl"; exit 1; }
+	@for lib in $(EQUIV_LIBS); do test -s $$lib || { echo "$@: FAIL, no Liberty $$lib"; exit 1; }; done
+	rm -rf $(RUN)
+	mkdir -p $(RUN)/inputs
+
+	gatesyn ref --top $(EQUIV_LEVEL) --threads $(EQUIV_THREADS) $(foreach lib,$(EQUIV_LIBS),--lib $(realpath $(lib))) \
+		-I $(RTL_ROOT)/rtl/include --remove-port scan_out -o $(RUN)/inputs/reference.v $(EQUIV_SOURCES) \
+		> $(RUN)/reference.log 2>&1 || { tail $(RUN)/reference.log; exit 1; }
+
+	perl -0777 -p $(ECO_EQUIV_PORT_EDIT) \
+		-e '$$latches = s/^\s*DLLx\d+_ASAP7_75t_\w+\s+\S+\s*\(\s*\.CLK\([^)]*\),\s*\.D\(([^)]*)\),\s*\.Q\(([^)]*)\)\);/ assign $$2 = $$1;/mg;' \
+		-e '$$fillers = s/^\s*(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+\s+\S+\s*\([^;]*\);\n//mg;' \
+		-e 'printf STDERR "netlist copy: %d lockup latches made wires, %d fill, tap and decap instances dropped\n", $$latches, $$fillers;' \
+		< $(NETLIST) > $(RUN)/inputs/netlist.v
+	! grep -qE '^\s*(DLLx|TAPCELL|FILLER|DECAP)' $(RUN)/inputs/netlist.v
+	! grep -qE '^\s*output.*\bscan_out\b' $(RUN)/inputs/netlist.v
+
+	if [ -d $(SYNTH_BUILD)/$(EQUIV_LEVEL)/synth/hints ]; then cp -r $(SYNTH_BUILD)/$(EQUIV_LEVEL)/synth/hints $(RUN)/inputs/hints; fi
+	sed -e "s|LEVEL|$(EQUIV_LEVEL)|g" \
+		-e "s|LIBERTY_FILES|$(subst $(eco_equiv_space),$(eco_equiv_comma) ,$(foreach lib,$(EQUIV_LIBS),'$(realpath $(lib))'))|" \
+		-e "s|CLOCKS|$(EQUIV_CLOCKS)|" -e "s|CONSTANTS|$(EQUIV_CONSTANTS)|" \
+		-e "s|HINTS|$$([ -d $(RUN)/inputs/hints ] && echo "'inputs/hints'")|" \
+		-e "s|THREADS|$(EQUIV_THREADS)|" -e "s|BUDGET|$(EQUIV_WALL)|" \
+		$(ECO_EQUIV_ROOT)/tools/eco_equiv_job.yaml > $(RUN)/job.yaml
+
+	cd $(RUN) && start=$$(date +%s); \
+		timeout $$(( $(EQUIV_WALL) + 300 )) eqcheck --config job.yaml > eqcheck.out 2>&1; \
+		echo $$? > exit_code; \
+		echo $$(( $$(date +%s) - start )) > seconds; \
+		grep -E 'Verdict' eqcheck.out | cut -c1-300
+
+# The checker leaves out an instance of an unknown cell without pins and
+# only says so in its verdict, which must therefore name no dropped instance
+	@if grep -q 'Verdict.*instances dropped' $(RUN)/eqcheck.out; then \
+		echo "$@: FAIL, the checker dropped instances of $(NETLIST)"; exit 1; fi
+
+# A difference is named twice: the checker's first output or box pin that
+# differs, then every register whose next state differs from the synthesized
+# netlist of the same RTL, compared one to one by name.
+	@if [ "$$(cat $(RUN)/exit_code)" = 1 ]; then \
+		python3 -c "$$ECO_EQUIV_POINTS" $(RUN)/report.json > $(RUN)/points.txt; \
+	fi
+	@if [ "$$(cat $(RUN)/exit_code)" = 1 ] && [ -s $(EQUIV_SYNTH) ]; then \
+		mkdir -p $(RUN)/diagnosis/inputs; \
+		perl -0777 -p $(ECO_EQUIV_PORT_EDIT) < $(EQUIV_SYNTH) > $(RUN)/diagnosis/inputs/synthesized.v; \
+		cp $(RUN)/inputs/netlist.v $(RUN)/diagnosis/inputs/netlist.v; \
+		sed -e "s|'inputs/reference.v', 'inputs/reference.v.boxes'|'inputs/synthesized.v'|" \
+			-e "s|'inputs/netlist.v', 'inputs/reference.v.boxes'|'inputs/netlist.v'|" \
+			-e 's/^mode: replace/registers: paired\nmax_reported_differences: 500/' \
+			-e '/^coarse_cells:/d' -e '/^hints:/d' $(RUN)/job.yaml > $(RUN)/diagnosis/job.yaml; \
+		cd $(RUN)/diagnosis && timeout $$(( $(EQUIV_WALL) + 300 )) eqcheck --config job.yaml > eqcheck.out 2>&1; \
+		python3 -c "$$ECO_EQUIV_POINTS" $(RUN)/diagnosis/report.json paired >> $(RUN)/points.txt; \
+	fi
+	@if [ -s $(RUN)/points.txt ]; then echo "$@: points that differ"; cat $(RUN)/points.txt; fi
+	@echo "$@: $(NETLIST) against $(RTL_ROOT)/rtl, eqcheck exit $$(cat $(RUN)/exit_code) after $$(cat $(RUN)/seconds) s"
+	@exit $$(cat $(RUN)/exit_code)
+
+# The routed netlists against the RTL of the other release must differ. Only a
+# refuted point (exit 1) counts, since a run that could not decide proves nothing.
+BAD_RTL_ROOT ?= $(ECO_EQUIV_ROOT)
+
+eco-equiv-bad:
+	rm -rf $(EQUIV_OUT)/bad
+	-$(MAKE) --no-print-directory -f $(ECO_EQUIV_MK) eco-equiv-slice NETLIST=$(SLICE_NETLIST) RTL_ROOT=$(BAD_RTL_ROOT) \
+		EQUIV_OUT=$(EQUIV_OUT)/bad
+	-$(MAKE) --no-print-directory -f $(ECO_EQUIV_MK) eco-equiv-top NETLIST=$(TOP_NETLIST) RTL_ROOT=$(BAD_RTL_ROOT) \
+		EQUIV_OUT=$(EQUIV_OUT)/bad
+	@caught=0; \
+	for level in rou_slice rou_top; do \
+		if [ "$$(cat $(EQUIV_OUT)/bad/$$level/exit_code 2>/dev/null)" = 1 ] && [ -s $(EQUIV_OUT)/bad/$$level/points.txt ]; then \
+			echo "$@: $$level differs from $(BAD_RTL_ROOT)/rtl, as it must"; caught=$$(( caught + 1 )); \
+		else \
+			echo "$@: FAIL, $$level was not shown to differ from $(BAD_RTL_ROOT)/rtl"; \
+		fi; \
+	done; \
+	[ $$caught = 2 ]
