@@ -12,7 +12,18 @@
 #   make final-figures hold-buffer area, SLVT share, utilization and the total drop of the routed levels
 #   make idle-power    idle against full-load standard-cell power of the final netlists (make idle-power-bad: its bad cases)
 #   make ci            what CI runs on every landing
-#   make signoff       every level from a clean build through sign-off, held to runs/signoff.csv (RECORD=1 renews it)
+#   make signoff       release 1.3: both levels of 1.2 from a clean build, the status ECO on them, sign-off of the ECO'd
+#                      levels held to runs/signoff.csv (RECORD=1 renews it) and the own checks on the ECO'd design
+#   make signoff-1.2   the same for release 1.2's own levels, without the ECO
+#   make eco-layout    the status ECO on the routed 1.2 levels, into build/eco/LEVEL/final, with its pictures
+#   make eco-equiv     the ECO'd netlists against the patched RTL by the equivalence checker, and its bad case
+#   make eco-sources   release 1.3 sources: the frozen RTL and testbench with the patches of eco/ applied, in build/eco/src
+#   make eco-bench     release 1.3 testbench on its RTL in Verilator (make eco-bench-four-state: the four-state simulator,
+#                      make eco-bench-short: its short runs, make eco-bench-bad: it must fail on the RTL of 1.2)
+#   make eco-flat-timing  release 1.3 flat timing on its layouts, into build/eco/checks, and likewise eco-final-figures,
+#                      eco-idle-power, eco-reset-x and eco-scan-shift (each with -bad where 1.2 has one) on its layouts
+#                      and sources
+#   make handoff       release 1.3's hand-off views into build/eco/handoff (make handoff-1.2: those of 1.2, in build/handoff)
 #
 # The tools behind each step, and their versions, are listed in tools/README.rst.
 
@@ -26,7 +37,8 @@ CI_OUT := build/ci
 
 .PHONY: bench bench-four-state model model-faults slice slice-route slice-views slice-equiv top top-layout check-plan early \
 	reset-x reset-x-bad scan-shift scan-shift-bad branch-gates branch-gates-bad flat-timing flat-timing-bad final-figures \
-	final-figures-cases idle-power idle-power-bad ci ci-function signoff handoff clean
+	final-figures-cases idle-power idle-power-bad ci ci-function signoff signoff-1.2 handoff handoff-1.2 eco-layout \
+	eco-pictures eco-equiv clean
 
 # Simulation
 bench bench-four-state:
@@ -84,17 +96,21 @@ flat-timing flat-timing-bad:
 # Final-layout figures that sign-off does not measure, and their bad cases
 SLICE_SRAM_LEFS := $(PLATFORM_LEF)/fakeregfile_128x64.lef $(PLATFORM_LEF)/fakeram7_256x32.lef
 FIGURES := build/final_figures
+FIGURES_SLICE := build/rou_slice
+FIGURES_TOP := build/rou_top
+FIGURES_SIGNOFF_SLICE := build/signoff/rou_slice
+FIGURES_SIGNOFF_TOP := build/signoff/rou_top
 
 final-figures: final-figures-cases
 	mkdir -p $(FIGURES)
-	set -o pipefail; python3 scripts/final_figures.py slice --def build/rou_slice/final/rou_slice.def \
+	set -o pipefail; python3 scripts/final_figures.py slice --def $(FIGURES_SLICE)/final/rou_slice.def \
 		--cell-lefs $(CELL_LEFS) --macro-lefs $(SLICE_SRAM_LEFS) | tee $(FIGURES)/rou_slice.txt
-	set -o pipefail; python3 scripts/final_figures.py top --def build/rou_top/final/rou_top.def \
+	set -o pipefail; python3 scripts/final_figures.py top --def $(FIGURES_TOP)/final/rou_top.def \
 		--cell-lefs $(CELL_LEFS) --macro-lefs $(PLATFORM_LEF)/fakeram_256x128.lef \
-		--slice-lef build/rou_slice/abstract/rou_slice.lef --slice-def build/rou_slice/final/rou_slice.def \
+		--slice-lef $(FIGURES_SLICE)/abstract/rou_slice.lef --slice-def $(FIGURES_SLICE)/final/rou_slice.def \
 		--slice-macro-lefs $(SLICE_SRAM_LEFS) | tee $(FIGURES)/rou_top.txt
-	set -o pipefail; python3 scripts/final_figures.py ir-total --slice-report build/signoff/rou_slice/report.json \
-		--top-report build/signoff/rou_top/report.json | tee $(FIGURES)/ir_total.txt
+	set -o pipefail; python3 scripts/final_figures.py ir-total --slice-report $(FIGURES_SIGNOFF_SLICE)/report.json \
+		--top-report $(FIGURES_SIGNOFF_TOP)/report.json | tee $(FIGURES)/ir_total.txt
 
 final-figures-cases:
 	python3 scripts/final_figures.py cases tests/cases/final_figures
@@ -108,16 +124,30 @@ ci-function:
 	signoff run signoff/rou_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
 CI_STEPS := ci-function slice slice-equiv top check-plan early reset-x reset-x-bad branch-gates branch-gates-bad scan-shift scan-shift-bad \
-	final-figures-cases
+	final-figures-cases eco-bench-short
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# Sign-off of both levels; the slice first, since the top reads its run. Each level's figures are held to the
-# committed runs/signoff.csv; RECORD=1 writes this run's figures there instead, for a change that moves them.
+# Sign-off of release 1.3. Both levels of 1.2 are built from the checkout, the status ECO runs on their routed
+# databases, and the ECO'd levels are signed off, the slice first since the top reads its run. Each level's
+# figures are held to the committed runs/signoff.csv; RECORD=1 writes this run's figures there instead, for a
+# change that moves them.
 SIGNOFF_RECORD := $(if $(filter 1,$(RECORD)),--record,)
 
-signoff: slice slice-route top top-layout
+signoff: slice slice-route top top-layout eco-layout
+	signoff run signoff/rou_slice_eco.toml $(SIGNOFF_RECORD)
+	signoff run signoff/rou_top_eco.toml $(SIGNOFF_RECORD)
+	$(MAKE) eco-equiv
+	$(MAKE) eco-flat-timing eco-flat-timing-bad eco-final-figures
+	$(MAKE) eco-scan-shift eco-scan-shift-bad
+	$(MAKE) eco-reset-x eco-reset-x-bad
+	$(MAKE) eco-idle-power
+	$(MAKE) eco-idle-power-bad
+	$(TOP_FLOW) top-cell-origin top-hold-classes-bad top-hold-classes
+
+# Sign-off of release 1.2's own levels, as that release ran it
+signoff-1.2: slice slice-route top top-layout
 	signoff run signoff/rou_slice.toml $(SIGNOFF_RECORD)
 	signoff run signoff/rou_top.toml $(SIGNOFF_RECORD)
 	$(MAKE) flat-timing flat-timing-bad final-figures
@@ -126,10 +156,116 @@ signoff: slice slice-route top top-layout
 	$(MAKE) idle-power-bad
 	$(TOP_FLOW) top-cell-origin top-hold-classes-bad top-hold-classes
 
-# Hand-off views of both routed levels into build/handoff, each read back by the tool that uses it
-handoff:
+# Release 1.3 sources. The patches apply to a fresh copy of the frozen RTL, testbench and models, in a staging
+# folder of each run's own, and only the files whose content differs are copied on into build/eco/src, so that
+# later stages rerun on content alone.
+ECO_SOURCES := build/eco/src
+ECO_PATCHES := $(wildcard eco/*.patch)
+
+.PHONY: eco-sources
+eco-sources:
+	mkdir -p build/eco $(ECO_SOURCES)
+	staging=$$(mktemp -d build/eco/staging.XXXXXX) && \
+	cp -r rtl tb models $$staging/ && \
+	for patch in $(ECO_PATCHES); do patch -d $$staging -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done && \
+	rsync -rc --delete $$staging/ $(ECO_SOURCES)/ && \
+	rm -rf $$staging
+
+# Release 1.3 testbench, which adds the status run. The bad case runs it on the RTL of 1.2 with the files that
+# sign-off runs, since the checks that bind into the design name cause 6 events that only 1.3 has, and a failed
+# slice assertion would stop the status run at its first case.
+ECO_BENCH := $(MAKE) --no-print-directory -f tools/sim.mk BENCH_EXTRA_RUNS=status
+ECO_SHORT_RUNS := status latency idle one_slice stalls random_1 random_2 random_3
+
+.PHONY: eco-bench eco-bench-four-state eco-bench-short eco-bench-bad
+eco-bench eco-bench-four-state: eco-sources
+	$(ECO_BENCH) $(subst eco-,,$@) SOURCE_ROOT=$(ECO_SOURCES) BENCH_BUILD=build/eco/bench
+
+eco-bench-short: eco-sources
+	$(ECO_BENCH) bench SOURCE_ROOT=$(ECO_SOURCES) BENCH_BUILD=build/eco/bench RUNS="$(ECO_SHORT_RUNS)"
+
+eco-bench-bad: eco-sources
+	$(ECO_BENCH) bench-bad BENCH_ROOT=$(ECO_SOURCES) BENCH_BUILD=build/eco/bench_bad BENCH_MUST_FAIL=status BENCH_CHECKS=
+
+# Hand-off views of both routed levels of 1.2 into build/handoff, each read back by the tool that uses it
+handoff-1.2:
 	$(MAKE) --no-print-directory -f tools/handoff.mk handoff
+
+# Release 1.3: the status ECO on the routed 1.2 levels, with the slice's views for the top, and a picture of each
+# ECO's cells on its routed level
+ECO_FLOW := $(MAKE) --no-print-directory -f tools/eco.mk
+
+eco-layout: eco-sources
+	$(ECO_FLOW) eco-slice eco-slice-final eco-slice-views eco-top eco-top-final
+	$(MAKE) --no-print-directory eco-pictures
+
+ECO_PICTURE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS)
+ECO_PICTURES := build/eco/pictures
+
+eco-pictures:
+	mkdir -p $(ECO_PICTURES)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(ECO_PICTURE_LEFS) $(SLICE_SRAM_LEFS)" \
+		PICTURE_DEF=build/eco/rou_slice/final/rou_slice.def PICTURE_RESOLUTION=0.1 \
+		ECO_CELLS=build/eco/rou_slice/flow/reports/asap7/rou_slice/base/eco_cells.txt \
+		PICTURE_FILE=$(abspath $(ECO_PICTURES))/rou_slice_eco.png PICTURE_ZOOM_FILE=$(abspath $(ECO_PICTURES))/rou_slice_eco_zoom.png \
+		openroad -exit flow/common/eco_picture.tcl > $(ECO_PICTURES)/rou_slice.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(ECO_PICTURE_LEFS) $(PLATFORM_LEF)/fakeram_256x128.lef build/eco/rou_slice/abstract/rou_slice.lef" \
+		PICTURE_DEF=build/eco/rou_top/final/rou_top.def PICTURE_RESOLUTION=0.25 \
+		ECO_CELLS=build/eco/rou_top/flow/reports/asap7/rou_top/base/eco_cells.txt \
+		PICTURE_FILE=$(abspath $(ECO_PICTURES))/rou_top_eco.png PICTURE_ZOOM_FILE=$(abspath $(ECO_PICTURES))/rou_top_eco_zoom.png \
+		openroad -exit flow/common/eco_picture.tcl > $(ECO_PICTURES)/rou_top.log 2>&1
+	ls $(ECO_PICTURES)/*.png
+
+# The ECO'd netlists against the patched RTL, and against 1.2's RTL, which both must fail
+eco-equiv:
+	$(MAKE) --no-print-directory -f tools/eco_equiv.mk eco-equiv-slice eco-equiv-top eco-equiv-bad
+
+# Hand-off views of release 1.3
+handoff: eco-handoff
+
+# Own checks of release 1.3 on the ECO'd layouts and the patched sources, beside those of 1.2. The slice's
+# abstract and timing views are the ones written from its ECO'd layout.
+ECO_CHECKS := build/eco/checks
+ECO_SLICE := build/eco/rou_slice
+ECO_TOP := build/eco/rou_top
+
+.PHONY: eco-flat-timing eco-flat-timing-bad eco-final-figures eco-idle-power eco-idle-power-bad eco-reset-x \
+	eco-reset-x-bad eco-scan-shift eco-scan-shift-bad eco-handoff
+
+eco-flat-timing eco-flat-timing-bad:
+	$(MAKE) --no-print-directory -f tools/timing.mk $(subst eco-,,$@) TOP_FINAL=$(ECO_TOP)/final \
+		SLICE_FINAL=$(ECO_SLICE)/final FLAT_BUILD=$(ECO_CHECKS)/flat_timing
+
+# The total drop reads the sign-off runs of the ECO'd levels, so it fails until both have run
+eco-final-figures:
+	$(MAKE) --no-print-directory final-figures FIGURES=$(ECO_CHECKS)/final_figures FIGURES_SLICE=$(ECO_SLICE) \
+		FIGURES_TOP=$(ECO_TOP) FIGURES_SIGNOFF_SLICE=build/signoff/rou_slice_eco FIGURES_SIGNOFF_TOP=build/signoff/rou_top_eco
+
+# The window times come from the patched bench on the patched RTL
+ECO_POWER := --no-print-directory -f tools/power.mk POWER_BUILD=$(ECO_CHECKS)/idle_power \
+	TOP_NETLIST=$(ECO_TOP)/final/rou_top.v TOP_SPEF=$(ECO_TOP)/final/rou_top.spef \
+	SLICE_NETLIST=$(ECO_SLICE)/final/rou_slice.v SLICE_SPEF=$(ECO_SLICE)/final/rou_slice.spef
+
+eco-idle-power: eco-sources
+	$(MAKE) $(ECO_POWER) idle-power POWER_SOURCES=$(ECO_SOURCES)
+
+eco-idle-power-bad:
+	$(MAKE) $(ECO_POWER) idle-power-bad
+
+ECO_OWN_CHECKS := --no-print-directory -f tools/checks.mk CHECKS_BUILD=$(ECO_CHECKS) CHECKS_SOURCES=$(ECO_SOURCES)
+
+eco-reset-x eco-reset-x-bad: eco-sources
+	$(MAKE) $(ECO_OWN_CHECKS) $(subst eco-,,$@)
+
+eco-scan-shift eco-scan-shift-bad: eco-sources
+	$(MAKE) $(ECO_OWN_CHECKS) $(subst eco-,,$@) SCAN_NETLISTS=final SCAN_SLICE_DIR=$(ECO_SLICE) SCAN_TOP_DIR=$(ECO_TOP) \
+		SCAN_FINAL_BUILD=$(ECO_CHECKS)/scan_final
+
+eco-handoff:
+	$(MAKE) --no-print-directory -f tools/handoff.mk handoff HANDOFF=build/eco/handoff HANDOFF_TARGET=eco-handoff \
+		SLICE_RESULTS=$(ECO_SLICE)/flow/results/asap7/rou_slice/base TOP_RESULTS=$(ECO_TOP)/flow/results/asap7/rou_top/base \
+		SLICE_FINAL=$(ECO_SLICE)/final TOP_FINAL=$(ECO_TOP)/final SLICE_ABSTRACT=$(ECO_SLICE)/abstract
 
 clean:
 	rm -rf build/rou_slice build/rou_slice_route build/rou_top build/bench build/ci build/model build/signoff \
-		build/flat_timing build/final_figures build/idle_power build/scan_final
+		build/flat_timing build/final_figures build/idle_power build/scan_final build/eco build/eco_equiv

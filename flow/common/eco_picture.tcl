@@ -10,8 +10,9 @@ set block [ord::get_db_block]
 set added {}
 set report [open $::env(ECO_CELLS)]
 while {[gets $report line] >= 0} {
-    if {[lindex $line 0] eq "added"} {
-        dict set added [lindex $line 1] 1
+    set fields [regexp -all -inline {\S+} $line]
+    if {[lindex $fields 0] eq "added"} {
+        dict set added [lindex $fields 1] 1
     }
 }
 close $report
