@@ -387,3 +387,86 @@ Register behaviour at the limits (enable, counter wrap, error priority, unmapped
 addresses and accesses during reset) was left open by the review and is settled
 in the Port and register interface. The findings of the protocol models are
 recorded in the Protocol models document.
+
+Reserved status bit and timeout flag (release 1.3)
+--------------------------------------------------
+
+The change of release 1.3, which reserves completion bit 17 as error cause 6,
+flags a timed-out release in ``rel_info[19]`` and adds ``ERR_STATUS_COUNT``,
+was reviewed by one reviewer who had no part in it, with the requirements, the
+Port and register interface and the RTL patch. The review was done by reading.
+The patch was traced through the slice's merge, release, error and timeout
+logic, the completion path from the ports into the slice and the registers, and
+nothing was simulated. Rows E1 to E3 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The change came as an RTL patch alone, so the ECO's bench would have
+       checked 1.3 against the model of 1.2. The 1.2 testbench sets bit 17 on
+       about one completion in sixteen. A one-unit parent whose unit carries
+       status 4'h8 is then dropped as cause 6 and released only by its head
+       timeout, while the model expects a normal release with that status. The
+       model also expected 4'hF on every timed-out release, the counter checks
+       left out 0x0028, the register map test listed 0x0028 as unmapped, and
+       the registers' gate check did not see the new cause's event count.
+     - serious
+     - A testbench patch beside the RTL patch. The generator sends bit 17 only
+       on purpose, and the model drops such a unit as cause 6, below causes 1
+       to 4, and expects the timeout flag and the merged status on every
+       release. The counter and gate checks take in cause 6, 0x0028 leaves the
+       unmapped list, and the ``status`` run is added. The slice assertions
+       check that every timeout error belongs to a release with
+       ``srel_info[19]`` set and that ``err_cause`` is 1 to 6.
+     - ``status`` (all its cases), and every run on the patched model
+   * - E2
+     - The interface said that every counter counts an event within three
+       ``core_clk`` edges of its transfer, and that a live read includes every
+       event transferred before ``cfg_req`` rose. An error is counted at the
+       ninth edge at the earliest and later while its slice is busy, and a head
+       timeout has no transfer. Eight bit-17 completions for one slice taken at
+       edge a are counted at edges a + 9 to a + 16, while a read of 0x0028
+       whose ``cfg_req`` rises just after a returns the count of about edge
+       a + 12 at the latest, so at least four of them are missing. This was
+       already so for causes 1 to 5 in 1.2.
+     - serious
+     - The RTL is right and the text was wrong, so the text is corrected. The
+       three-edge rule now covers the dispatch, completion and release
+       counters, and the Port and register interface, Requests that meet,
+       Registers, gives when an error is counted and what a live read of an
+       error counter includes.
+     - ``status``, ``status_count_live``, also ``reserved_traffic`` and the
+       ``random`` runs
+   * - E3
+     - A completion error and a head timeout in one slice and cycle. The
+       interface said that the timeout's event follows one cycle later, but
+       with completion errors in consecutive cycles it waits for the first
+       cycle without one. ``LAST_ERROR`` can then end with the timeout although
+       a completion error came later. Already so in 1.2, and easier to reach
+       with cause 6.
+     - minor
+     - The row is reworded. No outcome is wrong and no event is lost.
+     - ``errors``, ``timeout_meets_error`` (one error per trial). No directed
+       case sends errors in consecutive cycles beside a timeout.
+
+The reviewer traced seven further cases through the patched RTL and found them
+correct, each covered by a case of the ``status`` run: cause 6 beside causes 1
+to 4 (``reserved_with_lower_causes``), cause 6 in several slices at one edge
+(``reserved_same_cycle``), a parent's last unit dropped as cause 6
+(``reserved_last_unit``), a timed-out parent whose arrived units had status 0
+(``timeout_status_zero``), a complete parent whose units OR to 7
+(``complete_status_seven``), a read of ``ERR_STATUS_COUNT`` while it counts
+(``status_count_live``) and a core reset among cause 6 events
+(``reset_with_reserved``). The merge drain and the merge bypass with a dropped
+unit were also found correct, and the Port and register interface says which
+cases cover them. Two questions could not be settled by reading and are left to
+the ECO's sign-off: the setup slack of the new path from the merge word read to
+the error cause in M1, and the balance of the top's scan chains with the 35 new
+flops.

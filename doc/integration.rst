@@ -6,6 +6,25 @@ slice ``rou_slice`` inside it. The NPU places two of them, one per half of the
 thread array. Each is 283.424 by 284.040 um, fixed at RTL freeze, and brings
 its clock tree from the ``core_clk`` pin.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 changes what the completion and release ports carry and adds one
+register. No port, pin, outline or clock changes.
+
+* Bit 17 of every ``cmpN_data`` must be driven 0, and a unit's status is
+  ``cmpN_data[16:14]``. A completion with bit 17 set is dropped and counted as
+  error cause 6.
+* ``rel_info[19]`` is the timeout flag, set only on a release made by a head
+  timeout, and ``rel_info[18:16]`` is the merged status of the arrived units.
+* The new register ``ERR_STATUS_COUNT`` at 0x0028 counts those dropped
+  completions.
+
+A thread cluster that drives bit 17 high, or leaves it undriven, loses
+completions, and their parents then wait for the head timeout. The full rules
+are in the Port and register interface (Completion word, Release word and
+summary, Errors).
+
 Clocks
 ------
 

@@ -8,6 +8,24 @@ gets a tag, its units come back as completions carrying that tag, and the parent
 is released once all its units have arrived and all earlier parents of its flow
 has been released.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 changes what the block does with the status of a completion. In
+release 1.2 a unit's status was ``cmpN_data[17:14]``, and ``rel_info[19:16]``
+carried the OR of the arrived units' status, or 4'hF after a head timeout. A
+normal release could carry 4'hF as well, so the queue manager could not tell a
+complete parent from a timed-out one. Release 1.3 makes these changes:
+
+* A unit's status is ``cmpN_data[16:14]``. Bit 17 is reserved and must be 0, and
+  a completion with it set is dropped as error cause 6.
+* ``rel_info[19]`` is set on a timed-out release and on no other, and
+  ``rel_info[18:16]`` is the OR of the arrived units' status on every release.
+* ``ERR_STATUS_COUNT`` at 0x0028 counts cause 6, and ``LAST_ERROR`` can carry it.
+
+No port, pin, outline or clock changes. The tables below give release 1.3, and
+the release notes keep the behaviour of 1.2.
+
 Ports
 -----
 
@@ -240,8 +258,10 @@ Completion word
      - unit index
    * - [13:12]
      - unit count minus one, as dispatched
-   * - [17:14]
+   * - [16:14]
      - status
+   * - [17]
+     - reserved, must be 0 (a completion with it set is dropped as cause 6)
    * - [31:18]
      - unit length in bytes
    * - [63:32]
@@ -267,11 +287,18 @@ Release word and summary
      - handle of unit 3
    * - ``rel_info[15:0]``
      - total length, the sum of the arrived units' lengths
-   * - ``rel_info[19:16]``
-     - merged status, the OR of the arrived units' status, or 4'hF after a
-       head timeout
+   * - ``rel_info[18:16]``
+     - merged status, the OR of the arrived units' status
+   * - ``rel_info[19]``
+     - timed out, 1 when the parent was released by a head timeout without
+       all its units
    * - ``rel_info[21:20]``
      - unit count minus one, as dispatched
+
+The merged status is formed on every release, timed out or not, so the two
+fields are independent. For example, a complete parent whose units OR to 3'h7
+gives ``rel_info[19:16]`` = 4'h7, and a timed-out parent whose arrived units all
+had status 0, or that received no unit at all, gives 4'h8.
 
 Handles of units past the count, and of units that never arrived before a head
 timeout, are zero. The release carries no tag, so the queue manager knows the
@@ -434,7 +461,12 @@ by reading.
      - ``LAST_ERROR``
      - RO
      - 0
-     - [9:0] tag, [14:12] cause, [31] valid
+     - [9:0] tag, [14:12] cause (1 to 6), [31] valid
+   * - 0x0028
+     - ``ERR_STATUS_COUNT``
+     - RO
+     - 0
+     - errors of cause 6
    * - 0x0030 + 4s
      - ``PARENTS_IN_USE_s``
      - RO
@@ -463,9 +495,12 @@ all, because accesses wait for the core to run. Its other bits are raw state and
 may change in any cycle.
 
 ``LAST_ERROR`` holds the most recent error event and sets its valid bit. A
-counter counts an event within three ``core_clk`` edges of its transfer on the
-port. What a write or a read does while traffic changes a register is given in
-Requests that meet.
+dispatch, completion or release counter counts an event within three
+``core_clk`` edges of its transfer on the port. The error counters and
+``LAST_ERROR`` take an event later, because the completion is checked inside
+its slice, and a head timeout has no transfer at all. Their delay, and what a
+write or a read does while traffic changes a register, are given in Requests
+that meet, Registers.
 
 Ordering
 --------
@@ -481,7 +516,8 @@ Errors
 The block checks each completion, and a completion that fails a check is
 dropped. It changes no merge word and no handle, is still counted in
 ``COMPLETION_COUNT_n``, and is counted in its cause's error counter. When several
-causes apply, the lowest number wins.
+causes apply, the lowest number wins. Cause 5 never applies to a completion, so
+the reserved status bit (cause 6) counts only when causes 1 to 4 do not.
 
 .. list-table::
    :header-rows: 1
@@ -500,6 +536,8 @@ causes apply, the lowest number wins.
      - unit already arrived
    * - 5
      - head timeout (the parent is released, see below)
+   * - 6
+     - reserved status bit ``cmpN_data[17]`` set (new in release 1.3)
 
 For example, a completion with count 2 to a parent dispatched with count 4 is
 cause 2 even if its unit index was already received. No error event is lost,
@@ -518,11 +556,14 @@ meet. The timeout does not start while the head is complete, so a stall on
 ``rel_ready`` cannot cause one. After a core reset the timeout is off.
 
 Once the timeout starts, new units of that parent are dropped as cause 1. Units
-already inside the merge pipeline are merged. If they complete the parent, it is
-released normally with no error. Otherwise it is released with status 4'hF,
-zero handles for the missing units, the length sum of the units that arrived and
-its dispatched count, and an error of cause 5 carries its tag. The parent's
-successor is only released once its units are all in.
+already inside the merge pipeline are still checked as usual, so one with
+``cmpN_data[17]`` set, or one that fails another check, is dropped with its own
+cause and the others are merged. If they complete the parent, it is released
+normally with ``rel_info[19]`` clear and no error. Otherwise it is released with
+``rel_info[19]`` set, the OR of the arrived units' status in
+``rel_info[18:16]``, zero handles for the missing units, the length sum of the
+units that arrived and its dispatched count, and an error of cause 5 carries its
+tag. The parent's successor is only released once its units are all in.
 
 A unit that comes after the timed-out release meets a free parent and is dropped
 as cause 1, or, if the tag has been reused meanwhile, is handled as a completion
@@ -648,11 +689,14 @@ Completions and releases
      - Outcome
      - Testbench case
    * - Completions to one parent taken at one edge on several ports
-     - All are merged. The slice takes them one per cycle in the order its
-       round-robin arbiter picks, which is free. The release is the same in any
-       order, because the status is ORed, the length summed and each handle
-       kept by its unit index.
-     - ``directed``, ``same_parent_back_to_back``
+     - All are merged, except any that fails a check (for example one with
+       ``cmpN_data[17]`` set), which is dropped as in Errors. The slice takes
+       them one per cycle in the order its round-robin arbiter picks, which is
+       free. The release is the same in any order, because the status is ORed,
+       the length summed and each handle kept by its unit index.
+     - ``directed``, ``same_parent_back_to_back``, and ``status``,
+       ``complete_status_seven`` (every unit of a parent at one edge). Only the
+       random runs may send a dropped unit among them.
    * - Completions to one parent at consecutive edges on one port
      - Taken at consecutive edges like any others, and merged as above.
      - ``directed``, ``same_parent_one_port``
@@ -675,10 +719,29 @@ Completions and releases
        seen. The release is not changed by it.
      - ``errors``, ``repeated_unit_during_release``
    * - The last unit of a head and the head's timeout
-     - A unit taken before the timeout starts is merged and can complete the
-       parent, which is then released without an error. A later one is
-       dropped as cause 1 (see Head timeout).
+     - A unit with ``cmpN_data[17]`` clear that is taken before the timeout
+       starts is merged and can complete the parent, which is then released
+       without an error. A later one is dropped as cause 1 (see Head timeout).
      - ``errors``, ``timeout_last_unit_in_flight``
+   * - A unit of a head with ``cmpN_data[17]`` set and the head's timeout
+     - A unit already in the merge pipeline when the timeout starts is dropped
+       as cause 6 and does not count as arrived. Unless a good copy behind it
+       in the pipeline completes the parent, the parent is released with
+       ``rel_info[19]`` set and raises cause 5. The cause 6 event is reported
+       before the timeout's, so ``LAST_ERROR`` then holds the timeout. A unit
+       taken after the timeout starts is dropped as cause 1, as above.
+     - none. No directed case sends a unit with bit 17 into the timeout's
+       drain. The random runs send last units with bit 17 under a short head
+       timeout and may reach it.
+   * - A unit with ``cmpN_data[17]`` set right behind or ahead of an accepted
+       unit of the same parent
+     - The dropped unit changes no merge word, so the unit after it merges
+       with the parent's state as the accepted units left it. Right behind an
+       accepted unit of the same index it is a repeat (cause 4), and behind one
+       of another index it is cause 6.
+     - ``status``, ``reserved_alone`` (accepted, dropped and good units of one
+       parent back to back on one port). The repeat right behind its unit is
+       sent only by the random runs.
    * - A create and a pop on one flow
      - The new parent is released after the old one, also when its append
        meets the pop of the flow's only parent. It then becomes the flow's
@@ -708,11 +771,13 @@ Completions and releases
      - ``stalls``, ``tag_reuse_full_slice``, and ``directed``, ``tag_reuse``
    * - A completion from an earlier holder of a tag after the tag was reused
      - It is taken as a unit of the new parent. This can only be seen when it
-       repeats a unit (cause 4), is past the new count (cause 3) or differs in
-       count (cause 2). A completion with the same count and a unit the new
-       parent has not yet received can't be detected, and the true unit later
-       counts as repeated.
-     - ``directed``, ``late_unit_after_reuse``
+       repeats a unit (cause 4), is past the new count (cause 3), differs in
+       count (cause 2) or has ``cmpN_data[17]`` set (cause 6). A completion
+       with the same count, bit 17 clear and a unit the new parent has not yet
+       received can't be detected, and the true unit later counts as repeated.
+     - ``directed``, ``late_unit_after_reuse``. No case sends a late unit with
+       bit 17, which is dropped like any cause 6 (``status``,
+       ``reserved_alone``).
    * - A core reset and a transfer on a data port in one cycle
      - No transfer is taken from the moment ``core_rst_n`` falls (see Core
        reset alone).
@@ -732,9 +797,35 @@ Errors and head timeouts
      - Each error counter counts every event of the cycle, and ``LAST_ERROR``
        keeps the lowest slice's event.
      - ``errors``, ``same_cycle_errors``
+   * - A completion with ``cmpN_data[17]`` set that also meets cause 1, 2, 3
+       or 4
+     - It is dropped once and reported with the lower cause alone, which its
+       own counter and ``LAST_ERROR`` show. ``ERR_STATUS_COUNT`` does not
+       count it. For example, a repeated unit with bit 17 set is cause 4.
+     - ``status``, ``reserved_with_lower_causes``, and the ``random`` runs,
+       which set bit 17 on half of their injected count, range and repeat
+       errors
+   * - Completions with ``cmpN_data[17]`` set in several slices in one cycle
+     - ``ERR_STATUS_COUNT`` counts every one of them, up to four in a cycle,
+       and ``LAST_ERROR`` keeps the lowest slice's event, as for the other
+       causes.
+     - ``status``, ``reserved_same_cycle`` (two to four slices, alone and
+       beside causes 1, 2 and 4)
+   * - The last unit that a parent needs arrives with ``cmpN_data[17]`` set
+     - It is dropped as cause 6 and does not mark its unit as arrived, so the
+       parent stays incomplete and holds its flow. The unit sent again with
+       bit 17 clear, before the head timeout starts, completes the parent
+       normally. Otherwise the parent is released by its head timeout with
+       ``rel_info[19]`` set and that unit's handle zero, or, with the timeout
+       off, it holds its flow until a core reset, like any lost unit.
+     - ``status``, ``reserved_last_unit`` (timed out, and sent again in
+       time)
    * - A completion error and a head timeout of one slice in one cycle
-     - Both are counted. The timeout's event follows one cycle later, so
-       ``LAST_ERROR`` holds the timeout unless a later error replaces it.
+     - Both are counted and nothing is lost. The timeout's event is reported
+       in the first cycle after that one in which the slice has no completion
+       error, so with completion errors in consecutive cycles it comes after
+       them. ``LAST_ERROR`` then holds the timeout unless an error reported
+       later replaces it.
      - ``errors``, ``timeout_meets_error``
    * - Heads of one slice that time out on one tick
      - They are released one at a time, lowest flow first, about 6 cycles
@@ -763,13 +854,34 @@ Registers
    * - Case
      - Outcome
      - Testbench case
-   * - A read of a counter while traffic counts
+   * - A read of a dispatch, completion or release counter while traffic
+       counts
      - The read returns the counter's value at the edge the access is
        performed. It includes every event whose transfer was made before
        ``cfg_req`` rose and none made after ``cfg_ack`` rose. Other registers
        also return the value of that edge.
      - ``random`` (counter reads beside the traffic). The other registers are
        read only while they are still.
+   * - A read of ``ERR_STATUS_COUNT`` (0x0028), or another error counter,
+       while it counts
+     - The read returns the counter's value at the edge the access is
+       performed. A completion's error is counted at the ninth ``core_clk``
+       edge after its transfer on the port at the earliest, and later while
+       its slice is busy, so one transferred shortly before ``cfg_req`` rose
+       may be missing. None transferred after ``cfg_ack`` rose is included.
+       Which of those in between are included is free. A read made once the
+       traffic has stopped includes every error. ``LAST_ERROR`` takes an
+       event one edge before its counter counts it.
+     - ``status``, ``status_count_live`` (four slices count in every cycle,
+       and each read must lie between the count 96 cycles before ``cfg_req``
+       rose and the count at ``cfg_ack``) and ``reserved_traffic``, and the
+       ``random`` runs (reads beside the traffic)
+   * - A core reset while ``ERR_STATUS_COUNT`` counts
+     - The counter and ``LAST_ERROR`` return to 0, like every register.
+       Completions inside the block are dropped by the reset without an error
+       event, so no event from before the reset is counted after it.
+     - ``status``, ``reset_with_reserved``, and ``resets``,
+       ``core_reset_in_access`` (bit 17 in the traffic)
    * - A write to a counter or another read-only register in a cycle in which
        traffic updates it
      - The write is acknowledged and ignored, and the events of that cycle are

@@ -1,6 +1,45 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 changes the function of release 1.2, so that the queue manager can
+tell a timed-out parent from a complete one. It is an ECO on 1.2's routed slice
+and top databases, with the RTL change as a patch applied to a copy of 1.2's
+RTL (specification, Release 1.3 as an ECO). This is what the chip sees:
+
+* Bit 17 of every completion word is reserved and must be driven 0, and a unit's
+  status is ``cmpN_data[16:14]``. A completion with bit 17 set is dropped as the
+  new error cause 6, which ranks below causes 1 to 4. Like every dropped
+  completion it changes no merge word and no handle and is still counted in
+  ``COMPLETION_COUNT_n``.
+* ``rel_info[19]`` is set on a timed-out release and on no other.
+  ``rel_info[18:16]`` is the OR of the arrived units' status on every release,
+  timed out or not.
+* ``ERR_STATUS_COUNT`` at 0x0028 counts cause 6 like the other error counters,
+  and ``LAST_ERROR`` carries cause 6 in its cause field [14:12].
+
+No port, pin, outline or clock changes.
+
+In release 1.2 a unit's status was ``cmpN_data[17:14]``, and ``rel_info[19:16]``
+carried the OR of the arrived units' status, or 4'hF after a head timeout. A
+normal release could carry 4'hF as well (two units with status 4'h3 and 4'hC, or
+one unit with 4'hF), so a complete parent could not be told from a timed-out one
+whose missing handles are zero. Address 0x0028 was unmapped and read 0, and no
+completion was dropped for its status.
+
+A sender that used bit 17 as status in 1.2 must stop, because each such
+completion is now dropped. If the dropped unit was the last one its parent
+needed, the parent stays incomplete and waits for its head timeout, or holds its
+flow until a core reset when the timeout is off, like any lost unit. A timed-out
+parent whose arrived units all had status 0, or that received no unit, is
+released with ``rel_info[19:16]`` = 4'h8. A complete parent whose units OR to
+3'h7 gives 4'h7, with bit 19 low.
+
+Release 1.2 is still built by ``make`` from the same checkout, and releases 1.1
+and 1.0 from their own commits.
+
 Release 1.2
 -----------
 

@@ -157,7 +157,7 @@ read takes no cycle from completions.
      - arrival mask, one bit per unit
      - 0
    * - [12:9]
-     - merged status (OR)
+     - merged status (OR), [12] always 0 since release 1.3
      - 0
    * - [28:13]
      - total length in bytes (sum)
@@ -201,11 +201,16 @@ M2 and M3 and the fresh bit are made in M0), so only a 4-to-1 select, the add
 and the checks sit behind the read data.
 
 A completion is dropped when its parent is free or timing out, its count differs
-from the dispatched count, its unit index is past the count or its unit has
-already arrived. A dropped completion changes no merge word and no handle. It
+from the dispatched count, its unit index is past the count, its unit has
+already arrived or its reserved status bit (completion bit 17, ``cin_data[15]``)
+is set. A dropped completion changes no merge word and no handle. It
 raises an error event on ``err_*`` with the first cause that applies, in the
-order given in the Port and register interface, Errors. The slice sends at most
-one error event per cycle and loses none. A completion error and a timeout in
+order given in the Port and register interface, Errors. The reserved-bit check
+came with release 1.3 and is the last in that order. Its input is an M1
+register, so it adds one gate to the accept signal behind the read and nothing
+to the merge itself. Since no accepted unit carries the bit, bit 12 of the merge
+word stays 0, and the release sends the timeout flag in that place. The slice
+sends at most one error event per cycle and loses none. A completion error and a timeout in
 the same cycle are queued in a small error queue, and the slice holds off the
 timeout if that queue could overflow.
 
@@ -275,9 +280,11 @@ the parent became head.
 When head H times out, the slice marks it timing-out, so that M0 drops new units
 of H as completions to a free parent. It waits until M0 to M3 hold no completion
 of H and then pops H. If H is done by then, it is released normally. Otherwise it
-is released with status 4'hF, zero handles for its missing units and the length
-sum of the units that did arrive, using the initial word when fresh is still set,
-and the slice raises error cause 5 for H. The drain is what keeps a unit that was
+is released with the timeout flag (``srel_info[19]``, the word not complete at
+R1) set, the merged status and length sum of the units that did arrive and zero
+handles for its missing units, using the initial word when fresh is still set,
+and the slice raises error cause 5 for H. Release 1.2 sent status 4'hF in place
+of the flag and the merged status. The drain is what keeps a unit that was
 past M0 at the timeout from marking the next parent done.
 
 Release merge
@@ -328,8 +335,8 @@ Slice ports and budgets
 
 ``cin_data`` is the completion word without the slice bits, so the top drives
 ``{cmp[63:10], cmp[7:0]}``: parent [7:0], unit [9:8], count minus one [11:10],
-status [15:12], length [29:16] and handle [61:30]. ``srel_info`` has the layout
-of ``rel_info``. ``scan_out`` is tied to 0 in the RTL, and the chains are
+status [14:12], the reserved status bit [15], length [29:16] and handle
+[61:30]. ``srel_info`` has the layout of ``rel_info``. ``scan_out`` is tied to 0 in the RTL, and the chains are
 stitched after synthesis.
 
 All slice outputs come straight from flops, and all inputs are captured in a
@@ -1112,6 +1119,22 @@ simulator, with a watchdog, and sign-off appends ``+period_ns=1.111``.
        counterexample of the protocol models
    * - ``random``
      - random traffic with ``+seed=N``
+   * - ``status``
+     - (release 1.3) ``ERR_STATUS_COUNT`` after reset and after writes,
+       cause 6 alone and back to back with good units of its parent, beside
+       causes 1 to 4, in several slices at one edge and on a parent's last
+       unit, timed-out parents with status 0, complete parents whose units OR
+       to 7, live reads of ``ERR_STATUS_COUNT`` while four slices count, core
+       resets among cause 6 events, and random traffic with bit 17
+
+The sign-off bench of release 1.2 runs each of the first eight once and
+``random`` with seeds 1, 2 and 3, eleven runs in all. Release 1.3's testbench
+patch adds ``status``, twelve runs in all, and its model checks the timeout
+flag and the merged status on every release of every run. Its generator sets
+bit 17 on half of the count, range and repeat errors it injects. The ``random``
+runs, the ``resets`` run and the ``directed`` case
+``counter_write_under_traffic`` also send some units with bit 17 and then again
+with it clear.
 
 ``make bench`` also compiles ``tb/rou_slice_assertions.sv``, which is bound
 into every slice and judges it from its own ports. It checks that the oldest
@@ -1119,9 +1142,11 @@ create is appended by its second cycle at the head of the create queue (appends
 and pops alternate), that releases leave in flow order, that a head timed out
 with cause 5 has seen four ticks of ``tmo_tick`` as head, and that a slice with
 every parent released and no transfer or credit at its ports for 8 cycles keeps
-its root clock gate closed. Like the crossbar monitor it binds into the design,
-which the sign-off bench does not allow, so it runs in ``make bench`` and
-``make bench-four-state`` only.
+its root clock gate closed. Release 1.3 adds two checks: every timeout error
+belongs to a release with ``srel_info[19]`` set, and every error cause is 1 to
+6. Like the crossbar monitor it binds into the design, which the sign-off bench
+does not allow, so it runs in ``make bench`` and ``make bench-four-state``
+only.
 
 The two Murphi models of the Protocol models document check the parent life
 cycle and the slice pipeline cycle by cycle, and ``make model`` runs them. What
@@ -1135,3 +1160,28 @@ every chain and a four-state simulation in which no control output is unknown
 after reset. ``scripts/check_plan.py`` holds the placed design and the flow's
 settings to this floorplan (utilization, keep-outs, pin sides, macro
 orientation, chains and routing layers).
+
+Release 1.3 as an ECO
+---------------------
+
+Release 1.2 is frozen, and release 1.3 changes its function by an ECO on 1.2's
+routed databases. The RTL and scripts of 1.2 stay as they are, so ``make`` still
+rebuilds 1.2's databases from the same checkout. The RTL change is a patch in
+``eco/``, and ``make eco-sources`` applies it to a copy of the RTL, testbench and
+models in ``build/eco/src``. The testbench change is a second patch beside it.
+
+The patch changes three modules, so both levels take an ECO. In the slice it
+adds the reserved-bit check to M1 and the timeout flag to the release's R1, and
+at the top it adds ``ERR_STATUS_COUNT`` to the registers. It adds no flop to the
+slice and 35 to the top (the new counter and its count of events per cycle),
+clocked through the register group's existing gate. No port, pin or outline
+changes, so the floorplan, the pin plan and the slice port budgets above hold
+as they are, and the one ECO'd slice is placed four times as before.
+
+The ECO is a script on the routed slice and top databases of 1.2, run as
+stages of the flow after routing. The new logic comes from synthesis of the
+patched RTL. New and changed cells go into free sites beside their fan-in, and
+only the nets they touch are routed again, so the rest of each layout stays as
+1.2 has it. Each ECO'd level has its own sign-off configuration with the same
+limits as 1.2's and a ``[frozen]`` table, which names what must still match the
+1.2 database.
