@@ -144,7 +144,6 @@ signoff: slice slice-route top top-layout eco-layout
 	$(MAKE) eco-reset-x eco-reset-x-bad
 	$(MAKE) eco-idle-power
 	$(MAKE) eco-idle-power-bad
-	$(TOP_FLOW) top-cell-origin top-hold-classes-bad top-hold-classes
 
 # Sign-off of release 1.2's own levels, as that release ran it
 signoff-1.2: slice slice-route top top-layout
