@@ -155,6 +155,26 @@ their RTL, and sign-off drew the same mutants as in 1.1 at both levels, each wit
 equivalent). The slice caught 27 of 30 and 18 of 20, with 3, 11, 19, 93 and 109 surviving. These are 1.1's
 survivors, so the draw asks for no new test.
 
+Release 1.3
+-----------
+
+The release run of 1.3 (clean clone of the release commit 088f244) drew the mutants over the patched RTL. The
+slice caught 27 of 30 and 18 of 20 with the same survivors as 1.2 (3, 11, 19, 93 and 109). The top caught 28 of
+30 and 18 of 20. Its survivors are 12 (1.2's 11, the dispatch enable term, renumbered), 28 (as before), and two
+on the age of flow 7's head in ``u_slice0``: 106 inverts the condition under which the age counts, and 107
+inverts bit 0 of the held age, so the age toggles on every clock between ticks (1.0's 108). Every mutant inside
+the changed logic (the release status, cause 6 in M1, the new counter) was caught.
+
+Both age mutants are of the kind above that only the slice's bound checks see. By hand, on the patched RTL in all
+four slices, ``make eco-bench`` with the condition of flow 7's age inverted failed ``errors`` at
+``timeout_after_four_ticks``::
+
+    rou_tb.dut.u_slice3 timed out parent 213 at edge 6855 after 1 ticks at the head of its flow, at least 4 needed
+
+and with bit 0 of flow 7's age inverted at the incrementer it failed ``errors`` at ``timeout_every_flow``
+(parents 1558 to 1560 not released). The held-value form of 107 was not run by hand. In sign-off's bench, which
+may not bind into the design, both stay.
+
 Not checked
 -----------
 

@@ -267,3 +267,23 @@ Overflow and DRC are empty until the first routed run.
      - 0
      - top 8,332.2 of cells; skew over every sink 54.0 ps (SS)
      - release_1_2.rst
+   * - status ECO on the routed 1.2 levels
+     - both
+     - routed (ECO stage), sign-off
+     - +44.4 (slice and top sign-off), +35.5 (flat)
+     - 0
+     - +9.6 (slice), +10.4 (top), +9.7 (flat)
+     - 0
+     - 0
+     - slice 12 cells added, 5 removed; top 319 added, 48 removed; none moved
+     - release_1_3.rst
+   * - release 1.3
+     - both
+     - sign-off, hand-off
+     - +35.5 (flat), +44.4 (top)
+     - 0
+     - +9.7 (flat), +10.4 (top)
+     - 0
+     - 0
+     - top 8,364.6 of cells; skew over every sink 54.1 ps (SS)
+     - release_1_3.rst
