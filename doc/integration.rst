@@ -527,8 +527,9 @@ that wrote them, and ``build/handoff/check/comparison.rst`` the comparison.
      - the router, in the layout and LEF sessions
 
 A view may be at most 1 ps optimistic and 11.1 ps (1% of the period) pessimistic
-against its layout, and its clock latency must agree within 1 ps. In release 1.2
-every view keeps to that bound. The views are at most 3.25 ps pessimistic (the
+against its layout, and its clock latency must agree within 1 ps. In releases 1.2
+and 1.3 every view keeps to that bound, and 1.3's views, written from the ECO'd
+levels, compare with their layouts exactly as 1.2's did. The views are at most 3.25 ps pessimistic (the
 top's dispatch inputs, hold at SS) and 0.01 ps optimistic, and every latency
 agrees. Each view carries the
 mean clock latency of its level's registers, which the file beside it gives:
@@ -539,15 +540,19 @@ mean clock latency of its level's registers, which the file beside it gives:
    * - View latency (ps)
      - 1.1 SS / TT / FF
      - 1.2 SS / TT / FF
+     - 1.3 SS / TT / FF
    * - ``rou_slice``, ``core_clk``
      - 300.19 / 212.62 / 163.56
      - 300.86 / 212.93 / 163.71
+     - 300.91 / 212.97 / 163.74
    * - ``rou_top``, ``core_clk``
      - 484.77 / 353.47 / 278.87
      - 471.98 / 343.85 / 271.29
+     - 472.10 / 343.93 / 271.35
    * - ``rou_top``, ``cfg_clk``
      - 269.01 / 193.82 / 151.67
      - 123.04 / 88.18 / 68.74
+     - 123.04 / 88.18 / 68.75
 
 The top's ``core_clk`` latency fell by 12.8 ps at SS with the spine's new
 balance, and its ``cfg_clk`` latency by 146 ps: the tree builder gave the

@@ -37,8 +37,83 @@ parent whose arrived units all had status 0, or that received no unit, is
 released with ``rel_info[19:16]`` = 4'h8. A complete parent whose units OR to
 3'h7 gives 4'h7, with bit 19 low.
 
-Release 1.2 is still built by ``make`` from the same checkout, and releases 1.1
-and 1.0 from their own commits.
+Release 1.3 is commit ``088f244``. Its figures come from one run on a clean clone
+of that commit with the locked limits beside it: ``make signoff`` (both 1.2
+levels from RTL to GDS, the ECO on both, sign-off of the ECO'd levels held to
+the committed record, the equivalence proofs and every own check on the ECO'd
+design), then ``make handoff``. The ECO'd slice gives SIGNOFF PASS and the ECO'd
+top SIGNOFF OPEN on the completion-throughput goal alone, with ``frozen``
+passing at both levels. The ECO added 12 cells to the slice and 319 to the top
+(35 of them scan flops), removed 5 and 48, and moved no cell of the 1.2 layouts.
+The run record of release 1.3 gives how, and every figure beside 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or aim
+     - 1.2
+     - 1.3
+   * - flat setup at SS, hold at FF (func / shift)
+     - 0 ps
+     - +36.2, +9.7 / +9.7 ps
+     - +35.5, +9.7 / +9.7 ps
+   * - top sign-off: setup at SS, hold at FF
+     - 0 ps
+     - +43.9, +12.3 ps
+     - +44.4, +10.4 ps
+   * - slice sign-off: setup at SS, hold at FF
+     - 0 ps
+     - +45.1, +9.6 ps
+     - +44.4, +9.6 ps
+   * - insertion delay (SS)
+     - 595 ps
+     - 552.4 ps
+     - 552.4 ps
+   * - skew over every flop and SRAM clock pin, SS / FF
+     - 100 ps (aim 60 ps)
+     - 54.0 / 34.3 ps
+     - 54.1 / 34.4 ps
+   * - H-tree taps, SS / FF
+     - 20 ps
+     - 1.3 / 1.2 ps
+     - 1.3 / 1.2 ps
+   * - hold cells, top / block
+     - under 10% of cell area
+     - 5.10% / 3.09%
+     - 5.08% / 3.08%
+   * - SLVT, top / block
+     - 28% of cells
+     - 1.18% / 1.55%
+     - 1.21% / 1.56%
+   * - static drop, top / slice / both
+     - 2% / 1% / 3%
+     - 1.955% / 0.173% / 2.13%
+     - 1.947% / 0.172% / 2.12%
+   * - idle power at TT (standard cells), full load at TT
+     - 15% (aim 10%); 1.2's full load and what the new cells add
+     - 3.67%; 59.203 mW
+     - 3.67%; 59.116 mW
+   * - scan chains
+     - 36 within 10% of their mean
+     - 961 to 969 flops
+     - 961 to 979 flops
+   * - coverage, lines / branches
+     - 90%
+     - 99.879% / 99.754%
+     - 99.879% / 99.754%
+   * - mutants, top / slice
+     - 26 of 30, 14 of 20
+     - 28/30, 19/20 / 27/30, 18/20
+     - 28/30, 18/20 / 27/30, 18/20
+   * - completion throughput, least slice
+     - 900 M/s
+     - 846 (miss)
+     - 846 (miss)
+
+Release 1.2 is still built by ``make signoff-1.2`` from the same checkout (its
+release commit is ``2ad9f65``), and releases 1.1 and 1.0 from their own commits
+(``1fec72c`` and ``3bedeac``).
 
 Release 1.2
 -----------

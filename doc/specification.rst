@@ -1184,4 +1184,5 @@ patched RTL. New and changed cells go into free sites beside their fan-in, and
 only the nets they touch are routed again, so the rest of each layout stays as
 1.2 has it. Each ECO'd level has its own sign-off configuration with the same
 limits as 1.2's and a ``[frozen]`` table, which names what must still match the
-1.2 database.
+1.2 database. The run record of release 1.3 gives how the stage finds the new
+logic, places it and routes it, and the ECO's figures.
