@@ -109,7 +109,7 @@ ECO figures
      - 48 s (synthesis of the patched RTL 22 s before it)
      -
    * - full rebuild of both 1.2 levels to GDS in the same run
-     - 4 min 36 s, against 1 min 54 s for everything of the ECO from the patched sources to the pictures
+     - 4 min 36 s, against about 2 min 10 s for everything of the ECO, from the patched sources to the pictures
      -
      -
 

@@ -117,7 +117,8 @@ figure for figure, and `doc/integration.rst` what the chip must deliver and take
 Closed: the specification (`doc/specification.rst`), the port and register interface (`doc/interface.rst`, with
 every place where two requests meet on one resource and a testbench case for each), the review table
 (`doc/design_review.rst`), two protocol models (`make model`), the reference model and the self-checking
-testbench (eleven runs, passing in Verilator and in the four-state simulator), the whole RTL at full size with all
+testbench (eleven runs, and twelve with release 1.3's status run, passing in Verilator and in the four-state
+simulator), the whole RTL at full size with all
 32 SRAMs, constraints by mode, synthesis, scan (36 chains), floorplans, power grids, placement, clock trees (the
 slice's own tree, the top's H-tree script `flow/rou_top/htree.tcl` with its tap report, and the spine's tree
 balanced to the slices' latency), routing, a scripted hold and slew ECO on the routed top, and GDS of both
@@ -152,9 +153,9 @@ Open:
 - Surviving mutants of sign-off's draw on the patched RTL: in the top, 12 (the dispatch enable term that 1.2's
   draw numbered 11, which only keeps the gate open longer), 28 (as in 1.0) and 106 and 107 (the age of one flow's
   head in a slice, of the kind that 1.0 numbered 108); in the slice, 3, 11 and 19, and 93 and 109 of its control
-  set. The new checks that kill 3, 19 and
-  the age mutant are bound into the design, so they run in `make bench` and not in sign-off's bench
-  (`runs/mutant_survivors.rst` gives each survivor and why 11, 28, 93 and 109 cannot be seen at the ports).
+  set. The checks that kill 3, 19 and the age mutants are bound into the design, so they run in `make bench` and
+  `make eco-bench` and not in sign-off's bench (`runs/mutant_survivors.rst` gives each survivor, why 12, 28, 93
+  and 109 cannot be seen at the ports, and the two age mutants of 1.3 run by hand).
 
 Known weaknesses and margins:
 
