@@ -172,8 +172,12 @@ four slices, ``make eco-bench`` with the condition of flow 7's age inverted fail
     rou_tb.dut.u_slice3 timed out parent 213 at edge 6855 after 1 ticks at the head of its flow, at least 4 needed
 
 and with bit 0 of flow 7's age inverted at the incrementer it failed ``errors`` at ``timeout_every_flow``
-(parents 1558 to 1560 not released). The held-value form of 107 was not run by hand. In sign-off's bench, which
-may not bind into the design, both stay.
+(parents 1558 to 1560 not released). With the held age's bit 0 of flow 7 toggling between ticks, the form of 107
+itself, it failed ``errors`` at ``timeout_after_four_ticks`` as well::
+
+    rou_tb.dut.u_slice1 timed out parent 119 at edge 13380 after 2 ticks at the head of its flow, at least 4 needed
+
+In sign-off's bench, which may not bind into the design, both stay.
 
 Not checked
 -----------
