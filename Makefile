@@ -12,18 +12,18 @@
 #   make final-figures hold-buffer area, SLVT share, utilization and the total drop of the routed levels
 #   make idle-power    idle against full-load standard-cell power of the final netlists (make idle-power-bad: its bad cases)
 #   make ci            what CI runs on every landing
-#   make signoff       release 1.3: both levels of 1.2 from a clean build, the status ECO on them, sign-off of the ECO'd
-#                      levels held to runs/signoff.csv (RECORD=1 renews it) and the own checks on the ECO'd design
-#   make signoff-1.2   the same for release 1.2's own levels, without the ECO
-#   make eco-layout    the status ECO on the routed 1.2 levels, into build/eco/LEVEL/final, with its pictures
-#   make eco-equiv     the ECO'd netlists against the patched RTL by the equivalence checker, and its bad case
-#   make eco-sources   release 1.3 sources: the frozen RTL and testbench with the patches of eco/ applied, in build/eco/src
-#   make eco-bench     release 1.3 testbench on its RTL in Verilator (make eco-bench-four-state: the four-state simulator,
-#                      make eco-bench-short: its short runs, make eco-bench-bad: it must fail on the RTL of 1.2)
-#   make eco-flat-timing  release 1.3 flat timing on its layouts, into build/eco/checks, and likewise eco-final-figures,
-#                      eco-idle-power, eco-reset-x and eco-scan-shift (each with -bad where 1.2 has one) on its layouts
-#                      and sources
-#   make handoff       release 1.3's hand-off views into build/eco/handoff (make handoff-1.2: those of 1.2, in build/handoff)
+#   make signoff       release 1.4: both levels from a clean build, their sign-off held to runs/signoff.csv (RECORD=1
+#                      renews it), and the own checks on the routed design
+#   make handoff       hand-off views of both routed levels into build/handoff
+#   make bench-extra   the directed cases outside the locked testbench, in Verilator (make bench-extra-four-state:
+#                      the four-state simulator)
+#   make eco-sources   ECO tooling for the next release: rtl/, tb/ and models/ with the patches of eco/ applied, in
+#                      build/eco/src (eco/ holds none since release 1.4 folded release 1.3's)
+#   make eco-layout    the ECO stage on the routed levels, into build/eco/LEVEL/final, with its pictures
+#   make eco-equiv     the ECO'd netlists against the patched RTL by the equivalence checker
+#   make eco-bench     the testbench on the patched sources
+#   make eco-flat-timing  flat timing on the ECO'd layouts, into build/eco/checks, and likewise eco-final-figures,
+#                      eco-idle-power, eco-reset-x and eco-scan-shift (each with -bad where the base has one)
 #
 # The tools behind each step, and their versions, are listed in tools/README.rst.
 
@@ -37,7 +37,7 @@ CI_OUT := build/ci
 
 .PHONY: bench bench-four-state model model-faults slice slice-route slice-views slice-equiv top top-layout check-plan early \
 	reset-x reset-x-bad scan-shift scan-shift-bad branch-gates branch-gates-bad flat-timing flat-timing-bad final-figures \
-	final-figures-cases idle-power idle-power-bad ci ci-function signoff signoff-1.2 handoff handoff-1.2 eco-layout \
+	final-figures-cases idle-power idle-power-bad ci ci-function signoff handoff eco-layout \
 	eco-pictures eco-equiv clean
 
 # Simulation
@@ -124,29 +124,17 @@ ci-function:
 	signoff run signoff/rou_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
 CI_STEPS := ci-function slice slice-equiv top check-plan early reset-x reset-x-bad branch-gates branch-gates-bad scan-shift scan-shift-bad \
-	final-figures-cases eco-bench-short
+	final-figures-cases
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# Sign-off of release 1.3. Both levels of 1.2 are built from the checkout, the status ECO runs on their routed
-# databases, and the ECO'd levels are signed off, the slice first since the top reads its run. Each level's
-# figures are held to the committed runs/signoff.csv; RECORD=1 writes this run's figures there instead, for a
-# change that moves them.
+# Sign-off of release 1.4. Both levels are built from the checkout and signed off, the slice first since the top
+# reads its run. Each level's figures are held to the committed runs/signoff.csv; RECORD=1 writes this run's figures
+# there instead, for a change that moves them. Release 1.3 builds from its own commit (see the release notes).
 SIGNOFF_RECORD := $(if $(filter 1,$(RECORD)),--record,)
 
-signoff: slice slice-route top top-layout eco-layout
-	signoff run signoff/rou_slice_eco.toml $(SIGNOFF_RECORD)
-	signoff run signoff/rou_top_eco.toml $(SIGNOFF_RECORD)
-	$(MAKE) eco-equiv
-	$(MAKE) eco-flat-timing eco-flat-timing-bad eco-final-figures
-	$(MAKE) eco-scan-shift eco-scan-shift-bad
-	$(MAKE) eco-reset-x eco-reset-x-bad
-	$(MAKE) eco-idle-power
-	$(MAKE) eco-idle-power-bad
-
-# Sign-off of release 1.2's own levels, as that release ran it
-signoff-1.2: slice slice-route top top-layout
+signoff: slice slice-route top top-layout
 	signoff run signoff/rou_slice.toml $(SIGNOFF_RECORD)
 	signoff run signoff/rou_top.toml $(SIGNOFF_RECORD)
 	$(MAKE) flat-timing flat-timing-bad final-figures
@@ -155,8 +143,8 @@ signoff-1.2: slice slice-route top top-layout
 	$(MAKE) idle-power-bad
 	$(TOP_FLOW) top-cell-origin top-hold-classes-bad top-hold-classes
 
-# Release 1.3 sources. The patches apply to a fresh copy of the frozen RTL, testbench and models, in a staging
-# folder of each run's own, and only the files whose content differs are copied on into build/eco/src, so that
+# ECO sources. The patches of eco/ apply to a fresh copy of the RTL, testbench and models, in a staging folder of
+# each run's own, and only the files whose content differs are copied on into build/eco/src, so that
 # later stages rerun on content alone.
 ECO_SOURCES := build/eco/src
 ECO_PATCHES := $(wildcard eco/*.patch)
@@ -170,28 +158,17 @@ eco-sources:
 	rsync -rc --delete $$staging/ $(ECO_SOURCES)/ && \
 	rm -rf $$staging
 
-# Release 1.3 testbench, which adds the status run. The bad case runs it on the RTL of 1.2 with the files that
-# sign-off runs, since the checks that bind into the design name cause 6 events that only 1.3 has, and a failed
-# slice assertion would stop the status run at its first case.
-ECO_BENCH := $(MAKE) --no-print-directory -f tools/sim.mk BENCH_EXTRA_RUNS=status
-ECO_SHORT_RUNS := status latency idle one_slice stalls random_1 random_2 random_3
-
-.PHONY: eco-bench eco-bench-four-state eco-bench-short eco-bench-bad
+# The testbench on the ECO sources
+.PHONY: eco-bench eco-bench-four-state
 eco-bench eco-bench-four-state: eco-sources
-	$(ECO_BENCH) $(subst eco-,,$@) SOURCE_ROOT=$(ECO_SOURCES) BENCH_BUILD=build/eco/bench
+	$(MAKE) --no-print-directory -f tools/sim.mk $(subst eco-,,$@) SOURCE_ROOT=$(ECO_SOURCES) BENCH_BUILD=build/eco/bench
 
-eco-bench-short: eco-sources
-	$(ECO_BENCH) bench SOURCE_ROOT=$(ECO_SOURCES) BENCH_BUILD=build/eco/bench RUNS="$(ECO_SHORT_RUNS)"
-
-eco-bench-bad: eco-sources
-	$(ECO_BENCH) bench-bad BENCH_ROOT=$(ECO_SOURCES) BENCH_BUILD=build/eco/bench_bad BENCH_MUST_FAIL=status BENCH_CHECKS=
-
-# Hand-off views of both routed levels of 1.2 into build/handoff, each read back by the tool that uses it
-handoff-1.2:
+# Hand-off views of both routed levels into build/handoff, each read back by the tool that uses it
+handoff:
 	$(MAKE) --no-print-directory -f tools/handoff.mk handoff
 
-# Release 1.3: the status ECO on the routed 1.2 levels, with the slice's views for the top, and a picture of each
-# ECO's cells on its routed level
+# The ECO stage on the routed levels, with the slice's views for the top, and a picture of each ECO's cells on its
+# routed level
 ECO_FLOW := $(MAKE) --no-print-directory -f tools/eco.mk
 
 eco-layout: eco-sources
@@ -215,14 +192,11 @@ eco-pictures:
 		openroad -exit flow/common/eco_picture.tcl > $(ECO_PICTURES)/rou_top.log 2>&1
 	ls $(ECO_PICTURES)/*.png
 
-# The ECO'd netlists against the patched RTL, and against 1.2's RTL, which both must fail
+# The ECO'd netlists against the patched RTL, and the bad case against the unpatched RTL, which both must fail
 eco-equiv:
 	$(MAKE) --no-print-directory -f tools/eco_equiv.mk eco-equiv-slice eco-equiv-top eco-equiv-bad
 
-# Hand-off views of release 1.3
-handoff: eco-handoff
-
-# Own checks of release 1.3 on the ECO'd layouts and the patched sources, beside those of 1.2. The slice's
+# Own checks on the ECO'd layouts and the patched sources, beside those of the base. The slice's
 # abstract and timing views are the ones written from its ECO'd layout.
 ECO_CHECKS := build/eco/checks
 ECO_SLICE := build/eco/rou_slice

@@ -77,7 +77,8 @@
       "+test=directed",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=status"
     ],
     "timescale": "1ns/1ps"
   },

@@ -30,37 +30,6 @@ rou_slice,setup_slack_ns,0.045111
 rou_slice,synth_cells,24597
 rou_slice,timed_endpoints,25984
 rou_slice,wire_length_um,215693
-rou_slice_eco,bench_completion_mpps,846
-rou_slice_eco,bench_completion_mpps_slice0,895
-rou_slice_eco,bench_completion_mpps_slice1,878
-rou_slice_eco,bench_completion_mpps_slice2,846
-rou_slice_eco,bench_completion_mpps_slice3,866
-rou_slice_eco,bench_cycles,10480
-rou_slice_eco,bench_idle_cycles,2500
-rou_slice_eco,bench_idle_from_ns,936
-rou_slice_eco,bench_idle_to_ns,3714
-rou_slice_eco,bench_one_flow_mpps,300
-rou_slice_eco,bench_one_slice_mpps,458
-rou_slice_eco,bench_power_from_ns,896
-rou_slice_eco,bench_power_to_ns,4229
-rou_slice_eco,bench_release_latency_cycles,14
-rou_slice_eco,bench_release_latency_min_cycles,14
-rou_slice_eco,bench_release_mpps,900
-rou_slice_eco,bench_reread_completion_mpps,920
-rou_slice_eco,bench_steady_release_mpps,872
-rou_slice_eco,bench_steady_window_cycles,3000
-rou_slice_eco,cell_area_um2,4554.15
-rou_slice_eco,core_area_um2,11589.4
-rou_slice_eco,die_area_um2,12541.1
-rou_slice_eco,excepted_endpoints,0
-rou_slice_eco,exceptions,2
-rou_slice_eco,hold_slack_ns,0.009553
-rou_slice_eco,period_ns,1.111
-rou_slice_eco,power_mw,47.7333
-rou_slice_eco,setup_slack_ns,0.044411
-rou_slice_eco,synth_cells,24508
-rou_slice_eco,timed_endpoints,25984
-rou_slice_eco,wire_length_um,215617
 rou_top,bench_completion_mpps,846
 rou_top,bench_completion_mpps_slice0,895
 rou_top,bench_completion_mpps_slice1,878
@@ -93,35 +62,3 @@ rou_top,setup_slack_ns,0.043946
 rou_top,synth_cells,37498
 rou_top,timed_endpoints,54002
 rou_top,wire_length_um,624719
-rou_top_eco,bench_completion_mpps,846
-rou_top_eco,bench_completion_mpps_slice0,895
-rou_top_eco,bench_completion_mpps_slice1,878
-rou_top_eco,bench_completion_mpps_slice2,846
-rou_top_eco,bench_completion_mpps_slice3,866
-rou_top_eco,bench_cycles,10480
-rou_top_eco,bench_idle_cycles,2500
-rou_top_eco,bench_idle_from_ns,936
-rou_top_eco,bench_idle_to_ns,3714
-rou_top_eco,bench_one_flow_mpps,300
-rou_top_eco,bench_one_slice_mpps,458
-rou_top_eco,bench_power_from_ns,896
-rou_top_eco,bench_power_to_ns,4229
-rou_top_eco,bench_release_latency_cycles,14
-rou_top_eco,bench_release_latency_min_cycles,14
-rou_top_eco,bench_release_mpps,900
-rou_top_eco,bench_reread_completion_mpps,920
-rou_top_eco,bench_steady_release_mpps,872
-rou_top_eco,bench_steady_window_cycles,3000
-rou_top_eco,cell_area_um2,8364.63
-rou_top_eco,core_area_um2,80188.5
-rou_top_eco,die_area_um2,80503.8
-rou_top_eco,excepted_endpoints,204
-rou_top_eco,exceptions,9
-rou_top_eco,hold_slack_ns,0.010387
-rou_top_eco,max_delays_ns,1
-rou_top_eco,period_ns,1.111
-rou_top_eco,power_mw,224.278
-rou_top_eco,setup_slack_ns,0.044397
-rou_top_eco,synth_cells,37783
-rou_top_eco,timed_endpoints,54142
-rou_top_eco,wire_length_um,628304

@@ -362,7 +362,7 @@ module rou_regs_gate_checks (
     input logic [7:0]  completion_event,
     input logic        release_event,
     input logic [3:0]  error_valid,
-    input logic [14:0] cause_events,
+    input logic [17:0] cause_events,
     input logic [35:0] parents_held,
     input logic [3:0]  slice_free
 );
@@ -385,7 +385,7 @@ module rou_regs_gate_checks (
         else $error("BRANCH GATE rou_regs %m: closed while release_event is high");
     closed_error: assert property (@(posedge clk) disable iff (!armed) !clock_enable |-> error_valid == 4'd0)
         else $error("BRANCH GATE rou_regs %m: closed while error_valid is high");
-    closed_cause: assert property (@(posedge clk) disable iff (!armed) !clock_enable |-> cause_events == 15'd0)
+    closed_cause: assert property (@(posedge clk) disable iff (!armed) !clock_enable |-> cause_events == 18'd0)
         else $error("BRANCH GATE rou_regs %m: closed while cause_events is not zero");
     closed_parents: assert property (@(posedge clk) disable iff (!armed) !clock_enable |-> parents_held == parents_in_use)
         else $error("BRANCH GATE rou_regs %m: closed while parents_held would change");
@@ -529,7 +529,7 @@ bind rou_regs rou_regs_gate_checks u_branch_gate_checks (
     .completion_event (completion_event),
     .release_event    (release_event),
     .error_valid      (error_valid),
-    .cause_events     ({cause_events[5], cause_events[4], cause_events[3], cause_events[2], cause_events[1]}),
+    .cause_events     ({cause_events[6], cause_events[5], cause_events[4], cause_events[3], cause_events[2], cause_events[1]}),
     .parents_held     (parents_held),
     .slice_free       (slice_free)
 );

@@ -15,6 +15,8 @@ package rou_ref_pkg;
   localparam int CAUSE_RANGE = 3;
   localparam int CAUSE_REPEAT = 4;
   localparam int CAUSE_TIMEOUT = 5;
+  localparam int CAUSE_RESERVED = 6;
+  localparam int CAUSES = 7;
 
   // Cycles from the pop of a timed-out head to its release at the port, with no stall
   localparam int TIMEOUT_SLACK = 80;
@@ -89,8 +91,8 @@ package rou_ref_pkg;
     longint dispatch_count;
     longint release_count;
     longint completion_count [PORTS];
-    int error_low [6];
-    int error_high [6];
+    int error_low [CAUSES];
+    int error_high [CAUSES];
     int error_total;
     int last_error_tag;
     int last_error_cause;
@@ -159,7 +161,7 @@ package rou_ref_pkg;
       for (int port = 0; port < PORTS; port++) begin
         completion_count[port] = 0;
       end
-      for (int cause = 0; cause < 6; cause++) begin
+      for (int cause = 0; cause < CAUSES; cause++) begin
         error_low[cause] = 0;
         error_high[cause] = 0;
       end
@@ -382,6 +384,8 @@ package rou_ref_pkg;
         cause = CAUSE_RANGE;
       end else if (parent.arrived[unit] || parent.maybe[unit]) begin
         cause = CAUSE_REPEAT;
+      end else if (word[17]) begin
+        cause = CAUSE_RESERVED;
       end
       ambiguous = freeable(parent, cycle);
       if (cause != 0) begin
@@ -390,7 +394,7 @@ package rou_ref_pkg;
         return cause;
       end
       parent.handle[unit] = word[63:32];
-      parent.unit_status[unit] = word[17:14];
+      parent.unit_status[unit] = {1'b0, word[16:14]};
       parent.unit_length[unit] = int'(word[31:18]);
       if (timeout_possible(parent, cycle)) begin
         // The head may be timing out already, and then this unit is dropped as to a free parent
@@ -478,9 +482,7 @@ package rou_ref_pkg;
           note($sformatf("parent %0d unit %0d handle %08x, expected zero", serial, unit, seen_handle));
         end
       end
-      if (timed) begin
-        status = 4'hF;
-      end
+      status[3] = timed;
       if (info[21:20] != 2'(parent.count - 1)) begin
         note($sformatf("parent %0d count-1 %0d, expected %0d", serial, info[21:20], parent.count - 1));
       end

@@ -62,6 +62,7 @@ module rou_slice_assertions #(
   input logic                 srel_valid,
   input logic                 srel_credit,
   input logic [7:0]           srel_parent,
+  input logic [21:0]          srel_info,
   input logic                 err_valid,
   input logic [2:0]           err_cause,
   input logic [7:0]           err_parent,
@@ -77,6 +78,7 @@ module rou_slice_assertions #(
 
   localparam int FLOWS = 1 << FLOW_BITS;
   localparam int CAUSE_TIMEOUT = 5;
+  localparam int CAUSE_RESERVED = 6;
 
   // Edges with no transfer or credit at the ports and every created parent released, after
   // which the root gate must stay closed. The longest work left inside is M2 and M3 of the last
@@ -104,6 +106,10 @@ module rou_slice_assertions #(
   int unsigned ticks_as_head [256];
   bit          released_known [256];
   int          parent_flow [256];
+
+  // Releases flagged as timed out whose timeout error has not been seen yet
+  bit          timeout_flagged [256];
+  int          flagged_waiting = 0;
 
   // Quiet slice
   int          parents_held = 0;
@@ -140,7 +146,9 @@ module rou_slice_assertions #(
     for (int parent = 0; parent < 256; parent++) begin
       released_known[parent] = 0;
       parent_flow[parent] = -1;
+      timeout_flagged[parent] = 0;
     end
+    flagged_waiting = 0;
     parents_held = 0;
   endfunction
 
@@ -207,6 +215,10 @@ module rou_slice_assertions #(
         end
         ticks_as_head[srel_parent] = ticks_seen - head_ticks_from[srel_parent];
         released_known[srel_parent] = 1;
+        if (srel_info[19] === 1'b1) begin
+          timeout_flagged[srel_parent] = 1;
+          flagged_waiting++;
+        end
         parent_flow[srel_parent] = -1;
         parents_held--;
       end
@@ -217,7 +229,18 @@ module rou_slice_assertions #(
           else $error("slice %s timed out parent %0d at edge %0d after %0d ticks at the head of its flow, at least %0d needed",
                       slice_path, err_parent, edge_number, released_known[err_parent] ? ticks_as_head[err_parent] : 0,
                       TIMEOUT_TICKS);
+
+        // The release itself carries the timeout flag, at this edge or before
+        timeout_error_flagged: assert (timeout_flagged[err_parent])
+          else $error("slice %s timed out parent %0d at edge %0d, but its release had srel_info[19] clear", slice_path,
+                      err_parent, edge_number);
+        if (timeout_flagged[err_parent]) begin
+          timeout_flagged[err_parent] = 0;
+          flagged_waiting--;
+        end
       end
+      error_cause_known: assert (err_valid !== 1'b1 || (err_cause >= 3'd1 && err_cause <= 3'(CAUSE_RESERVED)))
+        else $error("slice %s reported error cause %0d at edge %0d", slice_path, err_cause, edge_number);
 
       // Create: it enters the create queue in the cycle after the edge that samples it
       if (new_valid === 1'b1) begin
@@ -241,6 +264,14 @@ module rou_slice_assertions #(
         quiet_edges++;
       end
       quiet_at_edge = quiet_edges >= QUIET_EDGES;
+
+      // Every release flagged as timed out has had its timeout error once the slice is quiet
+      timeout_flag_with_error: assert (!quiet_at_edge || flagged_waiting == 0)
+        else begin
+          $error("slice %s is quiet at edge %0d with %0d releases flagged as timed out and no timeout error", slice_path,
+                 edge_number, flagged_waiting);
+          flagged_waiting = 0;
+        end
     end
   end
 
@@ -286,6 +317,7 @@ bind rou_slice rou_slice_assertions #(
   .srel_valid  (srel_valid),
   .srel_credit (srel_credit),
   .srel_parent (srel_parent),
+  .srel_info   (srel_info),
   .err_valid   (err_valid),
   .err_cause   (err_cause),
   .err_parent  (err_parent),

@@ -153,13 +153,16 @@ module rou_slice_merge (
     wire [31:0] older_other = m1_row_hit3 ? m3_other : sram_other;
     wire [31:0] other_half = from_m2 ? m2_other : older_other;
 
-    // M1: checks, lowest cause first
+    // M1: checks, lowest cause first. The reserved status bit (cause 6) ranks below a repeated unit
     wire        cause_free = ~m1_allocated | m1_timing_out;
     wire        cause_count = m1_count != m1_parent_count;
     wire        cause_range = m1_unit > m1_parent_count;
+    wire        cause_reserved = m1_status[3];
     wire        early_error = cause_free | cause_count | cause_range;
     wire [2:0]  early_cause = cause_free ? 3'd1 : cause_count ? 3'd2 : 3'd3;
-    wire        accepted = m1_valid & ~early_error & ~merged[33];
+    wire        late_error = merged[33] | cause_reserved;
+    wire [2:0]  late_cause = merged[33] ? 3'd4 : 3'd6;
+    wire        accepted = m1_valid & ~early_error & ~late_error;
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -169,7 +172,7 @@ module rou_slice_merge (
         end else begin
             m2_write <= accepted;
             m2_done <= accepted & merged[32];
-            error_valid <= m1_valid & (early_error | merged[33]);
+            error_valid <= m1_valid & (early_error | late_error);
         end
     end
 
@@ -178,7 +181,7 @@ module rou_slice_merge (
         m2_unit <= m1_unit;
         m2_handle <= m1_handle;
         m2_row <= m1_upper ? {merged[31:0], other_half} : {other_half, merged[31:0]};
-        error_cause <= early_error ? early_cause : 3'd4;
+        error_cause <= early_error ? early_cause : late_cause;
     end
 
     // M2: write back both copies and the handle

@@ -34,6 +34,7 @@ module rou_regs #(
     localparam [15:0] ADDRESS_CONFIG = 16'h000C;
     localparam [15:0] ADDRESS_ERROR_BASE = 16'h0010;
     localparam [15:0] ADDRESS_LAST_ERROR = 16'h0024;
+    localparam [15:0] ADDRESS_ERROR_STATUS = 16'h0028;
     localparam [15:0] ADDRESS_PARENTS_BASE = 16'h0030;
     localparam [15:0] ADDRESS_DISPATCH_COUNT = 16'h0040;
     localparam [15:0] ADDRESS_COMPLETION_BASE = 16'h0044;
@@ -147,12 +148,12 @@ module rou_regs #(
     endgenerate
 
     // Error counts by cause, each summed over the four slices
-    reg [2:0]  cause_events [1:5];
-    reg [31:0] error_count [1:5];
+    reg [2:0]  cause_events [1:6];
+    reg [31:0] error_count [1:6];
 
     genvar cause;
     generate
-        for (cause = 1; cause <= 5; cause = cause + 1) begin : g_cause
+        for (cause = 1; cause <= 6; cause = cause + 1) begin : g_cause
             reg [2:0] events;
             integer   slice;
 
@@ -210,7 +211,7 @@ module rou_regs #(
     // is the only time they are read.
     wire counting = dispatch_event | (|completion_event) | release_event | (|error_valid) |
                     (|cause_events[1]) | (|cause_events[2]) | (|cause_events[3]) | (|cause_events[4]) |
-                    (|cause_events[5]);
+                    (|cause_events[5]) | (|cause_events[6]);
     wire arriving = dispatch_accept | release_accept | (|err_valid);
     wire status_moved = (parents_held != parents_in_use) | (slice_free != slice_has_free);
 
@@ -232,6 +233,7 @@ module rou_regs #(
             ADDRESS_ERROR_BASE + 16'h000C: access_read_data = error_count[4];
             ADDRESS_ERROR_BASE + 16'h0010: access_read_data = error_count[5];
             ADDRESS_LAST_ERROR: access_read_data = {last_valid, 16'd0, last_cause, 2'd0, last_tag};
+            ADDRESS_ERROR_STATUS: access_read_data = error_count[6];
             ADDRESS_PARENTS_BASE: access_read_data = {23'd0, parents_held[8:0]};
             ADDRESS_PARENTS_BASE + 16'h0004: access_read_data = {23'd0, parents_held[17:9]};
             ADDRESS_PARENTS_BASE + 16'h0008: access_read_data = {23'd0, parents_held[26:18]};
