@@ -1,6 +1,6 @@
 # Testbench of rou_top in Verilator (make bench) and in Poppy (make bench-four-state)
 # Select runs by name with RUNS, for example: make bench RUNS="resets errors"
-# SOURCE_ROOT holds the RTL, models and cells, BENCH_ROOT the testbench, for example build/eco/src for release 1.3
+# SOURCE_ROOT holds the RTL, models and cells, BENCH_ROOT the testbench, for example build/eco/src for an ECO
 
 BENCH_BUILD ?= build/bench
 BENCH_TOP := rou_tb
@@ -21,8 +21,8 @@ BENCH_DESIGN := $(wildcard $(design_root)rtl/common/*.v $(design_root)rtl/slice/
 	$(design_root)models/*.v $(design_root)tb/cells/*.v)
 BENCH_FILES := $(addprefix $(bench_root),tb/rou_ref_model.sv tb/rou_port_assertions.sv tb/rou_tb.sv $(BENCH_CHECKS))
 
-# Runs, named as sign-off names them. Release 1.3 adds status (BENCH_EXTRA_RUNS=status).
-BENCH_RUNS := workload idle latency one_slice resets errors stalls directed random_1 random_2 random_3 $(BENCH_EXTRA_RUNS)
+# Runs, named as sign-off names them
+BENCH_RUNS := workload idle latency one_slice resets errors stalls directed random_1 random_2 random_3 status
 bench_args_workload := +test=workload
 bench_args_idle := +test=idle
 bench_args_latency := +test=latency
