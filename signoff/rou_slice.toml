@@ -46,6 +46,39 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
 
+# The same directed cases through the top, with the top's RTL as bench files as the slice's own bench has it
+[[extra_bench]]
+top = "rou_extra_tb"
+files = [
+    "rtl/common/rou_clock_mux.v",
+    "rtl/common/rou_reset_sync.v",
+    "rtl/common/rou_rr_arbiter.v",
+    "rtl/common/rou_sram_256x128.v",
+    "rtl/common/rou_sync.v",
+    "rtl/top/rou_cfg_port.v",
+    "rtl/top/rou_cfg_target.v",
+    "rtl/top/rou_cmp_port.v",
+    "rtl/top/rou_control.v",
+    "rtl/top/rou_crossbar.v",
+    "rtl/top/rou_desc_banks.v",
+    "rtl/top/rou_dispatch.v",
+    "rtl/top/rou_regs.v",
+    "rtl/top/rou_release_merge.v",
+    "rtl/top/rou_release_queue.v",
+    "rtl/top/rou_reset_ctrl.v",
+    "rtl/top/rou_slice_feed.v",
+    "rtl/top/rou_tag_alloc.v",
+    "rtl/top/rou_timeout_tick.v",
+    "rtl/top/rou_top.v",
+    "rtl/top/rou_voq.v",
+    "tb/rou_ref_model.sv",
+    "tb/rou_port_assertions.sv",
+    "tests/extra_bench/rou_extra_tb.sv",
+]
+inc = ["rtl/include"]
+plusargs = ["+test=merge_drain", "+test=repeat_behind", "+test=timeout_errors"]
+timescale = "1ns/1ps"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
