@@ -94,3 +94,65 @@ bench-bad: $(VERILATOR_BENCH)
 		echo "cases of $$run that failed:"; \
 		grep -o '^MISMATCH \[[^]]*\]' $(BENCH_BUILD)/verilator/$$run.log | sort | uniq -c | sed 's/^ */    /'; \
 	done
+
+# Directed cases outside the locked testbench, one run for each name in EXTRA_RUNS, in Verilator
+# (bench-extra) and in Poppy (bench-extra-four-state). bench-extra-bad runs them on a copy of the RTL with the
+# patches of tests/extra_bench/bad applied, and passes only when a run fails.
+EXTRA_BUILD := build/bench_extra
+EXTRA_TOP := rou_extra_tb
+EXTRA_FILES := tb/rou_ref_model.sv tb/rou_port_assertions.sv tests/extra_bench/rou_extra_tb.sv
+EXTRA_RUNS := merge_drain repeat_behind timeout_errors
+EXTRA_VERILATOR := $(EXTRA_BUILD)/verilator/$(EXTRA_TOP)
+EXTRA_POPPY_FILES := $(EXTRA_BUILD)/poppy/files.f
+EXTRA_BAD := $(EXTRA_BUILD)/bad
+EXTRA_BAD_PATCHES := $(wildcard tests/extra_bench/bad/*.patch)
+EXTRA_BAD_DESIGN := $(patsubst $(design_root)rtl/%,$(EXTRA_BAD)/rtl/%,$(BENCH_DESIGN))
+
+# $(1): build folder, $(2): design files, $(3): include folder
+define extra_build
+	@mkdir -p $(1)
+	verilator $(VERILATOR_FLAGS) -I$(3) --top-module $(EXTRA_TOP) --Mdir $(1) -o $(EXTRA_TOP) -j $(BENCH_THREADS) \
+		$(2) $(EXTRA_FILES) > $(1)/build.log 2>&1 || { grep -m5 '%Error' $(1)/build.log; exit 1; }
+endef
+
+# $(1): log folder, $(2): simulator command. A run passes as in bench_loop.
+define extra_loop
+	failed=0; \
+	for name in $(EXTRA_RUNS); do \
+		log=$(1)/$$name.log; start=$$(date +%s.%N); \
+		$(2) +test=$$name +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; code=$$?; \
+		seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+		if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|%Error\|%Fatal' $$log; then \
+			verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+		printf '%-15s %-4s %6.2f s\n' $$name $$verdict $$seconds; \
+		if [ $$verdict = FAIL ]; then grep -m3 'MISMATCH\|ASSERTION\|BENCH FAIL\|%Error' $$log | sed 's/^/    /'; fi; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "$$failed run(s) failed"; exit 1; }
+endef
+
+.PHONY: bench-extra bench-extra-four-state bench-extra-bad
+
+$(EXTRA_VERILATOR): $(BENCH_DESIGN) $(EXTRA_FILES) $(wildcard $(BENCH_INCLUDE)/*.vh) tools/sim.mk
+	$(call extra_build,$(EXTRA_BUILD)/verilator,$(BENCH_DESIGN),$(BENCH_INCLUDE))
+
+$(EXTRA_POPPY_FILES): $(BENCH_DESIGN) $(EXTRA_FILES) tools/sim.mk
+	@mkdir -p $(EXTRA_BUILD)/poppy
+	@printf '%s\n' -I $(BENCH_INCLUDE) $(BENCH_DESIGN) $(EXTRA_FILES) > $@
+
+bench-extra: $(EXTRA_VERILATOR)
+	@$(call extra_loop,$(EXTRA_BUILD)/verilator,$(EXTRA_VERILATOR))
+
+bench-extra-four-state: $(EXTRA_POPPY_FILES)
+	@$(call extra_loop,$(EXTRA_BUILD)/poppy,poppy sim -f $(EXTRA_POPPY_FILES) --top $(EXTRA_TOP) --seed 1 \
+		--threads $(BENCH_THREADS) --cache $(EXTRA_BUILD)/poppy/cache)
+
+bench-extra-bad:
+	@test -n "$(EXTRA_BAD_PATCHES)" || { echo "tests/extra_bench/bad holds no patch"; exit 1; }
+	rm -rf $(EXTRA_BAD)
+	mkdir -p $(EXTRA_BAD)
+	cp -r $(design_root)rtl $(EXTRA_BAD)/rtl
+	for patch in $(EXTRA_BAD_PATCHES); do patch -d $(EXTRA_BAD) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	$(call extra_build,$(EXTRA_BAD)/verilator,$(EXTRA_BAD_DESIGN),$(EXTRA_BAD)/rtl/include)
+	@if ( $(call extra_loop,$(EXTRA_BAD)/verilator,$(EXTRA_BAD)/verilator/$(EXTRA_TOP)) ); then \
+		echo "bench-extra-bad: every run passed on the patched RTL, so the cases miss the fault"; exit 1; \
+	else echo "bench-extra-bad: a run fails on the patched RTL, as it must"; fi
