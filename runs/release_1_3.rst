@@ -113,6 +113,11 @@ ECO figures
      -
      -
 
+The two counts of nets differ by what they count. The ECO stage's own verdict lines give the nets whose wires it
+destroyed and routed again, 32 in the slice and 619 at the top. The table gives sign-off's ``frozen`` figure
+``nets_rerouted``, 38 and 718, which compares every net's wiring with the 1.2 DEF and so also counts the neighbours
+whose wires the detailed router moved while it routed the changed nets. The goals bound the sign-off figure.
+
 The estimates came from the patch. The slice's eight changed register inputs need one or two gates each, and the
 top needs 35 flops, a 32-bit incrementer by up to four and a three-bit event sum (about 150 gates), a decode and
 a gate for each of the 32 read-data bits, and the branch gate's enable term, with room for repair buffers. The
