@@ -183,8 +183,25 @@ for {set k 0} {$k < $chain_count} {incr k} {
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+    if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+        continue
+    }
+    # A spare flop that an ECO has put to use drives something, and belongs on a chain like any other
+    set output [[$inst findITerm QN] getNet]
+    set used [expr {$output ne "NULL" && [llength [$output getITerms]] + [llength [$output getBTerms]] > 1}]
+    if {![string match spare_* [$inst getName]] || $used} {
         incr scan_flops
+        continue
+    }
+    if {[dict exists $on_chain [$inst getName]]} {
+        lappend failures "spare flop [$inst getName] is on scan chain [dict get $on_chain [$inst getName]]"
+    }
+    foreach pin {SI SE D} {
+        set net [[$inst findITerm $pin] getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || ![regexp {^TIELO} [[[$driver getInst] getMaster] getName]]} {
+            lappend failures "spare flop [$inst getName] has $pin off its island's tie"
+        }
     }
 }
 if {[dict size $on_chain] != $scan_flops} {

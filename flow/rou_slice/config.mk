@@ -48,8 +48,17 @@ export PDN_TCL = $(FLOW_DIR)/rou_slice/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/rou_slice/global_place.tcl
 export SCAN_CHAINS = 8
+
+# Spare islands, about 2% of the routed standard-cell area (36 of 2.90 um2): one on each point of a grid of at
+# most 22 um that has logic around it, and the rest where the merge and release flops are densest
+export SPARE_MIX = $(FLOW_DIR)/rou_slice/spare_mix.txt
+export SPARE_ISLANDS = 36
+export SPARE_PITCH = 22
+export SPARE_SEARCH = 8
+export SPARE_HOT = u_merge.* u_release.*
+export SPARE_CLOCK_GATE = u_clock_gate.u_icg
 
 # Routing layers: the slice keeps to M1 to M5, so the top may cross it on M6
 # and M7

@@ -111,6 +111,8 @@ foreach corner {slow fast} {
     puts [format "sram: %s, mean register %.1f ps, SRAM clocks %s" $corner [mean_clock_arrival core_clk $corner] [join $line ", "]]
 }
 
+source [file join [file dirname [info script]] .. common spare_protect.tcl]
+
 # Port budgets against the built tree
 # SDC_FILE is unset in this stage, so the constraints come under their own
 # name. The SDC's create_clock makes the clock ideal again.

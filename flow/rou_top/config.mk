@@ -48,6 +48,17 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Spare islands, about 2% of the routed standard-cell area (70 of 2.87 um2): one on each point of a grid of at
+# most 25 um that has logic around it, and the rest where the register block, tag allocation and release merge
+# flops are densest
+export POST_GLOBAL_PLACE_TCL = $(ROU_ROOT)/flow/common/spares.tcl
+export SPARE_MIX = $(TOP_FLOW)/spare_mix.txt
+export SPARE_ISLANDS = 70
+export SPARE_PITCH = 25
+export SPARE_SEARCH = 8
+export SPARE_HOT = u_control.u_regs.* allocation* u_release_merge.*
+export SPARE_CLOCK_GATE = *u_branch_gate.u_icg
 export SKIP_REPORT_METRICS = 1
 
 # Routing layers

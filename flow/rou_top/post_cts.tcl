@@ -37,6 +37,8 @@ foreach corner {slow fast} {
 }
 close $report
 
+source [file join $::env(TOP_FLOW_DIR) .. common spare_protect.tcl]
+
 # Port budgets against the built tree
 # SDC_FILE is unset in this stage, so the constraints come under their own name. The SDC's create_clock makes the
 # clock ideal again.
