@@ -15,8 +15,10 @@
 #   make signoff       release 1.4: both levels from a clean build, their sign-off held to runs/signoff.csv (RECORD=1
 #                      renews it), and the own checks on the routed design
 #   make handoff       hand-off views of both routed levels into build/handoff
+#   make spares        the spare islands of both levels, placed and routed, against their plan and each other, and the
+#                      check's bad cases (make spare-pictures: each routed level with its spares)
 #   make bench-extra   the directed cases outside the locked testbench, in Verilator (make bench-extra-four-state:
-#                      the four-state simulator)
+#                      the four-state simulator, make bench-extra-bad: they must fail on a broken copy of the RTL)
 #   make eco-sources   ECO tooling for the next release: rtl/, tb/ and models/ with the patches of eco/ applied, in
 #                      build/eco/src (eco/ holds none since release 1.4 folded release 1.3's)
 #   make eco-layout    the ECO stage on the routed levels, into build/eco/LEVEL/final, with its pictures
@@ -41,7 +43,7 @@ CI_OUT := build/ci
 	eco-pictures eco-equiv clean
 
 # Simulation
-bench bench-four-state:
+bench bench-four-state bench-extra bench-extra-four-state bench-extra-bad:
 	$(MAKE) --no-print-directory -f tools/sim.mk $@
 
 # Protocol models
@@ -124,7 +126,7 @@ ci-function:
 	signoff run signoff/rou_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
 CI_STEPS := ci-function slice slice-equiv top check-plan early reset-x reset-x-bad branch-gates branch-gates-bad scan-shift scan-shift-bad \
-	final-figures-cases
+	final-figures-cases spares-placed spares-cases bench-extra bench-extra-bad
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -142,6 +144,7 @@ signoff: slice slice-route top top-layout
 	$(MAKE) idle-power
 	$(MAKE) idle-power-bad
 	$(TOP_FLOW) top-cell-origin top-hold-classes-bad top-hold-classes
+	$(MAKE) spares spare-pictures
 
 # ECO sources. The patches of eco/ apply to a fresh copy of the RTL, testbench and models, in a staging folder of
 # each run's own, and only the files whose content differs are copied on into build/eco/src, so that
@@ -242,3 +245,57 @@ eco-handoff:
 clean:
 	rm -rf build/rou_slice build/rou_slice_route build/rou_top build/bench build/ci build/model build/signoff \
 		build/flat_timing build/final_figures build/idle_power build/scan_final build/eco build/eco_equiv
+
+# Spare-cell islands of both levels: the placed and final layouts each on their own, the placed against the final,
+# and the check's cases. Each level runs every step before it fails, so that one miss hides no other.
+SPARES := build/spares
+SPARE_PICTURES := build/spare_pictures
+SPARE_MACROS_rou_slice := $(PLATFORM_LEF)/fakeregfile_128x64.lef $(PLATFORM_LEF)/fakeram7_256x32.lef
+SPARE_MACROS_rou_top := $(PLATFORM_LEF)/fakeram_256x128.lef build/rou_slice/abstract/rou_slice.lef
+SPARE_RECORD_rou_slice := build/rou_slice/flow/reports/asap7/rou_slice/base/spares.txt
+SPARE_RECORD_rou_top := build/rou_top/reports/asap7/rou_top/base/spares.txt
+SPARE_RESOLUTION_rou_slice := 0.1
+# The register block's gate keeps six islands' flops, for a register-sized fix there
+SPARE_FLOORS_rou_top := --flop-floor u_control.u_regs.u_branch_gate.u_icg=12
+SPARE_RESOLUTION_rou_top := 0.25
+
+.PHONY: spares spares-cases spares-placed spares-placed-rou_slice spares-placed-rou_top spares-rou_slice spares-rou_top spare-pictures spare-picture-rou_slice spare-picture-rou_top
+
+spares:
+	$(MAKE) --no-print-directory -k spares-rou_slice spares-rou_top spares-cases
+
+spares-rou_slice spares-rou_top: spares-%:
+	mkdir -p $(SPARES)
+	set -o pipefail; status=0; \
+	python3 scripts/spare_report.py report $* --def build/$*/$*_placed.def --cell-lefs $(CELL_LEFS) \
+		--macro-lefs $(SPARE_MACROS_$*) --mix flow/$*/spare_mix.txt --record $(SPARE_RECORD_$*) \
+		$(SPARE_FLOORS_$*) | tee $(SPARES)/$*_placed.txt || status=1; \
+	python3 scripts/spare_report.py report $* --def build/$*/final/$*.def --cell-lefs $(CELL_LEFS) \
+		--macro-lefs $(SPARE_MACROS_$*) --mix flow/$*/spare_mix.txt | tee $(SPARES)/$*_final.txt || status=1; \
+	python3 scripts/spare_report.py compare $* --placed build/$*/$*_placed.def --final build/$*/final/$*.def \
+		| tee $(SPARES)/$*_compare.txt || status=1; \
+	exit $$status
+
+spares-cases:
+	python3 scripts/spare_report.py cases tests/cases/spares
+
+# The placed levels alone, as CI has them
+spares-placed: spares-placed-rou_slice spares-placed-rou_top
+
+spares-placed-rou_slice spares-placed-rou_top: spares-placed-%:
+	mkdir -p $(SPARES)
+	set -o pipefail; python3 scripts/spare_report.py report $* --def build/$*/$*_placed.def --cell-lefs $(CELL_LEFS) \
+		--macro-lefs $(SPARE_MACROS_$*) --mix flow/$*/spare_mix.txt --record $(SPARE_RECORD_$*) \
+		$(SPARE_FLOORS_$*) | tee $(SPARES)/$*_placed.txt
+
+# One picture of each routed level with its spare cells drawn in one colour
+spare-pictures: spare-picture-rou_slice spare-picture-rou_top
+	ls $(SPARE_PICTURES)/*.png
+
+spare-picture-rou_slice spare-picture-rou_top: spare-picture-%:
+	mkdir -p $(SPARE_PICTURES)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SPARE_MACROS_$*)" \
+		PICTURE_DEF=build/$*/final/$*.def PICTURE_RESOLUTION=$(SPARE_RESOLUTION_$*) \
+		PICTURE_FILE=$(abspath $(SPARE_PICTURES))/$*_spares.png \
+		openroad -exit flow/common/spare_picture.tcl > $(SPARE_PICTURES)/$*.log 2>&1 \
+		|| { tail -5 $(SPARE_PICTURES)/$*.log; exit 1; }

@@ -16,12 +16,14 @@ STAGES = [
     ("6_final", "fill"),
 ]
 ORIGINS = ["synthesis", "placement repair", "clock tree", "repair after the tree", "hold buffers", "routing repair",
-           "ECO", "taps and end caps", "fill"]
+           "ECO", "spare cells", "taps and end caps", "fill"]
 PHYSICAL = {"taps and end caps", "fill"}
 CLOCK_TREE_NAME = re.compile(r"^(clkbuf|clkload|htree|spine_delay|tap_clock|sram_clock|cts)", re.IGNORECASE)
 # Delay chain stages that the balance on global routes may add
 CLOCK_CHAIN_NAME = re.compile(r"^(spine_delay|sram_clock_delay)")
 HOLD_NAME = re.compile(r"^hold\d")
+# Spare islands and their tie cells, made after global placement
+SPARE_NAME = re.compile(r"^spare_\d{3}_[a-z0-9]+_\d+$")
 FILL_MASTER = re.compile(r"^(FILLER|DECAP)")
 TAP_MASTER = re.compile(r"^TAPCELL")
 
@@ -45,6 +47,8 @@ def origin_of(name, master, stage_origin):
         return "fill"
     if TAP_MASTER.match(master):
         return "taps and end caps"
+    if SPARE_NAME.match(name):
+        return "spare cells"
     if HOLD_NAME.match(name):
         return "hold buffers"
     if stage_origin == "clock tree" and not CLOCK_TREE_NAME.match(name):

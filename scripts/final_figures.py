@@ -19,6 +19,7 @@ SLVT_SUFFIX = "_ASAP7_75t_SL"
 HOLD_NAME = re.compile(r"hold\d+$")
 HOLD_MASTER = re.compile(r"(BUF|HB)")
 FILL_MASTER = re.compile(r"(FILL|DECAP)")
+SPARE_NAME = re.compile(r"spare_\d{3}_[a-z0-9]+_\d+$")
 ROTATED = ("W", "E", "FW", "FE")
 
 
@@ -162,7 +163,7 @@ def placed_box(component, macros, units):
 def tally(design, macros, misses, label):
     """Sort the components by kind and add up what the figures need."""
     counts = {"cells": 0, "cell_area": 0.0, "slvt": 0, "hold": 0, "hold_area": 0.0, "taps": 0, "fill": 0,
-              "sram_area": 0.0, "srams": 0, "blocks": {}}
+              "spares": 0, "spare_area": 0.0, "sram_area": 0.0, "srams": 0, "blocks": {}}
     unknown = set()
     unplaced = []
     odd_hold = []
@@ -186,6 +187,9 @@ def tally(design, macros, misses, label):
             odd_class.add(f"{master} ({macro['class'] or 'no class'})")
         elif kind[1:2] == ["SPACER"] or FILL_MASTER.match(master):
             counts["fill"] += 1
+        elif SPARE_NAME.match(name):
+            counts["spares"] += 1
+            counts["spare_area"] += width * height
         else:
             counts["cells"] += 1
             counts["cell_area"] += width * height
@@ -233,10 +237,11 @@ def report_counts(counts, misses, label):
                f"{counts['slvt']} of {counts['cells']} cells")
 
 
-def report_utilization(label, area, region, planned):
-    percent = 100.0 * area / region
-    print(f"info {label} utilization {percent:.1f}% ({area:.0f} of {region:.0f} um2), "
-          f"planned {planned:.0f}%, no limit")
+def report_utilization(label, counts, region, planned):
+    area = counts["cell_area"] + counts["sram_area"]
+    spares = area + counts["spare_area"]
+    print(f"info {label} utilization {100.0 * spares / region:.1f}% with spares, {100.0 * area / region:.1f}% without "
+          f"({spares:.0f} and {area:.0f} of {region:.0f} um2), planned {planned:.0f}%, no limit")
 
 
 def check_slice(args, misses):
@@ -245,13 +250,12 @@ def check_slice(args, misses):
     design = read_def(args.def_file)
     counts = tally(design, macros, misses, "slice")
     print(f"     slice: {counts['cells']} standard cells with {counts['taps']} taps, "
-          f"{counts['fill']} fill and decap cells aside, {counts['srams']} SRAMs")
+          f"{counts['fill']} fill and decap cells and {counts['spares']} spare cells aside, {counts['srams']} SRAMs")
     report_counts(counts, misses, "slice")
     if counts["blocks"]:
         misses.fail(f"slice: {len(counts['blocks'])} hardened blocks inside the slice")
     x1, y1, x2, y2 = core_box(design, sites)
-    report_utilization("slice", counts["cell_area"] + counts["sram_area"], (x2 - x1) * (y2 - y1),
-                       PLANNED_UTILIZATION["slice"])
+    report_utilization("slice", counts, (x2 - x1) * (y2 - y1), PLANNED_UTILIZATION["slice"])
 
 
 def cross_area(design, slices, macros, misses):
@@ -288,7 +292,8 @@ def check_top(args, misses):
     design = read_def(args.def_file)
     counts = tally(design, macros, misses, "top")
     print(f"     top: {counts['cells']} standard cells with {counts['taps']} taps, "
-          f"{counts['fill']} fill and decap cells aside, {counts['srams']} SRAMs, {len(counts['blocks'])} slices")
+          f"{counts['fill']} fill and decap cells and {counts['spares']} spare cells aside, {counts['srams']} SRAMs, "
+          f"{len(counts['blocks'])} slices")
     report_counts(counts, misses, "top")
 
     # The block as a whole, each slice counted once per instance
@@ -304,7 +309,7 @@ def check_top(args, misses):
 
     area = cross_area(design, counts["blocks"], macros, misses)
     if area:
-        report_utilization("top", counts["cell_area"] + counts["sram_area"], area, PLANNED_UTILIZATION["top"])
+        report_utilization("top", counts, area, PLANNED_UTILIZATION["top"])
 
 
 def ir_figure(path, label, misses):

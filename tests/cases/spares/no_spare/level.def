@@ -1,0 +1,40 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN rou_slice ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 60000 12000 ) ;
+ROW ROW_0 asap7sc7p5t 1000 1080 N DO 1074 BY 36 STEP 54 270 ;
+COMPONENTS 9 ;
+    - TAP_0 TAPCELL_ASAP7_75t_R + FIXED ( 1000 1080 ) N ;
+    - TAP_1 TAPCELL_ASAP7_75t_R + FIXED ( 1000 5130 ) N ;
+    - u_clock_gate.u_icg ICGx1_ASAP7_75t_R + PLACED ( 2000 1080 ) N ;
+    - r0 SDFHx1_ASAP7_75t_R + PLACED ( 14000 2700 ) N ;
+    - r1 SDFHx1_ASAP7_75t_R + PLACED ( 24000 8100 ) N ;
+    - g0 INVx1_ASAP7_75t_R + PLACED ( 3998 1350 ) N ;
+    - g1 INVx1_ASAP7_75t_R + PLACED ( 18008 4860 ) N ;
+    - g2 NAND2x1_ASAP7_75t_R + PLACED ( 36020 9720 ) N ;
+    - g3 BUFx2_ASAP7_75t_R + PLACED ( 30002 2160 ) N ;
+END COMPONENTS
+PINS 6 ;
+    - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL ;
+    - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL ;
+    - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL ;
+    - scan_out[0] + NET scan_out[0] + DIRECTION INPUT + USE SIGNAL ;
+    - enable + NET enable + DIRECTION INPUT + USE SIGNAL ;
+    - result + NET result + DIRECTION INPUT + USE SIGNAL ;
+END PINS
+NETS 11 ;
+    - core_clk ( PIN core_clk ) ( u_clock_gate.u_icg CLK ) + USE CLOCK ;
+    - gclk ( u_clock_gate.u_icg GCLK ) ( r0 CLK ) ( r1 CLK ) + USE CLOCK ;
+    - scan_en ( PIN scan_en ) ( u_clock_gate.u_icg SE ) ( r0 SE ) ( r1 SE ) + USE SIGNAL ;
+    - scan_in[0] ( PIN scan_in[0] ) ( r0 SI ) + USE SIGNAL ;
+    - chain_0 ( r0 QN ) ( r1 SI ) ( g1 A ) + USE SIGNAL ;
+    - scan_out[0] ( r1 QN ) ( PIN scan_out[0] ) + USE SIGNAL ;
+    - enable ( PIN enable ) ( g0 A ) + USE SIGNAL ;
+    - n0 ( g0 Y ) ( u_clock_gate.u_icg ENA ) ( g2 A ) + USE SIGNAL ;
+    - n1 ( g1 Y ) ( r0 D ) ( g2 B ) + USE SIGNAL ;
+    - n2 ( g2 Y ) ( r1 D ) ( g3 A ) + USE SIGNAL ;
+    - result ( g3 Y ) ( PIN result ) + USE SIGNAL ;
+END NETS
+END DESIGN
