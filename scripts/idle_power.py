@@ -23,7 +23,7 @@ PERIOD_PS = 1111
 # Parts of the block's power split, as each power session reports them
 CLOCK_CELL_PARTS = (("htree", "H-tree buffers"), ("clock_buffers", "other clock buffers and inverters"),
                     ("clock_gates", "clock gates"))
-INSTANCE_REPORTS = ("srams", "htree", "clock_buffers", "clock_gates", "registers", "register_clock_pins")
+INSTANCE_REPORTS = ("srams", "htree", "clock_buffers", "clock_gates", "registers", "register_clock_pins", "spares")
 SPLIT_SESSIONS = (("idle", "TT"), ("full load", "TT"), ("idle", "SS"), ("full load", "SS"))
 SUM_TOLERANCE = 0.005
 SRAM_COUNT = 32
@@ -270,7 +270,7 @@ def session_inputs(path, label, verdict):
     found = {}
     for line in lines:
         for key in ("window", "corner", "activity", "netlists", "srams", "standard cells", "clock gates",
-                    "htree buffers", "clock buffers", "registers"):
+                    "htree buffers", "clock buffers", "registers", "spares"):
             if line.startswith(key + " "):
                 found[key] = line[len(key) + 1:].strip()
         if line.startswith("parasitics "):
@@ -307,7 +307,8 @@ def split_session(window, corner, folder, verdict):
                   + ", ".join(f"{level} {levels.get(level, 'not listed')}" for level in ("slice", "top")) + ")")
     counts = {name: count for name, (count, _) in reports.items()}
     for name, key in (("srams", "srams"), ("htree", "htree buffers"), ("clock_buffers", "clock buffers"),
-                      ("clock_gates", "clock gates"), ("registers", "registers"), ("register_clock_pins", "registers")):
+                      ("clock_gates", "clock gates"), ("registers", "registers"), ("register_clock_pins", "registers"),
+                      ("spares", "spares")):
         verdict.check(inputs.get(key) == str(counts[name]),
                       f"{label}: {name} report holds {counts[name]} instances, the session counted {inputs.get(key)}")
     verdict.check(counts["srams"] == SRAM_COUNT, f"{label}: {counts['srams']} SRAMs reported ({SRAM_COUNT} expected)")
@@ -333,6 +334,7 @@ def split_session(window, corner, folder, verdict):
     figure["other_cells"] = figure["standard_cells"] - figure["clock_network"]
     figure["srams"] = sums["srams"]["total"]
     figure["total"] = group_mw["Total"]
+    figure["spares"] = sums["spares"]["total"]
     verdict.check(figure["other_cells"] >= 0.0,
                   f"{label}: {figure['other_cells']:.4f} mW left for the other standard cells")
     return {"figures": figure, "counts": counts, "activity": inputs.get("activity"),
@@ -393,6 +395,7 @@ def split(args):
             ("clock_network", "clock network"),
             ("other_cells", "other standard cells"),
             ("standard_cells", "standard cells"),
+            ("spares", f"of them spare cells ({counts.get('spares', '?')})"),
             ("srams", f"SRAMs ({counts.get('srams', '?')}), estimate *"),
             ("total", "whole block, estimate *"))
     lines = ["Power of rou_top with its four slices, flat, from the final netlists and both SPEFs, in mW",

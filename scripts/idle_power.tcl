@@ -132,6 +132,15 @@ instance_report $clock_buffers $report_dir/clock_buffers.json
 set registers [get_cells [all_registers -cells] -filter "ref_name !~ fake*"]
 instance_report $registers $report_dir/registers.json
 
+# Spare cells, counted in their kinds above as well
+set spares {}
+foreach cell $cells {
+    if {[string match spare_* [get_name $cell]]} {
+        lappend spares $cell
+    }
+}
+instance_report $spares $report_dir/spares.json
+
 # What the figures rest on
 set summary [open $report_dir/inputs.txt w]
 puts $summary "window $window"
@@ -148,6 +157,7 @@ puts $summary "clock gates [llength $clock_gates]"
 puts $summary "htree buffers [llength $htree_buffers]"
 puts $summary "clock buffers [llength $clock_buffers]"
 puts $summary "registers [llength $registers]"
+puts $summary "spares [llength $spares]"
 close $summary
 
 # Clock-pin power of the registers
