@@ -1,5 +1,11 @@
 # Spare cell islands after global placement
 
+# A run with SPARE_ISLANDS = 0 builds the level without spares, to measure what they cost
+if {$::env(SPARE_ISLANDS) == 0} {
+    puts "spares: none set"
+    return
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
