@@ -240,11 +240,13 @@ def compare(args):
     return 0
 
 
-def instance_sum(path, label, verdict):
+def instance_sum(path, label, verdict, may_be_empty=False):
     """Number of instances in a report_power -instances JSON file, and their summed power in mW."""
     entries = read_json(path, verdict)
     if entries is None:
         return None
+    if may_be_empty and entries == []:
+        return 0, dict.fromkeys(("internal", "switching", "leakage", "total"), 0.0)
     if not isinstance(entries, list) or not entries:
         verdict.check(False, f"{label}: {path} holds no instance")
         return None
@@ -288,7 +290,9 @@ def split_session(window, corner, folder, verdict):
     folder = Path(folder)
     inputs = session_inputs(folder / "inputs.txt", label, verdict)
     groups = read_json(folder / "groups.json", verdict)
-    reports = {name: instance_sum(folder / f"{name}.json", label, verdict) for name in INSTANCE_REPORTS}
+    # A level built without spares has none to report
+    reports = {name: instance_sum(folder / f"{name}.json", label, verdict, may_be_empty=name == "spares")
+               for name in INSTANCE_REPORTS}
     if inputs is None or groups is None or None in reports.values():
         return None
 
