@@ -83,12 +83,6 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 
-# Scan inputs into the register port's flops
-# A top chain that starts in the test clock mux's domain takes scan_in straight to a cfg_clk flop's SI, behind the
-# hold buffers that the port's zero minimum delay needs in shift (about 240 ps). In this mode scan_en holds every
-# SE at 0, so no scan_in value is captured, and the crossing keeps a bound of its own instead of the handshake's.
-set_max_delay 2000 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks cfg_clk]
-
 # Reset pins
 # Both resets assert asynchronously at the synchronizers and at the ready and acknowledge gates, and release through
 # the synchronizers, so their pin paths are bounded to 1 ns rather than timed to a clock edge.

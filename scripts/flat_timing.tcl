@@ -135,6 +135,15 @@ if {$extra_sdc ne ""} {
 set_propagated_clock [all_clocks]
 if {![llength [get_clocks -quiet $clock_name]]} { give_up $clock_name clock "$sdc defines no $clock_name" }
 
+# Scan inputs into the register port's flops in func
+# scan_en holds every SE at 0 in this mode, where sign-off found no path from scan_in into cfg_clk. The kit's
+# SDFH keeps an SI check that no SE condition guards, beside those that one does, so a top chain that starts in
+# the register port's domain would read as a scan_in path into cfg_clk under the handshake's 1 ns bound. The
+# shift sessions time these paths with the rest of the chains.
+if {$mode eq "func" && [llength [get_clocks -quiet cfg_clk]]} {
+    set_false_path -from [get_ports -quiet scan_in*] -to [get_clocks cfg_clk]
+}
+
 # Slack by path group
 file mkdir $report_dir
 file delete $report_dir/slice_ports.txt
