@@ -52,7 +52,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Spare islands, about 2% of the routed standard-cell area (70 of 2.87 um2): one on each point of a grid of at
 # most 25 um that has logic around it, and the rest where the register block, tag allocation and release merge
 # flops are densest
-export POST_GLOBAL_PLACE_TCL = $(ROU_ROOT)/flow/common/spares.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 export SPARE_MIX = $(TOP_FLOW)/spare_mix.txt
 export SPARE_ISLANDS = 70
 export SPARE_PITCH = 25
