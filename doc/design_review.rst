@@ -470,3 +470,107 @@ cases cover them. Two questions could not be settled by reading and are left to
 the ECO's sign-off: the setup slack of the new path from the merge word read to
 the error cause in M1, and the balance of the top's scan chains with the 35 new
 flops.
+
+Spare cells (release 1.4)
+-------------------------
+
+The spare-cell plan of release 1.4 (specification, Spare cells) was reviewed by
+one reviewer who had no part in it, with the requirements, the specification
+and the plan, by reading alone. The reviewer also took cell sizes, leakage, pin
+capacitance and SDFHx1 timing from the kit's LEF and Liberty to recompute the
+figures, and read no flow script, RTL or layout. Rows R1 to R7 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - At the top a spare flop took the branch gate of the nearest gated
+       register, so its place, not its function, chose its clock. A new
+       register-block flop (1.3 added 35) taken from an island whose nearest
+       register is in dispatch is clocked only while dispatch is busy, and
+       moving its clock breaks the ECO's frozen clock tree. About 5 islands
+       would have had the register block's gate.
+     - serious
+     - Islands placed for a named unit take that unit's gate, and the islands
+       where change is likeliest are shared in turn among the named units.
+       The specification states that a spare flop serves only its own gate's
+       group, that a fix elsewhere ORs its load condition into the gate's
+       enable, and that a change of 1.3's size stays an all-layer ECO.
+     - ``make spares``: spare flops by gate from the placed record, with a
+       floor for the register block's gate. No trial metal-only ECO has been
+       run.
+   * - R2
+     - Spares are told from logic by name. The first ECO that uses a spare
+       flop puts it on a chain and would fail the layout check, and a used
+       spare buffer would drop out of the hold-buffer share.
+     - minor
+     - The layout check takes a spare flop whose output has a load as used,
+       to be on a chain. The figures and the spare report still go by name,
+       which holds for this release, where no spare is used. The metal-only
+       ECO must count used spares by their loads.
+     - Layout check in CI (unused spare flops off the chains). The used-spare
+       rule has not run on a used spare.
+   * - R3
+     - A metal-only ECO can't add hold cells to the new shift hop from a spare
+       flop to its chain neighbour, which tolerates about 20 ps of late capture
+       clock at FF, against up to 50 ps of spread inside the slice.
+     - minor
+     - The neighbour is a flop on the spare's own leaf clock net or within
+       10 ps of its arrival at FF, and the island's buffers serve as a hold
+       delay where needed.
+     - The ECO's sign-off hold in ``shift`` and its scan shift simulation
+       (later release).
+   * - R4
+     - The plan did not say how a used spare clock gate joins scan. With its SE
+       still tied low, its flops get no clock in shift and drop out of their
+       chains, and a gate clocked from a leaf makes its flops late.
+     - minor
+     - The specification has the ECO take its CLK from a tree level above the
+       leaves, move SE to the scan enable and put the group's reset and
+       ``test_mode`` into its enable.
+     - The ECO's scan shift simulation and skew (later release).
+   * - R5
+     - No SRAM channel width was given. A channel narrower than an island with
+       its halos (9.45 um in the slice, 9.99 um at the top) holding logic
+       would leave that logic far from any island, or stop the island stage.
+     - minor
+     - Every grid cell with logic takes an island, placed up to 16 um away
+       where its own point has no room, and the stage prints every point that
+       it leaves out. The slice's channels are 12 um (Floorplan). The distance
+       bound is checked on both placed levels in CI.
+     - ``make spares-placed`` in CI, ``make spares`` on the routed levels.
+   * - R6
+     - The islands where change is likeliest were ranked by one score over all
+       named units, so one dense unit could take them all and two could stand
+       side by side.
+     - minor
+     - The named units take turns, each its own best point. Points half a
+       step apart may both take islands, since denser islands are the aim
+       there.
+     - ``spares.txt`` of each level lists every island with its gate.
+   * - R7
+     - The Clock tree section said that clock nets above the registers run on
+       M6 and M7 in a paragraph on the slice, which routes on M1 to M5.
+     - minor
+     - The sentence now speaks of the top's spine tree, and slice clock nets
+       stay on M1 to M5.
+     - Sign-off's routing layers of the slice.
+
+The reviewer worked nine further cases and found that they hold: spare flops as
+sinks against the skew and insertion targets (under 2% of the sinks, no added
+tree level), the hold fixer, resizer and legalizer meeting spares (dont_touch
+and FIRM, tied inputs and open outputs leave them nothing to act on), scan
+stitching before the islands exist, equivalence, LVS and structure with open
+outputs and 27 to 29 tied inputs on a tie cell, leakage and static drop
+(negligible), the spine's arms (the outer columns move about 4 um inward), reach
+through M2 to M4 to the M1 pins, the four slice copies sharing one master, and
+the island areas, shares and grid figures, which recompute exactly. Two
+questions could not be settled by reading: the routing congestion at the
+islands, and whether an RVT spare is fast enough for a fix in the merge
+pipeline's critical loop.

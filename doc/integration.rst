@@ -6,6 +6,34 @@ slice ``rou_slice`` inside it. The NPU places two of them, one per half of the
 thread array. Each is 283.424 by 284.040 um, fixed at RTL freeze, and brings
 its clock tree from the ``core_clk`` pin.
 
+Changes in release 1.4
+----------------------
+
+Release 1.4 is the same function as release 1.3, built again from RTL to GDS
+with spare cells in both levels. No port, pin, outline, budget or register
+changes, and the hand-off views have the same names.
+
+Each level carries islands of unused cells, so that a later fix can change
+metal and vias alone (specification, Spare cells). Every slice has 36 islands
+and the top 70, each of 24 spare cells and two tie cells in two rows, about
+5.5 um wide. They stand on a grid over each level's standard-cell area, one in
+every grid cell that holds logic, with more in the slice's merge and release
+logic and at the top's register block, tag allocation and release merge, so
+that every logic cell lies within 20 um of an island. Their names start with
+``spare_``.
+
+For the chip, the spares are cells like any other in the netlist, the GDS and
+the views. Their inputs are tied low and their outputs are open, so they switch
+nothing, and the spare flops, which are clocked under a gate of their level,
+see a clock only while that gate is open. They must stay in place. A fix that
+uses them takes the spare of each kind it needs from the nearest island, cuts
+its inputs from the tie net, connects them and its output by new wires, and
+puts a used spare flop on a scan chain beside a neighbour. Every cell keeps its
+place, so the chip's base layers need no new masks for it, and the fix's
+sign-off holds the base layers to this release's. A metal-only fix of the slice changes all four slices, since they
+are copies of one master. The hand-off netlists keep the spares, and a chip
+netlist flow must not remove cells with open outputs from the block.
+
 Changes in release 1.3
 ----------------------
 

@@ -984,8 +984,9 @@ thirds of the hold cells off the paths into them. Inside the slice each SRAM's b
 first takes the net above the nearest leaf of the slice's tree, below the
 slice's root gate. It then moves one tree level up while it is late, or gets
 ``BUFx12f`` stages while it is early, until it meets the slice's mean register
-arrival at the slow corner. Clock nets above the registers are routed on M6
-and M7.
+arrival at the slow corner. At the top, the spine's clock nets above the
+registers are routed on M6 and M7, while every clock net inside a slice stays on
+M1 to M5.
 
 .. list-table::
    :header-rows: 1
@@ -1038,6 +1039,232 @@ trees above their root gates and their input registers, the spine's tree above
 its branch gates, the H-tree and the few ungated registers of the top. The idle
 limit is 15% of full load at TT and at SS, from the ``idle`` and ``workload``
 runs, and release 1.1 aims at 10% at TT.
+
+Spare cells
+-----------
+
+Release 1.3 changed the function by an ECO whose new cells went onto fill
+sites, so it changed every layer of both levels. From release 1.4 on, both
+levels carry islands of unused cells, so that a later fix can be a metal-only
+ECO. Such an ECO keeps the base layers, which its sign-off configuration checks
+with ``base_layers`` in the ``[frozen]`` table (the same cells in the same
+places, fill too). The four slices are copies of one master, so a metal-only
+change of the slice changes all four, and the slice's islands serve all four.
+Each slice island is therefore paid for four times.
+
+Island mix
+~~~~~~~~~~
+
+Every island of a level holds the same cells. The mix takes the cells that
+synthesis uses most at that level and the cells that the change of release 1.3
+needed. The table gives the spares per island, each cell's use in the 1.2
+synthesis netlists and the cells that 1.3 added. A blank means that the cell is
+not among the most used, or not among the groups named for 1.3, which added 12
+cells to the slice and 319 to the top. The top's 35 flops are the new cause-6
+counter and its event register.
+
+==================== ======= ======= ======== ======== ======= =======
+Cell                 Slice   Top     Slice    Top      Slice   Top
+                     spares  spares  use 1.2  use 1.2  1.3     1.3
+==================== ======= ======= ======== ======== ======= =======
+SDFHx1 (DFFHQNx1)    2       2       5,657    11,970           35
+ICGx1                1       1       593      1,734
+INVx1                4       4       4,075    8,066    1       66
+BUFx2                2       2
+NAND2x1              2       2                                 16
+NOR2x1               2       2       702                       8
+AND2x2               2       2       672                       49
+OR2x2                1       0                         1       8
+AND3x1               0       1                750              16
+AND4x1               0       1                                 20
+AO21x1               2       0       2,057    1,234
+OA21x2               1       0       1,019
+OAI21x1              0       1                                 9
+OA211x2              0       1                                 13
+AO32x1               1       0       1,496    894
+AO221x1              1       1       1,034    921
+OA22x2               1       0
+OA222x2              0       1                876              11
+XOR2x2               1       1       614
+TIEHIx1              1       1
+OA332x1              0       0       1,307    2,390
+OA331x1              0       0                2,328
+AO331x1              0       0                         1
+AND5x1               0       0                         1
+TIELOx1 (island tie) 2       2                         8
+==================== ======= ======= ======== ======== ======= =======
+
+Synthesis maps registers to DFFHQNx1, which the flow swaps for the scan flop
+SDFHx1, so the spare flop is SDFHx1. Two flops an island give the top 140,
+four times what 1.3 needed there, though spread over its gates (Spare flops
+and scan). Two-input gates, the buffer (for a long new net or a hold
+delay) and XOR2x2 (for counters) fit most changes. OA22x2 with an inverter on
+one input is a 2-to-1 select, which a register with an enable needs in front of
+a spare flop. Complex cells such as OA332x1 and OA331x1 are left out although
+synthesis uses them a lot, because a change rarely fits them. A function that
+no spare has is built from two or three spares, as 1.3's AO331x1 and AND5x1
+would have been. A constant 0 is taken from the island's tie net, as 1.3's eight
+tie-low cells would have been, and TIEHIx1 gives a constant 1.
+
+An island is 24 spares in the slice and 23 at the top, with two TIELOx1 tie
+cells. We computed its area from the cell sizes in the kit's LEF, 2.901 um2 in
+the slice and 2.873 um2 at the top. Its cells stand in two rows of nearly equal
+width, each row with its tie cell first and then the widest cells, so an island
+is 0.54 um high and about 5.4 um wide.
+
+Where islands stand
+~~~~~~~~~~~~~~~~~~~
+
+The islands are made at the end of global placement, after the scan chains are
+stitched. The level's core is cut into as many columns and rows as a pitch of at
+most 22 um (slice) or 25 um (top) needs, spread evenly, which gives a 5 by 6 grid
+of 19.9 by 19.4 um in the slice and a 12 by 12 grid of 23.6 um at the top. The
+middle of each grid cell takes an island when at least ten logic cells lie in
+that cell. The cells over the slices at the top take none, and neither do those
+beside the slice's SRAM row that see little but SRAM and halo. A channel between
+two SRAMs that holds enough logic, as their lower ends do, takes an island like
+any other point.
+
+The rest of the level's count goes where a change is likeliest. Each point of
+the half-step lattice that has ten logic cells near it is scored by the flops of
+the named units within half a step, and the best points not yet taken get the
+remaining islands. The named units are those that release 1.3 changed and those
+with the most control logic, in the slice the merge pipeline and the release
+path, at the top the register block, tag allocation and the release merge.
+
+Each island is then placed on the nearest two rows that share a free span wide
+enough for it. The stage finds the spans by query of the rows, the fixed cells
+(SRAMs and taps), the islands already placed and the hard blockages. The middle
+of the two rows must lie within 8 um of the point, and the island's start within
+16 um of it counted along x plus y. Where nothing fits, the stage doubles both
+and prints the island, so that a point at the edge of an arm moves inward. It
+stops with an error when an island still has no place, rather than leave it out.
+
+====================== ======================= ==============================
+Setting                Slice                   Top
+====================== ======================= ==============================
+``SPARE_ISLANDS``      36                      70
+``SPARE_PITCH``        22 um                   25 um
+``SPARE_SEARCH``       8 um                    8 um
+``SPARE_HOT``          ``u_merge.*``           ``u_control.u_regs.*``
+                       ``u_release.*``         ``allocation*``
+                                               ``u_release_merge.*``
+``SPARE_CLOCK_GATE``   ``u_clock_gate.u_icg``  ``*u_branch_gate.u_icg``
+====================== ======================= ==============================
+
+Every logic cell must have an island within 20 um of it, measured in a straight
+line to the island's centre. A cell inside a grid cell with an island is at most
+half the cell's diagonal from its middle, 13.9 um in the slice and 16.7 um at
+the top, so an island that stays within about 3 um of its point keeps the bound
+at the top, and one within 6 um in the slice. Islands moved further can exceed
+it, so the project's spare report measures the largest distance on each placed
+and routed level and fails above 20 um. It also gives the distance along x plus
+y, which is up to 1.4 times larger, for information.
+
+Area
+~~~~
+
+The number of islands is set to about 2% of each level's standard-cell area in
+the routed layouts of release 1.3 (4,617 um2 in the slice and 8,432 um2 at the
+top, without taps, fill, decap and SRAMs). The islands go inside the outline
+frozen at RTL freeze, so they raise utilization.
+
+=========================================== ================ ================
+Figure                                      Slice            Top
+=========================================== ================ ================
+islands                                     36               70
+spare cells (of them flops)                 864 (72)         1,610 (140)
+area of one island                          2.901 um2        2.873 um2
+area of the islands                         104.5 um2        201.1 um2
+standard-cell area, routed 1.3 layout       4,617 um2        8,432 um2
+planned share of the islands                2.3%             2.4%
+=========================================== ================ ================
+
+The top's share is higher because its arms are narrow against the pitch, so the
+grid alone takes about 60 of its islands. The stage lists every spare with its
+place, and a flop's gate, in ``spares.txt`` among the level's reports. The
+project's spare report gives each level's share and utilization with and
+without spares, and the release record gives the measured figures.
+
+Tie-off and protection
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare, except a flop's clock, is tied low to the tie net of
+its row (``spare_NNN_low_0`` or ``spare_NNN_low_1``), which that row's TIELOx1
+drives. Every output is left open. The cells are placed FIRM, so legalization
+moves the logic around them and never moves them. The tie cells, the tie nets
+and every spare but the flops are dont_touch from the moment they are made, so
+that repair, resizing and the hold fixer neither use, move nor remove them. The
+flops get dont_touch just after the clock tree is built, because the tree
+builder stops on a dont_touch sink.
+
+A spare is named ``spare_NNN_KIND_K`` after its island, its kind in the mix and
+its copy in the island (``spare_017_nand2_1``, ``spare_017_tie_0``). The
+``[frozen]`` table of sign-off, the project's scripts and the cell-origin table
+tell spares from logic by this name. The size figures count them apart. The
+hold-buffer and SLVT shares are given without them, since 816 RVT cells in
+each slice that are not hold buffers would dilute both, and utilization is
+given with and without them.
+
+Spare flops and scan
+~~~~~~~~~~~~~~~~~~~~
+
+Each spare flop is clocked by a clock gate of its level, in the slice the root
+gate and at the top a branch gate. An island placed for a named unit takes the
+gate of that unit's nearest register, and a grid island the gate of the nearest
+gated register of any unit. Its CLK is connected before the clock tree is built,
+so the tree builder balances it as a sink like any other. The spare flops thus
+count in the skew over every flop, in insertion delay and in idle power. They
+cost leakage, and clock power only while their gate is open, which it is not
+when the block is idle. An unclocked spare flop would cost only leakage, but the
+ECO that used it would have to add a sink to the clock tree and re-time it.
+
+A spare flop can therefore serve only registers of its own gate's group. A new
+register elsewhere, or one whose load condition the gate's enable does not
+hold, needs that condition ORed into the gate's enable with spare gates, which
+the ECO's equivalence proof checks because it proves clock gates as enables. No
+spare flop serves the slice's input registers on the ungated clock or the
+``cfg_clk`` registers of the top. The spare report lists the spare flops of
+each gate. A change of release 1.3's size, 35 new flops in the register block,
+is more than the islands hold under one gate, and stays an all-layer ECO.
+
+The spare clock gate is left unclocked, its CLK tied low like its other inputs,
+because a new gated group needs a clock connection of its own in any case. The
+ECO that uses it takes CLK from the tree level above the leaves, so that the
+group's flops arrive near their level's mean, moves its SE from the tie to the
+scan enable, and puts the group's reset and ``test_mode`` into its enable like
+every other gate's. Without the scan enable, the group's flops would get no
+clock in shift and drop out of their chains.
+
+Every spare flop stays off the scan chains, with D, SI and SE tied low. The
+layout check fails an unused spare flop that is on a chain or has one of these
+pins off its island's tie, and takes a spare flop whose output drives a load as
+a used one, which must be on a chain. An ECO that uses a spare flop puts it on a
+chain by metal, next to a flop on the spare's own leaf clock net, or one within
+10 ps of its arrival at FF. It cuts that neighbour's SI net, routes the net that
+drove it to the spare's SI and the spare's QN to the neighbour's SI, and moves
+the spare's SE from the tie to the scan enable. The new hop from the spare to the
+neighbour gets no hold cell in a metal-only change, and at FF it tolerates only
+about 20 ps of late capture clock, hence the choice of neighbour. The island's
+two buffers can serve as a hold delay where that is not enough. SDFH has only
+QN, so the chain's polarity after that point inverts, which the scan shift check
+reads from the netlist. The chain grows by one flop, well within the 10%
+balance.
+
+Using a spare in a metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each gate of a fix we take a spare of the kind needed from the nearest
+island that still has one, and a flop from an island under the right gate. The
+ECO cuts the spare's inputs from the tie net and connects them to the fix's
+signals, cuts the nets that the fix replaces at their loads, and routes the
+spare's output to those loads. A used spare flop also joins a chain as above.
+Only metal and vias change. The ECO's ``[frozen]`` table keeps ``base_layers``,
+so no cell is added, moved or removed and the fill stays as it is, and it keeps
+the clock tree unless the fix uses a spare clock gate. Used spares keep their
+names, since ``base_layers`` compares cells, so the ECO's own figures must tell
+used spares from unused ones by their loads. A slice fix is made once on the
+slice master and holds for all four copies.
 
 Targets
 -------
@@ -1148,6 +1375,18 @@ belongs to a release with ``srel_info[19]`` set, and every error cause is 1 to
 does not allow, so it runs in ``make bench`` and ``make bench-four-state``
 only.
 
+From release 1.4 the testbench of release 1.3 is the locked one, and an extra
+bench outside it, ``rou_extra_tb``, adds directed cases for three outcomes that
+1.3 reached only in random runs. ``merge_drain`` sends bit-17 units among good
+units of their parent, back to back, so that they meet the M1 bypass from M2,
+M3, the initial word and the SRAM. ``repeat_behind`` sends a unit again on the
+next edge, with bit 17 on either copy, and expects cause 4 for a bit-17 repeat
+and cause 6 for a bit-17 first copy. ``timeout_errors`` runs error bursts in
+consecutive cycles from one slice around its head timeout and checks every
+counter, ``LAST_ERROR`` and the timed-out release's summary. Sign-off reads it
+as an extra bench for coverage and mutants, and ``make bench-extra`` runs it
+in CI.
+
 The two Murphi models of the Protocol models document check the parent life
 cycle and the slice pipeline cycle by cycle, and ``make model`` runs them. What
 they find, and what their writer had to decide, is recorded there and taken into
@@ -1159,7 +1398,10 @@ share, idle power, utilization, the scan chains, a scan shift simulation through
 every chain and a four-state simulation in which no control output is unknown
 after reset. ``scripts/check_plan.py`` holds the placed design and the flow's
 settings to this floorplan (utilization, keep-outs, pin sides, macro
-orientation, chains and routing layers).
+orientation, chains and routing layers). ``scripts/spare_report.py`` holds each level's
+spare islands to the plan of Spare cells, on the placed level in CI and on the
+routed one in ``make signoff``, where it also checks that no spare moved or
+changed between placement and the final layout.
 
 Release 1.3 as an ECO
 ---------------------
