@@ -453,8 +453,9 @@ nothing was simulated. Rows E1 to E3 are the findings.
        with cause 6.
      - minor
      - The row is reworded. No outcome is wrong and no event is lost.
-     - ``errors``, ``timeout_meets_error`` (one error per trial). No directed
-       case sends errors in consecutive cycles beside a timeout.
+     - ``errors``, ``timeout_meets_error`` (one error per trial), and from
+       release 1.4 the extra bench's ``timeout_errors`` run (bursts of six
+       errors in consecutive cycles around the timeout).
 
 The reviewer traced seven further cases through the patched RTL and found them
 correct, each covered by a case of the ``status`` run: cause 6 beside causes 1

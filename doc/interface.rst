@@ -695,8 +695,9 @@ Completions and releases
        free. The release is the same in any order, because the status is ORed,
        the length summed and each handle kept by its unit index.
      - ``directed``, ``same_parent_back_to_back``, and ``status``,
-       ``complete_status_seven`` (every unit of a parent at one edge). Only the
-       random runs may send a dropped unit among them.
+       ``complete_status_seven`` (every unit of a parent at one edge), and the
+       extra bench's ``repeat_behind`` run, ``reserved_at_one_edge`` (a bit-17
+       copy among them).
    * - Completions to one parent at consecutive edges on one port
      - Taken at consecutive edges like any others, and merged as above.
      - ``directed``, ``same_parent_one_port``
@@ -730,9 +731,9 @@ Completions and releases
        ``rel_info[19]`` set and raises cause 5. The cause 6 event is reported
        before the timeout's, so ``LAST_ERROR`` then holds the timeout. A unit
        taken after the timeout starts is dropped as cause 1, as above.
-     - none. No directed case sends a unit with bit 17 into the timeout's
-       drain. The random runs send last units with bit 17 under a short head
-       timeout and may reach it.
+     - extra bench, ``timeout_errors`` run, ``reserved_in_timeout_drain`` (a
+       bit-17 unit of the head, alone or with a good copy behind it, swept
+       across the timeout's start).
    * - A unit with ``cmpN_data[17]`` set right behind or ahead of an accepted
        unit of the same parent
      - The dropped unit changes no merge word, so the unit after it merges
@@ -740,8 +741,8 @@ Completions and releases
        accepted unit of the same index it is a repeat (cause 4), and behind one
        of another index it is cause 6.
      - ``status``, ``reserved_alone`` (accepted, dropped and good units of one
-       parent back to back on one port). The repeat right behind its unit is
-       sent only by the random runs.
+       parent back to back on one port), and the extra bench's
+       ``repeat_behind`` run (the repeat on the next edge, in both orders).
    * - A create and a pop on one flow
      - The new parent is released after the old one, also when its append
        meets the pop of the flow's only parent. It then becomes the flow's

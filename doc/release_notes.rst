@@ -1,6 +1,124 @@
 Release notes
 =============
 
+Each release is built by ``make signoff`` and then ``make handoff`` on a clean
+clone of its own commit, with the locked limits beside it. Until release 1.4 the
+testbench lock held the testbench that releases 1.0 to 1.2 were built with, so
+releases 1.0 to 1.3 were each held to the testbench lock of their time, and
+release 1.3's own testbench was a patch in ``eco/`` beside it. From release 1.4 the lock holds release 1.3's
+testbench, and ``tb/`` equals it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Built as
+     - Testbench lock
+   * - 1.4
+     - ``db63cd4``
+     - both levels from RTL to GDS with spare cells
+     - release 1.3's testbench (twelve runs), with the extra bench beside it
+   * - 1.3
+     - ``088f244``
+     - release 1.2's levels and the status ECO on them
+     - release 1.2's testbench, with the patched one run beside it
+   * - 1.2
+     - ``2ad9f65``, or ``make signoff-1.2`` at ``088f244``
+     - both levels from RTL to GDS
+     - release 1.2's testbench
+   * - 1.1
+     - ``1fec72c``
+     - both levels from RTL to GDS
+     - the same testbench as 1.2
+   * - 1.0
+     - ``3bedeac``
+     - both levels from RTL to GDS
+     - the same testbench as 1.2
+
+Release 1.4
+-----------
+
+Release 1.4 has exactly the function of release 1.3, now in the RTL and the
+testbench rather than in patches, and is built again from RTL to GDS with spare
+cells in both levels (specification, Spare cells). No port, pin, outline,
+budget or register changes. Every slice carries 36 islands of spare cells and
+the top 70, each of 23 or 24 spares (inverters, buffers, two-input and
+AND-OR gates, two scan flops and a clock gate) and two tie cells, so that a
+later fix can be made in metal alone. The islands add 104.5 um2 to each slice
+and 201.1 um2 to the top, and every logic cell lies within 20 um of one. The
+spare flops are clocked under a gate of their level, so they draw clock power
+only while it is open.
+
+Release 1.4 is commit ``db63cd4``. Its figures come from one run on a clean
+clone of that commit with the locked limits beside it: ``make signoff`` (both
+levels from RTL to GDS, both sign-off runs held to the committed record, and
+every own check, the spare report among them), then ``make handoff``. The slice
+gives SIGNOFF PASS and the top SIGNOFF OPEN on the completion-throughput goal
+alone. Every 1.3 figure holds but full-load power at TT, which misses 1.3's
+59.116 mW plus the spares' own 0.473 mW by 0.80 mW, since the same flow
+without spares reads 60.296 mW (run record of release 1.4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or aim
+     - 1.3
+     - 1.4
+   * - flat setup at SS, hold at FF (func / shift)
+     - 0 ps
+     - +35.5, +9.7 / +9.7 ps
+     - +59.7, +11.6 / +10.5 ps
+   * - top and slice sign-off, setup SS / hold FF
+     - 0 ps
+     - +44.4 / +10.4, +44.4 / +9.6 ps
+     - +66.8 / +14.7, +77.3 / +10.9 ps
+   * - insertion delay (SS)
+     - 595 ps
+     - 552.4 ps
+     - 567.6 ps
+   * - skew over every flop and SRAM clock pin, SS / FF
+     - 100 ps
+     - 54.1 / 34.4 ps
+     - 47.4 / 35.5 ps
+   * - H-tree tap spread, SS / FF
+     - 20 ps
+     - 1.3 / 1.2 ps
+     - 10.4 / 9.1 ps
+   * - hold cells, top / block
+     - under 10% (aim 5.25%)
+     - 5.08% / 3.08%
+     - 5.28% / 3.35%
+   * - SLVT, top / block
+     - 28%
+     - 1.21% / 1.56%
+     - 1.55% / 2.20%
+   * - static drop, top / slice / both
+     - 2% / 1% / 3%
+     - 1.947% / 0.172% / 2.12%
+     - 1.953% / 0.200% / 2.15%
+   * - idle power at TT / SS
+     - 15% (aim 10% at TT)
+     - 3.67% / 5.26%
+     - 3.44% / 5.22%
+   * - full load at TT
+     - 1.3's and what the spares add
+     - 59.116 mW
+     - 60.387 mW (miss), 0.473 mW of it in the spares
+   * - scan chains
+     - within 10% of their mean
+     - 961 to 979
+     - 961 to 978
+   * - hand-off comparison
+     - every compared figure in bounds
+     - 138 of 144, -3.25 to +0.01 ps
+     - 138 of 144 compared, -1.16 to +0.01 ps
+   * - completion throughput, least slice
+     - 900 M/s
+     - 846 (miss)
+     - 846 (miss)
+
 Release 1.3
 -----------
 
@@ -111,9 +229,8 @@ The run record of release 1.3 gives how, and every figure beside 1.2's.
      - 846 (miss)
      - 846 (miss)
 
-Release 1.2 is still built by ``make signoff-1.2`` from the same checkout (its
-release commit is ``2ad9f65``), and releases 1.1 and 1.0 from their own commits
-(``1fec72c`` and ``3bedeac``).
+Release 1.3 was built by ``make signoff`` and ``make handoff`` at its own
+commit, which also builds release 1.2 by ``make signoff-1.2``.
 
 Release 1.2
 -----------
@@ -235,8 +352,6 @@ Known weaknesses and margins of 1.2
      - up to 38.3 ps pessimistic (SS)
      - the views cannot carry clock reconvergence credit
 
-Releases 1.1 and 1.0 are still built from their own commits, ``1fec72c`` and
-``3bedeac``.
 
 Release 1.1
 -----------

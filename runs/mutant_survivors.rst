@@ -179,6 +179,16 @@ itself, it failed ``errors`` at ``timeout_after_four_ticks`` as well::
 
 In sign-off's bench, which may not bind into the design, both stay.
 
+Release 1.4
+-----------
+
+Release 1.4 runs the same draw on the same RTL, now in ``rtl/``, with the extra bench of directed cases beside
+the locked one (release 1.4 sign-off runs of both levels). The top keeps 28 of 30 and 18 of 20, with the same
+survivors 12, 28, 106 and 107. The slice reads 28 of 30 and 18 of 20 with the extra bench, and 27 of 30 by the
+locked bench alone, which is what binds at a release: mutant 11 (``timeout_error`` stuck at 1 in the slice's
+error output) survives the locked bench and not the two together, so one of the extra bench's runs catches it
+(which one was not looked up). The slice's other survivors stay 3, 19, 93 and 109.
+
 Not checked
 -----------
 

@@ -287,3 +287,43 @@ Overflow and DRC are empty until the first routed run.
      - 0
      - top 8,364.6 of cells; skew over every sink 54.1 ps (SS)
      - release_1_3.rst
+   * - spare islands, first builds (46/90, then 34/62 islands, ten-cell rule)
+     - both
+     - routed, flat timing, spare report
+     - +10.2 to +59.7 (flat)
+     - 0
+     - +11.6 (flat, FF)
+     - 0
+     - 0
+     - the 34/62 build left the ends of the top's horizontal arm 59.4 um from an island
+     - release_1_4.rst
+   * - top sign-off with spares, first
+     - top
+     - sign-off
+     - +66.8 (top)
+     - 0
+     - +14.7 (top)
+     - 0
+     - 0
+     - electrical failed on rel_ready without a port buffer; an SDC bound matched no path
+     - release_1_4.rst
+   * - power recovery on global routes, and builds without spares
+     - both
+     - routed, idle power
+     - +33.2 (flat, recovery)
+     - 0
+     - +11.5 (flat, FF)
+     - 0
+     - 0
+     - full load TT 60.518 mW with recovery; 59.446 and 60.296 mW without spares
+     - release_1_4.rst
+   * - release 1.4
+     - both
+     - sign-off, hand-off
+     - +59.7 (flat), +66.8 (top)
+     - 0
+     - +10.5 (flat, shift), +14.7 (top)
+     - 0
+     - 0
+     - top 8,610.9 of cells with 201.1 of spares; skew over every sink 47.4 ps (SS)
+     - release_1_4.rst
