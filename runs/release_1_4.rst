@@ -194,14 +194,28 @@ before the port-buffer fix, read 59.446 and 60.477; their clock trees had 3,477 
 scatter by about 0.85 mW, mostly in the clock tree's buffer count, and the part of the gap to 1.3 that is not the
 spares' own 0.473 mW lies in rebuilding 1.3's function from RTL: the logic of a build without spares draws 0.31
 to 0.34 mW more than 1.3's ECO'd layout. The full-load figure therefore misses 1.3's 59.116 mW plus the spares'
-own 0.473 mW by 0.80 mW. One attempt, power recovery on global routes at both levels (``repair_timing
--recover_power 50`` in a hook), read 60.518 mW and lowered flat setup to +33.2 ps, so it was not kept. The row
-stands in ``signoff/pending``.
+own 0.473 mW by 0.80 mW. Three attempts of different kinds were built on both levels in clones of their own, from
+the release's scripts (the power-recovery one still with the top SDC's extra scan bound), each with idle power
+and flat timing (hold is the worse of func and shift at FF):
+
+================================================ ============ ============= ============ ===========
+Attempt                                          full TT (mW) clock buffers  flat setup   flat hold
+================================================ ============ ============= ============ ===========
+release 1.4                                      60.387       3,460         +59.7 ps     +10.5 ps
+power recovery on global routes (50% of paths)   60.518       3,568         +33.2 ps     +11.5 ps
+BUFx6f as the leaf buffer of both trees          60.154       2,881         +54.0 ps     +10.6 ps
+hold margin of 5 ps instead of 10                60.539       3,536         +57.4 ps     +10.4 ps
+================================================ ============ ============= ============ ===========
+
+Power recovery resized 717 cells at the top and 229 in the slice and gained nothing. Smaller leaf buffers took
+579 buffers out of the trees but saved only 0.23 mW, since each leaf then drives its sinks more slowly. A smaller
+hold margin did not lower the logic's power either. None was taken: the best still misses by 0.57 mW, and taking
+it would have moved every other figure of the release. The row stands in ``signoff/pending``.
 
 What failed and what was not checked
 ------------------------------------
 
-* Full load at TT, above: listed, with one attempt made.
+* Full load at TT, above: listed after three attempts, best 60.154 mW (not taken).
 * The tap spread grew from 1.3 to 10.4 ps at SS, within the 20 ps limit. The router took the west half of the
   H-tree bar (``htree_bar``) off its M6 track between x = 75 and 121 um, down to y = 124 um and back on M7, so
   the west taps arrive 10 ps after the east ones. The placement estimate gave 1.1 ps, and the experiment with power

@@ -145,8 +145,9 @@ Open:
   (Throughput) explains why no bounded crossbar store reaches 900 under this traffic.
 - Full-load standard-cell power at TT, 60.387 mW against 1.3's 59.116 mW plus what the spares add. The spares
   draw 0.473 mW of it, and the same flow without spares reads 60.296 mW, so the rest comes with rebuilding 1.3's
-  function from RTL, while builds scatter by about 0.85 mW in the clock tree. One attempt (power recovery on
-  global routes) did not help (`runs/release_1_4.rst`). Both rows stand in `signoff/pending`.
+  function from RTL, while builds scatter by about 0.85 mW in the clock tree. Three attempts (power recovery on
+  global routes, smaller leaf buffers in the trees, a smaller hold margin) read 60.518, 60.154 and 60.539 mW and
+  were not taken (`runs/release_1_4.rst`). Both rows stand in `signoff/pending`.
 - Surviving mutants of sign-off's draw: in the top, 12 (a dispatch enable term that only keeps the gate open
   longer), 28 (as in 1.0) and 106 and 107 (the age of one flow's head in a slice); in the slice, 3 and 19, and 93
   and 109 of its control set, and 11 by the locked bench alone. The checks that kill 3, 19 and the age mutants
