@@ -307,15 +307,15 @@ Overflow and DRC are empty until the first routed run.
      - 0
      - electrical failed on rel_ready without a port buffer; an SDC bound matched no path
      - release_1_4.rst
-   * - power recovery on global routes, and builds without spares
+   * - power attempts (power recovery, BUFx6f leaf buffers, 5 ps hold margin), and builds without spares
      - both
      - routed, idle power
-     - +33.2 (flat, recovery)
+     - +33.2, +54.0, +57.4 (flat)
      - 0
-     - +11.5 (flat, FF)
+     - +11.5, +10.6, +10.4 (flat, FF)
      - 0
      - 0
-     - full load TT 60.518 mW with recovery; 59.446 and 60.296 mW without spares
+     - full load TT 60.518, 60.154 and 60.539 mW; 59.446 and 60.296 mW without spares
      - release_1_4.rst
    * - release 1.4
      - both
