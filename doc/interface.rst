@@ -8,6 +8,32 @@ gets a tag, its units come back as completions carrying that tag, and the parent
 is released once all its units have arrived and all earlier parents of its flow
 has been released.
 
+Changes in release 1.5
+----------------------
+
+Release 1.5 adds one check to the completions and a way to keep the first error
+in ``LAST_ERROR``. It makes these changes:
+
+* A completion whose unit length ``cmpN_data[31:18]`` is zero is dropped as
+  error cause 6, because the queue manager can't take a zero-length buffer.
+  Cause 6 now means a malformed completion, one with the reserved bit 17 set
+  or a unit length of zero. ``ERR_STATUS_COUNT`` counts both kinds, and
+  ``LAST_ERROR`` can carry either.
+* ``CTRL[1]`` is a new read-write bit, ``ERROR_HOLD``, which is 0 after a core
+  reset. While it is 1 and the valid bit of ``LAST_ERROR`` is set, an error
+  event leaves ``LAST_ERROR`` as it is, and the error counters still count it.
+  Software that sets ``ERROR_HOLD`` and then clears the valid bit finds the
+  first error event after the clear.
+* ``LAST_ERROR[31]``, the valid bit, is cleared by a write to 0x0024 with data
+  bit 31 set. Release 1.4 ignored every write to 0x0024.
+
+With ``ERROR_HOLD`` at 0 every error event loads ``LAST_ERROR`` as in release
+1.4. Note that bit 1 of ``CTRL`` was reserved in release 1.4, where a write of
+1 to it had no effect. Software that writes ``CTRL`` with every bit set (for
+example 0xFFFFFFFF to turn the block on) now also sets ``ERROR_HOLD``, so
+``LAST_ERROR`` then keeps its first error until the valid bit is cleared. No
+port, pin, outline or clock changes. The tables below give release 1.5.
+
 Changes in release 1.3
 ----------------------
 
@@ -23,8 +49,8 @@ complete parent from a timed-out one. Release 1.3 makes these changes:
   ``rel_info[18:16]`` is the OR of the arrived units' status on every release.
 * ``ERR_STATUS_COUNT`` at 0x0028 counts cause 6, and ``LAST_ERROR`` can carry it.
 
-No port, pin, outline or clock changes. The tables below give release 1.3, and
-the release notes keep the behaviour of 1.2.
+No port, pin, outline or clock changes. The release notes keep the behaviour
+of 1.2.
 
 Ports
 -----
@@ -263,7 +289,8 @@ Completion word
    * - [17]
      - reserved, must be 0 (a completion with it set is dropped as cause 6)
    * - [31:18]
-     - unit length in bytes
+     - unit length in bytes, 1 to 16,383 (a completion with 0 is dropped as
+       cause 6)
    * - [63:32]
      - buffer handle
 
@@ -394,10 +421,11 @@ Registers
 Addresses are byte addresses of 32-bit registers. An address that is not a
 multiple of four is unmapped (0x0002 reads 0, and a write to it changes nothing).
 A read of an unmapped address returns 0, and a write to it or to a read-only
-register is acknowledged and ignored. Reserved bits read as 0 and ignore
-writes. All registers are in the ``core_clk`` domain and are cleared by a core
-reset. Counters are 32 bits, count up and wrap at 2^32. No register is cleared
-by reading.
+register is acknowledged and ignored. ``LAST_ERROR`` is read-only except for
+its valid bit, which a write with data bit 31 set clears. Reserved bits read as
+0 and ignore writes. All registers are in the ``core_clk`` domain and are
+cleared by a core reset. Counters are 32 bits, count up and wrap at 2^32. No
+register is cleared by reading.
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +441,8 @@ by reading.
      - RW
      - 0
      - [0] enable. ``disp_ready`` needs it. Completions and releases run
-       whatever its value.
+       whatever its value. [1] ``ERROR_HOLD``, keeps the first error in
+       ``LAST_ERROR`` while set (release 1.5).
    * - 0x0004
      - ``HEAD_TIMEOUT``
      - RW
@@ -459,9 +488,10 @@ by reading.
      - errors of cause 5
    * - 0x0024
      - ``LAST_ERROR``
-     - RO
+     - RO, bit 31 W1C
      - 0
-     - [9:0] tag, [14:12] cause (1 to 6), [31] valid
+     - [9:0] tag, [14:12] cause (1 to 6), [31] valid, cleared by writing 1
+       (release 1.5)
    * - 0x0028
      - ``ERR_STATUS_COUNT``
      - RO
@@ -494,8 +524,56 @@ has been read for the release, which may be before the release is taken on
 all, because accesses wait for the core to run. Its other bits are raw state and
 may change in any cycle.
 
-``LAST_ERROR`` holds the most recent error event and sets its valid bit. A
-dispatch, completion or release counter counts an event within three
+A write of ``CTRL`` sets both of its bits, so software that sets
+``ERROR_HOLD`` must write ``enable`` in bit 0 with it.
+
+``LAST_ERROR`` takes the error events of the slices and the clears written by
+the register master. In the table below an error event stands for the events
+of one cycle, of which ``LAST_ERROR`` takes the lowest slice's, and a clear is
+a write to 0x0024 with data bit 31 set. The table gives what happens at a
+``core_clk`` edge. ``ERROR_HOLD`` is the value before the edge, so a write of
+``CTRL`` performed at the same edge as an error event judges that event with
+the old value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 30 42
+
+   * - Error event
+     - Clear
+     - ``ERROR_HOLD`` and valid
+     - ``LAST_ERROR`` after the edge
+   * - no
+     - no
+     - any
+     - unchanged
+   * - no
+     - yes
+     - any
+     - valid bit cleared, tag and cause unchanged
+   * - yes
+     - no
+     - not both 1
+     - the event's tag and cause, valid set
+   * - yes
+     - no
+     - both 1
+     - unchanged, the event is held off
+   * - yes
+     - yes
+     - any
+     - the event's tag and cause, valid set
+
+With ``ERROR_HOLD`` at 0, ``LAST_ERROR`` therefore holds the most recent error
+event, as in release 1.4. With it at 1, ``LAST_ERROR`` holds the first error
+event since its valid bit was last cleared (by a write or a core reset) with
+``ERROR_HOLD`` already set. If ``ERROR_HOLD`` is set while the valid bit is
+set, ``LAST_ERROR`` keeps the event it already holds. The error counters count
+every event either way. A write to 0x0024 with bit 31 clear changes nothing.
+Where a row of Requests that meet says which event ``LAST_ERROR`` holds and
+does not name ``ERROR_HOLD``, it assumes ``ERROR_HOLD`` at 0.
+
+A dispatch, completion or release counter counts an event within three
 ``core_clk`` edges of its transfer on the port. The error counters and
 ``LAST_ERROR`` take an event later, because the completion is checked inside
 its slice, and a head timeout has no transfer at all. Their delay, and what a
@@ -514,10 +592,11 @@ Errors
 ------
 
 The block checks each completion, and a completion that fails a check is
-dropped. It changes no merge word and no handle, is still counted in
-``COMPLETION_COUNT_n``, and is counted in its cause's error counter. When several
-causes apply, the lowest number wins. Cause 5 never applies to a completion, so
-the reserved status bit (cause 6) counts only when causes 1 to 4 do not.
+dropped. It changes no merge word and no handle, does not count as arrived, is
+still counted in ``COMPLETION_COUNT_n``, and is counted in its cause's error
+counter. When several causes apply, the lowest number wins. Cause 5 never
+applies to a completion, so a malformed completion is reported as cause 6 only
+when causes 1 to 4 do not apply.
 
 .. list-table::
    :header-rows: 1
@@ -537,11 +616,14 @@ the reserved status bit (cause 6) counts only when causes 1 to 4 do not.
    * - 5
      - head timeout (the parent is released, see below)
    * - 6
-     - reserved status bit ``cmpN_data[17]`` set (new in release 1.3)
+     - malformed completion: reserved status bit ``cmpN_data[17]`` set (new in
+       release 1.3), or unit length ``cmpN_data[31:18]`` zero (new in release
+       1.5)
 
 For example, a completion with count 2 to a parent dispatched with count 4 is
-cause 2 even if its unit index was already received. No error event is lost,
-however many arrive together.
+cause 2 even if its unit index was already received. A completion of length
+zero with bit 17 set is one cause 6 event. No error event is lost from the
+counters, however many arrive together.
 
 Head timeout
 ------------
@@ -556,9 +638,9 @@ meet. The timeout does not start while the head is complete, so a stall on
 ``rel_ready`` cannot cause one. After a core reset the timeout is off.
 
 Once the timeout starts, new units of that parent are dropped as cause 1. Units
-already inside the merge pipeline are still checked as usual, so one with
-``cmpN_data[17]`` set, or one that fails another check, is dropped with its own
-cause and the others are merged. If they complete the parent, it is released
+already inside the merge pipeline are still checked as usual, so a malformed
+one, or one that fails another check, is dropped with its own cause and the
+others are merged. If they complete the parent, it is released
 normally with ``rel_info[19]`` clear and no error. Otherwise it is released with
 ``rel_info[19]`` set, the OR of the arrived units' status in
 ``rel_info[18:16]``, zero handles for the missing units, the length sum of the
@@ -603,8 +685,8 @@ Core reset alone
   lost.
 * All parents are freed and all packets inside the block are dropped. The
   dispatcher must treat all tags outstanding at a core reset as void. All
-  registers return to their reset values, so ``CTRL.enable`` and
-  ``HEAD_TIMEOUT`` must be written again.
+  registers return to their reset values, so ``CTRL`` (``enable`` and
+  ``ERROR_HOLD``) and ``HEAD_TIMEOUT`` must be written again.
 * After the pin rises, the block stays in reset for 2 synchronizer cycles and 16
   stretch cycles, and the slices for one cycle more. ``cmpN_ready`` rises a few
   cycles after that, and not less than 18 cycles after the pin rises.
@@ -689,8 +771,8 @@ Completions and releases
      - Outcome
      - Testbench case
    * - Completions to one parent taken at one edge on several ports
-     - All are merged, except any that fails a check (for example one with
-       ``cmpN_data[17]`` set), which is dropped as in Errors. The slice takes
+     - All are merged, except any that fails a check (for example a
+       malformed one), which is dropped as in Errors. The slice takes
        them one per cycle in the order its round-robin arbiter picks, which is
        free. The release is the same in any order, because the status is ORed,
        the length summed and each handle kept by its unit index.
@@ -720,20 +802,23 @@ Completions and releases
        seen. The release is not changed by it.
      - ``errors``, ``repeated_unit_during_release``
    * - The last unit of a head and the head's timeout
-     - A unit with ``cmpN_data[17]`` clear that is taken before the timeout
-       starts is merged and can complete the parent, which is then released
-       without an error. A later one is dropped as cause 1 (see Head timeout).
+     - A unit that is not malformed and is taken before the timeout starts
+       is merged and can complete the parent, which is then released without
+       an error. A later one is dropped as cause 1 (see Head timeout).
      - ``errors``, ``timeout_last_unit_in_flight``
-   * - A unit of a head with ``cmpN_data[17]`` set and the head's timeout
-     - A unit already in the merge pipeline when the timeout starts is dropped
-       as cause 6 and does not count as arrived. Unless a good copy behind it
-       in the pipeline completes the parent, the parent is released with
-       ``rel_info[19]`` set and raises cause 5. The cause 6 event is reported
-       before the timeout's, so ``LAST_ERROR`` then holds the timeout. A unit
-       taken after the timeout starts is dropped as cause 1, as above.
+   * - A malformed unit of a head (``cmpN_data[17]`` set or unit length
+       zero) and the head's timeout
+     - A unit already in the merge pipeline when the timeout starts is checked
+       like any other unit, so it is dropped as cause 6 and does not count as
+       arrived. Unless a good copy behind it in the pipeline completes the
+       parent, the parent is released with ``rel_info[19]`` set and raises
+       cause 5. The cause 6 event is reported before the timeout's, so
+       ``LAST_ERROR`` then holds the timeout. A unit taken after the timeout
+       starts is dropped as cause 1, as above.
      - extra bench, ``timeout_errors`` run, ``reserved_in_timeout_drain`` (a
        bit-17 unit of the head, alone or with a good copy behind it, swept
-       across the timeout's start).
+       across the timeout's start), and extra bench, ``malformed`` run,
+       ``zero_length_in_timeout_drain``.
    * - A unit with ``cmpN_data[17]`` set right behind or ahead of an accepted
        unit of the same parent
      - The dropped unit changes no merge word, so the unit after it merges
@@ -773,12 +858,14 @@ Completions and releases
    * - A completion from an earlier holder of a tag after the tag was reused
      - It is taken as a unit of the new parent. This can only be seen when it
        repeats a unit (cause 4), is past the new count (cause 3), differs in
-       count (cause 2) or has ``cmpN_data[17]`` set (cause 6). A completion
-       with the same count, bit 17 clear and a unit the new parent has not yet
-       received can't be detected, and the true unit later counts as repeated.
-     - ``directed``, ``late_unit_after_reuse``. No case sends a late unit with
-       bit 17, which is dropped like any cause 6 (``status``,
-       ``reserved_alone``).
+       count (cause 2) or is malformed (cause 6). A completion with the same
+       count that is not malformed and carries a unit the new parent has not
+       yet received can't be detected, and the true unit later counts as
+       repeated.
+     - ``directed``, ``late_unit_after_reuse``. No case sends a malformed late
+       unit, which is dropped like any cause 6 (``status``,
+       ``reserved_alone``, and extra bench, ``malformed`` run,
+       ``zero_length_alone``).
    * - A core reset and a transfer on a data port in one cycle
      - No transfer is taken from the moment ``core_rst_n`` falls (see Core
        reset alone).
@@ -798,29 +885,44 @@ Errors and head timeouts
      - Each error counter counts every event of the cycle, and ``LAST_ERROR``
        keeps the lowest slice's event.
      - ``errors``, ``same_cycle_errors``
-   * - A completion with ``cmpN_data[17]`` set that also meets cause 1, 2, 3
-       or 4
+   * - A completion of unit length zero, with bit 17 clear, that meets no
+       other cause
+     - It is dropped as cause 6, counted in ``ERR_STATUS_COUNT`` and
+       ``COMPLETION_COUNT_n``, and shown in ``LAST_ERROR`` with its tag. It
+       changes no merge word or handle and does not count as arrived, so the
+       parent is released as if it had not been sent.
+     - extra bench, ``malformed`` run, ``zero_length_alone``
+   * - A completion of unit length zero with ``cmpN_data[17]`` set
+     - It is one cause 6 event, counted once in ``ERR_STATUS_COUNT``.
+     - extra bench, ``malformed`` run, ``zero_length_reserved``
+   * - A malformed completion (``cmpN_data[17]`` set or unit length zero) that
+       also meets cause 1, 2, 3 or 4
      - It is dropped once and reported with the lower cause alone, which its
        own counter and ``LAST_ERROR`` show. ``ERR_STATUS_COUNT`` does not
-       count it. For example, a repeated unit with bit 17 set is cause 4.
+       count it. For example, a repeated unit with bit 17 set, or of length
+       zero, is cause 4.
      - ``status``, ``reserved_with_lower_causes``, and the ``random`` runs,
        which set bit 17 on half of their injected count, range and repeat
-       errors
-   * - Completions with ``cmpN_data[17]`` set in several slices in one cycle
+       errors, and extra bench, ``malformed`` run, ``zero_length_repeat``
+       (cause 4) and ``zero_length_lower_causes`` (causes 1 to 3)
+   * - Malformed completions in several slices in one cycle
      - ``ERR_STATUS_COUNT`` counts every one of them, up to four in a cycle,
        and ``LAST_ERROR`` keeps the lowest slice's event, as for the other
-       causes.
+       causes. Malformed completions for one slice taken at one edge on
+       several ports are checked one per cycle, and each is counted.
      - ``status``, ``reserved_same_cycle`` (two to four slices, alone and
-       beside causes 1, 2 and 4)
-   * - The last unit that a parent needs arrives with ``cmpN_data[17]`` set
+       beside causes 1, 2 and 4), and extra bench, ``malformed`` run,
+       ``zero_length_at_one_edge``
+   * - The last unit that a parent needs arrives malformed (``cmpN_data[17]``
+       set or unit length zero)
      - It is dropped as cause 6 and does not mark its unit as arrived, so the
-       parent stays incomplete and holds its flow. The unit sent again with
-       bit 17 clear, before the head timeout starts, completes the parent
-       normally. Otherwise the parent is released by its head timeout with
+       parent stays incomplete and holds its flow. A good copy of the unit,
+       sent before the head timeout starts, completes the parent normally.
+       Otherwise the parent is released by its head timeout with
        ``rel_info[19]`` set and that unit's handle zero, or, with the timeout
        off, it holds its flow until a core reset, like any lost unit.
      - ``status``, ``reserved_last_unit`` (timed out, and sent again in
-       time)
+       time), and extra bench, ``malformed`` run, ``zero_length_last_unit``
    * - A completion error and a head timeout of one slice in one cycle
      - Both are counted and nothing is lost. The timeout's event is reported
        in the first cycle after that one in which the slice has no completion
@@ -886,8 +988,10 @@ Registers
    * - A write to a counter or another read-only register in a cycle in which
        traffic updates it
      - The write is acknowledged and ignored, and the events of that cycle are
-       counted. No register is cleared by a read or by a write, so no clear
-       can meet an increment.
+       counted. No counter is cleared by a read or by a write, so no clear
+       can meet an increment. The one bit that a write can clear is the valid
+       bit of ``LAST_ERROR``, and its meeting with an error event is given
+       below.
      - ``directed``, ``counter_write_under_traffic``
    * - A read of a counter while it wraps
      - Counters wrap from 2^32 - 1 to 0 without a flag, and a read returns the
@@ -902,6 +1006,41 @@ Registers
        taken before are processed normally.
      - ``random`` (enable cleared and set beside the traffic), and
        ``directed``, ``register_map``
+   * - A write of ``CTRL`` and a read of it
+     - A read returns ``enable`` and ``ERROR_HOLD`` as last written in bits
+       [1:0], and 0 in bits [31:2].
+     - extra bench, ``error_hold`` run, ``hold_readback``
+   * - A write to ``LAST_ERROR`` with data bit 31 set
+     - The write is acknowledged and clears the valid bit at the edge it is
+       performed. The tag and cause keep their values, so a read returns them
+       with bit 31 clear.
+     - extra bench, ``error_hold`` run, ``clear_write_one``
+   * - A write to ``LAST_ERROR`` with data bit 31 clear
+     - The write is acknowledged and ignored, whatever the other data bits.
+     - extra bench, ``error_hold`` run, ``clear_write_zero``
+   * - Error events while ``ERROR_HOLD`` is 0
+     - Every event loads ``LAST_ERROR`` and sets the valid bit, as in release
+       1.4, so it holds the last one. A clear between events only clears the
+       valid bit until the next event.
+     - extra bench, ``error_hold`` run, ``hold_off_as_before``
+   * - Error events while ``ERROR_HOLD`` is 1
+     - The first event after the valid bit was cleared is loaded and sets the
+       valid bit. Later events are counted by their counters but leave
+       ``LAST_ERROR`` as it is, until a clear. The first event after the clear
+       is then loaded.
+     - extra bench, ``error_hold`` run, ``hold_keeps_first``
+   * - A clear of ``LAST_ERROR`` and an error event at one edge
+     - The event wins. It is loaded and the valid bit is set, whatever
+       ``ERROR_HOLD``. Which of the error events near the access come before
+       the clear's edge and which at or after it is free, as for the error
+       counters, but every one of them is counted.
+     - extra bench, ``error_hold`` run, ``error_in_clear_cycle``
+   * - A write of ``ERROR_HOLD`` and an error event at one edge
+     - The event is judged with the value from before the write. Setting
+       ``ERROR_HOLD`` while the valid bit is set therefore still lets that
+       event load, and clearing it still holds that event off. The new value
+       judges the events of the following edges.
+     - extra bench, ``error_hold`` run, ``hold_written_with_error``
    * - Two register accesses back to back
      - They are performed one at a time, in order, each once. The second
        request may rise at the first edge that samples ``cfg_ack`` low. It is

@@ -178,6 +178,7 @@ in the cycle it arrives, before it waits in the create queue.
    * - M0
      - Takes the completion from the intake queue, looks up the parent's
        allocated, fresh, count and timing-out bits and starts the copy-A read.
+       From release 1.5 it also forms the malformed flag for M1.
    * - M1
      - Read data arrives 218 ps after the edge (240 ps with the 10% derate on
        the typical-only view). The word is taken, in this order, from M2 when it
@@ -202,17 +203,26 @@ and the checks sit behind the read data.
 
 A completion is dropped when its parent is free or timing out, its count differs
 from the dispatched count, its unit index is past the count, its unit has
-already arrived or its reserved status bit (completion bit 17, ``cin_data[15]``)
-is set. A dropped completion changes no merge word and no handle. It
-raises an error event on ``err_*`` with the first cause that applies, in the
-order given in the Port and register interface, Errors. The reserved-bit check
-came with release 1.3 and is the last in that order. Its input is an M1
-register, so it adds one gate to the accept signal behind the read and nothing
-to the merge itself. Since no accepted unit carries the bit, bit 12 of the merge
-word stays 0, and the release sends the timeout flag in that place. The slice
-sends at most one error event per cycle and loses none. A completion error and a timeout in
-the same cycle are queued in a small error queue, and the slice holds off the
-timeout if that queue could overflow.
+already arrived or it is malformed. A malformed completion has its reserved
+status bit set (completion bit 17, ``cin_data[15]``) or a unit length of zero
+(``cin_data[29:16]``). A dropped completion changes no merge word and no
+handle. It raises an error event on ``err_*`` with the first cause that
+applies, in the order given in the Port and register interface, Errors. The
+slice sends at most one error event per cycle and loses none. A completion
+error and a timeout in the same cycle are queued in a small error queue, and
+the slice holds off the timeout if that queue could overflow.
+
+The malformed check (cause 6) is the last in that order. Release 1.3 brought it
+for the reserved bit, which M1 takes from bit 3 of its status register. Release
+1.5 adds the zero length without adding logic to M1. M0 forms the malformed
+flag, ``m0_data[15] | (m0_data[29:16] == 0)``, from its own register's outputs,
+and M1 keeps the flag in place of the reserved bit (``m1_status[3]``). The check
+in M1 thus reads one register, as since release 1.3, so the accept signal behind
+the read and the merge itself are as 1.4 built them, while M0 has a whole
+cycle for the zero test. The flag is ORed into bit 3 of the merged status too,
+which does no harm, because a malformed unit is never accepted. Bit 12 of the
+merge word therefore stays 0, and the release sends the timeout flag in that
+place.
 
 Unit results
 ~~~~~~~~~~~~
@@ -336,8 +346,9 @@ Slice ports and budgets
 ``cin_data`` is the completion word without the slice bits, so the top drives
 ``{cmp[63:10], cmp[7:0]}``: parent [7:0], unit [9:8], count minus one [11:10],
 status [14:12], the reserved status bit [15], length [29:16] and handle
-[61:30]. ``srel_info`` has the layout of ``rel_info``. ``scan_out`` is tied to 0 in the RTL, and the chains are
-stitched after synthesis.
+[61:30]. The top passes a malformed completion on like any other, and the
+slice drops it. ``srel_info`` has the layout of ``rel_info``. ``scan_out`` is
+tied to 0 in the RTL, and the chains are stitched after synthesis.
 
 All slice outputs come straight from flops, and all inputs are captured in a
 flop on the ungated clock first. Flow control across the boundary therefore uses
@@ -1387,6 +1398,15 @@ counter, ``LAST_ERROR`` and the timed-out release's summary. Sign-off reads it
 as an extra bench for coverage and mutants, and ``make bench-extra`` runs it
 in CI.
 
+Release 1.5 adds two runs to the extra bench, by a patch beside its RTL patch.
+``malformed`` sends units of length zero alone, as a parent's last unit, as a
+repeat, with bit 17 set, beside causes 1 to 3, in a timing-out head's drain
+and several at one edge. ``error_hold`` reads ``CTRL`` back, clears
+``LAST_ERROR`` by writes with bit 31 set and clear, and sends error events with
+``ERROR_HOLD`` set and clear, in the cycle of a clear and in the cycle of a
+write of ``ERROR_HOLD``. The Port and register interface names each case in
+Requests that meet.
+
 The two Murphi models of the Protocol models document check the parent life
 cycle and the slice pipeline cycle by cycle, and ``make model`` runs them. What
 they find, and what their writer had to decide, is recorded there and taken into
@@ -1428,3 +1448,194 @@ only the nets they touch are routed again, so the rest of each layout stays as
 limits as 1.2's and a ``[frozen]`` table, which names what must still match the
 1.2 database. The run record of release 1.3 gives how the stage finds the new
 logic, places it and routes it, and the ECO's figures.
+
+Release 1.5 as a metal-only ECO
+-------------------------------
+
+Release 1.4 is frozen, and release 1.5 changes its function (Port and register
+interface, Changes in release 1.5) by an ECO on 1.4's routed databases that
+uses only 1.4's spare cells. The RTL, the testbench and the flow of 1.4 stay as
+they are, so ``make`` still rebuilds 1.4's databases. ``make eco-sources``
+applies ``eco/rtl.patch``, ``eco/tb.patch`` and ``eco/extra_bench.patch`` to a
+copy in ``build/eco/src``. The patch changes the merge pipeline of the slice
+and the register block of the top. It adds no port, pin or clock, so the
+floorplan, the pin plan and the slice port budgets hold, and the one ECO'd
+slice is placed four times as before.
+
+Slice
+~~~~~
+
+A zero test of ``m1_length`` in M1 would put 14 more inputs into the accept
+signal, behind the 218 ps read, in the merge loop. The check is therefore made
+one stage early. The M1 register ``m1_status[3]`` holds the reserved bit, which
+M1 already tests for cause 6, and it now takes the malformed flag, which M0
+forms from the intake register's outputs (Merge pipeline). M0 has a whole
+cycle for it. The M1 accept path, with the counter read and its decrement, is
+untouched, so no new gate lies in the merge loop, and the cause-6 check and bit
+3 of the merged status read the same register as before.
+
+The M0 register is the intake's ``completion_data`` register, whose flops give
+their bits inverted on QN, so the zero test is an AND of the QN outputs of the
+14 flops that hold ``m0_data[29:16]``. An OR with the reserved bit (the net that
+the intake's inverter drives from ``m0_data[15]``) follows, and its output
+replaces that net at the hold buffer in front of the D pin of ``m1_status[3]``.
+That takes about a dozen spare gates. The change is made once
+on the slice master and holds for all four copies.
+
+Top
+~~~
+
+The whole change of the top lies in the register block (``u_control.u_regs``),
+one of the units that Spare cells names for extra islands. Every register it
+touches is clocked under the block's branch gate
+(``u_control.u_regs.u_branch_gate``), whose enable already holds every write
+(``access_write``) and every error event. The branch gate is thus open in every
+cycle that changes these registers, and it stays as it is.
+
+``LAST_ERROR``'s flops are clocked by three clock gates that synthesis inferred
+for them, two for the tag bits and one for the valid and cause bits, all with
+the enable "core reset or any error event". Their CLK pins stay where the clock
+tree put them, and only their enable net changes. The patch names three
+signals, which the table below uses:
+
+* ``clear_last``, ``access_write & (access_address == 0x0024) &
+  access_write_data[31]``, where ``access_write`` is the one-cycle strobe of a
+  captured write,
+* ``held``, which is ``error_hold & valid_bit & ~clear_last``,
+* ``load_last``, which is any error event and not ``held``.
+
+The valid bit that software reads is ``valid_bit = last_valid &
+~last_cleared``. ``last_valid`` keeps its 1.4 meaning, an error taken since
+reset, and a new register ``last_cleared`` records a clear since the last
+error taken. A clear alone therefore changes only ``last_cleared``, and the
+three inferred gates never have to open for it. Had the clear gone into
+``last_valid`` itself, the gate of the valid and cause bits would have to open
+for a clear alone, and the cause bits' D nets would have to be cut to keep
+their values. Those nets run on M6 at the top, and routing them again would
+change a held layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Register
+     - Join point
+     - Change
+   * - ``ERROR_HOLD`` (``CTRL[1]``)
+     - a spare SDFHx1 from an island whose flops hang on the register
+       block's branch gate, so its clock needs no change
+     - D is ``rst_n & (write_ctrl ? access_write_data[1] : error_hold)``
+   * - ``last_cleared`` (new)
+     - a second spare SDFHx1 under the same gate
+     - D is ``rst_n & ~load_last & (clear_last | last_cleared)``
+   * - ``LAST_ERROR`` tag, cause and ``last_valid``
+     - enables of the three inferred gates, which lose the old enable net
+     - enable is core reset or ``load_last``
+   * - ``LAST_ERROR`` read data bit 31
+     - the input of ``last_valid`` to the product term that selects address
+       0x0024 in the read data's logic
+     - ``valid_bit`` in place of ``last_valid``
+   * - ``CTRL`` read data bit 1
+     - the D pin of the read data register's bit 1
+     - ``error_hold`` ORed in for address 0
+
+The top takes about 20 spare gates and two spare flops.
+
+Each used spare flop joins a scan chain by metal, as Spare flops and scan
+gives, next to a flop on its own leaf clock net. The neighbour's SI net is cut,
+the net that drove it goes to the spare's SI, the spare's QN goes to the
+neighbour's SI, and the spare's SE moves from the tie to the neighbour's scan
+enable net. When both spare flops come from one island they join the same
+chain one after the other, which grows by two flops, and its polarity inverts
+after each spare (SDFH has only QN), which the scan shift check reads from the
+netlist. The new hops get no hold cell. Sign-off checks their hold at FF in
+``shift``, and the ECO stage takes a neighbour whose SI net runs on no held
+layer, because that net is routed again.
+
+Binding gates to spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level's changed logic is written as a small cone. Its inputs are existing
+nets of the 1.4 database, each named by a pin that carries it, and its outputs
+are the nets that replace old ones at named load pins. The ECO stage then works
+in these steps:
+
+1. Synthesis maps the cone with only the spare kinds of that level's mix
+   allowed. In the slice, AND2 is left out too, because an island holds two and
+   a tree of them would draw on six islands.
+2. Spare flops are taken from the islands of the named gate nearest to the
+   middle of the cone's fixed ends. Each gate is then placed at the mean of the
+   nets it touches, and the gate nearest to a free spare of its kind is bound
+   first, until every gate has a spare.
+3. The spare's inputs are cut from the island's tie net and connected to the
+   cone's nets, and each replaced net is cut at its loads, which the cone's
+   output then drives.
+4. Only the touched nets are routed: the cone's nets, the tie nets of the used
+   spares, the nets cut at their loads and the scan nets of the new hops.
+
+No cell is added, moved, removed or resized, and no fill changes. The ECO stage
+lists the spares that it used, and so does the run record of release 1.5.
+
+Layers and sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch routes only on the lower layers. Every clock and power wire of both
+levels stays as 1.4 has it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Slice
+     - Top
+   * - routed again by the patch
+     - M1 to M4
+     - M1 to M5
+   * - held as in 1.4
+     - M5
+     - M6 to M9
+
+To keep the router from moving neighbours and clock trunks, the patch is routed
+in a scratch session in which every net that is not touched is held as fixed
+wiring, shape for shape. A touched net that lost a pin is routed again whole,
+so the stage stops if such a net runs on a held layer. A touched net that only
+gained pins, such as a register output that now also feeds a spare, keeps
+every wire it had and gets a branch from its nearest old segment on a layer
+that the patch may use to each new pin. The new routes are spliced into the
+patched layout, and the splice checks that every other net, every cell and
+every supply wire is line for line as 1.4 has it.
+
+Each ECO'd level has its own sign-off configuration,
+``signoff/rou_slice_eco.toml`` and ``signoff/rou_top_eco.toml``, with the same
+limits as 1.4's. Its
+``[frozen]`` table starts at 1.4's final layout and keeps ``ports``,
+``clock_tree``, ``base_layers``, ``pins``, ``pin_order`` and ``outline``, with
+the held layers of the table above under ``layers``.
+
+Verification
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Check
+     - Expected
+   * - equivalence of each ECO'd netlist with the patched RTL
+     - proved equal, with the clock gates proved as enables
+   * - equivalence of each ECO'd netlist with 1.4's RTL
+     - shown unequal, so the change is in the netlist
+   * - scan shift through all 36 chains of the ECO'd netlists
+     - every chain passes, the grown chain included
+   * - four-state reset simulation of the ECO'd netlists
+     - no control output unknown after reset
+   * - the testbench of release 1.5 on the ECO'd netlists
+     - passes
+   * - sign-off of each level with its ECO configuration
+     - slice SIGNOFF PASS, top SIGNOFF OPEN on the completion-throughput goal
+       alone
+   * - the figures of release 1.4
+     - every one held, the H-tree tap spread within 0.5 ps of 1.4's
+
+The run record of release 1.5 gives the spares used at each level, the slack
+of the changed paths, the hold of the new scan hop and the tap spread.
