@@ -575,3 +575,111 @@ the island areas, shares and grid figures, which recompute exactly. Two
 questions could not be settled by reading: the routing congestion at the
 islands, and whether an RVT spare is fast enough for a fix in the merge
 pipeline's critical loop.
+
+Metal-only ECO (release 1.5)
+----------------------------
+
+The plan of the release 1.5 ECO (specification, Release 1.5 as a metal-only
+ECO, and the interface's Changes in release 1.5) was reviewed by one reviewer
+who had no part in it, with the requirements, the specification and the plan,
+by reading alone. The reviewer took cell timing and sizes from the kit's
+Liberty and LEF and wire figures from the platform's RC settings, and read no
+RTL, flow script, netlist or layout. Rows U1 to U8 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - U1
+     - Used spares keep their names, so the ECO'd top's ERROR_HOLD and
+       ``last_cleared`` are flops named ``spare_NNN_flop_K``. A proof that
+       pairs registers by name is left with two unmatched registers on each
+       side, and both drive outputs.
+     - serious
+     - The equivalence job of the ECO compares with registers free, paired by
+       function rather than by name, and sign-off's checks follow renamed
+       registers. The proof must still name both flops, and the run record
+       gives how each check paired them.
+     - ``make eco-equiv`` (top) and sign-off's ``equiv`` and ``rtl`` on the
+       ECO'd top; the bad case against 1.4's RTL, which must fail.
+   * - U2
+     - The merge pipeline's text said that the change adds one gate to the
+       accept signal behind the read, while the ECO section said that no new
+       gate lies in the merge loop.
+     - minor
+     - Reworded: M1 reads one register for the check, as since 1.3, and the
+       accept path is as 1.4 built it.
+     - Sign-off slack of the ECO'd slice, and the flat timing run.
+   * - U3
+     - The zero test's inputs were named as both M0's register and the
+       intake flops. Taken from a register other than the one M1 captures
+       from, a zero-length unit's flag would be captured with the unit ahead
+       of it.
+     - minor
+     - The specification names the intake's ``completion_data`` register,
+       which is M0's, and the cone's binding names its flops' QN pins.
+     - ``make eco-equiv`` (slice), and the extra bench's ``malformed`` run on
+       back-to-back units.
+   * - U4
+     - ``clear_last`` was described as decoded from the captured address and
+       write data with no strobe. Built that way it would stay 1 until the
+       next access, set ``last_cleared`` again after the next load and break
+       the hold of the first error.
+     - minor
+     - The specification gives ``clear_last`` with ``access_write``, the
+       one-cycle strobe of a captured write.
+     - Extra bench, ``error_hold`` run, ``hold_keeps_first``; ``make
+       eco-equiv``.
+   * - U5
+     - The plan gave no budget for the new logic in front of the enables of
+       LAST_ERROR's clock gates, which are clocked ahead of their flops. With
+       the 16-bit address decode rebuilt from spares and 50 um hops, the
+       reviewer's estimate missed by 320 ps at SS.
+     - minor
+     - The cone takes the 1.4 netlist's decodes of the address bytes and of
+       the write to CTRL, and the spares nearest to them.
+     - Flat timing of the ECO'd design, whose report gives the worst path
+       through the used spares at each corner and mode; sign-off slack.
+   * - U6
+     - A net that loses a pin is routed again whole. If one runs on a held
+       layer, the stage stops, and the plan had no fallback.
+     - minor
+     - The stage checks every such net before routing. The top's change was
+       built so that no cut net runs on M6 or above (the valid bit as
+       ``last_valid & ~last_cleared``), and the nets that only gain a pin get
+       a branch from their old wires.
+     - The ECO stage's check, and ``[frozen]`` ``layers`` at both levels.
+   * - U7
+     - The spare plan calls OA22x2 the select in front of a spare flop, but
+       the top's mix has none, and the reason given for leaving AND2 out of
+       the slice's cone did not follow from the island mix.
+     - minor
+     - The top's selects come from the gates it has (the run record lists
+       them). The slice's cone leaves AND2 out because synthesis with it
+       used twelve AND2 gates, which at two an island take six islands,
+       against four without it. OA22 or AO22 for the top's mix is left to the
+       next spare revision.
+     - The ECO stage's list of used spares; ``make eco-spares``.
+   * - U8
+     - Bit 1 of CTRL was reserved in 1.4, so software that writes CTRL with
+       every bit set now turns ERROR_HOLD on, and LAST_ERROR then keeps its
+       first error.
+     - minor
+     - The interface's Changes in release 1.5 says so.
+     - Extra bench, ``error_hold`` run, ``hold_readback``.
+
+The reviewer worked these further cases and found that they hold: the
+malformed path from the intake register to ``m1_status[3]`` at SS, with RVT
+spares, 40 um hops and the hold buffer (at least 112 ps of slack); the new scan
+hop's hold at FF in shift on one leaf net (about 21 ps of margin after 8 ps of
+uncertainty), and the chain's polarity with two spares in it; the clocking of
+every changed register under the branch gate; every zero-length case of the
+interface; every meeting of ERROR_HOLD, a clear and an error event; the four
+slice copies; the frozen table; and the island figures, which recompute
+exactly. Whether the locked bench's random lengths can be zero was left to the
+bench.
