@@ -1,4 +1,5 @@
-# Picture of a functional ECO on its routed level: the level's macros and the ECO's cells and wires
+# Picture of a metal-only ECO on its level: the level's macros, the spares that the ECO used and its new wires.
+# It reads the routing session's DEF, in which only the patch's own wires are regular wiring.
 
 foreach lef $::env(PICTURE_LEFS) {
     read_lef $lef
@@ -6,63 +7,54 @@ foreach lef $::env(PICTURE_LEFS) {
 read_def $::env(PICTURE_DEF)
 set block [ord::get_db_block]
 
-# Cells that the ECO added, from its report
-set added {}
-set report [open $::env(ECO_CELLS)]
+# Spares that the ECO used, from its list
+set used {}
+set report [open $::env(ECO_USED)]
 while {[gets $report line] >= 0} {
-    set fields [regexp -all -inline {\S+} $line]
-    if {[lindex $fields 0] eq "added"} {
-        dict set added [lindex $fields 1] 1
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+        continue
     }
+    dict set used [lindex $line 0] 1
 }
 close $report
-
-# Every other standard cell out, and every wire but those of the ECO's nets
-set kept_nets {}
-foreach inst [$block getInsts] {
-    if {[dict exists $added [$inst getName]]} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set kept_nets [$net getName] 1
-            }
-        }
-    }
+if {[dict size $used] == 0} {
+    error "eco picture: no used spare in $::env(ECO_USED)"
 }
+
+# Every other standard cell out, every fixed wire and obstruction, and the branch pins of the session
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "BLOCK" && ![dict exists $added [$inst getName]]} {
+    if {[[$inst getMaster] getType] ne "BLOCK" && ![dict exists $used [$inst getName]]} {
         odb::dbInst_destroy $inst
     }
 }
+set new_wires 0
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        foreach wire [$net getSWires] {
-            odb::dbSWire_destroy $wire
-        }
-        continue
+    foreach wire [$net getSWires] {
+        odb::dbSWire_destroy $wire
     }
-    if {![dict exists $kept_nets [$net getName]]} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
+    if {[$net getWire] ne "NULL"} {
+        incr new_wires
     }
 }
+foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+}
 foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} {
+    if {[$bterm getSigType] in {POWER GROUND} || [string match eco_tap_* [$bterm getName]]} {
         foreach bpin [$bterm getBPins] {
             odb::dbBPin_destroy $bpin
         }
     }
 }
+puts "eco picture: [dict size $used] used spares, $new_wires nets with new wires"
 
-# Each ECO cell drawn as a 2 um square, since a cell is under a pixel at this scale
+# Each used spare drawn as a 2 um square, since a cell is under a pixel at this scale
 # The squares are obstructions of this session only, and no layout is written.
 set margin [$block getDbUnitsPerMicron]
 set layer [[$block getTech] findLayer M1]
 set xs {}
 set ys {}
-dict for {name _} $added {
+dict for {name _} $used {
     set inst [$block findInst $name]
     set box [$inst getBBox]
     odb::dbObstruction_create $block $layer [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
@@ -72,7 +64,7 @@ dict for {name _} $added {
 }
 save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_FILE)
 
-# A second picture of the region that holds the ECO's cells, with 20 um around it
+# A second picture of the region that holds the used spares, with 20 um around it
 set units [expr {double([$block getDbUnitsPerMicron])}]
 set x0 [expr {[tcl::mathfunc::min {*}$xs] / $units - 20}]
 set y0 [expr {[tcl::mathfunc::min {*}$ys] / $units - 20}]
