@@ -1,5 +1,5 @@
-# The project's own checks in Poppy: control outputs after reset, and scan shift through every chain
-# make -f tools/checks.mk reset-x | reset-x-bad | scan-shift | scan-shift-bad
+# The project's own checks in Poppy: control outputs after reset in the RTL and netlists, scan shift of every chain
+# make -f tools/checks.mk reset-x | reset-x-bad | reset-x-netlist | reset-x-netlist-bad | scan-shift | scan-shift-bad
 
 SHELL := /bin/bash
 CHECKS_BUILD ?= build/own_checks
@@ -216,3 +216,67 @@ scan-shift-bad: $(SCAN_INPUTS) $(SCAN_BUILD)/cells.v $(TOP_NETLIST)
 		&& grep -q 'shows no pattern\|samples differ from the pattern' $(SCAN_BUILD)/bad_gate_closed/run.log; \
 	then echo "scan-shift-bad: gate_closed fails the check, as it must"; \
 	else echo "scan-shift-bad: FAIL, the check did not catch a branch gate closed in shift"; exit 1; fi
+
+# Reset check of the routed netlists: the reset bench on the top netlist with the slice netlist, from X with cell
+# models built from the kit's Liberty, the clock-gate and SRAM models, and no timing. The netlists are 1.4's
+# unless RESET_X_TOP_NETLIST and RESET_X_SLICE_NETLIST name others.
+RESET_X_NETLIST_BUILD ?= $(CHECKS_BUILD)/reset_x_netlist
+RESET_X_TOP_NETLIST ?= build/rou_top/final/rou_top.v
+RESET_X_SLICE_NETLIST ?= build/rou_slice/final/rou_slice.v
+RESET_X_NETLIST_MODELS := $(RESET_X_NETLIST_BUILD)/cells.v $(checks_root)tb/cells/ICGx1_ASAP7_75t_R.v \
+	tests/cells/rou_icg_cells.v $(wildcard $(checks_root)models/*.v)
+RESET_X_NETLIST_FAULT := tests/cases/reset_x/break_netlist_reset.py
+
+.PHONY: reset-x-netlist reset-x-netlist-bad reset-x-netlist-inputs
+
+# The scan shift's recipe, into this check's own folder
+$(RESET_X_NETLIST_BUILD)/cells.v: $(SCAN_LIBERTY)
+	mkdir -p $(RESET_X_NETLIST_BUILD)
+	[ $(words $(SCAN_LIBERTY)) = 15 ] || { echo "reset-x-netlist: found $(words $(SCAN_LIBERTY)) of 15 Liberty files"; exit 1; }
+	TMPDIR=/tmp yosys -q -l $(RESET_X_NETLIST_BUILD)/cells.log \
+		-p "$(foreach lib,$(SCAN_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+reset-x-netlist-inputs:
+	@for netlist in $(RESET_X_TOP_NETLIST) $(RESET_X_SLICE_NETLIST); do \
+		[ -s $$netlist ] || { echo "reset-x-netlist: $$netlist is missing (route both levels first)"; exit 1; }; done
+	@echo "reset-x-netlist: slice $(RESET_X_SLICE_NETLIST), top $(RESET_X_TOP_NETLIST)"
+
+# Run folder $(1), top netlist $(2). The bench's references into the RTL hierarchy are moved onto the netlist's
+# cells in a copy of it. The exit code goes to $(1)/exit_code, since a bad case must fail.
+define reset_x_netlist_run
+	mkdir -p $(1)
+	python3 tests/reset_x/netlist_bench.py --bench $(RESET_X_BENCH) --netlist $(2) \
+		--output $(1)/rou_reset_x_tb.sv > $(1)/netlist_bench.log
+	printf '%s\n' $(RESET_X_NETLIST_MODELS) $(RESET_X_SLICE_NETLIST) $(2) $(1)/rou_reset_x_tb.sv > $(1)/files.f
+	start=$$(date +%s.%N); \
+	timeout $(CHECKS_TIMEOUT) poppy sim -f $(1)/files.f --top rou_reset_x_tb --timescale 1ns/100fs -nospecify \
+		--seed 1 --threads $(CHECKS_THREADS) --cache $(RESET_X_NETLIST_BUILD)/cache > $(1)/run.log 2>&1; \
+	echo $$? > $(1)/exit_code; \
+	awk "BEGIN { printf \"simulation %.1f s, exit code %d\n\", $$(date +%s.%N) - $$start, $$(cat $(1)/exit_code) }"
+endef
+
+reset-x-netlist: reset-x-netlist-inputs $(RESET_X_NETLIST_BUILD)/cells.v
+	$(call reset_x_netlist_run,$(RESET_X_NETLIST_BUILD)/clean,$(RESET_X_TOP_NETLIST))
+	@grep -m10 'ERROR' $(RESET_X_NETLIST_BUILD)/clean/run.log || true
+	@grep -E '^(checked|RESET X|[0-9]+ unknown)' $(RESET_X_NETLIST_BUILD)/clean/run.log || true
+	@if [ "$$(cat $(RESET_X_NETLIST_BUILD)/clean/exit_code)" = 0 ] \
+		&& grep -q '^RESET X PASS' $(RESET_X_NETLIST_BUILD)/clean/run.log \
+		&& ! grep -q 'ERROR' $(RESET_X_NETLIST_BUILD)/clean/run.log; then echo "reset-x-netlist: PASS"; \
+	else echo "reset-x-netlist: FAIL (log in $(RESET_X_NETLIST_BUILD)/clean/run.log)"; exit 1; fi
+
+# Case $(1) of the fault script, and the report that its run must give
+define reset_x_netlist_bad_case
+	mkdir -p $(RESET_X_NETLIST_BUILD)/bad_$(1)
+	python3 $(RESET_X_NETLIST_FAULT) $(1) $(RESET_X_TOP_NETLIST) $(RESET_X_NETLIST_BUILD)/bad_$(1)/rou_top.v
+	$(call reset_x_netlist_run,$(RESET_X_NETLIST_BUILD)/bad_$(1),$(RESET_X_NETLIST_BUILD)/bad_$(1)/rou_top.v)
+	@grep -m5 'ERROR' $(RESET_X_NETLIST_BUILD)/bad_$(1)/run.log || true
+	@grep -E '^(checked|RESET X|[0-9]+ unknown)' $(RESET_X_NETLIST_BUILD)/bad_$(1)/run.log || true
+	@if [ "$$(cat $(RESET_X_NETLIST_BUILD)/bad_$(1)/exit_code)" != 0 ] \
+		&& grep -q '$(2)' $(RESET_X_NETLIST_BUILD)/bad_$(1)/run.log; \
+	then echo "reset-x-netlist-bad: $(1) fails the check, as it must"; \
+	else echo "reset-x-netlist-bad: FAIL, the check did not catch the $(1) case"; exit 1; fi
+endef
+
+reset-x-netlist-bad: reset-x-netlist-inputs $(RESET_X_NETLIST_BUILD)/cells.v
+	$(call reset_x_netlist_bad_case,rel_valid_without_reset,rel_valid is [xz])
+	$(call reset_x_netlist_bad_case,core_sync_unknown,disp_ready is [xz])

@@ -35,7 +35,7 @@ $(ECO_BUILD)/rou_top/synth/rou_top.v: $(ECO_TOP_RTL) constraints/rou_top_func.sd
 	$(call eco_synth,rou_top,$(ECO_TOP_RTL),$(ASAP7_LIBS)/fakeram_256x128.lib $(abspath $(ECO_SLICE_VIEWS)/rou_slice_SS.lib))
 
 .PHONY: eco-slice-synth eco-top-synth eco-slice-cone eco-top-cone eco-slice eco-top eco-slice-final eco-top-final \
-	eco-slice-views
+	eco-slice-views eco-stage-bad
 
 eco-slice-synth: $(ECO_BUILD)/rou_slice/synth/rou_slice.v
 eco-top-synth: $(ECO_BUILD)/rou_top/synth/rou_top.v
@@ -150,3 +150,21 @@ eco-slice-views:
 	$(ECO_VIEWS_RUN) RUN_LOG_NAME_STEM=6_9_views_ff CORNER=BC ABSTRACT_CORNER=FF
 	$(ECO_VIEWS_RUN) RUN_LOG_NAME_STEM=6_9_views_tt CORNER=TC ABSTRACT_CORNER=TT
 	grep -h "^views:" $(ECO_SLICE_WORK)/logs/asap7/rou_slice/base/6_9_views_*.log
+
+# Bad cases of the stage's own checks, which must fail: the wiring check on the top's patched database, whose
+# touched nets have no wires yet, and the spare stage on the top with M4 as its highest layer, where nets that
+# lose a pin run on M5
+ECO_BAD := $(ECO_BUILD)/stage_bad
+
+eco-stage-bad:
+	test -f $(ECO_TOP_RESULTS)/eco_patched.odb
+	mkdir -p $(ECO_BAD)
+	if WIRING_DB=$(ECO_TOP_RESULTS)/eco_patched.odb $(LAYPNR) -exit tools/eco_wiring.tcl > $(ECO_BAD)/wiring.log 2>&1; then \
+		echo "eco-stage-bad: the wiring check passed the patched database"; exit 1; fi
+	grep "^eco: wiring check" $(ECO_BAD)/wiring.log
+	if $(ECO_TOP_ORFS) WORK_HOME=$(abspath $(ECO_BAD))/flow run RUN_SCRIPT=$(abspath flow/common/eco_spares.tcl) \
+		RUN_LOG_NAME_STEM=6_0_eco_spares ECO_START=$(ECO_TOP_START)/6_final.odb ECO_CONE=$(abspath $(ECO_CONES)/rou_top_cone.tcl) \
+		ECO_OUT=$(abspath $(ECO_BAD))/out ECO_SPARE_RECORD=$(ECO_TOP_SPARES) ECO_TOP_LAYER=M4 > $(ECO_BAD)/spares.log 2>&1; then \
+		echo "eco-stage-bad: the spare stage routed cut nets of M5 under an M4 limit"; exit 1; fi
+	grep "^eco: ERROR" $(ECO_BAD)/spares.log
+	echo "eco-stage-bad: both bad cases failed, as they must"

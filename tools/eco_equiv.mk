@@ -1,4 +1,4 @@
-# Equivalence of the routed netlists of release 1.3 with the patched RTL, by eqcheck
+# Equivalence of the ECO'd netlists of release 1.5 with the patched RTL, by eqcheck
 # make -f tools/eco_equiv.mk eco-equiv-slice | eco-equiv-top | eco-equiv-bad
 
 SHELL := /bin/bash
@@ -15,8 +15,12 @@ TOP_NETLIST ?= $(ECO_EQUIV_ROOT)/build/eco/rou_top/final/rou_top.v
 SLICE_LIB ?= $(firstword $(wildcard $(ECO_EQUIV_ROOT)/build/eco/rou_slice/abstract/rou_slice_SS.lib) \
 	$(ECO_EQUIV_ROOT)/build/rou_slice/abstract/rou_slice_SS.lib)
 
-# Synthesis of the release whose RTL is compared, for its hints and for naming the registers that differ
+# Synthesis of the release whose RTL is compared, for naming the registers that differ
 SYNTH_BUILD ?= $(if $(filter $(ECO_EQUIV_ROOT)/build/eco/src,$(abspath $(RTL_ROOT))),$(ECO_EQUIV_ROOT)/build/eco,$(ECO_EQUIV_ROOT)/build)
+
+# Hints: the steps of the synthesis that built the netlist, which a metal-only ECO took from 1.4, and those of
+# the synthesis of the RTL that is compared, so that the search can walk from the patched RTL to 1.4's steps
+HINTS_BUILDS ?= $(sort $(ECO_EQUIV_ROOT)/build $(SYNTH_BUILD))
 
 # eqcheck refuses paths through symbolic links and inputs in its own folder,
 # so each job runs in the real folder behind EQUIV_OUT with its inputs one below
@@ -109,11 +113,14 @@ eco-equiv-slice eco-equiv-top:
 	! grep -qE '^\s*(DLLx|TAPCELL|FILLER|DECAP)' $(RUN)/inputs/netlist.v
 	! grep -qE '^\s*output.*\bscan_out\b' $(RUN)/inputs/netlist.v
 
-	if [ -d $(SYNTH_BUILD)/$(EQUIV_LEVEL)/synth/hints ]; then cp -r $(SYNTH_BUILD)/$(EQUIV_LEVEL)/synth/hints $(RUN)/inputs/hints; fi
+	hints=; index=0; for build in $(HINTS_BUILDS); do \
+		if [ -d $$build/$(EQUIV_LEVEL)/synth/hints ]; then \
+			cp -r $$build/$(EQUIV_LEVEL)/synth/hints $(RUN)/inputs/hints_$$index; hints="$$hints, 'inputs/hints_$$index'"; fi; \
+		index=$$(( index + 1 )); done; echo "$${hints#, }" > $(RUN)/hints.txt
 	sed -e "s|LEVEL|$(EQUIV_LEVEL)|g" \
 		-e "s|LIBERTY_FILES|$(subst $(eco_equiv_space),$(eco_equiv_comma) ,$(foreach lib,$(EQUIV_LIBS),'$(realpath $(lib))'))|" \
 		-e "s|CLOCKS|$(EQUIV_CLOCKS)|" -e "s|CONSTANTS|$(EQUIV_CONSTANTS)|" \
-		-e "s|HINTS|$$([ -d $(RUN)/inputs/hints ] && echo "'inputs/hints'")|" \
+		-e "s|HINTS|$$(cat $(RUN)/hints.txt)|" \
 		-e "s|THREADS|$(EQUIV_THREADS)|" -e "s|BUDGET|$(EQUIV_WALL)|" \
 		$(ECO_EQUIV_ROOT)/tools/eco_equiv_job.yaml > $(RUN)/job.yaml
 
