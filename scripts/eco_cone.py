@@ -80,7 +80,32 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
+def run_cases(folder):
+    """Each case folder holds cone.v, binding.txt, mix.txt and expect.txt, a text that the output must contain"""
+    import subprocess
+    from pathlib import Path
+    cases = sorted(path for path in Path(folder).iterdir() if path.is_dir())
+    if not cases:
+        sys.exit(f"eco_cone: no cases under {folder}")
+    failed = 0
+    for case in cases:
+        expected = (case / "expect.txt").read_text().strip()
+        result = subprocess.run([sys.executable, __file__, "--cone", case / "cone.v", "--binding", case / "binding.txt",
+                                 "--mix", case / "mix.txt", "--out", case / "out.tcl"], capture_output=True, text=True)
+        output = result.stdout + result.stderr
+        (case / "out.tcl").unlink(missing_ok=True)
+        good = expected in output and (result.returncode == 0) == (case.name == "good")
+        print(f"{'pass' if good else 'FAIL'} {case.name}: expects '{expected}', exit {result.returncode}")
+        if not good:
+            print(output)
+            failed += 1
+    print(f"eco_cone cases: {len(cases) - failed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
 def main():
+    if sys.argv[1:2] == ["cases"]:
+        run_cases(sys.argv[2])
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--cone", required=True, help="synthesized cone netlist")
     parser.add_argument("--binding", required=True, help="ports of the cone against the start layout")

@@ -5,6 +5,7 @@ every cell, pin, special net and untouched net's wiring must be as the start has
 import argparse
 import re
 import sys
+from pathlib import Path
 from collections import Counter
 
 SECTIONS = ("COMPONENTS", "PINS", "SPECIALNETS", "NETS", "BLOCKAGES", "NONDEFAULTRULES", "VIAS")
@@ -147,7 +148,33 @@ def statements(text):
     return [" ".join(part.split()) for part in re.split(r"\bNEW\b", body)]
 
 
+def run_cases(folder):
+    """Each case folder holds the four inputs and expect.txt, a text that the run's output must contain"""
+    import subprocess
+    cases = sorted(path for path in Path(folder).iterdir() if path.is_dir())
+    if not cases:
+        sys.exit(f"eco_splice: no cases under {folder}")
+    failed = 0
+    for case in cases:
+        expected = (case / "expect.txt").read_text().strip()
+        result = subprocess.run([sys.executable, __file__, "--start", case / "start.def", "--patched",
+                                 case / "patched.def", "--routed", case / "routed.def", "--touched", case / "touched.txt",
+                                 "--extended", case / "extended.txt", "--top-layer", "M5", "--out", case / "out.def"],
+                                capture_output=True, text=True)
+        output = result.stdout + result.stderr
+        (case / "out.def").unlink(missing_ok=True)
+        good = expected in output and (result.returncode == 0) == (case.name == "good")
+        print(f"{'pass' if good else 'FAIL'} {case.name}: expects '{expected}', exit {result.returncode}")
+        if not good:
+            print(output)
+            failed += 1
+    print(f"eco_splice cases: {len(cases) - failed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
 def main():
+    if sys.argv[1:2] == ["cases"]:
+        run_cases(sys.argv[2])
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--start", required=True, help="final DEF of the start layout")
     parser.add_argument("--patched", required=True, help="DEF with the ECO's connections, touched nets unrouted")

@@ -20,6 +20,7 @@ HOLD_NAME = re.compile(r"hold\d+$")
 HOLD_MASTER = re.compile(r"(BUF|HB)")
 FILL_MASTER = re.compile(r"(FILL|DECAP)")
 SPARE_NAME = re.compile(r"spare_\d{3}_[a-z0-9]+_\d+$")
+SPARE_OUTPUTS = ("Y", "QN", "GCLK")
 ROTATED = ("W", "E", "FW", "FE")
 
 
@@ -130,7 +131,38 @@ def read_def(path):
     if len(design["components"]) != declared:
         raise ValueError(f"{path}: {len(design['components'])} components read, {declared} declared")
     design["die"] = [value / design["units"] for value in design["die"]]
+    design["used_spares"] = used_spares(path)
     return design
+
+
+def used_spares(path):
+    """Spares whose output drives a load, from the connections of the DEF's NETS section (none without one). Used
+    spares count as logic, since only their loads tell them from the unused ones."""
+    used = set()
+    inside = False
+    head = ""
+    with open(path) as handle:
+        for raw in handle:
+            line = raw.strip()
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if not inside:
+                continue
+            if line.startswith("END NETS"):
+                break
+            if line.startswith("- "):
+                head = line
+            elif head:
+                head += " " + line
+            if head and ("+" in line or line.endswith(";")):
+                members = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+                if len(members) > 1:
+                    for inst, pin in members:
+                        if pin in SPARE_OUTPUTS and SPARE_NAME.match(inst):
+                            used.add(inst)
+                head = ""
+    return used
 
 
 def core_box(design, sites):
@@ -187,7 +219,7 @@ def tally(design, macros, misses, label):
             odd_class.add(f"{master} ({macro['class'] or 'no class'})")
         elif kind[1:2] == ["SPACER"] or FILL_MASTER.match(master):
             counts["fill"] += 1
-        elif SPARE_NAME.match(name):
+        elif SPARE_NAME.match(name) and name not in design["used_spares"]:
             counts["spares"] += 1
             counts["spare_area"] += width * height
         else:
@@ -250,7 +282,8 @@ def check_slice(args, misses):
     design = read_def(args.def_file)
     counts = tally(design, macros, misses, "slice")
     print(f"     slice: {counts['cells']} standard cells with {counts['taps']} taps, "
-          f"{counts['fill']} fill and decap cells and {counts['spares']} spare cells aside, {counts['srams']} SRAMs")
+          f"{counts['fill']} fill and decap cells and {counts['spares']} unused spare cells aside, {counts['srams']} SRAMs; "
+          f"{len(design['used_spares'])} used spares count as logic")
     report_counts(counts, misses, "slice")
     if counts["blocks"]:
         misses.fail(f"slice: {len(counts['blocks'])} hardened blocks inside the slice")
@@ -292,7 +325,7 @@ def check_top(args, misses):
     design = read_def(args.def_file)
     counts = tally(design, macros, misses, "top")
     print(f"     top: {counts['cells']} standard cells with {counts['taps']} taps, "
-          f"{counts['fill']} fill and decap cells and {counts['spares']} spare cells aside, {counts['srams']} SRAMs, "
+          f"{counts['fill']} fill and decap cells and {counts['spares']} unused spare cells aside, {counts['srams']} SRAMs, "
           f"{len(counts['blocks'])} slices")
     report_counts(counts, misses, "top")
 

@@ -164,6 +164,44 @@ foreach {check side} {setup max hold min} {
         -fields {slew cap fanout} -digits 1 > $report_dir/$check.rpt
 }
 
+# Paths of a metal-only ECO: through the outputs of the spares that drive a load, and from the used spare flops,
+# whose paths in shift are their new scan hops. A layout without used spares has none, and reports so.
+set used_outputs {}
+set used_flops {}
+foreach pin [get_pins -quiet -hierarchical {*spare_*/Y *spare_*/QN}] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] > 1} {
+        lappend used_outputs $pin
+        if {[string match *_flop_*/QN [get_full_name $pin]]} {
+            lappend used_flops [get_pins [string range [get_full_name $pin] 0 end-3]/CLK]
+        }
+    }
+}
+puts "flat: [llength $used_outputs] spare output pins drive a load, [llength $used_flops] of them spare flops"
+set eco_report [open $report_dir/eco_paths.rpt w]
+close $eco_report
+foreach {check side} {setup max hold min} {
+    if {![llength $used_outputs]} {
+        break
+    }
+    set paths [find_timing_paths -through $used_outputs -path_delay $side -group_path_count 1]
+    if {[llength $paths]} {
+        set slack [get_property [lindex $paths 0] slack]
+        figure eco_spares ${check}_slack_ps [format %.1f $slack] [expr {$slack < 0 ? "FAIL" : "PASS"}]
+        report_checks -through $used_outputs -path_delay $side -group_path_count 3 -format full_clock_expanded \
+            -fields {slew cap fanout} -digits 1 >> $report_dir/eco_paths.rpt
+    }
+    if {[llength $used_flops]} {
+        set paths [find_timing_paths -from $used_flops -path_delay $side -group_path_count 1]
+        if {[llength $paths]} {
+            set slack [get_property [lindex $paths 0] slack]
+            figure eco_spare_flops ${check}_slack_ps [format %.1f $slack] [expr {$slack < 0 ? "FAIL" : "PASS"}]
+            report_checks -from $used_flops -path_delay $side -group_path_count 3 -format full_clock_expanded \
+                -fields {slew cap fanout} -digits 1 >> $report_dir/eco_paths.rpt
+        }
+    }
+}
+
 # Clock arrivals
 # Early and late rising arrivals at a pin that only core_clk reaches. The skew is taken
 # midway between them, as the port budgets are.

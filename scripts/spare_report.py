@@ -24,6 +24,23 @@ TAP_MASTER = re.compile(r"^TAPCELL")
 ROTATED = ("W", "E", "FW", "FE")
 CLOCK_DEPTH = 32
 
+# Inputs of a used spare that a fix may leave on the tie net on purpose, by cell function: an input of an OR,
+# or of an AND term of an AO cell, where a 0 still leaves a useful gate (OR2 as a buffer, AO21 as an AND2)
+CELL_FUNCTION = re.compile(r"^([A-Z0-9]+?)x\d")
+LOW_ON_PURPOSE = {
+    "OR2": {"A", "B"},
+    "NOR2": {"A", "B"},
+    "XOR2": {"A", "B"},
+    "AO21": {"A1", "A2", "B"},
+    "AO32": {"A1", "A2", "A3", "B1", "B2"},
+    "AO221": {"A1", "A2", "B1", "B2", "C"},
+    "OA21": {"A1", "A2"},
+    "OAI21": {"A1", "A2"},
+    "OA211": {"A1", "A2"},
+    "OA22": {"A1", "A2", "B1", "B2"},
+    "OA222": {"A1", "A2", "B1", "B2", "C1", "C2"},
+}
+
 
 class Misses:
     def __init__(self):
@@ -214,6 +231,36 @@ def spares_of(design):
     return islands
 
 
+def used_spares(design, macros, islands):
+    """Spares whose output drives a load, found by their connections alone, each with its kind and island."""
+    used = {}
+    for island, cells in islands.items():
+        for name, (kind, index, component) in cells.items():
+            if kind == "tie":
+                continue
+            for pin, pin_info in macros[component[0]]["pins"].items():
+                net = design["pin_net"].get((name, pin))
+                if pin_info["direction"] == "OUTPUT" and \
+                        any(member != (name, pin) for member in design["nets"].get(net, ())):
+                    used[name] = (kind, island, component[0])
+    return used
+
+
+def print_used(used, spares):
+    if not used:
+        info(f"used spares: none of {spares}")
+        return
+    info(f"used spares: {len(used)} of {spares}")
+    for position, label in ((0, "kind"), (1, "island")):
+        counts = {}
+        for entry in used.values():
+            counts[entry[position]] = counts.get(entry[position], 0) + 1
+        prefix = "spare_" if label == "island" else ""
+        info(f"used spares by {label}: " + ", ".join(f"{prefix}{key} {count}" for key, count in sorted(counts.items())))
+    for name, (kind, island, master) in sorted(used.items()):
+        info(f"used spare {name}: {kind} ({master})")
+
+
 def core_box(design, sites):
     """Bounding box of the rows, in microns, as the final figures take it."""
     if not design["rows"]:
@@ -358,10 +405,57 @@ def gate_above(design, macros, net, pattern):
     return None, f"no gate within {CLOCK_DEPTH} buffers"
 
 
-def check_islands(args, design, macros, islands, mix, misses):
+def check_used(design, macros, name, flop, tie_nets, gate_pattern, misses):
+    """A used spare: inputs off the tie nets but where its cell allows a 0, output alone on its net, and a flop
+    clocked under a gate and on a scan chain. The gate of a flop's clock, or None."""
+    master = design["components"][name][0]
+    pins = macros[master]["pins"]
+    function = CELL_FUNCTION.match(master)
+    allowed = LOW_ON_PURPOSE.get(function.group(1) if function else "", set())
+    chained = []
+    for pin, pin_info in sorted(pins.items()):
+        net = design["pin_net"].get((name, pin))
+        if pin_info["direction"] != "OUTPUT" or net is None:
+            continue
+        for inst, member_pin in design["nets"][net]:
+            other = design["components"].get(inst)
+            if (inst, member_pin) != (name, pin) and other and \
+                    macros[other[0]]["pins"].get(member_pin, {}).get("direction") == "OUTPUT":
+                misses.fail(f"spare {name} output {pin} drives net {net}, which {inst} {member_pin} also drives")
+        if flop:
+            chained += [inst for inst, member_pin in design["nets"][net] if member_pin == "SI"]
+    if flop and not chained:
+        misses.fail(f"used spare flop {name} is off the scan chains: its QN drives no SI pin")
+    gate = None
+    for pin, pin_info in sorted(pins.items()):
+        if pin_info["use"] in ("POWER", "GROUND") or pin_info["direction"] == "OUTPUT":
+            continue
+        net = design["pin_net"].get((name, pin))
+        if net is None:
+            misses.fail(f"used spare {name} input {pin} is on no net")
+        elif flop and pin == "CLK":
+            gate, why = gate_above(design, macros, net, gate_pattern)
+            if gate is None:
+                misses.fail(f"spare flop {name} CLK is not in the tree of a {gate_pattern} gate: {why}")
+        elif net not in tie_nets:
+            continue
+        elif pin in allowed:
+            info(f"used spare {name} input {pin} is tied low on {net}, which its cell allows")
+        elif flop and pin in ("SI", "SE") and chained:
+            misses.fail(f"spare flop {name} is on a scan chain with {pin} still on the tie net {net}, "
+                        "so it never shifts")
+        elif flop and pin in ("SI", "SE"):
+            misses.fail(f"used spare flop {name} has {pin} still on the tie net {net}")
+        else:
+            misses.fail(f"used spare {name} input {pin} is still on the tie net {net}")
+    return gate
+
+
+def check_islands(args, design, macros, islands, mix, misses, used):
     """Mix, placement status and connections of every island."""
     gate_pattern = CLOCK_GATES[args.level]
     flop_gates = {}
+    used_flop_gates = {}
     since = len(misses.items)
     for island, cells in sorted(islands.items()):
         label = f"island spare_{island}"
@@ -418,6 +512,12 @@ def check_islands(args, design, macros, islands, mix, misses):
             if index >= mix[kind][1]:
                 misses.fail(f"spare {name} is beyond the mix's {mix[kind][1]} of kind {kind}")
             flop = kind == "flop" or FLOP_MASTER.match(master)
+            if name in used:
+                gate = check_used(design, macros, name, flop, tie_nets, gate_pattern, misses)
+                if gate:
+                    flop_gates[gate] = flop_gates.get(gate, 0) + 1
+                    used_flop_gates[gate] = used_flop_gates.get(gate, 0) + 1
+                continue
             for pin, pin_info in sorted(macros[master]["pins"].items()):
                 if pin_info["use"] in ("POWER", "GROUND"):
                     continue
@@ -448,11 +548,17 @@ def check_islands(args, design, macros, islands, mix, misses):
                     misses.fail(f"spare flop {name} is on a scan chain: {pin} is on {net or 'no net'}")
                 else:
                     misses.fail(f"spare {name} input {pin} is on {net or 'no net'}, off its island's tie nets")
-    if len(misses.items) == since:
+    if len(misses.items) == since and not used:
         misses.note(f"{len(islands)} islands with the whole mix and two tie cells each, every spare FIXED, "
                     "inputs on the tie nets, outputs open, flops off the scan chains")
+    elif len(misses.items) == since:
+        misses.note(f"{len(islands)} islands with the whole mix and two tie cells each, every spare FIXED, "
+                    f"{len(used)} used spares off the tie nets but for inputs that their cells may tie low, used "
+                    "flops on the scan chains, the unused spares with inputs on the tie nets, outputs open, flops off "
+                    "the scan chains")
     for gate, count in sorted(flop_gates.items()):
-        info(f"spare flops clocked from the tree of {gate}: {count}")
+        extra = f", {used_flop_gates[gate]} of them used" if gate in used_flop_gates else ""
+        info(f"spare flops clocked from the tree of {gate}: {count}{extra}")
 
 
 def check_record(path, design, islands, misses, floors=()):
@@ -514,27 +620,41 @@ def report(args, misses):
     if unplaced:
         misses.fail(f"{len(unplaced)} components are not placed, such as {unplaced[0]}")
     info(f"{args.level}: {args.def_file}")
-    check_islands(args, design, macros, islands, mix, misses)
+    used = used_spares(design, macros, islands)
+    check_islands(args, design, macros, islands, mix, misses, used)
     if args.record:
         check_record(args.record, design, islands, misses, args.flop_floor)
+    print_used(used, sum(1 for cells in islands.values() for kind, index, component in cells.values()
+                         if kind != "tie"))
+
+    # The figures take the unused spares alone, so that they compare with those before an ECO. Used spares
+    # count as logic cells, in area and in reach, and the tie cells stay with the spares.
+    for name in used:
+        groups["logic"][name] = groups["spare"].pop(name)
+    scope = "unused spares: "
 
     # Spare area by cell
     by_master = {}
     for cells in islands.values():
         for name, (kind, index, component) in cells.items():
+            if name in used:
+                continue
             entry = by_master.setdefault(component[0], [kind, 0, 0.0])
             width, height = macros[component[0]]["size"]
             entry[1] += 1
             entry[2] += width * height
-    info(f"{len(islands)} islands")
-    info(f"{'kind':8s} {'cell':24s} {'count':>6s} {'area_um2':>10s}")
+    emptied = [island for island, cells in islands.items()
+               if all(kind == "tie" or name in used for name, (kind, index, component) in cells.items())]
+    info(f"{scope}{len(islands) - len(emptied)} islands"
+         + (f", besides {len(emptied)} with every spare used" if emptied else ""))
+    info(f"{scope}{'kind':8s} {'cell':24s} {'count':>6s} {'area_um2':>10s}")
     for master, (kind, count, area) in sorted(by_master.items(), key=lambda item: (item[1][0] == "tie", item[1][0])):
-        info(f"{kind:8s} {master:24s} {count:6d} {area:10.3f}")
+        info(f"{scope}{kind:8s} {master:24s} {count:6d} {area:10.3f}")
     spare_area = area_of(groups["spare"], macros)
     tie_count = sum(count for kind, count, area in by_master.values() if kind == "tie")
     tie_area = sum(area for kind, count, area in by_master.values() if kind == "tie")
     spare_count = len(groups["spare"])
-    info(f"spare cells {spare_count - tie_count} ({spare_area - tie_area:.3f} um2), tie cells {tie_count} "
+    info(f"{scope}spare cells {spare_count - tie_count} ({spare_area - tie_area:.3f} um2), tie cells {tie_count} "
          f"({tie_area:.3f} um2), total {spare_count} cells, {spare_area:.3f} um2")
 
     # Share and utilization
@@ -542,7 +662,7 @@ def report(args, misses):
     tap_area = area_of(groups["tap"], macros)
     sram_area = area_of(groups["sram"], macros)
     standard_area = logic_area + spare_area
-    info(f"spare share {100 * spare_area / standard_area:.2f}% of {standard_area:.1f} um2 of standard cells "
+    info(f"{scope}spare share {100 * spare_area / standard_area:.2f}% of {standard_area:.1f} um2 of standard cells "
          f"(logic, clock tree, repair and spare cells with their tie cells; taps, fill and decap not counted)")
     if groups["block"]:
         region = cross_area(design, groups["block"], macros)
@@ -551,30 +671,36 @@ def report(args, misses):
         x1, y1, x2, y2 = core_box(design, sites)
         region = (x2 - x1) * (y2 - y1)
         where = "the row area"
-    used = logic_area + tap_area + sram_area
-    info(f"utilization {100 * (used + spare_area) / region:.2f}% with spares, {100 * used / region:.2f}% without "
-         f"({used + spare_area:.0f} and {used:.0f} of {region:.0f} um2 of {where}; standard cells with taps, "
-         f"fill and decap not counted, and {len(groups['sram'])} SRAMs)")
+    occupied = logic_area + tap_area + sram_area
+    info(f"{scope}utilization {100 * (occupied + spare_area) / region:.2f}% with spares, "
+         f"{100 * occupied / region:.2f}% without ({occupied + spare_area:.0f} and {occupied:.0f} of {region:.0f} "
+         f"um2 of {where}; standard cells with taps, fill and decap not counted, and {len(groups['sram'])} SRAMs)")
 
     # Reach of the islands and of each kind of spare, in a straight line from cell centre to island or spare centre
     if not groups["logic"]:
         raise ValueError("no logic cells, so the islands' reach is unknown")
+    if len(emptied) == len(islands):
+        raise ValueError("every spare is used, so the islands' reach is unknown")
     island_points = []
     kind_points = {}
     for island, cells in islands.items():
+        if island in emptied:
+            continue
         boxes = [placed_box(component, macros, units) for kind, index, component in cells.values()]
         island_points.append(((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
                               (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2, f"spare_{island}"))
         for name, (kind, index, component) in cells.items():
-            if kind != "tie":
+            if kind != "tie" and name not in used:
                 kind_points.setdefault(kind, []).append(centre(component, macros, units) + (name,))
     logic_centres = [centre(component, macros, units) + (name,) for name, component in groups["logic"].items()]
-    info(f"reach over {len(logic_centres)} logic cells (every placed standard cell but spares, taps, fill and decap), "
+    left_out = (f"unused spares, tie cells, taps, fill and decap, so the {len(used)} used spares count as logic"
+                if used else "spares, taps, fill and decap")
+    info(f"{scope}reach over {len(logic_centres)} logic cells (every placed standard cell but {left_out}), "
          "in a straight line from cell centre")
     reaches = [("island", island_points)] + [(kind, kind_points.get(kind, [])) for kind in mix]
     for kind, points in reaches:
         if not points:
-            misses.fail(f"no spare of kind {kind} in the level")
+            misses.fail(f"no {'unused ' if used else ''}spare of kind {kind} in the level")
             continue
         search = Nearest(points)
         worst = None
@@ -583,7 +709,7 @@ def report(args, misses):
             if worst is None or distance > worst[0]:
                 worst = (distance, name, point[2], x, y)
         distance, name, nearest, x, y = worst
-        text = (f"farthest from its nearest {'island centre' if kind == 'island' else kind + ' spare'}: "
+        text = (f"{scope}farthest from its nearest {'island centre' if kind == 'island' else kind + ' spare'}: "
                 f"{distance:.2f} um, {name} at ({x:.2f}, {y:.2f}) to {nearest}")
         if kind != "island":
             info(text)
@@ -593,7 +719,7 @@ def report(args, misses):
             misses.note(f"{text}, bound {args.bound_um:g} um")
     along = max(min(abs(cell[0] - point[0]) + abs(cell[1] - point[1]) for point in island_points)
                 for cell in logic_centres)
-    info(f"farthest from its nearest island centre along x plus y: {along:.2f} um (not held to the bound)")
+    info(f"{scope}farthest from its nearest island centre along x plus y: {along:.2f} um (not held to the bound)")
 
 
 def compare(args, misses):
@@ -610,6 +736,19 @@ def compare(args, misses):
             if inst in spares:
                 spare_pins[side][inst][pin] = net
     info(f"{args.level}: {len(before)} spares in {args.placed}, {len(after)} in {args.final}")
+
+    # The placed islands leave every output open, so a pin that was on no net and now shares one is a used
+    # spare's output. This needs no LEF, and the report on the placed layout holds the outputs open.
+    used = {}
+    for name, pins in spare_pins["final"].items():
+        if name in before and before[name][0] != "tie" and any(
+                pin not in spare_pins["placed"][name] and len(final["nets"][net]) > 1 for pin, net in pins.items()):
+            used[name] = before[name][0]
+    kinds = {}
+    for kind in used.values():
+        kinds[kind] = kinds.get(kind, 0) + 1
+    info(f"used spares in the final DEF: {len(used)}"
+         + (" (" + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())) + ")" if used else ""))
     since = len(misses.items)
     for name in sorted(set(after) - set(before)):
         misses.fail(f"spare {name} is in the final DEF only")
@@ -628,23 +767,33 @@ def compare(args, misses):
             misses.fail(f"spare {name} is {final_status} in the final DEF, {status} in the placed one")
         old_pins = spare_pins["placed"][name]
         new_pins = spare_pins["final"][name]
+        tie_nets.update(net for net in old_pins.values() if net.startswith("spare_"))
+        if name in used:
+            continue
         for pin in sorted(set(old_pins) | set(new_pins)):
             old, new = old_pins.get(pin), new_pins.get(pin)
             if kind == "flop" and pin == "CLK" and old and new:
                 continue
             if old != new:
                 misses.fail(f"spare {name} pin {pin} was on {old or 'no net'}, is on {new or 'no net'}")
-        tie_nets.update(net for net in old_pins.values() if net.startswith("spare_"))
+
+    # A tie net may only lose pins of used spares
     for net in sorted(tie_nets):
         old = sorted(placed["nets"].get(net, []))
         new = sorted(final["nets"].get(net, []))
-        if old != new:
-            extra = sorted(set(new) - set(old))
+        extra = sorted(set(new) - set(old))
+        lost = sorted(member for member in set(old) - set(new) if member[0] not in used)
+        if extra or lost:
             misses.fail(f"tie net {net} has {len(old)} pins placed and {len(new)} final"
-                        + (f", such as {' '.join(extra[0])} added" if extra else ""))
-    if len(misses.items) == since:
+                        + (f", such as {' '.join(extra[0])} added" if extra else
+                           f", such as {' '.join(lost[0])} gone, which is no used spare's pin"))
+    if len(misses.items) == since and not used:
         misses.note(f"{len(before)} spares and {len(tie_nets)} tie nets unchanged from placement to the final DEF "
                     "(flop clocks aside)")
+    elif len(misses.items) == since:
+        misses.note(f"{len(before)} spares unchanged in master and place from placement to the final DEF, the "
+                    f"other {len(before) - len(used)} (tie cells among them) unchanged in connection (flop clocks "
+                    f"aside), and {len(tie_nets)} tie nets changed only where they left the {len(used)} used spares")
 
 
 def run_cases(folder):

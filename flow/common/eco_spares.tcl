@@ -456,3 +456,4 @@ foreach line [expr {[info exists scan_lines] ? $scan_lines : {}}] {
 close $out
 puts "eco: [llength $used_report] spares used, [dict size $touched] nets touched, 0 cells added, moved, removed or resized"
 write_def $out_dir/eco_patched.def
+write_db $out_dir/eco_patched.odb
