@@ -175,3 +175,89 @@ eco-equiv-bad:
 		fi; \
 	done; \
 	[ $$caught = 2 ]
+
+# The ECO'd top in two proofs, because the search finds no relation between the patched RTL and a netlist whose
+# registers came from 1.4's synthesis: the patched RTL's own synthesis against the patched RTL (eco-equiv-top
+# on that netlist, with its hints), then the ECO'd netlist against that synthesis register by register. For the
+# second, a copy of the ECO'd netlist gives each used spare flop the name of the register that it holds, taken
+# from the ECO stage's list of used spares and found in the synthesized netlist by its RTL name.
+ECO_TOP_SYNTH ?= $(ECO_EQUIV_ROOT)/build/eco/rou_top/synth/rou_top.v
+ECO_TOP_USED ?= $(ECO_EQUIV_ROOT)/build/eco/rou_top/flow/results/asap7/rou_top/base/eco_spares_used.txt
+ECO_TOP_PAIRED = $(ECO_EQUIV_DIR)/rou_top_paired
+
+.PHONY: eco-equiv-top-steps eco-equiv-top-synth eco-equiv-top-paired
+
+eco-equiv-top-steps: eco-equiv-top-synth eco-equiv-top-paired
+
+eco-equiv-top-synth:
+	$(MAKE) --no-print-directory -f $(ECO_EQUIV_MK) eco-equiv-top NETLIST=$(ECO_TOP_SYNTH) EQUIV_OUT=$(EQUIV_OUT)/top_synth \
+		HINTS_BUILDS=$(ECO_EQUIV_ROOT)/build/eco
+
+eco-equiv-top-paired:
+	@test -s $(TOP_NETLIST) -a -s $(ECO_TOP_SYNTH) -a -s $(ECO_TOP_USED) || { echo "$@: FAIL, an input is missing"; exit 1; }
+	rm -rf $(ECO_TOP_PAIRED)
+	mkdir -p $(ECO_TOP_PAIRED)/inputs
+	perl -0777 -p $(ECO_EQUIV_PORT_EDIT) < $(ECO_TOP_SYNTH) > $(ECO_TOP_PAIRED)/inputs/synthesized.v
+	python3 -c "$$ECO_EQUIV_RENAME" $(ECO_TOP_USED) $(ECO_TOP_PAIRED)/inputs/synthesized.v $(TOP_NETLIST) \
+		> $(ECO_TOP_PAIRED)/renamed.v
+	perl -0777 -p $(ECO_EQUIV_PORT_EDIT) \
+		-e 's/^\s*DLLx\d+_ASAP7_75t_\w+\s+\S+\s*\(\s*\.CLK\([^)]*\),\s*\.D\(([^)]*)\),\s*\.Q\(([^)]*)\)\);/ assign $$2 = $$1;/mg;' \
+		-e 's/^\s*(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+\s+\S+\s*\([^;]*\);\n//mg;' \
+		< $(ECO_TOP_PAIRED)/renamed.v > $(ECO_TOP_PAIRED)/inputs/netlist.v
+	sed -e "s|'inputs/reference.v', 'inputs/reference.v.boxes'|'inputs/synthesized.v'|" \
+		-e "s|'inputs/netlist.v', 'inputs/reference.v.boxes'|'inputs/netlist.v'|" \
+		-e 's/^mode: replace/registers: paired\nclock_gates: as_enables/' -e '/^coarse_cells:/d' -e '/^hints:/d' \
+		-e "s|LEVEL|rou_top|g" \
+		-e "s|LIBERTY_FILES|$(subst $(eco_equiv_space),$(eco_equiv_comma) ,$(foreach lib,$(ECO_EQUIV_CELL_LIBS) $(ECO_EQUIV_LIB_DIR)/fakeram_256x128.lib $(SLICE_LIB),'$(realpath $(lib))'))|" \
+		-e "s|CLOCKS|'core_clk', 'cfg_clk'|" -e "s|CONSTANTS|scan_en: 0, test_mode: 0|" \
+		-e "s|THREADS|$(EQUIV_THREADS)|" -e "s|BUDGET|$(EQUIV_WALL)|" \
+		$(ECO_EQUIV_ROOT)/tools/eco_equiv_job.yaml > $(ECO_TOP_PAIRED)/job.yaml
+	cd $(ECO_TOP_PAIRED) && timeout $$(( $(EQUIV_WALL) + 300 )) eqcheck --config job.yaml > eqcheck.out 2>&1; \
+		echo $$? > exit_code; grep -E 'Verdict' eqcheck.out | cut -c1-300
+	@echo "$@: $(TOP_NETLIST), used spare flops named as their registers, against $(ECO_TOP_SYNTH) register by register, eqcheck exit $$(cat $(ECO_TOP_PAIRED)/exit_code)"
+	@exit $$(cat $(ECO_TOP_PAIRED)/exit_code)
+
+# Used spare flops of the ECO stage's list (name, cell, register) to the synthesized netlist's instance of that
+# register, each found exactly once; every other line of the netlist is printed as it is
+define ECO_EQUIV_RENAME
+import re, sys
+used, synthesized, netlist = sys.argv[1:4]
+text = open(synthesized).read()
+names = {}
+for line in open(used):
+    words = line.split()
+    if not words or words[0].startswith("#") or not words[1].startswith("SDF"):
+        continue
+    found = sorted(set(re.findall(r"\\?(\S*\." + re.escape(words[2]) + r"\$$\S*)", text)))
+    if len(found) != 1:
+        sys.exit(f"rename: register {words[2]} of {words[0]} is found {len(found)} times in {synthesized}")
+    names[words[0]] = found[0]
+if not names:
+    sys.exit(f"rename: {used} lists no used spare flop")
+done = set()
+for line in open(netlist):
+    words = line.split()
+    if len(words) >= 2 and words[1] in names:
+        line = line.replace(" " + words[1] + " ", " \\" + names[words[1]] + " ", 1)
+        done.add(words[1])
+    sys.stdout.write(line)
+missing = set(names) - done
+if missing:
+    sys.exit(f"rename: {sorted(missing)} not found in {netlist}")
+print(f"rename: {len(names)} used spare flops named as their registers", file=sys.stderr)
+endef
+export ECO_EQUIV_RENAME
+
+# Bad case of the paired proof: the two used spare flops named the other way round must be shown to differ
+.PHONY: eco-equiv-top-paired-bad
+eco-equiv-top-paired-bad:
+	mkdir -p $(EQUIV_OUT)/paired_bad
+	awk '$$2 ~ /^SDF/ { flops[++count] = $$0; next } { print } END { if (count != 2) exit 1; \
+		split(flops[1], first); split(flops[2], second); \
+		sub(" " first[3] " ", " " second[3] " ", flops[1]); sub(" " second[3] " ", " " first[3] " ", flops[2]); \
+		print flops[1]; print flops[2] }' $(ECO_TOP_USED) > $(EQUIV_OUT)/paired_bad/used_swapped.txt
+	-$(MAKE) --no-print-directory -f $(ECO_EQUIV_MK) eco-equiv-top-paired EQUIV_OUT=$(EQUIV_OUT)/paired_bad \
+		ECO_TOP_USED=$(abspath $(EQUIV_OUT))/paired_bad/used_swapped.txt
+	@if [ "$$(cat $(ECO_EQUIV_DIR)/paired_bad/rou_top_paired/exit_code 2>/dev/null)" = 1 ]; then \
+		echo "$@: the swapped names are shown to differ, as they must"; \
+	else echo "$@: FAIL, the paired proof did not refute the swapped names"; exit 1; fi
