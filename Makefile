@@ -242,7 +242,7 @@ eco-pictures:
 
 # The ECO'd netlists against the patched RTL, and the bad case against the unpatched RTL, which both must fail
 eco-equiv:
-	$(MAKE) --no-print-directory -f tools/eco_equiv.mk eco-equiv-slice eco-equiv-top eco-equiv-bad
+	$(MAKE) --no-print-directory -f tools/eco_equiv.mk eco-equiv-slice eco-equiv-top-steps eco-equiv-bad eco-equiv-top-paired-bad
 
 # Own checks on the ECO'd layouts and the patched sources, beside those of the base. The slice's
 # abstract and timing views are the ones written from its ECO'd layout.
