@@ -15,8 +15,8 @@
 #   make signoff       release 1.5: both 1.4 levels from a clean build, the metal-only ECO on them, the sign-off of
 #                      the ECO'd levels held to runs/signoff.csv (RECORD=1 renews it), and the own checks on the ECO'd
 #                      design (make signoff-1.4: release 1.4's own sign-off and checks)
-#   make handoff       hand-off views of both 1.4 levels into build/handoff (make eco-handoff: of the ECO'd levels,
-#                      into build/eco/handoff)
+#   make handoff       hand-off views of both ECO'd levels of release 1.5 into build/eco/handoff (make handoff-1.4:
+#                      of both 1.4 levels into build/handoff)
 #   make spares        the spare islands of both levels, placed and routed, against their plan and each other, and the
 #                      check's bad cases (make spare-pictures: each routed level with its spares)
 #   make bench-extra   the directed cases outside the locked testbench, in Verilator (make bench-extra-four-state:
@@ -42,7 +42,7 @@ CI_OUT := build/ci
 
 .PHONY: bench bench-four-state model model-faults slice slice-route slice-views slice-equiv top top-layout check-plan early \
 	reset-x reset-x-bad scan-shift scan-shift-bad branch-gates branch-gates-bad flat-timing flat-timing-bad final-figures \
-	final-figures-cases idle-power idle-power-bad ci ci-function signoff handoff eco-layout \
+	final-figures-cases idle-power idle-power-bad ci ci-function signoff signoff-1.4 handoff handoff-1.4 eco-layout \
 	eco-pictures eco-equiv clean
 
 # Simulation
@@ -156,7 +156,7 @@ signoff: slice slice-route top top-layout eco-layout
 	$(MAKE) eco-reset-x-netlist eco-reset-x-netlist-bad
 	$(MAKE) eco-idle-power
 	$(MAKE) eco-idle-power-bad
-	$(MAKE) spares eco-spares
+	$(MAKE) spares eco-spares eco-masks
 
 # Sign-off of release 1.4's own levels, as that release ran it
 signoff-1.4: slice slice-route top top-layout
@@ -210,8 +210,10 @@ eco-bench-extra-bad: eco-sources
 			EXTRA_BUILD=build/eco/bench_extra_bad/$$(basename $$patch .patch) || exit 1; \
 	done
 
-# Hand-off views of both routed levels into build/handoff, each read back by the tool that uses it
-handoff:
+# Hand-off of release 1.5 is that of the ECO'd levels (eco-handoff, below); handoff-1.4 gives 1.4's own
+handoff: eco-handoff
+
+handoff-1.4:
 	$(MAKE) --no-print-directory -f tools/handoff.mk handoff
 
 # The ECO stage on the routed levels, with the slice's views for the top, and a picture of each ECO's cells on its
@@ -239,6 +241,15 @@ eco-pictures:
 		PICTURE_FILE=$(abspath $(ECO_PICTURES))/rou_top_eco.png PICTURE_ZOOM_FILE=$(abspath $(ECO_PICTURES))/rou_top_eco_zoom.png \
 		openroad -exit flow/common/eco_picture.tcl > $(ECO_PICTURES)/rou_top.log 2>&1 || { tail -5 $(ECO_PICTURES)/rou_top.log; exit 1; }
 	ls $(ECO_PICTURES)/*.png
+
+# Masks that the ECO changed at each level, from the GDS of 1.4 and of the ECO'd level
+.PHONY: eco-masks
+eco-masks:
+	mkdir -p build/eco/masks
+	set -o pipefail; $(PYTHON_EXE) scripts/eco_masks.py --before build/rou_slice/final/rou_slice.gds \
+		--after build/eco/rou_slice/final/rou_slice.gds --cell rou_slice | tee build/eco/masks/rou_slice.txt
+	set -o pipefail; $(PYTHON_EXE) scripts/eco_masks.py --before build/rou_top/final/rou_top.gds \
+		--after build/eco/rou_top/final/rou_top.gds --cell rou_top | tee build/eco/masks/rou_top.txt
 
 # The ECO'd netlists against the patched RTL, and the bad case against the unpatched RTL, which both must fail
 eco-equiv:
