@@ -46,13 +46,14 @@ Release 1.5 extra bench: runs malformed (zero-length units) and error_hold (ERRO
      end
    endfunction
  
-@@ -335,6 +350,29 @@
+@@ -335,6 +350,32 @@
      repeat (count) @(edge_done);
    endtask
  
 +  // Register write pulses and error events as the core-side registers see them, numbered by falling edge.
 +  // Both are sampled in the middle of the cycle, so equal numbers mean one core cycle, whose closing edge
-+  // performs the write and takes the error.
++  // performs the write and takes the error. Sign-off's mutant runs flatten the design, so with
++  // ROU_EXTRA_PORTS_ONLY the bench sees only its ports, and a sweep's trial then accepts the outcome of any order.
 +  longint probe_edge;
 +  longint write_seen_at;
 +  bit [15:0] write_seen_address;
@@ -60,6 +61,7 @@ Release 1.5 extra bench: runs malformed (zero-length units) and error_hold (ERRO
 +  longint error_seen_at [$];
 +  bit [3:0] error_seen_slices [$];
 +
++`ifndef ROU_EXTRA_PORTS_ONLY
 +  always @(negedge core_clk) begin
 +    probe_edge++;
 +    if (judged && dut.u_control.u_regs.access_write === 1'b1) begin
@@ -72,11 +74,12 @@ Release 1.5 extra bench: runs malformed (zero-length units) and error_hold (ERRO
 +      error_seen_slices.push_back(dut.u_control.u_regs.error_valid);
 +    end
 +  end
++`endif
 +
    // Register port master
  
    task automatic cfg_access(input bit write, input bit [15:0] address, input bit [31:0] data, output bit [31:0] read_data);
-@@ -553,7 +591,8 @@
+@@ -553,7 +594,8 @@
    endtask
  
    // A bit-17 word reaches M0 while words of its own parent are in M1 to M3.
@@ -86,7 +89,7 @@ Release 1.5 extra bench: runs malformed (zero-length units) and error_hold (ERRO
    task automatic drain_pattern(input int slice, input int flow_index, input int count, input string pattern,
                                 input int port, input string name);
      int serial;
-@@ -582,6 +621,9 @@
+@@ -582,6 +624,9 @@
        if (pattern[position] == "x") begin
          ids.push_back(send(unit_word(serial, unit, 4'hF, 14'h3FFF), port, at));
          reserved++;
@@ -96,7 +99,7 @@ Release 1.5 extra bench: runs malformed (zero-length units) and error_hold (ERRO
        end else begin
          status = 3'(random_below(3));
          merged = merged | status;
-@@ -1012,9 +1054,10 @@
+@@ -1012,9 +1057,10 @@
      write_register(REG_HEAD_TIMEOUT, 32'd0);
    endtask
  
@@ -109,7 +112,7 @@ Release 1.5 extra bench: runs malformed (zero-length units) and error_hold (ERRO
      int head;
      int tag;
      int port;
-@@ -1039,7 +1082,7 @@
+@@ -1039,7 +1085,7 @@
        at = cycle + 4;
      end
      if (delay > 0) begin
@@ -118,7 +121,7 @@ Release 1.5 extra bench: runs malformed (zero-length units) and error_hold (ERRO
        if (good_behind) begin
          ids.push_back(send(unit_word(head, 1, 4'h2, 14'd200), port, at + 1));
          spacing = '{1, 1};
-@@ -1048,7 +1091,7 @@
+@@ -1048,7 +1094,7 @@
      wait_release(head, 400);
      wait_ports_idle();
      step(20);
@@ -127,7 +130,7 @@ Release 1.5 extra bench: runs malformed (zero-length units) and error_hold (ERRO
      release_delay = release_edge.exists(head) ? release_edge[head] - written : 0;
      start = ids.size() > 0 && release_edge.exists(head) ? int'(accept_edge[ids[0]] - release_edge[head]) : 0;
      timed = release_info.exists(head) && release_info[head][19];
-@@ -1065,7 +1108,8 @@
+@@ -1065,7 +1111,8 @@
      if (delay == 0) begin
        kind = 1;
        if (change[CAUSE_TIMEOUT] != 1 || !timed) begin
@@ -137,7 +140,7 @@ Release 1.5 extra bench: runs malformed (zero-length units) and error_hold (ERRO
        end
      end else if (change[CAUSE_COUNT] != 0 || change[CAUSE_RANGE] != 0 || change[CAUSE_REPEAT] != 0) begin
        kind = -1;
-@@ -1089,43 +1133,752 @@
+@@ -1089,43 +1136,783 @@
        end
      end
      if (kind < 0) begin
@@ -761,6 +764,9 @@ Release 1.5 extra bench: runs malformed (zero-length units) and error_hold (ERRO
 +    join
 +    step(30);
 +    expected_errors[CAUSE_FREE]++;
++`ifdef ROU_EXTRA_PORTS_ONLY
++    order = -1;
++`else
 +    if (write_seen_at < 0 || write_seen_address != address || write_seen_data != data) begin
 +      note($sformatf("no write of %08x to %04x seen at the registers", data, address));
 +    end else if (error_seen_at.size() != 1) begin
@@ -768,6 +774,16 @@ Release 1.5 extra bench: runs malformed (zero-length units) and error_hold (ERRO
 +    end else begin
 +      distance = error_seen_at[0] - write_seen_at;
 +      order = distance < 0 ? 0 : distance == 0 ? 1 : 2;
++    end
++`endif
++  endtask
++
++  // LAST_ERROR must read one of two values, as a trial whose order is not probed may give either; returns it
++  task automatic expect_last_either(input bit [31:0] first, input bit [31:0] second, input string name,
++                                    output bit [31:0] value);
++    read_register(REG_LAST_ERROR, value);
++    if (value !== first && value !== second) begin
++      note($sformatf("%s reads %08x, expected %08x or %08x", name, value, first, second));
 +    end
 +  endtask
 +
@@ -797,6 +813,11 @@ Release 1.5 extra bench: runs malformed (zero-length units) and error_hold (ERRO
 +          free_error(0, 1, previous_tag);
 +          tag = free_tag_in(1, -1);
 +          write_beside_error(REG_LAST_ERROR, 32'h8000_0000, delay, tag, order, distance);
++          if (order == -1) begin
++            expect_last_either(cleared_value(CAUSE_FREE, hold ? previous_tag : tag), last_error_value(CAUSE_FREE, tag),
++                               $sformatf("error_in_clear_cycle hold %0d: order not probed", hold), expected);
++            continue;
++          end
 +          if (order < 0) begin
 +            continue;
 +          end
@@ -808,12 +829,16 @@ Release 1.5 extra bench: runs malformed (zero-length units) and error_hold (ERRO
 +      end
 +      $display("  hold %0d: error before the clear's cycle in %0d trials, in it in %0d, after it in %0d", hold, found[0],
 +               found[1], found[2]);
++`ifdef ROU_EXTRA_PORTS_ONLY
++      $display("  hold %0d: the order of each trial was not probed (ports only)", hold);
++`else
 +      for (int index = 0; index < 3; index++) begin
 +        if (found[index] == 0) begin
 +          note($sformatf("error_in_clear_cycle hold %0d: no trial with the error %s the clear's cycle", hold,
 +                         orders[index]));
 +        end
 +      end
++`endif
 +    end
 +    set_ctrl(0);
 +    read_errors(counts, last);
@@ -845,14 +870,19 @@ Release 1.5 extra bench: runs malformed (zero-length units) and error_hold (ERRO
 +          free_error(0, 1, previous_tag);
 +          tag = free_tag_in(1, -1);
 +          write_beside_error(REG_CTRL, {30'h0, !old_hold, 1'b1}, delay, tag, order, distance);
-+          if (order < 0) begin
++          if (order == -1) begin
++            expect_last_either(last_error_value(CAUSE_FREE, previous_tag), last_error_value(CAUSE_FREE, tag),
++                               $sformatf("hold_written_with_error %0d to %0d: order not probed", old_hold, !old_hold),
++                               expected);
++          end else if (order < 0) begin
 +            continue;
++          end else begin
++            found[order]++;
++            judged_hold = order == 2 ? !old_hold : old_hold;
++            expected = judged_hold ? last_error_value(CAUSE_FREE, previous_tag) : last_error_value(CAUSE_FREE, tag);
++            expect_last(expected, $sformatf("hold_written_with_error %0d to %0d: error %s the write's cycle (%0d)",
++                                            old_hold, !old_hold, orders[order], distance));
 +          end
-+          found[order]++;
-+          judged_hold = order == 2 ? !old_hold : old_hold;
-+          expected = judged_hold ? last_error_value(CAUSE_FREE, previous_tag) : last_error_value(CAUSE_FREE, tag);
-+          expect_last(expected, $sformatf("hold_written_with_error %0d to %0d: error %s the write's cycle (%0d)", old_hold,
-+                                          !old_hold, orders[order], distance));
 +
 +          // The next error meets the new value
 +          free_error(2, 3, next_tag);
@@ -862,12 +892,16 @@ Release 1.5 extra bench: runs malformed (zero-length units) and error_hold (ERRO
 +      end
 +      $display("  ERROR_HOLD %0d to %0d: error before the write's cycle in %0d trials, in it in %0d, after it in %0d",
 +               old_hold, !old_hold, found[0], found[1], found[2]);
++`ifdef ROU_EXTRA_PORTS_ONLY
++      $display("  ERROR_HOLD %0d to %0d: the order of each trial was not probed (ports only)", old_hold, !old_hold);
++`else
 +      for (int index = 0; index < 3; index++) begin
 +        if (found[index] == 0) begin
 +          note($sformatf("hold_written_with_error %0d to %0d: no trial with the error %s the write's cycle", old_hold,
 +                         !old_hold, orders[index]));
 +        end
 +      end
++`endif
 +    end
 +    set_ctrl(0);
 +  endtask
@@ -902,7 +936,7 @@ Release 1.5 extra bench: runs malformed (zero-length units) and error_hold (ERRO
    endtask
  
    // Closing checks: nothing held, every counter as counted
-@@ -1168,6 +1921,26 @@
+@@ -1168,6 +1955,26 @@
        reserved_in_timeout_drain();
        known = 1;
      end
@@ -929,7 +963,7 @@ Release 1.5 extra bench: runs malformed (zero-length units) and error_hold (ERRO
      if (!known) begin
        note($sformatf("unknown test %s", test_name));
      end
-@@ -1220,6 +1993,8 @@
+@@ -1220,6 +2027,8 @@
      hold_tag = -1;
      held_on_tag = -1;
      last_ack_cycle = 0;
