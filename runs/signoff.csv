@@ -30,6 +30,37 @@ rou_slice,setup_slack_ns,0.07726
 rou_slice,synth_cells,24508
 rou_slice,timed_endpoints,25980
 rou_slice,wire_length_um,222346
+rou_slice_eco,bench_completion_mpps,846
+rou_slice_eco,bench_completion_mpps_slice0,895
+rou_slice_eco,bench_completion_mpps_slice1,878
+rou_slice_eco,bench_completion_mpps_slice2,846
+rou_slice_eco,bench_completion_mpps_slice3,866
+rou_slice_eco,bench_cycles,10480
+rou_slice_eco,bench_idle_cycles,2500
+rou_slice_eco,bench_idle_from_ns,936
+rou_slice_eco,bench_idle_to_ns,3714
+rou_slice_eco,bench_one_flow_mpps,300
+rou_slice_eco,bench_one_slice_mpps,458
+rou_slice_eco,bench_power_from_ns,896
+rou_slice_eco,bench_power_to_ns,4229
+rou_slice_eco,bench_release_latency_cycles,14
+rou_slice_eco,bench_release_latency_min_cycles,14
+rou_slice_eco,bench_release_mpps,900
+rou_slice_eco,bench_reread_completion_mpps,920
+rou_slice_eco,bench_steady_release_mpps,872
+rou_slice_eco,bench_steady_window_cycles,3000
+rou_slice_eco,cell_area_um2,4690.62
+rou_slice_eco,core_area_um2,11589.4
+rou_slice_eco,die_area_um2,12541.1
+rou_slice_eco,excepted_endpoints,0
+rou_slice_eco,exceptions,2
+rou_slice_eco,hold_slack_ns,0.010862
+rou_slice_eco,period_ns,1.111
+rou_slice_eco,power_mw,47.889
+rou_slice_eco,setup_slack_ns,0.077268
+rou_slice_eco,synth_cells,24589
+rou_slice_eco,timed_endpoints,25980
+rou_slice_eco,wire_length_um,222623
 rou_top,bench_completion_mpps,846
 rou_top,bench_completion_mpps_slice0,895
 rou_top,bench_completion_mpps_slice1,878
@@ -62,3 +93,35 @@ rou_top,setup_slack_ns,0.066765
 rou_top,synth_cells,38485
 rou_top,timed_endpoints,54140
 rou_top,wire_length_um,631583
+rou_top_eco,bench_completion_mpps,846
+rou_top_eco,bench_completion_mpps_slice0,895
+rou_top_eco,bench_completion_mpps_slice1,878
+rou_top_eco,bench_completion_mpps_slice2,846
+rou_top_eco,bench_completion_mpps_slice3,866
+rou_top_eco,bench_cycles,10480
+rou_top_eco,bench_idle_cycles,2500
+rou_top_eco,bench_idle_from_ns,936
+rou_top_eco,bench_idle_to_ns,3714
+rou_top_eco,bench_one_flow_mpps,300
+rou_top_eco,bench_one_slice_mpps,458
+rou_top_eco,bench_power_from_ns,896
+rou_top_eco,bench_power_to_ns,4229
+rou_top_eco,bench_release_latency_cycles,14
+rou_top_eco,bench_release_latency_min_cycles,14
+rou_top_eco,bench_release_mpps,900
+rou_top_eco,bench_reread_completion_mpps,920
+rou_top_eco,bench_steady_release_mpps,872
+rou_top_eco,bench_steady_window_cycles,3000
+rou_top_eco,cell_area_um2,8610.93
+rou_top_eco,core_area_um2,80188.5
+rou_top_eco,die_area_um2,80503.8
+rou_top_eco,excepted_endpoints,200
+rou_top_eco,exceptions,9
+rou_top_eco,hold_slack_ns,0.014744
+rou_top_eco,max_delays_ns,1
+rou_top_eco,period_ns,1.111
+rou_top_eco,power_mw,224.793
+rou_top_eco,setup_slack_ns,0.066768
+rou_top_eco,synth_cells,38019
+rou_top_eco,timed_endpoints,54148
+rou_top_eco,wire_length_um,631908
