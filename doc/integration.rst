@@ -6,6 +6,31 @@ slice ``rou_slice`` inside it. The NPU places two of them, one per half of the
 thread array. Each is 283.424 by 284.040 um, fixed at RTL freeze, and brings
 its clock tree from the ``core_clk`` pin.
 
+Changes in release 1.5
+----------------------
+
+Release 1.5 changes the function by metal and vias alone, on the spare cells of
+release 1.4. No cell, port, pin, outline, budget or clock changes, and the
+hand-off views have the same names. The chip sees these changes
+(Port and register interface, Changes in release 1.5):
+
+* A completion whose unit length ``cmpN_data[31:18]`` is zero is dropped and
+  counted as error cause 6, which now means a malformed completion (bit 17 set
+  or a zero length). The threads must send a length of 1 or more.
+* ``CTRL[1]`` is ``ERROR_HOLD``. While it is 1, ``LAST_ERROR`` keeps the first
+  error after its valid bit was last cleared. Software that writes ``CTRL``
+  with every bit set now sets it too.
+* A write to ``LAST_ERROR`` (0x0024) with bit 31 set clears its valid bit.
+
+After a core reset, ``CTRL`` is 0, so software writes ``ERROR_HOLD`` again with
+``enable``. The base layers of 1.5 are those of 1.4, so a chip that has taken
+1.4's base masks needs only the changed metal and via masks of the block (M1
+to M4 and V1 to V3 of the slice, M1 to M5 and V1 to V4 of the top; the run
+record of release 1.5 gives them). The spares that the fix used are ordinary
+cells in the 1.5 netlists and keep their ``spare_`` names; the record lists
+them, and those left over are the islands of 1.4 less 12 cells in each slice
+and 23 at the top.
+
 Changes in release 1.4
 ----------------------
 
@@ -184,8 +209,8 @@ block through synchronizers, so the chip may drive them from any
 source. ``core_rst_n`` must stay low for at least 8 ``core_clk`` cycles and
 ``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles. A core reset drops all packets
 inside the block, so the dispatcher must treat all tags outstanding at a core
-reset as void, and software must write ``CTRL.enable`` and ``HEAD_TIMEOUT``
-again. A cfg reset alone leaves traffic running. The full rules are in the Port
+reset as void, and software must write ``CTRL`` (``enable`` and, where it is
+used, ``ERROR_HOLD``) and ``HEAD_TIMEOUT`` again. A cfg reset alone leaves traffic running. The full rules are in the Port
 and register interface, Resets.
 
 Modes

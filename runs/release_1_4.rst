@@ -223,5 +223,8 @@ What failed and what was not checked
 * The top's hold-cell share, 5.28%, is 0.03 points over the aim of 5.25%.
 * No metal-only ECO has been run on the spares; the review's serious row R1 is covered by the spare flops' count
   under each gate, not by a trial ECO.
-* The slice's control mutants read 90.0% by the locked bench alone; the extra bench adds no line or mutant on
-  either level, since its cases exercise orders and timing of logic that the status run already reaches.
+* The extra bench adds no covered line at either level and no mutant at the top, since its cases exercise orders
+  and timing of logic that the status run already reaches. In the slice it kills one mutant more than the locked
+  bench alone (survivor 11 of the mutant record), so the slice reads 28 of 30 mutants with it and 27 of 30 by the
+  locked bench, and 18 of 20 control mutants (90.0%) either way. (An earlier text of this record said that it
+  added no mutant on either level; the mutant row above holds.)
