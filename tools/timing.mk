@@ -79,13 +79,18 @@ FLAT_RENAMED_SPEF := $(FLAT_BUILD)/cases/rou_slice_renamed.spef
 flat_rebase = $(if $(filter build/flat_timing,$(FLAT_BUILD)),, | sed 's|=build/flat_timing/|=$(FLAT_BUILD)/|')
 flat_case_settings = $$(grep -E '^FLAT_[A-Z_]+=' $(FLAT_CASES)/$(1).env | grep -v '^FLAT_EXPECT='$(flat_rebase))
 
+# Both take the slice's own nets as synthesis named them (_NNN_), which have drivers and loads inside the slice,
+# whatever order the SPEF lists its nets in
 $(FLAT_PARTIAL_SPEF): $(SLICE_FINAL)/rou_slice.spef
 	mkdir -p $(dir $@)
-	awk '/^\*D_NET/ { count++; skip = count <= 50 } skip && /^\*END/ { skip = 0; next } !skip' $< > $@
+	awk '/^\*NAME_MAP/ { names = 1 } names && /^\*[0-9]+ / { inner[$$1] = ($$2 ~ /^_[0-9]+_$$/) } \
+		/^\*D_NET/ { names = 0; skip = inner[$$2] && count < 50; if (skip) count++ } \
+		skip && /^\*END/ { skip = 0; next } !skip; END { if (count < 50) exit 1 }' $< > $@
 
 $(FLAT_RENAMED_SPEF): $(SLICE_FINAL)/rou_slice.spef
 	mkdir -p $(dir $@)
-	sed '0,/^\*1 /s/^\*1 .*/*1 no_such_net/' $< > $@
+	awk '!done && /^\*[0-9]+ _[0-9]+_$$/ { print $$1 " no_such_net"; done = 1; next } { print } END { if (!done) exit 1 }' \
+		$< > $@
 
 # A case counts only where the clean design passes the figure that the case must fail
 define flat_bad_case
