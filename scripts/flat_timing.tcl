@@ -169,6 +169,9 @@ foreach {check side} {setup max hold min} {
 set used_outputs {}
 set used_flops {}
 foreach pin [get_pins -quiet -hierarchical {*spare_*/Y *spare_*/QN}] {
+    if {![regexp {(^|/)spare_[0-9]{3}_[a-z0-9]+_[0-9]+/(Y|QN)$} [get_full_name $pin]]} {
+        continue
+    }
     set net [get_nets -quiet -of_objects $pin]
     if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] > 1} {
         lappend used_outputs $pin
