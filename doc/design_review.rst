@@ -504,8 +504,9 @@ figures, and read no flow script, RTL or layout. Rows R1 to R7 are the findings.
        group, that a fix elsewhere ORs its load condition into the gate's
        enable, and that a change of 1.3's size stays an all-layer ECO.
      - ``make spares``: spare flops by gate from the placed record, with a
-       floor for the register block's gate. No trial metal-only ECO has been
-       run.
+       floor for the register block's gate. Release 1.5's ECO took both of
+       its flops from an island under the register block's gate (``make
+       eco-spares``).
    * - R2
      - Spares are told from logic by name. The first ECO that uses a spare
        flop puts it on a chain and would fail the layout check, and a used
@@ -515,8 +516,9 @@ figures, and read no flow script, RTL or layout. Rows R1 to R7 are the findings.
        to be on a chain. The figures and the spare report still go by name,
        which holds for this release, where no spare is used. The metal-only
        ECO must count used spares by their loads.
-     - Layout check in CI (unused spare flops off the chains). The used-spare
-       rule has not run on a used spare.
+     - Layout check in CI (unused spare flops off the chains). From release
+       1.5, ``make eco-spares`` and the final figures tell used spares by
+       their loads, on the two used spare flops and 33 used gates of 1.5.
    * - R3
      - A metal-only ECO can't add hold cells to the new shift hop from a spare
        flop to its chain neighbour, which tolerates about 20 ps of late capture
@@ -525,8 +527,8 @@ figures, and read no flow script, RTL or layout. Rows R1 to R7 are the findings.
      - The neighbour is a flop on the spare's own leaf clock net or within
        10 ps of its arrival at FF, and the island's buffers serve as a hold
        delay where needed.
-     - The ECO's sign-off hold in ``shift`` and its scan shift simulation
-       (later release).
+     - The ECO's sign-off hold in ``shift``, flat timing's paths from the
+       used spare flops, and the scan shift simulation of release 1.5.
    * - R4
      - The plan did not say how a used spare clock gate joins scan. With its SE
        still tied low, its flops get no clock in shift and drop out of their
@@ -535,7 +537,7 @@ figures, and read no flow script, RTL or layout. Rows R1 to R7 are the findings.
      - The specification has the ECO take its CLK from a tree level above the
        leaves, move SE to the scan enable and put the group's reset and
        ``test_mode`` into its enable.
-     - The ECO's scan shift simulation and skew (later release).
+     - Not yet run: release 1.5 used no spare clock gate.
    * - R5
      - No SRAM channel width was given. A channel narrower than an island with
        its halos (9.45 um in the slice, 9.99 um at the top) holding logic

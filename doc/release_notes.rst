@@ -15,8 +15,13 @@ testbench, and ``tb/`` equals it.
      - Commit
      - Built as
      - Testbench lock
+   * - 1.5
+     - ``0df70cf``
+     - release 1.4's levels and the metal-only ECO on their spares
+     - release 1.3's testbench, with release 1.5's patched testbench and extra
+       bench run beside it
    * - 1.4
-     - ``db63cd4``
+     - ``db63cd4``, or ``make signoff-1.4`` at ``0df70cf``
      - both levels from RTL to GDS with spare cells
      - release 1.3's testbench (twelve runs), with the extra bench beside it
    * - 1.3
@@ -35,6 +40,40 @@ testbench, and ``tb/`` equals it.
      - ``3bedeac``
      - both levels from RTL to GDS
      - the same testbench as 1.2
+
+Release 1.5
+-----------
+
+Release 1.5 changes the function of release 1.4 by metal and vias alone, on
+1.4's spare cells (specification, Release 1.5 as a metal-only ECO). A
+completion of unit length zero is dropped as cause 6, which now means a
+malformed completion (bit 17 set or a zero length); ``CTRL[1]`` is the new
+``ERROR_HOLD``, which keeps the first error in ``LAST_ERROR``; and a write of
+bit 31 to ``LAST_ERROR`` clears its valid bit (Port and register interface,
+Changes in release 1.5). No cell, port, pin, outline, budget or clock changes.
+``rtl/``, ``tb/`` and the 1.4 flow stay as they are, and the RTL and test
+changes are the patches in ``eco/``.
+
+The slice's change used 12 of its 864 spares and the top's 23 of 1,610, two of
+them spare flops under the register block's gate. The slice changed M1 to M4
+and V1 to V3, and the top M1 to M5 and V1 to V4; every other layer, every clock
+and power wire and the fill are as 1.4 has them, which each level's
+``[frozen]`` table holds. The run record of release 1.5
+(``runs/release_1_5.rst``) gives the spares, masks and nets of each level.
+
+Release 1.5 is commit ``0df70cf``. Its figures come from one run on a
+clean clone of that commit with the locked limits beside it: ``make signoff``
+(both 1.4 levels from RTL to GDS, the ECO on them, the sign-off of both ECO'd
+levels held to the committed record, and every own check on the ECO'd design),
+then ``make handoff`` (the ECO'd levels' views), in 62 min 14 s and 69 s. The
+slice gives SIGNOFF PASS and the top SIGNOFF OPEN on the completion-throughput
+goal alone, with ``[frozen]`` passing at both levels and no cell added,
+removed, moved or resized. Both ECO'd netlists were proved equal to the patched
+RTL (the top in two steps) and unequal to 1.4's. Every worst slack at SS and
+FF, the clock figures (tap spread 10.4 and 9.1 ps, as in 1.4), the hold-cell and
+SLVT shares, both static drops, idle power, coverage, the mutant bars and the
+hand-off comparison hold. Full-load power at TT reads 60.417 mW, 0.030 mW above
+1.4's, and stays listed.
 
 Release 1.4
 -----------

@@ -327,3 +327,53 @@ Overflow and DRC are empty until the first routed run.
      - 0
      - top 8,610.9 of cells with 201.1 of spares; skew over every sink 47.4 ps (SS)
      - release_1_4.rst
+   * - metal-only ECO, first top (every touched net routed again whole)
+     - top
+     - ECO, frozen check
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - frozen layers failed on V5, M6, V6 and M7 (four nets that ran on M6 and M7 came back lower)
+     - release_1_5.rst
+   * - metal-only ECO, branches and valid bit as last_valid & ~last_cleared
+     - both
+     - ECO, sign-off without the benches, flat timing
+     - +59.7 (flat), +77.3 (slice), +66.8 (top)
+     - 0
+     - +11.6 (flat, FF)
+     - 0
+     - 0
+     - slice parasitics failed on three branched nets, whose old segments the router had drawn again (overlaps)
+     - release_1_5.rst
+   * - first sign-off of both ECO'd levels with the benches
+     - both
+     - sign-off
+     - +77.3 (slice), +66.8 (top)
+     - 0
+     - +10.9 (slice), +14.7 (top)
+     - 0
+     - 0
+     - slice SIGNOFF PASS; top mutants could not build the extra bench, whose probes name the hierarchy
+     - release_1_5.rst
+   * - release 1.5, first clean-clone run (``47a50fd``)
+     - both
+     - sign-off, own checks
+     - +59.7 (flat), +77.3 (slice), +66.8 (top)
+     - 0
+     - +11.6 (flat), +10.9 (slice), +14.7 (top)
+     - 0
+     - 0
+     - stopped at flat timing's bad cases: the cut and renamed slice SPEF took port nets, which the ECO'd SPEF lists first
+     - release_1_5.rst
+   * - release 1.5 (``0df70cf``)
+     - both
+     - ECO, sign-off, own checks, hand-off
+     - +59.7 (flat), +77.3 (slice), +66.8 (top)
+     - 0
+     - +11.6 (flat), +10.9 (slice), +14.7 (top)
+     - 0
+     - 0
+     - 12 / 23 spares used, 0 cells added, moved, removed or resized; frozen passing at both levels
+     - release_1_5.rst
