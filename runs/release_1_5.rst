@@ -164,104 +164,6 @@ From the release run (the equivalence checker's verdicts, shortened):
   and the merge word's bit 44, top first at ``cfg_rdata[14]``), and the paired proof with the two names swapped
   differs, as it must.
 
-1.4 against 1.5):
-
-======= ============================================== ==============================================
-Level   Changed                                        Unchanged
-======= ============================================== ==============================================
-slice   M1, V1, M2, V2, M3, V3, M4                     V4, M5 (and nothing above M5 in the slice)
-top     M1, V1, M2, V2, M3, V3, M4, V4, M5             V5, M6, V6, M7, V7, M8, V8, M9
-======= ============================================== ==============================================
-
-The drawn area of each changed layer moves by a few um2 at most; the slice's M3 by 3.3 um2 of its 1,452 um2,
-the most of any layer.
-
-Pictures: ``runs/rou_slice_eco.png`` and ``runs/rou_top_eco.png`` show each level's macros, the used spares as
-blue squares and the patch's own wires (each branch and each net routed again, from the routing session).
-
-How the ECO stage got there
----------------------------
-
-Three things came up on the way, each fixed before the release commit.
-
-* **Routing again whole moved held layers.** The first top patch routed every touched net again from scratch.
-  Sign-off's ``[frozen]`` table then failed ``layers`` on V5, M6, V6 and M7: three nets that had only gained a
-  load (the address bit 7 and captured-write decodes and the scan enable of the new hop) and one cause bit's D net
-  that the patch cut had run on M6 and M7 in 1.4 and came back on M5 and below. The stage now branches a net that only gains pins
-  from its nearest old segment on an allowed layer, keeping every old wire, and stops before routing if a net
-  that loses a pin runs on a held layer. The router draws the joined segment again from the joint, so the splice
-  cuts the old segment back to the rest; without that, the router's own wiring check found 20 overlaps, and
-  sign-off's ``parasitics`` failed on three of the slice's branched nets.
-* **The valid bit.** With the clear in ``last_valid`` itself, the gate of the valid and cause bits would have had
-  to open for a clear alone, and the cause bits' D nets, which run on M6, would have been cut. The valid bit is
-  ``last_valid & ~last_cleared`` instead, with ``last_cleared`` a second spare flop (design review, U6).
-* **Branches on patches.** The first tap rule took the nearest old shape, which can be a via patch; two top nets
-  then joined their branches by overlap only (wiring check: 27 faults). Taps are now segments as wide as their
-  layer's wires and at least three times as long.
-
-The first clean-clone run of the release (commit ``47a50fd``) passed both sign-off runs and the equivalence proofs,
-and then stopped at flat timing's bad cases: two of them cut or renamed the first nets of the slice's SPEF, which
-in 1.4 were the slice's own nets, and in the ECO'd SPEF, written from a database read from DEF, are its port nets,
-whose drivers lie at the top. Both cases now take the slice's own synthesized nets wherever the SPEF lists them.
-The same run showed that the ECO paths of flat timing took the tag allocator's ``spare_group`` registers for
-spares; the pattern now takes spare cells by their full name.
-
-The stage's own checks were each seen to fail on a bad input (``make eco-stage-bad``: the wiring check on the
-top's patched database, 53 faults, and the spare stage under an M4 limit at the top, which stops on the two cut
-nets that run on M5), as were the splice and cone scripts' cases (``make eco-cases``, 7 and 4 cases).
-
-Timing of the patch
--------------------
-
-Flat timing reports every path through a used spare's output and from the used spare flops (``eco_paths.rpt`` in
-each session of ``make eco-flat-timing``; 71 spare outputs drive a load, 12 in each of the four slices and 23 at
-the top). The slice alone was timed by hand with the same script on the ECO'd slice, at SS in func:
-
-============================================ ============= ============= ============= =============
-Paths of the patch (ps)                      SS func       SS shift      FF func       FF shift
-============================================ ============= ============= ============= =============
-slice alone, setup / hold (by hand)          +595.3 / +138.0
-top with the slices, setup                   +207.9        +9,096.9      +656.9        +9,545.9
-top with the slices, hold                    +73.1         +73.1         +26.3         +26.3
-from the used spare flops, hold              +73.1         +73.1         +26.3         +26.3
-============================================ ============= ============= ============= =============
-
-The slice's worst patch path runs from ``u_intake.completion_data[24]`` through ``spare_023_nand2_1``,
-``spare_018_ao221_0``, ``spare_018_nor2_1``, ``spare_018_ao21_1`` and the hold buffer ``hold4569`` into
-``u_merge.m1_status[3]``, 755.4 ps of arrival against 1,350.7 ps required at SS. The length bit's QN drives a
-36 um branch to island 023 with a slew of 154 ps, which costs nothing here. The top's worst runs from the
-captured address through the 1.4 read-data decode and ``spare_069_nor2_1`` and ``spare_069_inv_2`` into
-``u_control.u_cfg_target.read_data[1]`` (+207.9 ps), since it joins at the end of the old read path; the enables
-of LAST_ERROR's clock gates have +403.9 ps. The new scan hop from ``spare_069_flop_1`` to ``spare_069_flop_0`` on
-one leaf net holds by +26.3 ps at FF, and the one from ``spare_069_flop_0`` to
-``u_control.u_regs.error_count[1][25]`` by +27.1 ps, without a hold cell.
-
-The slice's patch lies between the intake register and ``m1_status[3]``, a whole cycle away from the merge loop,
-so RVT spares are fast enough there by a wide margin; the M1 accept path is the one 1.4 built (slice sign-off
-setup +77.3 ps, as in 1.4). The new scan hops at the top run from each spare flop to its neighbour on the same
-leaf net with no hold cell.
-
-Equivalence
------------
-
-The slice was proved equal to the patched RTL directly, and the top in two steps, because the direct search
-found no relation between the patched RTL's registers and the netlist that 1.4's synthesis built within its
-budget (exit 2 after 641 s, with the hints of both syntheses). The patched RTL's own synthesis was proved equal to
-the patched RTL, and the ECO'd top equal to that synthesis register by register, in a copy in which the two used
-spare flops bear the names of the registers that the ECO stage's list gives them (design review, U1). Swapping
-the two names is refuted. Both ECO'd netlists are unequal to 1.4's RTL. Sign-off's ``equiv`` and ``rtl`` checks
-passed at both levels as well.
-
-From the release run::
-
-   eco-equiv-slice: build/eco/rou_slice/final/rou_slice.v against build/eco/src/rtl, eqcheck exit 0 after 21 s
-   eco-equiv-top: build/eco/rou_top/synth/rou_top.v against build/eco/src/rtl, eqcheck exit 0 after 11 s
-   eco-equiv-top-paired: build/eco/rou_top/final/rou_top.v, used spare flops named as their registers, against
-      build/eco/rou_top/synth/rou_top.v register by register, eqcheck exit 0
-   eco-equiv-bad: rou_slice differs from rtl, as it must   (u_merge.m1_status[3] and the merge word's bit 44)
-   eco-equiv-bad: rou_top differs from rtl, as it must     (cfg_rdata[14] first)
-   eco-equiv-top-paired-bad: the swapped names are shown to differ, as they must
-
 1.4 against 1.5
 ---------------
 
