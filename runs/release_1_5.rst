@@ -57,7 +57,7 @@ Level   By kind                                                      By island
 ======= ============================================================ ==========================================
 slice   nand2 7, nor2 2, or2 1, ao21 1, ao221 1                      spare_018 7, spare_023 1, spare_031 2,
                                                                      spare_034 2
-top     inv 9, and4 4, and3 2, nor2 2, oa211 2, and2 1, nand2 1,      spare_069 11, spare_000 5, spare_066 5,
+top     inv 9, and4 4, and3 2, nor2 2, oa211 2, and2 1, nand2 1,     spare_069 11, spare_000 5, spare_066 5,
         flop 2                                                       spare_001 1, spare_005 1
 ======= ============================================================ ==========================================
 
@@ -122,7 +122,7 @@ the top). The slice alone was timed by hand with the same script on the ECO'd sl
 ============================================ ============= ============= ============= =============
 Paths of the patch (ps)                      SS func       SS shift      FF func       FF shift
 ============================================ ============= ============= ============= =============
-slice alone, setup / hold (by hand)          +595.3 / +138.0
+slice alone, setup / hold (by hand)          +595.3/+138.0
 top with the slices, setup                   +207.9        +9,096.9      +656.9        +9,545.9
 top with the slices, hold                    +73.1         +73.1         +26.3         +26.3
 from the used spare flops, hold              +73.1         +73.1         +26.3         +26.3
