@@ -6,7 +6,7 @@ CHECKS_BUILD ?= build/own_checks
 CHECKS_THREADS ?= 2
 CHECKS_TIMEOUT ?= 1200
 
-# RTL, models and cells under CHECKS_SOURCES, for example build/eco/src for release 1.3
+# RTL, models and cells under CHECKS_SOURCES, for example a copy of another release's sources
 CHECKS_SOURCES ?= .
 checks_root := $(if $(filter .,$(CHECKS_SOURCES)),,$(CHECKS_SOURCES)/)
 

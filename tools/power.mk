@@ -31,7 +31,7 @@ $(POWER_BUILD)/cells.v: $(POWER_LIBERTY)
 		-p "$(foreach lib,$(POWER_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
 
 # Window times, from the same bench on the RTL in the same simulator and seed. The RTL, models, cells and
-# bench lie under POWER_SOURCES, for example build/eco/src for release 1.3.
+# bench lie under POWER_SOURCES, for example a copy of another release's sources.
 POWER_SOURCES ?= .
 power_root := $(if $(filter .,$(POWER_SOURCES)),,$(POWER_SOURCES)/)
 POWER_RTL := $(wildcard $(addprefix $(power_root),rtl/common/*.v rtl/slice/*.v rtl/top/*.v models/*.v tb/cells/*.v))

@@ -1,6 +1,6 @@
 # Testbench of rou_top in Verilator (make bench) and in Poppy (make bench-four-state)
 # Select runs by name with RUNS, for example: make bench RUNS="resets errors"
-# SOURCE_ROOT holds the RTL, models and cells, BENCH_ROOT the testbench, for example build/eco/src for an ECO
+# SOURCE_ROOT holds the RTL, models and cells, BENCH_ROOT the testbench, for example a copy of another release's sources
 
 BENCH_BUILD ?= build/bench
 BENCH_TOP := rou_tb
@@ -101,7 +101,7 @@ bench-bad: $(VERILATOR_BENCH)
 EXTRA_BUILD := build/bench_extra
 EXTRA_TOP := rou_extra_tb
 EXTRA_FILES := tb/rou_ref_model.sv tb/rou_port_assertions.sv tests/extra_bench/rou_extra_tb.sv
-EXTRA_RUNS := merge_drain repeat_behind timeout_errors
+EXTRA_RUNS := merge_drain repeat_behind timeout_errors malformed error_hold
 EXTRA_VERILATOR := $(EXTRA_BUILD)/verilator/$(EXTRA_TOP)
 EXTRA_POPPY_FILES := $(EXTRA_BUILD)/poppy/files.f
 EXTRA_BAD := $(EXTRA_BUILD)/bad
