@@ -15,6 +15,7 @@ package rou_ref_pkg;
   localparam int CAUSE_RANGE = 3;
   localparam int CAUSE_REPEAT = 4;
   localparam int CAUSE_TIMEOUT = 5;
+  // Malformed completion: bit 17 set or a unit length of zero
   localparam int CAUSE_RESERVED = 6;
   localparam int CAUSES = 7;
 
@@ -23,6 +24,9 @@ package rou_ref_pkg;
 
   // A slice pops its timed-out heads one at a time, so each may follow the one before by this much
   localparam int TIMEOUT_GAP = 12;
+
+  // A completion's error reaches LAST_ERROR within this many cycles of its transfer, also behind a full crossbar
+  localparam int ERROR_DELAY = 96;
 
   class rou_parent;
     int serial;
@@ -100,6 +104,17 @@ package rou_ref_pkg;
     bit last_error_any;
     longint last_error_cycle;
     int last_error_port;
+
+    // ERROR_HOLD and the valid bit of LAST_ERROR. Writes of either are ambiguous against events that reach
+    // the register around them, so the window of recent writes is kept with the latest reach of any event.
+    bit error_hold;
+    bit last_error_valid;
+    bit last_error_valid_known;
+    longint write_from;
+    longint write_to;
+    bit write_clears;
+    bit write_holds;
+    longint event_latest;
     int unreleased [SLICES];
     int dispatched_last_edge [SLICES];
     longint last_accept_cycle;
@@ -172,6 +187,14 @@ package rou_ref_pkg;
       last_error_any = 0;
       last_error_cycle = -1000;
       last_error_port = -1;
+      error_hold = 0;
+      last_error_valid = 0;
+      last_error_valid_known = 1;
+      write_from = -100000;
+      write_to = -100000;
+      write_clears = 0;
+      write_holds = 0;
+      event_latest = -100000;
       for (int slice = 0; slice < SLICES; slice++) begin
         unreleased[slice] = 0;
         dispatched_last_edge[slice] = 0;
@@ -340,18 +363,101 @@ package rou_ref_pkg;
       end
     endfunction
 
-    // Events from different ports or slices a few cycles apart may reach LAST_ERROR in either order
-    function void last_error_set(int tag, int cause, bit certain, longint cycle, int port, int spacing);
+    // Events from different ports or slices a few cycles apart may reach LAST_ERROR in either order.
+    // A completion (port 0 to 7) reaches it after its transfer, a head timeout (port -1) before its release
+    // and not before from_cycle.
+    function void last_error_set(int tag, int cause, bit certain, longint cycle, int port, int spacing,
+                                 longint from_cycle = 0);
+      longint earliest;
+      longint latest;
+      bit near_write;
       if (last_error_any && cycle - last_error_cycle < spacing && (port < 0 || port != last_error_port ||
                                                                     (tag >> 8) != (last_error_tag >> 8))) begin
         certain = 0;
       end
+      if (port >= 0) begin
+        earliest = cycle + 1;
+        latest = cycle + ERROR_DELAY;
+      end else begin
+        earliest = from_cycle;
+        latest = cycle;
+      end
+      if (latest > event_latest) begin
+        event_latest = latest;
+      end
+      near_write = earliest <= write_to && latest >= write_from;
+
+      // Held: the first event since the clear stays, unless a later one may have come first
+      if (error_hold || (near_write && write_holds)) begin
+        last_error_any = 1;
+        if (near_write || !last_error_valid_known) begin
+          last_error_known = 0;
+        end else if (!last_error_valid) begin
+          last_error_tag = tag;
+          last_error_cause = cause;
+          last_error_known = certain;
+          last_error_cycle = cycle;
+          last_error_port = port;
+        end else if (!certain) begin
+          last_error_known = 0;
+        end
+        last_error_valid = 1;
+        last_error_valid_known = 1;
+        return;
+      end
+
       last_error_any = 1;
       last_error_tag = tag;
       last_error_cause = cause;
       last_error_known = certain;
       last_error_cycle = cycle;
       last_error_port = port;
+      last_error_valid = 1;
+      last_error_valid_known = !(near_write && write_clears);
+    endfunction
+
+    // An error event whose place among the others is not known, which ERROR_HOLD may have kept out
+    function void last_error_unsure();
+      last_error_known = 0;
+    endfunction
+
+    // Writes performed at a core edge from cycle from to cycle to. Writes close together share one window.
+    function void write_window(longint from, longint to, bit clears, bit holds);
+      if (write_to >= from - ERROR_DELAY - TIMEOUT_SLACK) begin
+        write_clears = write_clears | clears;
+        write_holds = write_holds | holds;
+      end else begin
+        write_from = from;
+        write_clears = clears;
+        write_holds = holds;
+      end
+      write_to = to;
+    endfunction
+
+    // LAST_ERROR written with bit 31 set: the valid bit clears and the fields stay
+    function void last_error_cleared(longint from, longint to);
+      write_window(from, to, 1, 0);
+      if (event_latest >= from) begin
+        last_error_valid_known = 0;
+        if (error_hold || write_holds) begin
+          last_error_known = 0;
+        end
+      end else begin
+        last_error_valid = 0;
+        last_error_valid_known = 1;
+      end
+    endfunction
+
+    // CTRL written; only a change of ERROR_HOLD matters here
+    function void error_hold_written(bit hold, longint from, longint to);
+      if (hold == error_hold) begin
+        return;
+      end
+      write_window(from, to, 0, 1);
+      if (event_latest >= from) begin
+        last_error_known = 0;
+      end
+      error_hold = hold;
     endfunction
 
     // Completion accepted at a port at edge cycle, giving the predicted cause (0 for a good unit)
@@ -384,7 +490,7 @@ package rou_ref_pkg;
         cause = CAUSE_RANGE;
       end else if (parent.arrived[unit] || parent.maybe[unit]) begin
         cause = CAUSE_REPEAT;
-      end else if (word[17]) begin
+      end else if (word[17] || word[31:18] == 14'd0) begin
         cause = CAUSE_RESERVED;
       end
       ambiguous = freeable(parent, cycle);
@@ -496,11 +602,11 @@ package rou_ref_pkg;
       // Error events that this outcome settles
       if (timed) begin
         error_expect(CAUSE_TIMEOUT, 1, 0);
-        last_error_set(parent.tag, CAUSE_TIMEOUT, 1, cycle, -1, 80);
+        last_error_set(parent.tag, CAUSE_TIMEOUT, 1, cycle, -1, 80, parent.head_low + 3 * longint'(timeout_period));
         for (int unit = 0; unit < 4; unit++) begin
           if (parent.maybe[unit] && !included[unit]) begin
             error_expect(CAUSE_FREE, 1, 0);
-            last_error_known = 0;
+            last_error_unsure();
           end
         end
       end

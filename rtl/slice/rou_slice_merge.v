@@ -42,8 +42,10 @@ module rou_slice_merge (
     output reg  [63:0] m3_row
 );
 
-    // Completion fields
+    // Completion fields. Bit 3 of the status is reserved, so M1 keeps the malformed
+    // flag there: the reserved bit set or a unit length of zero.
     wire [7:0]  m0_parent = m0_data[7:0];
+    wire        m0_malformed = m0_data[15] | (m0_data[29:16] == 14'd0);
 
     // M1 registers
     reg  [7:0]  m1_parent;
@@ -90,7 +92,7 @@ module rou_slice_merge (
         m1_upper <= m0_parent[0];
         m1_unit <= m0_data[9:8];
         m1_count <= m0_data[11:10];
-        m1_status <= m0_data[15:12];
+        m1_status <= {m0_malformed, m0_data[14:12]};
         m1_length <= m0_data[29:16];
         m1_handle <= m0_data[61:30];
         m1_allocated <= m0_allocated;
@@ -153,14 +155,14 @@ module rou_slice_merge (
     wire [31:0] older_other = m1_row_hit3 ? m3_other : sram_other;
     wire [31:0] other_half = from_m2 ? m2_other : older_other;
 
-    // M1: checks, lowest cause first. The reserved status bit (cause 6) ranks below a repeated unit
+    // M1: checks, lowest cause first. A malformed unit (cause 6) ranks below a repeated unit
     wire        cause_free = ~m1_allocated | m1_timing_out;
     wire        cause_count = m1_count != m1_parent_count;
     wire        cause_range = m1_unit > m1_parent_count;
-    wire        cause_reserved = m1_status[3];
+    wire        cause_malformed = m1_status[3];
     wire        early_error = cause_free | cause_count | cause_range;
     wire [2:0]  early_cause = cause_free ? 3'd1 : cause_count ? 3'd2 : 3'd3;
-    wire        late_error = merged[33] | cause_reserved;
+    wire        late_error = merged[33] | cause_malformed;
     wire [2:0]  late_cause = merged[33] ? 3'd4 : 3'd6;
     wire        accepted = m1_valid & ~early_error & ~late_error;
 

@@ -28,7 +28,7 @@ module rou_slice_release (
     wire [2:0]  initial_remaining = {1'b0, r1_count} + 3'd1;
     wire [31:0] word = r1_fresh ? {27'd0, r1_count, initial_remaining} : stored_word;
 
-    // Units with the reserved status bit are dropped, so bit 3 of the merged status is free to mark a timeout
+    // Malformed units are dropped, so bit 3 of the merged status is free to mark a timeout
     wire        complete = word[2:0] == 3'd0;
     wire [3:0]  status = {~complete, word[11:9]};
 

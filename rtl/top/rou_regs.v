@@ -1,6 +1,7 @@
 // Core-domain registers and event counters behind the register port.
 // Events are registered on arrival and counted one cycle later, and error events are
-// counted by cause with up to four in a cycle. LAST_ERROR takes the lowest slice of a cycle.
+// counted by cause with up to four in a cycle. LAST_ERROR takes the lowest slice of a cycle,
+// unless ERROR_HOLD keeps the first error since its valid bit was cleared.
 `default_nettype none
 
 module rou_regs #(
@@ -53,20 +54,25 @@ module rou_regs #(
 
     // Writable registers
     reg        enable;
+    reg        error_hold;
     reg [31:0] timeout_period;
     wire       write_ctrl;
     wire       write_timeout;
+    wire       clear_last;
 
     assign write_ctrl = access_write & (access_address == ADDRESS_CTRL);
     assign write_timeout = access_write & (access_address == ADDRESS_HEAD_TIMEOUT);
+    assign clear_last = access_write & (access_address == ADDRESS_LAST_ERROR) & access_write_data[31];
 
     always @(posedge gated_clk) begin
         if (!rst_n) begin
             enable <= 1'b0;
+            error_hold <= 1'b0;
             timeout_period <= 32'd0;
         end else begin
             if (write_ctrl) begin
                 enable <= access_write_data[0];
+                error_hold <= access_write_data[1];
             end
             if (write_timeout) begin
                 timeout_period <= access_write_data;
@@ -176,14 +182,23 @@ module rou_regs #(
         end
     endgenerate
 
-    // Last error, lowest slice first
+    // Last error, lowest slice first. The valid bit reads as an error taken since reset and not
+    // cleared since, so a clear changes only last_cleared. A clear in the cycle of an error loses
+    // to the error.
     reg        last_valid;
+    reg        last_cleared;
     reg [2:0]  last_cause;
     reg [9:0]  last_tag;
     reg [1:0]  first_slice;
     wire       any_error;
+    wire       valid_bit;
+    wire       held;
+    wire       load_last;
 
     assign any_error = |error_valid;
+    assign valid_bit = last_valid & ~last_cleared;
+    assign held = error_hold & valid_bit & ~clear_last;
+    assign load_last = any_error & ~held;
 
     always @(*) begin
         casez (error_valid)
@@ -199,10 +214,20 @@ module rou_regs #(
             last_valid <= 1'b0;
             last_cause <= 3'd0;
             last_tag <= 10'd0;
-        end else if (any_error) begin
+        end else if (load_last) begin
             last_valid <= 1'b1;
             last_cause <= error_cause[3*first_slice +: 3];
             last_tag <= {first_slice, error_parent[8*first_slice +: 8]};
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            last_cleared <= 1'b0;
+        end else if (load_last) begin
+            last_cleared <= 1'b0;
+        end else if (clear_last) begin
+            last_cleared <= 1'b1;
         end
     end
 
@@ -223,7 +248,7 @@ module rou_regs #(
     always @(*) begin
         access_read_data = 32'd0;
         case (access_address)
-            ADDRESS_CTRL: access_read_data = {31'd0, enable};
+            ADDRESS_CTRL: access_read_data = {30'd0, error_hold, enable};
             ADDRESS_HEAD_TIMEOUT: access_read_data = timeout_period;
             ADDRESS_STATUS: access_read_data = {27'd0, slice_free, 1'b1};
             ADDRESS_CONFIG: access_read_data = {12'd0, 4'd4, 8'd0, FLOWS};
@@ -232,7 +257,7 @@ module rou_regs #(
             ADDRESS_ERROR_BASE + 16'h0008: access_read_data = error_count[3];
             ADDRESS_ERROR_BASE + 16'h000C: access_read_data = error_count[4];
             ADDRESS_ERROR_BASE + 16'h0010: access_read_data = error_count[5];
-            ADDRESS_LAST_ERROR: access_read_data = {last_valid, 16'd0, last_cause, 2'd0, last_tag};
+            ADDRESS_LAST_ERROR: access_read_data = {valid_bit, 16'd0, last_cause, 2'd0, last_tag};
             ADDRESS_ERROR_STATUS: access_read_data = error_count[6];
             ADDRESS_PARENTS_BASE: access_read_data = {23'd0, parents_held[8:0]};
             ADDRESS_PARENTS_BASE + 16'h0004: access_read_data = {23'd0, parents_held[17:9]};
