@@ -100,7 +100,7 @@ TOP_PLACED_FILES := 1_synth.odb 1_synth.sdc 2_1_floorplan.odb 2_1_floorplan.sdc 
 	3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc
 TOP_ROUTE_ORFS = $(TOP_ORFS) POST_PLACE=1 NUM_CORES=8 $(foreach file,$(TOP_PLACED_FILES),-o $(abspath $(TOP_RESULTS))/$(file))
 
-.PHONY: top-cts top-grt top-route top-finish top-eco top-final top-layout top-report top-routed-picture
+.PHONY: top-cts top-grt top-htree-wires top-route top-finish top-eco top-final top-layout top-report top-routed-picture
 
 # Each stage runs again whenever it is asked for, and the later stages follow it.
 top-cts:
@@ -113,6 +113,12 @@ top-grt:
 	rm -f $(addprefix $(TOP_RESULTS)/,5_1_grt.odb 5_2_route.odb 5_3_fillcell.odb 5_route.odb 6_1_fill.odb \
 		6_final.odb 6_final.gds)
 	$(TOP_ROUTE_ORFS) grt
+
+# The H-tree's wires, routed alone on the global routes, into htree_wires.txt, which the routing stages hold
+top-htree-wires:
+	test -f $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(abspath flow/rou_top/htree_wires.tcl) RUN_LOG_NAME_STEM=5_1_htree_wires
+	grep "^htree:" $(TOP_LOGS)/5_1_htree_wires.log
 
 top-route:
 	rm -f $(addprefix $(TOP_RESULTS)/,5_2_route.odb 5_3_fillcell.odb 5_route.odb 6_1_fill.odb 6_final.odb 6_final.gds)
@@ -133,7 +139,7 @@ top-report:
 
 # The whole layout after placement
 top-layout:
-	$(MAKE) --no-print-directory -f $(lastword $(MAKEFILE_LIST)) top-cts top-grt top-route top-eco top-final top-routed-picture
+	$(MAKE) --no-print-directory -f $(lastword $(MAKEFILE_LIST)) top-cts top-grt top-htree-wires top-route top-eco top-final top-routed-picture
 
 # Hold ECO on the routed top in scan shift, then the finishing stages again
 top-eco:
