@@ -119,8 +119,12 @@ export TOP_SPINE_FEED = htree_trunk
 export TOP_SRAM_ADVANCE = 25
 
 # Routing
+# The H-tree's wires are drawn on the global routes (htree_wires.tcl) and held as fixed wiring through both
+# detailed routings, the flow's and the routed ECO's
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_hold.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_release.tcl
 
 # Finishing
 # The merged GDS takes the routed slice's own; the SRAMs have no layout in the kit.

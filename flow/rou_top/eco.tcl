@@ -64,9 +64,12 @@ dict for {name net} $changed_nets {
 }
 puts "eco: $changed cells new, moved or resized, [dict size $changed_nets] nets to route again"
 
-# Wires of the changed nets
+# Wires of the changed nets, with the H-tree's wires held as the flow's routing left them
 global_route -end_incremental
+source $::env(TOP_FLOW_DIR)/htree_hold.tcl
+htree_hold $::env(RESULTS_DIR)/htree_wires.txt 1
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+htree_release $::env(RESULTS_DIR)/htree_wires.txt
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

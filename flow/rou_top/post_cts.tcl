@@ -14,13 +14,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 balance_spine -placement
 
-# Descriptor SRAM clocks at the registers' latency
+# Descriptor SRAM clocks from the spine's tree, ahead of the registers' latency
 source $::env(TOP_FLOW_DIR)/sram_balance.tcl
-hang_srams
+hang_srams_on_tree
 global_connect
 detailed_placement
 estimate_parasitics -placement
-balance_srams -placement
+adjust_sram_stages -placement
 
 # Tap arrivals
 # The H-tree's own report: the arrival at each slice clock pin at both corners, from placement estimates. The

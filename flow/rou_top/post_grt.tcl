@@ -5,7 +5,7 @@
 source $::env(TOP_FLOW_DIR)/spine_balance.tcl
 balance_spine -global_routing
 source $::env(TOP_FLOW_DIR)/sram_balance.tcl
-balance_srams -global_routing
+adjust_sram_stages -global_routing
 
 global_route -start_incremental
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
