@@ -88,10 +88,14 @@ export LAYOUT_SDC = $(SDC_FILE)
 # them per mode
 export LAYOUT_TEST_PINS_FREE = 1
 
-# Repair: hold at both corners, 10 ps (in the kit's ps) beyond the SDC's own 8 ps of uncertainty, for the gap
-# between the flow's estimates and the extracted sign-off timing
+# Repair: hold at both corners. On placement estimates and global routes the repair only clears misses (no
+# margin), since estimates put paths faster than the routed wires do and its margin of 10 ps there left hold
+# cells that the routed paths did not need. The routed stage (eco.tcl) repairs on extracted wires to 8 ps
+# beyond the SDC's own 8 ps of uncertainty, in both modes, and takes back the cells whose paths keep that much
+# without them.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 0
+export ROUTED_HOLD_MARGIN = 8
 export TNS_END_PERCENT = 100
 
 # Slew is repaired with a fifth of each limit in hand: the scan enable's tree met 320 ps on global routes and

@@ -1,36 +1,54 @@
-# Hold and slew ECO on the routed top, timed in scan shift on extracted wires
-
-# The flow's own SDC is the functional one. In shift the register port's inputs count from core_clk and its
-# domain is clocked from core_clk through the test mux, about 80 ps later at FF than the spine's mean, so a few
-# dozen port paths miss hold there after routing. This stage reads the shift SDC on the routed database, pads
-# those paths with hold buffers, and routes the changed nets again. In func these inputs have 4 ns of margin.
+# Hold stage on the routed top, on extracted wires, in both modes, then slew repair
+#
+# This is where hold slack is known. Hold is repaired to the routed margin in func (the flow's own SDC, with the
+# test pins free) and then in shift, where the register port's inputs count from core_clk and its domain is
+# clocked from core_clk through the test mux, about 80 ps later at FF than the spine's mean. The hold cells that
+# repair on estimates put in and whose paths keep the margin without them are then taken back
+# (hold_recovery.tcl), and both modes are repaired once more. The changed nets are routed again.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(TOP_FLOW_DIR)/hold_recovery.tcl
 
 # Extracted wires
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 
-# Shift constraints against the built tree
 set ::clock_tree_built 1
-source $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
-report_worst_slack -min
-
-# Hold buffers and slew repair among the routed cells
-# Every net that meets a new, moved or resized cell loses its wires and is routed again.
+proc load_mode {mode} {
+    unset_case_analysis [get_ports {test_mode scan_en core_rst_n cfg_rst_n}]
+    if {$mode eq "func"} {
+        source $::env(LAYOUT_SDC)
+    } else {
+        source $::env(ECO_SDC)
+    }
+    set_propagated_clock [all_clocks]
+}
+set margin $::env(ROUTED_HOLD_MARGIN)
 set block [ord::get_db_block]
 remove_fillers
 set routed_cells {}
 foreach inst [$block getInsts] {
     dict set routed_cells [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
+puts "eco: [llength [hold_cells]] hold cells from the earlier stages"
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+load_mode func
+report_worst_slack -min
+repair_timing -hold -hold_margin $margin -verbose
+set shift_only [recover_hold_cells $margin func]
+load_mode shift
+report_worst_slack -min
+repair_timing -hold -hold_margin $margin -verbose
+recover_hold_cells $margin shift $shift_only
+load_mode func
+repair_timing -hold -hold_margin $margin -verbose
+puts "eco: [llength [hold_cells]] hold cells after the hold stage"
+load_mode shift
 
 # The last setup repair before routing can leave a weak buffer on a wide net, such as a branch of the scan enable,
 # so slew is repaired again on the extracted wires. Nets of ports under case analysis are left alone by the
@@ -54,6 +72,12 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
             dict set changed_nets [$net getName] $net
         }
+    }
+}
+dict for {name flag} $::recovered_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set changed_nets $name $net
     }
 }
 dict for {name net} $changed_nets {
@@ -84,3 +108,6 @@ report_worst_slack -max
 report_check_types -max_slew -max_capacitance -violators
 
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
+load_mode func
+report_worst_slack -min
+report_worst_slack -max
