@@ -143,7 +143,7 @@ top-layout:
 
 # Hold ECO on the routed top in scan shift, then the finishing stages again
 top-eco:
-	test -f $(TOP_RESULTS)/5_route.odb
+	test -f $(TOP_RESULTS)/5_3_fillcell.odb
 	$(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(abspath flow/rou_top/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_SDC=$(abspath constraints/rou_top_shift.sdc)
 	grep -E "^eco:|^worst slack" $(TOP_LOGS)/5_4_eco.log
