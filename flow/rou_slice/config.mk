@@ -87,15 +87,25 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # extracted sign-off timing
 export HOLD_SLACK_MARGIN = 10
 
+# Setup is repaired to 50 ps at SS after the tree, so that the slice keeps the block's flat setup target of
+# +50 ps: flat timing reads paths inside a slice about as the slice does alone, and without a margin the repair
+# stopped at whatever slack the tree left the worst path (+19 to +47 ps between builds)
+export SETUP_SLACK_MARGIN = 50
+
 # Clock tree
-# A BUFx12 tree without inverters, skew bounded so that the builder does not
-# spend it on timing. The timing repair runs in the post-tree hook, once the
-# SDC has been read again with the port budgets against the built tree.
+# Planned from the slice's sinks: 594 clock gates, 514 of them over four registers, and 5,743 registers. The
+# tree builder may size the plain gates (cts.tcl), so that each gate drives its registers with no buffer under
+# it; with BUFx12f alone and the gates barred it put a leaf buffer in front of almost every gate (620 leaves,
+# 674 buffers, 9 to 12 levels). Leaves aim at 60 ps of slew at SS (about 45 ps at TT, where sign-off allows 60,
+# and the registers' clock-pin power is flat up to 80 ps), so that a leaf drives 25 to 30 gates and registers,
+# and the tree picks BUFx4f, BUFx6f or BUFx12f by load (BUFx12f: 2.34 fF in, 2.7 fJ a cycle; BUFx4f: 1.00 fF,
+# 0.97 fJ). Skew is bounded so that the builder does not spend it on timing. The timing repair runs in the
+# post-tree hook, once the SDC has been read again with the port budgets against the built tree.
 export PRE_CTS_TCL = $(FLOW_DIR)/rou_slice/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/rou_slice/post_cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_inverters \
-                  -buf_list BUFx12f_ASAP7_75t_R -root_buf BUFx16f_ASAP7_75t_R \
-                  -max_skew 30
+export CTS_ARGS = -sink_clustering_enable -no_inverters \
+                  -buf_list {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+                  -root_buf BUFx16f_ASAP7_75t_R -max_slew 60 -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Routing
