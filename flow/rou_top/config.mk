@@ -90,12 +90,18 @@ export LAYOUT_TEST_PINS_FREE = 1
 
 # Repair: hold at both corners. On placement estimates and global routes the repair only clears misses (no
 # margin), since estimates put paths faster than the routed wires do and its margin of 10 ps there left hold
-# cells that the routed paths did not need. The routed stage (eco.tcl) repairs on extracted wires to 8 ps
+# cells that the routed paths did not need. The routed stage (eco.tcl) repairs on extracted wires to 10 ps
 # beyond the SDC's own 8 ps of uncertainty, in both modes, and takes back the cells whose paths keep that much
-# without them.
+# without them. Flat timing reads the top's port paths about 4 ps worse than the top alone does (its mean
+# clock arrival, the ports' reference, takes in the slices' registers): 8 ps left +4.0 ps flat at FF and 10 ps
+# left +2.6 ps in shift, about 7.5 ps under the margin.
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 0
-export ROUTED_HOLD_MARGIN = 8
+export ROUTED_HOLD_MARGIN = 13
+
+# Power recovery on the routed, extracted top (eco.tcl) leaves every path at least this setup slack at SS, in
+# ps: the block's flat setup target is +50 ps, and 1.4's recovery on global routes cost 26 ps of setup there
+export RECOVER_SETUP_MARGIN = 95
 export TNS_END_PERCENT = 100
 
 # Slew is repaired with a fifth of each limit in hand: the scan enable's tree met 320 ps on global routes and
@@ -103,19 +109,23 @@ export TNS_END_PERCENT = 100
 export SLEW_MARGIN = 20
 
 # Clock tree
+# The spine's tree is planned as the slice's is: leaves aim at 60 ps of slew at SS and the builder picks
+# BUFx4f, BUFx6f or BUFx12f by load, where BUFx12f alone and a 37.5 ps aim gave 841 buffers, many of them
+# leaves with one to five gates.
 # The tree builder makes the spine's tree, with its clock gates, from the core_clk port. The post-tree hook then
 # builds the H-tree to the four slices (htree.tcl), moves the spine's tree below the H-tree centre and balances it
 # to the slices' latency.
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_inverters \
-                  -buf_list BUFx12f_ASAP7_75t_R -root_buf BUFx16f_ASAP7_75t_R \
-                  -max_skew 30
+export CTS_ARGS = -sink_clustering_enable -no_inverters \
+                  -buf_list {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+                  -root_buf BUFx16f_ASAP7_75t_R -max_slew 60 -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # The spine's delay chain hangs from the trunk, ahead of the centre buffer, so that the balance keeps stages to
-# take out. From the bar it kept one stage of 34 ps and left the spine 24 ps early once extracted.
-export TOP_SPINE_FEED = htree_trunk
+# take out (from the bar it kept one stage of 34 ps and left the spine 24 ps early once extracted), through a
+# buffer of the H-tree's own (htree_spine) whose output net is the chain's feed, clear of the held trunk.
+export TOP_SPINE_FEED = spine_feed
 
 # The descriptor SRAMs are clocked this far (ps at SS, scaled at FF) ahead of the spine's target, within 10 ps of
 # the earliest register. Their inputs need about 50 ps of hold at every corner, and at the registers' latency the

@@ -4,10 +4,11 @@
 # test pins free) and then in shift, where the register port's inputs count from core_clk and its domain is
 # clocked from core_clk through the test mux, about 80 ps later at FF than the spine's mean. The hold cells that
 # repair on estimates put in and whose paths keep the margin without them are then taken back
-# (hold_recovery.tcl), and both modes are repaired once more. The changed nets are routed again.
+# (hold_recovery.tcl), and both modes are repaired once more. Power is then recovered on paths with setup slack
+# to spare. The changed nets are routed again.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(TOP_FLOW_DIR)/hold_recovery.tcl
@@ -37,6 +38,39 @@ foreach inst [$block getInsts] {
 puts "eco: [llength [hold_cells]] hold cells from the earlier stages"
 global_route -start_incremental
 
+# Spine and descriptor SRAM clocks balanced again on the extracted wires, which put the spine's tree 20 to 30 ps
+# earlier than the global routes did once the tree was built for power. A clock net whose pins change here is
+# routed again with the rest.
+proc clock_net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+                format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+        }
+    }
+    return $pins
+}
+load_mode func
+set clock_pins_before [clock_net_pins]
+source $::env(TOP_FLOW_DIR)/spine_balance.tcl
+balance_spine -routed
+source $::env(TOP_FLOW_DIR)/sram_balance.tcl
+adjust_sram_stages -routed
+set ::recovered_nets {}
+dict for {name pins} [clock_net_pins] {
+    if {![dict exists $clock_pins_before $name] || [dict get $clock_pins_before $name] ne $pins} {
+        dict set ::recovered_nets $name 1
+    }
+}
+puts "eco: [dict size $::recovered_nets] clock nets changed by the balance"
+
+# Hold cells: the kit's HB delay cells, which the platform bars from the flow's choice, are freed for the hold
+# repairs of this stage. An HB1xp67 gives several times a BUFx2's delay for 80% of its area and 60% of its input
+# capacitance, so the port paths, which need the most delay, take fewer and smaller cells.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+unset_dont_use $hold_delay_cells
+
 load_mode func
 report_worst_slack -min
 repair_timing -hold -hold_margin $margin -verbose
@@ -45,10 +79,21 @@ load_mode shift
 report_worst_slack -min
 repair_timing -hold -hold_margin $margin -verbose
 recover_hold_cells $margin shift $shift_only
+
+# Power recovery on the extracted wires: cells on paths with more setup slack than the margin are downsized or
+# moved to a higher threshold voltage, in func with scan off as sign-off times it, where setup binds. The hold cells come before it, so that it
+# works on the paths as they will stand; a last hold repair in each mode pads what it took.
+load_mode func
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+set_dont_use $hold_delay_cells
+repair_timing -recover_power 100 -setup_margin $::env(RECOVER_SETUP_MARGIN) -verbose
+unset_dont_use $hold_delay_cells
 load_mode func
 repair_timing -hold -hold_margin $margin -verbose
-puts "eco: [llength [hold_cells]] hold cells after the hold stage"
 load_mode shift
+repair_timing -hold -hold_margin $margin -verbose
+set_dont_use $hold_delay_cells
+puts "eco: [llength [hold_cells]] hold cells after the hold stage"
 
 # The last setup repair before routing can leave a weak buffer on a wide net, such as a branch of the scan enable,
 # so slew is repaired again on the extracted wires. Nets of ports under case analysis are left alone by the

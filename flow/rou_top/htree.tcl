@@ -108,13 +108,18 @@ dict for {name iterm} [lsort -stride 2 -index 0 $slice_pins] {
 # centre, ahead of the centre buffer, so that the spine's tree can meet its target with stages left in the
 # chain: fed from the bar, behind the centre buffer, the spine ended late with none. The tree's root buffers
 # move to the centre with it.
+# The chain hangs from a buffer of the H-tree's own on the trunk, so that the balance, which sizes and adds or
+# takes out the chain's stages up to the routed database, never changes a pin of the held trunk.
+set spine_tap [htree_buffer htree_spine $strong [expr {$port_x + 2.0}] $bar_y]
+[$spine_tap findITerm A] connect $trunk
 set ::spine_feed $::env(TOP_SPINE_FEED)
 set chain_master [$db findMaster BUFx12f_ASAP7_75t_R]
-set chain_input [$block findNet $::spine_feed]
+set chain_input [htree_net $::spine_feed]
+[$spine_tap findITerm Y] connect $chain_input
 set ::spine_chain {}
 for {set stage 0} {$stage < 6} {incr stage} {
     set buffer [htree_buffer spine_delay_$stage $chain_master [expr {$port_x + 2.0}] \
-        [expr {$bar_y + ($stage + 1) * $row_height}]]
+        [expr {$bar_y + ($stage + 2) * $row_height}]]
     [$buffer findITerm A] connect $chain_input
     set chain_input [htree_net spine_delay_${stage}_out]
     [$buffer findITerm Y] connect $chain_input
@@ -144,6 +149,6 @@ foreach name {htree_trunk htree_bar htree_drop_west htree_drop_east} {
 }
 
 # Keep the H-tree as built
-set_dont_touch [get_cells {htree_root htree_centre htree_west htree_east htree_tap_*}]
+set_dont_touch [get_cells {htree_root htree_centre htree_spine htree_west htree_east htree_tap_*}]
 set_dont_touch [get_nets {htree_trunk htree_bar htree_drop_west htree_drop_east htree_tap_clock_*}]
 detailed_placement

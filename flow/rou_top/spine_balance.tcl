@@ -48,6 +48,14 @@ proc spine_offset {corner} {
     expr {$target - [mean_clock_arrival core_clk $corner]}
 }
 
+# Parasitics after a change: placement or global-route estimates, or on the routed database (-routed) the
+# extracted ones, where the timer estimates only the nets that a change left without their wires
+proc refresh_parasitics {estimate} {
+    if {$estimate ne "-routed"} {
+        estimate_parasitics $estimate
+    }
+}
+
 # The net that feeds the chain (htree.tcl)
 set ::spine_feed $::env(TOP_SPINE_FEED)
 
@@ -166,10 +174,92 @@ proc balance_spine {estimate} {
         if {$estimate eq "-global_routing"} {
             global_route -end_incremental
         }
-        estimate_parasitics $estimate
+        refresh_parasitics $estimate
     }
+    trim_spine_chain $estimate
     keep_clock_chains
     spine_room $estimate $stage_delay
+}
+
+# A BUFx12f stage is 25 to 33 ps, which leaves the spine up to half of that off the slices. The chain's head
+# stage is then sized to the buffer that brings the spine nearest its target: a BUFx2 there is about 15 ps
+# slower than a BUFx12f, a BUFx16f a few ps faster. With the chain empty and the spine early, one stage goes in
+# first, since sizing can then slow it.
+set ::spine_trim_masters {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+    BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+proc trim_spine_chain {estimate} {
+    set chain [spine_chain]
+    if {![llength $chain] && [spine_offset slow] > 0} {
+        add_spine_stage $estimate t
+        set chain [spine_chain]
+    }
+    if {![llength $chain]} {
+        return
+    }
+    set block [ord::get_db_block]
+    set head [$block findInst [lindex $chain 0]]
+    set tried {}
+    foreach name [concat $::spine_trim_masters [[$head getMaster] getName]] {
+        if {$estimate eq "-global_routing"} {
+            global_route -start_incremental
+        }
+        $head swapMaster [[ord::get_db] findMaster $name]
+        detailed_placement
+        if {$estimate eq "-global_routing"} {
+            global_route -end_incremental
+        }
+        refresh_parasitics $estimate
+        dict set tried $name [spine_offset slow]
+    }
+    set best ""
+    dict for {name offset} $tried {
+        if {$best eq "" || abs($offset) < abs([dict get $tried $best])} {
+            set best $name
+        }
+    }
+    puts [format "spine: %s trim, head stage %s: %s" $estimate $best \
+        [join [lmap {name offset} $tried { format "%s %+.1f" [string map {_ASAP7_75t_R ""} $name] $offset }] ", "]]
+    if {$best ne [[$head getMaster] getName]} {
+        if {$estimate eq "-global_routing"} {
+            global_route -start_incremental
+        }
+        $head swapMaster [[ord::get_db] findMaster $best]
+        detailed_placement
+        if {$estimate eq "-global_routing"} {
+            global_route -end_incremental
+        }
+        refresh_parasitics $estimate
+    }
+}
+
+# One BUFx12f stage at the chain's head
+proc add_spine_stage {estimate tag} {
+    set block [ord::get_db_block]
+    if {$estimate eq "-global_routing"} {
+        global_route -start_incremental
+    }
+    set bar [$block findNet $::spine_feed]
+    set centre [$block findInst htree_centre]
+    lassign [[$centre findITerm Y] getAvgXY] found x y
+    set name spine_delay_[string index $estimate 1]${tag}
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] $name]
+    $buffer setLocation [expr {round($x) + 2000}] [expr {round($y) + 540}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    foreach load [$bar getITerms] {
+        if {[$load isInputSignal]} {
+            $load disconnect
+            $load connect $net
+        }
+    }
+    [$buffer findITerm A] connect $bar
+    [$buffer findITerm Y] connect $net
+    detailed_placement
+    if {$estimate eq "-global_routing"} {
+        global_route -end_incremental
+    }
+    refresh_parasitics $estimate
 }
 
 # Room of the balance: the offset now, with one stage more, and with one stage less (none if the chain is empty)
