@@ -4,6 +4,7 @@
 #   cts            clock tree, SRAM clocks on the register tree, repair at both corners
 #   grt            global route with repair
 #   route          detailed route and filler cells
+#   recover        power recovery on the routed level's extracted wires, where the level has a recover.tcl
 #   finish         final report and merged GDS
 #   final          DEF, netlist, GDS and parasitics into build/LEVEL/final, where sign-off and the own checks read them
 #   views          abstract LEF and SS, FF and TT Liberty of the routed level, one corner a session
@@ -34,7 +35,7 @@ PLACED_FILES := 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc \
 	3_5_place_dp.odb 3_place.odb 3_place.sdc
 KEEP_PLACED := $(foreach file,$(PLACED_FILES),-o $(ROUTE_RESULTS)/$(file))
 
-.PHONY: route-seed cts grt route finish final route-signoff route-clean
+.PHONY: route-seed cts grt route recover finish final route-signoff route-clean
 
 route-seed:
 	test -f $(PLACE_WORK)/results/asap7/$(LEVEL)/base/3_place.odb
@@ -54,7 +55,15 @@ grt: cts
 route: grt
 	$(ROUTE_ORFS) $(KEEP_PLACED) route
 
-finish: route
+# Power recovery on the routed level, where the level has a recover.tcl, into 5_route.odb
+RECOVER_TCL := $(wildcard $(PROJECT_ROOT)/flow/$(LEVEL)/recover.tcl)
+recover: route
+	$(if $(RECOVER_TCL),$(ROUTE_ORFS) $(KEEP_PLACED) run RUN_SCRIPT=$(RECOVER_TCL) RUN_LOG_NAME_STEM=5_4_recover \
+		&& grep -E "^recover:|^worst slack" $(ROUTE_LOGS)/5_4_recover.log \
+		&& cp $(ROUTE_RESULTS)/5_4_recover.odb $(ROUTE_RESULTS)/5_route.odb \
+		&& rm -f $(addprefix $(ROUTE_RESULTS)/,6_1_fill.odb 6_final.odb 6_final.gds),true)
+
+finish: recover
 	$(ROUTE_ORFS) $(KEEP_PLACED) finish
 	$(ROUTE_ORFS) $(KEEP_PLACED) elapsed
 
