@@ -92,6 +92,9 @@ export HOLD_SLACK_MARGIN = 10
 # stopped at whatever slack the tree left the worst path (+19 to +47 ps between builds)
 export SETUP_SLACK_MARGIN = 50
 
+# Power recovery on the routed slice (recover.tcl) leaves every path at least this setup slack at SS, in ps
+export RECOVER_SETUP_MARGIN = 60
+
 # Clock tree
 # Planned from the slice's sinks: 594 clock gates, 514 of them over four registers, and 5,743 registers. The
 # tree builder may size the plain gates (cts.tcl), so that each gate drives its registers with no buffer under
