@@ -15,6 +15,7 @@
 #   make signoff       release 1.6: both levels from RTL to GDS, their sign-off held to runs/signoff.csv (RECORD=1
 #                      renews it), and the own checks on the routed design
 #   make handoff       hand-off views of both routed levels into build/handoff
+#   make reports       standard cells by source and the clock tree by level and kind, of the routed levels
 #   make spares        the spare islands of both levels, placed and routed, against their plan and each other, and the
 #                      check's bad cases (make spare-pictures: each routed level with its spares)
 #   make bench-extra   the directed cases outside the locked testbench, in Verilator (make bench-extra-four-state:
@@ -158,7 +159,26 @@ signoff: slice slice-route top top-layout
 	$(MAKE) idle-power
 	$(MAKE) idle-power-bad
 	$(TOP_FLOW) top-cell-origin top-hold-classes-bad top-hold-classes
+	$(MAKE) reports
 	$(MAKE) spares spare-pictures
+
+# Standard cells of each level by source, and the clock tree of both levels by depth and kind with its full-load
+# power, from the last idle-power run's activity, into build/reports (each with its bad case)
+REPORTS := build/reports
+.PHONY: reports
+reports:
+	$(MAKE) --no-print-directory -f tools/area_report.mk cell-sources LEVEL=rou_top \
+		LEVEL_RESULTS=build/rou_top/results/asap7/rou_top/base SLICE_ABSTRACT=build/rou_slice/abstract AREA_OUT=$(REPORTS)/cells_top
+	$(MAKE) --no-print-directory -f tools/area_report.mk cell-sources LEVEL=rou_slice \
+		LEVEL_RESULTS=build/rou_slice_route/flow/results/asap7/rou_slice/base AREA_OUT=$(REPORTS)/cells_slice
+	$(MAKE) --no-print-directory -f tools/area_report.mk cell-sources-bad LEVEL=rou_top AREA_OUT=$(REPORTS)/cells_top
+	$(MAKE) --no-print-directory -f tools/clock_report.mk clock-report clock-report-bad CLOCK_BUILD=$(abspath $(REPORTS))/clock_tree \
+		CLOCK_SLICE_DB=$(abspath build/rou_slice_route/flow/results/asap7/rou_slice/base/6_final.odb) \
+		CLOCK_TOP_DB=$(abspath build/rou_top/results/asap7/rou_top/base/6_final.odb) \
+		CLOCK_SLICE_SPEF=$(abspath build/idle_power/inputs/rou_slice.spef) CLOCK_TOP_SPEF=$(abspath build/idle_power/inputs/rou_top.spef) \
+		CLOCK_SLICE_LIB=$(abspath build/rou_slice/abstract/rou_slice_TT.lib) \
+		CLOCK_ACTIVITY=$(abspath build/idle_power/power/activity.saif) CLOCK_SPLIT=$(abspath build/idle_power/power_split.txt) \
+		CLOCK_TITLE="this checkout's routed levels"
 
 handoff:
 	$(MAKE) --no-print-directory -f tools/handoff.mk handoff
