@@ -151,7 +151,8 @@ top-eco:
 	rm -f $(addprefix $(TOP_RESULTS)/,6_1_fill.odb 6_final.odb 6_final.gds)
 	$(TOP_ROUTE_ORFS) finish
 
-# Pictures of the routed top: the whole layout, and its structure without fill, supplies and signal wires
+# Pictures of the routed top: the whole layout, its structure without fill, supplies and signal wires, and the
+# H-tree's held wires alone
 top-routed-picture: $(TOP_FINAL)/rou_top.def
 	mkdir -p $(TOP_BUILD)/pictures
 	QT_QPA_PLATFORM=offscreen TOP_DEF=$(abspath $<) TOP_PICTURE=$(abspath $(TOP_BUILD)/pictures/rou_top_routed.png) \
@@ -164,6 +165,11 @@ top-routed-picture: $(TOP_FINAL)/rou_top.def
 		$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 		$(ASAP7_PLATFORM)/lef/fakeram_256x128.lef $(abspath $(TOP_SLICE_LEF))" \
 		openroad -exit flow/rou_top/picture_structure.tcl > $(TOP_BUILD)/pictures/structure_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen TOP_DEF=$(abspath $<) TOP_PICTURE=$(abspath $(TOP_BUILD)/pictures/rou_top_htree.png) \
+		TOP_LEFS="$(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef $(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+		$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+		$(ASAP7_PLATFORM)/lef/fakeram_256x128.lef $(abspath $(TOP_SLICE_LEF))" \
+		openroad -threads 2 -exit flow/rou_top/picture_htree.tcl > $(TOP_BUILD)/pictures/htree_picture.log 2>&1
 
 # The top's hold cells by class of path, on the final database with its parasitics
 .PHONY: top-hold-classes
