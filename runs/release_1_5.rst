@@ -285,6 +285,89 @@ rose from +10.5 to +11.6 ps: 1.4's worst path there, from ``u_control.u_cfg_port
 1.4 had at +11.6 ps too; why the port path gained was not traced. The slice's setup at TT lost 1.5 ps and its hold at SS gained 0.5 ps; those paths were not
 traced. Full-load power rose by 0.030 mW (pending, as in 1.4).
 
+Parasitics of the untouched nets
+--------------------------------
+
+Three figures moved on paths that the ECO did not touch: flat hold at FF in shift (+10.5 to +11.6 ps), and the
+slice's sign-off setup at TT (-1.5 ps) and hold at SS (+0.5 ps). We compared every net that is in neither level's
+``eco_touched.txt`` between 1.4's SPEF (``6_final.spef`` of each level's 1.4 flow) and the ECO'd SPEF
+(``build/eco/LEVEL/final``), both from the clean-clone run of ``0df70cf``:
+
+================================================ =============================== =================================
+Untouched nets, 1.4 against 1.5                  slice                           top
+================================================ =============================== =================================
+nets in both SPEFs                               29,346                          53,049
+resistance changed                               none                            none
+total capacitance changed                        1,069                           1,152
+sum of total capacitance (fF)                    39,919.6 to 39,935.7 (+0.040%)  121,454.8 to 121,470.8 (+0.013%)
+largest rise, largest fall (fF)                  +0.400 ``net2386``,             +1.293 ``clknet_leaf_4__13218_``,
+                                                 -0.115 ``srel_handles[41]``     -0.625 ``_25092_``
+changed nets within 0.5 um of a touched or new   1,069 (all but 57 within        1,152 (all but 52 within
+net's wire, in plan                              0.05 um)                        0.05 um)
+================================================ =============================== =================================
+
+No untouched net differs in its DEF text (connections and wires) between 1.4's ``6_final.def`` and the ECO'd
+DEF, and no net farther than 0.5 um from the patch changed at all. The changes are the coupling of the patch's
+new wires, and of the old wires it removed, to their neighbours. The largest is on the register block's gated
+leaf ``clknet_leaf_4__13218_``, which clocks the two used spare flops, beside which the new scan hop and D nets
+run.
+
+To test the round trip through DEF directly, we read 1.4's ``6_final.def`` of each level into a new session of
+the router with the LEFs of the ECO's load step, the level's libraries and its ``6_final.sdc``, sourced the
+platform's ``setRC.tcl``, and ran ``extract_parasitics -ext_model_file rcx_patterns.rules`` after
+``define_process_corner -ext_model_index 0``, as the flow's final report does. Every net's total capacitance
+equals 1.4's ``6_final.spef`` to 0.000001 fF at both levels (39,934.537 and 121,509.186 fF in sum), and
+resistance differs by 0.05 ohm at most, on 3 slice nets and 4 top nets. Extracting 1.4's ``6_final.odb`` gives
+the same. The round trip changes nothing, and the ECO'd SPEF is right for its layout.
+
+Note that the router extracts otherwise when no library is loaded. The same slice DEF then gives 542,131
+pieces of metal instead of 395,853 and half the resistance (5.37 against 10.73 Mohm summed over the nets), with
+capacitance within 0.1 fF per net. Both flow SPEFs come from sessions with libraries loaded. Sign-off's own
+extraction of the ECO'd slice (``parasitics/SS.spef``) reads 1.8% more resistance than the flow's SPEF and 8.5%
+less total capacitance, so on resistance it sides with the flow's extraction and not with the bare one.
+
+Sign-off's extraction sees the same differences. Its SS SPEF of the 1.4 slice DEF (the sign-off run kept in
+``build/signoff/rou_slice``, on the DEF with sha256 ``3d50b6dc``, the file of the release run) against its SS
+SPEF of the ECO'd slice changes 1,051 untouched nets by +15.6 fF in sum and the resistance of none, led by the
+same nets (``net2386`` +0.387 fF). At the top (DEF ``84e39e5f`` against the ECO'd one) it changes 1,131 nets by
++15.7 fF, with ``clknet_leaf_4__13218_`` at +1.361 fF.
+
+On 1.4's worst path in shift at FF, the data nets (``_02366_``, ``net777``, ``cfg_rdata[29]``) are unchanged,
+the launch clock nets ``clknet_0__13217_`` and ``_13255_`` gained 0.016 and 0.024 fF, and every other clock net
+of the path, slice nets included, moved by less than 0.004 fF. The arrival at ``cfg_rdata[29]`` is 326.0 ps in
+both releases. What moved is the required time. The shift SDC sets the port's output delay with sign-off's
+``at_mean_arrival core_clk``, which names as reference pin the register whose clock arrival is nearest the mean
+at every corner. About 35,000 registers share a clock spread of 35.5 ps at FF, so a fraction of a fF on any
+clock net can make another register the nearest, and the port's hold check then takes that register's
+reconvergence credit. We ran flat
+timing's FF shift session (``scripts/flat_timing.tcl``, 4 threads) with an extra SDC that prints the reference
+and the port's path and stops, on each mix of the two releases' files:
+
+================ ======================================================= ============= =============== ===========
+Top / slice      Reference register                                      Credit (ps)   cfg_rdata[29]   Worst hold
+================ ======================================================= ============= =============== ===========
+1.4 / 1.4        ``u_slice1/u_parent_state.done[48]``                    2.6           +10.5           +10.5
+1.5 / 1.5        ``u_crossbar.g_port[0].u_port.u_voq.head_word[3][14]``  19.1          +27.4           +11.6
+1.4 / 1.5        ``u_slice0/u_order_lists.tails[168]``                   2.6           +9.4            +9.4
+1.5 / 1.4        ``release_path[3].u_queue.entries[96]``                 19.1          +27.5           +11.6
+================ ======================================================= ============= =============== ===========
+
+The slice's sign-off moves the same way. Its worst setup at TT is ``u_order_lists.heads[50]`` to ``scan_out[0]``
+in both runs, with 456.1 ps of arrival, and the reference moved from ``u_order_lists.heads[98]`` (clock at
+1,351.8 ps) to ``u_parent_state.allocated[196]`` (1,350.4 ps), so the slack went from +262.7 to +261.2 ps. At FF
+the same path gained 1.4 ps with a new reference. At SS, 1.4's worst hold was the input path from ``scan_in[3]``
+(+20.3 ps, against ``u_order_lists.tails[466]``). Against ``u_parent_state.timing_out[39]`` it reads +24.2 ps in
+1.5, and the worst is now the register path from ``u_order_lists.r1_was_tail`` to
+``u_create_queue.entry_parent[0][0]``, at +20.8 ps in both runs.
+
+The ECO thus moved about 1,100 untouched nets at each level, by at most 0.4 fF in the slice and 1.3 fF at the
+top, and none of the moved figures comes from them. Each was set by a port path whose reference register
+changed, and the register paths that now set two of them are as they were in 1.4. Such a
+figure can jump by the difference in credit between two registers (17 ps here) with any change of the layout, so
+port slacks of two releases compare only with the same reference register. Nothing in the flow was changed. The
+scripts (SPEF and DEF comparisons, the round trip and the timing probe) stay in ``build/h_spef``, uncommitted.
+We did not run sign-off's ``parasitics`` check ourselves, and compared its extraction only at SS.
+
 What failed and what was not checked
 ------------------------------------
 
