@@ -470,70 +470,140 @@ runs at half rate. One full slice stops all dispatch until it releases parents.
 Power
 -----
 
-The table gives the power of the whole block, top and four slices, at 900 MHz
+The tables give the power of the whole block, top and four slices, at 900 MHz
 in ``func``. Idle is the bench's idle test, 2,500 cycles with traffic stopped,
 and full load 3,000 cycles of its sustained workload. The activity of each
 comes from a simulation of the routed netlists, and the power is reported with
-both levels' extracted parasitics. The clock network is the H-tree, the clock
-buffers and gates of the spine and the slices with the clock nets they drive,
-and the power that registers draw at their clock pins. The ``core_clk`` input
-net up to the H-tree's root buffer is not included.
+both levels' extracted parasitics. Every release is measured on its own
+layout, in the idle-power check of its release run, a clean clone of the
+commit named below with ``make signoff`` and ``make handoff``.
 
-.. list-table::
+.. list-table:: Standard-cell power by release
    :header-rows: 1
 
-   * - Power (mW)
+   * - Release (commit of its run)
+     - Idle, TT (mW)
+     - Full load, TT (mW)
+     - Idle share, TT
+     - Idle, SS (mW)
+     - Full load, SS (mW)
+     - Idle share, SS
+   * - 1.2 (``2ad9f65``)
+     - 2.170
+     - 59.203
+     - 3.67%
+     - 2.481
+     - 47.403
+     - 5.23%
+   * - 1.3 (``088f244``)
+     - 2.171
+     - 59.116
+     - 3.67%
+     - 2.488
+     - 47.337
+     - 5.26%
+   * - 1.4 (``db63cd4``)
+     - 2.078
+     - 60.387
+     - 3.44%
+     - not recorded
+     - not recorded
+     - 5.22%
+   * - 1.5 (``0df70cf``)
+     - 2.079
+     - 60.417
+     - 3.44%
+     - 2.532
+     - 48.518
+     - 5.22%
+   * - 1.6
+     - to be given by the release 1.6 run
+     -
+     -
+     -
+     -
+     -
+
+The specification limits the standard-cell idle power to 15% of full load at
+TT and at SS, and the release's aim at TT is 10%. Every release above stays far
+inside both. The run record of 1.4 gives its SS figure as a share only.
+
+The next table splits the power of release 1.5, the latest release, by part.
+The clock network is the H-tree, the clock buffers and gates of the spine and
+the slices with the clock nets they drive, and the power that registers draw at
+their clock pins. The ``core_clk`` input net up to the H-tree's root buffer is
+not included.
+
+.. list-table:: Power of release 1.5 by part (mW)
+   :header-rows: 1
+
+   * - Part
      - Idle, TT
      - Full load, TT
      - Idle, SS
      - Full load, SS
    * - clock network
-     - 2.091
-     - 44.203
-     - 1.771
-     - 34.851
+     - 1.982
+     - 44.857
+     - 1.700
+     - 35.395
    * - other standard cells
-     - 0.080
-     - 15.000
-     - 0.711
-     - 12.553
+     - 0.097
+     - 15.560
+     - 0.832
+     - 13.122
    * - standard cells
-     - 2.170
-     - 59.203
-     - 2.481
-     - 47.403
+     - 2.079
+     - 60.417
+     - 2.532
+     - 48.518
+   * - of them spare cells (5,494)
+     - 0.001
+     - 0.481
+     - 0.008
+     - 0.388
    * - SRAMs (32), estimate
      - 13.810
-     - 140.007
+     - 139.973
      - 13.810
-     - 140.007
+     - 139.972
    * - whole block, estimate
-     - 15.980
-     - 199.210
-     - 16.291
-     - 187.410
+     - 15.889
+     - 200.390
+     - 16.342
+     - 188.490
+
+The split of release 1.6 is to be given by the release 1.6 run.
 
 The kit's SRAM models are typical only, so the SRAM figures are estimates and
 the SS sessions read the same models. The whole-block figures include them and
 are estimates too. They are not the fixed SRAM figures that the drop analysis
-takes (specification, Power). The specification limits the standard-cell idle
-power to 15% of full load at TT and at SS. The block gives 3.67% at TT, against
-the release's aim of 10%, and 5.23% at SS. Of the 2.170 mW idle at TT, 2.091 mW
-is still the clock network, mostly in the clock buffers and inverters other
-than the H-tree (1.479 mW) and at the register clock pins (0.504 mW).
+takes (specification, Power). Of the 2.079 mW idle at TT in 1.5, 1.982 mW is
+still the clock network, mostly in the clock buffers and inverters other than
+the H-tree (1.374 mW) and at the register clock pins (0.495 mW).
+
+Release 1.2 had 2.091 mW of its idle and 44.203 mW of its full load at TT in
+the clock network, and its whole block read 15.980 and 199.210 mW (estimates).
+Release 1.3 changed the function by an ECO on 1.2's layout and lowered full
+load by 0.087 mW. Release 1.4 rebuilt 1.3's function from RTL with spare cells,
+which drew 0.473 mW of its full load at TT, and full load rose by 1.271 mW.
+That misses 1.3's figure plus what the spares add, and the miss stays listed
+as open. Release 1.5, a metal-only ECO on 1.4's spares, adds 0.030 mW, of which
+0.008 mW is in the spare cells.
 
 Release 1.1 gave 2.042 mW idle against 60.757 mW full load at TT (3.36%) and
-4.90% at SS. Idle power has risen by 0.128 mW since then, nearly all of it in
-the clock buffers and inverters (1.352 mW in 1.1), and full load has fallen by
-1.554 mW. Release 1.0, without the branch gates, gave 8.865 mW idle against
+4.90% at SS. Release 1.0, without the branch gates, gave 8.865 mW idle against
 61.410 mW full load at TT (14.44%) and 15.68% at SS.
 
-The figures come from ``make idle-power`` in the release run (``make
-signoff`` and ``make handoff`` on a clean clone of commit ``2ad9f65``), on
-``rou_top.v`` sha256 ``47a969d2``, ``rou_top.spef`` ``ff7d19d0``,
-``rou_slice.v`` ``2387cf0e`` and ``rou_slice.spef`` ``21cf3941``.
-``build/idle_power/power_split.txt`` holds the table with the clock network
-split into its parts.
+The 1.5 figures come from ``make eco-idle-power`` in the release run of
+``0df70cf``, on ``rou_top.v`` sha1 ``94c1efda``, ``rou_top.spef``
+``e94a69a9``, ``rou_slice.v`` ``3639e27b`` and ``rou_slice.spef``
+``c3312d5a``. The 1.2 figures came from ``make idle-power`` in the release run
+of ``2ad9f65``, on ``rou_top.v`` sha256 ``47a969d2``, ``rou_top.spef``
+``ff7d19d0``, ``rou_slice.v`` ``2387cf0e`` and ``rou_slice.spef``
+``21cf3941``. The figures of 1.3 and 1.4 are those of their run records. Each
+run's ``power_split.txt`` in its idle-power folder holds the table with the
+clock network split into its parts.
 
 Hand-off views
 --------------
