@@ -8,6 +8,12 @@ gets a tag, its units come back as completions carrying that tag, and the parent
 is released once all its units have arrived and all earlier parents of its flow
 has been released.
 
+Changes in release 1.6
+----------------------
+
+None at the ports or registers. Release 1.6 has the function of release 1.5
+(below) in its RTL, where 1.5 made it by an ECO on 1.4's layout.
+
 Changes in release 1.5
 ----------------------
 

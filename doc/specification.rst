@@ -984,6 +984,10 @@ way. Fed from the bar, as in 1.1, the spine ended late with none left, or in
 feed costs the paths between the slices and the spine the centre buffer's
 reconvergence credit, about 12 ps at SS and 8.5 ps at FF.
 
+Release 1.6 changes three things here (Release 1.6): the H-tree's wires are
+held through routing, the descriptor SRAMs get a tree level of their own in
+place of the chain below, and the trees are built from smaller buffers.
+
 The four descriptor SRAMs, whose clock pins all lie next to the centre, hang
 from a second chain of ``BUFx12f`` stages that starts on the spine tree's root
 net and ends in one ``BUFx12f`` beside each clock pin. Its length is set in the
@@ -1452,6 +1456,9 @@ logic, places it and routes it, and the ECO's figures.
 Release 1.5 as a metal-only ECO
 -------------------------------
 
+Release 1.6 puts this change into the RTL and rebuilds both levels (Release
+1.6); this section gives the logic as the ECO made it, which the RTL keeps.
+
 Release 1.4 is frozen, and release 1.5 changes its function (Port and register
 interface, Changes in release 1.5) by an ECO on 1.4's routed databases that
 uses only 1.4's spare cells. The RTL, the testbench and the flow of 1.4 stay as
@@ -1639,3 +1646,153 @@ Verification
 
 The run record of release 1.5 gives the spares used at each level, the slack
 of the changed paths, the hold of the new scan hop and the tap spread.
+
+Release 1.6: the function in the RTL, and power and area recovery
+-----------------------------------------------------------------
+
+Release 1.6 keeps the function of release 1.5 and rebuilds both levels from RTL
+to GDS. The changes of the 1.5 ECO are now in ``rtl/``, the testbench's in
+``tb/`` (equal to the testbench lock) and the extra bench's malformed and
+error_hold cases in ``tests/``. No patch is applied to the sources, and the
+tables of the section above describe the logic of the RTL as it now stands.
+``LAST_ERROR``'s valid bit stays ``last_valid & ~last_cleared``, with
+``last_cleared`` a register of its own, rather than one register for the valid
+bit: the two are the same function at the ports, this form is the one that the
+1.5 release proved equivalent and ran through its benches, and a merged
+register would change the register block again for no gain at the ports. Both
+levels are rebuilt with the spare islands re-placed by the plan at full count.
+Releases 1.4 and 1.5 build from their own commits (release notes).
+
+The records of 1.1 to 1.5 found four causes of power and area, and this release
+fixes each at its cause. The plan below is what the layout scripts do; the run
+record of release 1.6 gives the figures of the release run against 1.5.
+
+Held H-tree trunk
+~~~~~~~~~~~~~~~~~
+
+In 1.4 the router moved part of the bar and the tap arrivals spread over
+10.4 ps, against 1.3 ps in 1.2 and 1.3. In 1.6 the H-tree's eight nets (trunk,
+bar, both drops and the four tap nets) are routed alone on the global routes
+of the top, with every other signal net set aside and the clock layers held to
+M6 and M7, before any other net gets a detailed route. Their shapes are
+written to a file. The flow's detailed routing and the routed stage's then hold
+them as fixed special wiring, so that the router can neither move nor reroute
+them; obstructions one spacing wide stand one spacing off each straight run on
+M6 and M7, so that other nets keep at least twice their spacing from the trunk
+and bar, as the H-tree's non-default rule asks. After each routing the held
+nets become ordinary wiring again, shape for shape, and the stage stops if the
+shapes differ. The spine's delay chain hangs from a buffer of the H-tree's own
+on the trunk (``htree_spine``), so that no balance changes a pin of a held net.
+Target: tap spread at most 2.0 ps at SS and FF in both modes.
+
+The held wires share M6 and M7 with the top's signal routing and sit between
+the grid's M8 straps, whose vias to M7 and below are placed before the
+H-tree is routed; the H-tree's own router run sees them as obstructions, and
+sign-off's drc and routing checks judge the result.
+
+Descriptor SRAM clocks
+~~~~~~~~~~~~~~~~~~~~~~
+
+Since 1.2 the four descriptor SRAMs were balanced through an 11-stage BUFx12f
+chain behind four spine stages. In 1.6 they get a tree level of their own: one
+buffer beside each SRAM's clock pin, all four fed by one stage at their centre,
+which hangs on the net of the spine's tree (above the branch gates, so the
+SRAMs stay ungated) whose arrival at SS puts the SRAMs nearest their goal, the
+spine's target less 25 ps as before. The stage's feed and size (BUFx2 to
+BUFx12f) are set from measured arrivals after the tree, on global routes and
+again on the routed, extracted database. Each SRAM's path thus has two cells
+beyond the tree's ordinary levels. Target: skew over every flop and SRAM clock
+pin at most 50 ps at SS.
+
+Planned clock tree
+~~~~~~~~~~~~~~~~~~
+
+In 1.5 the clock buffers other than the H-tree were 3,460 BUFx12f and BUFx16f
+cells, 21.7 mW of the 60.4 mW at full load, and most of the slice's were leaf
+buffers in front of a single clock gate: the platform bars every ICG from the
+flow's cell choice, so the tree builder could not size a gate and put a buffer
+under each. The tree report of 1.5 (cells, wire and capacitance by depth and
+kind) split the buffers' power into about 9.1 mW inside the cells, 9.5 mW of
+pin capacitance and 3.1 mW of wire. The plan follows from the design's sinks
+and the kit's cells:
+
+* Clusters by clock gate: the slices' 594 gates (514 of them over four
+  registers) and the top's 1,741 (mostly over five or six) may be sized by
+  the tree builder at both levels, so each gate drives its own registers.
+* Leaves aim at 60 ps of slew at SS, about 45 ps at TT, where sign-off's
+  clock-pin limit is 60 ps; the registers' clock-pin power is flat from 10 to
+  80 ps of slew in the kit's tables, so sharper edges buy nothing.
+* Buffers by load: BUFx4f (1.00 fF in, 0.97 fJ a cycle), BUFx6f (1.20 fF,
+  1.38 fJ) or BUFx12f (2.34 fF, 2.71 fJ), with BUFx16f at the root, in place of
+  BUFx12f everywhere.
+* Wire layers stay as they are (M5 estimates, M6 and M7 above the registers at
+  the top): the kit's layers from M3 to M7 lie within 0.15 to 0.19 fF/um, worth
+  at most 0.3 mW.
+* The spine's chain is sized at its head, from BUFx2 to BUFx16f, so that the
+  spine lands within a few ps of the slices' latency, and it is balanced again
+  on the routed, extracted database.
+
+The run record reports the tree by level and kind (cells, wire, capacitance,
+full-load power) for 1.5 and 1.6.
+
+Hold repair at its cause
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In 1.5 the top had 5,432 hold cells (5.28% of its cell area), 3,169 on port
+to spine paths and 705 into the descriptor SRAMs, grown while hold was repaired
+to 10 ps on placement estimates and global routes. In 1.6 the top's repair
+after the tree and on global routes clears misses only, with no margin, and
+hold is repaired where its slack is known, on the routed, extracted database,
+in func and in shift, to 13 ps: flat timing reads the top's port paths about
+7.5 ps worse than the top alone (its ports' reference, the mean clock
+arrival, takes in the slices' registers). The kit's HB delay cells, which the
+platform bars from the flow's choice, are freed for this repair: an HB1xp67
+gives several times a BUFx2's delay for 80% of its area. The hold cells whose
+paths keep the margin without them are then taken back, group by group of
+cells in series, and both modes are repaired once more. Targets: hold cells at
+most 4.0% of the top's cell area and 3.0% of the block's, with flat hold at
+least +5 ps at SS and FF in both modes. The crossbar and release paths between
+a tap and the spine (Clock tree) are part of this repair at FF under OCV.
+
+Power and area recovery
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's recovery on global routes gained nothing and cost 26 ps of setup.
+In 1.6 recovery runs on the routed, extracted database of each level: cells on
+paths with more setup slack at SS than a margin (95 ps at the top, 60 ps in
+the slice, each read in func with scan off) are downsized or moved to a higher
+threshold voltage, hold is repaired again after it, and the changed nets are
+routed again. The slice's setup is first repaired to 50 ps after the tree, so
+that its paths keep the block's flat setup target. The run record gives the
+top's placed standard cells by source (synthesized logic, timing repair,
+hold cells, clock tree, spares, taps and ties) for 1.5 and 1.6.
+
+Targets of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+   * - standard-cell power at full load, TT
+     - at most 57.4 mW (5% below 1.5's 60.417 mW)
+   * - tap spread, SS and FF, both modes
+     - at most 2.0 ps
+   * - hold cells
+     - at most 4.0% of the top's cell area, 3.0% of the block's
+   * - flat hold, SS and FF, both modes
+     - at least +5 ps
+   * - flat setup at SS
+     - at least +50 ps; each level's sign-off setup no more than 10 ps below
+       1.5's (slice +77.3 ps, top +66.8 ps)
+   * - insertion delay; skew at SS
+     - at most 595 ps; at most 50 ps
+   * - descriptor SRAM clock path
+     - at most two cells beyond the tree's ordinary levels
+   * - idle power at TT
+     - at most 10% of full load
+
+Scan chains, coverage, mutants, spares (about 2%, every logic cell within 20
+um of an island), the outline and the pin plan hold as in 1.5, and the top's
+equivalence is proved directly against the RTL.
