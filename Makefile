@@ -138,11 +138,27 @@ eco-cases:
 	python3 scripts/eco_cone.py cases tests/cases/eco_cone
 	python3 scripts/eco_splice.py cases tests/cases/eco_splice
 
-CI_STEPS := ci-function slice slice-equiv top check-plan early reset-x reset-x-bad branch-gates branch-gates-bad scan-shift scan-shift-bad \
-	final-figures-cases spares-placed spares-cases bench-extra bench-extra-bad bench-extra-bad-each eco-cases
+# CI runs three lanes side by side, each of them in order: the function (sign-off's lock, design, bench,
+# coverage and mutants), the layout (both levels placed, with the checks that read them) and the simulations
+# (the own checks on the RTL and the cases of the scripts). Run alone, each lane took 7 to 12 minutes on this
+# machine, against 25 for all in one row.
+CI_FUNCTION := ci-function
+CI_LAYOUT := slice slice-equiv top check-plan early scan-shift scan-shift-bad spares-placed
+CI_SIM := reset-x reset-x-bad branch-gates branch-gates-bad final-figures-cases spares-cases bench-extra bench-extra-bad \
+	bench-extra-bad-each eco-cases
+CI_STEPS := $(CI_FUNCTION) $(CI_LAYOUT) $(CI_SIM)
 
-ci: $(CI_STEPS)
+.PHONY: ci-lane-function ci-lane-layout ci-lane-sim
+ci:
+	$(MAKE) --no-print-directory -j3 --output-sync=target ci-lane-function ci-lane-layout ci-lane-sim
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+ci-lane-function:
+	$(MAKE) --no-print-directory -j1 $(CI_FUNCTION)
+ci-lane-layout:
+	$(MAKE) --no-print-directory -j1 $(CI_LAYOUT)
+ci-lane-sim:
+	$(MAKE) --no-print-directory -j1 $(CI_SIM)
 
 # Sign-off of release 1.6. Both levels are built from RTL to GDS and signed off, the slice first since the top
 # reads its run. Each level's figures are held to the committed runs/signoff.csv; RECORD=1 writes this run's
