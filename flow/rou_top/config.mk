@@ -102,6 +102,9 @@ export ROUTED_HOLD_MARGIN = 13
 # Power recovery on the routed, extracted top (eco.tcl) leaves every path at least this setup slack at SS, in
 # ps: the block's flat setup target is +50 ps, and 1.4's recovery on global routes cost 26 ps of setup there
 export RECOVER_SETUP_MARGIN = 95
+
+# The routed stage's hold repair keeps every path at least this setup slack at SS, in ps
+export HOLD_SETUP_MARGIN = 60
 export TNS_END_PERCENT = 100
 
 # Slew is repaired with a fifth of each limit in hand: the scan enable's tree met 320 ps on global routes and

@@ -3,7 +3,9 @@
 # This is where hold slack is known. Hold is repaired to the routed margin in func (the flow's own SDC, with the
 # test pins free) and then in shift, where the register port's inputs count from core_clk and its domain is
 # clocked from core_clk through the test mux, about 80 ps later at FF than the spine's mean. The hold cells that
-# repair on estimates put in and whose paths keep the margin without them are then taken back
+# repair on estimates put in and whose paths keep the margin without them are then taken back. Hold repair may
+# not take a path's setup slack below HOLD_SETUP_MARGIN: HB cells are slow at SS, and one on the dispatch
+# ready path left flat setup at +49.4 ps.
 # (hold_recovery.tcl), and both modes are repaired once more. Power is then recovered on paths with setup slack
 # to spare. The changed nets are routed again.
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -73,11 +75,11 @@ unset_dont_use $hold_delay_cells
 
 load_mode func
 report_worst_slack -min
-repair_timing -hold -hold_margin $margin -verbose
+repair_timing -hold -hold_margin $margin -setup_margin $::env(HOLD_SETUP_MARGIN) -verbose
 set shift_only [recover_hold_cells $margin func]
 load_mode shift
 report_worst_slack -min
-repair_timing -hold -hold_margin $margin -verbose
+repair_timing -hold -hold_margin $margin -setup_margin $::env(HOLD_SETUP_MARGIN) -verbose
 recover_hold_cells $margin shift $shift_only
 
 # Power recovery on the extracted wires: cells on paths with more setup slack than the margin are downsized or
@@ -89,9 +91,9 @@ set_dont_use $hold_delay_cells
 repair_timing -recover_power 100 -setup_margin $::env(RECOVER_SETUP_MARGIN) -verbose
 unset_dont_use $hold_delay_cells
 load_mode func
-repair_timing -hold -hold_margin $margin -verbose
+repair_timing -hold -hold_margin $margin -setup_margin $::env(HOLD_SETUP_MARGIN) -verbose
 load_mode shift
-repair_timing -hold -hold_margin $margin -verbose
+repair_timing -hold -hold_margin $margin -setup_margin $::env(HOLD_SETUP_MARGIN) -verbose
 set_dont_use $hold_delay_cells
 puts "eco: [llength [hold_cells]] hold cells after the hold stage"
 
