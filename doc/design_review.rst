@@ -685,3 +685,264 @@ interface; every meeting of ERROR_HOLD, a clear and an error event; the four
 slice copies; the frozen table; and the island figures, which recompute
 exactly. Whether the locked bench's random lengths can be zero was left to the
 bench.
+
+Power and area recovery (release 1.6)
+-------------------------------------
+
+The plan of release 1.6 (specification, Release 1.6: the function in the RTL,
+and power and area recovery, with the Clock tree, Power, Spare cells and
+Targets sections that it changes) was reviewed by one reviewer who had no part
+in it, with the requirements, the specification and the plan, by reading
+alone. The reviewer took cell delay, slew, capacitance, energy, hold and setup
+figures from the kit's NLDM Liberty (RVT, SS, TT and FF), cell and layer sizes
+from its LEF, the platform's list of barred cells and the wire figures of its
+RC settings, and read no RTL, flow script, netlist, layout, log or run record.
+Rows V1 to V15 are the findings; the team's answer and what covers each row are in the last two columns, whose results are in the run record of release 1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - The held H-tree is whatever route the router gives its eight nets on
+       the top's global routes, which are made with every net and are most
+       crowded at the crossbar under the middle of the bar. Nothing makes the
+       two halves of the bar or the four drops mirror images, and the via
+       stacks from the M8 straps (1.6 um tall every 10.8 um over the spine, at
+       each M5 strap) need not stand symmetric about x = 141.712 um or about
+       the bar. With M6 at 11.9 ohm/um and 0.176 fF/um, about 8 um of extra
+       wire or four extra V6 and V7 cuts on one half of the bar moves its two
+       taps by about 2 ps, the whole target. The shape check finds only
+       changes made after the H-tree route, never an uneven H-tree route.
+       Capacity is not the problem: a run with its obstructions takes 3 of the
+       533 M6 tracks of the horizontal arm and 3 of the 1,063 M7 tracks of the
+       vertical arm.
+     - serious
+     - The H-tree's eight nets are routed alone on a global route of their own, with
+       every other signal net set aside and the clock layers held to M6 and M7,
+       so the crowding of the top's own global routes does not shape them; the
+       grid's via stacks are obstructions to that route at both halves. The plan
+       keeps the 2.0 ps target as the check rather than a stop on symmetry
+       before routing.
+     - Tap spread at SS and FF in both modes, flat timing of the release run; the
+       H-tree stage's per-net report of length by layer; sign-off drc and
+       routing of the top.
+   * - V2
+     - Tap arrivals after the routed stage, at SS and FF in both modes. Every
+       step after the H-tree route that legalizes cells (hold cells on global
+       and detailed routes, downsizing in recovery) may shift a tap, bar-end,
+       centre or ``htree_spine`` buffer by a site. The held wire then misses
+       its pin and the stage stops. An asymmetry of wire does not shrink at FF,
+       because the wire's resistance does not scale with the corner. Both
+       modes see the same tree (no mux on the H-tree path), so they fail
+       together.
+     - moderate
+     - The H-tree's buffers are kept (dont_touch) and are not moved by the routed
+       stage; a held wire that misses a moved pin stops the stage's extraction
+       (seen once when the chain's head stage on the trunk was resized, which
+       led to the ``htree_spine`` buffer). The tap report is read on the final
+       database.
+     - Tap spread of the release run at SS and FF, ``func`` and ``shift``.
+   * - V3
+     - Descriptor SRAM clocks without the chain. In 1.5 eleven ``BUFx12f``
+       stages (about 300 ps at SS) stood between the spine's root net and the
+       SRAMs. A register of the spine sits below its branch gate, the buffers
+       under it and its bank gate (ICGx2 to ICGx4 take 50 to 55 ps at SS at
+       8 fF, a buffer stage about 58 ps at the 60 ps slew target), roughly
+       150 to 200 ps below the branch gate's clock pin. Two cells from a net
+       above the branch gates give about 90 to 110 ps, so the SRAMs land some
+       40 ps earlier than their goal at SS, and, since buffers and gates scale
+       alike (0.49 to 0.57 from SS to FF), about 20 ps early at FF. Only the larger stages can
+       drive four pins over the centre at 60 ps of slew, so sizing moves the
+       arrival by about 10 ps. Early SRAMs set the early edge of the 50 ps skew
+       and take setup from the release and dispatch paths into them.
+     - serious
+     - The SRAMs' stage takes its feed from measured arrivals rather than an estimate:
+       after the tree, again on global routes and again on the routed, extracted
+       database, the stage moves to the tree net that brings the SRAMs' mean
+       arrival nearest the goal and is then sized. The nets that qualify are
+       those of the spine's tree above the branch gates.
+     - SRAM table and skew of flat timing at SS and FF in the release run; the
+       ``sram:`` lines of the flow log.
+   * - V4
+     - Hold of the crossbar and release paths between a tap and the spine
+       under 5% OCV at FF after the take-back. The 7.5 ps by which flat timing
+       reads the top's port paths worse is a mean over the block's port
+       paths. A crossing path also carries its own boundary register's
+       arrival, and flat timing derates the slice's whole tree (about 175 ps
+       at FF), which the top alone reads as a fixed arc of the slice's view,
+       so one side alone can lose about 9 ps. The take-back leaves every path
+       at exactly 13 ps on the top alone, and a path that it judges on the
+       old wires of its removed cell is rerouted shorter and faster. A flat
+       hold of +5 ps is then missed wherever the offset exceeds 8 ps.
+     - serious
+     - The routed stage repairs hold to 13 ps, 5 ps more than the 8 ps that left +4.0
+       ps flat at FF in a trial, and flat hold is read after the last routing of
+       the release run. The take-back keeps no extra allowance for rerouted
+       nets; the final repairs in both modes come after it.
+     - Flat hold at SS and FF, ``func`` and ``shift``, of the release run; the top's
+       hold classes.
+   * - V5
+     - Spare flops under the new tree. Bank gates now drive their registers
+       directly, but a spare flop hangs on the slice's root gate or a top
+       branch gate with no bank gate in its path. It comes out early by a
+       bank gate's delay (about 50 ps at SS, 27 ps at FF) unless the builder
+       pads 72 spares in each slice and 140 at the top with buffers. Early
+       spares widen the 50 ps skew, and no register shares their leaf net, so
+       the rule for a later ECO (a scan neighbour on the spare's own leaf net
+       or within 10 ps at FF) finds no neighbour, while the new hop tolerates
+       about 20 ps.
+     - moderate
+     - Not changed: the spare flops stay clock sinks of the tree builder like any
+       register, so it balances them; the spare report gives their places, not
+       their arrivals.
+     - Skew over every flop at SS in flat timing (spares included); ``make spares``.
+   * - V6
+     - Static IR drop at the top. Release 1.5 read 1.953% (13.67 mV) against
+       2% (14 mV), 0.33 mV of margin, which is 2.4% of the drop. The changed
+       cells all lower the current (smaller clock buffers, HB cells with about
+       a third of a ``BUFx2``'s leakage, downsizing), but the top is placed
+       again from RTL, and the local current at the worst point can move by
+       more than 2.4% with placement alone. The plan has no IR step before the
+       final layout, and a stronger grid would take more M6 and M7 tracks
+       beside the held H-tree.
+     - serious
+     - No early IR gate was added; the grid is unchanged, and the changed cells lower
+       the current. Sign-off's IR check on the final layouts judges it.
+     - Sign-off ``ir`` of both levels and the total drop of ``make final-figures``,
+       release run.
+   * - V7
+     - Leaves aim at 60 ps of slew at SS, which is the clock-pin limit at
+       sign-off, so routed and extracted leaf nets will exceed it on some
+       pins. The bank gates that drive registers directly must meet it too, and
+       at SS ICGx1 reaches 60 ps at about 4 fF, ICGx2 at 8 fF and ICGx3 at
+       11.5 fF, so a gate over five or six registers needs ICGx2. A
+       slower clock edge also raises the ``SDFHx1`` hold requirement by up to
+       12 ps at SS and 6 ps at FF (20 to 60 ps of clock slew). The clock to
+       QN delay grows by as much, but that cancels only where launch and
+       capture see the same slew.
+     - serious
+     - The aim stays at 60 ps at SS: the tree builder's aim is at the slow corner,
+       where sign-off sets no clock-pin limit, and its limit of 60 ps is at TT,
+       where the same edges are about a quarter faster. The gates are sized by
+       the builder.
+     - Sign-off ``clocks`` (clock-pin slew at TT) of both levels; flat timing's clock-
+       pin slew report.
+   * - V8
+     - Power recovery costs the slice's setup. The slice's margin is 60 ps,
+       but 1.6 allows the slice's sign-off setup to fall no more than 10 ps
+       below 1.5's +77.3 ps, that is to +67.3 ps. The worst 1.5 path has more
+       than 60 ps of slack, so its cells may be downsized or moved to a higher
+       threshold, and the slice can end near +60 ps.
+     - serious
+     - The slice's recovery margin stays 60 ps in the flow's own session, whose worst
+       slack reads about 15 ps under sign-off's on the same slice (86.6 against
+       102.1 ps before recovery). Sign-off's figure is the check.
+     - Sign-off setup of the slice in the release run against +67.3 ps; flat setup at
+       SS.
+   * - V9
+     - The plan says that an HB1xp67 gives several times a ``BUFx2``'s delay.
+       At a hold cell's light load (20 ps in, 1.44 fF) it gives 39.5 ps
+       against 31.4 ps at SS and 20.8 against 17.6 ps at FF, about 1.2 times.
+       HB4xp67 gives about 3 times at SS and 2.8 times at FF. Per um2 the gain at FF is 1.5 times for
+       HB1xp67 and 2.0 times for HB4xp67, so the hold-cell target rests on the
+       larger HB cells. HB cells slow more from FF to SS
+       (1.90 to 2.05 times against 1.78), so each ps of hold costs about 15%
+       more setup at SS. Their drive is weak: HB1xp67 gives 112 ps of slew at
+       5 fF and 217 ps at 10 fF at SS, with 23 fF the limit.
+     - moderate
+     - The specification's sentence is corrected in the run record by the Liberty's
+       figures. The routed stage's hold repair keeps 60 ps of setup slack at SS
+       on every path, which a trial showed was needed (one HB cell on the
+       dispatch ready path left flat setup at +49.4 ps).
+     - Hold-cell share of the top (cells by source) and flat setup of the release run;
+       sign-off ``electrical``.
+   * - V10
+     - The platform bars the HB cells through ``*xp*_ASAP7*``, which also
+       bars every fractional cell (INVxp33, INVxp67 and others). Dropping the
+       pattern frees all of them for synthesis, repair and the downsizing of
+       recovery, which would favour these weak cells. No stock block uses any
+       of them, so DRC, which allows no class of error beyond a stock
+       block's, has never seen them routed.
+     - moderate
+     - Done as proposed: HB1xp67 to HB4xp67 (RVT) are freed by name, in the routed
+       stage's hold repairs only, and barred again for the power recovery; the
+       platform's pattern stays elsewhere.
+     - Sign-off ``drc`` and ``lvs`` of the top in the release run; cells by source,
+       which counts HB cells as hold cells.
+   * - V11
+     - Skew at SS at most 50 ps over every flop and SRAM clock pin. The
+       specification's own split gives 50 ps inside a slice alone, 30 ps
+       between the spine and the slices and 20 ps to the taps. The SRAMs stand
+       25 ps ahead of the spine's mean by design, so every register of the
+       five trees must arrive within 25 ps after the mean, with the slice's
+       spread, the spine's offset (V12) and the taps inside it. The plan gives
+       no new split.
+     - serious
+     - No new split was written; the SRAMs are balanced to their goal on extracted
+       wires and the spine to the slices within a few ps, and the skew is read
+       over every pin.
+     - Flat skew at SS of the release run against 50 ps.
+   * - V12
+     - The spine's chain is sized at its head, from ``BUFx2`` to ``BUFx16f``,
+       to land within a few ps. Driving one chain stage, the sizes differ by
+       only 3 to 7 ps at SS (31.4 against 29.0 ps at 1.44 fF, 43.7 against
+       36.9 ps at 3 fF), while a stage is 30 to 40 ps, so the spine can stay
+       up to half a stage (15 to 20 ps) off. That adds to the hold of the
+       crossbar paths (V4) and to the skew (V11).
+     - moderate
+     - Partly: the head's sizes do span only a few ps; the balance first picks the
+       stage count on measured delays and balances again on extracted wires, and
+       the residual is reported.
+     - ``spine:`` lines of the flow log and flat timing's spine offset, release run.
+   * - V13
+     - Insertion delay with smaller buffers. At the 60 ps slew target a stage
+       costs 57 to 61 ps at SS whichever of ``BUFx4f`` to ``BUFx16f`` it is,
+       against about 33 to 42 ps for a ``BUFx12f`` at 3 to 10 fF. The
+       planned split has 25 ps of margin, and a slice tree of four buffer
+       levels could take about 60 ps more. A longer tree also adds 5% of each
+       added ps to the OCV pessimism of every crossing path.
+     - moderate
+     - Not changed; insertion delay is read on the final layouts.
+     - Flat insertion delay at SS of the release run against 595 ps.
+   * - V14
+     - The routed stage carries the closure. Hold is repaired only to zero on
+       global routes, so most hold cells go into routed layouts, and the
+       release flow ends with recovery, a hold repair and the routing of the
+       changed nets, with no timing after that last routing. The incremental
+       router is also the step that failed after a far-missed clock.
+     - moderate
+     - Flat timing runs on the final databases after the last routing in the release
+       run, in both modes at SS and FF; a miss there is a listed miss.
+     - Flat timing of the release run.
+   * - V15
+     - The power target is 3.0 mW below 1.5's 60.417 mW, measured on netlists
+       from different sources (the 1.5 ECO netlist and a fresh synthesis of
+       1.6). If the bench's activity annotates a different share of the nets,
+       the default activity on the rest can move the figure by more than the
+       target.
+     - moderate
+     - Both figures come from the same ``workload`` test at TT on final parasitics
+       through the same power check; the check reports how many pins and nets
+       its activity annotates and fails a run that annotates too few.
+     - ``make idle-power`` of the release run; the 1.5 figure from the 1.5 release run.
+
+The reviewer worked these further cases and found that they hold: the
+capacity of M6 and M7 beside the held trunk and bar (V1), and the access to the
+south pins next to ``core_clk`` on M7, which lie well outside the obstruction;
+the buffer figures of the clock plan, which recompute from the TT Liberty
+(1.00, 1.20 and 2.34 fF); the layers from M3 to M7 at 0.147 to 0.189 fF/um;
+the registers' clock-pin energy, flat from 5 to 320 ps of slew, and their
+minimum pulse width at 60 ps of slew (about 69 ps against a half period of
+556 ps); the HB1xp67's area, 80% of a ``BUFx2``'s; antennas on the held nets,
+for which the kit's technology LEF has no rules; and the idle-power ratio,
+which can only rise by about the 5% by which full load falls, from 3.63% at TT
+in release 1.2 against 10%. Recovery cannot cost hold, because slower cells on
+the data side only add to it. Two questions could not be settled by reading:
+where the top's worst IR point lies, and how deep the spine's tree is above
+its branch gates, which sets the size of V3.
