@@ -42,9 +42,12 @@ for match in instance_pattern.finditer(text):
 
 
 def one_instance(prefix):
-    found = [name for name in instances if name.startswith(prefix)]
+    """The one register named PREFIX, or with a synthesis suffix after it ($_ ...); cells that repair split off
+    and named after it (PREFIX_NNNN, such as a tie cell) are not it."""
+    stem = prefix if prefix.endswith("$") else prefix + "$"
+    found = [name for name in instances if name == prefix or name.startswith(stem)]
     if len(found) != 1:
-        sys.exit(f"break_netlist_reset: {len(found)} cells of {args.netlist} start with {prefix}, not one")
+        sys.exit(f"break_netlist_reset: {len(found)} cells of {args.netlist} are named {prefix}, not one")
     return found[0]
 
 
