@@ -18,18 +18,18 @@ rou_slice,bench_release_mpps,900
 rou_slice,bench_reread_completion_mpps,920
 rou_slice,bench_steady_release_mpps,872
 rou_slice,bench_steady_window_cycles,3000
-rou_slice,cell_area_um2,4690.62
+rou_slice,cell_area_um2,4532.85
 rou_slice,core_area_um2,11589.4
 rou_slice,die_area_um2,12541.1
 rou_slice,excepted_endpoints,0
 rou_slice,exceptions,2
-rou_slice,hold_slack_ns,0.010862
+rou_slice,hold_slack_ns,0.012796
 rou_slice,period_ns,1.111
-rou_slice,power_mw,47.8775
-rou_slice,setup_slack_ns,0.07726
-rou_slice,synth_cells,24508
-rou_slice,timed_endpoints,25980
-rou_slice,wire_length_um,222346
+rou_slice,power_mw,47.7112
+rou_slice,setup_slack_ns,0.084202
+rou_slice,synth_cells,24589
+rou_slice,timed_endpoints,25982
+rou_slice,wire_length_um,221237
 rou_slice_eco,bench_completion_mpps,846
 rou_slice_eco,bench_completion_mpps_slice0,895
 rou_slice_eco,bench_completion_mpps_slice1,878
@@ -80,19 +80,19 @@ rou_top,bench_release_mpps,900
 rou_top,bench_reread_completion_mpps,920
 rou_top,bench_steady_release_mpps,872
 rou_top,bench_steady_window_cycles,3000
-rou_top,cell_area_um2,8610.93
+rou_top,cell_area_um2,8278.63
 rou_top,core_area_um2,80188.5
 rou_top,die_area_um2,80503.8
-rou_top,excepted_endpoints,200
+rou_top,excepted_endpoints,204
 rou_top,exceptions,9
-rou_top,hold_slack_ns,0.014744
+rou_top,hold_slack_ns,0.013278
 rou_top,max_delays_ns,1
 rou_top,period_ns,1.111
-rou_top,power_mw,224.741
-rou_top,setup_slack_ns,0.066765
-rou_top,synth_cells,38485
-rou_top,timed_endpoints,54140
-rou_top,wire_length_um,631583
+rou_top,power_mw,223.004
+rou_top,setup_slack_ns,0.052868
+rou_top,synth_cells,37841
+rou_top,timed_endpoints,54162
+rou_top,wire_length_um,610908
 rou_top_eco,bench_completion_mpps,846
 rou_top_eco,bench_completion_mpps_slice0,895
 rou_top_eco,bench_completion_mpps_slice1,878
