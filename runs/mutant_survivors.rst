@@ -189,6 +189,41 @@ locked bench alone, which is what binds at a release: mutant 11 (``timeout_error
 error output) survives the locked bench and not the two together, so one of the extra bench's runs catches it
 (which one was not looked up). The slice's other survivors stay 3, 19, 93 and 109.
 
+Release 1.6
+-----------
+
+Release 1.6 draws over the RTL with 1.5's function (clean clone of ``612dc54``, sign-off of both levels, each
+mutant's verdict and the run that caught it in ``build/signoff/LEVEL/mutants/mutants.csv``). Every survivor of
+the draw at both levels is named here:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Level and mutant
+     - Change
+     - Test, or why it stays
+   * - top 12 (whole)
+     - ``count != 0`` stuck at 1 in dispatch's ``slice_quiet_ok``
+     - Stays: it only keeps a branch gate open longer, which no port shows (release 1.3 above).
+   * - top 28 (whole)
+     - ``core_reset_n`` stuck at 1 in ``core_port_reset_n``
+     - Stays: the register port's core reset, as since 1.0.
+   * - top 16 (whole), by the locked bench alone
+     - bit 2 of the address constant inverted in ``clear_last`` (``LAST_ERROR``'s clear)
+     - Caught by the extra bench's ``error_hold`` run, which writes 0x0024; the locked bench never writes
+       ``LAST_ERROR``, so by it alone the top reads 27 of 30.
+   * - top 106, 107 (control)
+     - the age of flow 7's head in a slice
+     - Caught by the slice's bound checks in ``make bench``; sign-off's bench may not bind into the design
+       (release 1.3 above).
+   * - slice 3, 19 (whole), 93, 109 (control)
+     - as in 1.0 to 1.5
+     - Caught by the slice's bound checks in ``make bench`` (first sections above).
+   * - slice 11 (whole), by the locked bench alone
+     - ``timeout_error`` stuck at 1 in the error output
+     - Caught by the extra bench's ``malformed`` run, which is the run that release 1.4 did not look up.
+
 Not checked
 -----------
 

@@ -377,3 +377,43 @@ Overflow and DRC are empty until the first routed run.
      - 0
      - 12 / 23 spares used, 0 cells added, moved, removed or resized; frozen passing at both levels
      - release_1_5.rst
+   * - release 1.6 trial 1: held trunk, SRAMs on the tree, 1.5's tree settings (``fe54c33``)
+     - both
+     - GDS, flat timing, power
+     - +43.0 (flat)
+     - 0
+     - +10.8 (flat)
+     - 0
+     - 0
+     - tap spread 0.2 ps; skew 64.7 ps; 61.379 mW
+     - release_1_6.rst
+   * - release 1.6 trials 2 to 7: hold at its cause, planned trees, recovery at the top
+     - both
+     - GDS, flat timing, power
+     - +28.0 to +83.3 (flat)
+     - 0
+     - -35.6 to +10.8 (flat)
+     - 0
+     - 0
+     - hold cells 3.53 to 3.54%; 57.456 to 57.696 mW; leaves at 70 ps and 50 um clusters not taken
+     - release_1_6.rst
+   * - release 1.6 trial 8: slice recovery (``4084365``, clean clone)
+     - both
+     - GDS, flat timing, power
+     - +49.4 (flat)
+     - 0
+     - +12.9 (flat)
+     - 0
+     - 0
+     - 56.888 mW; skew 48.7 ps
+     - release_1_6.rst
+   * - release 1.6 (``612dc54``, rest at ``23a4030``)
+     - both
+     - sign-off, own checks, hand-off
+     - +53.2 (flat), +84.2 (slice), +52.9 (top)
+     - 0
+     - +12.9 (flat), +12.8 (slice), +13.3 (top)
+     - 0
+     - 0
+     - slice PASS, top OPEN (goal); 56.898 mW; tap spread 1.6 ps; hold cells 3.10% / 2.45%
+     - release_1_6.rst
