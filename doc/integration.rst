@@ -6,6 +6,33 @@ slice ``rou_slice`` inside it. The NPU places two of them, one per half of the
 thread array. Each is 283.424 by 284.040 um, fixed at RTL freeze, and brings
 its clock tree from the ``core_clk`` pin.
 
+Changes in release 1.6
+----------------------
+
+Release 1.6 has the function of release 1.5 in its RTL and is rebuilt from RTL
+to GDS. No port, pin, outline, budget, register or mode changes, and the
+hand-off views have the same names. What the chip sees:
+
+* The block's clock: insertion delay 528.9 ps at SS (567.6 in 1.5), skew over
+  every flop and SRAM clock pin 42.5 ps at SS; the slices' own mean latency is
+  279.5 ps at SS (the slice's view gives it per corner).
+* Full-load standard-cell power 56.898 mW at TT (Power, below).
+* The top's static drop reads 1.946% of its 2% share, the slice's 0.169%.
+* A new base: every mask of both levels changes, so a chip that took 1.5's
+  masks takes all of 1.6's.
+
+Spares for the next fix: each slice keeps its 36 islands (864 spares and 72 tie
+cells, 2.30% of its cells; every logic cell within 19.31 um of an island) and the
+top its 70 (1,610 spares and 140 tie cells, 2.43%; within 17.07 um), placed by
+the plan at full count, with the register block's gate holding six islands'
+flops (12 spare flops). The flow's spare record of each level
+(``spares.txt`` in the level's flow reports) lists every spare cell with its
+island, place and, for a flop, its clock gate; ``make spares`` checks it against
+the routed layout, and ``runs/rou_slice_spares.png`` and ``rou_top_spares.png``
+draw the islands of the release 1.6 run. A metal-only fix uses
+the ECO stage of release 1.5 (specification, Release 1.5 as a metal-only ECO),
+whose scripts the project keeps.
+
 Changes in release 1.5
 ----------------------
 
@@ -516,19 +543,19 @@ commit named below with ``make signoff`` and ``make handoff``.
      - 2.532
      - 48.518
      - 5.22%
-   * - 1.6
-     - to be given by the release 1.6 run
-     -
-     -
-     -
-     -
-     -
+   * - 1.6 (``612dc54``, power at ``23a4030``)
+     - 1.602
+     - 56.898
+     - 2.82%
+     - 2.005
+     - 45.728
+     - 4.39%
 
 The specification limits the standard-cell idle power to 15% of full load at
 TT and at SS, and the release's aim at TT is 10%. Every release above stays far
 inside both. The run record of 1.4 gives its SS figure as a share only.
 
-The next table splits the power of release 1.5, the latest release, by part.
+The next table splits the power of release 1.5 by part.
 The clock network is the H-tree, the clock buffers and gates of the spine and
 the slices with the clock nets they drive, and the power that registers draw at
 their clock pins. The ``core_clk`` input net up to the H-tree's root buffer is
@@ -573,7 +600,14 @@ not included.
      - 16.342
      - 188.490
 
-The split of release 1.6 is to be given by the release 1.6 run.
+Release 1.6 rebuilds both levels from RTL with planned clock trees, the
+descriptor SRAMs on a level of their own and hold and power recovered on the
+routed layouts. Its clock network draws 1.533 mW idle and 42.279 mW at full load
+at TT (1.360 and 33.510 mW at SS), of which 18.769 mW in 1,720 clock buffers
+(21.659 mW in 3,460 in 1.5), and its other standard cells 0.070 and 14.618 mW;
+the spare cells draw 0.472 mW at full load and the SRAMs' estimate is 140.002
+mW. The run record of release 1.6 gives the split by kind at both corners and
+the clock tree by level and kind.
 
 The kit's SRAM models are typical only, so the SRAM figures are estimates and
 the SS sessions read the same models. The whole-block figures include them and
