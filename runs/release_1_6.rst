@@ -309,6 +309,19 @@ two chain stages; the descriptor SRAMs' level is one stage of 84.0 ps at SS; the
 the earliest SRAM 446.8 ps against the latest register 489.1 ps at SS; clock-pin slew 64.5 ps at SS and 32.1 ps
 at FF (sign-off's limit, 60 ps, is at TT, where its clocks check passes at both levels, 40.0 ps at the top).
 
+CI
+--
+
+``.ci/run`` on a clean clone of ``af306f4`` (an empty HOME, the machine otherwise idle) passed in 467 s: ``make
+ci`` runs three lanes side by side, each in order. The function lane runs sign-off's lock, design, bench, coverage
+and mutants; the layout lane the slice through placement, the slice's equivalence proof, the top through
+placement, the floorplan and scan check, early sign-off of both levels, the scan shift with its bad case and the
+spare report on the placed levels; the simulation lane the reset and branch-gate checks with their bad cases, the
+cases of the final figures and of the spare report, the extra bench, its bad case and release 1.5's five broken
+copies each alone, and the cases of the metal-ECO scripts (19 steps). In 1.5 the same content in one row took 25
+min 33 s beside the release run. The first CI run of 1.6 (``4380479``) failed: the extra bench's bad patch no
+longer applied to the RTL with 1.5's function; ``af306f4`` rebases it.
+
 Misses and open items
 ---------------------
 

@@ -24,8 +24,10 @@ SIGNOFF OPEN, every check passing and the completion-throughput goal open (846 a
 `signoff/pending`). Full-load power reads 56.898 mW at TT, 5.8% under 1.5's 60.417 mW. One release target is
 missed: the top's sign-off setup, +52.9 ps, is 3.9 ps under 1.5's +66.8 ps less 10 (flat setup +53.2 ps meets its
 +50). Every figure in this file comes from that run unless its row names another; the run record
-(`runs/release_1_6.rst`) gives them against 1.5's. CI (`.ci/run` on a clean clone with an empty HOME) is given
-below. The commits after `23a4030` change documents, records and pictures only. Releases 1.5 (`0df70cf`), 1.4
+(`runs/release_1_6.rst`) gives them against 1.5's. CI (`.ci/run` on a clean clone of `af306f4` with an empty
+HOME, the machine otherwise idle) passed in 7 min 47 s, its three lanes side by side (`make ci`, below; 25 min 33 s
+in one row at 1.5); `af306f4` rebases the extra bench's bad case on the RTL with 1.5's function, which CI found
+not applying. The commits after `23a4030` change documents, records, pictures and that test patch only. Releases 1.5 (`0df70cf`), 1.4
 (`db63cd4`), 1.3 (`088f244`), 1.2 (`2ad9f65`), 1.1 (`1fec72c`) and 1.0 (`3bedeac`) are built from their own
 commits; their figures are in the release notes (`doc/release_notes.rst`).
 
