@@ -103,8 +103,11 @@ export ROUTED_HOLD_MARGIN = 13
 # ps: the block's flat setup target is +50 ps, and 1.4's recovery on global routes cost 26 ps of setup there
 export RECOVER_SETUP_MARGIN = 95
 
-# The routed stage's hold repair keeps every path at least this setup slack at SS, in ps
-export HOLD_SETUP_MARGIN = 60
+# The routed stage repairs setup up to this slack at SS, in ps, and its hold repair keeps as much on every path.
+# With 60 ps kept, the hold cells on the rel_ready port paths took their setup to +57.4 ps in sign-off, which
+# reads these paths about 3 ps worse than the flow.
+export ROUTED_SETUP_MARGIN = 70
+export HOLD_SETUP_MARGIN = 70
 export TNS_END_PERCENT = 100
 
 # Slew is repaired with a fifth of each limit in hand: the scan enable's tree met 320 ps on global routes and

@@ -67,6 +67,15 @@ dict for {name pins} [clock_net_pins] {
 }
 puts "eco: [dict size $::recovered_nets] clock nets changed by the balance"
 
+# Setup on extracted wires, in func with scan off as sign-off times it. Before routing, setup is repaired with no
+# margin, so a path that kept a little slack there was never looked at again: the lockup latch at the head of
+# slice 3's top segment, on a 100 um wire from the slice's output, held the top's sign-off setup to +52.9 ps.
+load_mode func
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+report_worst_slack -max
+repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -verbose
+report_worst_slack -max
+
 # Hold cells: the kit's HB delay cells, which the platform bars from the flow's choice, are freed for the hold
 # repairs of this stage. An HB1xp67 gives several times a BUFx2's delay for 80% of its area and 60% of its input
 # capacitance, so the port paths, which need the most delay, take fewer and smaller cells.
