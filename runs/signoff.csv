@@ -80,19 +80,19 @@ rou_top,bench_release_mpps,900
 rou_top,bench_reread_completion_mpps,920
 rou_top,bench_steady_release_mpps,872
 rou_top,bench_steady_window_cycles,3000
-rou_top,cell_area_um2,8278.63
+rou_top,cell_area_um2,8277.69
 rou_top,core_area_um2,80188.5
 rou_top,die_area_um2,80503.8
 rou_top,excepted_endpoints,204
 rou_top,exceptions,9
-rou_top,hold_slack_ns,0.013278
+rou_top,hold_slack_ns,0.013398
 rou_top,max_delays_ns,1
 rou_top,period_ns,1.111
 rou_top,power_mw,223.004
-rou_top,setup_slack_ns,0.052868
+rou_top,setup_slack_ns,0.076105
 rou_top,synth_cells,37841
 rou_top,timed_endpoints,54162
-rou_top,wire_length_um,610908
+rou_top,wire_length_um,611045
 rou_top_eco,bench_completion_mpps,846
 rou_top_eco,bench_completion_mpps_slice0,895
 rou_top_eco,bench_completion_mpps_slice1,878
