@@ -857,9 +857,11 @@ Rows V1 to V15 are the findings; the team's answer and what covers each row are 
        5 fF and 217 ps at 10 fF at SS, with 23 fF the limit.
      - moderate
      - The specification's sentence is corrected in the run record by the Liberty's
-       figures. The routed stage's hold repair keeps 60 ps of setup slack at SS
-       on every path, which a trial showed was needed (one HB cell on the
-       dispatch ready path left flat setup at +49.4 ps).
+       figures. The routed stage's hold repair keeps setup slack at SS on every
+       path, which a trial showed was needed (one HB cell on the dispatch ready
+       path left flat setup at +49.4 ps): 60 ps at first, 70 ps once the top's
+       sign-off read +52.9 ps, with a setup repair to 70 ps on the routed
+       database ahead of it.
      - Hold-cell share of the top (cells by source) and flat setup of the release run;
        sign-off ``electrical``.
    * - V10

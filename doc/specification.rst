@@ -1749,8 +1749,11 @@ arrival, takes in the slices' registers). The kit's HB delay cells, which the
 platform bars from the flow's choice, are freed for this repair by name: at a
 hold cell's light load an HB1xp67 gives about 1.2 times a BUFx2's delay for 80%
 of its area, and an HB4xp67 about three times (the kit's Liberty at SS and FF).
-The repair keeps 60 ps of setup slack at SS on every path, since HB cells slow
-more from FF to SS than buffers do. The hold cells whose
+Setup is repaired first on the same database, in func with scan off, to 70 ps
+at SS, since before routing it is repaired only to zero and a path that kept
+a little slack there is not looked at again; the hold repair then keeps 70 ps
+of setup slack at SS on every path, since HB cells slow more from FF to SS
+than buffers do. The hold cells whose
 paths keep the margin without them are then taken back, group by group of
 cells in series, and both modes are repaired once more. Targets: hold cells at
 most 4.0% of the top's cell area and 3.0% of the block's, with flat hold at
