@@ -3,14 +3,18 @@ Release 1.6
 
 Release 1.6 has release 1.5's function in its RTL and rebuilds both levels from RTL to GDS, with the clock,
 hold and power recovery of the specification (Release 1.6: the function in the RTL, and power and area recovery).
-Every 1.6 figure here comes from one run on a clean clone of ``612dc54`` with the locked limits beside it, unless
-a row names another: ``make signoff RECORD=1`` (2,457 s), which stopped at the reset check's bad case on the
-routed netlists, whose fault script took a tie cell that the router had split off the core reset synchronizer and
-named after it for the synchronizer itself. The script was fixed (``23a4030``, which changes only that script and
-documents), and the rest of ``make signoff`` ran in the same clone at ``23a4030`` on the same build (reset check
-and its bad cases, power, cells by origin, hold classes, ``make reports``, spares, 252 s). ``make handoff`` ran
-there too (55 s). The 1.5 figures are those of 1.5's own release run (``0df70cf``), and its tree, cells by source
+Every 1.6 figure here comes from one run on a clean clone of ``c0b274c`` with the locked limits beside it, unless
+a row names another: ``make signoff RECORD=1`` (2,645 s, every step through) and then ``make handoff`` (64 s).
+The power check names the commit ``c0b274c-dirty``: the run had rewritten ``runs/signoff.csv`` by then, as
+``RECORD=1`` does. The 1.5 figures are those of 1.5's own release run (``0df70cf``), and its tree, cells by source
 and hold classes were read by the same scripts from that run's databases.
+
+Release 1.6 was first declared at ``23a4030`` on a run at ``612dc54`` (make signoff RECORD=1, 2,457 s, with the
+reset check's fault script fixed at ``23a4030`` for the rest), where the top's sign-off setup, +52.9 ps, missed
+the release's bar of +56.8 ps. ``c0b274c`` adds a setup repair to the routed top stage (trials 10 and 11 below);
+the slice and the top up to its routed stage rebuilt to the same layouts, and the figures that moved are the
+top's routed stage's and those that follow from it. Where this record gives a figure of the first run, it says
+so.
 
 Sign-off: the slice gives SIGNOFF PASS (28 passed) and the top SIGNOFF OPEN on the completion-throughput goal
 alone (28 passed), as in 1.5.
@@ -29,7 +33,7 @@ The plan against the run
    * - standard-cell power at full load, TT
      - at most 57.4 mW
      - 60.417 mW
-     - 56.898 mW (-5.8%)
+     - 56.888 mW (-5.8%)
    * - tap spread, SS and FF, func and shift
      - at most 2.0 ps
      - 10.4 / 9.1 ps
@@ -37,7 +41,7 @@ The plan against the run
    * - hold cells, top / block (unused spares aside)
      - at most 4.0% / 3.0%
      - 5.28% / 3.35%
-     - 3.10% / 2.45%
+     - 3.08% / 2.45%
    * - flat hold, FF, func / shift
      - at least +5 ps
      - +11.6 / +11.6 ps
@@ -45,19 +49,19 @@ The plan against the run
    * - flat setup, SS
      - at least +50 ps
      - +59.7 ps
-     - +53.2 ps
+     - +68.9 ps
    * - sign-off setup at SS, slice / top
      - at least +67.3 / +56.8 ps (1.5 less 10)
      - +77.3 / +66.8 ps
-     - +84.2 / **+52.9 ps (top missed)**
+     - +84.2 / +76.1 ps
    * - insertion delay, SS
      - at most 595 ps
      - 567.6 ps
-     - 528.9 ps
+     - 529.8 ps
    * - skew over every flop and SRAM clock pin, SS (func / shift) and FF
      - at most 50 ps at SS
      - 47.4 / 35.5 ps
-     - 42.5 / 44.6 ps, 33.4 ps
+     - 43.8 / 45.8 ps, 33.6 ps
    * - descriptor SRAM clock path beyond the tree's levels
      - at most two cells
      - 11-stage chain and a buffer
@@ -135,12 +139,12 @@ From ``make idle-power`` (``build/idle_power/power_split.txt``), in mW:
      - 33.510
    * - other standard cells
      - 15.560
-     - 14.618
+     - 14.609
      - 13.122
-     - 12.218
+     - 12.219
    * - standard cells
      - 60.417
-     - 56.898
+     - 56.888
      - 48.518
      - 45.728
    * - of them spare cells
@@ -195,8 +199,8 @@ releases.
    * - top, tree buffers
      - 715 (681 BUFx12f, 34 BUFx16f) / 680 (205 BUFx12f, 18 BUFx16f, 340 BUFx4f, 117 BUFx6f)
      - 16,513 / 14,256
-     - 9,018 / 7,979
-     - 6.670 / 5.042
+     - 9,018 / 7,976
+     - 6.670 / 5.043
    * - top, chains and SRAM clocks
      - 20 / 7
      - 153 / 121
@@ -205,8 +209,8 @@ releases.
    * - top, clock gates
      - 1,734 / 1,740
      - 15,653 / 15,692
-     - 7,542 / 7,593
-     - 2.130 / 2.176
+     - 7,542 / 7,594
+     - 2.130 / 2.175
 
 The report by depth (in the report file) shows where the slice's buffers went: in 1.5 its depth 9 held 504
 BUFx12f leaves in front of single gates; in 1.6 the gates drive their registers, and the slice's tree has 190
@@ -216,7 +220,7 @@ Top standard cells by source
 ----------------------------
 
 From ``make reports`` (``scripts/cell_sources.py``), share of the top's standard cells without fill, decap and
-unused spares (8,511.7 um2 in 1.5, 8,177.1 um2 in 1.6):
+unused spares (8,511.7 um2 in 1.5, 8,176.1 um2 in 1.6):
 
 .. list-table::
    :header-rows: 1
@@ -226,13 +230,13 @@ unused spares (8,511.7 um2 in 1.5, 8,177.1 um2 in 1.6):
      - 1.6 cells, um2
    * - synthesized logic and registers (with ties)
      - 36,400, 6,804.6 (79.9%)
-     - 35,620, 6,788.6 (83.0%)
+     - 35,620, 6,788.4 (83.0%)
    * - timing repair (port buffers, repair buffers, restructured logic, split ties)
      - 6,549, 469.9 (5.5%)
-     - 6,205, 427.4 (5.2%)
+     - 6,213, 428.2 (5.2%)
    * - hold cells
      - 5,432, 449.6 (5.28%)
-     - 3,918, 253.3 (3.10%)
+     - 3,893, 251.7 (3.08%)
    * - clock tree (H-tree, tree buffers, chains, SRAM clocks, clock gates)
      - 2,477, 678.2 (8.0%)
      - 2,436, 600.6 (7.35%)
@@ -246,8 +250,9 @@ unused spares (8,511.7 um2 in 1.5, 8,177.1 um2 in 1.6):
      - 3,412, 99.5
      - 3,412, 99.5
 
-The power recovery on the routed top resized 2,556 cells in the trial before the release and the slice's 2,451
-(resized cells count under their source, and the report's resized table lists them).
+The power recovery on the routed top resized 1,564 cells (its log, ``RSZ-0051``) and the slice's 2,451 (resized
+cells count under their source, and the report's resized table lists them). The routed stage's setup repair
+added 8 buffers and resized 2 cells.
 
 Hold cells by class
 -------------------
@@ -262,25 +267,25 @@ The top's hold cells by class of path (``make -f tools/flow_top.mk top-hold-clas
      - 1.6 cells, um2
    * - port to spine
      - 3,169, 275.1
-     - 2,011, 137.4
+     - 1,989, 135.9
    * - scan shift, inside the spine
      - 992, 73.5
      - 1,575, 95.1
    * - register to SRAM
      - 705, 55.5
-     - 119, 7.9
+     - 118, 7.8
    * - tap to spine
      - 308, 25.3
      - 55, 3.5
    * - inside the spine
      - 220, 17.0
-     - 150, 8.9
+     - 148, 8.8
    * - scan shift, port to spine; port to tap; spine to port
      - 21, 15, 2
      - 5, 3, 0
    * - total
      - 5,432, 449.6
-     - 3,918, 253.3
+     - 3,893, 251.7
 
 The HB delay cells carry the port paths with fewer and smaller cells. The scan hops inside the spine took more
 cells: the routed repair pads them to 13 ps in shift, where 1.5 padded them on estimates.
@@ -300,20 +305,21 @@ Sign-off of each level (``build/signoff/LEVEL/report.json``), worst slack in ps:
      - +84.2 / +235.6 / +299.6
      - +33.5 / +20.4 / +12.8; +12.8
    * - top
-     - +52.9 / +194.8 / +269.8
-     - +34.6 / +23.7 / +13.3; +14.1
+     - +76.1 / +197.0 / +265.9
+     - +34.8 / +23.8 / +14.0; +13.4
 
-Flat timing of both levels (``make flat-timing``): setup +53.2 ps at SS (func), hold +34.0 ps at SS and +12.9 ps
-at FF in both modes; the spine is -1.1 ps from the slices' mean register arrival at SS and +6.6 ps at FF, with
-two chain stages; the descriptor SRAMs' level is one stage of 84.0 ps at SS; the earliest register 446.6 ps and
-the earliest SRAM 446.8 ps against the latest register 489.1 ps at SS; clock-pin slew 64.5 ps at SS and 32.1 ps
-at FF (sign-off's limit, 60 ps, is at TT, where its clocks check passes at both levels, 40.0 ps at the top).
+Flat timing of both levels (``make flat-timing``): setup +68.9 ps at SS (func), hold +34.0 ps at SS and +12.9 ps
+at FF in both modes; the spine is -1.6 ps from the slices' mean register arrival at SS (-24.7 with a stage more,
++21.6 with one less) and +6.3 ps at FF, with two chain stages; the descriptor SRAMs' level is one stage of 84.6 ps
+at SS; the earliest register 446.0 ps and the earliest SRAM 447.4 ps against the latest register 489.8 ps at SS;
+clock-pin slew 64.5 ps at SS and 32.1 ps at FF (sign-off's limit, 60 ps, is at TT, where its clocks check passes at both levels, 40.0 ps at the top).
 
 CI
 --
 
-``.ci/run`` on a clean clone of ``af306f4`` (an empty HOME, the machine otherwise idle) passed in 467 s: ``make
-ci`` runs three lanes side by side, each in order. The function lane runs sign-off's lock, design, bench, coverage
+``.ci/run`` on a clean clone of ``06b9f11`` (the release commit with its sign-off record; an empty HOME, the
+machine otherwise idle) passed in 512 s, as it had at ``af306f4`` in 467 s: ``make ci`` runs three lanes side by
+side, each in order. The function lane runs sign-off's lock, design, bench, coverage
 and mutants; the layout lane the slice through placement, the slice's equivalence proof, the top through
 placement, the floorplan and scan check, early sign-off of both levels, the scan shift with its bad case and the
 spare report on the placed levels; the simulation lane the reset and branch-gate checks with their bad cases, the
@@ -325,15 +331,21 @@ longer applied to the RTL with 1.5's function; ``af306f4`` rebases it.
 Misses and open items
 ---------------------
 
-- The top's sign-off setup, +52.9 ps at SS, is 3.9 ps under the release's bar of +56.8 ps (1.5's +66.8 less 10).
-  Its worst path is the half-cycle path from slice 3's ``scan_out[1]`` into the top's lockup latch
-  ``scan_lockup_3``, a negative level latch under the branch gate of ``allocation[1]``, whose clock arrives 44 ps
-  ahead of the slices' registers there; in func the latch feeds only a scan input. The attempts on setup in this
-  release (the trials below: the top's recovery margin from 60 to 95 ps, the hold repair's setup margin of 60
-  ps, the slice's setup repair to 50 ps) were made on flat timing's worst paths, and none moved this latch's
-  clock. The flat target (+50 ps) holds.
+- The top's sign-off setup of the first run, +52.9 ps at SS, missed the release's bar of +56.8 ps (1.5's +66.8
+  less 10). Its worst path was the half-cycle path from slice 3's ``scan_out[1]`` into the top's lockup latch
+  ``scan_lockup_3`` at the head of that chain's top segment: the latch stands by the segment's first register,
+  about 100 um of wire from the slice's output, and the top's flow repaired setup to zero slack only, so the path
+  kept what placement left it. The routed stage now repairs setup to 70 ps (trials 10 and 11), and the top reads
+  +76.1 ps; its worst path is the same kind of path into ``scan_lockup_2``, then the ``rel_ready`` port paths at
+  +80.5 ps.
 - The completion throughput under saturating uniform traffic stays 846 against 900 (``signoff/pending``).
 - The slice's sign-off hold at FF is +12.8 ps; the slice's routed recovery repairs hold to its 10 ps margin.
+- The routed stage's hold repair in func, with the test pins free, pads the test-mode select of the register
+  port's clock mux against a gating check that sign-off does not time in either mode (``test_mode`` is held in
+  both): 16 hold cells (14 HB4xp67, an HB2xp67 and an HB1xp67, traced from the port in the final database).
+  That check is the worst endpoint of each func hold repair that warns it could not repair every check within
+  the margin. The cells draw no switching power, since the pin is static in both modes.
+
 How the release got there
 -------------------------
 
@@ -387,7 +399,20 @@ power check's full-load standard-cell power at TT.
        put there at the cost of setup.
    * - 9. hold repair keeps 60 ps of setup (``612dc54``)
      - The routed stage's hold repairs may not take a path's setup slack at SS below 60 ps.
-     - Setup +53.2 ps, hold +12.9 ps, skew 42.5 ps, tap spread 1.6 ps. This is the release commit.
+     - Setup +53.2 ps, hold +12.9 ps, skew 42.5 ps, tap spread 1.6 ps, 56.898 mW. Release 1.6 was first
+       declared on this run (``23a4030``); the top's sign-off setup read +52.9 ps, under its bar.
+   * - 10. setup repair on the routed top to 70 ps (on the first run's build)
+     - The top's flow repaired setup only to zero, so the lockup latch path at the head of slice 3's segment
+       kept the +52.9 ps that placement left. The routed stage repairs setup in func with scan off to 70 ps
+       on extracted wires before its hold repair.
+     - The repair touched the two latch paths (8 buffers, 2 cells resized): latches at +74 ps and more in
+       sign-off, but the hold repair after it, keeping 60 ps of setup in the flow's own reading, took the
+       ``rel_ready`` port paths from +66.8 to +57.4 ps in sign-off, which reads them about 3 ps worse. Top
+       sign-off setup +57.4 ps.
+   * - 11. hold repair keeps 70 ps of setup (``c0b274c``)
+     - The hold repair keeps as much setup as the setup repair gives.
+     - Top sign-off setup +76.1 ps, hold +13.4 ps; flat setup +68.9 ps, hold +12.9 ps, skew 43.8 ps; 3,893
+       hold cells (3.08%). This is the release commit.
 
 Pictures
 --------

@@ -407,7 +407,7 @@ Overflow and DRC are empty until the first routed run.
      - 0
      - 56.888 mW; skew 48.7 ps
      - release_1_6.rst
-   * - release 1.6 (``612dc54``, rest at ``23a4030``)
+   * - release 1.6, first run (``612dc54``, rest at ``23a4030``)
      - both
      - sign-off, own checks, hand-off
      - +53.2 (flat), +84.2 (slice), +52.9 (top)
@@ -416,4 +416,24 @@ Overflow and DRC are empty until the first routed run.
      - 0
      - 0
      - slice PASS, top OPEN (goal); 56.898 mW; tap spread 1.6 ps; hold cells 3.10% / 2.45%
+     - release_1_6.rst
+   * - release 1.6 trial 10: setup repair on the routed top to 70 ps (on the first run's build)
+     - top
+     - routed stage, sign-off timing
+     - +57.4 (top)
+     - 0
+     - +15.7 (top)
+     - 0
+     - 0
+     - latch paths +74 ps and more; the hold repair took ``rel_ready`` to +57.4 ps
+     - release_1_6.rst
+   * - release 1.6 (``c0b274c``, clean clone)
+     - both
+     - sign-off, own checks, hand-off
+     - +68.9 (flat), +84.2 (slice), +76.1 (top)
+     - 0
+     - +12.9 (flat), +12.8 (slice), +13.4 (top)
+     - 0
+     - 0
+     - slice PASS, top OPEN (goal); 56.888 mW; tap spread 1.6 ps; hold cells 3.08% / 2.45%
      - release_1_6.rst
