@@ -13,13 +13,16 @@ Release 1.6 has the function of release 1.5 in its RTL and is rebuilt from RTL
 to GDS. No port, pin, outline, budget, register or mode changes, and the
 hand-off views have the same names. What the chip sees:
 
-* The block's clock: insertion delay 528.9 ps at SS (567.6 in 1.5), skew over
-  every flop and SRAM clock pin 42.5 ps at SS; the slices' own mean latency is
+* The block's clock: insertion delay 529.8 ps at SS (567.6 in 1.5), skew over
+  every flop and SRAM clock pin 43.8 ps at SS; the slices' own mean latency is
   279.5 ps at SS (the slice's view gives it per corner).
-* Full-load standard-cell power 56.898 mW at TT (Power, below).
+* Full-load standard-cell power 56.888 mW at TT (Power, below).
 * The top's static drop reads 1.946% of its 2% share, the slice's 0.169%.
 * A new base: every mask of both levels changes, so a chip that took 1.5's
   masks takes all of 1.6's.
+* Release 1.6 is ``c0b274c``. Its first declaration, ``23a4030``, is withdrawn:
+  the top's routed stage now repairs setup before hold, so the top's GDS,
+  netlist, SPEF and views differ from that hand-off; the slice's are the same.
 
 Spares for the next fix: each slice keeps its 36 islands (864 spares and 72 tie
 cells, 2.30% of its cells; every logic cell within 19.31 um of an island) and the
@@ -543,11 +546,11 @@ commit named below with ``make signoff`` and ``make handoff``.
      - 2.532
      - 48.518
      - 5.22%
-   * - 1.6 (``612dc54``, power at ``23a4030``)
-     - 1.602
-     - 56.898
+   * - 1.6 (``c0b274c``)
+     - 1.603
+     - 56.888
      - 2.82%
-     - 2.005
+     - 2.006
      - 45.728
      - 4.39%
 
@@ -604,7 +607,7 @@ Release 1.6 rebuilds both levels from RTL with planned clock trees, the
 descriptor SRAMs on a level of their own and hold and power recovered on the
 routed layouts. Its clock network draws 1.533 mW idle and 42.279 mW at full load
 at TT (1.360 and 33.510 mW at SS), of which 18.769 mW in 1,720 clock buffers
-(21.659 mW in 3,460 in 1.5), and its other standard cells 0.070 and 14.618 mW;
+(21.659 mW in 3,460 in 1.5), and its other standard cells 0.071 and 14.609 mW;
 the spare cells draw 0.472 mW at full load and the SRAMs' estimate is 140.002
 mW. The run record of release 1.6 gives the split by kind at both corners and
 the clock tree by level and kind.

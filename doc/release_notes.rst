@@ -16,7 +16,7 @@ testbench, and ``tb/`` equals it; from release 1.6 it holds release 1.5's, which
      - Built as
      - Testbench lock
    * - 1.6
-     - ``23a4030`` (layout and sign-off from ``612dc54``, which differs in one test script)
+     - ``c0b274c`` (first declared at ``23a4030``, withdrawn)
      - both levels from RTL to GDS, with release 1.5's function in the RTL
      - release 1.5's testbench, equal to ``tb/``, with the extra bench beside it
    * - 1.5
@@ -52,19 +52,23 @@ Release 1.6 puts release 1.5's function into the RTL and rebuilds both levels fr
 area recovery of the specification (Release 1.6): the H-tree's wires routed alone and held through routing, the
 descriptor SRAMs on a tree level of their own in place of the 11-stage chain, clock trees planned from the sinks
 (gates sized to drive their registers, buffers by load, leaves at 60 ps of slew at SS), hold repaired on the
-routed, extracted top with the kit's HB delay cells and the take-back of cells that their paths do not need, and
-power recovered on extracted wires at both levels. No port, pin, outline, budget or register changes.
+routed, extracted top with the kit's HB delay cells and the take-back of cells that their paths do not need, setup
+repaired there to 70 ps, and power recovered on extracted wires at both levels. No port, pin, outline, budget or
+register changes.
 
-Release 1.6 is commit ``23a4030``. A clean clone of ``612dc54`` with the locked limits beside it ran ``make
-signoff RECORD=1`` (2,457 s) through both levels' layout and sign-off, flat timing, the final figures and the scan
-shift, and stopped at the reset check's bad case on the netlists, whose fault script took a tie cell named after
-the core reset synchronizer for it. ``23a4030`` fixes that script alone; the rest of ``make signoff`` (252 s) and
-``make handoff`` (55 s) ran in the same clone at ``23a4030``. The slice gives SIGNOFF PASS and the top SIGNOFF
-OPEN on the completion-throughput goal alone. Full-load power at TT reads 56.898 mW (60.417 mW in 1.5; target
-57.4), the tap spread 1.6 ps at SS and FF (10.4 and 9.1), hold cells 3.10% of the top and 2.45% of the block
-(5.28% and 3.35%), flat hold +12.9 ps at FF in both modes, flat setup +53.2 ps, skew 42.5 ps at SS, insertion
-528.9 ps, the top's IR drop 1.946%, idle power 2.82% of full load. The top's sign-off setup, +52.9 ps, misses the
-release's bar of +56.8 ps on a half-cycle path into a scan lockup latch; the slice's, +84.2 ps, meets its +67.3.
+Release 1.6 is commit ``c0b274c``. A clean clone of it with the locked limits beside it ran ``make signoff
+RECORD=1`` (2,645 s) and ``make handoff`` (64 s). The slice gives SIGNOFF PASS and the top SIGNOFF OPEN on the
+completion-throughput goal alone. Full-load power at TT reads 56.888 mW (60.417 mW in 1.5; target 57.4), the tap
+spread 1.6 ps at SS and FF (10.4 and 9.1), hold cells 3.08% of the top and 2.45% of the block (5.28% and 3.35%),
+flat hold +12.9 ps at FF in both modes, flat setup +68.9 ps, skew 43.8 ps at SS, insertion 529.8 ps, the top's IR
+drop 1.946%, idle power 2.82% of full load. The sign-off setup reads +84.2 ps in the slice (bar +67.3) and +76.1
+ps at the top (bar +56.8).
+
+Release 1.6 was first declared at ``23a4030``, on a run at ``612dc54``, where the top's sign-off setup read +52.9
+ps on a half-cycle path into a scan lockup latch, under its bar. That declaration is withdrawn: ``c0b274c`` repairs
+setup to 70 ps on the routed top before the hold repair, which keeps as much. The slice and the top up to its
+routed stage are the same layouts; the top's routed stage, its views, GDS and netlist differ, so a hand-off
+taken from ``23a4030`` is replaced by the one from ``c0b274c``.
 The run record of release 1.6 (``runs/release_1_6.rst``) gives every figure beside 1.5's, the trials, and the
 picture of the held H-tree.
 
