@@ -1,7 +1,18 @@
 # rou_top, functional mode (times in ps, capacitance in fF)
 
+# Speed grade
+# A grade's own file, read ahead of this one, sets the period and the port budgets. Without it they are the
+# 900 MHz grade's.
+if {![info exists ::grade_core_period]} {
+    set ::grade_core_period 1111
+    set ::grade_completion_budget 555
+    set ::grade_dispatch_budget 445
+    set ::grade_release_budget 500
+    set ::grade_test_budget 445
+}
+
 # core_clk
-create_clock -name core_clk -period 1111 [get_ports core_clk]
+create_clock -name core_clk -period $::grade_core_period [get_ports core_clk]
 set_clock_uncertainty -setup 33 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -35,24 +46,24 @@ set cfg_outside [at_mean_arrival cfg_clk]
 
 # Completion ports
 set completion_inputs [get_ports {cmp*_valid cmp*_data[*]}]
-set_input_delay {*}$core_outside -max 555 $completion_inputs
+set_input_delay {*}$core_outside -max $::grade_completion_budget $completion_inputs
 set_input_delay {*}$core_outside -min 0 $completion_inputs
-set_output_delay {*}$core_outside -max 555 [get_ports cmp*_ready]
+set_output_delay {*}$core_outside -max $::grade_completion_budget [get_ports cmp*_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports cmp*_ready]
 
 # Dispatch port
 set dispatch_inputs [get_ports {disp_valid disp_data[*]}]
 set dispatch_outputs [get_ports {disp_ready disp_tag_valid disp_tag[*]}]
-set_input_delay {*}$core_outside -max 445 $dispatch_inputs
+set_input_delay {*}$core_outside -max $::grade_dispatch_budget $dispatch_inputs
 set_input_delay {*}$core_outside -min 0 $dispatch_inputs
-set_output_delay {*}$core_outside -max 445 $dispatch_outputs
+set_output_delay {*}$core_outside -max $::grade_dispatch_budget $dispatch_outputs
 set_output_delay {*}$core_outside -min 0 $dispatch_outputs
 
 # Release port
 set release_outputs [get_ports {rel_valid rel_data[*] rel_info[*]}]
-set_input_delay {*}$core_outside -max 500 [get_ports rel_ready]
+set_input_delay {*}$core_outside -max $::grade_release_budget [get_ports rel_ready]
 set_input_delay {*}$core_outside -min 0 [get_ports rel_ready]
-set_output_delay {*}$core_outside -max 500 $release_outputs
+set_output_delay {*}$core_outside -max $::grade_release_budget $release_outputs
 set_output_delay {*}$core_outside -min 0 $release_outputs
 
 # Register port
@@ -70,9 +81,9 @@ set_input_delay {*}$cfg_outside 0 [get_ports cfg_rst_n]
 
 # Test ports
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core_outside -max 445 $test_inputs
+set_input_delay {*}$core_outside -max $::grade_test_budget $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs
-set_output_delay {*}$core_outside -max 445 [get_ports scan_out[*]]
+set_output_delay {*}$core_outside -max $::grade_test_budget [get_ports scan_out[*]]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out[*]]
 
 # Clock crossing

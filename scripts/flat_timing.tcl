@@ -164,6 +164,57 @@ foreach {check side} {setup max hold min} {
         -fields {slew cap fanout} -digits 1 > $report_dir/$check.rpt
 }
 
+# Endpoints under a setup slack, for a report by path class
+# Each endpoint's worst path is split into cell, wire and SRAM delay from its launching clock pin to the endpoint,
+# beside the clock arrivals at both ends.
+if {[info exists ::env(FLAT_PATH_LIST)]} {
+    set list_slack [expr {[info exists ::env(FLAT_PATH_SLACK)] ? $::env(FLAT_PATH_SLACK) : 0}]
+    set path_list [open $::env(FLAT_PATH_LIST) w]
+    puts $path_list [join {slack_ps startpoint endpoint launch_ps capture_ps cell_ps wire_ps sram_ps} "\t"]
+    set listed 0
+    foreach list_path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+            -slack_max $list_slack -sort_by_slack] {
+        set list_delays [dict create cell 0 wire 0 sram 0]
+        set list_points [get_property $list_path points]
+        set list_first [get_property [lindex $list_points 0] pin]
+        set list_previous [get_property [lindex $list_points 0] arrival]
+        set list_launch $list_previous
+        set list_start_cell [get_cells -quiet -of_objects $list_first]
+        if {[llength $list_start_cell]} {
+            foreach list_pin [get_pins -of_objects $list_start_cell] {
+                if {[get_property $list_pin direction] eq "input" && [llength [get_property $list_pin clocks]]} {
+                    set list_launch [get_property $list_pin arrival_max_rise]
+                    break
+                }
+            }
+            set list_kind [expr {[string match fake* [get_property $list_start_cell ref_name]] ? "sram" : "cell"}]
+            dict set list_delays $list_kind [expr {$list_previous - $list_launch}]
+        }
+        foreach list_point [lrange $list_points 1 end] {
+            set list_pin [get_property $list_point pin]
+            set list_arrival [get_property $list_point arrival]
+            set list_step [expr {$list_arrival - $list_previous}]
+            set list_previous $list_arrival
+            if {[get_property $list_pin direction] ne "output"} {
+                dict set list_delays wire [expr {[dict get $list_delays wire] + $list_step}]
+            } elseif {[string match fake* [get_property [get_cells -of_objects $list_pin] ref_name]]} {
+                dict set list_delays sram [expr {[dict get $list_delays sram] + $list_step}]
+            } else {
+                dict set list_delays cell [expr {[dict get $list_delays cell] + $list_step}]
+            }
+        }
+        set list_capture_pin [get_property $list_path endpoint_clock_pin]
+        set list_capture [expr {[llength $list_capture_pin] ? [get_property $list_capture_pin arrival_min_rise] : 0}]
+        set list_endpoint [get_full_name [get_property $list_path endpoint]]
+        set list_startpoint [get_full_name [get_property $list_path startpoint]]
+        puts $path_list [format "%.1f\t%s\t%s\t%.1f\t%.1f\t%.1f\t%.1f\t%.1f" [get_property $list_path slack] $list_startpoint \
+            $list_endpoint $list_launch $list_capture [dict get $list_delays cell] [dict get $list_delays wire] [dict get $list_delays sram]]
+        incr listed
+    }
+    close $path_list
+    puts "flat: $listed endpoints under $list_slack ps of setup slack listed in $::env(FLAT_PATH_LIST)"
+}
+
 # Paths of a metal-only ECO: through the outputs of the spares that drive a load, and from the used spare flops,
 # whose paths in shift are their new scan hops. A layout without used spares has none, and reports so.
 set used_outputs {}
