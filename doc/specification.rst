@@ -1802,3 +1802,158 @@ Targets of release 1.6
 Scan chains, coverage, mutants, spares (about 2%, every logic cell within 20
 um of an island), the outline and the pin plan hold as in 1.5, and the top's
 equivalence is proved directly against the RTL.
+
+Release 1.7: the 1.0 GHz speed grade
+------------------------------------
+
+Release 1.7 adds a faster speed grade of the same block: the same RTL, outline,
+pin plan, layers and memories, with ``core_clk`` at 1.0 GHz (1,000 ps). It is
+signed off as ``rou_slice_1g`` and ``rou_top_1g`` beside the 900 MHz grade
+(``rou_slice`` and ``rou_top``), and both grades build from one checkout. The
+bench is the same, and it counts events per cycle in units of 900, so its
+throughput goals stay at 900 (one per cycle, 1,000 Mpkt/s at this grade).
+
+The grade's period and port budgets stand in ``constraints/grade_1g.sdc``,
+which is read ahead of each level's functional SDC; without it the SDC keeps
+the 900 MHz figures, so both grades time the same constraints. The grade
+builds under ``build/1g`` from a tree of links to the checkout whose
+constraints are the two files joined, so synthesis, every repair, the views,
+flat timing and the power runs all work at 1,000 ps. Shift is unchanged at
+100 MHz.
+
+.. list-table:: Port budgets in func, outside the block or the slice
+   :header-rows: 1
+
+   * - Ports
+     - 900 MHz
+     - 1.0 GHz
+   * - ``cmp*``
+     - 555 ps
+     - 500 ps
+   * - ``disp*``
+     - 445 ps
+     - 400 ps
+   * - ``rel*``
+     - 500 ps
+     - 450 ps
+   * - ``scan_*``, ``test_mode``
+     - 445 ps
+     - 400 ps
+   * - ``cfg*`` (``cfg_clk``)
+     - 4 ns
+     - 4 ns
+   * - slice ports, all four orientations
+     - 600 ps
+     - 540 ps
+
+Each top budget keeps its share of the period. The slice's budget does too
+(54%): the top's flop, its channel wire and one repeater took at most 396 ps
+of the 600 ps at 900 MHz in flat timing (the slice port table of 1.6, whose
+worst slice port kept +204 ps), so 540 ps leaves them room at 1.0 GHz. Every
+top port is registered at the boundary: completion inputs land in each port's
+input register, dispatch in ``u_dispatch``'s input register, ``rel_ready`` in
+the release merge's output stage, and every output leaves a register.
+
+Closing timing at 1.0 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run record of the speed grade timed release 1.6's layouts at 1.0 GHz.
+Only setup at SS in func fails: flat -42.1 ps over 501 endpoints. Each failing
+class is a path of cells inside one unit, 93 to 100% of its data delay, and
+none is held by wire or by an SRAM's own timing (the link read is 25% SRAM
+delay). Release 1.6 was synthesized and repaired against 1,111 ps, so its
+paths were never made shorter than that clock needed. The fix at the cause is
+therefore synthesis and repair at the grade's period, with the margins of the
+900 MHz grade, and no RTL change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (flat slack of 1.6 at 1.0 GHz)
+     - Fix
+   * - order list and release scanner (-42.1 ps), head timeout (-36.1),
+       slice clock gate enable (-12.7), link SRAM inputs (-33.2) and read
+       (-20.7), merge counter's M1 count check (-32.0)
+     - synthesis for 1,000 ps, the slice's setup repaired to 50 ps after the
+       tree, recovery on the routed slice only above 60 ps
+   * - dispatch ready (-39.4), register block's counters (-14.5), crossbar
+       feed (-5.5)
+     - synthesis for 1,000 ps, the top's setup repaired to 70 ps on the
+       routed, extracted database, its hold repair keeping 70 ps
+   * - lockup latches at segment heads (+20.6 ps, half a cycle)
+     - each latch placed at its slice's ``scan_out`` pin (below)
+
+The floorplan, SRAM places and pins stay as they are, since no failing path is
+a wire. Repair may use SLVT cells, as in the 900 MHz grade, on paths whose
+setup slack is under the repair's margin, and power recovery moves cells back
+to a higher threshold on paths with more than its margin, so SLVT cells stand
+only where setup needs them. Every setup repair is followed by hold repair at
+SS and FF on the same database, which pads any path that a faster cell made too
+short. The share is reported by level and by source and must stay under 28% of
+each level's cells. Useful skew is not used.
+
+Clock tree, power grid and test at 1.0 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree keeps its structure, its buffers (RVT, one threshold for the
+whole tree, so its OCV is that of one cell kind) and its targets at both
+grades: insertion delay at most 595 ps, skew at SS at most 50 ps, H-tree tap
+spread at most 2.0 ps. The top's leaves now aim at 50 ps of slew at SS, at
+both grades: at 60 ps, 1.6's worst clock pin read 64.5 ps at SS once
+extracted, and the release's aim is 60 ps at SS on every flop and SRAM clock
+pin. Flat timing fails the SS session over 60 ps.
+
+The static drop grows with power. From 1.6 the top's drop at 1.0 GHz is about
+2.16%, over its 2% share, and all of the excess lies in the last microns
+between the M8 straps over each slice and the slice's thin M5 supply pins,
+where each slice draws its whole current in sign-off's analysis. The grid is
+changed there only if the grade's own run measures the drop over 2%, and only
+over the slices, where the top routes few signals on M6 and M7 and the H-tree
+crosses them only on its drops to the slices' clock pins.
+
+Two items of 1.6 are closed at both grades:
+
+* The routed top's hold repair in func holds ``test_mode`` and ``scan_en`` at 0,
+  as sign-off does, so no hold cell goes on a check that neither mode times
+  (1.6 put 16 on ``test_mode`` for the register port's clock mux). Shift paths
+  keep their repair in shift.
+* Each lockup latch at the head of a top segment is moved, after global
+  placement, to 1.5 um outside its slice's ``scan_out`` pin, and detailed
+  placement takes it to the nearest legal site. The path from the slice's
+  last flop into the latch then carries no top wire, and the latch's path to
+  the segment's first flop, which carries the wire instead, has its own half
+  cycle. The scan hop's hold at FF in shift is checked by the flat timing's
+  FF shift session and by sign-off, and the shift simulation runs every chain.
+
+Targets of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, 1.0 GHz grade
+     - Target
+   * - sign-off
+     - ``rou_slice_1g`` SIGNOFF PASS; ``rou_top_1g`` PASS, or OPEN on the
+       completion throughput alone, as at 900 MHz
+   * - flat setup at SS in func
+     - at least 0 ps (aim +10 ps)
+   * - flat hold, SS and FF, both modes
+     - at least +5 ps
+   * - skew over every flop and SRAM clock pin at SS; insertion delay
+     - at most 50 ps; at most 595 ps
+   * - tap spread, SS and FF; clock-pin slew at SS
+     - at most 2.0 ps; at most 60 ps
+   * - standard-cell power at full load, TT
+     - at most 65.0 mW, with idle at most 10% of it
+   * - static drop
+     - top at most 2%, slice at most 1%, together at most 3%
+   * - SLVT cells; hold cells
+     - at most 28% of each level's cells; at most 4.0% of the top's cell area
+       and 3.0% of the block's
+
+The outline, pin plan, ports and layers are 1.6's (the top's LEF pins equal
+1.6's), spares stay at full count, the 36 chains within 10%, and the reset
+checks, equivalence, coverage and mutants hold as at 900 MHz. The 900 MHz
+grade keeps its 1.6 targets, and its records are renewed where this release's
+changes move them.
