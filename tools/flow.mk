@@ -36,7 +36,7 @@ FLOW_WORK := $(LEVEL_BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(LEVEL)/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/$(LEVEL)/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(LEVEL)/config.mk WORK_HOME=$(FLOW_WORK) \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(LEVEL)/config.mk PROJECT_ROOT=$(PROJECT_ROOT) WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=8
 # The flow would otherwise copy the netlist again and rerun every stage
 KEEP_NETLIST := -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc

@@ -24,7 +24,7 @@ ROUTE_LOGS := $(ROUTE_WORK)/logs/asap7/$(LEVEL)/base
 FINAL_DIR := $(PROJECT_ROOT)/build/$(LEVEL)/final
 
 ROUTE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(LEVEL)/config.mk WORK_HOME=$(ROUTE_WORK) \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(LEVEL)/config.mk PROJECT_ROOT=$(PROJECT_ROOT) WORK_HOME=$(ROUTE_WORK) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=8 POST_PLACE=1
 
 # The placed stages are never made again here

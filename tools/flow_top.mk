@@ -25,7 +25,7 @@ SLICE_PLACED_DEF ?= build/rou_slice/rou_slice_placed.def
 SLICE_SCAN_FLOPS := $(if $(wildcard $(SLICE_PLACED_DEF)),$(shell grep -c -E '^ *- [^ ]+ SDFHx' $(SLICE_PLACED_DEF)),)
 TOP_CHAIN_ARGS := $(if $(SLICE_SCAN_FLOPS),SLICE_CHAIN_LENGTH=$(shell echo $$(( $(SLICE_SCAN_FLOPS) / 8 ))),)
 
-TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
+TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) ROU_ROOT=$(abspath .) \
 	WORK_HOME=$(abspath $(TOP_BUILD)) OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(TOP_THREADS) \
 	PRE_FLOORPLAN_TCL=$(abspath tools/top_noise_cures.tcl) \
 	SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) SLICE_LIB=$(abspath $(TOP_SLICE_LIB)) \

@@ -14,6 +14,8 @@ POWER_SCRIPT := scripts/idle_power.tcl
 POWER_COMPARE := python3 scripts/idle_power.py
 POWER_CASES := tests/cases/idle_power
 BENCH_PERIOD_NS := 1.111
+POWER_PERIOD_PS := 1111
+export POWER_PERIOD_PS
 
 .PHONY: idle-power idle-power-bad
 .NOTPARALLEL:
@@ -52,7 +54,7 @@ define power_window
 	$(call power_sim,$(1),$(POWER_BUILD)/netlist.f,$(POWER_BUILD)/$(2)/run.log,--activity $(POWER_BUILD)/$(2)/activity.saif \
 		--activity-scope rou_tb.dut --activity-from $$1 -timeout $$2 --status $(POWER_BUILD)/$(2)/status.txt --status-ended); \
 	ended=$$(awk '$$1 == "timeout" { print $$2 }' $(POWER_BUILD)/$(2)/status.txt 2>/dev/null); \
-	if [ -z "$$ended" ] || [ "$$ended" -lt $$(($$2 - 1111)) ]; then \
+	if [ -z "$$ended" ] || [ "$$ended" -lt $$(($$2 - $(POWER_PERIOD_PS))) ]; then \
 		echo "idle-power: the $(1) run on the netlist did not reach the end of its window at $$2 ps"; \
 		tail -3 $(POWER_BUILD)/$(2)/run.log $(POWER_BUILD)/$(2)/status.txt; exit 1; fi
 endef
