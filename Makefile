@@ -12,9 +12,11 @@
 #   make final-figures hold-buffer area, SLVT share, utilization and the total drop of the routed levels
 #   make idle-power    idle against full-load standard-cell power of the final netlists (make idle-power-bad: its bad cases)
 #   make ci            what CI runs on every landing
-#   make signoff       release 1.6: both levels from RTL to GDS, their sign-off held to runs/signoff.csv (RECORD=1
-#                      renews it), and the own checks on the routed design
-#   make handoff       hand-off views of both routed levels into build/handoff
+#   make signoff       release 1.7: both levels of both speed grades (900 MHz, and 1.0 GHz under build/1g) from RTL
+#                      to GDS, their sign-off held to runs/signoff.csv (RECORD=1 renews it), and the own checks on
+#                      each routed design (make -j2 signoff builds the two grades' layouts side by side)
+#   make early-1g      the 1.0 GHz grade's levels placed, and sign-off's checks before routing
+#   make handoff       hand-off views of both routed levels of both grades into build/handoff and build/1g/handoff
 #   make reports       standard cells by source and the clock tree by level and kind, of the routed levels
 #   make spares        the spare islands of both levels, placed and routed, against their plan and each other, and the
 #                      check's bad cases (make spare-pictures: each routed level with its spares)
@@ -138,19 +140,21 @@ eco-cases:
 	python3 scripts/eco_cone.py cases tests/cases/eco_cone
 	python3 scripts/eco_splice.py cases tests/cases/eco_splice
 
-# CI runs three lanes side by side, each of them in order: the function (sign-off's lock, design, bench,
-# coverage and mutants), the layout (both levels placed, with the checks that read them) and the simulations
-# (the own checks on the RTL and the cases of the scripts). Run alone, each lane took 7 to 12 minutes on this
-# machine, against 25 for all in one row.
+# CI runs four lanes side by side, each of them in order: the function (sign-off's lock, design, bench,
+# coverage and mutants), the layout (both levels placed, with the checks that read them), the simulations
+# (the own checks on the RTL and the cases of the scripts) and the 1.0 GHz grade's levels placed and checked
+# before routing. Run alone, each of the first three lanes took 7 to 12 minutes on this machine, against 25
+# for all in one row.
 CI_FUNCTION := ci-function
 CI_LAYOUT := slice slice-equiv top check-plan early scan-shift scan-shift-bad spares-placed
 CI_SIM := reset-x reset-x-bad branch-gates branch-gates-bad final-figures-cases spares-cases bench-extra bench-extra-bad \
 	bench-extra-bad-each eco-cases
-CI_STEPS := $(CI_FUNCTION) $(CI_LAYOUT) $(CI_SIM)
+CI_GRADE := early-1g
+CI_STEPS := $(CI_FUNCTION) $(CI_LAYOUT) $(CI_SIM) $(CI_GRADE)
 
-.PHONY: ci-lane-function ci-lane-layout ci-lane-sim
+.PHONY: ci-lane-function ci-lane-layout ci-lane-sim ci-lane-grade
 ci:
-	$(MAKE) --no-print-directory -j3 --output-sync=target ci-lane-function ci-lane-layout ci-lane-sim
+	$(MAKE) --no-print-directory -j4 --output-sync=target ci-lane-function ci-lane-layout ci-lane-sim ci-lane-grade
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 ci-lane-function:
@@ -159,16 +163,34 @@ ci-lane-layout:
 	$(MAKE) --no-print-directory -j1 $(CI_LAYOUT)
 ci-lane-sim:
 	$(MAKE) --no-print-directory -j1 $(CI_SIM)
+ci-lane-grade:
+	$(MAKE) --no-print-directory -j1 $(CI_GRADE)
 
-# Sign-off of release 1.6. Both levels are built from RTL to GDS and signed off, the slice first since the top
-# reads its run. Each level's figures are held to the committed runs/signoff.csv; RECORD=1 writes this run's
-# figures there instead, for a change that moves them. Earlier releases build from their own commits (see the
-# release notes).
+# Sign-off of both speed grades. Each grade's levels are built from RTL to GDS and signed off, the slice first
+# since the top reads its run, then the own checks run on its routed design. Each level's figures are held to the
+# committed runs/signoff.csv; RECORD=1 writes this run's figures there instead, for a change that moves them. The
+# two grades' layouts may build side by side (make -j2 signoff), while their sign-off runs follow one another.
+# Earlier releases build from their own commits (see the release notes).
 SIGNOFF_RECORD := $(if $(filter 1,$(RECORD)),--record,)
 
-signoff: slice slice-route top top-layout
+.PHONY: signoff signoff-layouts layout-900m layout-1g signoff-900m signoff-1g own-checks
+
+signoff: signoff-layouts
+	$(MAKE) --no-print-directory signoff-900m
+	$(MAKE) --no-print-directory signoff-1g
+
+signoff-layouts: layout-900m layout-1g
+
+layout-900m:
+	$(MAKE) --no-print-directory slice slice-route top top-layout
+
+signoff-900m:
 	signoff run signoff/rou_slice.toml $(SIGNOFF_RECORD)
 	signoff run signoff/rou_top.toml $(SIGNOFF_RECORD)
+	$(MAKE) --no-print-directory own-checks
+
+# Own checks on the routed design of the grade whose tree make runs in
+own-checks:
 	$(MAKE) flat-timing flat-timing-bad final-figures
 	$(MAKE) scan-shift scan-shift-bad SCAN_NETLISTS=final
 	$(MAKE) reset-x-netlist reset-x-netlist-bad
@@ -177,6 +199,40 @@ signoff: slice slice-route top top-layout
 	$(TOP_FLOW) top-cell-origin top-hold-classes-bad top-hold-classes
 	$(MAKE) reports
 	$(MAKE) spares spare-pictures
+
+# The 1.0 GHz speed grade builds under build/1g, from a tree of links to this checkout whose build folder is
+# build/1g itself. Its constraints are the same sources with the grade's period and port budgets read first, and
+# its bench runs and power windows take the grade's period.
+GRADE_1G := build/1g
+GRADE_1G_TREE := $(GRADE_1G)/tree
+GRADE_1G_LINKS := Makefile design.json designs flow models rtl runs scripts signoff tb tests tools
+GRADE_1G_MAKE := $(MAKE) --no-print-directory -C $(GRADE_1G_TREE) GRADE=1g BENCH_PERIOD_NS=1.0 POWER_PERIOD_PS=1000
+
+.PHONY: grade-1g-tree early-1g
+grade-1g-tree:
+	mkdir -p $(GRADE_1G_TREE)/constraints
+	for entry in $(GRADE_1G_LINKS); do ln -sfn $(CURDIR)/$$entry $(GRADE_1G_TREE)/$$entry; done
+	ln -sfn .. $(GRADE_1G_TREE)/build
+	for sdc in constraints/rou_slice_func.sdc constraints/rou_top_func.sdc; do \
+		cat constraints/grade_1g.sdc $$sdc > $(GRADE_1G_TREE)/$$sdc.new; done
+	for sdc in constraints/rou_slice_shift.sdc constraints/rou_top_shift.sdc; do \
+		cp $$sdc $(GRADE_1G_TREE)/$$sdc.new; done
+	for new in $(GRADE_1G_TREE)/constraints/*.new; do \
+		cmp -s $$new $${new%.new} && rm $$new || mv $$new $${new%.new}; done
+
+layout-1g: grade-1g-tree
+	$(GRADE_1G_MAKE) slice slice-route top top-layout
+
+signoff-1g: grade-1g-tree
+	signoff run signoff/rou_slice_1g.toml --out $(GRADE_1G)/signoff/rou_slice $(SIGNOFF_RECORD)
+	signoff run signoff/rou_top_1g.toml --out $(GRADE_1G)/signoff/rou_top $(SIGNOFF_RECORD)
+	$(GRADE_1G_MAKE) own-checks
+
+# Constraints and taps of both placed levels of the grade before routing
+early-1g: grade-1g-tree
+	$(GRADE_1G_MAKE) slice top
+	signoff run signoff/rou_slice_1g.toml --early $(GRADE_1G)/rou_slice/rou_slice_placed.def --out $(GRADE_1G)/rou_slice/early
+	signoff run signoff/rou_top_1g.toml --early $(GRADE_1G)/rou_top/rou_top_placed.def --out $(GRADE_1G)/rou_top/early
 
 # Standard cells of each level by source, and the clock tree of both levels by depth and kind with its full-load
 # power, from the last idle-power run's activity, into build/reports (each with its bad case)
@@ -196,8 +252,9 @@ reports:
 		CLOCK_ACTIVITY=$(abspath build/idle_power/power/activity.saif) CLOCK_SPLIT=$(abspath build/idle_power/power_split.txt) \
 		CLOCK_TITLE="this checkout's routed levels"
 
-handoff:
+handoff: grade-1g-tree
 	$(MAKE) --no-print-directory -f tools/handoff.mk handoff
+	$(GRADE_1G_MAKE) -f tools/handoff.mk handoff
 
 clean:
 	rm -rf build/rou_slice build/rou_slice_route build/rou_top build/bench build/ci build/model build/signoff \

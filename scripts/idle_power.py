@@ -5,6 +5,7 @@ block's power by kind at the TT and SS corners."""
 import argparse
 import hashlib
 import json
+import os
 import math
 import re
 import subprocess
@@ -18,7 +19,8 @@ IDLE_AIM_TT_PCT = 10.0
 # Activity that a figure needs
 ANNOTATED_MIN_PCT = 95.0
 KNOWN_MIN_PCT = 50.0
-PERIOD_PS = 1111
+# Clock period of the bench runs, the speed grade's
+PERIOD_PS = int(os.environ.get("POWER_PERIOD_PS", "1111"))
 
 # Parts of the block's power split, as each power session reports them
 CLOCK_CELL_PARTS = (("htree", "H-tree buffers"), ("clock_buffers", "other clock buffers and inverters"),
