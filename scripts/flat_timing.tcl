@@ -509,14 +509,26 @@ if {$design ne "rou_slice"} {
 }
 
 # Clock pin slew
-# The constraints set no slew limit on clock paths, so the worst one is only reported.
-set worst_slew {}
+# At most 60 ps at every flop and SRAM clock pin at SS, the release's aim for the sign-off's own 60 ps at TT. The
+# fast corner only reports its worst pin.
+set slew_limit [expr {[info exists ::env(FLAT_CLOCK_SLEW_LIMIT)] ? $::env(FLAT_CLOCK_SLEW_LIMIT) : 60}]
+set worst_slew [dict create top {0 none} slices {0 none}]
 foreach pin $sinks {
     set slew [get_property $pin slew_max]
-    if {![llength $worst_slew] || $slew > [lindex $worst_slew 0]} { set worst_slew [list $slew [get_full_name $pin]] }
+    set level [expr {[string match u_slice*/* [get_full_name $pin]] ? "slices" : "top"}]
+    if {$slew > [lindex [dict get $worst_slew $level] 0]} { dict set worst_slew $level [list $slew [get_full_name $pin]] }
 }
-puts "flat: worst clock pin slew at [lindex $worst_slew 1], no limit set"
-figure $clock_name clock_pin_slew_ps [format %.1f [lindex $worst_slew 0]] REPORT
+set slew 0
+foreach level {top slices} {
+    lassign [dict get $worst_slew $level] level_slew level_pin
+    puts [format "flat: worst clock pin slew in the %s %.1f ps at %s" $level $level_slew $level_pin]
+    set slew [expr {max($slew, $level_slew)}]
+}
+if {$corner eq "SS"} {
+    figure $clock_name clock_pin_slew_ps [format %.1f $slew] [expr {$slew > $slew_limit ? "FAIL" : "PASS"}]
+} else {
+    figure $clock_name clock_pin_slew_ps [format %.1f $slew] REPORT
+}
 
 # Slew at the clock port, from the SDC's driving cell
 set port_slew [get_property [get_ports $clock_name] slew_max_rise]

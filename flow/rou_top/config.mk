@@ -1,6 +1,6 @@
 # Flow settings of rou_top
 
-ROU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+ROU_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_FLOW := $(ROU_ROOT)/flow/rou_top
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 
@@ -37,6 +37,12 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+
+# M8 straps over the slices: width, spacing, pitch of a VDD and VSS pair, and offset (pdn.tcl). At 1.0 GHz the
+# slices draw 51.0 mW each, and straps of 0.8 um every 1.35 um left the top's drop at 2.08%; 0.4 um straps every
+# 0.675 um put a via stack at twice as many points of each slice's M5 pins and read 1.73%, for 5% of M6's
+# capacity over the die.
+export TOP_SLICE_M8 ?= 0.4 0.275 1.35 0.605
 
 # Pins
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
@@ -115,9 +121,10 @@ export TNS_END_PERCENT = 100
 export SLEW_MARGIN = 20
 
 # Clock tree
-# The spine's tree is planned as the slice's is: leaves aim at 60 ps of slew at SS and the builder picks
-# BUFx4f, BUFx6f or BUFx12f by load, where BUFx12f alone and a 37.5 ps aim gave 841 buffers, many of them
-# leaves with one to five gates.
+# The spine's tree is planned as the slice's is, with the builder picking BUFx4f, BUFx6f or BUFx12f by load,
+# where BUFx12f alone and a 37.5 ps aim gave 841 buffers, many of them leaves with one to five gates. Its leaves
+# aim at 50 ps of slew at SS: at 60 ps a crossbar register's clock pin read 64.5 ps once extracted, over the
+# release's aim of 60 ps at SS.
 # The tree builder makes the spine's tree, with its clock gates, from the core_clk port. The post-tree hook then
 # builds the H-tree to the four slices (htree.tcl), moves the spine's tree below the H-tree centre and balances it
 # to the slices' latency.
@@ -125,7 +132,7 @@ export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -no_inverters \
                   -buf_list {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-                  -root_buf BUFx16f_ASAP7_75t_R -max_slew 60 -max_skew 30
+                  -root_buf BUFx16f_ASAP7_75t_R -max_slew 50 -max_skew 20
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # The spine's delay chain hangs from the trunk, ahead of the centre buffer, so that the balance keeps stages to

@@ -37,11 +37,12 @@ add_pdn_connect -grid descriptor_srams -layers {M4 M5}
 
 # Slices
 # Their supply pins are thin M5 straps, 2.976 um apart, reached by stacked vias from M8. Over the slices M8 has
-# straps of its own, VDD and VSS alternating every 1.35 um, so that no point of a pin lies more than 1.35 um from
-# a via stack of its net; the top's routing over the slices is light, while the spine keeps the sparser M8. The
-# drop analysis draws a hardened block's current on its middle row, and with 1.35 um of phase a VDD and a VSS
-# strap lie 0.675 um either side of it.
+# straps of its own, VDD and VSS alternating every 0.675 um, so that no point of a pin lies more than 0.675 um
+# from a via stack of its net; the top's routing over the slices is light, while the spine keeps the sparser M8.
+# Most of the top's drop lies in these last microns, since the drop analysis draws a slice's whole current from
+# its pins near the middle row.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells {rou_slice} -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid slices -layer M8 -width 0.8 -spacing 0.55 -pitch 2.7 -offset 0.405
+lassign $::env(TOP_SLICE_M8) width spacing pitch offset
+add_pdn_stripe -grid slices -layer M8 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows 5
 add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch 0.114
