@@ -206,7 +206,9 @@ own-checks:
 GRADE_1G := build/1g
 GRADE_1G_TREE := $(GRADE_1G)/tree
 GRADE_1G_LINKS := Makefile design.json designs flow models rtl runs scripts signoff tb tests tools
-GRADE_1G_MAKE := $(MAKE) --no-print-directory -C $(GRADE_1G_TREE) GRADE=1g BENCH_PERIOD_NS=1.0 POWER_PERIOD_PS=1000
+# The tree is no checkout of its own, so the records that name the commit read this one's
+GRADE_1G_MAKE := GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(CURDIR) $(MAKE) --no-print-directory -C $(GRADE_1G_TREE) GRADE=1g \
+	BENCH_PERIOD_NS=1.0 POWER_PERIOD_PS=1000
 
 .PHONY: grade-1g-tree early-1g
 grade-1g-tree:
