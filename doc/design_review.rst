@@ -948,3 +948,109 @@ in release 1.2 against 10%. Recovery cannot cost hold, because slower cells on
 the data side only add to it. Two questions could not be settled by reading:
 where the top's worst IR point lies, and how deep the spine's tree is above
 its branch gates, which sets the size of V3.
+
+The 1.0 GHz speed grade (release 1.7)
+-------------------------------------
+
+The plan of release 1.7 (specification, Release 1.7: the 1.0 GHz speed grade,
+with the sections it relies on), the grade's locked limits and its constraints
+were reviewed by one reviewer who had no part in them, with the requirements,
+the specification and the plan, by reading alone. The reviewer took cell,
+SRAM and layer figures from the kit's NLDM Liberty, technology LEF and RC
+settings, and the figures of 1.6 at 1.0 GHz that the plan cites, and read no
+RTL, flow script, netlist, layout, log or run record. Rows W1 to W6 are the
+findings. The team's answer and what covers each row are in the last two
+columns, and the speed grade's run record gives the results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - W1
+     - The top's drop at 1.0 GHz comes out at 2.08 to 2.16% by the plan's own
+       figures (51.0 mW a slice), over its locked 2%, so the grid change that
+       the plan makes conditional is certain, and it is not designed. The
+       technology LEF wants 0.5 um between M8 wires wider than 0.5 um, so the
+       0.8 um straps can only go from 1.35 to 1.30 um of pitch, and narrower,
+       denser straps put a via stack through M6 and M7 at twice as many
+       points, which takes M6 tracks over the slices.
+     - serious
+     - Measured and changed. The grade's first top read 2.08% at its slices'
+       pins. A trial with 0.4 um straps every 0.675 um over the slices (twice
+       the via stacks on each slice's M5 pins) read 1.73%, routed with no
+       violation, and took M6's capacity over the die from 1,402,105 to
+       1,336,542 tracks and gcells (global-route usage 13.9% to 14.6%). The
+       change stands at both grades, over the slices only; the spine and the
+       held H-tree keep their grid.
+     - Sign-off ``ir`` of both tops in the release run; ``drc`` and
+       ``routing``.
+   * - W2
+     - The top's budgets shrink by share (500, 400, 450 ps), where the
+       requirements give outside delays that follow distance. A completion
+       path that still takes 555 ps outside fails at chip level by 55 ps
+       (45 ps for dispatch, 50 for release).
+     - moderate
+     - Not changed: the grade's budgets are the specification's limits for
+       this grade. The integration notes give each grade's budgets, so that a
+       chip using the 1.0 GHz grade closes its own paths to them.
+     - Sign-off ``sdc`` against the grade's limits; the integration notes.
+   * - W3
+     - The SRAM views are typical only, with a 10% derate, while the kit's
+       cells slow by about 46% from TT to SS: an SRAM read of 318 ps at SS
+       would be 78 ps later than modelled, more than the +10 ps aim.
+     - moderate
+     - Not changed, as the specification's derate for typical-only views is
+       the sign-off's. Every figure on a path that starts or ends at an SRAM
+       is an estimate, and the run record gives the SRAM-launched and
+       SRAM-captured slacks apart (flat timing's SRAM table).
+     - Flat timing's SRAM table of the release run.
+   * - W4
+     - The new clock-pin slew check (60 ps at SS) meets slice leaves that
+       still aim at 60 ps, and an aim of 60 ps read 64.5 ps once extracted at
+       the top.
+     - moderate
+     - Measured before deciding: the worst slice clock pin read 57.0 ps at
+       SS in the grade's first build and 57.1 ps at 900 MHz (an SRAM's read
+       clock), so the slices keep their aim. Flat timing fails a build over
+       60 ps.
+     - Flat timing's SS sessions of the release run.
+   * - W5
+     - Once a latch stands at its slice's ``scan_out`` pin, the slice's
+       full-cycle output budget (427 ps inside at 540 ps outside) no longer
+       protects the half cycle into the latch, which leaves about 414 ps: a
+       slice that used its whole budget would fail by about 13 ps.
+     - minor
+     - Not changed: the path is timed in func by the top's sign-off and by
+       flat timing at each grade, which read it as it stands; the slice's
+       ``scan_out`` paths keep at least +60 ps in the slice's own sign-off.
+     - Sign-off ``slack`` of each top; flat timing.
+   * - W6
+     - The grade has no interface, integration or hand-off step, and the
+       documents give the 900 MHz clock, the 8.9 ns reset length and the
+       900 MHz budgets.
+     - minor
+     - Done: the interface and the integration notes give both grades'
+       clock, budgets, reset lengths, power and drop, and ``make handoff``
+       builds the 1.0 GHz views under ``build/1g/handoff``.
+     - ``make handoff`` of the release run.
+
+The reviewer worked these further cases and found that they hold, on the
+views as given: the SRAMs' clock-to-output (239.8 ps derated) and 50 ps setup
+against 1,000 ps less their arrival, with about 690 ps left for logic after a
+read; the merge counter's loop at one completion per cycle, whose same-parent
+bypass is register to register with about 827 ps; the crossbar's ready, which
+depends only on registered store state; the lockup latch's path to its
+segment's first flop after the move (about +195 ps); the port budgets against
+the registers beside the pins, with 144 ps left to the top's side of the slice
+ports; SLVT at 28% of the cells, which would add at most 0.72 mW of leakage at
+TT, 3.9% idle against 10%; and one threshold for the clock tree, which keeps
+one SS-to-FF ratio on every branch. The questions that reading left open were
+the drop's split by layer (W1, settled by the trial), the number of top wires
+over the slices (settled by the trial's routing), and whether the moved
+latches find a legal place near their pins (the release run reports each
+latch's distance from its pin).

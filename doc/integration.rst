@@ -118,7 +118,8 @@ Clocks
      - Frequency
      - Source and pin
    * - ``core_clk``
-     - 900 MHz in ``func``, 100 MHz in ``shift``
+     - 900 MHz (``rou_top``) or 1.0 GHz (``rou_top_1g``) in ``func``, 100 MHz
+       in ``shift``
      - chip clock spine, pin on M7 at the exact middle of the south edge
    * - ``cfg_clk``
      - 100 MHz
@@ -261,20 +262,30 @@ Pins and budgets
 
    * - Edge
      - Interface
-     - Budget outside the block
+     - Budget outside the block, 900 MHz
+     - Budget outside the block, 1.0 GHz
    * - south
      - clocks, resets, dispatch and tag, register port, test
      - 445 ps for dispatch and tag, 4 ns on ``cfg_clk`` for the register
        port, 4 ns in ``shift`` for test
+     - 400 ps for dispatch and tag, 4 ns on ``cfg_clk`` for the register
+       port, 4 ns in ``shift`` for test
    * - west
      - completion ports 0 to 3
      - 555 ps
+     - 500 ps
    * - east
      - completion ports 4 to 7
      - 555 ps
+     - 500 ps
    * - north
      - release
      - 500 ps
+     - 450 ps
+
+The 1.0 GHz grade keeps each budget's share of the period, so a chip that uses
+it must deliver 45 to 55 ps more of each cycle at the block's pins than at
+900 MHz: the wire to a far thread cluster does not get shorter.
 
 Pins lie within the span of the spine's arms on each edge. The completion pins
 are on M4 and M6, and the south and north pins on M5 and M7. Inside the block,
@@ -290,8 +301,9 @@ Slice port budgets
 
 Every slice port is registered on both sides of the slice edge, so a path
 across it runs from a flop in one level to a flop in the other within one
-cycle. The period of 1,111 ps less the 33 ps setup uncertainty leaves 1,078 ps.
-The top's side takes 600 ps for its own flop, the wire along the spine with one
+cycle. At 900 MHz the period of 1,111 ps less the 33 ps setup uncertainty
+leaves 1,078 ps (967 ps at 1.0 GHz, where the top's side takes 540 ps and the
+slice 427 ps). The top's side takes 600 ps for its own flop, the wire along the spine with one
 or two repeaters, and the offset between the spine's tree and the slice's. The
 slice keeps the other 478 ps for the short wire from its pin to its register.
 The longest wire is about 175 um, from the dispatch logic at the south end of

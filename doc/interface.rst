@@ -76,7 +76,7 @@ Ports
      - in
      - south
      -
-     - 900 MHz core clock, at the exact middle of the edge
+     - core clock, 900 MHz or 1.0 GHz by speed grade, at the exact middle of the edge
    * - ``cfg_clk``
      - 1
      - in
@@ -229,24 +229,32 @@ Ports
      - scan chain outputs
 
 The budgets are the delays outside the block, against the mean clock arrival at
-the block's port registers.
+the block's port registers. The block comes in two speed grades, which differ
+only in the period of ``core_clk`` and in these budgets.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
-     - Budget in and out
+     - 900 MHz grade
+     - 1.0 GHz grade
    * - completion ports
      - 555 ps
+     - 500 ps
    * - dispatch and tag
      - 445 ps
+     - 400 ps
    * - release
      - 500 ps
+     - 450 ps
    * - register port
+     - 4 ns on ``cfg_clk``
      - 4 ns on ``cfg_clk``
    * - test ports
      - 4 ns in ``shift``
+     - 4 ns in ``shift``
    * - resets
+     - asynchronous, bounded by a maximum delay
      - asynchronous, bounded by a maximum delay
 
 Words
@@ -670,7 +678,7 @@ reset.
    * - Reset
      - Minimum low time
    * - ``core_rst_n``
-     - 8 ``core_clk`` cycles (8.9 ns in ``func``)
+     - 8 ``core_clk`` cycles (8.9 ns at 900 MHz, 8.0 ns at 1.0 GHz)
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles (40 ns)
 
@@ -750,11 +758,11 @@ Latency is counted in ``core_clk`` cycles as r - a, where a is the edge at which
 parent, with no other traffic and ``rel_ready`` high, it is at most 16 cycles.
 
 The block takes one completion per slice per cycle and makes one release per
-cycle (900 Mpkt/s) when flows spread over two or more slices. One slice alone
-sustains half a release per cycle (450 Mpkt/s) when its flows hold several
+cycle (900 Mpkt/s at 900 MHz, 1,000 Mpkt/s at 1.0 GHz) when flows spread over
+two or more slices. One slice alone sustains half a release per cycle when its flows hold several
 parents, because its single-port link memory is used once by each create to a
 non-empty flow and once by each release. Traffic whose flows all fold into one
-slice is therefore limited to 450 Mpkt/s.
+slice is therefore limited to half the clock rate (450 or 500 Mpkt/s).
 
 Requests that meet
 ------------------

@@ -1906,10 +1906,24 @@ pin. Flat timing fails the SS session over 60 ps.
 The static drop grows with power. From 1.6 the top's drop at 1.0 GHz is about
 2.16%, over its 2% share, and all of the excess lies in the last microns
 between the M8 straps over each slice and the slice's thin M5 supply pins,
-where each slice draws its whole current in sign-off's analysis. The grid is
-changed there only if the grade's own run measures the drop over 2%, and only
-over the slices, where the top routes few signals on M6 and M7 and the H-tree
-crosses them only on its drops to the slices' clock pins.
+where each slice draws its whole current in sign-off's analysis. The grade's
+first top, on 1.6's grid, read 2.08% with its slices at 51.0 mW each. Over the
+slices the M8 straps are therefore 0.4 um wide, with VDD and VSS alternating
+every 0.675 um (0.8 um every 1.35 um before), which puts a via stack at twice
+as many points of each slice's M5 pins; a trial read 1.73%. The change stands
+at both grades and only over the slices, where the top routes few signals on
+M6 and M7 and the H-tree crosses them only on its drops to the slices' clock
+pins: M6's capacity over the die falls by 5%, and the trial routed with no
+violation.
+
+The spine's tree is built with a skew limit of 20 ps (30 ps before), since
+the first builds of both grades read 50.9 and 56.3 ps over every clock pin at
+SS once routed, against 43.8 ps in 1.6. The routed top's stage ends with a last
+setup round: power recovery reads the hold cells at their places before
+legalization, and on the first builds the worst path lost up to 75 ps once the
+changed nets were routed, so paths under the routed setup margin are sized
+once more on a new extraction, hold is padded again, and their nets are routed
+again.
 
 Two items of 1.6 are closed at both grades:
 
@@ -1918,8 +1932,9 @@ Two items of 1.6 are closed at both grades:
   (1.6 put 16 on ``test_mode`` for the register port's clock mux). Shift paths
   keep their repair in shift.
 * Each lockup latch at the head of a top segment is moved, after global
-  placement, to 1.5 um outside its slice's ``scan_out`` pin, and detailed
-  placement takes it to the nearest legal site. The path from the slice's
+  placement, to 1.5 um outside its slice's ``scan_out`` pin, with any buffer
+  that timing-driven placement put between the pin and the latch, and
+  detailed placement takes it to the nearest legal site. The path from the slice's
   last flop into the latch then carries no top wire, and the latch's path to
   the segment's first flop, which carries the wire instead, has its own half
   cycle. The scan hop's hold at FF in shift is checked by the flat timing's
@@ -1955,5 +1970,6 @@ Targets of release 1.7
 The outline, pin plan, ports and layers are 1.6's (the top's LEF pins equal
 1.6's), spares stay at full count, the 36 chains within 10%, and the reset
 checks, equivalence, coverage and mutants hold as at 900 MHz. The 900 MHz
-grade keeps its 1.6 targets, and its records are renewed where this release's
-changes move them.
+grade stays signed off from the same checkout. The top's changes of this
+release move its figures, so its records are renewed, and the run record gives
+them against 1.6 with their cause.
