@@ -175,14 +175,15 @@ SIGNOFF_RECORD := $(if $(filter 1,$(RECORD)),--record,)
 
 .PHONY: signoff signoff-layouts layout-900m layout-1g signoff-900m signoff-1g own-checks
 
+# Each grade's steps run in order, whatever -j the caller gives
 signoff: signoff-layouts
-	$(MAKE) --no-print-directory signoff-900m
-	$(MAKE) --no-print-directory signoff-1g
+	$(MAKE) --no-print-directory -j1 signoff-900m
+	$(MAKE) --no-print-directory -j1 signoff-1g
 
 signoff-layouts: layout-900m layout-1g
 
 layout-900m:
-	$(MAKE) --no-print-directory slice slice-route top top-layout
+	$(MAKE) --no-print-directory -j1 slice slice-route top top-layout
 
 signoff-900m:
 	signoff run signoff/rou_slice.toml $(SIGNOFF_RECORD)
@@ -223,7 +224,7 @@ grade-1g-tree:
 		cmp -s $$new $${new%.new} && rm $$new || mv $$new $${new%.new}; done
 
 layout-1g: grade-1g-tree
-	$(GRADE_1G_MAKE) slice slice-route top top-layout
+	$(GRADE_1G_MAKE) -j1 slice slice-route top top-layout
 
 signoff-1g: grade-1g-tree
 	signoff run signoff/rou_slice_1g.toml --out $(GRADE_1G)/signoff/rou_slice $(SIGNOFF_RECORD)
