@@ -437,3 +437,35 @@ Overflow and DRC are empty until the first routed run.
      - 0
      - slice PASS, top OPEN (goal); 56.888 mW; tap spread 1.6 ps; hold cells 3.08% / 2.45%
      - release_1_6.rst
+   * - 1.0 GHz trial 1 (1.6's layouts timed at 1.0 GHz)
+     - both
+     - flat timing, sign-off timing
+     - -42.1 (flat), -26.8 (slice), -11.6 (top)
+     - -7,160.7 (flat)
+     - +12.9 (flat)
+     - 0
+     - 0
+     - 501 failing endpoints, all cell delay; drop estimated 2.16%
+     - speed_grade_1g.rst
+   * - 1.0 GHz trials 1 to 4 (working checkout)
+     - both grades
+     - routed, flat timing, power and drop
+     - +39.4, +8.3, +43.8, +56.5 (flat, 1.0 GHz)
+     - 0
+     - +12.0, +8.0, +12.0, +12.0
+     - 0
+     - 0
+     - skew 56.3, 49.9, 49.9, 53.6 ps; drop 2.08 then 1.73%; 65.957 and 65.917 mW
+     - release_1_7.rst
+   * - release 1.7 (``3fcc9e7``, clean clone, both grades)
+     - both grades
+     - sign-off, own checks, hand-off
+     - 900 MHz: +31.4 (flat), +84.2 (slice), +97.9 (top); 1.0 GHz: +43.8, +85.4, +59.3
+     - 0
+     - 900 MHz: +12.9, +12.8, +15.9; 1.0 GHz: +12.0, +11.9, +15.6
+     - 0
+     - 0
+     - 900 MHz slice PASS, top OPEN (goal); 1.0 GHz slice PASS, top OPEN (goal, bench watchdog); 57.936 and
+       65.957 mW
+     - release_1_7.rst
+

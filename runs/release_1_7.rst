@@ -1,0 +1,400 @@
+Release 1.7
+===========
+
+Release 1.7 adds the 1.0 GHz speed grade of the block (``rou_slice_1g`` and ``rou_top_1g``) beside the 900 MHz
+grade, from the same RTL, outline, pin plan, layers and memories, and closes three open items of 1.6 at both
+grades (specification, Release 1.7: the 1.0 GHz speed grade). No RTL changes: the run record of the speed grade
+(``runs/speed_grade_1g.rst``) found every failing path of 1.6 at 1.0 GHz to be cells inside one unit, and
+synthesis and repair at the grade's period closed them all.
+
+Every 1.7 figure here comes from one run on a clean clone of ``3fcc9e7`` with the locked limits beside it, unless
+a row names another: ``make -j2 signoff RECORD=1`` (5,090 s, every step through, the two grades' layouts side by
+side) and then ``make handoff``. The 1.6 figures are those of 1.6's own release run (``c0b274c``).
+
+Sign-off:
+
+* ``rou_slice`` SIGNOFF PASS (28 passed) and ``rou_top`` SIGNOFF OPEN on the completion-throughput goal alone
+  (28 passed), as in 1.6.
+* ``rou_slice_1g`` SIGNOFF PASS (28 passed).
+* ``rou_top_1g`` SIGNOFF OPEN (26 passed) on three pending rows: the completion-throughput goal (855 against 900,
+  the 900 MHz grade's cause) and the locked bench's ``resets`` run, which ends by its own watchdog of 150,000
+  cycles at 1.0 GHz in ``gatesim`` (synthesized and final netlists) and in ``mutants`` (the RTL as Yosys reads it).
+  This misses the release's target, which allowed only the goal to stay open (Misses, below).
+
+``make handoff`` built both grades' views. The 1.0 GHz views passed every read-back and comparison (138 of 144
+figures compared, the view within -0.86 to +0.58 ps of the layout). At 900 MHz one figure failed the comparison:
+the top's SS view of the ``scan_out`` outputs is 1.08 ps optimistic against the layout, over the 1.0 ps that the
+check allows (Misses); the make stopped there and the 1.0 GHz hand-off ran by its own target in the same clone.
+
+The 1.0 GHz grade against its targets
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Figure
+     - Target
+     - 1.0 GHz (``3fcc9e7``)
+   * - sign-off
+     - slice PASS; top PASS or OPEN on the completion goal alone
+     - slice PASS; top OPEN on the goal and on the bench's ``resets`` watchdog (miss)
+   * - flat setup, SS, func
+     - at least 0 ps (aim +10 ps)
+     - +43.8 ps (a completion-ready port path)
+   * - flat hold, SS / FF, func and shift
+     - at least +5 ps
+     - +30.7 / +12.0 ps
+   * - skew over every flop and SRAM clock pin, SS
+     - at most 50 ps
+     - 49.9 ps (434.5 to 484.3 ps)
+   * - insertion delay, SS
+     - at most 595 ps
+     - 523.1 ps
+   * - H-tree tap spread, SS and FF
+     - at most 2.0 ps
+     - 1.0 / 1.0 ps
+   * - spine against the slices, SS
+     - a stage of room each way
+     - -7.9 ps, one stage of 22.6 ps (-30.5 with one more, +14.7 with one less)
+   * - clock-pin slew, SS
+     - at most 60 ps
+     - 57.0 ps (a merge-word SRAM's read clock); the top's worst 54.0 ps
+   * - standard-cell power at full load, TT
+     - at most 65.0 mW
+     - **65.957 mW (miss, 1.5% over)**
+   * - idle power, TT
+     - at most 10% of full load
+     - 3.21% (2.118 mW)
+   * - static drop, top / slice / both
+     - 2% / 1% / 3%
+     - 1.727% / 0.199% / 1.93%
+   * - SLVT cells, top / slice / block
+     - at most 28%
+     - 1.09% / 5.46% / 4.18%
+   * - hold cells, top / block (cell area)
+     - at most 4.0% / 3.0%
+     - 3.22% / 2.44%
+   * - outline, pin plan, ports, layers
+     - as 1.6
+     - die areas 80,503.8 and 12,541.1 um2; the hand-off LEF's 1,128 pins equal the layout's
+   * - spares
+     - full count, about 2%, every logic cell within 20 um
+     - 70 / 36 islands, 2.42% / 2.27%, farthest cell 16.76 / 16.88 um (top / slice)
+   * - scan chains
+     - 36 within 10%
+     - 961 to 978 flops, shifted through in the routed netlists
+   * - reset checks, equivalence
+     - pass
+     - the reset check on the routed netlists passes; sign-off's ``equiv`` and ``rtl`` pass at both levels
+   * - coverage and mutants
+     - at their bars, every survivor named
+     - coverage 99.88% lines and 99.76% branches (top), 99.65% and 99.32% (slice); slice mutants 29 of 30 and
+       18 of 20 (survivors 3, 93 and 109, named in ``runs/mutant_survivors.rst``); the top's draw is not judged
+       at 1.0 GHz (the watchdog above)
+
+The 1.0 GHz grade against the 900 MHz grade
+-------------------------------------------
+
+Both columns of 1.7 are the release run's; 1.6 is 1.6's release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.6, 900 MHz
+     - 1.7, 900 MHz
+     - 1.7, 1.0 GHz
+   * - sign-off setup SS / TT / FF, slice (func)
+     - +84.2 / +235.6 / +299.6
+     - +84.2 / +235.6 / +299.6
+     - +85.4 / +231.9 / +278.1
+   * - sign-off setup SS / TT / FF, top (func)
+     - +76.1 / +197.0 / +265.9
+     - +97.9 / +223.8 / +284.6
+     - +59.3 / +175.3 / +240.1
+   * - sign-off hold SS / TT / FF, slice (func; shift at FF)
+     - +33.5 / +20.4 / +12.8; +12.8
+     - +33.5 / +20.4 / +12.8; +12.8
+     - +30.5 / +18.2 / +11.9; +11.9
+   * - sign-off hold SS / TT / FF, top (func; shift at FF)
+     - +34.8 / +23.8 / +14.0; +13.4
+     - +37.7 / +26.3 / +15.9; +15.9
+     - +36.3 / +23.9 / +15.6; +15.6
+   * - flat setup SS; hold SS / FF
+     - +68.9; +34.0 / +12.9
+     - +31.4; +34.0 / +12.9
+     - +43.8; +30.7 / +12.0
+   * - skew SS func / FF; insertion SS
+     - 43.8 / 33.6; 529.8 ps
+     - 47.0 / 36.6; 520.0 ps
+     - 49.9 / 43.3; 523.1 ps
+   * - tap spread; clock-pin slew SS
+     - 1.6; 64.5 ps
+     - 1.2; 57.1 ps
+     - 1.0; 57.0 ps
+   * - full load TT; idle TT
+     - 56.888 mW; 2.82%
+     - 57.936 mW; 2.98%
+     - 65.957 mW; 3.21%
+   * - static drop top / slice / both
+     - 1.946 / 0.169 / 2.12%
+     - 1.616 / 0.169 / 1.78%
+     - 1.727 / 0.199 / 1.93%
+   * - hold cells top / block
+     - 3.08% / 2.45%
+     - 3.48% / 2.58%
+     - 3.22% / 2.44%
+   * - SLVT top / block
+     - 0.80% / 1.15%
+     - 0.86% / 1.16%
+     - 1.09% / 4.18%
+   * - lockup latch half-cycle paths, top sign-off SS
+     - +76.1 ps (the top's worst)
+     - +137.5 ps
+     - +136.2 ps
+   * - hold cells on ``test_mode`` / ``scan_en``
+     - 16 / 61
+     - 0 / 0
+     - 0 / 0
+
+The 900 MHz slice is 1.6's: its scripts did not change, and its figures are the same to the last digit. The top
+changed at both grades (grid, tree, latches, routed stage), and its 900 MHz figures move with it: sign-off setup
++76.1 to +97.9 ps, since the lockup latches no longer hold the worst path; flat setup +68.9 to +31.4 ps, on the
+reset-gated ready path into ``cmp1_ready``, whose launching register (``u_reset_ctrl.u_core.released``) the tree
+builder clocks 505 ps after the edge through four single-fanout BUFx4f stages, while flat timing counts the port's
+budget from the mean arrival over both levels (the top alone reads the path +71.7 ps); power +1.048 mW, almost all
+in clock buffers (19.726 against 18.769 mW) from the leaves aimed at 50 ps; hold cells 3.08 to 3.48% of the
+top, most of the growth on the spine's scan hops (1,711 cells, 1,575 in 1.6) and into the descriptor SRAMs (279
+against 118). 1.6's own targets of +50 ps of flat setup and 57.4 mW are therefore not kept at 900 MHz in 1.7;
+sign-off and the specification's limits are.
+
+Item 1's classes, before and after
+----------------------------------
+
+Flat timing at SS in func, worst slack of each class of ``runs/speed_grade_1g.rst`` (1.6's layouts at 1.0 GHz)
+against the 1.0 GHz release build (``scripts/path_classes.py`` on the flat path list, every endpoint under
++100 ps; a class with no endpoint under +100 ps is shown as such):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 1.6 at 1.0 GHz
+     - 1.7, 1.0 GHz
+   * - order list and release scanner
+     - -42.1 ps, 228 endpoints
+     - +84.2 ps
+   * - tag allocation and dispatch
+     - -39.4 ps, 8
+     - +76.4 ps
+   * - head timeout
+     - -36.1 ps, 88
+     - +89.2 ps
+   * - SRAM inputs, link
+     - -33.2 ps, 32
+     - over +100 ps
+   * - merge counter (intake to the M1 count check; merge-word read to M2)
+     - -32.0 ps, 20
+     - +92.8 ps (the merge-word read, 28% SRAM delay)
+   * - SRAM read, link
+     - -20.7 ps, 116
+     - over +100 ps flat (+93.8 ps in the slice's sign-off)
+   * - register block
+     - -14.5 ps, 4
+     - +61.0 ps
+   * - slice clock gate enable
+     - -12.7 ps, 4
+     - over +100 ps
+   * - crossbar and its ready
+     - -5.5 ps, 1
+     - +72.0 ps
+   * - release merge
+     - +9.6 ps
+     - +60.1 ps
+   * - completion ports (``cmpN_ready``)
+     - over 0 ps
+     - +43.8 ps, the worst of the block
+   * - segment-head lockup latches (top sign-off)
+     - +20.6 ps
+     - +136.2 ps
+
+Every path that starts or ends at an SRAM is an estimate, since the SRAMs have typical views only (review row
+W3). Flat timing's SRAM table of the release build gives the SRAM-launched and SRAM-captured paths apart.
+
+Power by kind, leakage and drop
+-------------------------------
+
+From ``make idle-power`` of each grade (``build/idle_power/power_split.txt`` and ``build/1g/idle_power/``), in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - 900 MHz, idle / full TT
+     - 1.0 GHz, idle / full TT
+   * - H-tree buffers (9)
+     - 0.091 / 0.091
+     - 0.102 / 0.102
+   * - other clock buffers and inverters
+     - 1.036 / 19.726 (2,006)
+     - 1.272 / 23.273 (2,319)
+   * - clock gates (4,112)
+     - 0.033 / 3.544
+     - 0.037 / 3.861
+   * - register clock pins (35,169)
+     - 0.499 / 19.882
+     - 0.556 / 22.086
+   * - other standard cells
+     - 0.070 / 14.694
+     - 0.151 / 16.636
+   * - standard cells
+     - 1.728 / 57.936
+     - 2.118 / 65.957
+   * - SRAMs (estimate, typical-only models)
+     - 13.810 / 140.004
+     - 14.885 / 155.083
+
+Standard-cell leakage at TT, summed from sign-off's power run of each level on the workload
+(``power/instances.tsv``, the top's cells once and the slice's four times), in mW: at 1.0 GHz RVT 0.021, LVT
+0.028 and SLVT 0.107, 0.156 in all (top 0.022, slices 0.134); at 900 MHz RVT 0.022, LVT 0.022 and SLVT 0.038,
+0.081 in all. The 1.0 GHz slice has 1,695 SLVT cells (5.46%) against 391 at 900 MHz, all chosen by setup repair.
+
+The top's drop at 1.0 GHz reads 1.727% with the M8 straps over the slices at 0.4 um every 0.675 um (2.08% on
+1.6's grid in trial 1). ``runs/rou_top_1g_drop.png`` is the drop map of VDD from the release run's sign-off
+(``scripts/drop_map.py`` on ``build/1g/signoff/rou_top/ir/VDD.voltage.csv``, the worst drop in each 2 um square,
+blue at 0 to red at 2%): the four hot points are the slices' supply terminals, where sign-off draws each slice's
+51.0 mW, and the spine stays under a third of the share.
+
+Top standard cells by source
+----------------------------
+
+From ``make reports``, without fill, decap and unused spares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - 1.6, 900 MHz
+     - 1.7, 900 MHz
+     - 1.7, 1.0 GHz
+   * - synthesized logic
+     - 35,620 / 6,788.4 um2
+     - 35,557 / 6,781.3
+     - 35,547 / 6,801.7
+   * - timing repair
+     - 6,213 / 428.2
+     - 6,309 / 433.0
+     - 6,022 / 400.5
+   * - hold cells
+     - 3,893 / 251.7
+     - 4,466 / 287.6
+     - 4,055 / 264.8
+   * - clock tree
+     - 2,436 / 600.6
+     - 2,722 / 648.4
+     - 2,767 / 649.1
+
+The top's hold cells by class at 1.0 GHz (``top-hold-classes``): port to spine 1,840 (128.9 um2), scan shift
+inside the spine 1,575 (96.2), inside the spine 310 (18.3), register to SRAM 232 (15.0), tap to spine 82 (5.3),
+scan shift port to spine 10, port to tap 6. No hold cell stands on ``test_mode`` or ``scan_en`` at either grade
+(16 and 61 in 1.6).
+
+How the release got there
+-------------------------
+
+Each trial below is a build of the changed level or levels in the working checkout, in the order made, with flat
+timing (SS setup, FF hold, SS skew over every flop and SRAM clock pin) and, where the row says so, sign-off's
+power and drop checks or the power check at TT. The 1.0 GHz slice was built once, from the grade's constraints
+with 1.6's slice scripts, and every 1.0 GHz top trial stands on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Trial
+     - What changed, and why
+     - What it gave
+   * - 1. both grades on the grade's constraints, with the items of 1.6 (``391be2e`` to ``e45c420``)
+     - Synthesis and repair at 1,000 ps (item 1's fix for every failing class); the top's clock leaves at 50 ps
+       of slew; the segment-head lockup latches moved to their slices' ``scan_out`` pins; the routed func hold
+       repair with the test pins held.
+     - 1.0 GHz: flat setup +39.4 ps, hold +12.0 ps, skew 56.3 ps (register skew 52.4), clock-pin slew 57.0 ps;
+       the slice alone passes every check but its record (setup +85.4 ps, drop 0.199%, 51.0 mW). The top's
+       drop read 2.08% once the top took each slice at its own run's power. 900 MHz: flat setup +36.0 ps on
+       ``cmp6_ready``, skew 50.9 ps. Only 26 of the 32 segment-head latches moved (22 at 1.0 GHz): placement
+       had put buffers between the others and their slice pins, and one latch stayed 104 um away.
+   * - 1a. M8 over the slices at 0.4 um every 0.675 um (trial build of the 1.0 GHz top)
+     - Twice the via stacks on each slice's M5 pins, where the drop map of 1.6 put the whole excess.
+     - Drop 1.727% (2.08% before); routed with no violation, sign-off's ``drc``, ``routing`` and ``grid``
+       pass; M6's capacity over the die 1,336,542 against 1,402,105.
+   * - 1b. late leaves sped up (not taken)
+     - The latest registers of the top (crossbar feeds and port registers, 30 to 47 ps after the mean) sit
+       behind BUFx4f and BUFx6f stages: each such stage of a register later than the mean by 20 ps made
+       BUFx12f on the routed top.
+     - 15 buffers resized; the latest register went from 481.6 to 486.1 ps, since the larger cells load the
+       stages above them, and the late registers that remained had no such stage. Dropped.
+   * - 2. grid of 1a at both grades, tree skew limit 20 ps, latches moved with their buffers (``9cf0941``)
+     - 1a's grid; the tree builder's skew limit from 30 to 20 ps, since its 30 ps came out at 50 to 56 ps once
+       routed; the latch move follows buffers back to the pin.
+     - All 32 latches moved (16 and 15 buffers with them). 1.0 GHz: skew 49.9 ps, flat setup +8.3 ps, hold
+       +8.0 ps, but the routed top's flow read -6.0 ps. 900 MHz: skew 47.0 ps, flat setup +31.0 ps.
+   * - 3. a last setup round on the routed top (``9cf0941``)
+     - Power recovery read the hold cells at their places before legalization, and the worst path lost up to
+       75 ps once the changed nets were routed: paths under 70 ps are sized once more on a new extraction, hold
+       is padded again, and their nets routed again.
+     - 1.0 GHz: the flow's worst setup -6.0 to +51.0 ps (71 cells resized); flat setup +43.8 ps, hold
+       +12.0 ps, skew 49.9 ps, tap spread 1.0 ps, slew 57.0 ps; 65.957 mW at TT. 900 MHz: +68.2 to +71.7 ps in
+       the flow, flat +31.4 ps on the reset-gated ready path of ``cmp1_ready``.
+   * - 4. the top's leaves at 55 ps of slew (not taken)
+     - The 1.0 GHz full load was 0.96 mW over 65.0 mW, with 2.2 mW more in clock buffers than 1.6 scaled to
+       1.0 GHz; the top's tree at 50 ps had 1,008 buffers against 680 in 1.6.
+     - 65.917 mW (0.04 mW less), skew 53.6 ps, the top's worst clock pin 56.5 ps. Reverted to 50 ps; the
+       release builds trial 3's scripts.
+
+Misses and open items
+---------------------
+
+- The top at 1.0 GHz is SIGNOFF OPEN on two more rows than its target allows (``signoff/pending``). The locked
+  bench's ``resets`` run stops at a fixed watchdog of 150,000 core cycles. ``cfg_clk`` stays at 10 ns, so at
+  1.0 GHz each register access costs more core cycles, and on the netlists and on the RTL as Yosys reads it an
+  access takes 10 ``cfg_clk`` steps (80 ns) against 9 on the RTL as written: the run ends at 137,983 cycles on the
+  RTL and needs 164,303 on the final netlist, which a copy of the bench with only the watchdog raised showed
+  (not committed). ``gatesim`` therefore fails ``test=resets`` on both netlists from every start, and ``mutants``
+  cannot judge its draw at this grade. The bench is locked and is not changed for this grade, so both rows stay.
+- Full-load power at 1.0 GHz is 65.957 mW against 65.0 mW (0.957 mW, 1.5% over). It is 2.7 mW over 1.6 scaled
+  to 1.0 GHz: 2.4 mW of it in clock buffers (the top's tree at 1,012 cells with leaves at 50 ps, against 680 in
+  1.6; the 1.0 GHz slice's tree with 60 BUFx4f and BUFx6f against 19) and 0.4 mW in the logic that repair grew for
+  1,000 ps. Trial 4 (the top's leaves at 55 ps) gave 65.917 mW and broke the skew. Two attempts were made; a
+  third, on the slice's tree at 1.0 GHz, did not fit in this release.
+- The 1.0 GHz grade's pins are not 1.6's. The outline, the edges and the pin order by edge are kept, but the pin
+  placer puts each pin by the placement of the logic behind it, and at 1.0 GHz that differs: 891 of the top's
+  1,126 signal pins move (up to 65.7 um, 179 of them to another layer) and 134 of the slice's 276 (up to 29.5 um).
+  The 900 MHz grade's pins equal 1.6's exactly. The fix is to place the 1.0 GHz grade's pins from the 900 MHz
+  grade's, which needs a new release run.
+- At 900 MHz, the hand-off comparison finds the top's SS view 1.08 ps optimistic on the ``scan_out`` outputs
+  (layout 64.01 ps, view 65.09 ps), over the check's 1.0 ps; every other figure of both grades passes.
+- At 900 MHz, 1.6's own targets of +50 ps of flat setup and 57.4 mW are no longer met (+31.4 ps and 57.936 mW),
+  for the causes above; sign-off and the specification's limits are.
+- The completion throughput stays 846 at 900 MHz and 855 at 1.0 GHz against 900, as in 1.6.
+- Skew at 1.0 GHz, 49.9 ps, leaves 0.1 ps of its target; the descriptor SRAMs, 25 ps ahead of the spine by
+  design, set its early edge.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``3fcc9e7`` (an empty HOME, beside the release run) passed its 20 steps in 758 s:
+the three lanes of 1.6 and a fourth that places both 1.0 GHz levels and runs sign-off's checks before routing on
+them (``make early-1g``).
+
+Pictures
+--------
+
+``runs/rou_top_1g_routed.png`` is the routed 1.0 GHz top, ``runs/rou_slice_1g_routed.png`` the routed 1.0 GHz
+slice with its spare islands drawn, and ``runs/rou_top_1g_drop.png`` the top's drop map at 1.0 GHz. The 900 MHz
+top's pictures (``rou_top_routed.png``, ``rou_top_structure.png``, ``rou_top_htree.png``, ``rou_top_spares.png``)
+are replaced by the release run's.
+
+.. image:: rou_top_1g_routed.png
+
+.. image:: rou_top_1g_drop.png
