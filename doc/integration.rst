@@ -6,6 +6,27 @@ slice ``rou_slice`` inside it. The NPU places two of them, one per half of the
 thread array. Each is 283.424 by 284.040 um, fixed at RTL freeze, and brings
 its clock tree from the ``core_clk`` pin.
 
+Changes in release 1.7
+----------------------
+
+Release 1.7 offers the block in two speed grades, ``rou_top`` at 900 MHz and ``rou_top_1g`` at 1.0 GHz. Both
+have the same RTL, ports, registers, outline, layers and edges; their port budgets differ (Pins and budgets,
+below). Each grade has its own hand-off views, under ``build/handoff`` (900 MHz) and ``build/1g/handoff``
+(1.0 GHz). What the chip sees:
+
+* The 1.0 GHz grade's pins stand on the same edges as the 900 MHz grade's, but not at the same points: 891 of
+  the top's 1,126 signal pins lie elsewhere along their edge (179 of them on the other layer of their edge), so a
+  chip takes the pin positions from the grade's own LEF. The 900 MHz grade's pins are 1.6's.
+* The clock, at SS: insertion delay 520.0 ps (900 MHz) and 523.1 ps (1.0 GHz), skew over every flop and SRAM
+  clock pin 47.0 and 49.9 ps, clock-pin slew at most 57.1 ps.
+* Full-load standard-cell power at TT: 57.936 mW at 900 MHz and 65.957 mW at 1.0 GHz (Power, below).
+* The top's static drop reads 1.616% of its 2% share at 900 MHz and 1.727% at 1.0 GHz, the slice's 0.169% and
+  0.199%; the top's M8 straps over the slices are denser (0.4 um every 0.675 um).
+* The minimum ``core_rst_n`` low time is 8 ``core_clk`` cycles at both grades: 8.9 ns at 900 MHz, 8.0 ns at
+  1.0 GHz.
+* A new base at 900 MHz: every mask of the top changes; the slice's netlist, DEF, LEF and Liberty views are
+  byte for byte 1.6's.
+
 Changes in release 1.6
 ----------------------
 
@@ -504,16 +525,15 @@ repair, so the differences from 1.1 lie on both sides of each path.
 Throughput to plan for
 ----------------------
 
-The block makes one release per cycle (900 Mpkt/s) when flows spread over two or
-more slices, and takes one completion per slice per cycle. One slice alone is
-limited to 450 Mpkt/s, so traffic whose flow identifiers all fold into one slice
+The block makes one release per cycle (900 Mpkt/s at 900 MHz, 1,000 Mpkt/s at 1.0 GHz) when flows spread over
+two or more slices, and takes one completion per slice per cycle. One slice alone is limited to half that, so traffic whose flow identifiers all fold into one slice
 runs at half rate. One full slice stops all dispatch until it releases parents.
 
 Power
 -----
 
 The tables give the power of the whole block, top and four slices, at 900 MHz
-in ``func``. Idle is the bench's idle test, 2,500 cycles with traffic stopped,
+in ``func`` (1.0 GHz for the row of that grade). Idle is the bench's idle test, 2,500 cycles with traffic stopped,
 and full load 3,000 cycles of its sustained workload. The activity of each
 comes from a simulation of the routed netlists, and the power is reported with
 both levels' extracted parasitics. Every release is measured on its own
@@ -565,6 +585,20 @@ commit named below with ``make signoff`` and ``make handoff``.
      - 2.006
      - 45.728
      - 4.39%
+   * - 1.7, 900 MHz (``3fcc9e7``)
+     - 1.728
+     - 57.936
+     - 2.98%
+     - 2.113
+     - 46.557
+     - 4.54%
+   * - 1.7, 1.0 GHz (``3fcc9e7``)
+     - 2.118
+     - 65.957
+     - 3.21%
+     - 2.904
+     - 53.408
+     - 5.44%
 
 The specification limits the standard-cell idle power to 15% of full load at
 TT and at SS, and the release's aim at TT is 10%. Every release above stays far

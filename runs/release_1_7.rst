@@ -158,7 +158,8 @@ Both columns of 1.7 are the release run's; 1.6 is 1.6's release run.
      - 0 / 0
      - 0 / 0
 
-The 900 MHz slice is 1.6's: its scripts did not change, and its figures are the same to the last digit. The top
+The 900 MHz slice is 1.6's: its scripts did not change, its figures are the same to the last digit, and its
+hand-off netlist, DEF, LEF and Liberty views are byte for byte 1.6's. The top
 changed at both grades (grid, tree, latches, routed stage), and its 900 MHz figures move with it: sign-off setup
 +76.1 to +97.9 ps, since the lockup latches no longer hold the worst path; flat setup +68.9 to +31.4 ps, on the
 reset-gated ready path into ``cmp1_ready``, whose launching register (``u_reset_ctrl.u_core.released``) the tree
@@ -367,7 +368,7 @@ Misses and open items
   1.6; the 1.0 GHz slice's tree with 60 BUFx4f and BUFx6f against 19) and 0.4 mW in the logic that repair grew for
   1,000 ps. Trial 4 (the top's leaves at 55 ps) gave 65.917 mW and broke the skew. Two attempts were made; a
   third, on the slice's tree at 1.0 GHz, did not fit in this release.
-- The 1.0 GHz grade's pins are not 1.6's. The outline, the edges and the pin order by edge are kept, but the pin
+- The 1.0 GHz grade's pins are not 1.6's. The outline and each pin's edge are kept, but the pin
   placer puts each pin by the placement of the logic behind it, and at 1.0 GHz that differs: 891 of the top's
   1,126 signal pins move (up to 65.7 um, 179 of them to another layer) and 134 of the slice's 276 (up to 29.5 um).
   The 900 MHz grade's pins equal 1.6's exactly. The fix is to place the 1.0 GHz grade's pins from the 900 MHz
