@@ -45,3 +45,6 @@ set_io_pin_constraint -region [edge_span right 0.03 0.14 $height] \
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
     -exclude left:* -exclude bottom:*
+
+# The pin plan, when the build names one
+source [file join [file dirname [info script]] .. common pin_plan.tcl]

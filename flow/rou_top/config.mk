@@ -46,6 +46,12 @@ export TOP_SLICE_M8 ?= 0.4 0.275 1.35 0.605
 
 # Pins
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
+
+# The 1.0 GHz grade places its pins where the 900 MHz grade has them (flow/common/pin_plan.tcl), since the pin
+# placer follows the placement, which differs between the grades
+ifeq ($(GRADE),1g)
+export PIN_PLAN = $(TOP_FLOW)/pin_plan.txt
+endif
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 

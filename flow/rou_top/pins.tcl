@@ -37,3 +37,6 @@ set_io_pin_constraint -pin_names $east -region right:$arm_span
 set spine_span "[expr {$spine_left + 0.5}]-[expr {$spine_right - 0.5}]"
 set_io_pin_constraint -pin_names $north -region top:$spine_span
 set_io_pin_constraint -pin_names $south -region bottom:$spine_span
+
+# The pin plan, when the build names one
+source [file join [file dirname [info script]] .. common pin_plan.tcl]
