@@ -1052,5 +1052,7 @@ TT, 3.9% idle against 10%; and one threshold for the clock tree, which keeps
 one SS-to-FF ratio on every branch. The questions that reading left open were
 the drop's split by layer (W1, settled by the trial), the number of top wires
 over the slices (settled by the trial's routing), and whether the moved
-latches find a legal place near their pins (the release run reports each
-latch's distance from its pin).
+latches find a legal place near their pins. On the release build's routed tops
+they do: at 900 MHz all 32 stand 1.5 to 4.4 um from their pins, and at 1.0 GHz
+the 29 whose input joins the pin directly stand 1.4 to 4.7 um from it (the
+other three have hold cells between).

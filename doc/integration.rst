@@ -14,13 +14,12 @@ have the same RTL, ports, registers, outline, layers and edges; their port budge
 below). Each grade has its own hand-off views, under ``build/handoff`` (900 MHz) and ``build/1g/handoff``
 (1.0 GHz). What the chip sees:
 
-* The 1.0 GHz grade's pins stand on the same edges as the 900 MHz grade's, but not at the same points: 891 of
-  the top's 1,126 signal pins lie elsewhere along their edge (179 of them on the other layer of their edge), so a
-  chip takes the pin positions from the grade's own LEF. The 900 MHz grade's pins are 1.6's.
-* The clock, at SS: insertion delay 520.0 ps (900 MHz) and 523.1 ps (1.0 GHz), skew over every flop and SRAM
-  clock pin 47.0 and 49.9 ps, clock-pin slew at most 57.1 ps.
-* Full-load standard-cell power at TT: 57.936 mW at 900 MHz and 65.957 mW at 1.0 GHz (Power, below).
-* The top's static drop reads 1.616% of its 2% share at 900 MHz and 1.727% at 1.0 GHz, the slice's 0.169% and
+* Both grades have 1.6's pins at the same places and layers: the 1.0 GHz grade fixes them from the 900 MHz
+  grade's pin plan. At 1.0 GHz, 226 of the top's M6 pins are 1 nm longer (0.070 against 0.069 um).
+* The clock, at SS: insertion delay 520.0 ps (900 MHz) and 507.1 ps (1.0 GHz), skew over every flop and SRAM
+  clock pin 47.0 and 41.6 ps, clock-pin slew at most 57.4 ps.
+* Full-load standard-cell power at TT: 57.936 mW at 900 MHz and 64.092 mW at 1.0 GHz (Power, below).
+* The top's static drop reads 1.616% of its 2% share at 900 MHz and 1.713% at 1.0 GHz, the slice's 0.169% and
   0.199%; the top's M8 straps over the slices are denser (0.4 um every 0.675 um).
 * The minimum ``core_rst_n`` low time is 8 ``core_clk`` cycles at both grades: 8.9 ns at 900 MHz, 8.0 ns at
   1.0 GHz.
@@ -585,20 +584,20 @@ commit named below with ``make signoff`` and ``make handoff``.
      - 2.006
      - 45.728
      - 4.39%
-   * - 1.7, 900 MHz (``3fcc9e7``)
+   * - 1.7, 900 MHz (``480877a``)
      - 1.728
      - 57.936
      - 2.98%
      - 2.113
      - 46.557
      - 4.54%
-   * - 1.7, 1.0 GHz (``3fcc9e7``)
-     - 2.118
-     - 65.957
-     - 3.21%
-     - 2.904
-     - 53.408
-     - 5.44%
+   * - 1.7, 1.0 GHz (``480877a``)
+     - 1.969
+     - 64.092
+     - 3.07%
+     - 2.646
+     - 51.812
+     - 5.11%
 
 The specification limits the standard-cell idle power to 15% of full load at
 TT and at SS, and the release's aim at TT is 10%. Every release above stays far

@@ -16,7 +16,7 @@ testbench, and ``tb/`` equals it; from release 1.6 it holds release 1.5's, which
      - Built as
      - Testbench lock
    * - 1.7
-     - ``3fcc9e7``
+     - ``480877a`` (first declared at ``3fcc9e7``, withdrawn)
      - both levels of both speed grades (900 MHz and 1.0 GHz) from RTL to GDS
      - release 1.5's testbench, equal to ``tb/``, with the extra bench beside it
    * - 1.6
@@ -53,22 +53,25 @@ Release 1.7
 -----------
 
 Release 1.7 adds the 1.0 GHz speed grade (``rou_slice_1g`` and ``rou_top_1g``) beside the 900 MHz grade, with the
-same RTL, outline, layers, memories and bench, ``core_clk`` at 1,000 ps and the port budgets at the 900 MHz
+same RTL, outline, pins, layers, memories and bench, ``core_clk`` at 1,000 ps and the port budgets at the 900 MHz
 grade's share of the period. Both grades build from one checkout; the 1.0 GHz grade builds under ``build/1g``
-from the same SDC sources with ``constraints/grade_1g.sdc`` read first. At both grades the top has denser M8
-straps over the slices, clock leaves at 50 ps with a 20 ps tree skew limit, the segment-head lockup latches at the
-slices' ``scan_out`` pins, the routed hold repair with the test pins held, and a last setup round on the routed
-wires. No RTL changes, and no port or register.
+from the same SDC sources with ``constraints/grade_1g.sdc`` read first, and fixes its pins from the 900 MHz
+grade's pin plan. At both grades the top has denser M8 straps over the slices, clock leaves at 50 ps with a 20 ps
+tree skew limit, the segment-head lockup latches at the slices' ``scan_out`` pins, the routed hold repair with
+the test pins held, and a last setup round on the routed wires. No RTL changes, and no port or register.
 
-Release 1.7 is commit ``3fcc9e7``. A clean clone of it with the locked limits beside it ran ``make -j2 signoff
-RECORD=1`` (5,090 s) and ``make handoff``. Both slices give SIGNOFF PASS. The 900 MHz top gives SIGNOFF OPEN on
-the completion goal (846), and the 1.0 GHz top SIGNOFF OPEN on the completion goal (855) and on the locked bench's
-``resets`` run, which its fixed watchdog of 150,000 cycles ends at 1.0 GHz on netlists. At 1.0 GHz: flat setup
-+43.8 ps and hold +12.0 ps, skew 49.9 ps, insertion 523.1 ps, tap spread 1.0 ps, clock-pin slew 57.0 ps, drop
-1.727% (top) and 0.199% (slice), SLVT 4.18% of the block, hold cells 3.22% of the top, full load 65.957 mW at TT
-(over the 65.0 mW target). At 900 MHz: flat setup +31.4 ps, hold +12.9 ps, skew 47.0 ps, drop 1.616%, full
-load 57.936 mW. Misses: the 1.0 GHz top's sign-off, power and pin positions, and one figure of the 900 MHz
-hand-off comparison (1.08 ps of optimism on ``scan_out``); ``runs/release_1_7.rst`` gives each with its cause.
+Release 1.7 is commit ``480877a``. A clean clone of it with the locked limits beside it ran ``make -j2 signoff
+RECORD=1`` (5,154 s; every step but the last, the 1.0 GHz spare report, which failed) and ``make handoff``. Both
+slices give SIGNOFF PASS. The 900 MHz top gives SIGNOFF OPEN on the completion goal (846), and the 1.0 GHz top
+SIGNOFF OPEN on the completion goal (855) and on the locked bench's ``resets`` run, which its fixed watchdog of
+150,000 cycles ends at 1.0 GHz on netlists. At 1.0 GHz: flat setup +31.5 ps and hold +13.7 ps, skew
+41.6 ps, insertion 507.1 ps, tap spread 0.7 ps, clock-pin slew 57.4 ps, drop 1.713% (top) and
+0.184% (slice), SLVT 2.10% of the block, hold cells 3.54% of the top, full load 64.092 mW at TT.
+At 900 MHz: flat setup +31.4 ps, hold +12.9 ps, skew 47.0 ps, drop 1.616%, full load 57.936 mW. Misses: the
+1.0 GHz top's sign-off, the 1.0 GHz spare reach (21.05 um in the slice, 26.26 um in the top, against 20 um), and
+one figure of the 900 MHz hand-off comparison (1.08 ps of optimism on ``scan_out``); ``runs/release_1_7.rst``
+gives each with its cause. Release 1.7 was first declared at ``3fcc9e7``, whose 1.0 GHz pins were not 1.6's and
+whose 1.0 GHz power read 65.957 mW; ``480877a`` supersedes it.
 
 Release 1.6
 -----------

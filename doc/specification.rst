@@ -1884,7 +1884,11 @@ therefore synthesis and repair at the grade's period, with the margins of the
      - each latch placed at its slice's ``scan_out`` pin (below)
 
 The floorplan, SRAM places and pins stay as they are, since no failing path is
-a wire. Repair may use SLVT cells, as in the 900 MHz grade, on paths whose
+a wire. The pin placer puts each pin by the placement of the logic behind it,
+so the grade places every pin of both levels from a pin plan of the 900 MHz
+grade's (``pin_plan.txt`` of each level, written from its hand-off LEF) and
+fixes it there; the grade's first build, without the plan, moved 891 of the
+top's signal pins along their edges. Repair may use SLVT cells, as in the 900 MHz grade, on paths whose
 setup slack is under the repair's margin, and power recovery moves cells back
 to a higher threshold on paths with more than its margin, so SLVT cells stand
 only where setup needs them. Every setup repair is followed by hold repair at

@@ -7,9 +7,17 @@ grades (specification, Release 1.7: the 1.0 GHz speed grade). No RTL changes: th
 (``runs/speed_grade_1g.rst``) found every failing path of 1.6 at 1.0 GHz to be cells inside one unit, and
 synthesis and repair at the grade's period closed them all.
 
-Every 1.7 figure here comes from one run on a clean clone of ``3fcc9e7`` with the locked limits beside it, unless
-a row names another: ``make -j2 signoff RECORD=1`` (5,090 s, every step through, the two grades' layouts side by
-side) and then ``make handoff``. The 1.6 figures are those of 1.6's own release run (``c0b274c``).
+Every 1.7 figure here comes from one run on a clean clone of ``480877a`` with the locked limits beside it, unless
+a row names another: ``make -j2 signoff RECORD=1`` (5,154 s, the two grades' layouts side by side) and then ``make handoff``.
+The sign-off run went through every step but its last, the spare report of the 1.0 GHz levels, which failed
+(Misses), so ``make handoff`` ran by itself after it. The 1.6 figures are those of 1.6's own release run (``c0b274c``).
+
+Release 1.7 was first declared at ``3fcc9e7`` on a run of the same kind (5,090 s). Its 1.0 GHz pins were not
+1.6's: the pin placer puts each pin by the placement of the logic behind it, and at 1.0 GHz 891 of the top's
+1,126 signal pins and 134 of the slice's 276 stood elsewhere on their edges (up to 65.7 and 29.5 um away, 179 of
+the top's on the other layer of their edge). ``480877a`` places the 1.0 GHz grade's pins from a pin plan of the
+900 MHz grade's (trial 5 below). The 900 MHz grade's scripts did not change, and its figures of both runs are the
+same. Where this record gives a 1.0 GHz figure of the first run, it says so.
 
 Sign-off:
 
@@ -21,10 +29,12 @@ Sign-off:
   cycles at 1.0 GHz in ``gatesim`` (synthesized and final netlists) and in ``mutants`` (the RTL as Yosys reads it).
   This misses the release's target, which allowed only the goal to stay open (Misses, below).
 
-``make handoff`` built both grades' views. The 1.0 GHz views passed every read-back and comparison (138 of 144
-figures compared, the view within -0.86 to +0.58 ps of the layout). At 900 MHz one figure failed the comparison:
-the top's SS view of the ``scan_out`` outputs is 1.08 ps optimistic against the layout, over the 1.0 ps that the
-check allows (Misses); the make stopped there and the 1.0 GHz hand-off ran by its own target in the same clone.
+``make handoff`` built the 900 MHz views and stopped at their comparison, where one figure failed: the top's SS
+view of the ``scan_out`` outputs is 1.08 ps optimistic against the layout (65.09 against 64.01 ps), over the
+1.0 ps that the check allows (Misses). The 1.0 GHz hand-off then ran by its own target in the same clone and
+passed every read-back and comparison (138 of 144 figures compared, the view within -1.11 to +0.01 ps of the
+layout). Both grades' hand-off LEFs have every signal pin at 1.6's place and layer; at 1.0 GHz 226 of the top's
+M6 pins are 1 nm longer than 1.6's (0.070 against 0.069 um).
 
 The 1.0 GHz grade against its targets
 -------------------------------------
@@ -35,52 +45,52 @@ The 1.0 GHz grade against its targets
 
    * - Figure
      - Target
-     - 1.0 GHz (``3fcc9e7``)
+     - 1.0 GHz (``480877a``)
    * - sign-off
      - slice PASS; top PASS or OPEN on the completion goal alone
      - slice PASS; top OPEN on the goal and on the bench's ``resets`` watchdog (miss)
    * - flat setup, SS, func
      - at least 0 ps (aim +10 ps)
-     - +43.8 ps (a completion-ready port path)
+     - +31.5 ps
    * - flat hold, SS / FF, func and shift
      - at least +5 ps
-     - +30.7 / +12.0 ps
+     - +36.3 / +13.7 ps
    * - skew over every flop and SRAM clock pin, SS
      - at most 50 ps
-     - 49.9 ps (434.5 to 484.3 ps)
+     - 41.6 ps (425.7 to 467.3 ps)
    * - insertion delay, SS
      - at most 595 ps
-     - 523.1 ps
+     - 507.1 ps
    * - H-tree tap spread, SS and FF
      - at most 2.0 ps
-     - 1.0 / 1.0 ps
+     - 0.7 / 0.4 ps
    * - spine against the slices, SS
      - a stage of room each way
-     - -7.9 ps, one stage of 22.6 ps (-30.5 with one more, +14.7 with one less)
+     - +3.0 ps, 1 stage of 28.6 ps (-25.5 with one more, +31.6 with one less)
    * - clock-pin slew, SS
      - at most 60 ps
-     - 57.0 ps (a merge-word SRAM's read clock); the top's worst 54.0 ps
+     - 57.4 ps; the top's worst 55.9 ps
    * - standard-cell power at full load, TT
      - at most 65.0 mW
-     - **65.957 mW (miss, 1.5% over)**
+     - 64.092 mW
    * - idle power, TT
      - at most 10% of full load
-     - 3.21% (2.118 mW)
+     - 3.07% (1.969 mW)
    * - static drop, top / slice / both
      - 2% / 1% / 3%
-     - 1.727% / 0.199% / 1.93%
+     - 1.713% / 0.184% / 1.90%
    * - SLVT cells, top / slice / block
      - at most 28%
-     - 1.09% / 5.46% / 4.18%
+     - 1.31% / 2.45% / 2.10%
    * - hold cells, top / block (cell area)
      - at most 4.0% / 3.0%
-     - 3.22% / 2.44%
+     - 3.54% / 2.67%
    * - outline, pin plan, ports, layers
      - as 1.6
-     - die areas 80,503.8 and 12,541.1 um2; the hand-off LEF's 1,128 pins equal the layout's
+     - die areas 80,503.8 and 12,541.1 um2; every signal pin of both levels' hand-off LEFs at 1.6's place and layer; 226 of the top's M6 pins are 1 nm longer (0.070 against 0.069 um)
    * - spares
      - full count, about 2%, every logic cell within 20 um
-     - 70 / 36 islands, 2.42% / 2.27%, farthest cell 16.76 / 16.88 um (top / slice)
+     - 70 / 36 islands, 2.38% / 2.30%, farthest cell **26.26 / 21.05 um (miss)** (top / slice)
    * - scan chains
      - 36 within 10%
      - 961 to 978 flops, shifted through in the routed netlists
@@ -108,47 +118,47 @@ Both columns of 1.7 are the release run's; 1.6 is 1.6's release run.
    * - sign-off setup SS / TT / FF, slice (func)
      - +84.2 / +235.6 / +299.6
      - +84.2 / +235.6 / +299.6
-     - +85.4 / +231.9 / +278.1
+     - +68.8 / +206.8 / +258.7
    * - sign-off setup SS / TT / FF, top (func)
      - +76.1 / +197.0 / +265.9
      - +97.9 / +223.8 / +284.6
-     - +59.3 / +175.3 / +240.1
+     - +53.5 / +166.9 / +228.6
    * - sign-off hold SS / TT / FF, slice (func; shift at FF)
      - +33.5 / +20.4 / +12.8; +12.8
      - +33.5 / +20.4 / +12.8; +12.8
-     - +30.5 / +18.2 / +11.9; +11.9
+     - +31.7 / +23.7 / +13.6; +13.6
    * - sign-off hold SS / TT / FF, top (func; shift at FF)
      - +34.8 / +23.8 / +14.0; +13.4
      - +37.7 / +26.3 / +15.9; +15.9
-     - +36.3 / +23.9 / +15.6; +15.6
+     - +40.9 / +23.7 / +15.5; +15.5
    * - flat setup SS; hold SS / FF
      - +68.9; +34.0 / +12.9
      - +31.4; +34.0 / +12.9
-     - +43.8; +30.7 / +12.0
+     - +31.5; +36.3 / +13.7
    * - skew SS func / FF; insertion SS
      - 43.8 / 33.6; 529.8 ps
      - 47.0 / 36.6; 520.0 ps
-     - 49.9 / 43.3; 523.1 ps
+     - 41.6 / 31.3; 507.1 ps
    * - tap spread; clock-pin slew SS
      - 1.6; 64.5 ps
      - 1.2; 57.1 ps
-     - 1.0; 57.0 ps
+     - 0.7; 57.4 ps
    * - full load TT; idle TT
      - 56.888 mW; 2.82%
      - 57.936 mW; 2.98%
-     - 65.957 mW; 3.21%
+     - 64.092 mW; 3.07%
    * - static drop top / slice / both
      - 1.946 / 0.169 / 2.12%
      - 1.616 / 0.169 / 1.78%
-     - 1.727 / 0.199 / 1.93%
+     - 1.713 / 0.184 / 1.90%
    * - hold cells top / block
      - 3.08% / 2.45%
      - 3.48% / 2.58%
-     - 3.22% / 2.44%
+     - 3.54% / 2.67%
    * - SLVT top / block
      - 0.80% / 1.15%
      - 0.86% / 1.16%
-     - 1.09% / 4.18%
+     - 1.31% / 2.10%
    * - lockup latch half-cycle paths, top sign-off SS
      - +76.1 ps (the top's worst)
      - +137.5 ps
@@ -174,15 +184,16 @@ Item 1's classes, before and after
 ----------------------------------
 
 Flat timing at SS in func, worst slack of each class of ``runs/speed_grade_1g.rst`` (1.6's layouts at 1.0 GHz)
-against the 1.0 GHz release build (``scripts/path_classes.py`` on the flat path list, every endpoint under
-+100 ps; a class with no endpoint under +100 ps is shown as such):
+against the first declaration's 1.0 GHz build at ``3fcc9e7`` (``scripts/path_classes.py`` on the flat path list, every
+endpoint under +100 ps; a class with no endpoint under +100 ps is shown as such). The release build at
+``480877a``, with the pins fixed, reads +31.5 ps of flat setup; its classes were not listed again:
 
 .. list-table::
    :header-rows: 1
 
    * - Class
      - 1.6 at 1.0 GHz
-     - 1.7, 1.0 GHz
+     - 1.7, 1.0 GHz (``3fcc9e7``)
    * - order list and release scanner
      - -42.1 ps, 228 endpoints
      - +84.2 ps
@@ -236,32 +247,32 @@ From ``make idle-power`` of each grade (``build/idle_power/power_split.txt`` and
      - 1.0 GHz, idle / full TT
    * - H-tree buffers (9)
      - 0.091 / 0.091
-     - 0.102 / 0.102
+     - 0.100 / 0.100
    * - other clock buffers and inverters
      - 1.036 / 19.726 (2,006)
-     - 1.272 / 23.273 (2,319)
+     - 1.152 / 21.375 (1,963)
    * - clock gates (4,112)
      - 0.033 / 3.544
-     - 0.037 / 3.861
+     - 0.040 / 3.839
    * - register clock pins (35,169)
      - 0.499 / 19.882
-     - 0.556 / 22.086
+     - 0.554 / 22.065
    * - other standard cells
      - 0.070 / 14.694
-     - 0.151 / 16.636
+     - 0.123 / 16.713
    * - standard cells
      - 1.728 / 57.936
-     - 2.118 / 65.957
+     - 1.969 / 64.092
    * - SRAMs (estimate, typical-only models)
      - 13.810 / 140.004
-     - 14.885 / 155.083
+     - 14.885 / 155.068
 
 Standard-cell leakage at TT, summed from sign-off's power run of each level on the workload
 (``power/instances.tsv``, the top's cells once and the slice's four times), in mW: at 1.0 GHz RVT 0.021, LVT
-0.028 and SLVT 0.107, 0.156 in all (top 0.022, slices 0.134); at 900 MHz RVT 0.022, LVT 0.022 and SLVT 0.038,
-0.081 in all. The 1.0 GHz slice has 1,695 SLVT cells (5.46%) against 391 at 900 MHz, all chosen by setup repair.
+0.022 and SLVT 0.093, 0.136 in all (top 0.024, slices 0.113); at 900 MHz RVT 0.022, LVT 0.022 and SLVT 0.038,
+0.081 in all. The 1.0 GHz slice's SLVT cells (2.45% of its cells, against 1.30% at 900 MHz) were all chosen by setup repair.
 
-The top's drop at 1.0 GHz reads 1.727% with the M8 straps over the slices at 0.4 um every 0.675 um (2.08% on
+The top's drop at 1.0 GHz reads 1.713% with the M8 straps over the slices at 0.4 um every 0.675 um (2.08% on
 1.6's grid in trial 1). ``runs/rou_top_1g_drop.png`` is the drop map of VDD from the release run's sign-off
 (``scripts/drop_map.py`` on ``build/1g/signoff/rou_top/ir/VDD.voltage.csv``, the worst drop in each 2 um square,
 blue at 0 to red at 2%): the four hot points are the slices' supply terminals, where sign-off draws each slice's
@@ -282,24 +293,22 @@ From ``make reports``, without fill, decap and unused spares:
    * - synthesized logic
      - 35,620 / 6,788.4 um2
      - 35,557 / 6,781.3
-     - 35,547 / 6,801.7
+     - 36,483 / 6,810.7
    * - timing repair
      - 6,213 / 428.2
      - 6,309 / 433.0
-     - 6,022 / 400.5
+     - 7,367 / 487.4
    * - hold cells
      - 3,893 / 251.7
      - 4,466 / 287.6
-     - 4,055 / 264.8
+     - 4,439 / 296.0
    * - clock tree
      - 2,436 / 600.6
      - 2,722 / 648.4
-     - 2,767 / 649.1
+     - 2,775 / 653.4
 
-The top's hold cells by class at 1.0 GHz (``top-hold-classes``): port to spine 1,840 (128.9 um2), scan shift
-inside the spine 1,575 (96.2), inside the spine 310 (18.3), register to SRAM 232 (15.0), tap to spine 82 (5.3),
-scan shift port to spine 10, port to tap 6. No hold cell stands on ``test_mode`` or ``scan_en`` at either grade
-(16 and 61 in 1.6).
+The top's hold cells by class at 1.0 GHz (``top-hold-classes``, cells and um2): inside the spine 373 (21.9), port to spine 2,356 (168.8), port to tap 4 (0.3), register to SRAM 13 (0.8), scan shift, inside the spine 1,664 (102.1), scan shift, port to spine 18 (1.3), tap to spine 11 (0.9). No hold cell stands on
+``test_mode`` or ``scan_en`` at either grade (16 and 61 in 1.6).
 
 How the release got there
 -------------------------
@@ -350,8 +359,14 @@ with 1.6's slice scripts, and every 1.0 GHz top trial stands on it.
    * - 4. the top's leaves at 55 ps of slew (not taken)
      - The 1.0 GHz full load was 0.96 mW over 65.0 mW, with 2.2 mW more in clock buffers than 1.6 scaled to
        1.0 GHz; the top's tree at 50 ps had 1,008 buffers against 680 in 1.6.
-     - 65.917 mW (0.04 mW less), skew 53.6 ps, the top's worst clock pin 56.5 ps. Reverted to 50 ps; the
-       release builds trial 3's scripts.
+     - 65.917 mW (0.04 mW less), skew 53.6 ps, the top's worst clock pin 56.5 ps. Reverted to 50 ps; the first
+       declaration (``3fcc9e7``) built trial 3's scripts.
+   * - 5. the 1.0 GHz pins from the 900 MHz grade's pin plan (``480877a``)
+     - The first declaration's 1.0 GHz pins were not 1.6's (above). Each level's pins are written from the 900 MHz
+       grade's hand-off LEF into ``flow/LEVEL/pin_plan.txt`` (``scripts/pin_plan.py``) and fixed there at the
+       1.0 GHz grade before the IO placer runs (``flow/common/pin_plan.tcl``).
+     - Every pin of both levels on the plan. In a build of the working checkout: flat setup +31.5 ps, hold
+       +13.7 ps, skew 41.6 ps, insertion 507.1 ps, tap spread 0.7 ps. This is the release commit.
 
 Misses and open items
 ---------------------
@@ -363,28 +378,25 @@ Misses and open items
   RTL and needs 164,303 on the final netlist, which a copy of the bench with only the watchdog raised showed
   (not committed). ``gatesim`` therefore fails ``test=resets`` on both netlists from every start, and ``mutants``
   cannot judge its draw at this grade. The bench is locked and is not changed for this grade, so both rows stay.
-- Full-load power at 1.0 GHz is 65.957 mW against 65.0 mW (0.957 mW, 1.5% over). It is 2.7 mW over 1.6 scaled
-  to 1.0 GHz: 2.4 mW of it in clock buffers (the top's tree at 1,012 cells with leaves at 50 ps, against 680 in
-  1.6; the 1.0 GHz slice's tree with 60 BUFx4f and BUFx6f against 19) and 0.4 mW in the logic that repair grew for
-  1,000 ps. Trial 4 (the top's leaves at 55 ps) gave 65.917 mW and broke the skew. Two attempts were made; a
-  third, on the slice's tree at 1.0 GHz, did not fit in this release.
-- The 1.0 GHz grade's pins are not 1.6's. The outline and each pin's edge are kept, but the pin
-  placer puts each pin by the placement of the logic behind it, and at 1.0 GHz that differs: 891 of the top's
-  1,126 signal pins move (up to 65.7 um, 179 of them to another layer) and 134 of the slice's 276 (up to 29.5 um).
-  The 900 MHz grade's pins equal 1.6's exactly. The fix is to place the 1.0 GHz grade's pins from the 900 MHz
-  grade's, which needs a new release run.
+- The spare report of the 1.0 GHz levels fails its reach: one logic cell of the slice stands 21.05 um from its
+  nearest island (``rebuffer3068`` at the slice's east edge, by the pins) and one of the top 26.26 um
+  (``rebuffer7715`` at the west end of the horizontal arm), against 20 um. With the pins fixed from the plan, repair
+  put these buffers by the pins, outside the islands' reach; the islands themselves are at full count
+  (2.38% and 2.30%). The 900 MHz levels pass (16.82 and 19.31 um), and so did the first
+  declaration's 1.0 GHz build (16.76 and 16.88 um). No attempt was made in this release.
+- Full-load power at 1.0 GHz is 64.092 mW against 65.0 mW. The first declaration's build read 65.957 mW
+  (1.5% over) with 2,319 clock buffers in the block; with the pins fixed the block has 1,963, and trial 4
+  (the top's leaves at 55 ps) had read 65.917 mW.
 - At 900 MHz, the hand-off comparison finds the top's SS view 1.08 ps optimistic on the ``scan_out`` outputs
   (layout 64.01 ps, view 65.09 ps), over the check's 1.0 ps; every other figure of both grades passes.
 - At 900 MHz, 1.6's own targets of +50 ps of flat setup and 57.4 mW are no longer met (+31.4 ps and 57.936 mW),
   for the causes above; sign-off and the specification's limits are.
 - The completion throughput stays 846 at 900 MHz and 855 at 1.0 GHz against 900, as in 1.6.
-- Skew at 1.0 GHz, 49.9 ps, leaves 0.1 ps of its target; the descriptor SRAMs, 25 ps ahead of the spine by
-  design, set its early edge.
 
 CI
 --
 
-``.ci/run`` on a clean clone of ``3fcc9e7`` (an empty HOME, beside the release run) passed its 20 steps in 758 s:
+``.ci/run`` on a clean clone of ``480877a`` (an empty HOME, beside the release run) passed its 20 steps in 718 s (758 s at ``3fcc9e7``):
 the three lanes of 1.6 and a fourth that places both 1.0 GHz levels and runs sign-off's checks before routing on
 them (``make early-1g``).
 

@@ -457,7 +457,7 @@ Overflow and DRC are empty until the first routed run.
      - 0
      - skew 56.3, 49.9, 49.9, 53.6 ps; drop 2.08 then 1.73%; 65.957 and 65.917 mW
      - release_1_7.rst
-   * - release 1.7 (``3fcc9e7``, clean clone, both grades)
+   * - release 1.7, first declaration (``3fcc9e7``, clean clone, both grades)
      - both grades
      - sign-off, own checks, hand-off
      - 900 MHz: +31.4 (flat), +84.2 (slice), +97.9 (top); 1.0 GHz: +43.8, +85.4, +59.3
@@ -467,5 +467,15 @@ Overflow and DRC are empty until the first routed run.
      - 0
      - 900 MHz slice PASS, top OPEN (goal); 1.0 GHz slice PASS, top OPEN (goal, bench watchdog); 57.936 and
        65.957 mW
+     - release_1_7.rst
+   * - release 1.7 (``480877a``, clean clone, both grades, 1.0 GHz pins from the plan)
+     - both grades
+     - sign-off, own checks but the 1.0 GHz spare report, hand-off
+     - 900 MHz: +31.4 (flat), +84.2 (slice), +97.9 (top); 1.0 GHz: +31.5, +68.8, +53.5
+     - 0
+     - 900 MHz: +12.9, +12.8, +15.9; 1.0 GHz: +13.7, +13.6, +15.5
+     - 0
+     - 0
+     - as ``3fcc9e7`` at 900 MHz; 1.0 GHz 64.092 mW, skew 41.6 ps, spare reach 26.26 / 21.05 um (miss)
      - release_1_7.rst
 

@@ -49,18 +49,18 @@ rou_slice_1g,bench_release_mpps,900
 rou_slice_1g,bench_reread_completion_mpps,920
 rou_slice_1g,bench_steady_release_mpps,870
 rou_slice_1g,bench_steady_window_cycles,3000
-rou_slice_1g,cell_area_um2,4611.45
+rou_slice_1g,cell_area_um2,4534.58
 rou_slice_1g,core_area_um2,11589.4
 rou_slice_1g,die_area_um2,12541.1
 rou_slice_1g,excepted_endpoints,0
 rou_slice_1g,exceptions,2
-rou_slice_1g,hold_slack_ns,0.011915
+rou_slice_1g,hold_slack_ns,0.013576
 rou_slice_1g,period_ns,1
-rou_slice_1g,power_mw,50.9972
-rou_slice_1g,setup_slack_ns,0.085405
+rou_slice_1g,power_mw,50.5885
+rou_slice_1g,setup_slack_ns,0.068848
 rou_slice_1g,synth_cells,24390
 rou_slice_1g,timed_endpoints,25982
-rou_slice_1g,wire_length_um,221124
+rou_slice_1g,wire_length_um,218402
 rou_slice_eco,bench_completion_mpps,846
 rou_slice_eco,bench_completion_mpps_slice0,895
 rou_slice_eco,bench_completion_mpps_slice1,878
@@ -143,19 +143,19 @@ rou_top_1g,bench_release_mpps,900
 rou_top_1g,bench_reread_completion_mpps,920
 rou_top_1g,bench_steady_release_mpps,870
 rou_top_1g,bench_steady_window_cycles,3000
-rou_top_1g,cell_area_um2,8324.96
+rou_top_1g,cell_area_um2,8456.11
 rou_top_1g,core_area_um2,80188.5
 rou_top_1g,die_area_um2,80503.8
 rou_top_1g,excepted_endpoints,204
 rou_top_1g,exceptions,9
-rou_top_1g,hold_slack_ns,0.015563
+rou_top_1g,hold_slack_ns,0.015452
 rou_top_1g,max_delays_ns,1
 rou_top_1g,period_ns,1
-rou_top_1g,power_mw,238.697
-rou_top_1g,setup_slack_ns,0.059333
-rou_top_1g,synth_cells,37616
+rou_top_1g,power_mw,237.029
+rou_top_1g,setup_slack_ns,0.053495
+rou_top_1g,synth_cells,38952
 rou_top_1g,timed_endpoints,54162
-rou_top_1g,wire_length_um,634224
+rou_top_1g,wire_length_um,640399
 rou_top_eco,bench_completion_mpps,846
 rou_top_eco,bench_completion_mpps_slice0,895
 rou_top_eco,bench_completion_mpps_slice1,878

@@ -10,27 +10,28 @@ south edge.
 
 ![Routed top level of release 1.7 at 900 MHz without supplies, fill and taps: the four mirrored slices, the descriptor SRAMs in the vertical arm, the spine's cells on the cross and the H-tree from the south edge](runs/rou_top_structure.png)
 
-**Status: release 1.7 at commit `3fcc9e7`; not signed off.** Release 1.7 adds the 1.0 GHz speed grade
-(`rou_slice_1g`, `rou_top_1g`) beside the 900 MHz grade (`rou_slice`, `rou_top`): the same RTL, outline, layers
-and memories, with `core_clk` at 1,000 ps and the port budgets at the 900 MHz grade's share of the period
+**Status: release 1.7 at commit `480877a`; not signed off.** Release 1.7 adds the 1.0 GHz speed grade
+(`rou_slice_1g`, `rou_top_1g`) beside the 900 MHz grade (`rou_slice`, `rou_top`): the same RTL, outline, pins,
+layers and memories, with `core_clk` at 1,000 ps and the port budgets at the 900 MHz grade's share of the period
 (`constraints/grade_1g.sdc`, read ahead of the same SDC sources). Both grades build from this checkout, the 1.0 GHz
-one under `build/1g`. The speed grade's run record (`runs/speed_grade_1g.rst`) timed 1.6 at 1.0 GHz: -42.1 ps of
-flat setup over 501 endpoints, all of it cells inside one unit, so no RTL changes and synthesis and repair at the
-grade's period closed every class. At both grades the top now has denser M8 straps over the slices (its drop at
-1.0 GHz 2.08% to 1.73%), clock leaves at 50 ps and a 20 ps tree skew limit, the segment-head lockup latches at the
-slices' `scan_out` pins, the routed hold repair with the test pins held (no hold cell on `test_mode`, 16 in 1.6),
-and a last setup round on the routed wires. A clean clone of `3fcc9e7`, with the locked limits beside it, ran
-`make -j2 signoff RECORD=1` (85 min: both grades from RTL to GDS, four sign-offs, the own checks of each grade)
-and then `make handoff`. Both slices give SIGNOFF PASS. The 900 MHz top gives SIGNOFF OPEN on the
-completion-throughput goal alone, as in 1.6. The 1.0 GHz top gives SIGNOFF OPEN on that goal and on the locked
-bench's `resets` run, which its fixed watchdog ends at 1.0 GHz on netlists (a miss of the release's target). The
-1.0 GHz grade meets its timing, clock, drop, SLVT and hold-cell targets; it misses its power target by 1.5%
-(65.957 against 65.0 mW), and its pins are placed on the same edges as 1.6's but not at the same points. Every figure
-in this file comes from that run unless its row names another; the run record (`runs/release_1_7.rst`) gives
-both grades against 1.6, the trials and the misses. CI (`.ci/run` on a clean clone of `3fcc9e7`, beside the
-release run) passed its 20 steps in 12 min 38 s, in four lanes (`make ci`, below). The commits after `3fcc9e7`
-change documents, records and pictures only. Release 1.6 is built from `c0b274c`, and earlier releases from their
-own commits (`doc/release_notes.rst`).
+one under `build/1g`, whose pins are fixed from the 900 MHz grade's pin plan. The speed grade's run record
+(`runs/speed_grade_1g.rst`) timed 1.6 at 1.0 GHz: -42.1 ps of flat setup over 501 endpoints, all of it cells
+inside one unit, so no RTL changes and synthesis and repair at the grade's period closed every class. At both
+grades the top now has denser M8 straps over the slices (its drop at 1.0 GHz 2.08% to 1.713%), clock
+leaves at 50 ps and a 20 ps tree skew limit, the segment-head lockup latches at the slices' `scan_out` pins, the
+routed hold repair with the test pins held (no hold cell on `test_mode`, 16 in 1.6), and a last setup round on
+the routed wires. A clean clone of `480877a`, with the locked limits beside it, ran `make -j2 signoff RECORD=1`
+(86 min: both grades from RTL to GDS, four sign-offs, the own checks of each grade) and then `make handoff`. Both
+slices give SIGNOFF PASS. The 900 MHz top gives SIGNOFF OPEN on the completion-throughput goal alone, as in 1.6.
+The 1.0 GHz top gives SIGNOFF OPEN on that goal and on the locked bench's `resets` run, which its fixed watchdog
+ends at 1.0 GHz on netlists (a miss of the release's target), and the 1.0 GHz spare report misses its 20 um reach by
+one buffer at each level. The 1.0 GHz grade meets its timing, clock, drop, pin, power (64.092 against 65.0 mW), SLVT and hold-cell targets. Every figure in this
+file comes from that run unless its row names another; the run record (`runs/release_1_7.rst`) gives both grades
+against 1.6, the trials and the misses. Release 1.7 was first declared at `3fcc9e7`, whose 1.0 GHz pins were not
+1.6's; `480877a` supersedes it. CI (`.ci/run` on a clean clone of `480877a`, beside the release run) passed its
+20 steps in 11 min 58 s, in four lanes (`make ci`, below). The commits after `480877a` change documents, records and
+pictures only. Release 1.6 is built from `c0b274c`, and earlier releases from their own commits
+(`doc/release_notes.rst`).
 
 ![The 1.0 GHz top's static drop at its VDD terminals, worst in each 2 um square, blue at 0 to red at 2%: the four hot points are the slices' supply terminals](runs/rou_top_1g_drop.png)
 
@@ -39,24 +40,24 @@ own commits (`doc/release_notes.rst`).
 | target | limit | 900 MHz | 1.0 GHz | run |
 |---|---|---|---|---|
 | sign-off | PASS (1.0 GHz top: PASS, or OPEN on the completion goal alone) | slice PASS; top OPEN on the completion goal | slice PASS; top OPEN on the completion goal and the bench's `resets` watchdog (**miss**) | sign-off of each configuration |
-| setup, flat across both levels (extracted, SS, func) | >= 0 ps (1.0 GHz aim +10 ps) | +31.4 ps | +43.8 ps | `make flat-timing` |
-| hold, flat across both levels (SS / FF, func and shift) | >= 0 ps (release targets +5 ps) | +34.0 / +12.9 ps | +30.7 / +12.0 ps | `make flat-timing` |
-| setup and hold, top sign-off (slice by its views; SS, FF) | >= 0 ps | +97.9 ps, +15.9 ps | +59.3 ps, +15.6 ps | sign-off of the top |
-| setup and hold, slice sign-off (SS, FF) | >= 0 ps | +84.2 ps, +12.8 ps | +85.4 ps, +11.9 ps | sign-off of the slice |
-| insertion delay, `core_clk` port to any flop or SRAM clock pin (SS, late) | 595 ps | 520.0 ps | 523.1 ps | `make flat-timing` |
-| skew across both levels, every flop and SRAM clock pin (SS func / FF) | 100 ps (release targets 50 ps at SS) | 47.0 / 36.6 ps | 49.9 / 43.3 ps | `make flat-timing` |
-| H-tree tap arrivals (SS and FF) | within 20 ps (release targets 2.0 ps) | 1.2 ps | 1.0 ps | `make flat-timing` |
-| clock-pin slew at SS | 60 ps (sign-off's 60 ps is at TT) | 57.1 ps | 57.0 ps | `make flat-timing` |
-| spine balance on the extracted layout (SS) | a stage of room each way | one stage; -5.3 ps, -27.6 / +17.0 | one stage; -7.9 ps, -30.5 / +14.7 | `make flat-timing` |
+| setup, flat across both levels (extracted, SS, func) | >= 0 ps (1.0 GHz aim +10 ps) | +31.4 ps | +31.5 ps | `make flat-timing` |
+| hold, flat across both levels (SS / FF, func and shift) | >= 0 ps (release targets +5 ps) | +34.0 / +12.9 ps | +36.3 / +13.7 ps | `make flat-timing` |
+| setup and hold, top sign-off (slice by its views; SS, FF) | >= 0 ps | +97.9 ps, +15.9 ps | +53.5 ps, +15.5 ps | sign-off of the top |
+| setup and hold, slice sign-off (SS, FF) | >= 0 ps | +84.2 ps, +12.8 ps | +68.8 ps, +13.6 ps | sign-off of the slice |
+| insertion delay, `core_clk` port to any flop or SRAM clock pin (SS, late) | 595 ps | 520.0 ps | 507.1 ps | `make flat-timing` |
+| skew across both levels, every flop and SRAM clock pin (SS func / FF) | 100 ps (release targets 50 ps at SS) | 47.0 / 36.6 ps | 41.6 / 31.3 ps | `make flat-timing` |
+| H-tree tap arrivals (SS and FF) | within 20 ps (release targets 2.0 ps) | 1.2 ps | 0.7 ps | `make flat-timing` |
+| clock-pin slew at SS | 60 ps (sign-off's 60 ps is at TT) | 57.1 ps | 57.4 ps | `make flat-timing` |
+| spine balance on the extracted layout (SS) | a stage of room each way | one stage; -5.3 ps, -27.6 / +17.0 | one stage; +3.0 ps, -25.5 / +31.6 | `make flat-timing` |
 | routing, DRC, LVS, equivalence with the RTL | clean, proved | pass at both levels | pass at both levels | sign-off |
 | die area, frozen outline (slice / top) | 12,541.2 / 80,503.8 um2 | 12,541.1 / 80,503.8 um2 | 12,541.1 / 80,503.8 um2 | sign-off goals |
-| pins as release 1.6 (hand-off LEF) | equal | equal | same edges, 891 top and 134 slice pins moved (**miss**) | `make handoff`; `runs/release_1_7.rst` |
-| spare islands, top / slice | about 2%, every logic cell within 20 um | 2.41% / 2.30%; 16.82 / 19.31 um | 2.42% / 2.27%; 16.76 / 16.88 um | `make spares` |
-| static IR drop, top / slice / both | 2% / 1% / 3% | 1.616% / 0.169% / 1.78% | 1.727% / 0.199% / 1.93% | sign-off; `make final-figures` |
-| hold buffers, top / block, unused spares aside | < 10% of cell area (release targets 4.0% / 3.0%) | 3.48% / 2.58% | 3.22% / 2.44% | `make final-figures` |
-| SLVT share, top / block | <= 28% of cells | 0.86% / 1.16% | 1.09% / 4.18% | `make final-figures` |
-| standard-cell power at full load, TT | 1.0 GHz: at most 65.0 mW | 57.936 mW (56.888 in 1.6) | **65.957 mW (miss)** | `make idle-power` |
-| standard-cell idle power, TT / SS | <= 15% of full load (aim 10%) | 2.98% / 4.54% | 3.21% / 5.44% | `make idle-power` |
+| pins as release 1.6 (hand-off LEF) | equal | equal | at 1.6's places (pin plan), 226 of the top's M6 pins 1 nm longer; `3fcc9e7` had 891 top and 134 slice pins elsewhere | `make handoff`; `runs/release_1_7.rst` |
+| spare islands, top / slice | about 2%, every logic cell within 20 um | 2.41% / 2.30%; 16.82 / 19.31 um | **2.38% / 2.30%; 26.26 / 21.05 um (miss)** | `make spares` |
+| static IR drop, top / slice / both | 2% / 1% / 3% | 1.616% / 0.169% / 1.78% | 1.713% / 0.184% / 1.90% | sign-off; `make final-figures` |
+| hold buffers, top / block, unused spares aside | < 10% of cell area (release targets 4.0% / 3.0%) | 3.48% / 2.58% | 3.54% / 2.67% | `make final-figures` |
+| SLVT share, top / block | <= 28% of cells | 0.86% / 1.16% | 1.31% / 2.10% | `make final-figures` |
+| standard-cell power at full load, TT | 1.0 GHz: at most 65.0 mW | 57.936 mW (56.888 in 1.6) | 64.092 mW | `make idle-power` |
+| standard-cell idle power, TT / SS | <= 15% of full load (aim 10%) | 2.98% / 4.54% | 3.07% / 5.11% | `make idle-power` |
 | release throughput (`release_mpps`, per cycle x 900) | 900 | 900 | 900 (1,000 Mpkt/s) | bench, `workload` |
 | completion throughput, least slice (`workload`) | 900 | **846 (miss)** | **855 (miss)** | bench; specification, Throughput |
 | release latency (`latency`) | <= 16 cycles | 14 | 14 | bench |
@@ -65,10 +66,10 @@ own commits (`doc/release_notes.rst`).
 | coverage of the RTL (top / slice) | 90% lines and branches | 99.88%, 99.76% / 99.65%, 99.32% | the same | sign-off |
 | mutants (top / slice) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 / 28 of 30, 18 of 20 | not judged (watchdog) / 29 of 30, 18 of 20 | sign-off; survivors in `runs/mutant_survivors.rst` |
 
-The top's standard cells by source at 1.0 GHz (`make reports`, without fill, decap and unused spares, 8,223.4
-um2): synthesized logic 35,547 cells (6,801.7 um2), timing repair 6,022 (400.5), hold cells 4,055 (264.8), clock
-tree 2,767 (649.1); at 900 MHz 35,557 (6,781.3), 6,309 (433.0), 4,466 (287.6) and 2,722 (648.4). The block holds
-175,918 placed standard cells at 1.0 GHz and 173,149 at 900 MHz, spares aside.
+The top's standard cells by source at 1.0 GHz (`make reports`, without fill, decap and unused spares):
+synthesized logic 36,483 cells (6,810.7 um2), timing repair 7,367 (487.4), hold cells 4,439 (296.0),
+clock tree 2,775 (653.4); at 900 MHz 35,557 (6,781.3), 6,309 (433.0), 4,466 (287.6) and 2,722 (648.4).
+The block holds 174,803 placed standard cells at 1.0 GHz and 173,149 at 900 MHz, spares aside.
 
 The sign-off figures of both levels of both grades are in `runs/signoff.csv`, and `make signoff` holds each level's run to
 them. A change that moves the figures is recorded by `make signoff RECORD=1`, which writes the run's figures
@@ -95,7 +96,7 @@ committed), and reads each back in the tool that will use it:
 In the release run every view of both grades was read back: the netlists linked, the SDCs read without a
 warning, the LEFs and the GDS matched the layouts, and the bad cases all failed as they must. Each Liberty view
 was compared with its routed level on 144 figures, of which 138 were compared and the reset pins' 3 were not
-comparable. At 1.0 GHz every compared figure passed (the view within -0.86 to +0.58 ps of the layout without
+comparable. At 1.0 GHz every compared figure passed (the view within -1.11 to +0.01 ps of the layout without
 reconvergence credit). At 900 MHz one failed: the top's SS view of the `scan_out` outputs is 1.08 ps optimistic
 (65.09 against 64.01 ps), over the check's 1.0 ps, and the others lay within -6.21 to +1.08 ps.
 `doc/integration.rst` gives what the chip must deliver and take at each grade, and where the spares stand.
@@ -111,7 +112,7 @@ report, each as a check of the project's own with bad cases that must fail; the 
 integration notes; RTL freeze; releases 1.0 to 1.6 (release notes); and release 1.7: the 1.0 GHz grade's report
 on 1.6 (`runs/speed_grade_1g.rst`, with `scripts/path_classes.py`), its plan and its review (rows W1 to W6), its
 build from the same sources under `build/1g`, its sign-off configurations, the top's grid change over the slices
-with its drop map, and the three open items of 1.6 at both grades (no hold cell on `test_mode`, the lockup latches
+with its drop map, the 1.0 GHz pins fixed from the 900 MHz grade's pin plan, and the three open items of 1.6 at both grades (no hold cell on `test_mode`, the lockup latches
 at the slices' outputs, clock-pin slew at SS under 60 ps, which flat timing now checks).
 
 Open:
@@ -121,9 +122,8 @@ Open:
 - At 1.0 GHz the locked bench's `resets` run ends by its fixed watchdog of 150,000 cycles on the netlists and on
   the RTL as Yosys reads it (164,303 cycles needed on the final netlist), so the 1.0 GHz top's `gatesim` fails that
   run and its `mutants` draw is not judged (`signoff/pending`).
-- The 1.0 GHz full-load power, 65.957 against 65.0 mW, after two attempts; its clock buffers carry the excess.
-- The 1.0 GHz pins are not 1.6's: the pin placer follows the placement, which differs at 1.0 GHz. Placing the
-  grade's pins from the 900 MHz grade's is the fix, for the next release run.
+- The 1.0 GHz spare report's reach: with the pins fixed, one repair buffer of the slice stands 21.05 um from its
+  nearest island and one of the top 26.26 um, against 20 um; `make signoff` stops there, at its last step.
 - The 900 MHz top's SS Liberty view is 1.08 ps optimistic on `scan_out`, over the hand-off check's 1.0 ps.
 - Surviving mutants of sign-off's draw: in the top 12 and 28 and 106 and 107; in the slice 3 and 19 (only 3 at
   1.0 GHz) and 93 and 109. Each is named with its test or reason in `runs/mutant_survivors.rst`.
@@ -132,9 +132,9 @@ Known weaknesses and margins:
 
 - At 900 MHz, 1.6's own targets of +50 ps of flat setup and 57.4 mW are no longer met (+31.4 ps, on the
   reset-gated `cmp1_ready` path, and 57.936 mW, from the top's 50 ps clock leaves); sign-off holds.
-- Skew at 1.0 GHz, 49.9 ps, leaves 0.1 ps of its 50 ps target; the descriptor SRAMs, 25 ps ahead of the spine,
-  set its early edge. At 900 MHz it is 47.0 ps.
-- Flat hold at FF is +12.0 ps (1.0 GHz) and +12.9 ps (900 MHz), from a routed hold margin of 13 ps.
+- Skew at SS is 41.6 ps at 1.0 GHz and 47.0 ps at 900 MHz against 50 ps; the descriptor SRAMs, 25 ps
+  ahead of the spine by design, set its early edge.
+- Flat hold at FF is +13.7 ps (1.0 GHz) and +12.9 ps (900 MHz), from a routed hold margin of 13 ps.
 - Paths that start or end at an SRAM rest on typical-only views with a 10% derate (review row W3).
 - A spare flop serves only registers under its own gate (`doc/integration.rst`).
 - The Liberty views cannot bound the reset pins, which the SDC bounds with `set_max_delay`.
