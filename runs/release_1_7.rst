@@ -162,7 +162,7 @@ Both columns of 1.7 are the release run's; 1.6 is 1.6's release run.
    * - lockup latch half-cycle paths, top sign-off SS
      - +76.1 ps (the top's worst)
      - +137.5 ps
-     - +136.2 ps
+     - +96.2 ps
    * - hold cells on ``test_mode`` / ``scan_en``
      - 16 / 61
      - 0 / 0
