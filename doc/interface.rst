@@ -82,7 +82,8 @@ Ports
      - in
      - south
      -
-     - 100 MHz register clock, asynchronous to ``core_clk``
+     - 100 MHz register clock, asynchronous to ``core_clk``. It may stop
+       while ``cfg_req`` and ``cfg_ack`` are low.
    * - ``core_rst_n``
      - 1
      - in
@@ -467,8 +468,9 @@ register is cleared by reading.
      - ``STATUS``
      - RO
      - 0
-     - [0] core running, [4:1] bit 1 + s set while slice s has at least two
-       free parents
+     - [0] core running, [4:1] bit 1 + s set while the allocator has at
+       least two free parents of slice s ready to hand out, which at rest is
+       while ``PARENTS_IN_USE_s`` is 254 or less
    * - 0x000C
      - ``CONFIG``
      - RO
@@ -812,8 +814,10 @@ Completions and releases
      - ``latency``, and ``directed``, ``inputs_stop_after_head``
    * - A completion for a parent that is already done, or being released
      - It is dropped with cause 4 (or 3 or 2) while the parent is allocated
-       and with cause 1 once it is free. Around the release either cause can be
-       seen. The release is not changed by it.
+       and with cause 1 once it is free. Either cause can be seen from the edge
+       at which the parent's last unit is taken until its release is taken on
+       ``rel_*``, however long ``rel_ready`` holds it. The release is not
+       changed by it.
      - ``errors``, ``repeated_unit_during_release``
    * - The last unit of a head and the head's timeout
      - A unit that is not malformed and is taken before the timeout starts
@@ -867,7 +871,9 @@ Completions and releases
        one cycle is kept. No tag is held by two parents. With ``rel_ready``
        low, a tag can come back on ``disp_tag`` before the release that freed
        it is taken on ``rel_*``, so the dispatcher must not tie anything to a
-       tag once the parent's last completion has been sent.
+       tag once the parent's last completion has been sent. Up to two releases
+       can wait behind a held ``rel_*`` output with their parents already
+       freed.
      - ``stalls``, ``tag_reuse_full_slice``, and ``directed``, ``tag_reuse``
    * - A completion from an earlier holder of a tag after the tag was reused
      - It is taken as a unit of the new parent. This can only be seen when it

@@ -304,8 +304,8 @@ Each slice's release requests enter a queue of ``SREL_DEPTH`` entries at the
 top, which returns an ``srel_credit`` pulse for each entry it frees. A 4-to-1
 round-robin merge picks a queue head whose descriptor bank can be read in this
 cycle and whose data will have a register to land in. The descriptor read takes
-one cycle, and the data lands in the ``rel_*`` output register, or in a skid
-register while ``rel_ready`` holds the output. No read is started without a
+one cycle, and the data lands in the ``rel_*`` output register, or in a
+two-entry skid while ``rel_ready`` holds the output. No read is started without a
 place for its data, so a stall loses no descriptor. The parent is freed in
 its slice's map once its descriptor has been captured.
 
@@ -460,11 +460,11 @@ high.
      - descriptor data captured
      - top
    * - 13
-     - ``rel_*`` output register (the skid register when stalled)
+     - ``rel_*`` output register (the skid when stalled)
      - top
 
 The descriptor lands straight in the output register when it is free, and in the
-skid register only when ``rel_ready`` holds the output. The testbench sees
+skid only when ``rel_ready`` holds the output. The testbench sees
 ``rel_valid`` at the edge after edge 13, so it measures 14 cycles. That leaves two
 cycles, which the floorplan may spend on wire along this path (for example, a
 register on the ``srel`` wires between the south slices and the release merge).
@@ -479,15 +479,25 @@ and the eight completion ports together can offer more, which ``cmpN_ready``
 holds off.
 
 The crossbar does not quite give each slice one completion per cycle under
-saturating uniform traffic. A port must take its completions in order and can't
-refuse one by its slice, so the number of completions held for one slice across
-the crossbar is a random walk without drift, and the slice idles when it reaches
+saturating uniform traffic. Saturating uniform traffic means that every port
+offers a completion in every cycle, for a slice drawn uniformly and
+independently of the other ports, which is what the ``workload`` run sends. A
+port must take its completions in order and can't refuse one by its slice, so
+the number of completions held for one slice across the crossbar is a random
+walk without drift, and the slice idles when it reaches
 zero. With T entries held in all, that happens in about 3/(T+3) of the cycles.
 Per-slice queues of depth 2 (T of about 40) gave 0.937 per cycle for the least
 slice, the shared stores (T of 72) give 0.965, and 899.5 M/s would need some
 5,400 entries. The slice itself takes a completion in every cycle in which one
 waits for it, and traffic that gives each port its own slice reaches 900. The
 ``workload`` run's ``completion_mpps`` is therefore a listed miss (846).
+
+Traffic that sends the units of one parent together on several ports gets less.
+When all four units of each parent arrive at once on four ports, the crossbar's
+unit testbench (``+parent_units=4``) measures about 0.94 completions per slice
+and cycle (0.919 to 0.949) and 791 to 829 M/s for the least slice, over windows
+of 6,000 cycles at seeds 1 to 8. The same runs with uniform traffic give 0.957
+to 0.974 and 845 to 867 M/s.
 
 The least slice's figure comes from a window of 3,000 cycles, in which the walk
 moves slowly, so it depends on the seed more than on small changes to the

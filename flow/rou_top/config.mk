@@ -102,11 +102,10 @@ export LAYOUT_TEST_PINS_FREE = 1
 
 # Repair: hold at both corners. On placement estimates and global routes the repair only clears misses (no
 # margin), since estimates put paths faster than the routed wires do and its margin of 10 ps there left hold
-# cells that the routed paths did not need. The routed stage (eco.tcl) repairs on extracted wires to 10 ps
+# cells that the routed paths did not need. The routed stage (eco.tcl) repairs on extracted wires to 13 ps
 # beyond the SDC's own 8 ps of uncertainty, in both modes, and takes back the cells whose paths keep that much
-# without them. Flat timing reads the top's port paths about 4 ps worse than the top alone does (its mean
-# clock arrival, the ports' reference, takes in the slices' registers): 8 ps left +4.0 ps flat at FF and 10 ps
-# left +2.6 ps in shift, about 7.5 ps under the margin.
+# without them. The margin covers flat timing, which reads the top's port paths about 7.5 ps worse than the
+# top alone does (its mean clock arrival, the ports' reference, takes in the slices' registers).
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 0
 export ROUTED_HOLD_MARGIN = 13

@@ -49,6 +49,7 @@ module crossbar_tb #(
     int min_rate_permille = 0;
     int check_slice = -1;
     int active_ports = 8'hFF;
+    int parent_units = 1;
     int errors = 0;
 
     initial begin
@@ -66,9 +67,13 @@ module crossbar_tb #(
         void'($value$plusargs("min_rate=%d", min_rate_permille));
         void'($value$plusargs("check_slice=%d", check_slice));
         void'($value$plusargs("active_ports=%h", active_ports));
+        void'($value$plusargs("parent_units=%d", parent_units));
         void'($urandom(seed));
         if (credit_delay < 1 || credit_delay > 8) begin
             $fatal(1, "credit_delay must be 1 to 8");
+        end
+        if (!(parent_units inside {1, 2, 4, 8})) begin
+            $fatal(1, "parent_units must be 1, 2, 4 or 8");
         end
     end
 
@@ -90,7 +95,34 @@ module crossbar_tb #(
         return word;
     endfunction
 
+    // With parent_units above 1, the ports' n-th words come in rounds: each round splits the eight ports at
+    // random into groups of parent_units, and every port of a group carries a unit of one parent for one slice
+    int round_slice [$][8];
+
+    function automatic int round_pick(int port, int round);
+        while (round_slice.size() <= round) begin
+            int order [8];
+            int entry [8];
+            int slice;
+            for (int p = 0; p < 8; p++) begin
+                order[p] = p;
+            end
+            order.shuffle();
+            for (int index = 0; index < 8; index++) begin
+                if (index % parent_units == 0) begin
+                    slice = $urandom_range(3);
+                end
+                entry[order[index]] = slice;
+            end
+            round_slice.push_back(entry);
+        end
+        return round_slice[round][port];
+    endfunction
+
     function automatic int pick_slice(int port);
+        if (parent_units > 1) begin
+            return round_pick(port, sequence_number[port]);
+        end
         if (rotate) begin
             return (port + sequence_number[port]) % 4;
         end
