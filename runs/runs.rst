@@ -479,3 +479,13 @@ Overflow and DRC are empty until the first routed run.
      - as ``3fcc9e7`` at 900 MHz; 1.0 GHz 64.092 mW, skew 41.6 ps, spare reach 26.26 / 21.05 um (miss)
      - release_1_7.rst
 
+   * - crossbar with a parent's four units on four ports at once
+     - top (crossbar unit testbench)
+     - bench
+     -
+     -
+     -
+     -
+     -
+     - 0.936 per slice and cycle, least slice 791 to 829 M/s (uniform: 0.967, 845 to 867), seeds 1 to 8
+     - crossbar_grouped_units.rst
