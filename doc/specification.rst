@@ -1144,11 +1144,19 @@ The islands are made at the end of global placement, after the scan chains are
 stitched. The level's core is cut into as many columns and rows as a pitch of at
 most 22 um (slice) or 25 um (top) needs, spread evenly, which gives a 5 by 6 grid
 of 19.9 by 19.4 um in the slice and a 12 by 12 grid of 23.6 um at the top. The
-middle of each grid cell takes an island when at least ten logic cells lie in
-that cell. The cells over the slices at the top take none, and neither do those
-beside the slice's SRAM row that see little but SRAM and halo. A channel between
-two SRAMs that holds enough logic, as their lower ends do, takes an island like
-any other point.
+middle of each grid cell takes an island when any logic cell lies in that cell.
+The cells over the slices at the top take none, and neither does a cell that
+SRAMs and their halos fill, where global placement has put no logic.
+
+Logic placed after this stage can still land where the grid put no island.
+Repair and port buffers do, above all beside fixed pins at the edge of the core.
+An island moved off its point also leaves the far corner of its cell further
+away. So the stage then takes points 1 um apart along every second row, on the
+free spans that the islands may use (below), and adds an island at the point
+furthest from every island centre until each point lies within ``SPARE_REACH``
+of one. That is 19 um, 1 um under the bound, to cover the spacing of the points.
+The grid keeps the islands even, and the added ones close its gaps, one or a
+few in each level. The stage prints how many it added.
 
 The rest of the level's count goes where a change is likeliest. Each point of
 the half-step lattice that has ten logic cells near it is scored by the flops of
@@ -1162,8 +1170,10 @@ enough for it. The stage finds the spans by query of the rows, the fixed cells
 (SRAMs and taps), the islands already placed and the hard blockages. The middle
 of the two rows must lie within 8 um of the point, and the island's start within
 16 um of it counted along x plus y. Where nothing fits, the stage doubles both
-and prints the island, so that a point at the edge of an arm moves inward. It
-stops with an error when an island still has no place, rather than leave it out.
+and prints the island, so that a point at the edge of an arm moves inward. A
+point that still has no place is printed and left out, and the added islands
+cover its area. The stage stops with an error when the grid or the added islands
+would need more than the level's count.
 
 ====================== ======================= ==============================
 Setting                Slice                   Top
@@ -1171,6 +1181,7 @@ Setting                Slice                   Top
 ``SPARE_ISLANDS``      36                      70
 ``SPARE_PITCH``        22 um                   25 um
 ``SPARE_SEARCH``       8 um                    8 um
+``SPARE_REACH``        19 um                   19 um
 ``SPARE_HOT``          ``u_merge.*``           ``u_control.u_regs.*``
                        ``u_release.*``         ``allocation*``
                                                ``u_release_merge.*``

@@ -253,14 +253,70 @@ foreach pattern $::env(SPARE_HOT) {
     }
     dict set unit_ranked $pattern [lsort -integer -decreasing -index 6 [lsort -integer -index 3 [lsort -integer -index 4 $ranked]]]
 }
-set candidates $points
+set hot_points {}
 for {set turn 0} {$turn < $island_count} {incr turn} {
     foreach pattern $::env(SPARE_HOT) {
         set ranked [dict get $unit_ranked $pattern]
         if {$turn < [llength $ranked]} {
-            lappend candidates [lindex $ranked $turn]
+            lappend hot_points [lindex $ranked $turn]
         }
     }
+}
+
+# Free row points, 1 um apart along every second row
+# Repair and port buffers come after this stage, also into grid cells that hold no logic yet, and an island moved
+# off its grid point leaves corners of its cell further away. So after the grid, islands are added at the free row
+# point furthest from any island until every one lies within SPARE_REACH of an island centre.
+set reach [expr {double($::env(SPARE_REACH))}]
+set row_points {}
+set point_gaps {}
+set row_number 0
+foreach y $row_ys {
+    if {[incr row_number] % 2 == 0} {
+        continue
+    }
+    set centre_y [expr {double($y + $row_height / 2) / $dbu}]
+    foreach span [free_spans $y] {
+        lassign $span lo hi
+        for {set x [expr {$lo + $dbu / 2}]} {$x < $hi} {incr x $dbu} {
+            lappend row_points [expr {double($x) / $dbu}] $centre_y
+            lappend point_gaps 1e9
+        }
+    }
+}
+
+proc add_centre {x y} {
+    upvar row_points row_points point_gaps point_gaps
+    set gaps {}
+    foreach {px py} $row_points gap $point_gaps {
+        set distance [expr {hypot($px - $x, $py - $y)}]
+        lappend gaps [expr {$distance < $gap ? $distance : $gap}]
+    }
+    set point_gaps $gaps
+}
+
+# The free row point furthest from every island, as a candidate, or none when all lie within reach. A point is
+# offered once, so that one with no room near it can't stall the loop.
+set offered_points {}
+proc uncovered_point {number} {
+    upvar row_points row_points point_gaps point_gaps reach reach dbu dbu offered_points offered_points
+    set worst -1
+    set worst_gap $reach
+    set position 0
+    foreach gap $point_gaps {
+        if {$gap > $worst_gap && ![dict exists $offered_points $position]} {
+            set worst $position
+            set worst_gap $gap
+        }
+        incr position
+    }
+    if {$worst < 0} {
+        return {}
+    }
+    dict set offered_points $worst 1
+    set x [lindex $row_points [expr {2 * $worst}]]
+    set y [lindex $row_points [expr {2 * $worst + 1}]]
+    return [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] cover c$number 0]
 }
 
 # Clock of the spare flops: the gate above the nearest gated flop, of the island's own unit for one placed for a
@@ -321,15 +377,34 @@ set lines {}
 set index 0
 set placed 0
 set taken {}
-set kinds {grid 0 hot 0}
-foreach point $candidates {
+set kinds {grid 0 cover 0 hot 0}
+set queue $points
+set stage grid
+set offered 0
+while {1} {
+    if {![llength $queue] && $stage ne "hot"} {
+        set point [uncovered_point $offered]
+        incr offered
+        if {[llength $point]} {
+            set stage cover
+            set queue [list $point]
+        } else {
+            set stage hot
+            set queue $hot_points
+        }
+    }
+    if {![llength $queue]} {
+        break
+    }
+    set point [lindex $queue 0]
+    set queue [lrange $queue 1 end]
     lassign $point x y kind i j unit
     if {$unit eq ""} {
         set unit *
     }
     if {$index >= $island_count} {
-        if {$kind eq "grid"} {
-            error "spares: the grid needs more than the $island_count islands set"
+        if {$kind ne "hot"} {
+            error "spares: the $kind points need more than the $island_count islands set"
         }
         break
     }
@@ -402,18 +477,22 @@ foreach point $candidates {
         $tie_net setDoNotTouch 1
     }
     block_rows $start $lower [expr {$start + $island_width}] [expr {$lower + 2 * $row_height}]
+    add_centre [expr {($start + $island_width / 2.0) / $dbu}] [expr {double($lower + $row_height) / $dbu}]
     incr index
 }
+set furthest [tcl::mathfunc::max 0.0 {*}$point_gaps]
+puts [format "spares: islands added to cover the rows: %d, of %d free row points the furthest is %.2f um from an island" \
+    [dict get $kinds cover] [expr {[llength $row_points] / 2}] $furthest]
 if {$index < $island_count} {
     error "spares: room for $index of the $island_count islands set"
 }
 set report [open $::env(REPORTS_DIR)/spares.txt w]
-puts $report [format "# %d islands (%d on a %d by %d grid of %.1f by %.1f um, %d where change is likeliest), %.3f um2 each" \
+puts $report [format "# %d islands (%d on a %d by %d grid of %.1f by %.1f um, %d to cover the rows, %d where change is likeliest), %.3f um2 each" \
     $index [dict get $kinds grid] $columns $rows [expr {2.0 * $half_x / $dbu}] [expr {2.0 * $half_y / $dbu}] \
-    [dict get $kinds hot] [expr {double($island_area) / $dbu / $dbu}]]
+    [dict get $kinds cover] [dict get $kinds hot] [expr {double($island_area) / $dbu / $dbu}]]
 puts $report [join $lines "\n"]
 close $report
 global_connect
-puts [format "spares: %d islands (%d grid, %d likeliest), %d spare cells, %.1f um2, %.2f%% of %.0f um2 of placed cells" \
-    $index [dict get $kinds grid] [dict get $kinds hot] $placed [expr {double($island_area) * $index / $dbu / $dbu}] \
+puts [format "spares: %d islands (%d grid, %d cover, %d likeliest), %d spare cells, %.1f um2, %.2f%% of %.0f um2 of placed cells" \
+    $index [dict get $kinds grid] [dict get $kinds cover] [dict get $kinds hot] $placed [expr {double($island_area) * $index / $dbu / $dbu}] \
     [expr {100.0 * $island_area * $index / $cell_area}] [expr {double($cell_area) / $dbu / $dbu}]]

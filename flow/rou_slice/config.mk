@@ -58,11 +58,14 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/rou_slice/global_place.tcl
 export SCAN_CHAINS = 8
 
 # Spare islands, about 2% of the routed standard-cell area (36 of 2.90 um2): one on each point of a grid of at
-# most 22 um that has logic around it, and the rest where the merge and release flops are densest
+# most 22 um that has logic around it, then more until every free row point lies within SPARE_REACH of one (1 um
+# under the 20 um bound, for the 1 um steps between the points), and the rest where the merge and release flops
+# are densest
 export SPARE_MIX = $(FLOW_DIR)/rou_slice/spare_mix.txt
 export SPARE_ISLANDS = 36
 export SPARE_PITCH = 22
 export SPARE_SEARCH = 8
+export SPARE_REACH = 19
 export SPARE_HOT = u_merge.* u_release.*
 export SPARE_CLOCK_GATE = u_clock_gate.u_icg
 

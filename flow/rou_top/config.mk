@@ -62,13 +62,15 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Spare islands, about 2% of the routed standard-cell area (70 of 2.87 um2): one on each point of a grid of at
-# most 25 um that has logic around it, and the rest where the register block, tag allocation and release merge
-# flops are densest
+# most 25 um that has logic around it, then more until every free row point lies within SPARE_REACH of one (1 um
+# under the 20 um bound, for the 1 um steps between the points), and the rest where the register block, tag
+# allocation and release merge flops are densest
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 export SPARE_MIX = $(TOP_FLOW)/spare_mix.txt
 export SPARE_ISLANDS = 70
 export SPARE_PITCH = 25
 export SPARE_SEARCH = 8
+export SPARE_REACH = 19
 export SPARE_HOT = u_control.u_regs.* allocation* u_release_merge.*
 export SPARE_CLOCK_GATE = *u_branch_gate.u_icg
 export SKIP_REPORT_METRICS = 1
