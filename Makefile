@@ -22,7 +22,8 @@
 #                      check's bad cases (make spare-pictures: each routed level with its spares)
 #   make bench-extra   the directed cases outside the locked testbench, in Verilator (make bench-extra-four-state:
 #                      the four-state simulator, make bench-extra-bad and bench-extra-bad-each: they must fail on
-#                      broken copies of the RTL)
+#                      broken copies of the RTL, make bench-extra-old-assertion: timeout_reuse must fail on the
+#                      slice assertions' old timeout check)
 #   make eco-cases     the cases of the metal-ECO scripts kept for the next fix (release 1.5's ECO builds from its commit)
 #
 # The tools behind each step, and their versions, are listed in tools/README.rst.
@@ -40,7 +41,7 @@ CI_OUT := build/ci
 	final-figures-cases idle-power idle-power-bad ci ci-function signoff handoff clean
 
 # Simulation
-bench bench-four-state bench-extra bench-extra-four-state bench-extra-bad:
+bench bench-four-state bench-extra bench-extra-four-state bench-extra-bad bench-extra-old-assertion:
 	$(MAKE) --no-print-directory -f tools/sim.mk $@
 
 # Protocol models
@@ -148,7 +149,7 @@ eco-cases:
 CI_FUNCTION := ci-function
 CI_LAYOUT := slice slice-equiv top check-plan early scan-shift scan-shift-bad spares-placed
 CI_SIM := reset-x reset-x-bad branch-gates branch-gates-bad final-figures-cases spares-cases bench-extra bench-extra-bad \
-	bench-extra-bad-each eco-cases
+	bench-extra-bad-each bench-extra-old-assertion eco-cases
 CI_GRADE := early-1g
 CI_STEPS := $(CI_FUNCTION) $(CI_LAYOUT) $(CI_SIM) $(CI_GRADE)
 

@@ -948,8 +948,15 @@ Errors and head timeouts
        in the first cycle after that one in which the slice has no completion
        error, so with completion errors in consecutive cycles it comes after
        them. ``LAST_ERROR`` then holds the timeout unless an error reported
-       later replaces it.
-     - ``errors``, ``timeout_meets_error``
+       later replaces it. The parent is freed by its release, so by the time
+       the event is reported its tag can already be handed out again, and
+       the event and ``LAST_ERROR`` then name a tag that has a new holder.
+       While a timeout's event waits, the slice starts no further timeout
+       release, so completion errors in every cycle delay the next timed-out
+       head.
+     - ``errors``, ``timeout_meets_error``, and extra bench, ``timeout_reuse``
+       run (heads of one slice timing out while two ports send it a
+       completion error in every cycle and their tags are handed out again)
    * - Heads of one slice that time out on one tick
      - They are released one at a time, lowest flow first, about 6 cycles
        apart when nothing else waits. At 128 flows the last one leaves about

@@ -76,7 +76,7 @@ files = [
     "tests/extra_bench/rou_extra_tb.sv",
 ]
 inc = ["rtl/include"]
-plusargs = ["+test=merge_drain", "+test=repeat_behind", "+test=timeout_errors", "+test=malformed", "+test=error_hold"]
+plusargs = ["+test=merge_drain", "+test=repeat_behind", "+test=timeout_errors", "+test=timeout_reuse", "+test=malformed", "+test=error_hold"]
 # Mutant runs flatten the design, so here the bench sees only its ports, and a same-cycle trial of the
 # error_hold run accepts the outcome of either order; make bench-extra runs it with the order probed
 defines = ["ROU_EXTRA_PORTS_ONLY"]

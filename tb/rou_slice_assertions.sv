@@ -104,11 +104,12 @@ module rou_slice_assertions #(
   int unsigned ticks_before_last = 0;
   int unsigned head_ticks_from [256];
   int unsigned ticks_as_head [256];
-  bit          released_known [256];
   int          parent_flow [256];
 
-  // Releases flagged as timed out whose timeout error has not been seen yet
+  // Releases flagged as timed out whose timeout error has not been seen yet, with the ticks each
+  // spent at the head. Completion errors can hold the error back until the parent has a new holder.
   bit          timeout_flagged [256];
+  int unsigned flagged_ticks [256];
   int          flagged_waiting = 0;
 
   // Quiet slice
@@ -144,7 +145,6 @@ module rou_slice_assertions #(
       flow_parents[flow].delete();
     end
     for (int parent = 0; parent < 256; parent++) begin
-      released_known[parent] = 0;
       parent_flow[parent] = -1;
       timeout_flagged[parent] = 0;
     end
@@ -184,7 +184,6 @@ module rou_slice_assertions #(
           end
           flow_parents[create_flow[0]].push_back(create_parent[0]);
           parent_flow[create_parent[0]] = create_flow[0];
-          released_known[create_parent[0]] = 0;
           void'(create_entry.pop_front());
           void'(create_parent.pop_front());
           void'(create_flow.pop_front());
@@ -214,9 +213,9 @@ module rou_slice_assertions #(
           end
         end
         ticks_as_head[srel_parent] = ticks_seen - head_ticks_from[srel_parent];
-        released_known[srel_parent] = 1;
         if (srel_info[19] === 1'b1) begin
           timeout_flagged[srel_parent] = 1;
+          flagged_ticks[srel_parent] = ticks_as_head[srel_parent];
           flagged_waiting++;
         end
         parent_flow[srel_parent] = -1;
@@ -225,9 +224,9 @@ module rou_slice_assertions #(
 
       // A timeout names a parent that waited four ticks at the head of its flow
       if (err_valid === 1'b1 && err_cause == 3'(CAUSE_TIMEOUT)) begin
-        timeout_after_four_ticks: assert (released_known[err_parent] && ticks_as_head[err_parent] >= TIMEOUT_TICKS)
+        timeout_after_four_ticks: assert (timeout_flagged[err_parent] && flagged_ticks[err_parent] >= TIMEOUT_TICKS)
           else $error("slice %s timed out parent %0d at edge %0d after %0d ticks at the head of its flow, at least %0d needed",
-                      slice_path, err_parent, edge_number, released_known[err_parent] ? ticks_as_head[err_parent] : 0,
+                      slice_path, err_parent, edge_number, timeout_flagged[err_parent] ? flagged_ticks[err_parent] : 0,
                       TIMEOUT_TICKS);
 
         // The release itself carries the timeout flag, at this edge or before

@@ -157,6 +157,8 @@ module rou_extra_tb;
   bit disp_pending;
   bit [143:0] disp_word;
   bit auto_units [int];
+  int unit_port;
+  int unit_delay;
   int hold_tag;
   int held_on_tag;
 
@@ -259,7 +261,7 @@ module rou_extra_tb;
     return {1'b1, 16'h0, 3'(cause), 2'b00, 10'(tag)};
   endfunction
 
-  // Every unit of a parent, on random ports, once its tag is back
+  // Every unit of a parent, on random ports or on unit_port, once its tag is back
   function automatic void send_all_units(int serial);
     rou_parent parent;
     parent = model.parents[serial];
@@ -270,7 +272,11 @@ module rou_extra_tb;
       if (length == 14'd0) begin
         length = 14'd1;
       end
-      void'(send(unit_word(serial, unit, 4'(random_below(8)), length), random_below(8), cycle + random_below(6)));
+      if (unit_port >= 0) begin
+        void'(send(unit_word(serial, unit, 4'(random_below(8)), length), unit_port, cycle + unit_delay));
+      end else begin
+        void'(send(unit_word(serial, unit, 4'(random_below(8)), length), random_below(8), cycle + random_below(6)));
+      end
     end
   endfunction
 
@@ -372,6 +378,48 @@ module rou_extra_tb;
     if (judged && dut.u_control.u_regs.error_valid !== 4'd0) begin
       error_seen_at.push_back(probe_edge);
       error_seen_slices.push_back(dut.u_control.u_regs.error_valid);
+    end
+  end
+`endif
+
+  // Ports of slice 1 while reuse_watch is set: timed-out releases whose cause 5 event has not come out,
+  // and whether their parent number was created and appended again before it did
+  bit reuse_watch;
+  bit reuse_waiting [256];
+  bit reuse_created [256];
+  bit reuse_appended [256];
+  int reuse_creates [$];
+  int reuse_events;
+  int reuse_after_create;
+  int reuse_after_append;
+
+`ifndef ROU_EXTRA_PORTS_ONLY
+  always @(negedge core_clk) begin
+    int parent;
+    if (reuse_watch) begin
+      // new_credit returns for the oldest create once it is appended
+      if (dut.u_slice1.new_credit === 1'b1 && reuse_creates.size() > 0) begin
+        parent = reuse_creates.pop_front();
+        reuse_appended[parent] = reuse_waiting[parent];
+      end
+      if (dut.u_slice1.new_valid === 1'b1) begin
+        parent = int'(dut.u_slice1.new_parent);
+        reuse_creates.push_back(parent);
+        reuse_created[parent] = reuse_waiting[parent];
+      end
+      if (dut.u_slice1.srel_valid === 1'b1 && dut.u_slice1.srel_info[19] === 1'b1) begin
+        parent = int'(dut.u_slice1.srel_parent);
+        reuse_waiting[parent] = 1;
+        reuse_created[parent] = 0;
+        reuse_appended[parent] = 0;
+      end
+      if (dut.u_slice1.err_valid === 1'b1 && dut.u_slice1.err_cause === 3'(CAUSE_TIMEOUT)) begin
+        parent = int'(dut.u_slice1.err_parent);
+        reuse_events++;
+        reuse_after_create += reuse_waiting[parent] & reuse_created[parent];
+        reuse_after_append += reuse_waiting[parent] & reuse_appended[parent];
+        reuse_waiting[parent] = 0;
+      end
     end
   end
 `endif
@@ -1179,6 +1227,121 @@ module rou_extra_tb;
     write_register(REG_HEAD_TIMEOUT, 32'd0);
   endtask
 
+  // Head timeouts held back behind completion errors while their tags go to new parents. Slice 1 is filled
+  // with single-unit parents that never get a unit, and from just before its heads expire two ports keep a
+  // range error (cause 3) of one waiting parent coming, so each cause 5 event waits in the slice's error
+  // buffer. Parents offered to the slice's empty last flow meanwhile take the freed tags.
+  localparam int REUSE_PERIOD = 600;
+  localparam int REUSE_LOST = 255;
+  localparam int REUSE_MORE = 120;
+  localparam longint REUSE_LIMIT = 40000;
+
+  // The later parents' units follow their tags by 30 cycles, so that a freed tag is often handed out and
+  // appended before a good unit breaks the run of errors and lets the held event out. The burst stops after
+  // 300 cycles because timeouts wait behind it, and the reference model allows a timeout only a short delay.
+  localparam int REUSE_UNIT_DELAY = 30;
+  localparam int REUSE_BURST = 150;
+
+  task automatic timeout_reuse();
+    int lost [$];
+    int ids [$];
+    int serial;
+    int target;
+    int last_timed;
+    int timed;
+    int flows;
+    longint written;
+    longint burst_from;
+    longint last_tag;
+    sub_case("timeout_held_behind_reuse");
+    wait_ports_idle();
+    step(20);
+    reuse_watch = 1;
+    write_register(REG_HEAD_TIMEOUT, REUSE_PERIOD);
+    written = last_ack_cycle;
+
+    // The heads enter late in the first tick period. They still expire on the fourth tick, but the
+    // reference model then allows their releases more delay behind the burst.
+    step(REUSE_PERIOD - 350);
+    flows = FLOWS_PER_SLICE - 1;
+    for (int index = 0; index < REUSE_LOST; index++) begin
+      dispatch(flow_in(1, index % flows), 1, 0, serial);
+      lost.push_back(serial);
+    end
+    while (!tag_edge.exists(lost[REUSE_LOST - 1]) && cycle < written + 2 * REUSE_PERIOD) begin
+      step(1);
+    end
+    last_tag = tag_edge.exists(lost[REUSE_LOST - 1]) ? tag_edge[lost[REUSE_LOST - 1]] : cycle;
+    $display("  %0d parents of slice 1 without units, tags back from edge %0d to %0d, HEAD_TIMEOUT written at edge %0d",
+             REUSE_LOST, tag_edge.exists(lost[0]) ? tag_edge[lost[0]] : -1, last_tag, written);
+    if (!tag_edge.exists(lost[REUSE_LOST - 1]) || last_tag - written >= REUSE_PERIOD - 40) begin
+      note("timeout_reuse: the parents without units were not all in within the first tick period");
+    end
+
+    // Range errors of the second parent in the last of those flows, whose head is released last
+    target = lost[2 * flows - 1];
+    burst_from = written + 4 * REUSE_PERIOD - 40;
+    for (int index = 0; index < REUSE_BURST; index++) begin
+      ids.push_back(send(unit_word(target, 2, 4'h3, 14'd64), 2, burst_from));
+      ids.push_back(send(unit_word(target, 2, 4'h5, 14'd65), 6, burst_from));
+    end
+    expected_errors[CAUSE_RANGE] += 2 * REUSE_BURST;
+
+    // Parents for the empty flow, whose units follow their tags on port 4
+    while (cycle < burst_from) begin
+      step(1);
+    end
+    unit_port = 4;
+    unit_delay = REUSE_UNIT_DELAY;
+    for (int index = 0; index < REUSE_MORE; index++) begin
+      dispatch(flow_in(1, flows), 1, 1, serial);
+    end
+    wait_ports_idle();
+    $display("  range errors taken from edge %0d to %0d", accept_edge[ids[0]], accept_edge[ids[ids.size() - 1]]);
+    while (model.outstanding() > 0 && cycle < written + REUSE_LIMIT) begin
+      step(10);
+    end
+    wait_ports_idle();
+    unit_port = -1;
+    unit_delay = 0;
+    step(40);
+    write_register(REG_HEAD_TIMEOUT, 32'd0);
+
+    // Every parent without units timed out once, the target only after the burst
+    timed = 0;
+    last_timed = lost[0];
+    foreach (lost[index]) begin
+      if (!release_info.exists(lost[index]) || !release_info[lost[index]][19]) begin
+        note($sformatf("timeout_reuse: parent %0d (tag %03x) not released with rel_info[19] set", lost[index],
+                       model.parents[lost[index]].tag));
+      end else begin
+        timed++;
+        if (release_edge[lost[index]] > release_edge[last_timed]) begin
+          last_timed = lost[index];
+        end
+      end
+    end
+    if (release_edge.exists(target) && release_edge[target] <= accept_edge[ids[ids.size() - 1]]) begin
+      note($sformatf("timeout_reuse: the target left at edge %0d, before the last range error at edge %0d",
+                     release_edge[target], accept_edge[ids[ids.size() - 1]]));
+    end
+    expected_errors[CAUSE_TIMEOUT] += REUSE_LOST;
+
+    $display("  %0d timed-out releases, %0d later parents released", timed, REUSE_MORE);
+
+    // The last timed-out release makes the last error event
+    expect_errors("timeout_reuse", last_error_value(CAUSE_TIMEOUT, model.parents[last_timed].tag),
+                  last_error_value(CAUSE_TIMEOUT, model.parents[last_timed].tag));
+`ifndef ROU_EXTRA_PORTS_ONLY
+    $display("  slice 1: %0d cause 5 events, %0d after their parent was created again, %0d after it was appended",
+             reuse_events, reuse_after_create, reuse_after_append);
+    if (reuse_after_append == 0) begin
+      note("timeout_reuse: no cause 5 event came out after its parent's next holder was appended");
+    end
+`endif
+    reuse_watch = 0;
+  endtask
+
   // Release 1.5: a unit length of zero is a malformed completion (cause 6), and ERROR_HOLD with the clear of
   // LAST_ERROR's valid bit
 
@@ -1955,6 +2118,10 @@ module rou_extra_tb;
       reserved_in_timeout_drain();
       known = 1;
     end
+    if (test_name == "timeout_reuse" || test_name == "all") begin
+      timeout_reuse();
+      known = 1;
+    end
     if (test_name == "malformed" || test_name == "all") begin
       zero_length_alone();
       zero_length_last_unit();
@@ -2026,6 +2193,8 @@ module rou_extra_tb;
     disp_word = '0;
     hold_tag = -1;
     held_on_tag = -1;
+    unit_port = -1;
+    unit_delay = 0;
     last_ack_cycle = 0;
     probe_edge = 0;
     write_seen_at = -1;
