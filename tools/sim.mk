@@ -100,8 +100,11 @@ bench-bad: $(VERILATOR_BENCH)
 # patches of tests/extra_bench/bad applied, and passes only when a run fails.
 EXTRA_BUILD := build/bench_extra
 EXTRA_TOP := rou_extra_tb
-EXTRA_FILES := tb/rou_ref_model.sv tb/rou_port_assertions.sv tests/extra_bench/rou_extra_tb.sv
-EXTRA_RUNS := merge_drain repeat_behind timeout_errors malformed error_hold
+# The slice assertions and the branch gate checks bind in as in make bench. The crossbar monitor reads the
+# locked testbench's measuring window, so it is left out.
+EXTRA_FILES := tb/rou_ref_model.sv tb/rou_port_assertions.sv tb/rou_slice_assertions.sv tb/rou_branch_gate_checks.sv \
+	tests/extra_bench/rou_extra_tb.sv
+EXTRA_RUNS := merge_drain repeat_behind timeout_errors timeout_reuse malformed error_hold
 EXTRA_VERILATOR := $(EXTRA_BUILD)/verilator/$(EXTRA_TOP)
 EXTRA_POPPY_FILES := $(EXTRA_BUILD)/poppy/files.f
 EXTRA_BAD := $(EXTRA_BUILD)/bad
@@ -130,7 +133,7 @@ define extra_loop
 	[ $$failed -eq 0 ] || { echo "$$failed run(s) failed"; exit 1; }
 endef
 
-.PHONY: bench-extra bench-extra-four-state bench-extra-bad
+.PHONY: bench-extra bench-extra-four-state bench-extra-bad bench-extra-old-assertion
 
 $(EXTRA_VERILATOR): $(BENCH_DESIGN) $(EXTRA_FILES) $(wildcard $(BENCH_INCLUDE)/*.vh) tools/sim.mk
 	$(call extra_build,$(EXTRA_BUILD)/verilator,$(BENCH_DESIGN),$(BENCH_INCLUDE))
@@ -156,3 +159,19 @@ bench-extra-bad:
 	@if ( $(call extra_loop,$(EXTRA_BAD)/verilator,$(EXTRA_BAD)/verilator/$(EXTRA_TOP)) ); then \
 		echo "bench-extra-bad: every run passed on the patched RTL, so the cases miss the fault"; exit 1; \
 	else echo "bench-extra-bad: a run fails on the patched RTL, as it must"; fi
+
+# timeout_reuse must fail on timeout_after_four_ticks with the slice assertions' timeout check as it was
+OLD_ASSERTION_BUILD = $(EXTRA_BUILD)/old_assertion
+OLD_ASSERTION_FILE = $(OLD_ASSERTION_BUILD)/tb/rou_slice_assertions.sv
+
+bench-extra-old-assertion:
+	rm -rf $(OLD_ASSERTION_BUILD)
+	mkdir -p $(OLD_ASSERTION_BUILD)/tb
+	cp tb/rou_slice_assertions.sv $(OLD_ASSERTION_FILE)
+	patch -d $(OLD_ASSERTION_BUILD) -p1 -s --no-backup-if-mismatch < tests/cases/slice_assertions/timeout_held_back.patch
+	@if $(MAKE) --no-print-directory -f tools/sim.mk bench-extra EXTRA_BUILD=$(OLD_ASSERTION_BUILD) EXTRA_RUNS=timeout_reuse \
+		EXTRA_FILES="$(subst tb/rou_slice_assertions.sv,$(OLD_ASSERTION_FILE),$(EXTRA_FILES))"; then \
+		echo "bench-extra-old-assertion: timeout_reuse passed with the old timeout check"; exit 1; fi
+	@grep -m1 'timeout_after_four_ticks' $(OLD_ASSERTION_BUILD)/verilator/timeout_reuse.log \
+		|| { echo "bench-extra-old-assertion: timeout_reuse failed, but not on timeout_after_four_ticks"; exit 1; }
+	@echo "bench-extra-old-assertion: timeout_reuse fails on the old timeout check, as it must"
