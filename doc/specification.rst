@@ -707,6 +707,15 @@ the flops of one branch gate in a row, since a shift path between flops under
 different branch gates shares only the tree above the gates and needs more
 hold delay (release 1.1 put 4,353 hold cells on such paths).
 
+A top chain starts with its flops of the test clock mux's domain, so a
+``scan_in`` port can reach a ``cfg_clk`` flop's SI pin. In ``func`` that flop
+never captures SI, because ``scan_en`` is 0, but the kit's scan flops time SI
+whatever SE holds, and the bound on the crossing between the clocks would count
+the port's ``core_clk`` budget and clock latency as data delay. That leaves no
+room for the hold cells that ``shift`` puts on the same wire, so the ``func``
+SDC declares the paths from ``scan_in`` to ``cfg_clk`` false. ``shift`` times
+them on ``core_clk``.
+
 Floorplan
 ---------
 
