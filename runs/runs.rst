@@ -489,3 +489,13 @@ Overflow and DRC are empty until the first routed run.
      -
      - 0.936 per slice and cycle, least slice 791 to 829 M/s (uniform: 0.967, 845 to 867), seeds 1 to 8
      - crossbar_grouped_units.rst
+   * - timeout events held back past the reuse of their tag
+     - slice (assertions), top (extra bench)
+     - bench, mutants
+     -
+     -
+     -
+     -
+     -
+     - ``timeout_reuse`` passes, fails on the old check; mutants 28 of 30, 18 of 20 (as before)
+     - timeout_reuse.rst
