@@ -710,11 +710,13 @@ hold delay (release 1.1 put 4,353 hold cells on such paths).
 A top chain starts with its flops of the test clock mux's domain, so a
 ``scan_in`` port can reach a ``cfg_clk`` flop's SI pin. In ``func`` that flop
 never captures SI, because ``scan_en`` is 0, but the kit's scan flops time SI
-whatever SE holds, and the bound on the crossing between the clocks would count
-the port's ``core_clk`` budget and clock latency as data delay. That leaves no
-room for the hold cells that ``shift`` puts on the same wire, so the ``func``
-SDC declares the paths from ``scan_in`` to ``cfg_clk`` false. ``shift`` times
-them on ``core_clk``.
+whatever SE holds, and the 1 ns bound on the crossing between the clocks counts
+the port's input delay (its ``core_clk`` budget and the reference register's
+clock latency) as data delay. That leaves no room for the hold cells that
+``shift`` puts on the same wire. From the ``scan_in`` ports the ``func`` SDC
+therefore bounds the crossing at 1 ns plus the port's budget and the 595 ps
+insertion-delay limit (2,040 ps at 900 MHz). ``shift`` times these paths on
+``core_clk``.
 
 Floorplan
 ---------
