@@ -86,14 +86,6 @@ set_input_delay {*}$core_outside -min 0 $test_inputs
 set_output_delay {*}$core_outside -max $::grade_test_budget [get_ports scan_out[*]]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out[*]]
 
-# A top chain starts with flops of the register port's domain, so scan_in reaches cfg_clk flops at their SI pins,
-# which no flop captures in this mode. The crossing bound below counts the port's input delay, its budget and the
-# reference register's clock latency, as data delay, which left no room for the hold cells that shift needs on
-# that wire. From these ports the bound takes the budget and the insertion-delay limit (595 ps) on top of the
-# crossing's 1 ns.
-set_max_delay [expr {1000 + $::grade_test_budget + 595}] -ignore_clock_latency -from [get_ports scan_in[*]] \
-    -to [get_clocks cfg_clk]
-
 # Clock crossing
 # The register port crosses by a four-phase handshake through two-flop synchronizers, with address and data held
 # while the request is high. Each direction is bounded to 1 ns of data delay instead of a cycle of either clock.

@@ -707,16 +707,13 @@ the flops of one branch gate in a row, since a shift path between flops under
 different branch gates shares only the tree above the gates and needs more
 hold delay (release 1.1 put 4,353 hold cells on such paths).
 
-A top chain starts with its flops of the test clock mux's domain, so a
-``scan_in`` port can reach a ``cfg_clk`` flop's SI pin. In ``func`` that flop
-never captures SI, because ``scan_en`` is 0, but the kit's scan flops time SI
-whatever SE holds, and the 1 ns bound on the crossing between the clocks counts
-the port's input delay (its ``core_clk`` budget and the reference register's
-clock latency) as data delay. That leaves no room for the hold cells that
-``shift`` puts on the same wire. From the ``scan_in`` ports the ``func`` SDC
-therefore bounds the crossing at 1 ns plus the port's budget and the 595 ps
-insertion-delay limit (2,040 ps at 900 MHz). ``shift`` times these paths on
-``core_clk``.
+A top chain starts with its flops of the test clock mux's domain, and when it
+does, a lockup latch on ``core_clk`` stands between ``scan_in`` and the first of
+them. ``scan_in`` thus reaches only ``core_clk`` logic. In ``func`` a port path
+into the mux's domain would be a crossing, whose 1 ns bound counts the port's
+input delay (its budget and the reference register's clock latency) as data
+delay, and the kit's scan flops time SI whatever SE holds, so the hold cells
+that ``shift`` needs on that wire would fail ``func`` setup.
 
 Floorplan
 ---------
