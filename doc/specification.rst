@@ -707,13 +707,14 @@ the flops of one branch gate in a row, since a shift path between flops under
 different branch gates shares only the tree above the gates and needs more
 hold delay (release 1.1 put 4,353 hold cells on such paths).
 
-A top chain starts with its flops of the test clock mux's domain, and when it
-does, a lockup latch on ``core_clk`` stands between ``scan_in`` and the first of
-them. ``scan_in`` thus reaches only ``core_clk`` logic. In ``func`` a port path
-into the mux's domain would be a crossing, whose 1 ns bound counts the port's
-input delay (its budget and the reference register's clock latency) as data
-delay, and the kit's scan flops time SI whatever SE holds, so the hold cells
-that ``shift`` needs on that wire would fail ``func`` setup.
+A chain takes its flops of the test clock mux's domain first, since the
+register port sits at the south end, but a top chain starts with one
+``core_clk`` flop ahead of them, so that ``scan_in`` reaches only ``core_clk``
+logic. In ``func`` a port path into the mux's domain would be a crossing, whose
+1 ns bound counts the port's input delay (its budget and the reference
+register's clock latency) as data delay, and the kit's scan flops time SI
+whatever SE holds, so the hold cells that ``shift`` needs on that wire would
+fail ``func`` setup.
 
 Floorplan
 ---------

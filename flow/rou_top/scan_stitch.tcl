@@ -115,19 +115,16 @@ proc add_lockup {block master after_flop} {
     return $out
 }
 
-# Lockup latch at the start of a segment, clocked like the segment's first flop (or by clock_flop's clock), so
-# that the slice's last flop and the top's first flop never sample on the same edge
-proc add_lockup_before {block master first_flop in_net {clock_flop ""}} {
+# Lockup latch at the start of a segment, clocked like the segment's first flop, so that the slice's last flop
+# and the top's first flop never sample on the same edge
+proc add_lockup_before {block master first_flop in_net} {
     set latch [odb::dbInst_create $block $master "scan_lockup_$::lockup_count"]
     incr ::lockup_count
     lassign [centre $first_flop] x y
     $latch setLocation $x $y
     $latch setPlacementStatus PLACED
     [$latch findITerm D] connect $in_net
-    if {$clock_flop eq ""} {
-        set clock_flop $first_flop
-    }
-    [$latch findITerm CLK] connect [[$clock_flop findITerm CLK] getNet]
+    [$latch findITerm CLK] connect [[$first_flop findITerm CLK] getNet]
     set out [odb::dbNet_create $block "scan_lockup_net_$::lockup_count"]
     [$latch findITerm Q] connect $out
     return $out
@@ -289,6 +286,14 @@ foreach sink $sinks {
     set keyed [lsort -real -index 1 $keyed]
     set keyed [lsort -integer -index 0 $keyed]
     set keyed [lmap item $keyed { lreplace $item 1 1 }]
+
+    # A chain that would start in the test clock mux's domain starts with its first core_clk flop instead, so
+    # that scan_in only ever reaches core_clk logic. A port path into that domain would be a crossing, whose
+    # 1 ns bound in func counts the port's budget and clock latency as data delay.
+    set first_core [lsearch -exact -index 3 $keyed core_clk]
+    if {$kind ne "segment" && $first_core > 0} {
+        set keyed [linsert [lreplace $keyed $first_core $first_core] 0 [lindex $keyed $first_core]]
+    }
     set groups [llength [lsort -unique [lmap item $keyed { lindex $item 4 }]]]
 
     set latches 0
@@ -311,15 +316,6 @@ foreach sink $sinks {
         }
     } else {
         set net [port_net $block "scan_in\[$index\]"]
-
-        # A top chain that starts in the test clock mux's domain takes a latch on core_clk ahead of it, so that
-        # scan_in only ever reaches core_clk logic. A port path into that domain would be a crossing, whose
-        # 1 ns bound in func counts the port's budget and clock latency as data delay.
-        set first_core [lsearch -exact -index 3 $keyed core_clk]
-        if {[llength $keyed] > 0 && [lindex $keyed 0 3] ne "core_clk" && $first_core >= 0} {
-            set net [add_lockup_before $block $lockup_master [lindex $keyed 0 2] $net [lindex $keyed $first_core 2]]
-            incr latches
-        }
     }
     set previous ""
     set previous_root ""
