@@ -1915,10 +1915,11 @@ therefore synthesis and repair at the grade's period, with the margins of the
 
 The floorplan, SRAM places and pins stay as they are, since no failing path is
 a wire. The pin placer puts each pin by the placement of the logic behind it,
-so the grade places every pin of both levels from a pin plan of the 900 MHz
-grade's (``pin_plan.txt`` of each level, written from its hand-off LEF) and
-fixes it there; the grade's first build, without the plan, moved 891 of the
-top's signal pins along their edges. Repair may use SLVT cells, as in the 900 MHz grade, on paths whose
+so both grades place every pin of both levels from the pin plan, the pins of
+release 1.6 (``pin_plan.txt`` of each level, written from the 900 MHz grade's
+hand-off LEF), and fix them there. The 1.0 GHz grade's first build, without the
+plan, moved 891 of the top's signal pins along their edges, and a change of the
+900 MHz placement moves its pins the same way. Repair may use SLVT cells, as in the 900 MHz grade, on paths whose
 setup slack is under the repair's margin, and power recovery moves cells back
 to a higher threshold on paths with more than its margin, so SLVT cells stand
 only where setup needs them. Every setup repair is followed by hold repair at

@@ -41,11 +41,9 @@ export CORE_AREA = 2.16 2.16 101.52 118.80
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/common/dont_use.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/rou_slice/pins.tcl
 
-# The 1.0 GHz grade places its pins where the 900 MHz grade has them (flow/common/pin_plan.tcl), since the pin
-# placer follows the placement, which differs between the grades
-ifeq ($(GRADE),1g)
+# Both grades place their pins from the pin plan, the pins of release 1.6 (flow/common/pin_plan.tcl), since the
+# pin placer follows the placement, which moves with any change before it
 export PIN_PLAN = $(FLOW_DIR)/rou_slice/pin_plan.txt
-endif
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/rou_slice/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08

@@ -47,11 +47,9 @@ export TOP_SLICE_M8 ?= 0.4 0.275 1.35 0.605
 # Pins
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 
-# The 1.0 GHz grade places its pins where the 900 MHz grade has them (flow/common/pin_plan.tcl), since the pin
-# placer follows the placement, which differs between the grades
-ifeq ($(GRADE),1g)
+# Both grades place their pins from the pin plan, the pins of release 1.6 (flow/common/pin_plan.tcl), since the
+# pin placer follows the placement, which moves with any change before it
 export PIN_PLAN = $(TOP_FLOW)/pin_plan.txt
-endif
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 
