@@ -73,6 +73,12 @@ one figure of the 900 MHz hand-off comparison (1.08 ps of optimism on ``scan_out
 gives each with its cause. Release 1.7 was first declared at ``3fcc9e7``, whose 1.0 GHz pins were not 1.6's and
 whose 1.0 GHz power read 65.957 mW; ``480877a`` supersedes it.
 
+The commits after ``480877a`` are not a release yet. They add the spare stage's cover step, the start of a top
+chain on a ``core_clk`` flop, the pin plan at both grades, the testbench lock's corrected slice assertions with
+the extra bench's ``timeout_reuse`` run, and five behaviours that the interface and the specification now state.
+Their release run at ``b0f6baf`` stopped at the 900 MHz top's sign-off, on a crossing entry that no longer
+matched, which ``93196b7`` takes out (``runs/release_1_7.rst``, After 480877a).
+
 Release 1.6
 -----------
 

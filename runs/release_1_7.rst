@@ -7,6 +7,164 @@ grades (specification, Release 1.7: the 1.0 GHz speed grade). No RTL changes: th
 (``runs/speed_grade_1g.rst``) found every failing path of 1.6 at 1.0 GHz to be cells inside one unit, and
 synthesis and repair at the grade's period closed them all.
 
+Release 1.7 is declared at ``480877a``; it was first declared at ``3fcc9e7``, whose 1.0 GHz pins were not 1.6's.
+The first section below records the work after ``480877a``, which is not yet released: its release run was cut
+short (below). The sections after it keep the record of the run at ``480877a`` and of the trials before it.
+
+After 480877a
+-------------
+
+Five things changed after ``480877a``:
+
+* The spare stage adds islands after the grid until every free row point lies within 19 um of an island centre
+  (specification, Spare cells). At ``480877a`` the 1.0 GHz grade's fixed pins drew a repair buffer to the east
+  edge of the slice, 21.05 um from an island, and one to the west end of the top's horizontal arm, 26.26 um
+  away, in grid cells that held no logic when the islands were made.
+* A top chain that would start in the test clock mux's domain starts with one ``core_clk`` flop. The layouts of
+  the new islands put the register port's flops at the head of three top chains at 900 MHz. In ``func`` the
+  path from ``scan_in`` to such a flop's SI pin is a crossing, whose 1 ns bound counted the port's budget and
+  clock latency (932.5 ps together) as data delay, and ``shift``'s hold cells on the wire took it to -237 ps at
+  SS in the top's sign-off. ``480877a`` had the same order, but no hold cell on those wires.
+* Both grades place their pins from the pin plan, release 1.6's pins. The 900 MHz grade had left them to the pin
+  placer, which follows the placement, and with the new islands it moved 1,081 of the top's 1,126 signal pins.
+* The slice assertions are the testbench lock's corrected file, and the extra bench has the ``timeout_reuse`` run
+  (``runs/timeout_reuse.rst``).
+* The interface and the specification state five port-visible behaviours that were open, and the crossbar's
+  grouped-units rate (``runs/crossbar_grouped_units.rst``). No layout depends on them.
+
+Trials before the run
+~~~~~~~~~~~~~~~~~~~~~
+
+Each trial built both grades' layouts in a working checkout; the flows repeat exactly, so the last trial's
+layouts are the release run's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Trial
+     - Result
+     - Decision
+   * - A: the islands' cover step
+     - spare reach 14.70 / 17.09 um (900 MHz slice / top) and 14.70 / 16.92 um (1.0 GHz); flat setup +20.6 and
+       +29.8 ps, skew 91.3 and 63.3 ps; the 900 MHz top's sign-off slack fails at -237 ps on ``scan_in[34]`` to
+       ``u_control.u_cfg_port.read_data[20]``/SI, and its hand-off view of that path is 896 ps off
+     - keep the islands, mend the chain head
+   * - B: that path false in ``func``
+     - the top's slack passes (+67.7 ps), but sign-off's ``constrained`` check fails: every crossing must keep a
+       bound
+     - not taken
+   * - C: a bound of 1 ns plus the budget and 595 ps (2,040 ps) from ``scan_in``
+     - flat setup +70.9 and +51.5 ps, skew 67.1 and 44.3 ps; early sign-off fails ``sdc`` (a ``set_max_delay`` over
+       1 ns) and, where no chain starts in that domain, ``exceptions`` (a bound that matches no path)
+     - not taken
+   * - D: a lockup latch on ``core_clk`` ahead of such a chain
+     - the negative-level latch, fed from the port, borrows 132.7 ps in ``func`` at SS, and flat setup reads 0.0 ps
+     - not taken
+   * - E: the chain's first ``core_clk`` flop at its head
+     - 900 MHz flat setup +70.9 ps, skew 66.1 ps, the top's sign-off slack +86.1 ps; 1.0 GHz as trial A (no
+       chain starts in that domain there)
+     - taken (``7e2f4e7``), but 1,081 of the 900 MHz top's signal pins stood off the pin plan
+   * - F: the pin plan at both grades
+     - 900 MHz flat setup +57.5 ps, hold +12.9 ps at FF, skew 54.5 ps, every pin of both levels on the plan; 1.0 GHz
+       as trial A
+     - taken (``b0f6baf``)
+
+The run at b0f6baf
+~~~~~~~~~~~~~~~~~~
+
+A clean clone of ``b0f6baf`` with the locked limits beside it ran ``make -j2 signoff RECORD=1``. It built both
+grades' layouts, which are the last trials' (the 900 MHz flat figures below agree to the last digit), and the
+900 MHz slice's sign-off gave SIGNOFF PASS (28 passed). The 900 MHz top's sign-off then failed on one check,
+``crossings``: its entry for the slices' ``scan_out`` into segment-head lockup latches of the register port's
+domain matched no crossing, since in these layouts no segment starts in that domain. The run stopped there, so
+neither grade's own checks nor the 1.0 GHz sign-off ran in it. ``make handoff`` ran after it and failed its GDS
+read-back (Misses).
+
+``93196b7`` takes that entry out of the 900 MHz top's configuration alone (in the 1.0 GHz layout such segments
+remain, and sign-off's ``crossings`` check passes there on the trial build). The clone was moved to it, and on the
+same layouts the 900 MHz top's sign-off and the 900 MHz own checks ran again. On them the top gives SIGNOFF OPEN on the
+completion goal alone (28 passed), and the grade's own checks pass: flat timing, the final-layout figures, the
+scan shift through all 36 chains of the routed netlists, the reset check on them, idle power and the spare
+report, each with its bad cases failing as they must. The own checks' cell-origin, hold-class and clock-tree
+reports were not run. ``runs/signoff.csv`` was not renewed (Misses).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (900 MHz)
+     - ``480877a``
+     - ``b0f6baf`` / ``93196b7``
+   * - flat setup, SS, func
+     - +31.4 ps
+     - +57.5 ps
+   * - flat hold, SS / FF
+     - +34.0 / +12.9 ps
+     - +32.2 / +12.9 ps
+   * - skew, SS / FF
+     - 47.0 / 36.6 ps
+     - 54.5 / 34.0 ps
+   * - insertion delay, SS
+     - 520.0 ps
+     - 499.4 ps
+   * - tap spread, SS / FF
+     - 1.2 ps
+     - 0.5 / 0.2 ps
+   * - clock-pin slew, SS
+     - 57.1 ps
+     - 57.2 ps
+   * - sign-off, slice / top (setup, hold)
+     - PASS (+84.2, +12.8 ps) / OPEN on the goal (+97.9, +15.9 ps)
+     - PASS (+86.1, +12.4 ps) / OPEN on the goal (+73.1, +15.9 ps)
+   * - standard-cell power at full load, TT; idle at TT / SS
+     - 57.936 mW; 2.98% / 4.54%
+     - 58.402 mW; 2.91% / 4.71%
+   * - static drop, top / slice / both
+     - 1.616% / 0.169% / 1.78%
+     - 1.614% / 0.182% / 1.80%
+   * - hold cells, top / block (cell area)
+     - 3.48% / 2.58%
+     - 3.59% / 2.56%
+   * - SLVT, top / block
+     - 0.86% / 1.16%
+     - 1.12% / 1.84%
+   * - spares, top / slice: share, farthest cell
+     - 2.41% / 2.30%; 16.82 / 19.31 um
+     - 2.54% / 2.32%; 16.98 / 14.70 um
+   * - scan chains
+     - 961 to 978 flops
+     - 961 to 978 flops, shifted through in the routed netlists
+   * - pins
+     - 1.6's
+     - every signal pin of both levels at the plan's place (final DEFs); the top's east M6 pins reach 1 nm past
+       the die
+
+The 1.0 GHz figures of the trial build (trial A's layouts, which the run at ``b0f6baf`` built again but did not
+sign off): flat setup +29.8 ps, hold +33.0 / +12.8 ps (SS / FF), skew 63.3 / 45.2 ps, insertion 499.4 ps, taps
+0.4 ps, clock-pin slew 57.1 ps, spare reach 14.70 um (slice) and 16.92 um (top). The skew misses the grade's
+50 ps release target: the descriptor SRAMs sit at 401 ps, 25 ps ahead of the spine by design, and the top's
+registers spread from 435 to 465 ps in this tree (41.6 ps at ``480877a``).
+
+Misses of the work after 480877a
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* No release run has passed at one commit since ``480877a``: the 1.0 GHz sign-off, both grades' own checks in
+  one run, and ``runs/signoff.csv`` for the new layouts are still to do (``make -j2 signoff RECORD=1`` at the
+  head of this work). The committed ``runs/signoff.csv`` holds ``480877a``'s figures, so a run without
+  ``RECORD=1`` is held to the old layouts.
+* The 900 MHz hand-off's GDS read-back fails: the top's outline is 283.425 um wide against a die of 283.424 um.
+  The pin plan's M6 pins are 0.069 um long with their centres on half nanometres, the pin placer makes them
+  0.070 um, and on the east edge they reach 1 nm past the die. The same plan placed the 1.0 GHz pins at
+  ``480877a``, where the read-back passed; why the two differ was not found in this session.
+* Flat skew at SS misses the 50 ps release target at 1.0 GHz (63.3 ps) and at 900 MHz (54.5 ps), within the
+  specification's 100 ps.
+* The crossbar's grouped-units rate, the held-back timeout event and the 32-flow ``timeout_errors`` run are in
+  their own records.
+
+The run at 480877a
+------------------
+
 Every 1.7 figure here comes from one run on a clean clone of ``480877a`` with the locked limits beside it, unless
 a row names another: ``make -j2 signoff RECORD=1`` (5,154 s, the two grades' layouts side by side) and then ``make handoff``.
 The sign-off run went through every step but its last, the spare report of the 1.0 GHz levels, which failed

@@ -499,3 +499,23 @@ Overflow and DRC are empty until the first routed run.
      -
      - ``timeout_reuse`` passes, fails on the old check; mutants 28 of 30, 18 of 20 (as before)
      - timeout_reuse.rst
+   * - after ``480877a``: trials A to F (islands' cover step, scan_in crossing, chain head, pin plan at 900 MHz)
+     - both grades
+     - routing, flat timing, top sign-off slack
+     - 900 MHz: +20.6 (A), +70.9 (C, E), 0.0 (D, latch borrowing), +57.5 (F) flat; 1.0 GHz +29.8 (A, E, F)
+     -
+     - +12.9 (900 MHz), +12.8 (1.0 GHz) at FF
+     - 0
+     -
+     - spare reach 14.70 / 17.09 um (900 MHz), 14.70 / 16.92 um (1.0 GHz); skew 54.5 and 63.3 ps (F)
+     - release_1_7.rst
+   * - release run at ``b0f6baf`` (clean clone), 900 MHz top again at ``93196b7``
+     - both grades built, 900 MHz signed off
+     - sign-off (900 MHz), hand-off
+     - +57.5 (flat, 900 MHz)
+     - 0
+     - +12.9 (flat, FF)
+     - 0
+     - 0
+     - 900 MHz slice PASS; top failed ``crossings`` on a stale entry, run again at ``93196b7``; hand-off GDS 1 nm past the die
+     - release_1_7.rst

@@ -29,9 +29,22 @@ one buffer at each level. The 1.0 GHz grade meets its timing, clock, drop, pin, 
 file comes from that run unless its row names another; the run record (`runs/release_1_7.rst`) gives both grades
 against 1.6, the trials and the misses. Release 1.7 was first declared at `3fcc9e7`, whose 1.0 GHz pins were not
 1.6's; `480877a` supersedes it. CI (`.ci/run` on a clean clone of `480877a`, beside the release run) passed its
-20 steps in 11 min 58 s, in four lanes (`make ci`, below). The commits after `480877a` change documents, records and
-pictures only. Release 1.6 is built from `c0b274c`, and earlier releases from their own commits
+20 steps in 11 min 58 s, in four lanes (`make ci`, below). The work after `480877a` is described in the next paragraph. Release 1.6 is built from `c0b274c`, and earlier releases from their own commits
 (`doc/release_notes.rst`).
+
+**Work after `480877a`, not yet released.** The spare islands now cover every free row point within 19 um (the 1.0
+GHz reach miss, 14.70 and 16.92 um in the trial build), a top chain starts with a `core_clk` flop (a `func`
+crossing from `scan_in` into the register port's domain failed the 900 MHz top's setup by 237 ps in a trial), both
+grades place their pins from the pin plan, the slice assertions are the testbench lock's corrected ones with the
+extra bench's new `timeout_reuse` run, and the interface and the specification state five behaviours that were
+open. A clean-clone release run at `b0f6baf` built both grades and signed off the 900 MHz slice (PASS); the 900 MHz
+top's sign-off failed on a stale crossing entry, which `93196b7` takes out. On the same layouts the 900 MHz top
+then gave SIGNOFF OPEN on the completion goal alone (setup +73.1 ps, hold +15.9 ps), and the grade's own checks
+passed: flat setup +57.5 ps, hold +12.9 ps at FF, skew 54.5 ps, drop 1.80%, 58.402 mW at full load, every pin on
+the plan. The 1.0 GHz grade's sign-off, a whole run at one commit and the 900 MHz hand-off's GDS read-back (1 nm of
+pin past the die's east edge) are open. The figures are in `runs/release_1_7.rst` (After 480877a); the table below
+is still `480877a`'s. CI (`.ci/run` on a clean clone of `b0f6baf` with an empty HOME) passed its 21 steps in 11 min
+54 s.
 
 ![The 1.0 GHz top's static drop at its VDD terminals, worst in each 2 um square, blue at 0 to red at 2%: the four hot points are the slices' supply terminals](runs/rou_top_1g_drop.png)
 
@@ -122,9 +135,15 @@ Open:
 - At 1.0 GHz the locked bench's `resets` run ends by its fixed watchdog of 150,000 cycles on the netlists and on
   the RTL as Yosys reads it (164,303 cycles needed on the final netlist), so the 1.0 GHz top's `gatesim` fails that
   run and its `mutants` draw is not judged (`signoff/pending`).
-- The 1.0 GHz spare report's reach: with the pins fixed, one repair buffer of the slice stands 21.05 um from its
-  nearest island and one of the top 26.26 um, against 20 um; `make signoff` stops there, at its last step.
-- The 900 MHz top's SS Liberty view is 1.08 ps optimistic on `scan_out`, over the hand-off check's 1.0 ps.
+- At `480877a`, the 1.0 GHz spare report's reach: with the pins fixed, one repair buffer of the slice stands
+  21.05 um from its nearest island and one of the top 26.26 um, against 20 um. The work after `480877a` closes it
+  in the trial build (14.70 and 16.92 um) but has no release run yet.
+- At `480877a`, the 900 MHz top's SS Liberty view is 1.08 ps optimistic on `scan_out`, over the hand-off check's
+  1.0 ps. The hand-off of the run at `b0f6baf` compares every view figure within tolerance (-5.50 to +0.33 ps),
+  but its GDS read-back fails by 1 nm of pin past the top's east edge.
+- The work after `480877a` has no release run at one commit: the 1.0 GHz sign-off, both grades' own checks and
+  `runs/signoff.csv` for the new layouts are to do. Flat skew of the new layouts misses the 50 ps release target
+  (54.5 ps at 900 MHz, 63.3 ps at 1.0 GHz in the trial build).
 - Surviving mutants of sign-off's draw: in the top 12 and 28 and 106 and 107; in the slice 3 and 19 (only 3 at
   1.0 GHz) and 93 and 109. Each is named with its test or reason in `runs/mutant_survivors.rst`.
 
@@ -139,6 +158,10 @@ Known weaknesses and margins:
 - A spare flop serves only registers under its own gate (`doc/integration.rst`).
 - The Liberty views cannot bound the reset pins, which the SDC bounds with `set_max_delay`.
 - The lock check reads N/A in a clone that has no locked limits beside it; with them beside it, it passes.
+- The locked reference model allows a timed-out head a fixed time after the slice's previous timed release, and
+  places the timeout in `LAST_ERROR` no later than the release, although completion errors can hold both back;
+  the extra bench's `timeout_errors` run fails at 32 flows per slice, whose flow numbers lie beyond 32
+  (`runs/timeout_reuse.rst`).
 
 ## RTL freeze
 
@@ -158,9 +181,9 @@ a failing test, named in its commit message, and coverage runs in CI.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in four lanes side by side (the fourth places the 1.0 GHz levels and runs sign-off's checks before routing, `make early-1g`): sign-off's lock, design, bench, coverage and mutant checks; the slice flow through placement with its layout checks, the slice's equivalence proof, the top flow through placement, the floorplan and scan check with its bad cases, early sign-off of both levels, the scan shift check with its bad case and the spare report on both placed levels; the reset and branch-gate checks with their bad cases, the bad cases of the final-layout figures, the spare report's cases, the extra bench with its bad cases (release 1.5's five broken copies each alone) and the cases of the metal-ECO scripts |
+| `make ci` | the test command, in four lanes side by side (the fourth places the 1.0 GHz levels and runs sign-off's checks before routing, `make early-1g`): sign-off's lock, design, bench, coverage and mutant checks; the slice flow through placement with its layout checks, the slice's equivalence proof, the top flow through placement, the floorplan and scan check with its bad cases, early sign-off of both levels, the scan shift check with its bad case and the spare report on both placed levels; the reset and branch-gate checks with their bad cases, the bad cases of the final-layout figures, the spare report's cases, the extra bench with its bad cases (release 1.5's five broken copies each alone, and the old timeout check) and the cases of the metal-ECO scripts |
 | `make bench`, `make bench-four-state` | testbench runs in Verilator and in the four-state simulator |
-| `make bench-extra`, `make bench-extra-four-state`, `make bench-extra-bad`, `make bench-extra-bad-each` | the extra bench of directed cases in both simulators, and on broken copies of the RTL, where it must fail |
+| `make bench-extra`, `make bench-extra-four-state`, `make bench-extra-bad`, `make bench-extra-bad-each`, `make bench-extra-old-assertion` | the extra bench of directed cases in both simulators, with the slice assertions and branch gate checks bound in; on broken copies of the RTL, where it must fail; and its `timeout_reuse` run on the slice assertions' old timeout check, where it must fail |
 | `make model` | protocol models (not in CI; installs the Debian package rumur if missing) |
 | `make slice`, `make top` | one level from RTL through placement with its spare islands, views and picture |
 | `make slice-route`, `make top-layout` | the slice to GDS with its routed power recovery and views; the top's clock tree with the H-tree, its held wires, routing, the routed setup, hold and power stage, GDS and pictures |
